@@ -1,0 +1,236 @@
+Talkeetna-OFE specification
+===========================
+
+Talkeetna-OFE refines a dense optical-flow field for an automotive vision SoC. Software
+starts one pass (one pyramid level, one warp) at a time. For every 32x32 block of the
+image, the top level fetches the reference block, the block's flow and a 64x64 target
+window centred on the block shifted by its centre flow, warps the target, linearizes
+brightness constancy with a robust (Charbonnier) data weight and edge-aware smoothness
+weights, and streams one 128-bit coefficient word per pixel into one of four solver tiles.
+A tile runs red-black block successive over-relaxation on the flow increments and returns
+the refined flow, which the top writes back over AXI4.
+
+The design is in ASAP7 with a 1,039.5 MHz core clock (962 ps). Ports and registers are in
+the interface document, and the exact arithmetic is in the numerics document.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - top level
+     - ``ofe_top``
+     - five units, six SRAMs and four tiles ``u_tile0`` to ``u_tile3``
+   * - hardened partition
+     - ``ofe_tile``
+     - one master placed four times
+   * - core clock
+     - ``clk``
+     - 962 ps, both levels
+   * - fabric clock
+     - ``hclk``
+     - 2.5 ns, top only, asynchronous to ``clk``
+   * - modes
+     - ``func``, ``shift``
+     - ``shift`` runs both clocks at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1
+   * - sizing parameter
+     - ``LANES``
+     - red and black lanes per tile, 2 or 4
+
+Every flip-flop resets synchronously, except the first stages of the reset synchronizers,
+because no ASAP7 scan flop has an asynchronous reset. The core reset reaches the core
+through a two-stage pipeline in ``ofe_top`` (``u_rst_sync``), and each tile registers its
+``rst_n`` once more. Each clock gate's wrapper ORs its domain's reset into the enable, so
+registers behind an idle gate still see the reset. The core reset is synchronized into
+the ``hclk`` domain and ``hresetn`` into the ``clk`` domain, and each side of every
+crossing is held idle while either side is in reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - scheme
+   * - start request and configuration
+     - ``hclk`` to ``clk``
+     - request through a two-stage synchronizer, configuration held stable in the
+       handover registers and captured in the core when the synchronized request rises
+   * - start acknowledge
+     - ``clk`` to ``hclk``
+     - two-stage synchronizer
+   * - done request with counters and error flag
+     - ``clk`` to ``hclk``
+     - request through a two-stage synchronizer, counters held stable until acknowledged
+   * - done acknowledge
+     - ``hclk`` to ``clk``
+     - two-stage synchronizer
+   * - core busy, core reset
+     - ``clk`` to ``hclk``
+     - two-stage synchronizers of level signals
+   * - fabric reset
+     - ``hclk`` to ``clk``
+     - two-stage synchronizer of the level
+
+Both handshakes are four-phase: a request stays high until its acknowledge is seen, and a
+new request waits until the acknowledge has fallen.
+
+Top-level units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - AXI4 master
+     - ``ofe_axi``
+     - reads the centre flow beat, reference blocks, target windows and flow-in blocks
+       into the buffers, realigning and clamping the target window; writes flow-out
+       blocks, clipped to the image
+   * - warp and linearization
+     - ``ofe_warp``
+     - one pixel per cycle: bilinear sample, gradients, data and edge weights, right-hand
+       sides and block inverse, onto the load bus
+   * - block scheduler
+     - ``ofe_sched``
+     - walks the blocks, runs fetches one block ahead, gives each warped block to an idle
+       tile, grants the flow-out buffer and starts write-back, and ends the pass
+   * - registers
+     - ``ofe_regs``
+     - AHB-Lite slave, configuration handover, status, interrupt
+   * - SRAM wrappers
+     - ``ofe_sram_256x128``, ``ofe_sram_256x64``, ``ofe_sram_256x32``
+     - the only modules that instantiate macros
+
+The top's SRAMs are two target windows (``fakeram_256x128``, ping-pong), two reference
+blocks (``fakeram7_256x32``, ping-pong), one flow-in block and one flow-out block
+(``fakeram_256x128``). Each tile holds four ``fakeram_256x64`` state banks and four
+``fakeram_256x128`` coefficient banks. That is 6 + 4 x 8 = 38 macros.
+
+Buffer layouts
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - word
+     - address of pixel (c, r)
+     - bits of the pixel
+   * - target window
+     - 16 pixels of a window row
+     - ``r * 4 + c / 16``
+     - ``8*(c%16)+7 : 8*(c%16)``
+   * - reference block
+     - 4 pixels of a block row
+     - ``r * 8 + c / 4``
+     - ``8*(c%4)+7 : 8*(c%4)``
+   * - flow in, flow out
+     - 4 pixels of a block row
+     - ``r * 8 + c / 4``
+     - ``32*(c%4)+31 : 32*(c%4)``
+
+The AXI master writes only words that hold image pixels; the warp unit ignores the other
+words, treating reference pixels and flow outside the image as 0.
+
+Warp unit interface
+~~~~~~~~~~~~~~~~~~~
+
+``ofe_warp`` has these ports. Every SRAM read returns its data on the cycle after the
+request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - core clock, synchronized core reset, clock-gate test enable
+   * - ``start``
+     - in
+     - one-cycle pulse: warp the block described by the inputs below, which hold until
+       ``done``
+   * - ``block_x[11:0]``, ``block_y[11:0]``
+     - in
+     - block's upper left pixel
+   * - ``shift_u[11:0]``, ``shift_v[11:0]``
+     - in
+     - centre shift SU and SV, signed
+   * - ``img_width[11:0]``, ``img_height[11:0]``, ``alpha[11:0]``, ``epsilon[7:0]``
+     - in
+     - pass configuration
+   * - ``tgt_ce``, ``tgt_addr[7:0]``, ``tgt_rdata[127:0]``
+     - out, out, in
+     - read port of the target window that the scheduler selects
+   * - ``ref_ce``, ``ref_addr[7:0]``, ``ref_rdata[31:0]``
+     - out, out, in
+     - read port of the reference block that the scheduler selects
+   * - ``fin_req``, ``fin_addr[7:0]``, ``fin_gnt``, ``fin_rdata[127:0]``
+     - out, out, in, in
+     - read of the flow-in buffer. A request is served only in a cycle with ``fin_gnt``
+       high; AXI writes into the buffer have priority.
+   * - ``fin_rows_valid[5:0]``
+     - in
+     - rows of this block's flow-in that are complete in the buffer (0 to 32)
+   * - ``fin_rows_read[5:0]``
+     - out
+     - rows of the flow-in buffer that the warp unit no longer needs (0 to 32)
+   * - ``ld_valid``, ``ld_first``, ``ld_coef[127:0]``, ``ld_flow[31:0]``
+     - out
+     - the load bus, registered, as at the tile
+   * - ``stall``
+     - out
+     - high for each cycle, between ``start`` and ``done``, in which the unit had a
+       pixel to produce and could not produce it
+   * - ``clamp``
+     - out
+     - high once for each pixel whose sample was clamped to the window
+   * - ``done``
+     - out
+     - one-cycle pulse after the last load word of the block
+   * - ``busy``
+     - out
+     - high from ``start`` until ``done``
+
+Solver tile
+-----------
+
+The tile holds one block: its flow and increments in four ``fakeram_256x64`` state banks
+and its coefficient words in four ``fakeram_256x128`` coefficient banks. A state word holds
+two pixels of one colour in one row. A red lane and a trailing black lane update both
+unknowns of a pixel together, because relaxing du and dv separately diverges. The red
+update takes at most 11 cycles from the SRAM read to the result forwarded to the black
+lane. The black lane trails by one row plus that latency, so every red neighbour that a
+black pixel needs is already produced, and the result equals a sweep of all red pixels
+followed by all black ones.
+
+.. list-table:: Block period
+   :header-rows: 1
+
+   * - phase
+     - cycles at ``LANES`` = 2
+     - at ``LANES`` = 4
+   * - load, one word a cycle
+     - 1,024
+     - 1,024
+   * - ten sweeps
+     - 5,120
+     - 2,560
+   * - stagger, drain, handshakes
+     - about 60
+     - about 60
+   * - unload
+     - 256
+     - 256
+
+The requirement is at most 7,000 cycles a block.
