@@ -9,19 +9,16 @@ ROOT = Path(__file__).resolve().parent.parent
 
 TILE_MODULES = {"ofe_tile", "ofe_tile_lane"}
 TILE_SHARED = ["rtl/ofe_clock_gate.sv", "rtl/ofe_sync.sv", "rtl/ofe_sram_256x128.sv", "rtl/ofe_sram_256x64.sv"]
-BENCH_RUNS = [
-    "+test=workload",
-    "+test=latency300",
-    "+test=flow40",
-    "+test=edges",
-    "+test=gradient",
-    "+test=omega",
-    "+test=registers",
-    "+test=core_reset",
-    "+test=fabric_reset",
-    "+test=reset_min",
-]
 TILE_RUNS = ["+test=workload", "+test=edges", "+test=omega"]
+
+
+def bench_runs():
+    runs = []
+    for line in open(ROOT / "tests/bench/runs.txt"):
+        line = line.split("#")[0].split()
+        if line:
+            runs.append(" ".join(line[1:]))
+    return runs
 
 
 def sources(pattern):
@@ -57,7 +54,7 @@ def main():
         "clocks": [clk, hclk],
         "more_resets": [{"port": "hresetn", "active": "low", "sync": True}],
         "bench": {"top": "ofe_tb", "files": bench, "inc": [], "data": ["tests/cases"],
-                  "seconds": 40, "timescale": "1ns/1ps", "plusargs": BENCH_RUNS},
+                  "seconds": 40, "timescale": "1ns/1ps", "plusargs": bench_runs()},
         "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "ofe_tile"],
         "flow": {"config": "flow/settings/ofe_top.tcl", "sdc": ["flow/sdc/ofe_top.func.sdc"]},
     })

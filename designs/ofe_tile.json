@@ -49,6 +49,7 @@
       "rtl/ofe_top.sv",
       "rtl/ofe_warp.sv",
       "rtl/ofe_warp_cache.sv",
+      "rtl/ofe_warp_delay.sv",
       "rtl/ofe_warp_linearize.sv",
       "rtl/ofe_warp_mult.sv",
       "tb/ofe_tb.sv",

@@ -38,6 +38,7 @@
     "rtl/ofe_top.sv",
     "rtl/ofe_warp.sv",
     "rtl/ofe_warp_cache.sv",
+    "rtl/ofe_warp_delay.sv",
     "rtl/ofe_warp_linearize.sv",
     "rtl/ofe_warp_mult.sv"
   ],
@@ -78,13 +79,15 @@
       "+test=workload",
       "+test=latency300",
       "+test=flow40",
+      "+test=ramp",
       "+test=edges",
       "+test=gradient",
       "+test=omega",
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_min"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=axi_error"
     ]
   },
   "macros": [

@@ -274,9 +274,10 @@ The slave is in the ``hclk`` domain and has zero wait states for every OKAY tran
      - out
      - 0 OKAY, 1 ERROR (two cycles: ``ahb_hreadyout`` 0 then 1)
 
-A transfer gets ERROR when its size is not a word, or when it writes ``CTRL`` with
-``START`` = 1 while ``STATUS.CORE_RESET`` is 1 or ``STATUS.BUSY`` is 1. An erroneous write
-changes nothing. Reads of unmapped addresses return 0 and writes to them are ignored, both
+A transfer gets ERROR when its size is not a word, or when it writes ``CTRL`` while
+``STATUS.CORE_RESET`` or ``STATUS.BUSY`` is 1, whatever the data. The decision rests on
+the address phase and the status alone, so the write data never reaches ``ahb_hresp``
+within a cycle. An erroneous write changes nothing. Reads of unmapped addresses return 0 and writes to them are ignored, both
 with OKAY.
 
 Registers

@@ -178,7 +178,9 @@ request.
    * - ``fin_req``, ``fin_addr[7:0]``, ``fin_gnt``, ``fin_rdata[127:0]``
      - out, out, in, in
      - read of the flow-in buffer. A request is served only in a cycle with ``fin_gnt``
-       high; AXI writes into the buffer have priority.
+       high. The warp unit's reads have priority, and the AXI master's flow-in beats wait
+       in a short queue for a free cycle, so ``fin_gnt`` falls only when that queue is
+       full.
    * - ``fin_rows_valid[5:0]``
      - in
      - rows of this block's flow-in that are complete in the buffer (0 to 32)

@@ -1,0 +1,377 @@
+Talkeetna-OFE implementation flow
+=================================
+
+The design is built in two levels. The solver tile ``ofe_tile`` is hardened once and placed
+four times in ``ofe_top``, which sees it through an abstract LEF and a Liberty model of its
+own. Both levels go through the same Yosys and OpenROAD scripts, one Tcl script a stage,
+driven by the ``Makefile`` at the root of the repository. Each stage reads the checkpoint of
+the one before and writes its own ``.odb`` and a few short reports under ``build/<design>/``.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make tile``
+     - ``ofe_tile`` through placement, then its views for the top
+   * - ``make top``
+     - ``ofe_top`` through placement, on the tile's views
+   * - ``make <stage> DESIGN=<design>``
+     - one stage and those before it: ``synth``, ``floorplan``, ``pdn``, ``global_place``,
+       ``place``
+   * - ``make check DESIGN=<design>``
+     - the floorplan and scan targets on the placed database
+   * - ``make ci-place``
+     - the tile through global placement, then the same check on that database
+   * - ``make early``
+     - ``signoff run --early`` on the placed tile
+   * - ``make lanes``
+     - the tile synthesized at ``LANES`` = 2 and 4, for the cell counts
+
+A stage runs again only when the content of one of its inputs changes. Each stage has a
+``.sha`` stamp, the hash of its input files (scripts, settings, constraints, the RTL or the
+previous checkpoint), which is rewritten only when that hash changes, so touching a file or
+checking it out again does not rebuild anything. Every OpenROAD run uses 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - synth
+     - ``flow/scripts/synth.tcl``
+     - Yosys with ``read_slang``, Booth multipliers, flops from the LVT library, logic by ABC
+       over the LVT, RVT and SLVT libraries at SS with a 962 ps target
+   * - floorplan
+     - ``floorplan.tcl`` with ``<design>.floorplan.tcl`` and ``<design>.pins.tcl``
+     - scan flops swapped in, outline, macros, first pins, taps
+   * - pdn
+     - ``pdn.tcl`` with ``<design>.pdn.tcl``
+     - supply nets, grid, grid check
+   * - global_place
+     - ``global_place.tcl``
+     - a first pass, pins placed again from it, then timing-driven and routability-driven
+       global placement
+   * - place
+     - ``place.tcl``
+     - ``repair_design``, detailed placement, supply and timing reports
+   * - views
+     - ``views.tcl``
+     - the tile's abstract LEF and one Liberty model a corner (SS, TT, FF), each in its own
+       session
+
+Settings are kept by stage in ``flow/settings/<design>.tcl``. The kit's files are used in
+place from ``$FLOW_HOME/platforms/asap7``.
+
+Synthesis keeps register names: each flop takes the name of the net it drives
+(``rename -wire``) before it is mapped, so equivalence and scan can find it again.
+``DFFHQx4`` is not used, since it has no scan twin. At the floorplan every ``DFFHQNx1`` to
+``x3`` is replaced by the ``SDFHx1`` to ``x3`` of the same Vt, with the same name and nets.
+Its ``SE`` pin goes to ``scan_en`` and its ``SI`` pin to its own ``QN`` until the chains are
+stitched, so placed timing carries the scan flops' area and delay. The clock gates come from
+the RTL (``ofe_clock_gate``).
+
+Checks that stop the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage exits with an error, and make stops, on any of these faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - where
+     - how it was shown
+   * - a constraint that names nothing
+     - every stage that reads the SDC: OpenSTA only warns, so its log is searched for
+       "not found"
+     - a copy of the functional SDC with ``set_false_path -hold -from [get_ports
+       ld_start]`` stopped the floorplan: "names 1 objects that do not exist"
+   * - an unconstrained endpoint or an unclocked register
+     - ``check_setup`` after the SDC, in every stage
+     - a copy without the output delays stopped the floorplan on 130 unconstrained
+       endpoints
+   * - an illegal macro placement
+     - the floorplan: every macro fixed, inside the core, on the manufacturing grid, apart
+       from the others, R0 or MY, and with its pins on the routing tracks
+     - banks moved 20 nm up stopped it ("off the M4 tracks"), and a channel of -5 um
+       ("overlaps")
+   * - an unconnected supply pin
+     - after the grid and after placement: every supply pin on a supply net, and
+       ``check_power_grid`` on VDD and VSS
+     - one tap cell's VDD disconnected after ``pdngen`` stopped the grid stage
+       ("1 supply pins are not connected")
+
+The first run of the placement stage also met the last check in earnest: the buffers that
+``repair_design`` adds had no supply until ``global_connect`` was run again.
+
+``flow/scripts/check_floorplan.tcl`` then holds the placed database and the settings to the
+floorplan and scan targets: utilization within one point of the target, legal macros in
+their planned orientation and against the planned core edges, no row or cell inside a
+macro's halo, every port on its planned edge and layer, no wire above the level's layers,
+and every flop a scan flop with one ``scan_in`` port per planned chain. It failed as it
+should on the first placed tile, whose utilization was 61.9%.
+
+Floorplan of the tile
+---------------------
+
+The tile is one macro column high. Each column holds a coefficient bank
+(``fakeram_256x128``, 16.72 x 84 um) on top of a state bank (``fakeram_256x64``,
+16.72 x 42 um), and four columns stand side by side. Seen from the west:
+
+.. code-block:: text
+
+   +----+-------------+----+----+-------------+----+-----------+
+   |c0 >|             |< c1|c2 >|             |< c3|           |
+   |    |  red lane   |    |    | black lane  |    | load and  |> east edge:
+   |s0 >|             |< s1|s2 >|             |< s3|  unload   |> every pin
+   +----+-------------+----+----+-------------+----+-----------+
+
+``c`` and ``s`` are the coefficient and state banks of the same index, and the arrow shows
+the side of the macro's pins. The red lane's banks (index 0 and 1) form the west pair and
+the black lane's (2 and 3) the pair nearer the port edge. The pins of a macro are all on one
+edge, on M4, so the first column of a pair is mirrored (MY) and the second is at R0, and
+each pair's pins face the channel in which its lane is placed. The two pairs stand back to
+back. The west column is against the core's west edge, and every column against its north
+and south edges.
+
+The core is 467 rows (126.09 um) high, the first row count above a column's 126 um. The
+banks sit on the M4 pitch, so their pins are on the routing tracks, which leaves them 36 nm
+above the core's lower edge. The die is two rows taller than the core at top and bottom,
+so that the outermost rails get their vias.
+
+The width follows from the cells. Utilization is the standard-cell area, taps and buffers
+included, over the core area less the macros, and the target is 56% on the placed tile. At
+the floorplan the flow takes the cell area after the scan swap, multiplies it by the growth
+that the first placed run showed (1.127: timing-driven buffering and resizing in global
+placement, 11,243 um2 placed for 9,980 at the floorplan), and divides by 0.56:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - macro area, four of each bank
+     - 8,426.9 um2
+   * - cells at the floorplan, scan flops in
+     - 10,050 um2
+   * - expected placed cells (x 1.127)
+     - 11,327 um2
+   * - free area at 56%
+     - 20,227 um2
+   * - core, 126.09 um high
+     - 227.29 x 126.09 um
+   * - die
+     - 227.29 x 127.17 um
+
+The free width, less the four columns, is split 35%, 35% and 30% between the red channel,
+the black channel and the port side, which gives 56.2, 56.2 and 48.0 um. Each channel takes
+two columns of pins, their escape routing and the hold buffers of the bank inputs. The
+architecture's first estimate of 168 x 131 um assumed 3,900 um2 of cells and counted the
+macros into the utilization. With the present RTL, about 78,000 cells at synthesis, the tile
+is 36% wider.
+
+Macros get a halo of 1.08 um across and 0.54 um along their edges. Rows are cut under the
+macros and their halos, and taps stand at the row ends and every 25 um. The 317 signal pins
+are on the east edge on M4, placed by ``place_pins`` once the cells have a first placement.
+
+The grid has followpin rails on M1 and M2, straps on M5 (0.12 um, 5.4 um pitch), M6
+(0.288 um, 5.4 um pitch) and M7 (0.544 um, 10.8 um pitch), and the supply pins on M7, where
+the top joins them. The M5 straps cross the banks' M4 supply rails, which a macro grid
+connects. Signals route on M2 to M6, clocks on M4 to M6.
+
+Floorplan of the top
+--------------------
+
+The four tiles stand in two columns around a vertical spine, against the north edge. The
+left tiles are at R0 with their pins facing east, the right ones mirrored so that theirs
+face west, and the tiles of a column are 9.6 um apart. The spine is 100 um wide, and the
+die is 1.6 times as wide as it is high, so what lies below the lower tiles is a strip along
+the south edge:
+
+.. code-block:: text
+
+   +----------+-+----+--------+----+-+----------+
+   | u_tile0 >|l|ref0|        |ref1|l|< u_tile1 |
+   |          |i|tgt0| warp,  |fin |i|          |
+   +----------+n|tgt1| sched, |fout|n+----------+   channels 9.6 um
+   | u_tile2 >|k|    | regs   |    |k|< u_tile3 |
+   |          | |    |        |    | |          |
+   +----------+-+----+--------+----+-+----------+
+   |           AXI master and south strip       |
+   +--------------------------------------------+
+                   AXI4, clk, rst_n
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die width, two tiles and the spine
+     - 2 x 227.29 + 100 = 554.6 um
+   * - die height, width / 1.6
+     - 346.6 um
+   * - tile array height, two tiles and a channel
+     - 2 x 127.17 + 9.6 = 263.9 um
+   * - south strip
+     - about 82 um
+
+In the spine, a strip of 10 um along each edge holds the link registers of the two tiles on
+that side (``u_link0`` to ``u_link3``). Synthesis names registers after their nets, so the
+flow finds a tile's link cells by connectivity, every cell on a net of the tile's pins, and
+holds them by a placement region to the strip beside the tile, over the tile's height. The
+channel mouths stay clear. Next to each strip a column of SRAMs hangs from the north edge.
+The west one holds ``u_ref0``, ``u_tgt0`` and ``u_tgt1``, mirrored so that their pins face
+east. The east one holds ``u_ref1``, ``u_flow_in`` and ``u_flow_out`` at R0, pins facing
+west. The warp unit, scheduler and registers are placed between the columns, and the AXI
+master below them, above its pins. Placement blockages keep cells out of the two channels
+between the tiles.
+
+Clock, reset, AXI4 pins are on the south edge under the spine. The AHB-Lite, interrupt,
+``hclk``, ``hresetn`` and scan pins, about 160 of them, are on the west edge at the mouth of
+the left tiles' channel, on M4 and M6 at one track apart, and reach the spine through that
+channel. There are no pins on the north or east edges. Blocks and SRAMs sit on the M4 pitch
+so that their pins are on the top's tracks.
+
+The top routes signals on M2 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
+as in the tile, M7 straps every 21.6 um outside the tiles, and a mesh of 1.6 um straps every
+25 um on M8 and M9, with the supply pins on M9. The tiles' M7 pins meet the M8 mesh. M6 and
+M8 run in the same direction, so the M7 straps are what joins the spine's grid to the mesh.
+
+Clocking plan
+-------------
+
+The trees are built in a later stage. ``clk`` enters on the south edge and drives the
+spine's registers, the six SRAMs and the four tiles' ``clk`` pins. Each tile has a tree of
+its own from its east edge, and the top balances its tree against the insertion delay that
+the tile's views report. ``hclk`` enters on the west edge and only reaches the registers
+unit. Each unit that can idle has a clock gate (``ofe_clock_gate``, an ``ICGx1``) whose test
+enable is ``scan_en``.
+
+The SRAM clock pins will be taken off the macro tree and hung on the register tree about
+40 ps early, so that the launching flops' clock-to-output covers the SRAMs' 50 ps of hold.
+Clock nets use M4 to M6 in the tile and M4 to M7 at the top, with the clock wire estimate
+set to M5, and their transition is held to 90 ps.
+
+Views of the tile
+-----------------
+
+The top reads the tile through ``build/ofe_tile/ofe_tile.lef``, written by
+``write_abstract_lef -bloat_occupied_layers`` so that M1 to M7 are blocked over the tile
+except at its pins, and one Liberty model a corner (``ofe_tile_SS.lib``, ``_TT``, ``_FF``),
+each written in a session with only that corner loaded. They come from the placed tile,
+before the tree and routing, with ideal clocks and estimated parasitics, so every figure
+that rests on them is an estimate.
+
+Constraints
+-----------
+
+Each level has one SDC a mode in ``flow/sdc``: ``ofe_tile.func.sdc``, ``ofe_tile.shift.sdc``,
+``ofe_top.func.sdc`` and ``ofe_top.shift.sdc``. They are in ps and fF, the units of the
+ASAP7 Liberty files, and are arranged by clock and then by interface. Because sign-off reads
+the layout flat, they name only ports and library cells, never a pin inside a module. The
+flow reads the functional SDC, and sign-off reads both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - setup and hold uncertainty
+   * - ``clk``
+     - ``func``
+     - 962
+     - 29, 5
+   * - ``hclk`` (top only)
+     - ``func``
+     - 2,500
+     - 75, 5
+   * - both
+     - ``shift``
+     - 10,000
+     - as in ``func``
+
+Every input is driven by ``BUFx2_ASAP7_75t_R``. Outputs carry 4 fF on ``m_axi_*`` and 10 fF
+elsewhere. The maximum transition is 160 ps on data and 90 ps on clock paths. Cells and
+nets get 5% early and late derates. The fakeram views are typical only, so their lib cells
+get 10%.
+
+Port budgets count from the mean clock arrival at the registers: each SDC sources the
+sign-off helper and takes ``at_mean_arrival`` of its clock after clocks, case analysis and
+loads. Before the tree this is plain ``-clock``, and after it a reference pin, so the SDC
+must be read again once the tree is built, with ``::clock_tree_built`` set. Minimum delays
+are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``m_axi_*``, ``rst_n``
+     - ``clk``
+     - 385
+     - 404
+   * - ``ahb_*``, ``hresetn``, ``irq``
+     - ``hclk``
+     - 1,250
+     - 1,100
+   * - tile ports
+     - ``clk``
+     - 529
+     - 529
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - own chain's clock
+     - 3,000
+     - 3,000
+
+The tile's budget leaves 55% of the period outside the tile on either side, which is 529 ps
+of 962. The tile's scan ports use it in ``func`` too. In ``shift`` the tile's other ports keep
+55% of the shift period (5,500 ps). At the top, ``rst_n`` has the AXI budget because the SoC
+releases it on a ``clk`` edge as the reset of the AXI4 port. Scan chains 0 to 19 are timed on
+``clk`` and chain 20 on ``hclk``. In ``func`` the scan ports, which are idle there, take the
+budgets of their clock's bus, and in ``shift`` every other top port takes the tester's
+3,000 ps on its own clock.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - ``func``
+     - functional operation holds both low
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - ``shift``
+     - shift holds both high, which opens every clock gate and bypasses the reset pipelines
+   * - ``set_max_delay 962 -ignore_clock_latency`` and ``set_false_path -hold`` from ``clk``
+       to ``hclk`` and back
+     - both
+     - every crossing goes through a two-stage synchronizer or carries data that a
+       four-phase handshake holds stable until it is captured, and each reset enters the
+       other domain through a synchronizer, so only the datapath is bounded, to one core
+       period
+   * - 10% derate on ``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_256x32``
+     - both
+     - typical-only views
+
+There is no multicycle path and no false path inside one clock.
+
+The flow adds one waiver of its own, outside the SDC. At the top, ``scan_out[0]`` to
+``scan_out[15]`` come straight from the tiles, which tie them low until the chains are
+stitched. The tile's Liberty model therefore has no arc to them, and the flow's
+unconstrained-endpoint check skips exactly those ports (``unconstrained_waived`` in the
+top's settings). The waiver must go when the chains are stitched.
+
+The views of the tile are written with ``::flow_views`` set, which leaves out the driving
+cell, because ``write_timing_model`` would count it into every arc.
