@@ -31,6 +31,10 @@ Running the flow
    * - ``make lanes``
      - the tile synthesized at ``LANES`` = 2 and 4, for the cell counts
 
+The tile is built at its RTL default, ``LANES`` = 2, the count nearest the planned 26,000
+cells (the run record "Tile size at two lane counts" has both counts). The ``LANES`` make
+variable serves that study only.
+
 A stage runs again only when the content of one of its inputs changes. Each stage has a
 ``.sha`` stamp, the hash of its input files (scripts, settings, constraints, the RTL or the
 previous checkpoint), which is rewritten only when that hash changes, so touching a file or
@@ -113,8 +117,12 @@ The first run of the placement stage also met the last check in earnest: the buf
 floorplan and scan targets: utilization within one point of the target, legal macros in
 their planned orientation and against the planned core edges, no row or cell inside a
 macro's halo, every port on its planned edge and layer, no wire above the level's layers,
-and every flop a scan flop with one ``scan_in`` port per planned chain. It failed as it
-should on the first placed tile, whose utilization was 61.9%.
+and every flop a scan flop with one ``scan_in`` port per planned chain. At the top it also
+holds the die's aspect ratio to 1.55 to 1.65, the tile channels to 10 um and the link cells
+to their strips. It failed as it should on the first placed tile, whose utilization was
+61.9%, and it found supply pins on M1, M2 and M6 there too: pdngen makes a pin of every rail
+or strap that touches the die's edge, so the core now stands two rows in from the die on
+every side.
 
 Floorplan of the tile
 ---------------------
@@ -147,8 +155,10 @@ so that the outermost rails get their vias.
 The width follows from the cells. Utilization is the standard-cell area, taps and buffers
 included, over the core area less the macros, and the target is 56% on the placed tile. At
 the floorplan the flow takes the cell area after the scan swap, multiplies it by the growth
-that the first placed run showed (1.127: timing-driven buffering and resizing in global
-placement, 11,243 um2 placed for 9,980 at the floorplan), and divides by 0.56:
+that placement is expected to add (timing-driven buffering and resizing in global placement,
+which ``placed_growth`` in the settings holds), and divides by 0.56. The growth was 1.127,
+1.101 and 1.085 on three successive versions of the RTL, more where timing was missed by
+more. The latest placed run used 1.11 and is the example below:
 
 .. list-table::
    :header-rows: 1
@@ -158,25 +168,30 @@ placement, 11,243 um2 placed for 9,980 at the floorplan), and divides by 0.56:
    * - macro area, four of each bank
      - 8,426.9 um2
    * - cells at the floorplan, scan flops in
-     - 10,050 um2
-   * - expected placed cells (x 1.127)
-     - 11,327 um2
+     - 9,468 um2
+   * - expected placed cells (x 1.11)
+     - 10,509 um2
    * - free area at 56%
-     - 20,227 um2
+     - 18,767 um2
    * - core, 126.09 um high
-     - 227.29 x 126.09 um
-   * - die
-     - 227.29 x 127.17 um
+     - 215.68 x 126.09 um
+   * - die, 0.54 um out from the core on every side
+     - 216.76 x 127.17 um
+   * - placed cells and utilization
+     - 10,272 um2, 54.7%
 
-The free width, less the four columns, is split 35%, 35% and 30% between the red channel,
-the black channel and the port side, which gives 56.2, 56.2 and 48.0 um. Each channel takes
-two columns of pins, their escape routing and the hold buffers of the bank inputs. The
-architecture's first estimate of 168 x 131 um assumed 3,900 um2 of cells and counted the
-macros into the utilization. With the present RTL, about 78,000 cells at synthesis, the tile
-is 36% wider.
+The placed run grew by 1.085 only, so it came out 0.3 points under the check's lower
+bound, and the settings now hold 1.085. The free width, less the four columns, is split
+35%, 35% and 30% between the red channel, the black channel and the port side, which gave
+52.1, 52.1 and 44.5 um. Each channel takes two columns of pins, their escape routing and
+the hold buffers of the bank inputs. The architecture's first estimate of 168 x 131 um
+assumed 3,900 um2 of cells and counted the macros into the utilization. With the present
+RTL, 66,000 to 88,000 cells at synthesis as it changed, the tile is about 30% wider.
 
 Macros get a halo of 1.08 um across and 0.54 um along their edges. Rows are cut under the
-macros and their halos, and taps stand at the row ends and every 25 um. The 317 signal pins
+macros and their halos, and a hard placement blockage over each macro and its halo keeps
+global placement out as well, which the cut rows alone did not (125 cells stood in halos
+after the first global placement with them). Taps stand at the row ends and every 25 um. The 317 signal pins
 are on the east edge on M4, placed by ``place_pins`` once the cells have a first placement.
 
 The grid has followpin rails on M1 and M2, straps on M5 (0.12 um, 5.4 um pitch), M6
@@ -189,16 +204,16 @@ Floorplan of the top
 
 The four tiles stand in two columns around a vertical spine, against the north edge. The
 left tiles are at R0 with their pins facing east, the right ones mirrored so that theirs
-face west, and the tiles of a column are 9.6 um apart. The spine is 100 um wide, and the
-die is 1.6 times as wide as it is high, so what lies below the lower tiles is a strip along
-the south edge:
+face west, and the tiles of a column are 9.63 um apart (9.6 um rounded to the M4 pitch).
+The spine is 100 um wide, and the die is 1.6 times as wide as it is high, so what lies below
+the lower tiles is a strip along the south edge:
 
 .. code-block:: text
 
    +----------+-+----+--------+----+-+----------+
    | u_tile0 >|l|ref0|        |ref1|l|< u_tile1 |
    |          |i|tgt0| warp,  |fin |i|          |
-   +----------+n|tgt1| sched, |fout|n+----------+   channels 9.6 um
+   +----------+n|tgt1| sched, |fout|n+----------+   channels 9.63 um
    | u_tile2 >|k|    | regs   |    |k|< u_tile3 |
    |          | |    |        |    | |          |
    +----------+-+----+--------+----+-+----------+
@@ -211,20 +226,22 @@ the south edge:
 
    * - quantity
      - value
-   * - die width, two tiles and the spine
-     - 2 x 227.29 + 100 = 554.6 um
-   * - die height, width / 1.6
-     - 346.6 um
+   * - core width, two tiles and the spine
+     - 2 x 216.76 + 100 = 533.52 um
+   * - die, 0.54 um out from the core
+     - 534.60 x 334.26 um, 1.599:1
    * - tile array height, two tiles and a channel
-     - 2 x 127.17 + 9.6 = 263.9 um
-   * - south strip
-     - about 82 um
+     - 2 x 127.17 + 9.63 = 263.97 um
+   * - south strip below the lower tiles
+     - 69.2 um
 
 In the spine, a strip of 10 um along each edge holds the link registers of the two tiles on
 that side (``u_link0`` to ``u_link3``). Synthesis names registers after their nets, so the
 flow finds a tile's link cells by connectivity, every cell on a net of the tile's pins, and
-holds them by a placement region to the strip beside the tile, over the tile's height. The
-channel mouths stay clear. Next to each strip a column of SRAMs hangs from the north edge.
+holds them by a placement region to the strip beside the tile, over the tile's height, so
+the channel mouths stay clear. The regions are set after global placement and bind the
+legalizer only, because global placement diverged with them (GPL-0305, the groups'
+overflow stuck at 1.27). Without them it already puts these cells beside the tiles' pins. Next to each strip a column of SRAMs hangs from the north edge.
 The west one holds ``u_ref0``, ``u_tgt0`` and ``u_tgt1``, mirrored so that their pins face
 east. The east one holds ``u_ref1``, ``u_flow_in`` and ``u_flow_out`` at R0, pins facing
 west. The warp unit, scheduler and registers are placed between the columns, and the AXI
@@ -236,6 +253,10 @@ Clock, reset, AXI4 pins are on the south edge under the spine. The AHB-Lite, int
 the left tiles' channel, on M4 and M6 at one track apart, and reach the spine through that
 channel. There are no pins on the north or east edges. Blocks and SRAMs sit on the M4 pitch
 so that their pins are on the top's tracks.
+
+Global placement at the top takes one timing-driven pass instead of two, at 30% overflow,
+because each pass buffers and resizes the whole top and the first of two had not ended after
+20 minutes.
 
 The top routes signals on M2 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
 as in the tile, M7 straps every 21.6 um outside the tiles, and a mesh of 1.6 um straps every

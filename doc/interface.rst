@@ -142,7 +142,7 @@ long, and never crosses a 4 KB boundary. ``AxLOCK`` = 0, ``AxCACHE`` = 4'b0011 a
 ``AxPROT`` = 3'b000. Every address is a multiple of 16. All reads use ``ARID`` = 0 and all
 writes ``AWID`` = 0, so responses return in order. ``m_axi_rready`` and ``m_axi_bready`` are
 1 whenever ``rst_n`` is high: the master never holds back read data or write responses.
-Read addresses are issued only when the buffer space for their data is free. At most 16
+Read addresses are issued only when the buffer space for their data is free. At most 32
 read bursts and 16 write bursts are outstanding. A write burst's data may be sent before,
 with or after its address. An ``RRESP`` or ``BRESP`` other than OKAY sets
 ``STATUS.AXI_ERROR`` and ``IRQ_STATUS.ERROR`` at the end of the pass; the data is used as

@@ -15,16 +15,23 @@ A pass is three raster walks over the same blocks, kept by the scheduler:
 
 * the *fetch* walk hands a block to the AXI master, which reads it into the free half of the
   ping-pong target and reference buffers and into the flow-in buffer;
-* the *warp* walk starts the warp unit on a block once its window is complete and a tile is
-  idle, and steers the load bus to that tile;
+* the *warp* walk starts the warp unit on a block once its window and its flow-in rows are
+  complete and a tile is idle, and steers the load bus to that tile;
 * the *write-back* walk unloads finished blocks, in the order they were loaded, into the
   flow-out buffer and has the AXI master write them out.
 
 Each target and reference buffer half is free, filling, ready or being warped. Block n+1
 is fetched into the half that block n-1 has just released, so the fetch of block n+1
 overlaps the warp of block n. The fetch of a block's flow-in rows waits for the warp of the
-previous block to release them, which is the only coupling between the two walks apart
-from the buffer halves.
+previous block to release them, and the warp of a block waits for all of its flow-in rows.
+Apart from the buffer halves, that is the only coupling between the two walks.
+
+We wait for the whole flow-in block because of the first block of a pass, and of any block
+whose window is late. Its rows would then arrive at one beat a cycle while the warp unit
+reads them, the flow-in write queue would stay full, and the warp unit would be refused
+for the length of the stream. Waiting costs nothing when the fetch runs ahead, since the
+last row of block n+1 is released about 50 cycles before the warp of block n ends and
+arrives L + 20 cycles after that.
 
 The warp goes to the lowest-numbered tile that is idle as seen through its link register
 and not already given a block. The scheduler marks a tile busy the moment it starts the
@@ -45,47 +52,113 @@ The pass ends when the write-back walk has passed the last block, the flow-out b
 free and the write side of the AXI master has no burst without its response. Only then is
 the done event raised.
 
-Cycle estimates
-~~~~~~~~~~~~~~~
+Block rate
+~~~~~~~~~~
 
-The table gives the fetch of one interior block (window rows of five beats) counted from
-the fetch command, with the read latency L of the interconnect and no other stall. The
-figures are worked out from the issue sequence, not measured. A warp takes about 1,030
-cycles (1,024 pixels and its pipeline).
+Three things limit how often the top can hand a tile a block: the warp unit, the number
+of read bursts in flight, and for windows clamped at the right edge the receive queue. The
+figures below are worked out from the issue sequence with read latency L, the cycles from
+a read address handshake to the cycle before the first beat.
+
+The warp unit takes about 1,040 cycles a block, 1,024 pixels and its pipeline.
+
+A block costs 129 read bursts however they are ordered: the centre beat, 32 reference
+rows, 64 window rows and 32 flow-in rows. The interface allows 32 read bursts in flight. A
+burst holds its descriptor from its address handshake until its last beat, which is
+L + len cycles, and the next burst's address leaves two cycles later, because the freed
+descriptor and the registered ARVALID each take a cycle. An interior block of 641 beats
+therefore needs at least (129 (L + 2) + 641) / 16 cycles. At L = 0 the read data itself,
+one beat a cycle, is the larger term.
+
+An edge block here is the last block of a block row. Its window is clamped on the right
+and each row is read as three beats that drain in five cycles, because the last beat
+completes three window words and the first one completes none. The queue credit below
+lets seven such rows be in flight, so the 64 rows take about nine round trips of L + 20
+cycles. The other 65 bursts of the block go at the rate of the interior bound, since the
+master issues the reference rows before the window and the flow-in rows after it.
+
+.. list-table:: Cycles a block
+   :header-rows: 1
+
+   * - limit
+     - L = 0
+     - L = 300
+     - L = 500
+   * - warp unit
+     - 1,040
+     - 1,040
+     - 1,040
+   * - read bursts, interior block
+     - 641
+     - 2,475
+     - 4,090
+   * - read bursts and queue credit, edge block
+     - 640
+     - 4,150
+     - 6,800
+   * - block rate, interior
+     - 1,040
+     - 2,475
+     - 4,090
+   * - block rate, edge
+     - 1,040
+     - 4,150
+     - 6,800
+   * - measured, interior
+     - 1,100 to 1,200
+     - 2,460 to 2,500
+     - 4,060 to 4,100
+   * - measured, edge
+     - 1,100
+     - 3,990 to 4,050
+     - 6,590 to 6,630
+
+The tiles need a block every 1,750 cycles for a block period of 7,000. At L = 0 the top
+is limited by the warp unit with about 600 cycles of slack. At L = 300 it is not: a tile
+period spans four blocks, and in the 128-pixel workload one of them is an edge block, so
+the period comes to about 3 x 2,475 + 4,150 = 11,600 cycles. The bench measures 11,505.
+
+The measured rows are the spacing of the first write beats of successive blocks in the
+bench's 128x96 workload, run with its read latency set to 0, 300 and 500. At L = 0 the
+spacing also shows gaps of about 3,200 cycles where all four tiles are busy. There the
+tiles set the period, 6,586 cycles.
+
+No ordering of the reads helps, since the interior figure is the bound of 16 bursts in
+flight and the measured spacing sits on it. Reaching 1,750 cycles at L = 300 needs at
+least 23 read bursts in flight, and 32 lower the bound of an interior block to about 1,240
+cycles. The edge block also needs a deeper receive queue then. With 32 entries the
+credit allows 15 of its rows in flight and the block takes about 2,100 cycles. Both sizes
+are parameters of ``ofe_axi`` (``READ_BURSTS`` and ``RX_DEPTH``), and both are 32, the
+interface's limit.
+
+The table gives the block period of the testbench's ``latency300`` run and the spacing of
+successive blocks, first with 16 read bursts and a 16-entry queue, then with the 32 and 32
+in force.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - L = 0
-     - L = 300
-   * - centre and reference addresses issued (two row-address multiplies of 12 cycles)
-     - 90
-     - 90
-   * - centre beat back, window geometry and first target address
-     - 110
-     - 335
-   * - target rows 0 to 47 received
-     - 350
-     - 880
-   * - reference copy done (256 free cycles of the target port)
-     - 510
-     - 615
-   * - target rows 48 to 63 received, window ready
-     - 600
-     - 1,000
+   * - read bursts, receive queue
+     - interior block
+     - edge block
+     - block period
+   * - 16, 16
+     - 2,460 to 2,500
+     - 3,990 to 4,050
+     - 11,505
+   * - 32, 32
+     - 1,410 to 1,450
+     - 1,780 to 1,920
+     - 6,564
 
-Both figures are below the warp time, so for interior blocks the top is limited by the
-warp unit at about 1,030 to 1,100 cycles a block. The flow-in rows of block n+1 trail the
-warp of block n by L plus a few cycles, which is far less than the 1,024 cycles between
-the warp of block n reading row y and the warp of block n+1 needing the same row. Four
-tiles at about 6,460 cycles a block need a block every 1,615 cycles, which leaves about
-500 cycles a block of slack.
+At 32 an interior block takes about 1,430 cycles rather than the bound of 1,240, so some
+other step of the fetch now shows. We have not traced which one. The period is set by the
+tiles again.
 
-Edge blocks are slower at high latency. See the receive queue below. In the 39x37 smoke
-test, where all four blocks are edge blocks and the stand-in warp needs about 1,550 cycles
-a block, warps start about 1,550 to 1,800 cycles apart at L = 0 and 2,300 to 3,200 cycles
-apart at L = 300 with 10% of the read beats delayed at random.
+At L = 40 the last flow-in row of block n+1 arrives at about the time the warp of block n
+ends, so the wait costs little. The bench's workload at L = 40 has a block period of 6,584
+cycles with the wait and the flow-in pacing, against 6,698 without either. At L = 300 the
+read channel sets the rate, and the measured spacing matches the bound.
 
 AXI master
 ----------
@@ -94,8 +167,9 @@ The master keeps everything in order. It uses ID 0 on both channels, issues each
 *job* of one row segment (one to eight beats), and splits a job that crosses a 4 KB page
 into two bursts. A job never exceeds 128 bytes, so it crosses at most one page boundary.
 Every read burst leaves a descriptor with its kind, buffer half, row, first beat and length
-in a 16-entry queue. The queue's fill limits the outstanding read bursts to 16, and the
-receive side reads it to give every returning beat a tag.
+in a queue of ``READ_BURSTS`` entries, 32 as the interface allows. The queue's fill limits
+the outstanding read bursts, and the receive side reads it to give every returning beat a
+tag.
 
 Read sequence
 ~~~~~~~~~~~~~
@@ -108,7 +182,8 @@ For each block the master issues, in this order:
 #. the 64 target rows, once the centre beat has come back and the window geometry has
    been worked out in three register stages;
 #. the flow-in rows, up to eight beats a row, each issued only when the scheduler reports
-   that the warp of the previous block has released that row.
+   that the warp of the previous block has released that row, and paced as described
+   under the flow-in write queue.
 
 Row addresses come from a shift-and-add multiplier (``ofe_axi_rowaddr``) that computes
 ``base + row * stride`` in up to 12 cycles, once per row kind and block. Successive rows then
@@ -149,7 +224,7 @@ before its first target beat.
 Receive queue and its credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every beat enters a 16-entry queue (``RX_DEPTH``) and is drained in one cycle, except a
+Every beat enters a 32-entry queue (``RX_DEPTH``) and is drained in one cycle, except a
 target beat that completes several window words, which stays one cycle per word. That
 happens only where the window is clamped sideways, where a row takes ``4 - k'`` extra
 cycles, ``k'`` being the number of its beats that complete a word. Since ``m_axi_rready``
@@ -157,42 +232,65 @@ never falls, the issue side must make sure that the queue cannot overflow howeve
 interconnect bunches the read data. A job is issued when either of two bounds allows it:
 
 * the beats issued and not yet drained, including the new job, fit in the queue;
-* the extra cycles of the target rows in flight, plus those of the beats that arrived
-  since the queue was last empty, plus the new row's, are at most ``RX_DEPTH - 1``.
+* the drain cycles still in the queue, plus the extra cycles of the target rows in
+  flight and of the new row, are at most ``RX_DEPTH - 1``.
 
-The second sum saturates at 63, since a queue that stays busy for long can gather more
-than that.
+The second bound holds because beats arrive at most one a cycle and every cycle with a
+beat at the head drains one cycle of work, so the queue can only grow by the extra cycles.
+We count that work exactly: each arriving beat adds one plus its extra cycles, and each
+cycle with a head takes one away.
 
-The first bound suits rows of one or two beats, the second rows of three. Interior rows
+The first bound suits rows of one beat, the second rows of three or more. Interior rows
 have no extra cycles and are never held.
 
-Both bounds are conservative at high latency. At L = 0 they cost nothing. At L = 300 a
-window clamped on one side needs several round trips, which the table below gives. The
-first row is a left-edge block with a small shift, the second a right-edge block under a
-uniform flow of 40 pixels.
+At L = 0 the credit costs nothing. At L = 300 a window clamped on one side needs several
+round trips, as the table gives. The first two rows are right-edge windows with a small
+shift, aligned to a beat or not, the last two a right-edge block under a uniform flow of
+40 pixels.
 
 .. list-table::
    :header-rows: 1
 
    * - window rows
      - extra cycles a row
-     - rows a round trip
-     - window at L = 300
-   * - three beats
+     - rows in flight
+     - 64 rows at L = 300
+   * - three beats, aligned
      - 1
      - 15
-     - about 1,600 cycles
-   * - one beat
-     - 3
-     - 16
-     - about 1,600 cycles
+     - about 1,300 cycles
+   * - three beats, not aligned
+     - 2
+     - 7
+     - about 2,900 cycles
    * - two beats
      - 2
      - 8
      - about 2,600 cycles
+   * - one beat
+     - 3
+     - 16
+     - about 1,300 cycles
 
-Such a block takes longer than the warp, but the tiles' slack of about 500 cycles a block
-absorbs one slow block among four.
+Flow-in write queue
+~~~~~~~~~~~~~~~~~~~
+
+The warp unit reads the flow-in buffer at most about one cycle in four, and its reads come
+first. Flow-in beats leave the receive queue into a four-entry queue of their own and are
+written in the first cycle without a warp read. ``fin_gnt`` falls only while that queue is
+full, and a full queue writes one beat in every cycle, so it never holds back the receive
+queue and the credit above does not count it. The receive side reports a flow-in row
+complete only when its last beat is in the buffer.
+
+The queue alone is not enough when many released rows wait to be read, for example when
+the next block's window was late. Their beats would come back at one a cycle, and with the
+warp unit's reads the port would need more than one access a cycle for as long as the
+stream lasts. While the warp unit is busy the master therefore issues at most one flow-in
+row every 16 cycles (``FIN_PACE``). Eight beats and about four warp reads then share 16
+cycles. In the eight cycles of a burst the warp unit reads about twice, so the queue
+holds two or three beats and empties before the next row. The warp unit releases a row only
+every 32 cycles, so the pacing only slows a backlog. At L = 300 the 16 bursts in flight
+allow one row every 19 cycles, so the pacing costs almost nothing there either.
 
 Write-back
 ~~~~~~~~~~
@@ -208,17 +306,21 @@ channel set a flag that the done report carries.
 While ``rst_n`` is low, the VALID outputs and both READY outputs are gated by the pin
 itself, because the reset pipeline clears the master's own registers only two edges later.
 
+The write side sits behind its own clock gate. It is open from ``wb_start`` until the
+block's last write response has come back and the two status pulses after it have
+cleared. At L = 300 the write side is busy for about 300 of every 2,500 cycles, and
+between passes not at all.
+
 Registers and crossings
 -----------------------
 
 ``ofe_regs`` is an AHB-Lite slave with no wait states. The address phase is registered,
 reads are decoded from the registered address in the data phase, and writes take effect
-at the end of the data phase. A transfer of a size other than a word, or a write of
-``START`` while ``STATUS.CORE_RESET`` or ``STATUS.BUSY`` is 1, gets the two-cycle ERROR.
-
-Note that the START check depends on ``ahb_hwdata[0]``, which arrives in the data phase.
-The first ERROR cycle is therefore a short combinational path from that bit to
-``ahb_hreadyout`` and ``ahb_hresp``. All other terms of it come from registers.
+at the end of the data phase. A transfer of a size other than a word, or any write to
+``CTRL`` while ``STATUS.CORE_RESET`` or ``STATUS.BUSY`` is 1, gets the two-cycle ERROR.
+The decision uses the registered address phase and the status registers only, so
+``ahb_hwdata`` reaches no output within the cycle. It only selects, through bit 0, whether
+an accepted ``CTRL`` write starts a pass.
 
 Start handshake
 ~~~~~~~~~~~~~~~
@@ -232,9 +334,9 @@ Start handshake
 #. The fabric side drops ``start_req`` when it sees the acknowledge, and the core drops
    ``start_ack`` when it sees the request fall.
 
-START is refused while any of the three terms of BUSY is 1, so the handover registers are
-only loaded while both sides of the handshake are idle and the core is not reading them.
-They have no reset.
+A ``CTRL`` write is refused while any of the three terms of BUSY is 1, so the handover
+registers are only loaded while both sides of the handshake are idle and the core is not
+reading them. They have no reset.
 
 Done handshake
 ~~~~~~~~~~~~~~
@@ -265,7 +367,7 @@ other domain.
      - Core registers, scheduler, AXI master and link registers clear. The AXI handshake
        outputs are low while the pin is low. In the fabric, ``STATUS.CORE_RESET`` rises two
        edges later, ``start_req`` and ``done_ack`` clear, BUSY falls with the synchronized
-       core busy, and START gets ERROR. Register contents stay.
+       core busy, and a ``CTRL`` write gets ERROR. Register contents stay.
    * - ``hresetn`` alone
      - The fabric registers clear and ``irq`` falls. The core sees the synchronized reset
        and treats the start request as absent and drops its done report, or does not
@@ -298,10 +400,10 @@ The interface asks for at least 16 ``clk`` and 4 ``hclk`` cycles of ``rst_n``, a
 Open points
 -----------
 
-* Edge windows at high read latency are slowed by the conservative queue credit. An
-  exact credit would need the drain time of the queue contents. The 39x37 smoke test,
-  where every window is clamped on two sides and shifted by up to 37 pixels, shows the
-  worst of it.
+* At L = 300 the testbench's ``latency300`` run measures a block period of 6,564 cycles
+  with 32 read bursts in flight, within the 7,000 required but with little margin. At 16
+  bursts the same run measured 11,505.
 * ``STATUS.BUSY`` lags the core by two ``hclk`` edges after ``hresetn`` rises. A START in that
   gap while the core is still busy is accepted, and the pass runs after the current one.
-* None of these units has a clock gate yet.
+* The receive path has no clock gate. Its queue is written only with ``m_axi_rvalid``, and a
+  gate per entry would save the hold multiplexers of 16 entries of 142 bits.

@@ -24,7 +24,7 @@ The unit has four modules.
    * - ``ofe_warp_linearize``
      - bilinear sample, gradients, data and edge weights, right-hand sides, block inverse
    * - ``ofe_warp_mult``
-     - three-cycle signed multiplier, split on the second operand
+     - three-cycle signed multiplier, Booth rows and carry-save adders
    * - ``ofe_warp_delay``
      - delay line for values that wait for a product
 
@@ -98,8 +98,8 @@ consumer can go (the ``shift`` condition), followed by a fixed pipeline with val
      - u, v and R of pixels p-32 to p+32, where p is the consumer's pixel
    * - sample position
      - 2 entries
-     - taken from entry p+9. First ``sx``, ``sy`` and the image check, then the window
-       clamp, ``x0``, ``fx``, ``y0``, ``fy`` and the four word addresses
+     - taken from entry p+9. First ``sx`` and ``sy``, then the window clamp, the image
+       check, ``x0``, ``fx``, ``y0``, ``fy`` and the four word addresses
    * - pixel queue
      - 8 entries
      - pixels p to p+7 with their word addresses and, once resolved, their cache lines
@@ -122,27 +122,28 @@ consumer can go (the ``shift`` condition), followed by a fixed pipeline with val
    * - 3
      - ``top``, ``bot``, ``Ix``, ``SMOOTH`` table
    * - 4
-     - ``Iy``
+     - ``Iy``, the terms of ``Iw`` reduced to two rows
    * - 5
      - ``Iw``
    * - 6
      - ``It``, zeroing of ``Ix``, ``Iy`` and ``It`` without a data term
    * - 4 to 6
-     - ``ALPHA * SMOOTH``, edge weights of the open edges
-   * - 7
-     - ``Su``
+     - ``ALPHA * SMOOTH`` of the east, north and south edges, edge weights of the open
+       edges
    * - 7 to 9
-     - ``It*It``, the five gradient products and the eight flow products
+     - ``It*It`` and the eight flow products
+   * - 8
+     - ``Su``
    * - 10
-     - ``s``, gradient products shifted by 8, flow sums in pairs
+     - ``s``, low halves of the flow sums
    * - 11
      - ``Fu``, ``Fv``, leading one of ``s``, table index and shift
    * - 12
      - ``RSQRT`` table
    * - 13 to 15
-     - ``EPS * RSQRT``
+     - ``EPS * RSQRT``, the five gradient products
    * - 16
-     - ``wd``
+     - ``wd``, gradient products shifted by 8
    * - 17 to 19
      - the five weighted products
    * - 20
@@ -163,9 +164,27 @@ consumer can go (the ``shift`` condition), followed by a fixed pipeline with val
      - shift and saturation, the coefficient word on ``ld_coef``
 
 The bilinear terms use ``A * (32 - f) + B * f = 32 * A + (B - A) * f``, so ``top``,
-``bot``, ``Ix`` and ``Iw`` take one product each. Zeroing ``Ix``, ``Iy`` and ``It``
+``bot`` and ``Ix`` take one product each. Their factor has five bits, and we write each
+product as a sum of shifted terms, which maps to one carry-save tree and one adder
+instead of a multiplier followed by an adder. ``Iw`` keeps the form
+``top * (32 - fy) + bot * fy``: stage 4 takes its eleven terms through five carry-save
+levels, and stage 5 adds the last two rows. Zeroing ``Ix``, ``Iy`` and ``It``
 where there is no data term does not change a result, because ``wd`` is 0 there, but it
 keeps unknown target bytes out of the products in a four-state simulation.
+
+The west edge of a pixel is the east edge of the pixel before it, which entered the
+pipeline earlier, so the west weight is not computed again. Stage 6 keeps the last east
+weight of a valid pixel, and the output stage does the same, so only three weights go
+down the 22-stage delay line. Where the west edge is closed, the edge before it is closed
+as well and its weight is 0. The five gradient products are only needed with ``wd``, so
+we delay ``Ix``, ``Iy`` and ``It`` by six stages and form the products at stages 13 to
+15, which keeps 42 bits in the delay line instead of 96.
+
+The first sample position stage has a single adder in front of its registers. A register
+loaded on each shift holds the tap pixel's flow plus the block's sample base, and the tap
+and the line buffer tail keep their own pixel counters rather than adding to the
+consumer's. The image check compares ``sx`` and ``sy`` with bounds worked out at
+``start``, so it sits in the second stage beside the window clamp.
 
 The flow word is not carried down the pipeline. When a pixel enters the output register,
 it is the oldest pixel in flight, and we read its flow back from the line buffer, as many
@@ -184,16 +203,23 @@ A fetch pointer walks the queue ahead of the consumer. Each cycle it looks at th
 unresolved pixels and compares their eight word addresses with the eight tags. The first
 word that misses gets a line and a read is issued. A pixel is resolved when each of its
 words either hits or is the word being read in this cycle, and the second pixel can only be
-resolved together with the first. So the pointer moves up to two pixels a cycle on hits,
-and a pixel whose words are all new takes one cycle per word. Pixels without a data term
-(outside the image, clamped, sample outside the image) need no word and resolve at once.
-Resolved pixels keep their line numbers in the queue, and the consumer goes when the
-pointer is past its pixel and all four of its lines hold data. A word read in cycle t is in
-its line at the end of cycle t+1 and can be consumed in cycle t+2.
+resolved together with the first. Since the read takes the first missing word, that is the
+case when all missing words up to the pixel's last are the same word. We compare the
+missing words pairwise, which keeps the search for the first miss off the resolution. So
+the pointer moves up to two pixels a cycle on hits, and a pixel whose words are all new
+takes one cycle per word. Pixels without a data term (outside the image, clamped, sample
+outside the image) need no word and resolve at once. The line numbers of the two examined
+pixels are written into the queue every cycle, whether they resolve or not. A pixel is
+examined until it resolves, so the last write is the one it keeps. The consumer goes when
+the pointer is past its pixel and all four of its lines hold data. A word read in cycle t
+is in its line at the end of cycle t+1 and can be consumed in cycle t+2.
 
 Lines are replaced oldest allocation first, skipping any line that a waiting pixel still
-uses. Each line keeps the index of the last resolved pixel that uses it, and it can only
-be replaced once the consumer has passed that pixel. The victim is chosen a cycle ahead,
+uses. Each line keeps as its stamp the index of the last examined pixel that uses it, and
+it can only be replaced once the consumer has passed that pixel. The stamp is written in
+every cycle in which an examined pixel uses the line, so it does not wait for the
+resolution either. It never falls below the index of a resolved pixel, because the
+examined pixels come after all of them. The victim is chosen a cycle ahead,
 among the lines that the pixels examined in that cycle do not use, and it is given up if
 the pixels examined when it is needed use it. This keeps the replacement search off the
 path from the tag match to the SRAM address. The words of the two examined pixels are
@@ -250,7 +276,7 @@ ready and ``fin_gnt`` high.
      - 0
    * - 0
      - 0.875
-     - 34
+     - 33
    * - 0
      - 1.0
      - 146
@@ -294,10 +320,13 @@ for that row may be written.
 Multipliers
 -----------
 
-There are 34 multipliers. The 29 with two operands wider than 8 bits take three cycles.
-The second operand is cut into four parts, the lower three unsigned and the top one
-signed. The first cycle forms the four partial products, the second adds them in pairs
-and the third adds the pairs.
+There are 34 products. The 28 with two operands wider than 8 bits go through
+``ofe_warp_mult`` and take three cycles. The first cycle forms the radix-4 Booth rows of
+the product and takes them through carry-save adders down to three rows. The second
+reduces those to two rows and adds their low halves, and the third adds the high halves
+with the carry. Every row is kept at the full product width, so the carry-save sums wrap
+exactly as the product does. The one-cycle products with a factor of five or six bits are
+sums of shifted terms.
 
 .. list-table::
    :header-rows: 1
@@ -314,13 +343,13 @@ and the third adds the pairs.
      - 10 x 5
      - 1
      - 1
-   * - ``Iw``, ``Iy * fy``
-     - 15 x 5
+   * - ``Iw``, ``top * (32 - fy)`` and ``bot * fy`` in carry-save form
+     - 14 x 6, 14 x 5
+     - 2
      - 1
-     - 1
-   * - ``ALPHA * SMOOTH``
+   * - ``ALPHA * SMOOTH``, east, north and south edges
      - 13 x 10
-     - 4
+     - 3
      - 3
    * - ``EPS * RSQRT``
      - 9 x 17
@@ -351,6 +380,10 @@ and the third adds the pairs.
      - 3
      - 3
 
+The flow sums ``Fu`` and ``Fv`` take their four products through two carry-save levels
+and add the low halves in stage 10 and the high halves in stage 11, so neither stage has
+an adder wider than 17 bits.
+
 Clock gate and reset
 --------------------
 
@@ -365,21 +398,45 @@ checks that no unknown value reaches a control output or a valid load word.
 Size
 ----
 
-A trial synthesis of ``ofe_warp`` alone (Yosys 0.69, ``read_slang``, ``synth -flatten``,
-the clock-gate cell as a black box) gives 72,026 generic cells, of which 13,908 are
-flip-flops: 2,600 in the line buffer, 1,150 in the cache lines and tags, 640 in the FIFO,
-550 in the queue and the examined pixels, and most of the rest in the arithmetic pipeline,
-its multipliers and delay lines. That is far above the share of the top level that the
-first estimate allowed, and the multipliers take most of it.
+We measure the size of ``ofe_warp`` alone in two ways. The generic count comes from Yosys
+0.69 with ``read_slang`` and ``synth -flatten``, the clock-gate cell as a black box. The
+mapped count comes from the trial timing run below, after ABC and before buffering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - generic cells
+     - mapped cells
+     - flip-flops
+     - mapped area
+   * - with three-cycle multipliers split on the second operand
+     - 72,026
+     - 84,705
+     - 13,908
+     - 10,945 um2
+   * - as it stands
+     - 70,846
+     - 78,335
+     - 13,172
+     - 10,235 um2
+
+Of the flip-flops, 2,600 are in the line buffer, 1,150 in the cache lines and tags, 640 in
+the FIFO and about 550 in the queue and the examined pixels. Most of the rest are in the
+arithmetic pipeline, its multipliers and delay lines. The carry-save multipliers took
+about 4,400 mapped cells off. The reused west weight saves a multiplier and 12 bits of the
+22-stage delay line, and the late gradient products save about 330 flip-flops. The unit is
+still far above the share of the top level that the first estimate allowed.
 
 Timing
 ------
 
-A trial timing run maps the unit onto the ASAP7 RVT cells at the slow corner with the
-project's synthesis settings (Booth products, the ABC speed script at a 962 ps target),
-buffers high-fanout nets with OpenROAD, and times it with an ideal clock and no wire
-load. Mapped this way the unit is about 84,700 cells and 10,900 um2 before buffering. It
-does not meet 962 ps yet.
+A trial timing run maps the unit onto the ASAP7 RVT cells at the slow corner (Yosys with
+``synth -flatten -booth``, the ABC speed script at 962 ps), buffers high-fanout nets with
+OpenROAD ``repair_design``, and times it with an ideal clock and no wire load. SRAM data
+arrive 268 ps into the cycle and outputs leave 50 ps before its end. The second set of
+rows gives ABC the driving cell and load of the project's synthesis script as well. The
+unit does not meet 962 ps yet.
 
 .. list-table::
    :header-rows: 1
@@ -388,25 +445,58 @@ does not meet 962 ps yet.
      - worst slack
      - total negative slack
      - failing endpoints
-   * - ``ofe_warp`` with two-cycle multipliers
+   * - with two-cycle multipliers
      - -436 ps
      - -137 ns
      - 793
-   * - ``ofe_warp`` as it stands
+   * - with three-cycle multipliers split on the second operand
      - -195 ps
      - -45 ns
      - 551
+   * - carry-save multipliers
+     - -168 ps
+     - -10.3 ns
+     - 220
+   * - and the sample position, cache and ``Iw`` changes
+     - -72 ps
+     - -4.3 ns
+     - 125
+   * - as it stands
+     - -98 ps
+     - -4.3 ns
+     - 133
+   * - split multipliers, with driving cell and load
+     - -234 ps
+     - -70 ns
+     - 694
+   * - as it stands, with driving cell and load
+     - -120 ps
+     - -8.3 ns
+     - 165
 
-The third multiplier cycle and the split sums took 240 ps off. What is left is of three
-kinds. The first cycle of the wide multipliers (a 19-bit operand times a 5 to 7-bit part)
-still takes about 1.1 ns, and needs the second operand cut into more parts or a
-carry-save tree written out. In the row cache, the updates of the line stamps, the
-examined pixels, the fetch pointer and the queue's line numbers miss by 100 to 185 ps,
-because they follow the tag match, the first miss and the resolution in one cycle and
-the consumer's ``shift`` comes late. That loop cannot be pipelined like the datapath, so
-the next step there is to resolve one pixel a cycle from a registered hit vector. The
-sample position stage (``sample_y``) misses by 110 ps and can take a register between
-its adder and the window clamp.
+The worst slack no longer follows one structure. The ABC speed script maps for delay and
+then recovers area on every path that is shorter than the longest one, which in its own
+delay model was 1,232 ps before and is 1,038 ps now. The flip-flop's clock-to-output
+time, its setup time and the buffers that OpenROAD adds then leave many of the relaxed
+paths near -100 ps. A run is repeatable, but which paths these are changes with every
+change to the RTL. For example, the low half of a flow sum, a 16-bit adder behind two
+carry-save levels, met before the last two changes and misses by 98 ps after them.
+
+Mapped alone in the same way, the row cache meets 962 ps with 75 ps to spare, and the
+linearization pipeline misses by 64 ps on 12 endpoints, all of them adders that ABC left
+as a ripple of majority gates (``s``, a flow sum, the right-hand sides and the weight
+sum). In the whole unit both miss by more, because area recovery works up to the unit's
+longest path. The row cache's resolution fails in every version of the whole unit. Its tag
+match and the check of the missing words take about 490 ps after the flip-flop and its
+buffers, and the select of the next examined pixels fans out to about 70 flip-flops, which
+takes another 300 ps.
+
+We have not yet found the path that sets the 1,038 ps. Mapped without the cache and the
+pipeline, the rest of the unit alone reaches 958 ps in ABC's model, and we suspect
+``shift``, which enables the 2,600 flip-flops of the line buffer and which OpenROAD
+buffers without trouble. The next steps are to find that path, to resolve the cache from a
+hit vector registered a cycle ahead for the candidates of the next examined pixels, and to
+split the remaining adders wider than about 24 bits as we split the flow sums.
 
 Testbench
 ---------

@@ -4,10 +4,12 @@
 // bursts where it crosses 4 KB, and every burst leaves a descriptor that tells the
 // receive side where its beats go. The write side is in ofe_axi_write.
 module ofe_axi #(
-  parameter int RX_DEPTH = 16
+  parameter int RX_DEPTH    = 32,
+  parameter int READ_BURSTS = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // pass configuration
   input  logic         pass_start,
@@ -27,6 +29,7 @@ module ofe_axi #(
   input  logic [11:0]  fetch_y,
   input  logic         fetch_buf,
   input  logic [5:0]   fin_released,
+  input  logic         warp_busy,
   output logic         fetch_idle,
   output logic         window_ready,
   output logic         window_buf,
@@ -155,7 +158,7 @@ module ofe_axi #(
   logic         desc_kind_end;
   logic         desc_full;
   logic [1:0]   arrival_extra;
-  logic         queue_empty;
+  logic [6:0]   queue_work;
   logic [4:0]   queue_fill;
   logic         centre_valid;
   logic [11:0]  shift_u;
@@ -172,7 +175,8 @@ module ofe_axi #(
   logic         window_done;
 
   ofe_axi_rx #(
-    .DEPTH (RX_DEPTH)
+    .DEPTH  (RX_DEPTH),
+    .BURSTS (READ_BURSTS)
   ) u_rx (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -191,7 +195,7 @@ module ofe_axi #(
     .desc_kind_end    (desc_kind_end),
     .desc_full        (desc_full),
     .arrival_extra    (arrival_extra),
-    .queue_empty      (queue_empty),
+    .queue_work       (queue_work),
     .queue_fill       (queue_fill),
     .block_start      (fetch_start),
     .centre_lane      (centre_x[1:0]),
@@ -397,10 +401,10 @@ module ofe_axi #(
   // A target row that yields more buffer words than beats holds the queue for extra
   // cycles. A job is issued only if one of two bounds keeps the queue within RX_DEPTH
   // beats whatever the timing of the read data: the beats issued and not yet drained,
-  // or the extra cycles of the rows issued and of the beats that arrived since the queue
-  // was last empty.
+  // or the drain cycles still queued plus the extra cycles of the rows in flight. The
+  // second holds because beats arrive at most one a cycle and each queued cycle drains
+  // one unit of work.
   logic [5:0] excess_open;
-  logic [5:0] excess_seen;
   logic [1:0] next_excess;
   logic [3:0] next_len;
   logic [7:0] beats_open;
@@ -408,9 +412,6 @@ module ofe_axi #(
   logic       slot_room;
   logic       queue_room;
   logic       tgt_job;
-  logic [6:0] seen_sum;
-
-  assign seen_sum = (queue_empty ? 7'd0 : {1'b0, excess_seen}) + {5'd0, arrival_extra};
 
   always_comb begin
     next_excess = 2'd0;
@@ -431,7 +432,7 @@ module ofe_axi #(
     endcase
   end
 
-  assign excess_room = ({2'b00, excess_open} + {2'b00, excess_seen} + {6'd0, next_excess})
+  assign excess_room = ({1'b0, queue_work} + {2'b00, excess_open} + {6'd0, next_excess})
                        <= 8'(RX_DEPTH - 1);
   assign slot_room   = ({4'd0, queue_fill} + {1'b0, beats_open} + {5'd0, next_len})
                        <= 9'(RX_DEPTH);
@@ -448,12 +449,29 @@ module ofe_axi #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       excess_open <= '0;
-      excess_seen <= '0;
     end else begin
-      excess_open <= excess_open + (tgt_job ? {4'd0, excess} : 6'd0)
-                                 - {4'd0, arrival_extra};
-      // saturates, because a long busy run may pile up more than the counter holds
-      excess_seen <= (seen_sum > 7'd63) ? 6'd63 : seen_sum[5:0];
+      excess_open <= excess_open + (tgt_job ? {4'd0, excess} : 6'd0) - {4'd0, arrival_extra};
+    end
+  end
+
+  // flow-in pacing
+  // While the warp unit runs, flow-in rows leave at most one every FIN_PACE cycles. A
+  // backlog of released rows would otherwise come back at one beat a cycle and keep the
+  // flow-in write queue full, which refuses the warp unit's reads.
+  localparam int FIN_PACE = 16;
+
+  logic [3:0] fin_wait;
+  logic       fin_paced;
+
+  assign fin_paced = (fin_wait == 4'd0) | ~warp_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fin_wait <= '0;
+    end else if (job_load && state == FIN_ROWS) begin
+      fin_wait <= 4'(FIN_PACE - 1);
+    end else if (fin_wait != 4'd0) begin
+      fin_wait <= fin_wait - 4'd1;
     end
   end
 
@@ -490,7 +508,7 @@ module ofe_axi #(
           job_load = (row_count < 6'd48 || copy_done) && queue_room;
         end
         FIN_ROWS: begin
-          job_load = (row_count < fin_released) && queue_room;
+          job_load = (row_count < fin_released) && fin_paced && queue_room;
         end
         default: begin
         end
@@ -686,6 +704,7 @@ module ofe_axi #(
   ofe_axi_write u_write (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .cfg_fout_base   (cfg_fout_base),

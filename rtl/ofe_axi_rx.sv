@@ -1,10 +1,12 @@
 // Read data side of the AXI master: tags each beat from the burst descriptors, queues
 // it, and drains the queue into the buffers. Target beats are realigned and clamped to
 // the window, reference beats are staged in the top quarter of the target window being
-// filled and copied word by word into the reference block, flow-in beats go straight
-// to the flow-in buffer and the centre beat yields the window shift.
+// filled and copied word by word into the reference block, flow-in beats wait in a short
+// queue for a cycle in which the warp unit does not read the flow-in buffer, and the
+// centre beat yields the window shift.
 module ofe_axi_rx #(
-  parameter int DEPTH = 8
+  parameter int DEPTH  = 8,
+  parameter int BURSTS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,7 +31,7 @@ module ofe_axi_rx #(
 
   // credit accounting
   output logic [1:0]   arrival_extra,
-  output logic         queue_empty,
+  output logic [6:0]   queue_work,
   output logic [4:0]   queue_fill,
 
   // block being fetched
@@ -84,8 +86,9 @@ module ofe_axi_rx #(
   localparam logic [1:0] KIND_FIN    = 2'd3;
 
   localparam int QUEUE_BITS = $clog2(DEPTH);
+  localparam int DESC_BITS  = $clog2(BURSTS);
 
-  // descriptor queue, sixteen bursts
+  // descriptor queue, one entry a burst in flight
   typedef struct packed {
     logic [1:0] kind;
     logic       buffer;
@@ -96,17 +99,17 @@ module ofe_axi_rx #(
     logic       kind_end;
   } desc_t;
 
-  desc_t      desc_mem [16];
-  logic [3:0] desc_wr;
-  logic [3:0] desc_rd;
-  logic [4:0] desc_count;
+  desc_t                desc_mem [BURSTS];
+  logic [DESC_BITS-1:0] desc_wr;
+  logic [DESC_BITS-1:0] desc_rd;
+  logic [DESC_BITS:0]   desc_count;
   desc_t      desc_head;
   logic [3:0] beat_count;
   logic       beat_last;
   logic       desc_pop;
 
   assign desc_head = desc_mem[desc_rd];
-  assign desc_full = (desc_count == 5'd16);
+  assign desc_full = (desc_count == (DESC_BITS + 1)'(BURSTS));
   assign beat_last = (beat_count == desc_head.len - 4'd1);
   assign desc_pop  = rvalid & beat_last;
 
@@ -125,12 +128,12 @@ module ofe_axi_rx #(
       beat_count <= '0;
     end else begin
       if (desc_push) begin
-        desc_wr <= desc_wr + 4'd1;
+        desc_wr <= desc_wr + 1'b1;
       end
       if (desc_pop) begin
-        desc_rd <= desc_rd + 4'd1;
+        desc_rd <= desc_rd + 1'b1;
       end
-      desc_count <= desc_count + {4'd0, desc_push} - {4'd0, desc_pop};
+      desc_count <= desc_count + {{DESC_BITS{1'b0}}, desc_push} - {{DESC_BITS{1'b0}}, desc_pop};
       if (rvalid) begin
         beat_count <= beat_last ? 4'd0 : beat_count + 4'd1;
       end
@@ -169,7 +172,6 @@ module ofe_axi_rx #(
   assign head_tag    = tag_mem[queue_rd];
   assign head_data   = data_mem[queue_rd];
   assign head_valid  = (queue_count != '0);
-  assign queue_empty = ~head_valid;
   assign queue_fill  = 5'(queue_count);
   // extra drain cycles of the arriving beat, one for each window word after the first
   logic [2:0] arrival_beat;
@@ -186,6 +188,16 @@ module ofe_axi_rx #(
 
   assign arrival_extra = (rvalid && desc_head.kind == KIND_TGT && arrival_words > 3'd1) ?
                          2'(arrival_words - 3'd1) : 2'd0;
+
+  // drain cycles of the queued beats, since every cycle with a head drains one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_work <= '0;
+    end else begin
+      queue_work <= queue_work + (rvalid ? 7'd1 + {5'd0, arrival_extra} : 7'd0)
+                               - {6'd0, head_valid};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rvalid) begin

@@ -3,6 +3,7 @@
 module ofe_axi_write (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [11:0]  cfg_width,
   input  logic [11:0]  cfg_height,
@@ -43,6 +44,19 @@ module ofe_axi_write (
     BEATS
   } state_t;
 
+  // Clock gate, open from the start of a block until its last response and the pulses
+  // that follow it. Between blocks nothing here changes.
+  logic write_clk;
+  logic gate_enable;
+
+  ofe_clock_gate u_clock_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   // block geometry
   state_t      state;
   logic [11:0] columns;
@@ -60,7 +74,7 @@ module ofe_axi_write (
 
   logic [9:0] block_beat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (start) begin
       block_beat  <= block_x[11:2];
       rows        <= (rows_left > 12'd32) ? 6'd32 : rows_left[5:0];
@@ -80,7 +94,7 @@ module ofe_axi_write (
   logic [27:0] block_address;
 
   ofe_axi_rowaddr u_rowaddr (
-    .clk    (clk),
+    .clk    (write_clk),
     .rst_n  (rst_n),
     .start  (start),
     .base   (cfg_fout_base),
@@ -109,7 +123,7 @@ module ofe_axi_write (
   assign last_beat_of_row   = ({1'b0, beat} == row_beats - 4'd1);
   assign last_beat_of_burst = (burst_left == 4'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
@@ -144,7 +158,7 @@ module ofe_axi_write (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     case (state)
       ROW_ADDRESS: begin
         beat_address <= block_address + {18'd0, block_beat};
@@ -176,7 +190,7 @@ module ofe_axi_write (
   end
 
   // write address channel
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       awvalid <= 1'b0;
     end else if (state == BURST && (!awvalid || awready) && writes_open != 5'd16) begin
@@ -186,14 +200,14 @@ module ofe_axi_write (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (state == BURST && (!awvalid || awready)) begin
       awaddr <= {beat_address, 4'd0};
       awlen  <= {4'd0, burst_len - 4'd1};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       writes_open <= '0;
     end else begin
@@ -223,7 +237,7 @@ module ofe_axi_write (
   assign fout_ce   = read_beat;
   assign fout_addr = {row, beat};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       flight <= 1'b0;
     end else begin
@@ -231,20 +245,20 @@ module ofe_axi_write (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (read_beat) begin
       flight_side <= '{last_beat_of_row ? last_strobe : 16'hFFFF, last_beat_of_burst};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (flight) begin
       queue_data[queue_wr] <= fout_rdata;
       queue_side[queue_wr] <= flight_side;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       queue_wr    <= 1'b0;
       queue_rd    <= 1'b0;
@@ -266,7 +280,7 @@ module ofe_axi_write (
   assign wlast  = queue_side[queue_rd].last;
 
   // status
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (!rst_n) begin
       read_done   <= 1'b0;
       write_error <= 1'b0;
@@ -277,5 +291,7 @@ module ofe_axi_write (
   end
 
   assign idle = (state == IDLE) & ~awvalid & (writes_open == 5'd0) & (queue_count == 2'd0) & ~flight;
+
+  assign gate_enable = start | ~idle | read_done | write_error;
 
 endmodule

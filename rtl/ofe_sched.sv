@@ -188,8 +188,14 @@ module ofe_sched (
     end
   end
 
-  assign issue_warp = running & warp_left & ~warp_active & tile_found &
-                      (buf_state[warp_buf] == BUF_READY);
+  // A block is warped only once its flow-in rows are all in the buffer. Otherwise the rows
+  // stream in at the full read rate while the warp unit reads them, and the flow-in port,
+  // busy with our writes in nearly every cycle, would keep refusing the warp unit.
+  logic fin_complete;
+
+  assign fin_complete = (fin_done_seq != warp_seq);
+  assign issue_warp   = running & warp_left & ~warp_active & tile_found & fin_complete &
+                        (buf_state[warp_buf] == BUF_READY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

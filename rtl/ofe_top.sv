@@ -193,6 +193,7 @@ module ofe_top (
   logic         fetch_buf;
   logic [5:0]   fin_released;
   logic         fetch_idle;
+  logic         warp_busy;
   logic         window_ready;
   logic         window_buf;
   logic [11:0]  window_shift_u;
@@ -233,6 +234,7 @@ module ofe_top (
   ofe_axi u_axi (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .pass_start      (pass_start),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
@@ -248,6 +250,7 @@ module ofe_top (
     .fetch_y         (fetch_y),
     .fetch_buf       (fetch_buf),
     .fin_released    (fin_released),
+    .warp_busy       (warp_busy),
     .fetch_idle      (fetch_idle),
     .window_ready    (window_ready),
     .window_buf      (window_buf),
@@ -398,7 +401,6 @@ module ofe_top (
   logic         ld_first;
   logic [127:0] ld_coef;
   logic [31:0]  ld_flow;
-  logic         warp_busy;
 
   ofe_warp u_warp (
     .clk            (clk),
@@ -708,6 +710,6 @@ module ofe_top (
 
   // inputs with no use here: IDs are always 0, HBURST and HPROT are ignored
   logic unused_inputs;
-  assign unused_inputs = ^{m_axi_bid, m_axi_rid, ahb_hburst, ahb_hprot, scan_in[20:16], warp_busy};
+  assign unused_inputs = ^{m_axi_bid, m_axi_rid, ahb_hburst, ahb_hprot, scan_in[20:16]};
 
 endmodule

@@ -70,10 +70,10 @@ module ofe_warp (
   logic [5:0]           row_limit;
   logic signed [18:0]   sample_x_base;
   logic signed [18:0]   sample_y_base;
-  logic [16:0]          image_x_base;
-  logic [16:0]          image_y_base;
-  logic [16:0]          image_x_max;
-  logic [16:0]          image_y_max;
+  logic signed [18:0]   outside_x_low;
+  logic signed [18:0]   outside_x_high;
+  logic signed [18:0]   outside_y_low;
+  logic signed [18:0]   outside_y_high;
   logic [11:0]          alpha_block;
   logic [7:0]           epsilon_block;
   logic [25:0]          eps_term;
@@ -90,24 +90,39 @@ module ofe_warp (
     end
   endfunction
 
+  // A sample lies in the image when sample_x - sample_x_base + block_x * 32 lies in
+  // [0, (img_width - 1) * 32], so the image check compares sample_x itself with bounds
+  // that hold for the whole block.
+  logic signed [18:0]   x_base_next;
+  logic signed [18:0]   y_base_next;
+  logic signed [18:0]   x_image_next;
+  logic signed [18:0]   y_image_next;
+
+  assign x_base_next = (19'sd16 - 19'(signed'(shift_u))) <<< 5;
+  assign y_base_next = (19'sd16 - 19'(signed'(shift_v))) <<< 5;
+  assign x_image_next = x_base_next - $signed({2'b00, block_x, 5'd0});
+  assign y_image_next = y_base_next - $signed({2'b00, block_y, 5'd0});
+
   always_ff @(posedge warp_clk) begin
     if (start) begin
-      column_limit  <= block_limit(img_width, block_x);
-      row_limit     <= block_limit(img_height, block_y);
-      sample_x_base <= (19'sd16 - 19'(signed'(shift_u))) <<< 5;
-      sample_y_base <= (19'sd16 - 19'(signed'(shift_v))) <<< 5;
-      image_x_base  <= {block_x, 5'd0};
-      image_y_base  <= {block_y, 5'd0};
-      image_x_max   <= {img_width - 12'd1, 5'd0};
-      image_y_max   <= {img_height - 12'd1, 5'd0};
-      alpha_block   <= alpha;
-      epsilon_block <= epsilon;
-      eps_term      <= {16'(epsilon) * 16'(epsilon), 10'd0};
+      column_limit   <= block_limit(img_width, block_x);
+      row_limit      <= block_limit(img_height, block_y);
+      sample_x_base  <= x_base_next;
+      sample_y_base  <= y_base_next;
+      outside_x_low  <= x_image_next;
+      outside_y_low  <= y_image_next;
+      outside_x_high <= x_image_next + $signed({2'b00, img_width - 12'd1, 5'd0});
+      outside_y_high <= y_image_next + $signed({2'b00, img_height - 12'd1, 5'd0});
+      alpha_block    <= alpha;
+      epsilon_block  <= epsilon;
+      eps_term       <= {16'(epsilon) * 16'(epsilon), 10'd0};
     end
   end
 
   // control
   logic signed [11:0]   position;
+  logic [11:0]          tail_index;
+  logic [11:0]          ahead_index;
   logic                 active;
   logic                 shift;
   logic                 consume;
@@ -117,21 +132,29 @@ module ofe_warp (
 
   assign active = busy && position != 12'sd1024;
 
+  // The line buffer tail and the sample position tap keep their own pixel counters, 33
+  // and 9 pixels ahead of position, so that no adder sits in front of them.
   always_ff @(posedge warp_clk) begin
     if (!rst_n) begin
-      busy     <= 1'b0;
-      position <= 12'sd1024;
-      warm     <= '0;
+      busy        <= 1'b0;
+      position    <= 12'sd1024;
+      tail_index  <= 12'd1057;
+      ahead_index <= 12'(1024 + ADDRESS_TAP - CENTRE);
+      warm        <= '0;
     end else if (start) begin
-      busy     <= 1'b1;
-      position <= -12'sd33;
-      warm     <= '0;
+      busy        <= 1'b1;
+      position    <= -12'sd33;
+      tail_index  <= 12'd0;
+      ahead_index <= 12'(ADDRESS_TAP - CENTRE - 33);
+      warm        <= '0;
     end else begin
       if (done_next) begin
         busy <= 1'b0;
       end
       if (shift) begin
-        position <= position + 12'sd1;
+        position    <= position + 12'sd1;
+        tail_index  <= tail_index + 12'd1;
+        ahead_index <= ahead_index + 12'd1;
       end
       if (busy && warm != 2'd2) begin
         warm <= warm + 2'd1;
@@ -206,7 +229,6 @@ module ofe_warp (
   end
 
   // line buffer tail
-  logic [11:0]          tail_index;
   logic                 tail_block;
   logic                 tail_inside;
   logic                 tail_ready;
@@ -214,7 +236,6 @@ module ofe_warp (
   logic [127:0]         head_flow_word;
   logic [31:0]          head_ref_word;
 
-  assign tail_index = 12'(position + 12'sd33);
   assign tail_block = tail_index < 12'd1024;
   assign tail_inside = tail_block && {1'b0, tail_index[4:0]} < column_limit
                        && {1'b0, tail_index[9:5]} < row_limit;
@@ -238,33 +259,31 @@ module ofe_warp (
   end
 
   // sample position, first stage
-  logic [11:0]          ahead_index;
+  // The tap register holds the flow of the pixel at ADDRESS_TAP plus the sample base. It
+  // is loaded from the entry behind the tap on every shift, and the first shift comes at
+  // least two cycles after start, when the base is already loaded.
   logic                 ahead_block;
   logic                 ahead_inside;
-  logic signed [18:0]   ahead_u;
-  logic signed [18:0]   ahead_v;
+  logic signed [18:0]   ahead_x;
+  logic signed [18:0]   ahead_y;
   logic signed [18:0]   sample_x_next;
   logic signed [18:0]   sample_y_next;
-  logic signed [18:0]   image_x_next;
-  logic signed [18:0]   image_y_next;
-  logic                 outside_next;
 
-  assign ahead_index = 12'(position + 12'(ADDRESS_TAP - CENTRE));
   assign ahead_block = !ahead_index[11] && !ahead_index[10];
   assign ahead_inside = ahead_block && {1'b0, ahead_index[4:0]} < column_limit
                         && {1'b0, ahead_index[9:5]} < row_limit;
-  assign ahead_u = 19'(signed'(line[ADDRESS_TAP][15:0]));
-  assign ahead_v = 19'(signed'(line[ADDRESS_TAP][31:16]));
-  assign sample_x_next = $signed({9'd0, ahead_index[4:0], 5'd0}) + ahead_u + sample_x_base;
-  assign sample_y_next = $signed({9'd0, ahead_index[9:5], 5'd0}) + ahead_v + sample_y_base;
-  assign image_x_next = $signed({9'd0, ahead_index[4:0], 5'd0}) + ahead_u + $signed({2'b00, image_x_base});
-  assign image_y_next = $signed({9'd0, ahead_index[9:5], 5'd0}) + ahead_v + $signed({2'b00, image_y_base});
-  assign outside_next = image_x_next < 19'sd0 || image_x_next > $signed({2'b00, image_x_max})
-                        || image_y_next < 19'sd0 || image_y_next > $signed({2'b00, image_y_max});
+  assign sample_x_next = ahead_x + $signed({9'd0, ahead_index[4:0], 5'd0});
+  assign sample_y_next = ahead_y + $signed({9'd0, ahead_index[9:5], 5'd0});
+
+  always_ff @(posedge warp_clk) begin
+    if (shift) begin
+      ahead_x <= 19'(signed'(line[ADDRESS_TAP + 1][15:0])) + sample_x_base;
+      ahead_y <= 19'(signed'(line[ADDRESS_TAP + 1][31:16])) + sample_y_base;
+    end
+  end
 
   logic signed [18:0]   sample_x;
   logic signed [18:0]   sample_y;
-  logic                 sample_outside;
   logic                 sample_inside;
 
   always_ff @(posedge warp_clk) begin
@@ -279,13 +298,13 @@ module ofe_warp (
 
   always_ff @(posedge warp_clk) begin
     if (shift) begin
-      sample_x       <= sample_x_next;
-      sample_y       <= sample_y_next;
-      sample_outside <= outside_next;
+      sample_x <= sample_x_next;
+      sample_y <= sample_y_next;
     end
   end
 
   // sample position, window clamp and word addresses
+  logic                 sample_outside;
   logic                 clamped;
   logic [10:0]          clamped_x;
   logic [10:0]          clamped_y;
@@ -305,6 +324,8 @@ module ofe_warp (
     end
   endfunction
 
+  assign sample_outside = sample_x < outside_x_low || sample_x > outside_x_high
+                          || sample_y < outside_y_low || sample_y > outside_y_high;
   assign clamped = sample_x < 19'sd64 || sample_x > 19'sd1951 || sample_y < 19'sd64 || sample_y > 19'sd1951;
   assign clamped_x = window_clamp(sample_x);
   assign clamped_y = window_clamp(sample_y);

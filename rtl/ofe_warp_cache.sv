@@ -4,7 +4,7 @@
 // the next LOOKAHEAD pixels' word addresses. The fetch pointer walks that queue ahead of
 // the consumer, resolving up to two pixels a cycle against the tags and reading at most
 // one missing word a cycle, so words are in the cache before their pixel is consumed.
-// Each line keeps the index of the last resolved pixel that uses it, and a line is only
+// Each line keeps the index of the last examined pixel that uses it, and a line is only
 // replaced once the consumer has passed that pixel.
 module ofe_warp_cache #(
   parameter int LINES = 8,
@@ -205,14 +205,29 @@ module ofe_warp_cache #(
   assign tgt_addr = miss_addr;
 
   // resolution of the examined pixels
-  logic [7:0]                     covered;
+  // A pixel resolves when each of its words hits or is the word read now. Since the read
+  // takes the first missing word, that is the case when every missing word up to the
+  // pixel's last is the same word, which we check pairwise to keep the first-miss search
+  // off this path.
+  logic                           miss_first;
+  logic                           same_first;
+  logic                           same_both;
   logic                           resolve_first;
   logic                           resolve_second;
   slot_t                          word_slot [8];
 
   always_comb begin
+    same_first = 1'b1;
+    same_both = 1'b1;
     for (int word = 0; word < 8; word++) begin
-      covered[word] = !word_need[word] || word_hit[word] || (allocate && |(first_miss & same_word[word]));
+      for (int other = word + 1; other < 8; other++) begin
+        if (word_miss[word] && word_miss[other] && !same_word[word][other]) begin
+          same_both = 1'b0;
+          if (other < 4) begin
+            same_first = 1'b0;
+          end
+        end
+      end
       word_slot[word] = victim;
       for (int line = 0; line < LINES; line++) begin
         if (hit_line[word][line]) begin
@@ -222,25 +237,29 @@ module ofe_warp_cache #(
     end
   end
 
-  assign resolve_first = present[0] && &covered[3:0];
-  assign resolve_second = resolve_first && present[1] && &covered[7:4];
+  assign miss_first = |word_miss[3:0];
+  assign resolve_first = present[0] && (!miss_first || (allocate && same_first));
+  assign resolve_second = resolve_first && present[1] && (!any_miss || (allocate && same_both));
 
   // line state
-  logic [9:0]                     new_stamp;
-  logic [LINES-1:0]               stamp_update;
-
+  // A line that an examined pixel uses takes that pixel's index as its stamp whether or
+  // not the pixel resolves now, which keeps the resolution off the stamp path. The stamp
+  // never falls below the index of a resolved pixel, since the examined pixels come after
+  // all of them.
   logic [9:0]                     stamp_base;
   logic [9:0]                     stamp_next;
+  logic                           allocate_second;
+  logic [LINES-1:0]               stamp_update;
+  logic [LINES-1:0]               stamp_second;
 
   assign stamp_base = 10'(position + 12'(fetch_pointer));
   assign stamp_next = stamp_base + 10'd1;
-  assign new_stamp = resolve_second ? stamp_next : stamp_base;
+  assign allocate_second = allocate && !miss_first;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      stamp_update[line] = (resolve_first && used_first[line])
-                           || (resolve_second && used_second[line])
-                           || (allocate && victim == slot_t'(line));
+      stamp_update[line] = used_first[line] || used_second[line] || (allocate && victim == slot_t'(line));
+      stamp_second[line] = used_second[line] || (allocate_second && victim == slot_t'(line));
     end
   end
 
@@ -290,12 +309,16 @@ module ofe_warp_cache #(
     end
     for (int line = 0; line < LINES; line++) begin
       if (stamp_update[line]) begin
-        line_stamp[line] <= new_stamp;
+        line_stamp[line] <= stamp_second[line] ? stamp_next : stamp_base;
       end
     end
   end
 
   // queue and examined pixels
+  logic [POINTER_WIDTH-1:0]       pointer_shifted;
+
+  assign pointer_shifted = fetch_pointer - POINTER_WIDTH'(shift);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pointer   <= '0;
@@ -308,8 +331,13 @@ module ofe_warp_cache #(
       examine_present <= 2'b11;
       examine_data    <= '0;
     end else begin
-      fetch_pointer <= fetch_pointer + POINTER_WIDTH'(resolve_first) + POINTER_WIDTH'(resolve_second)
-                       - POINTER_WIDTH'(shift);
+      if (resolve_second) begin
+        fetch_pointer <= pointer_shifted + POINTER_WIDTH'(2);
+      end else if (resolve_first) begin
+        fetch_pointer <= pointer_shifted + POINTER_WIDTH'(1);
+      end else begin
+        fetch_pointer <= pointer_shifted;
+      end
       if (shift) begin
         queue_data <= {in_data, queue_data[LOOKAHEAD-1:1]};
       end
@@ -355,11 +383,14 @@ module ofe_warp_cache #(
       queue_fy[LOOKAHEAD-1]      <= in_fy;
       queue_addr[LOOKAHEAD-1]    <= in_addr;
     end
+    // The examined pixels' lines are written whether or not they resolve. A pixel is
+    // examined until it resolves, so the last write is the one it keeps, and no resolved
+    // pixel is written again.
     for (int entry = 0; entry < LOOKAHEAD; entry++) begin
-      if (resolve_first && int'(fetch_pointer) - int'(shift) == entry) begin
+      if (int'(fetch_pointer) - int'(shift) == entry) begin
         queue_slot[entry] <= {word_slot[3], word_slot[2], word_slot[1], word_slot[0]};
       end
-      if (resolve_second && int'(fetch_pointer) + 1 - int'(shift) == entry) begin
+      if (int'(fetch_pointer) + 1 - int'(shift) == entry) begin
         queue_slot[entry] <= {word_slot[7], word_slot[6], word_slot[5], word_slot[4]};
       end
     end

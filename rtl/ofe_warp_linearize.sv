@@ -3,8 +3,9 @@
 // Takes one pixel a cycle with its 2x2 target patch, its reference and flow and those of
 // its four neighbours, and returns the pixel's coefficient word 30 cycles later. The
 // pipeline has no back-pressure, so a gap at the input is a gap at the output. Data
-// registers carry no reset; only the valid bits do, and every target-derived value is
-// forced to 0 for a pixel without a data term, so nothing unknown reaches the word.
+// registers carry no reset, except the two that keep the last east weight, and every
+// target-derived value is forced to 0 for a pixel without a data term, so nothing
+// unknown reaches the word.
 // Products are kept at full width and only the bits that the numerics keep are read.
 // The rest are bits dropped by floor shifts or sign bits beyond the value range.
 /* verilator lint_off UNUSEDSIGNAL */
@@ -87,6 +88,17 @@ module ofe_warp_linearize (
       end
     end
     return index;
+  endfunction
+
+  // Products with a factor of five or six bits are written as sums of shifted terms, which
+  // map to one carry-save tree and one carry-propagate adder.
+  function automatic logic [18:0] scaled(input logic [18:0] value, input logic [5:0] factor);
+    logic [18:0] sum;
+    sum = '0;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      sum = sum + ((value << bit_index) & {19{factor[bit_index]}});
+    end
+    return sum;
   endfunction
 
   logic [30:1] valid;
@@ -177,9 +189,9 @@ module ofe_warp_linearize (
   logic signed [14:0]      ix_c;
   logic [3:0][8:0]         smooth_c;
 
-  assign top_c = $signed({2'b00, s2_t00, 5'd0}) + 15'(s2_dtop) * $signed(15'(s2_fx));
-  assign bot_c = $signed({2'b00, s2_t10, 5'd0}) + 15'(s2_dbot) * $signed(15'(s2_fx));
-  assign ix_c = (15'(s2_dtop) <<< 5) + 15'(s2_dcross) * $signed(15'(s2_fy));
+  assign top_c = $signed({2'b00, s2_t00, 5'd0}) + $signed(15'(scaled(19'(s2_dtop), {1'b0, s2_fx})));
+  assign bot_c = $signed({2'b00, s2_t10, 5'd0}) + $signed(15'(scaled(19'(s2_dbot), {1'b0, s2_fx})));
+  assign ix_c = (15'(s2_dtop) <<< 5) + $signed(15'(scaled(19'(s2_dcross), {1'b0, s2_fy})));
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -199,22 +211,62 @@ module ofe_warp_linearize (
     s3_smooth <= smooth_c;
   end
 
-  // stage 4: Iy
-  logic [13:0]             s4_top;
-  logic signed [14:0]      s4_iy;
+  // stage 4: Iy, vertical interpolation in carry-save form
+  // Iw is taken as top * (32 - fy) + bot * fy. Its eleven shifted terms go through five
+  // carry-save levels here, and stage 5 adds the last two rows.
+  function automatic logic [1:0][18:0] add_three(input logic [18:0] first, input logic [18:0] second,
+                                                 input logic [18:0] third);
+    return {19'(((first & second) | (first & third) | (second & third)) << 1), first ^ second ^ third};
+  endfunction
+
+  logic [4:0]              s3_fy;
+  logic [5:0]              s3_fy_rest;
+  logic [10:0][18:0]       iw_terms;
+  logic [7:0][18:0]        iw_level1;
+  logic [5:0][18:0]        iw_level2;
+  logic [3:0][18:0]        iw_level3;
+  logic [2:0][18:0]        iw_level4;
+  logic [1:0][18:0]        iw_level5;
 
   always_ff @(posedge clk) begin
-    s4_top <= s3_top;
-    s4_iy  <= $signed(15'(s3_bot)) - $signed(15'(s3_top));
+    s3_fy      <= s2_fy;
+    s3_fy_rest <= 6'd32 - 6'(s2_fy);
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      iw_terms[bit_index] = (19'(s3_top) << bit_index) & {19{s3_fy_rest[bit_index]}};
+    end
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      iw_terms[6 + bit_index] = (19'(s3_bot) << bit_index) & {19{s3_fy[bit_index]}};
+    end
+  end
+
+  assign iw_level1[1:0] = add_three(iw_terms[0], iw_terms[1], iw_terms[2]);
+  assign iw_level1[3:2] = add_three(iw_terms[3], iw_terms[4], iw_terms[5]);
+  assign iw_level1[5:4] = add_three(iw_terms[6], iw_terms[7], iw_terms[8]);
+  assign iw_level1[7:6] = iw_terms[10:9];
+  assign iw_level2[1:0] = add_three(iw_level1[0], iw_level1[1], iw_level1[2]);
+  assign iw_level2[3:2] = add_three(iw_level1[3], iw_level1[4], iw_level1[5]);
+  assign iw_level2[5:4] = iw_level1[7:6];
+  assign iw_level3[1:0] = add_three(iw_level2[0], iw_level2[1], iw_level2[2]);
+  assign iw_level3[3:2] = add_three(iw_level2[3], iw_level2[4], iw_level2[5]);
+  assign iw_level4[1:0] = add_three(iw_level3[0], iw_level3[1], iw_level3[2]);
+  assign iw_level4[2] = iw_level3[3];
+  assign iw_level5 = add_three(iw_level4[0], iw_level4[1], iw_level4[2]);
+
+  logic signed [14:0]      s4_iy;
+  logic [1:0][18:0]        s4_iw_rows;
+
+  always_ff @(posedge clk) begin
+    s4_iy      <= $signed(15'(s3_bot)) - $signed(15'(s3_top));
+    s4_iw_rows <= iw_level5;
   end
 
   // stage 5: vertical interpolation
-  logic [4:0]              s4_fy;
-  logic signed [19:0]      iw_c;
+  logic [18:0]             iw_c;
 
-  ofe_warp_delay #(.WIDTH(5), .DEPTH(2)) u_delay_fy (.clk(clk), .in_data(s2_fy), .out_data(s4_fy));
-
-  assign iw_c = $signed({1'b0, s4_top, 5'd0}) + 20'(s4_iy) * $signed(20'(s4_fy));
+  assign iw_c = s4_iw_rows[0] + s4_iw_rows[1];
 
   logic [18:0]             s5_iw;
   logic signed [13:0]      s5_iy;
@@ -247,53 +299,63 @@ module ofe_warp_linearize (
   end
 
   // stages 4 to 6: edge weights
+  // The west edge of a pixel is the east edge of the pixel before, which entered the
+  // pipeline earlier, so its weight is kept rather than computed again. Where the west
+  // edge is closed, the east edge before it is closed too and its weight is 0.
   logic signed [22:0]      p_weight [4];
   logic [3:0]              s6_open;
   logic [3:0][11:0]        weight_c;
+  logic [11:0]             s6_west;
 
   for (genvar k = 0; k < 4; k++) begin : g_weights
-    ofe_warp_mult #(.A_WIDTH(13), .B_WIDTH(10)) u_mult_weight (
-      .clk     (clk),
-      .a       ($signed({1'b0, alpha})),
-      .b       ($signed({1'b0, s3_smooth[k]})),
-      .product (p_weight[k])
-    );
+    if (k != 1) begin : g_mult
+      ofe_warp_mult #(.A_WIDTH(13), .B_WIDTH(10)) u_mult_weight (
+        .clk     (clk),
+        .a       ($signed({1'b0, alpha})),
+        .b       ($signed({1'b0, s3_smooth[k]})),
+        .product (p_weight[k])
+      );
+    end else begin : g_none
+      assign p_weight[k] = '0;
+    end
   end
 
   ofe_warp_delay #(.WIDTH(4), .DEPTH(5)) u_delay_open (.clk(clk), .in_data(s1_open), .out_data(s6_open));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_west <= '0;
+    end else if (valid[6]) begin
+      s6_west <= weight_c[0];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       weight_c[k] = s6_open[k] ? p_weight[k][19:8] : '0;
     end
+    weight_c[1] = s6_west;
   end
 
-  logic [13:0]             s7_sum_weight;
   logic [3:0][11:0]        s7_weight;
+  logic [13:0]             s8_sum_weight;
 
   always_ff @(posedge clk) begin
-    s7_sum_weight <= 14'(weight_c[0]) + 14'(weight_c[1]) + 14'(weight_c[2]) + 14'(weight_c[3]);
-    s7_weight     <= weight_c;
+    s7_weight <= weight_c;
   end
 
-  // stages 7 to 9: gradient and flow products
+  always_ff @(posedge clk) begin
+    s8_sum_weight <= 14'(s7_weight[0]) + 14'(s7_weight[1]) + 14'(s7_weight[2]) + 14'(s7_weight[3]);
+  end
+
+  // stages 7 to 9: It * It and the flow products
   logic signed [27:0]      p_tt;
-  logic signed [27:0]      p_xx;
-  logic signed [27:0]      p_yy;
-  logic signed [27:0]      p_xy;
-  logic signed [27:0]      p_xt;
-  logic signed [27:0]      p_yt;
   logic [3:0][29:0]        p_fu;
   logic [3:0][29:0]        p_fv;
   logic [3:0][16:0]        s6_du;
   logic [3:0][16:0]        s6_dv;
 
   ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_tt (.clk(clk), .a(s6_it), .b(s6_it), .product(p_tt));
-  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_xx (.clk(clk), .a(s6_ix), .b(s6_ix), .product(p_xx));
-  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_yy (.clk(clk), .a(s6_iy), .b(s6_iy), .product(p_yy));
-  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_xy (.clk(clk), .a(s6_ix), .b(s6_iy), .product(p_xy));
-  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_xt (.clk(clk), .a(s6_ix), .b(s6_it), .product(p_xt));
-  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_yt (.clk(clk), .a(s6_iy), .b(s6_it), .product(p_yt));
 
   ofe_warp_delay #(.WIDTH(68), .DEPTH(4)) u_delay_du (.clk(clk), .in_data(s2_du), .out_data(s6_du));
   ofe_warp_delay #(.WIDTH(68), .DEPTH(4)) u_delay_dv (.clk(clk), .in_data(s2_dv), .out_data(s6_dv));
@@ -320,39 +382,54 @@ module ofe_warp_linearize (
     assign p_fv[k] = product_v;
   end
 
-  // stage 10: Charbonnier argument, scaled products, flow sums in pairs
+  // stage 10: Charbonnier argument, low halves of the flow sums
+  // Each flow sum takes its four products through two carry-save levels and adds the low
+  // halves here, and the high halves with the carry in stage 11. The four bits that the
+  // sum drops are not kept.
+  function automatic logic [1:0][31:0] compress(input logic [3:0][31:0] rows);
+    logic [31:0] sum;
+    logic [31:0] carry;
+    sum = rows[0] ^ rows[1] ^ rows[2];
+    carry = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    return {((sum & carry) | (sum & rows[3]) | (carry & rows[3])) << 1, sum ^ carry ^ rows[3]};
+  endfunction
+
+  logic [1:0][31:0]        fu_rows;
+  logic [1:0][31:0]        fv_rows;
+  logic [16:0]             fu_low_c;
+  logic [16:0]             fv_low_c;
+
+  assign fu_rows = compress({32'($signed(p_fu[3])), 32'($signed(p_fu[2])), 32'($signed(p_fu[1])), 32'($signed(p_fu[0]))});
+  assign fv_rows = compress({32'($signed(p_fv[3])), 32'($signed(p_fv[2])), 32'($signed(p_fv[1])), 32'($signed(p_fv[0]))});
+  assign fu_low_c = 17'(fu_rows[0][15:0]) + 17'(fu_rows[1][15:0]);
+  assign fv_low_c = 17'(fv_rows[0][15:0]) + 17'(fv_rows[1][15:0]);
+
   logic [26:0]             s10_s;
-  logic [17:0]             s10_qxx;
-  logic [17:0]             s10_qyy;
-  logic signed [19:0]      s10_qxy;
-  logic signed [19:0]      s10_qxt;
-  logic signed [19:0]      s10_qyt;
-  logic signed [30:0]      s10_fu_low;
-  logic signed [30:0]      s10_fu_high;
-  logic signed [30:0]      s10_fv_low;
-  logic signed [30:0]      s10_fv_high;
+  logic [11:0]             s10_fu_low;
+  logic                    s10_fu_carry;
+  logic [1:0][15:0]        s10_fu_high;
+  logic [11:0]             s10_fv_low;
+  logic                    s10_fv_carry;
+  logic [1:0][15:0]        s10_fv_high;
 
   always_ff @(posedge clk) begin
     s10_s       <= p_tt[26:0] + 27'(eps_term);
-    s10_qxx     <= p_xx[25:8];
-    s10_qyy     <= p_yy[25:8];
-    s10_qxy     <= p_xy[27:8];
-    s10_qxt     <= p_xt[27:8];
-    s10_qyt     <= p_yt[27:8];
-    s10_fu_low  <= 31'($signed(p_fu[0])) + 31'($signed(p_fu[1]));
-    s10_fu_high <= 31'($signed(p_fu[2])) + 31'($signed(p_fu[3]));
-    s10_fv_low  <= 31'($signed(p_fv[0])) + 31'($signed(p_fv[1]));
-    s10_fv_high <= 31'($signed(p_fv[2])) + 31'($signed(p_fv[3]));
+    s10_fu_low   <= fu_low_c[15:4];
+    s10_fu_carry <= fu_low_c[16];
+    s10_fu_high  <= {fu_rows[1][31:16], fu_rows[0][31:16]};
+    s10_fv_low   <= fv_low_c[15:4];
+    s10_fv_carry <= fv_low_c[16];
+    s10_fv_high  <= {fv_rows[1][31:16], fv_rows[0][31:16]};
   end
 
   // stage 11: flow sums, normalize s
-  logic signed [31:0]      fu_c;
-  logic signed [31:0]      fv_c;
+  logic [15:0]             fu_high_c;
+  logic [15:0]             fv_high_c;
   logic [5:0]              s_msb;
   logic [26:0]             s_normal;
 
-  assign fu_c = 32'(s10_fu_low) + 32'(s10_fu_high);
-  assign fv_c = 32'(s10_fv_low) + 32'(s10_fv_high);
+  assign fu_high_c = s10_fu_high[0] + s10_fu_high[1] + 16'(s10_fu_carry);
+  assign fv_high_c = s10_fv_high[0] + s10_fv_high[1] + 16'(s10_fv_carry);
   assign s_msb = msb_index(33'(s10_s));
   assign s_normal = s10_s << (6'd26 - s_msb);
 
@@ -363,8 +440,8 @@ module ofe_warp_linearize (
   logic [3:0]              s11_shift;
 
   always_ff @(posedge clk) begin
-    s11_fu     <= fu_c[31:4];
-    s11_fv     <= fv_c[31:4];
+    s11_fu     <= {fu_high_c, s10_fu_low};
+    s11_fv     <= {fv_high_c, s10_fv_low};
     s11_parity <= s_msb[0];
     s11_index  <= s_normal[25:19];
     s11_shift  <= 4'(s_msb[5:1] - 5'd1);
@@ -405,23 +482,48 @@ module ofe_warp_linearize (
     end
   end
 
-  // stages 17 to 19: weighted data products
-  logic signed [13:0]      wd_signed;
+  // stages 13 to 15: gradient products
+  // They are only needed with wd, so we delay the three gradients rather than the five
+  // wider products.
+  logic signed [13:0]      s12_ix;
+  logic signed [13:0]      s12_iy;
+  logic signed [13:0]      s12_it;
+  logic signed [27:0]      p_xx;
+  logic signed [27:0]      p_yy;
+  logic signed [27:0]      p_xy;
+  logic signed [27:0]      p_xt;
+  logic signed [27:0]      p_yt;
+
+  ofe_warp_delay #(.WIDTH(42), .DEPTH(6)) u_delay_gradient (
+    .clk(clk), .in_data({s6_ix, s6_iy, s6_it}), .out_data({s12_ix, s12_iy, s12_it}));
+
+  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_xx (.clk(clk), .a(s12_ix), .b(s12_ix), .product(p_xx));
+  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_yy (.clk(clk), .a(s12_iy), .b(s12_iy), .product(p_yy));
+  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_xy (.clk(clk), .a(s12_ix), .b(s12_iy), .product(p_xy));
+  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_xt (.clk(clk), .a(s12_ix), .b(s12_it), .product(p_xt));
+  ofe_warp_mult #(.A_WIDTH(14), .B_WIDTH(14)) u_mult_yt (.clk(clk), .a(s12_iy), .b(s12_it), .product(p_yt));
+
   logic [17:0]             s16_qxx;
   logic [17:0]             s16_qyy;
   logic signed [19:0]      s16_qxy;
   logic signed [19:0]      s16_qxt;
   logic signed [19:0]      s16_qyt;
+
+  always_ff @(posedge clk) begin
+    s16_qxx <= p_xx[25:8];
+    s16_qyy <= p_yy[25:8];
+    s16_qxy <= p_xy[27:8];
+    s16_qxt <= p_xt[27:8];
+    s16_qyt <= p_yt[27:8];
+  end
+
+  // stages 17 to 19: weighted data products
+  logic signed [13:0]      wd_signed;
   logic signed [33:0]      p_axx;
   logic signed [33:0]      p_ayy;
   logic signed [33:0]      p_axy;
   logic signed [33:0]      p_bxt;
   logic signed [33:0]      p_byt;
-
-  ofe_warp_delay #(.WIDTH(96), .DEPTH(6)) u_delay_q (
-    .clk(clk),
-    .in_data({s10_qxx, s10_qyy, s10_qxy, s10_qxt, s10_qyt}),
-    .out_data({s16_qxx, s16_qyy, s16_qxy, s16_qxt, s16_qyt}));
 
   assign wd_signed = $signed({1'b0, s16_wd});
 
@@ -446,8 +548,8 @@ module ofe_warp_linearize (
   logic signed [19:0]      bxt_c;
   logic signed [19:0]      byt_c;
 
-  ofe_warp_delay #(.WIDTH(14), .DEPTH(12)) u_delay_sum (
-    .clk(clk), .in_data(s7_sum_weight), .out_data(s19_sum_weight));
+  ofe_warp_delay #(.WIDTH(14), .DEPTH(11)) u_delay_sum (
+    .clk(clk), .in_data(s8_sum_weight), .out_data(s19_sum_weight));
   ofe_warp_delay #(.WIDTH(56), .DEPTH(8)) u_delay_flow (
     .clk(clk), .in_data({s11_fu, s11_fv}), .out_data({s19_fu, s19_fv}));
 
@@ -501,7 +603,7 @@ module ofe_warp_linearize (
 
   always_ff @(posedge clk) begin
     s24_det      <= det_c[32:0];
-    s24_positive <= det_c > 38'sd0;
+    s24_positive <= p_uuvv > p_uvuv;
   end
 
   // stage 25: normalize the determinant
@@ -550,6 +652,7 @@ module ofe_warp_linearize (
   logic [15:0]             s29_bu;
   logic [15:0]             s29_bv;
   logic [3:0][11:0]        s29_weight;
+  logic [11:0]             s29_west;
   logic [15:0]             muu_c;
   logic [15:0]             mvv_c;
   logic [15:0]             muv_c;
@@ -559,8 +662,20 @@ module ofe_warp_linearize (
     .clk(clk), .in_data(s24_positive), .out_data(s29_positive));
   ofe_warp_delay #(.WIDTH(32), .DEPTH(8)) u_delay_b (
     .clk(clk), .in_data({s21_bu, s21_bv}), .out_data({s29_bu, s29_bv}));
-  ofe_warp_delay #(.WIDTH(48), .DEPTH(22)) u_delay_weight (
-    .clk(clk), .in_data(s7_weight), .out_data(s29_weight));
+  ofe_warp_delay #(.WIDTH(36), .DEPTH(22)) u_delay_weight (
+    .clk(clk),
+    .in_data({s7_weight[3], s7_weight[2], s7_weight[0]}),
+    .out_data({s29_weight[3], s29_weight[2], s29_weight[0]}));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s29_west <= '0;
+    end else if (valid[29]) begin
+      s29_west <= s29_weight[0];
+    end
+  end
+
+  assign s29_weight[1] = s29_west;
 
   assign muu_c = s29_positive ? sat16(p_muu >>> s29_shift) : '0;
   assign mvv_c = s29_positive ? sat16(p_mvv >>> s29_shift) : '0;

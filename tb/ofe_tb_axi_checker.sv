@@ -140,7 +140,7 @@ module ofe_tb_axi_checker (
       if (rvalid && rready && rlast) reads_outstanding--;
       if (awvalid && awready) writes_outstanding++;
       if (bvalid && bready) writes_outstanding--;
-      if (reads_outstanding > 16) fail("more than 16 read bursts outstanding");
+      if (reads_outstanding > 32) fail("more than 32 read bursts outstanding");
       if (writes_outstanding > 16) fail("more than 16 write bursts outstanding");
     end
   end

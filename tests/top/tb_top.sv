@@ -561,6 +561,12 @@ module tb_top;
       $display("ERROR: %0d write beats, expected %0d", write_index, expect_writes.size());
       errors++;
     end
+    // every block's flow-in is complete before its warp starts, and the warp unit's reads
+    // of it are never refused
+    if (stall_cycles != 0) begin
+      $display("ERROR: the stand-in warp unit waited %0d cycles for flow in", stall_cycles);
+      errors++;
+    end
     if (blocks_checked != ((W + 31) / 32) * ((H + 31) / 32)) begin
       $display("ERROR: %0d blocks warped", blocks_checked);
       errors++;
