@@ -22,6 +22,7 @@ module ofe_regs
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
   output logic        irq,
+  output logic        hresetn_q,
 
   // start handshake and handover configuration
   output logic        start_req,
@@ -380,6 +381,12 @@ module ofe_regs
         end
       endcase
     end
+  end
+
+  // The fabric reset crosses into clk from this register, not from the pin, because the
+  // pin's AHB-Lite input budget would leave the crossing's bound no time at all.
+  always_ff @(posedge hclk) begin
+    hresetn_q <= hresetn;
   end
 
 endmodule

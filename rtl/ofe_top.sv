@@ -93,6 +93,7 @@ module ofe_top (
   logic [11:0] handover_img_stride;
   logic [13:0] handover_flow_stride;
   logic [3:0]  handover_sweeps;
+  logic        fabric_reset_n;
   logic [7:0]  handover_omega;
   logic [11:0] handover_alpha;
   logic [7:0]  handover_epsilon;
@@ -112,6 +113,7 @@ module ofe_top (
     .ahb_hrdata      (ahb_hrdata),
     .ahb_hresp       (ahb_hresp),
     .irq             (irq),
+    .hresetn_q       (fabric_reset_n),
     .start_req       (start_req),
     .start_ack       (start_ack),
     .cfg_width       (handover_width),
@@ -152,7 +154,7 @@ module ofe_top (
   ofe_regs_core u_regs_core (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .hresetn              (hresetn),
+    .hresetn              (fabric_reset_n),
     .start_req            (start_req),
     .start_ack            (start_ack),
     .handover_width       (handover_width),
