@@ -235,4 +235,73 @@ followed by all black ones.
      - 256
      - 256
 
-The requirement is at most 7,000 cycles a block.
+The requirement is at most 7,000 cycles a block. The tile measures 6,462 cycles at
+``LANES`` = 2 and 3,885 at ``LANES`` = 4 in its own unit test, and the top-level
+testbench's sustained workload measures a steady-state period of 6,584 cycles, 6,564 at a
+read latency of 300 cycles. ``LANES`` stays at 2, the count nearest the planned 26,000
+cells a tile, although both counts came out far above it.
+
+Size
+----
+
+The plan's estimates were 26,000 cells a tile and 17,000 to 24,000 for the top's own
+logic. The trial synthesis, mapped to ASAP7 at the slow corner with Booth multipliers,
+measured these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - note
+   * - ``ofe_tile``, ``LANES`` = 2
+     - 78,434
+     - 66,342 after the lane was retimed with narrower partial products
+   * - ``ofe_tile``, ``LANES`` = 4
+     - 143,242
+     -
+   * - ``ofe_top``, own logic
+     - 124,684
+     - of which the warp unit is about 80,000
+
+The multipliers set the size. A tile lane forms four 16 x 31-bit inverse products and
+eight 12 x 16-bit neighbour products a cycle, and the warp unit 34 products a pixel, each
+in a three-cycle pipeline. The top's count is over the 1.5 times its planned size that
+sign-off allows, so the warp unit's area is the next piece of RTL work.
+
+Floorplan and clocking
+----------------------
+
+The floorplan of both levels, the pin plan, the power grid and the clocking plan are
+derived in the implementation flow's document. In short, the die is a 1.6:1 rectangle with
+the four tiles in a 2x2 array around a 100 um vertical spine that holds the top's logic
+and its six SRAMs. Each tile faces the spine with all of its ports on one edge, so the
+left tiles are placed R0 and the right ones MY. AXI4 pins are on the south edge, and the
+AHB-Lite, interrupt and scan pins on the west edge.
+
+Related documents
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - document
+     - contents
+   * - Talkeetna-OFE interface
+     - ports, registers, AXI4 and AHB-Lite behaviour, resets, tile ports
+   * - Arithmetic of the warp unit and the solver
+     - every arithmetic step, bit-exact
+   * - Reference model
+     - the model, test cases and the number-format study
+   * - Solver tile microarchitecture
+     - banks, schedule, stagger, lane pipeline
+   * - Warp unit
+     - pipeline, row cache and its no-stall condition
+   * - Top-level units
+     - AXI4 master, scheduler, registers and handshakes, block rate
+   * - Talkeetna-OFE implementation flow
+     - flow, constraints, floorplans and derived sizes
+   * - Talkeetna-OFE verification plan
+     - testbench runs and what each covers
+   * - Design review
+     - findings and the tests that cover them

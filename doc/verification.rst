@@ -63,7 +63,7 @@ The protocol checker samples the master port on every ``clk`` edge. It requires:
    * - write data
      - every W burst has as many beats as its AW, ``WLAST`` on the last
    * - outstanding
-     - at most 16 read bursts and 16 write bursts
+     - at most 32 read bursts and 16 write bursts
    * - reset
      - every VALID, ``RREADY`` and ``BREADY`` low while ``rst_n`` is low, and ``RREADY``
        and ``BREADY`` high whenever it is high
@@ -119,9 +119,12 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
      - model result
      - R1, S1
    * - ``edges``
-     - ``edges`` (77 x 45), random bytes in every padding byte of the pixel beats, 30%
+     - ``edges`` (77 x 45), then ``clamp`` (100 x 70) and ``single`` (1 x 1) without a
+       reset between them, random bytes in every padding byte of the pixel beats, 30%
        back-pressure, read gaps
-     - model result, no read beyond the pixel beats, no write outside the pixels
+     - model results, no read beyond the pixel beats, no write outside the pixels. The
+       last block row and column are 13, 6 and 1 pixels deep, and in ``clamp`` three
+       more blocks of 6 rows follow the first one through the flow-out buffer.
      - R3, S1
    * - ``gradient``
      - ``grad_low`` (dv/dx = 0.25) and ``grad_high`` (dv/dx = 1.0)
@@ -136,9 +139,9 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
        second pass
      - ID and reset values, RW masks, base bits 3:0 read 0, RO and unmapped writes
        ignored, address bits other than 7:2 ignored, ERROR for sizes other than a word,
-       START while busy gets ERROR, configuration written during a pass changes nothing,
-       BUSY rises within eight ``hclk`` cycles and falls no earlier than DONE, irq for
-       each enable, W1C
+       START while busy gets ERROR, configuration written during a pass changes nothing
+       (``FLOW_OUT_BASE`` in the transfer right after START), BUSY rises within eight
+       ``hclk`` cycles and falls no earlier than DONE, irq for each enable, W1C
      - interface
    * - ``core_reset``
      - ``rst_n`` alone at a random point while reads and a write burst are outstanding,
@@ -173,6 +176,39 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
        clears AXI_ERROR
      - interface
 
+Mutants the bench does not kill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutation check leaves the changes below alive. Each either keeps every
+result that the interface fixes or needs stimulus that no case provides yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - change
+     - why no run fails
+   * - ``ofe_axi.sv``: bit 1 of the read-issue credit count stuck at 1
+     - Reads leave later than they could, never earlier. ``latency300`` measures 6,814
+       cycles a block instead of 6,564, still within the 7,000 required.
+   * - ``ofe_clock_gate.sv``: SE pin of the clock gate stuck at 1
+     - The gate is always open, which costs power only.
+   * - ``ofe_reset_sync.sv``: the scan bypass taken in functional mode
+     - The core leaves reset two ``clk`` cycles early. The interface fixes no cycle for
+       the first transfer after ``rst_n`` rises, and START is refused until
+       ``CORE_RESET`` clears, when the core is out of reset either way.
+   * - ``ofe_warp_cache.sv``: the victim pointer not cleared at a block start
+     - Equivalent. Every line is empty after the clear, so the stale pointer only
+       rotates the order in which lines are filled.
+   * - ``ofe_warp_cache.sv``: the victim search counting the victim itself
+     - Harmful only when every other line is held by a pixel of the lookahead, which
+       needs flow that jumps by many pixels from one pixel to the next. No case has such
+       flow; a case with random flow per pixel would show it.
+   * - ``ofe_regs.sv``: the handover ``FLOW_OUT_BASE`` loaded in every cycle but START's
+     - The core takes the handover two or three ``clk`` cycles after START is accepted.
+       A write in the next AHB transfer, which ``registers`` makes, lands two ``hclk``
+       cycles later, so no port can tell the two apart.
+
 The four-state run, in ``tests/xcheck``, flattens ``ofe_top`` to plain Verilog with yosys
 and simulates it in Icarus Verilog with the SRAM models and the kit's clock-gate cell.
 Both resets are applied together for 20 ``clk`` cycles with every clock gate idle, and no
@@ -199,7 +235,7 @@ last line other than Verilator's closing report is ``BENCH PASS``, and no ``BENC
 ``%Error`` or failed assertion was printed. The script ends with a count of passed and
 failed runs and exits non-zero on any failure. ``reset_min`` adds
 ``+verilator+rand+reset+2`` so that every register starts from a random value. The build
-takes about four minutes on two threads, and all twelve runs together take a few seconds.
+takes about six minutes on two threads, and the twelve runs together take about 12 s.
 
 ``tests/xcheck/run.sh`` writes the netlist and logs to ``build/bench/xcheck`` and prints
 ``XCHECK PASS`` or ``XCHECK FAIL``, exiting non-zero on failure. Given a netlist file as

@@ -15,6 +15,31 @@ sdc = ["flow/sdc/ofe_top.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/ofe_top.shift.sdc"]
 
+# core reset and scan pins in functional operation, budgeted as the AXI4 pins beside them
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.404]
+
+# scan shift: every other port at 30% of the 10 ns shift period, as the scan pins
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -37,3 +62,10 @@ lib = { slow = "build/ofe_tile/ofe_tile_SS.lib", fast = "build/ofe_tile/ofe_tile
 scheme = "reset"
 from = ["hresetn"]
 reason = "fabric reset, used directly in the hclk domain and synchronized into clk"
+
+# scan chains are stitched after placement; functional mode holds the test controls low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after placement"

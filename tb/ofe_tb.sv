@@ -11,14 +11,15 @@ module ofe_tb;
   localparam realtime HCLK_PERIOD = 2.5ns;
 
   // register offsets
-  localparam logic [31:0] ID_REG      = 32'h00;
-  localparam logic [31:0] CTRL        = 32'h04;
-  localparam logic [31:0] STATUS      = 32'h08;
-  localparam logic [31:0] IRQ_ENABLE  = 32'h0C;
-  localparam logic [31:0] IRQ_STATUS  = 32'h10;
-  localparam logic [31:0] IMG_SIZE    = 32'h14;
-  localparam logic [31:0] STALL_COUNT = 32'h38;
-  localparam logic [31:0] CLAMP_COUNT = 32'h3C;
+  localparam logic [31:0] ID_REG        = 32'h00;
+  localparam logic [31:0] CTRL          = 32'h04;
+  localparam logic [31:0] STATUS        = 32'h08;
+  localparam logic [31:0] IRQ_ENABLE    = 32'h0C;
+  localparam logic [31:0] IRQ_STATUS    = 32'h10;
+  localparam logic [31:0] IMG_SIZE      = 32'h14;
+  localparam logic [31:0] FLOW_OUT_BASE = 32'h24;
+  localparam logic [31:0] STALL_COUNT   = 32'h38;
+  localparam logic [31:0] CLAMP_COUNT   = 32'h3C;
 
   localparam logic [31:0] BUSY       = 32'h1;
   localparam logic [31:0] CORE_RESET = 32'h2;
@@ -611,9 +612,17 @@ module ofe_tb;
     run_case("ramp", 200);
   endtask
 
+  // Partial blocks of 13, 6 and 1 rows and 13, 4 and 1 columns, one pass after another
+  // without a reset in between.
   task automatic test_edges();
     memory_timing(30, 30, 70, 20);
-    load_case("edges");
+    edges_pass("edges");
+    edges_pass("clamp");
+    edges_pass("single");
+  endtask
+
+  task automatic edges_pass(input string name);
+    load_case(name);
     load_memory();
     scramble_padding();
     program_config();
@@ -705,6 +714,7 @@ module ofe_tb;
     u_ahb.write(IRQ_ENABLE, 0);
     irq_quiet = 1;
     start_pass();
+    u_ahb.write(FLOW_OUT_BASE, ~config_regs[4]);
     polls = 0;
     do begin
       u_ahb.read(STATUS, status);

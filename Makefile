@@ -1,0 +1,160 @@
+# Talkeetna-OFE implementation flow: Yosys and OpenROAD, one Tcl script per stage
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export FLOW_DIR := $(CURDIR)/flow
+export TILE_VIEWS = $(BUILD)/ofe_tile
+# Yosys's abc hangs with an unset or dumb terminal and a long TMPDIR.
+export TMPDIR := /tmp
+export TERM := xterm
+
+BUILD := build
+PYTHON_EXE ?= /opt/eda/bin/python3
+YOSYS := yosys
+OPENROAD := openroad -exit -no_init -threads 8
+SIGNOFF := signoff
+STAGE_TIMEOUT := 5400
+
+# LANES is for sizing studies only: the tile is built at its RTL default.
+LANES ?=
+
+PRIMITIVES := rtl/ofe_pkg.sv rtl/ofe_clock_gate.sv rtl/ofe_sync.sv \
+  rtl/ofe_sram_256x128.sv rtl/ofe_sram_256x64.sv rtl/ofe_sram_256x32.sv
+TILE_RTL := $(PRIMITIVES) $(filter-out rtl/ofe_tile_link.sv,$(sort $(wildcard rtl/ofe_tile_*.sv))) rtl/ofe_tile.sv
+TOP_RTL := $(PRIMITIVES) $(filter-out $(PRIMITIVES),$(sort $(wildcard rtl/*.sv)))
+
+COMMON := flow/scripts/common.tcl flow/scripts/platform.tcl
+
+.PHONY: all tile top synth floorplan pdn global_place place views check ci-place early lanes clean FORCE \
+  ci ci-model ci-xcheck ci-function ci-early pictures
+all: tile top
+tile: $(BUILD)/ofe_tile/place.odb $(BUILD)/ofe_tile/views.done
+top: $(BUILD)/ofe_top/place.odb
+
+# Hash stamps: each stage's .sha changes only when the content of its inputs does, so a stage
+# runs again after a real change and never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One design's stages: $(1) is the design, $(2) its RTL, $(3) extra inputs of the floorplan.
+define design_rules
+$(BUILD)/$(1)/synth.sha: $(2) flow/scripts/synth.tcl flow/scripts/platform.tcl flow/settings/$(1).tcl FORCE
+	$$(call stamp,LANES=$$(LANES))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) RTL_FILES="$(2)" LANES=$$(LANES) \
+	  timeout $$(STAGE_TIMEOUT) $$(YOSYS) -c flow/scripts/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -E "cells$$$$|Chip area" $(BUILD)/$(1)/synth_stat.rpt
+
+$(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.v flow/scripts/floorplan.tcl flow/scripts/$(1).floorplan.tcl \
+    flow/scripts/$(1).pins.tcl flow/sdc/$(1).func.sdc flow/settings/$(1).tcl $(COMMON) $(3) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/pdn.sha: $(BUILD)/$(1)/floorplan.odb flow/scripts/pdn.tcl flow/scripts/$(1).pdn.tcl \
+    flow/settings/$(1).tcl $(COMMON) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/global_place.sha: $(BUILD)/$(1)/pdn.odb flow/scripts/global_place.tcl flow/scripts/$(1).pins.tcl \
+    flow/sdc/$(1).func.sdc flow/settings/$(1).tcl $(COMMON) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/global_place.odb flow/scripts/place.tcl $(wildcard flow/scripts/$(1).place.tcl) \
+    flow/sdc/$(1).func.sdc flow/settings/$(1).tcl $(COMMON) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sha
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
+	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/$$*.tcl > $(BUILD)/$(1)/$$*.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/$$*.log | tail -20; exit 1; }
+	@test -f $$@
+
+$(BUILD)/$(1)/check.done: $(BUILD)/$(1)/place.odb flow/scripts/check_floorplan.tcl flow/scripts/$(1).checks.tcl
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) CHECKPOINT=$$< $$(OPENROAD) flow/scripts/check_floorplan.tcl \
+	  2>&1 | grep -E "^(PASS|FAIL|check_floorplan|FLOW-FAIL)" | tee $(BUILD)/$(1)/check.rpt
+	@grep -q "all passed" $(BUILD)/$(1)/check.rpt
+	@touch $$@
+endef
+
+$(eval $(call design_rules,ofe_tile,$(TILE_RTL),))
+$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(BUILD)/ofe_tile/views.done))
+
+# tile views for the top: abstract LEF and one Liberty model a corner, each in its own session
+$(BUILD)/ofe_tile/views.sha: $(BUILD)/ofe_tile/place.odb flow/scripts/views.tcl flow/sdc/ofe_tile.func.sdc $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/ofe_tile/views.done: $(BUILD)/ofe_tile/views.sha
+	for corner in SS TT FF; do \
+	  DESIGN=ofe_tile OUT_DIR=$(BUILD)/ofe_tile SDC=flow/sdc/ofe_tile.func.sdc CORNER=$$corner \
+	    timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/ofe_tile/views_$$corner.log 2>&1 \
+	    || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/ofe_tile/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# stage names for the tile, or for the top with DESIGN=ofe_top
+DESIGN ?= ofe_tile
+synth: $(BUILD)/$(DESIGN)/synth.v
+floorplan: $(BUILD)/$(DESIGN)/floorplan.odb
+pdn: $(BUILD)/$(DESIGN)/pdn.odb
+global_place: $(BUILD)/$(DESIGN)/global_place.odb
+place: $(BUILD)/$(DESIGN)/place.odb
+check: $(BUILD)/$(DESIGN)/check.done
+views: $(BUILD)/ofe_tile/views.done
+
+# CI: the tile through global placement, then its floorplan and scan targets
+ci-place: $(BUILD)/ofe_tile/global_place.odb
+	DESIGN=ofe_tile OUT_DIR=$(BUILD)/ofe_tile CHECKPOINT=$< $(OPENROAD) flow/scripts/check_floorplan.tcl \
+	  2>&1 | grep -E "^(PASS|FAIL|check_floorplan|FLOW-FAIL)" | tee $(BUILD)/ofe_tile/ci_check.rpt
+	@grep -q "all passed" $(BUILD)/ofe_tile/ci_check.rpt
+
+# CI: the README's test command. Each part fails on its own; signoff's OPEN (listed misses) passes.
+ci: ci-model ci-xcheck ci-function ci-place ci-early
+	@echo "ci: all parts passed"
+
+ci-model:
+	python3 model/test_model.py
+
+ci-xcheck:
+	bash tests/xcheck/run.sh
+
+ci-function:
+	$(SIGNOFF) run signoff/ofe_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci/top_function
+	$(SIGNOFF) run signoff/ofe_tile.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci/tile_function
+
+ci-early: $(BUILD)/ofe_tile/global_place.odb $(BUILD)/ofe_top/synth.v
+	$(SIGNOFF) run signoff/ofe_tile.toml --early $(BUILD)/ofe_tile/global_place.odb --out $(BUILD)/ci/tile_early
+	$(SIGNOFF) run signoff/ofe_top.toml --early $(BUILD)/ofe_top/synth.v --out $(BUILD)/ci/top_early
+
+# layout pictures of the placed levels, committed under doc/images
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64 fakeram7_256x32,--lef $(LEF_DIR)/$(lef).lef)
+pictures: doc/images/ofe_tile_place.png doc/images/ofe_top_place.png
+
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb flow/scripts/write_def.tcl
+	DESIGN=$* OUT_DIR=$(BUILD)/$* STAGE=place $(OPENROAD) flow/scripts/write_def.tcl > $(BUILD)/$*/write_def.log 2>&1
+
+doc/images/%_place.png: $(BUILD)/%/place.def flow/scripts/picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/scripts/picture.py $< $@ $(PICTURE_LEFS) --lef $(BUILD)/ofe_tile/ofe_tile.lef \
+	  --group 'u_red=e08030' --group 'u_black=40a040' --group 'u_warp=c05090' --group 'u_axi=40a0a0' \
+	  --group 'u_link=e0c020'
+
+# early sign-off of the constraints on the placed databases
+early: $(BUILD)/ofe_tile/place.odb
+	$(SIGNOFF) run signoff/ofe_tile.toml --early $< --out $(BUILD)/signoff_early_tile
+
+# cell counts of the tile at two lane counts, for the sizing record
+lanes:
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/flow/lanes2 LANES=2 $(BUILD)/flow/lanes2/ofe_tile/synth.v
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/flow/lanes4 LANES=4 $(BUILD)/flow/lanes4/ofe_tile/synth.v
+
+clean:
+	rm -rf $(BUILD)/ofe_tile $(BUILD)/ofe_top $(BUILD)/flow

@@ -1,0 +1,184 @@
+# Holds a placed database and the flow's settings to the floorplan and scan targets.
+# Usage: openroad -exit check_floorplan.tcl, with DESIGN, OUT_DIR and CHECKPOINT set.
+source $::env(FLOW_DIR)/scripts/common.tcl
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $macro_lefs { read_lef $lef }
+foreach {lef lib} [block_views SS] { read_lef $lef }
+read_db $::env(CHECKPOINT)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc layer_number {name} {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+
+# utilization
+set measured [utilization]
+verdict utilization [expr {abs($measured - $utilization) <= $utilization_tolerance}] \
+  [format "%.1f%% of the free core, target %.1f%% within %.1f" [expr {100 * $measured}] \
+    [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+
+# macros: legal, on track, in the planned orientation and against the core edge where planned
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set faults {}
+foreach inst $macros {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[$inst getOrient] ni $macro_orients} { lappend faults "$name is [$inst getOrient]" }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "$name leaves the core"
+  }
+  if {[$box xMin] % [dbu 0.001] || [$box yMin] % [dbu 0.001]} { lappend faults "$name is off the manufacturing grid" }
+  foreach fault [macro_pin_faults $inst] { lappend faults $fault }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "$name overlaps [$other getName]"
+    }
+  }
+}
+foreach {pattern orient edges} $macro_plan {
+  set found [find_insts $pattern]
+  if {![llength $found]} { lappend faults "no macro matches $pattern" }
+  foreach inst $found {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst getOrient] ne $orient} { lappend faults "$name is [$inst getOrient], planned $orient" }
+    set box [$inst getBBox]
+    foreach edge $edges {
+      switch $edge {
+        west  { set gap [expr {[$box xMin] - [$core xMin]}] }
+        east  { set gap [expr {[$core xMax] - [$box xMax]}] }
+        south { set gap [expr {[$box yMin] - [$core yMin]}] }
+        north { set gap [expr {[$core yMax] - [$box yMax]}] }
+      }
+      if {$gap < 0 || $gap >= [dbu $row_height]} { lappend faults "$name stands [microns $gap] um off the $edge core edge" }
+    }
+  }
+}
+verdict macros [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 9] "; "] : "[llength $macros] macros legal, on track and as planned"}]
+
+# keep-outs: no standard cell and no row inside a macro's halo
+lassign $macro_halo halo_x halo_y
+set intruders {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - [dbu $halo_x]}]
+  set y0 [expr {[$box yMin] - [dbu $halo_y]}]
+  set x1 [expr {[$box xMax] + [dbu $halo_x]}]
+  set y1 [expr {[$box yMax] + [dbu $halo_y]}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
+      lappend intruders "row [$row getName] by [$inst getName]"
+    }
+  }
+}
+# Global placement leaves cells unlegalized and free to overlap a halo, so cells are judged
+# only on a legalized database; the rows are judged on every one.
+set legalized [expr {![string match *global_place* [file tail $::env(CHECKPOINT)]]}]
+foreach cell [expr {$legalized ? [$block getInsts] : {}}] {
+  if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+  set cell_box [$cell getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$cell_box xMin] < [$box xMax] + [dbu $halo_x] && [$box xMin] - [dbu $halo_x] < [$cell_box xMax] &&
+        [$cell_box yMin] < [$box yMax] + [dbu $halo_y] && [$box yMin] - [dbu $halo_y] < [$cell_box yMax]} {
+      lappend intruders "[$cell getName] by [$inst getName]"
+    }
+  }
+}
+verdict keep_outs [expr {![llength $intruders]}] \
+  [expr {[llength $intruders] ? "[llength $intruders] intrusions, e.g. [lindex $intruders 0]" : "halo $halo_x x $halo_y um clear around every macro[expr {$legalized ? {} : { (rows only, before legalization)}}]"}]
+
+# pin sides and layers
+set die [$block getDieArea]
+set misplaced {}
+set signal_top [layer_number [lindex $signal_layers end]]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$supply} {
+        if {[$layer getName] ne $supply_pin_layer} { lappend misplaced "$name on [$layer getName]" }
+        continue
+      }
+      if {[$layer getRoutingLevel] > $signal_top} { lappend misplaced "$name on [$layer getName]" }
+      set sides {}
+      if {[$box xMin] <= [$die xMin]} { lappend sides west }
+      if {[$box xMax] >= [$die xMax]} { lappend sides east }
+      if {[$box yMin] <= [$die yMin]} { lappend sides south }
+      if {[$box yMax] >= [$die yMax]} { lappend sides north }
+      set wanted {}
+      foreach {pattern side} $pin_sides {
+        if {[string match $pattern $name]} { set wanted $side; break }
+      }
+      if {$wanted eq "" || $wanted ni $sides} { lappend misplaced "$name on [join $sides ,] (planned $wanted)" }
+    }
+  }
+}
+verdict pins [expr {![llength $misplaced]}] \
+  [expr {[llength $misplaced] ? "[llength $misplaced] faults, e.g. [join [lrange $misplaced 0 4] {; }]" : "[llength [$block getBTerms]] ports on their planned edges and layers"}]
+
+# routing layers of the grid and of any wires so far
+set too_high {}
+set supply_top_layer_level [layer_number [lindex $supply_layers end]]
+foreach net [$block getNets] {
+  set limit [expr {[$net isSpecial] ? $supply_top_layer_level : $signal_top}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} { lappend too_high "[$net getName] on [$layer getName]" }
+    }
+  }
+}
+verdict layers [expr {![llength $too_high]}] \
+  [expr {[llength $too_high] ? [join [lrange [lsort -unique $too_high] 0 4] "; "] : "signals up to [lindex $signal_layers end], supplies up to [lindex $supply_layers end]"}]
+
+# scan readiness
+set plain {}
+set scan_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} { incr scan_count; continue }
+  if {[regexp {^(DFF|DHL|DLL|ASYNC_DFF|SDFL)} $master]} {
+    set exempt 0
+    foreach pattern $scan_exempt {
+      if {[regexp -- $pattern [string map {\\ {}} [$inst getName]]]} { set exempt 1 }
+    }
+    if {!$exempt} { lappend plain "[$inst getName] ($master)" }
+  }
+}
+set chain_ports 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]]} { incr chain_ports }
+}
+verdict scan [expr {![llength $plain] && $chain_ports == $scan_chains && $scan_count > 0}] \
+  "$scan_count scan flops, [llength $plain] plain flops[expr {[llength $plain] ? " (e.g. [lindex $plain 0])" : ""}], $chain_ports scan_in ports for $scan_chains planned chains"
+
+source $::env(FLOW_DIR)/scripts/$design.checks.tcl
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: all passed"

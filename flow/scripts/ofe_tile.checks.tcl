@@ -1,0 +1,1 @@
+# ofe_tile: the targets above cover the tile

@@ -1,0 +1,28 @@
+# ofe_top pins: AXI4, clk and rst_n on the south edge under the spine, fabric and scan pins on
+# the west edge at the mouth of the left tiles' channel, none north or east
+
+set tile_master [[ord::get_db] findMaster ofe_tile]
+set block [ord::get_db_block]
+set upper_tile [lindex [find_insts [lindex $tile_plan 0]] 0]
+set channel_top [microns [[$upper_tile getBBox] yMin]]
+set channel_bottom [expr {$channel_top - $tile_channel}]
+set core [$block getCoreArea]
+set spine_west [microns [expr {[$core xMin] + [$tile_master getWidth]}]]
+set spine_east [microns [expr {[$core xMax] - [$tile_master getWidth]}]]
+
+set south_pins {}
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[string match m_axi_* $name] || $name in {clk rst_n}} {
+    lappend south_pins $name
+  } else {
+    lappend west_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $south_pins -region bottom:$spine_west-$spine_east
+set_io_pin_constraint -pin_names $west_pins -region left:$channel_bottom-$channel_top
+# The west group has about 160 pins for a 10 um mouth, so it takes every track of M4 and M6.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks \
+  -exclude top:* -exclude right:*

@@ -1,0 +1,30 @@
+# Electrical repair and detailed placement
+source $::env(FLOW_DIR)/scripts/common.tcl
+load_checkpoint global_place
+read_constraints $::env(SDC)
+set_layer_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+if {$placement_repair_design} {
+  repair_design
+}
+if {$placement_repair_timing} {
+  repair_timing -setup -setup_margin 0 -max_utilization 70
+}
+if {$placement_link_regions && [file exists $::env(FLOW_DIR)/scripts/$design.place.tcl]} {
+  source $::env(FLOW_DIR)/scripts/$design.place.tcl
+}
+set_placement_padding -global -right $placement_padding
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
+
+# repair buffers join the supply nets by the grid's own connection rules
+global_connect
+estimate_parasitics -placement
+check_constraints
+check_supplies
+report_stage place
+report_worst_paths $out/place.paths.rpt 30
+write_checkpoint place

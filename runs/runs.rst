@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is at SS with the functional
+SDC: 5% derates, 29 ps setup and 5 ps hold uncertainty, scan flops in, ideal clocks and
+placement parasitics. Area is standard-cell area, taps and buffers included. Utilization
+is that area over the core less the macros. No run has reached global routing, so there is
+no routing overflow or DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - stage reached
+     - cells
+     - area (um2)
+     - utilization
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - SLVT
+     - record
+   * - 1
+     - ``ofe_tile``, default multipliers
+     - place
+     - 86,478
+     - 10,371
+     - 61.9%
+     - -326.1
+     - -66.3
+     - -4.8
+     - not counted
+     - Booth multipliers in the tile
+   * - 2
+     - ``ofe_tile``, Booth
+     - place
+     - 95,072
+     - 11,243
+     - 54.9%
+     - -211.9
+     - -44.2
+     - -4.8
+     - not counted
+     - Booth multipliers in the tile
+   * - 3
+     - ``ofe_tile``, growth 1.127
+     - place
+     - 95,254
+     - 11,306
+     - 55.9%
+     - -215.7
+     - -41.0
+     - -4.8
+     - 10.5%
+     - placed tile
+   * - 4
+     - ``ofe_tile``, new RTL
+     - place
+     - 103,985
+     - 12,623
+     - 54.7%
+     - -271.9
+     - -44.9
+     - -4.8
+     - not kept
+     - placed tile
+   * - 5
+     - ``ofe_tile``, new RTL, growth 1.11
+     - place, views
+     - 78,183
+     - 10,272
+     - 54.7%
+     - -228.6
+     - -35.2
+     - -4.4
+     - 5.5%
+     - placed tile
+   * - 6
+     - ``ofe_top``
+     - power grid; global placement unfinished
+     - 133,900
+     - 17,772
+     - n/a
+     - -451.7 (floorplan)
+     - -0.6 (floorplan)
+     - -0.4 (floorplan)
+     - 9.7%
+     - placed top
+
+Cell counts at synthesis are in the record of the tile's size at two lane counts. Holds of
+-4 to -5 ps are the 5 ps hold uncertainty on flops that share an ideal clock, and are left
+to the clock tree stage.

@@ -1,0 +1,31 @@
+Top through the power grid
+==========================
+
+The top was placed on the views of the fifth placed tile (216.76 x 127.17 um), which are
+estimates from an unrouted tile with ideal clocks. Its own logic came to 124,684 cells at
+synthesis, with Booth multipliers, four to seven times the plan's 17,000 to 24,000.
+
+At the floorplan, with ideal wires:
+
+.. code-block:: text
+
+   wns_ps -451.7
+   tns_ps -639.6
+   hold_ps -0.4
+   cells 133900
+   slvt_share 0.097
+   std_area_um2 17771.6
+
+Global placement with two timing-driven passes had not finished its first after 20
+minutes, and with one pass it was still buffering after 40 minutes, so the top has no placed
+timing yet. The die is 534.60 x 334.26 um (1.599:1) with a 100 um spine, tile channels of 9.63 um and a
+south strip of 69.2 um. The worst path at the floorplan cannot be met by placement. ``hresetn`` enters the ``clk`` domain's synchronizer
+(``u_regs_core.u_fabric_sync``) straight from the port. The port carries its AHB-Lite budget
+of 1,250 ps after ``hclk``, and the crossing's ``set_max_delay 962 -ignore_clock_latency``
+counts that external delay too, so the path misses by about 450 ps however short the wire
+is. A register on ``hresetn`` in the ``hclk`` domain ahead of the synchronizer would start
+the crossing at a flop, as every other crossing does. This is for the RTL owners to decide,
+since it adds a cycle of ``hclk`` to the fabric reset's way into the core.
+
+Not run: clock trees, routing, shift mode in the flow. The link registers' regions bind the
+legalizer only (see the flow document).
