@@ -261,8 +261,8 @@ measured these counts:
      - 143,242
      -
    * - ``ofe_top``, own logic
-     - 124,684
-     - of which the warp unit is about 80,000
+     - 138,027
+     - 126,150 without buffers; the warp unit is about 78,000
 
 The multipliers set the size. A tile lane forms four 16 x 31-bit inverse products and
 eight 12 x 16-bit neighbour products a cycle, and the warp unit 34 products a pixel, each

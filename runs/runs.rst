@@ -88,6 +88,40 @@ no routing overflow or DRC count yet.
      - 9.7%
      - placed top
 
+   * - 7
+     - ``ofe_tile``, halo blockages, growth 1.085
+     - place, views
+     - 78,018
+     - 10,263
+     - 55.9%
+     - -190.0
+     - -32.5
+     - -4.4
+     - 5.5%
+     - placed tile
+   * - 8
+     - ``ofe_tile``, setup repair after placement
+     - stopped in place
+     - 78,018
+     - 10,263
+     - 55.9%
+     - -188.6 (start)
+     - -78.5 (start)
+     - n/a
+     - 5.5%
+     - placed tile
+   * - 9
+     - ``ofe_top``, wirelength-driven, no repair
+     - global placement; detailed placement failed
+     - 147,233
+     - 19,522
+     - n/a
+     - -1,260.8 (no repair)
+     - -2,270.9
+     - 26.6
+     - 12.5%
+     - placed top
+
 Cell counts at synthesis are in the record of the tile's size at two lane counts. Holds of
 -4 to -5 ps are the 5 ps hold uncertainty on flops that share an ideal clock, and are left
 to the clock tree stage.

@@ -29,3 +29,39 @@ since it adds a cycle of ``hclk`` to the fabric reset's way into the core.
 
 Not run: clock trees, routing, shift mode in the flow. The link registers' regions bind the
 legalizer only (see the flow document).
+
+Top on the committed RTL, without timing-driven placement
+---------------------------------------------------------
+
+Run 9 took the top from synthesis of the committed RTL (138,027 cells with the 32-entry
+receive queue) to global placement on the same saved tile views. Global placement for
+wirelength and routability alone took 6 minutes, against more than 40 for the
+timing-driven pass. Electrical repair was left out, because ``repair_design`` had made no
+progress in 18 minutes on 126,048 nets, so the placed slack below has no buffering at all
+and says little beyond where the long wires are.
+
+.. code-block:: text
+
+   wns_ps -1260.8
+   tns_ps -2270870.3
+   hold_ps 26.6
+   cells 147233
+   slvt_share 0.125
+   std_area_um2 19521.8
+
+Detailed placement failed twice. With the link registers' regions it stopped with a
+segmentation fault in ``dpl::Opendp::placeGroups``, so the regions are off at the top. Without
+them, 15 cells that global placement had pulled into the rowless tile channel found no site
+within 500 sites and 100 rows; with a wider search they were placed, and then the placement
+check failed on 227 tap and edge cells outside the rows:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (227).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The cells named are the floorplan's ``PHY_EDGE_ROW_*`` and ``TAP_TAPCELL_ROW_*`` cells of the
+short rows, so the fault lies in how the top's floorplan cuts rows around the macros after
+the tap cells are inserted. The layout picture of the top is therefore drawn from the
+global placement. The die is 534.60 x 334.26 um (1.599:1), with most of the top's logic in
+the 69 um strip along the south edge and in the spine between the SRAM columns.

@@ -2,7 +2,9 @@
 """Draw a placed DEF as a PNG: die, macros, standard cells coloured by group, and pins."""
 
 import argparse
+import os
 import re
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -81,7 +83,7 @@ def main():
     pin_size = round(1.0 * units)
     for x, y in pins:
         top.shapes(pin_layer).insert(db.Box(x - pin_size, y - pin_size, x + pin_size, y + pin_size))
-    path = args.png + ".gds"
+    path = os.path.join(tempfile.mkdtemp(), "picture.gds")
     layout.write(path)
 
     view = lay.LayoutView()

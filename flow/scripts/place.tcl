@@ -16,7 +16,7 @@ if {$placement_link_regions && [file exists $::env(FLOW_DIR)/scripts/$design.pla
   source $::env(FLOW_DIR)/scripts/$design.place.tcl
 }
 set_placement_padding -global -right $placement_padding
-detailed_placement
+detailed_placement -max_displacement $placement_max_displacement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
 

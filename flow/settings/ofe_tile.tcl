@@ -37,6 +37,7 @@ set scan_chains 4
 set placement_density 0.65
 set placement_padding 1
 set placement_timing_driven 1
+set placement_max_displacement {500 100}
 set placement_link_regions 0
 set placement_repair_design 1
 # Setup repair after placement had not finished its first pass over 650 endpoints after 28

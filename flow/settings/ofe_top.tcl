@@ -52,6 +52,9 @@ set timing_overflows {30}
 set placement_timing_driven 0
 # The detailed placer stopped with a segmentation fault in placeGroups with the link regions
 # in place, so the link registers stay where global placement puts them, beside the pins.
+# Cells that global placement pulls towards the west pins land in the rowless tile channel,
+# and 15 of them found no site within the default 500 sites and 100 rows
+set placement_max_displacement {3000 400}
 set placement_link_regions 0
 # repair_design had made no progress after 18 minutes at the top (126,048 nets to check), so
 # the top is legalized without repair until that is understood.

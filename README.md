@@ -9,12 +9,13 @@ and returns the refined flow, which is written back over AXI4. Software drives i
 32-bit AHB-Lite registers. The top level `ofe_top` holds five units and six SRAMs over the
 four `ofe_tile` instances, 38 SRAM macros in all.
 
-![Placed solver tile and top level](doc/images/ofe_tile_place.png)
+<img src="doc/images/ofe_tile_place.png" alt="Placed solver tile" height="220"> <img src="doc/images/ofe_top_place.png" alt="Top level at global placement" height="220">
 
-The picture shows the placed tile (run 7 in the run table): its eight SRAM banks in grey,
-the standard cells in blue (cells that keep a lane's name are orange for the red lane and
-green for the black lane), and the port pins on the east edge, which faces the top's
-spine. The placed top is in `doc/images/ofe_top_place.png`.
+Left, the placed tile (run 7 in the run table): its eight SRAM banks in grey, standard
+cells in blue (cells that keep a lane's name are orange for the red lane and green for the
+black lane) and the port pins on the east edge, which faces the top's spine. Right, the
+top at global placement (run 9): the four tiles, the spine with its two SRAM columns, and
+the top's logic (warp unit magenta, AXI master teal) in the spine and the south strip.
 
 **Status: not signed off.** This is the trial netlist: the specification, the reference
 model, the full RTL and its testbench, the constraints and the flow through placement at
@@ -22,21 +23,24 @@ both levels. Clock trees, routing, GDS and the full sign-off run are not built y
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.rst` and from sign-off runs of commit
-`6204b02` or later; the tile's RTL is unchanged since `e43bbaa`.
+The RTL behind every figure is that of commit `755d1ab`, and the tile's RTL is unchanged
+since `e43bbaa`. Run numbers refer to the table in `runs/runs.rst`. The testbench and
+mutant figures come from sign-off runs of the testbench as of commit `acd0685`.
 
 | target | required | measured | source |
 |---|---|---|---|
 | block period, sustained workload | at most 7,000 cycles | 6,584 | testbench run `workload` |
 | block period at 300 cycles of read latency | at most 7,000 cycles | 6,564 | testbench run `latency300` |
 | testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
-| mutants caught, all modules / control | 85% / 70% | 83% (25 of 30) / passed | `signoff --only mutants`, top |
+| mutants caught, top: all modules / control | 85% / 70% | 87% (26 of 30) / 90% (18 of 20) | `signoff --only mutants` |
+| mutants caught, tile: all modules | 85% | 83% (25 of 30) | `signoff --only mutants` |
+| `signoff --early` (constraints, taps) | pass | partial pass, nothing failed, both levels | tile global placement, top netlist |
 | cells, tile at synthesis | 26,000 planned; at most 78,000 (1.5 x 52,000) | 66,342 | `signoff --only size`, passed |
-| cells, top's own logic at synthesis | 17,000 planned; at most 51,000 (1.5 x 34,000) | 114,200 logic, 124,684 in all | `signoff --only size`, failed |
+| cells, top's own logic at synthesis | 17,000 planned; at most 51,000 (1.5 x 34,000) | 126,150 logic, 138,027 in all | `signoff --only size`, failed |
 | tile utilization | 56% | 55.9% | run 7 |
 | tile setup WNS at SS, placed, ideal clock | about -48 ps or better | -190 ps (TNS -32.5 ns) | run 7 |
 | SLVT share | at most 32% of cells | 5.5% (tile) | run 7 |
-| die aspect | 1.55 to 1.65 | 1.599 (534.60 x 334.26 um) | top floorplan, run 8 |
+| die aspect | 1.55 to 1.65 | 1.599 (534.60 x 334.26 um) | top floorplan, run 9 |
 | coverage, gate-level simulation, timing with parasitics, IR drop, DRC, LVS | pass | not run | first full pass, to come |
 
 ## Open items
@@ -45,12 +49,19 @@ Figures come from the runs named in `runs/runs.rst` and from sign-off runs of co
   RTL was retimed once (lane of ten stages); the next steps are timing repair after
   placement (a first `repair_timing` at the tile did not finish its first iteration in
   20 minutes) and a higher SLVT share, which is at 5.5% of the 32% allowed.
-- Size: the top's own logic is 2.2 times the limit of 1.5 times its planned size. The warp
-  unit alone maps to about 80,000 cells.
-- The top is placed without electrical repair: `repair_design` made no progress in 18
-  minutes on 126,000 nets. Its placed timing is therefore not yet meaningful.
-- Mutants: 25 of 30 caught at the top, one short of the bar. The survivors are listed in
-  `signoff/pending`.
+- Size: the top's own logic is 2.5 times the limit of 1.5 times its planned size. The warp
+  unit alone maps to about 78,000 cells.
+- The top reaches global placement only. Its detailed placement fails on 227 tap and
+  edge cells outside the rows (DPL-0033), a fault of the top's row cutting, and with the
+  link registers' regions the detailed placer crashes. Electrical repair is off at the top,
+  because `repair_design` made no progress in 18 minutes on 126,000 nets, so its placed
+  timing (WNS -1,261 ps unbuffered) is not yet meaningful.
+- A probe of the testbench found 15 warp stall cycles in the low-gradient case at read
+  latency 0 with the bus always ready, where the gradient run, at its own timing, sees 0.
+  It is not yet explained.
+- Mutants: 25 of 30 caught at the tile level, one short of the bar. The tile is tested in
+  place through the top's ports, and several survivors change behaviour that the ports
+  show only when the configuration changes during a load.
 - Not built yet: scan stitching, clock trees, routing, GDS, the tile's final views, flat
   timing, IR drop, coverage, and `make signoff`.
 
@@ -60,7 +71,7 @@ Figures come from the runs named in `runs/runs.rst` and from sign-off runs of co
 
 The test command, which CI runs on a clean clone:
 
-    make ci
+    make -j 3 ci
 
 It runs the reference model's checks, the four-state Icarus check, `signoff run --only
 lock,design,bench,mutants` at both levels, the tile through global placement with its
