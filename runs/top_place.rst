@@ -60,8 +60,10 @@ check failed on 227 tap and edge cells outside the rows:
    [WARNING DPL-0004] Placed in rows check failed (227).
    [ERROR DPL-0033] detailed placement checks failed.
 
-The cells named are the floorplan's ``PHY_EDGE_ROW_*`` and ``TAP_TAPCELL_ROW_*`` cells of the
-short rows, so the fault lies in how the top's floorplan cuts rows around the macros after
-the tap cells are inserted. The layout picture of the top is therefore drawn from the
+The cells named are the floorplan's ``PHY_EDGE_ROW_*`` and ``TAP_TAPCELL_ROW_*`` cells of
+short row segments, for example ``PHY_EDGE_ROW_735_1_1_Left_2837`` at (0.54, 198.99) um,
+in the west end of the channel between the upper and lower left tiles. ``cut_rows`` and
+``tapcell`` run after the tiles are placed, so the fault lies in how those short segments
+beside the tiles' halos are cut, which we have not yet traced. The layout picture of the top is therefore drawn from the
 global placement. The die is 534.60 x 334.26 um (1.599:1), with most of the top's logic in
 the 69 um strip along the south edge and in the spine between the SRAM columns.

@@ -50,7 +50,9 @@ mutant figures come from sign-off runs of the testbench as of commit `acd0685`.
   placement (a first `repair_timing` at the tile did not finish its first iteration in
   20 minutes) and a higher SLVT share, which is at 5.5% of the 32% allowed.
 - Size: the top's own logic is 2.5 times the limit of 1.5 times its planned size. The warp
-  unit alone maps to about 78,000 cells.
+  unit alone maps to about 78,000 cells. The sign-off limits plan 52,000 cells a tile and
+  34,000 at the top, twice the estimates of the statement of work (26,000 and 17,000);
+  against 1.5 times 26,000 the tile's 66,342 would fail as well.
 - The top reaches global placement only. Its detailed placement fails on 227 tap and
   edge cells outside the rows (DPL-0033), a fault of the top's row cutting, and with the
   link registers' regions the detailed placer crashes. Electrical repair is off at the top,
@@ -76,7 +78,7 @@ The test command, which CI runs on a clean clone:
 It runs the reference model's checks, the four-state Icarus check, `signoff run --only
 lock,design,bench,mutants` at both levels, the tile through global placement with its
 floorplan and scan check, and `signoff run --early` on the placed tile and the top's
-netlist. It takes about 40 minutes on 15 cores.
+netlist. A clean clone took 13 minutes on 15 cores, three parts side by side.
 
 Other targets: `make tile` and `make top` build each level through placement, `make
 pictures` draws the layout pictures, `make lanes` repeats the lane-count study, and `bash
