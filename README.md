@@ -31,7 +31,7 @@ mutant figures come from sign-off runs of the testbench as of commit `acd0685`.
 |---|---|---|---|
 | block period, sustained workload | at most 7,000 cycles | 6,584 | testbench run `workload` |
 | block period at 300 cycles of read latency | at most 7,000 cycles | 6,564 | testbench run `latency300` |
-| testbench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
+| testbench runs | all pass | 12 of 12 at the top, 3 of 3 for the tile in place | `signoff --only bench` |
 | mutants caught, top: all modules / control | 85% / 70% | 87% (26 of 30) / 90% (18 of 20) | `signoff --only mutants` |
 | mutants caught, tile: all modules | 85% | 83% (25 of 30) | `signoff --only mutants` |
 | `signoff --early` (constraints, taps) | pass | partial pass, nothing failed, both levels | tile global placement, top netlist |
@@ -48,10 +48,10 @@ mutant figures come from sign-off runs of the testbench as of commit `acd0685`.
 - Timing: the placed tile misses setup by 190 ps, in the lanes' product-sum stages. The
   RTL was retimed once (lane of ten stages); the next steps are timing repair after
   placement (a first `repair_timing` at the tile did not finish its first iteration in
-  20 minutes) and a higher SLVT share, which is at 5.5% of the 32% allowed.
+  28 minutes) and a higher SLVT share, which is at 5.5% of the 32% allowed.
 - Size: the top's own logic is 2.5 times the limit of 1.5 times its planned size. The warp
   unit alone maps to about 78,000 cells. The sign-off limits plan 52,000 cells a tile and
-  34,000 at the top, twice the estimates of the statement of work (26,000 and 17,000);
+  34,000 at the top, twice the estimates of the requirements (26,000 and 17,000);
   against 1.5 times 26,000 the tile's 66,342 would fail as well.
 - The top reaches global placement only. Its detailed placement fails on 227 tap and
   edge cells outside the rows (DPL-0033), a fault of the top's row cutting, and with the
