@@ -30,8 +30,12 @@ foreach module $synth_blackboxes {
 
 # generic synthesis
 # Booth multipliers: the lanes' and the warp unit's products were twice as deep without them.
-synth -flatten -booth -top $design -run :fine
-synth -top $design -run fine:check
+# Carries use Kogge-Stone trees in place of the default Brent-Kung, and the generic ABC pass
+# is skipped. Together they took the tile's worst slack before placement from -92 to +122 ps,
+# for 7% more cells.
+set adder_map [list -extra-map +/choices/kogge-stone.v]
+synth -flatten -booth -top $design -run :fine {*}$adder_map
+synth -top $design -run fine:check -noabc {*}$adder_map
 opt_clean -purge
 
 # Registers take the name of the wire they drive, so equivalence and scan can find them.
