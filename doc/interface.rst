@@ -99,7 +99,8 @@ Scan and test
        20 the fabric chain
    * - ``scan_out[20:0]``
      - out
-     - chain outputs, same numbering. Tied low until the chains are stitched.
+     - chain outputs, same numbering. The RTL ties them low, and the stitched netlist drives
+       them from the last flop of each chain, so they carry no meaning outside shift.
 
 In functional operation ``scan_en`` and ``test_mode`` are 0.
 
@@ -441,7 +442,7 @@ Every input goes straight to a flip-flop and every output comes from one.
    * -
      - ``scan_out[3:0]``
      - out
-     - tied low until stitched
+     - as at the top
    * - load
      - ``ld_valid``
      - in

@@ -261,7 +261,7 @@ Stride padding in the images and the flow-in field holds pseudo-random bytes tha
 affect the result. Bytes of the flow-out field that hold no image pixel keep 0xa5 in
 ``fout.hex``, so a write outside the image shows up as a difference.
 
-Every case runs 10 sweeps. Unless the table says otherwise, omega is 1.5, ``ALPHA`` 20 and
+Unless the table says otherwise, a case runs 10 sweeps, omega is 1.5, ``ALPHA`` 20 and
 ``EPS`` 8.
 
 .. list-table::
@@ -321,6 +321,12 @@ Every case runs 10 sweeps. Unless the table says otherwise, omega is 1.5, ``ALPH
      - one textured block at omega 1.0, 1.5 and 1.9
      - 0
      - 0.761, and 0.281, 0.281, 0.414
+   * - ``sweeps0``
+     - 32 x 32
+     - 1
+     - the same block with ``SWEEPS`` 0, which returns the flow-in unchanged
+     - 0
+     - 0.761, 0.761
    * - ``clamp``
      - 100 x 70
      - 12

@@ -4,7 +4,9 @@ Talkeetna-OFE verification plan
 The top-level testbench ``ofe_tb`` checks ``ofe_top`` at its ports only. It was written
 from the interface document, and every pass it runs is compared word for word with the
 bit-exact reference model. The model's results are the generated cases under
-``tests/cases/top``. A four-state reset check in Icarus Verilog runs beside it.
+``tests/cases/top``. A four-state reset check in Icarus Verilog runs beside it. The solver
+tile has a second testbench, ``ofe_tile_tb``, which drives one ``ofe_tile`` at its own ports
+and is signed off with the tile.
 
 Testbench
 ---------
@@ -131,8 +133,10 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
      - model results, ``STALL_COUNT`` 0 for ``grad_low`` and above 0 for ``grad_high``
      - R11
    * - ``omega``
-     - ``omega100``, ``omega150``, ``omega190`` (32 x 32 textured, omega 1.0, 1.5, 1.9)
-     - model results
+     - ``omega100``, ``omega150``, ``omega190`` (32 x 32 textured, omega 1.0, 1.5, 1.9),
+       then ``sweeps0``, the same image with ``SWEEPS`` 0
+     - model results. The ``sweeps0`` pass goes to the tile that has just solved
+       ``omega190``, so its unload must not pick up an increment of that block.
      - R2
    * - ``registers``
      - all 64 offsets, patterns, aliases, sizes, one pass with ``IRQ_ENABLE`` 0 and a
@@ -219,6 +223,119 @@ inside the design must not fire. It covers R7 only as far as unknown state reach
 outputs: a clock-gate wrapper without its reset term is not caught, since no register
 behind an idle gate drives a port before a pass starts.
 
+Tile testbench
+--------------
+
+``ofe_tile_tb`` (``tests/tile/ofe_tile_tb.sv``) drives one ``ofe_tile`` at the ports given
+in *Talkeetna-OFE interface*, section "Solver tile ``ofe_tile``", and compares every beat
+with the reference model. Its cases are the generated ones under ``tests/cases/tile``: the
+load words of a warp case or random coefficient words, the sweep count and omega, and the
+256 beats that the model unloads. In the tile's sign-off it is an extra bench beside the
+top-level testbench, which tests the tile in place as ``dut.u_tile0``. It reaches what the
+top cannot send: weights on neighbours outside the block, coefficients large enough to
+clamp and saturate, a configuration that changes during a load, and load words while the
+tile is busy.
+
+``clk`` runs at ``+period_ns``, and the inputs change 0.1 ns after its rising edge. Each run
+starts with ``rst_n`` low for 16 cycles. A monitor checks at every edge that:
+
+* ``scan_out`` is 0;
+* ``tile_idle`` is low from the second edge after the one that takes ``ld_first`` until the
+  last beat of the block;
+* ``ul_valid`` is high only for a loaded block, and only after the tile has seen
+  ``ul_ready``;
+* the block leaves as 256 beats on consecutive cycles, each equal to the model's.
+
+A load starts in the cycle after ``tile_idle`` is seen high, as early as the top may start
+it. The grant is raised a set number of cycles after the load and held until the first beat
+arrives, or for up to 255 beats more. Every wait has its own limit: the tile must be idle
+within 64 cycles when a block is due, the first beat must follow the grant within 20,000
+cycles, and a run stops at 300 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - run
+     - stimulus
+     - checks
+   * - ``blocks``
+     - ``basic`` (10 sweeps, grant at the end of the load), then ``sweeps0``, ``random_2``,
+       ``random_3``, ``random_0`` and ``edge`` on the same tile, with 0 to 20% of the load
+       cycles empty and grants from 0 to 7,000 cycles after the load
+     - model results. ``basic`` must end its unload within 7,000 cycles of ``ld_first``
+       (it takes 6,462). ``sweeps0`` follows a solved block, so its unload must not use an
+       old increment. The late grants leave finished blocks waiting.
+   * - ``ignored``
+     - ``random_1``, ``sweeps15_omega255``, ``corner`` and ``sweeps1``. Between loads the
+       bus carries random words with ``ld_first`` low on three cycles in four. In load gaps
+       ``ld_first`` is random, and ``cfg_sweeps`` and ``cfg_omega`` are random in every
+       cycle but that of ``ld_first``.
+     - model results, so every such word is ignored and the configuration is taken only
+       with ``ld_first``
+   * - ``reset``
+     - ``rst_n`` for 16 cycles during a load, during the sweeps, while a finished block
+       waits for its grant and after 100 beats of an unload, each followed by a whole
+       block. Then a block with ``test_mode`` 1, a reset after 100 of its beats, and a
+       block in functional operation.
+     - ``tile_idle`` high and ``ul_valid`` low from the second edge after ``rst_n`` falls
+       (the first in test mode, where ``rst_n`` acts directly) until it rises, and model
+       results after every reset
+
+The checks were seen to fail on edited copies of ``ofe_tile.sv``: a tile that unloads
+without a grant, one whose ``tile_idle`` rises before the last beat, one that drops a beat,
+one that starts a load without ``ld_first``, one that ignores ``test_mode`` in its reset
+path, and one with a ``scan_out`` bit high. A case with a short ``expect.hex`` stops the
+run as incomplete.
+
+Tile sign-off
+~~~~~~~~~~~~~
+
+``signoff run signoff/ofe_tile.toml --only coverage`` reports 100% of the tile's 439 lines
+and 93 branches with both testbenches. The top-level testbench alone reaches 97.3% and
+91.4%, which is what binds at a release, where an extra bench does not count. Before the
+tile testbench and the ``sweeps0`` pass it reached 96.4% and 89.2%, short of the 90% bar.
+No run made a tile wait for its grant or run without sweeps, and none saturated an unload
+or clamped a lane update.
+
+``signoff run signoff/ofe_tile.toml --only mutants`` catches 27 of 30 mutants over all
+modules and 18 of 20 in control logic, against 25 and 14 with the top-level testbench alone
+before. The tile testbench catches an east neighbour outside the block that is not forced
+to zero (``red_neighbour`` at x = 31), two lane mutants that only large coefficients show,
+the configuration loaded with every word, and ``tile_idle`` rising three cycles before the
+last beat. The ``sweeps0`` pass of ``omega`` takes an unload that keeps an
+old increment with ``SWEEPS`` 0. At a release the top-level testbench alone counts, and it
+catches 25 of 30 and 15 of 20, one short of the bar over all modules. The warp unit sends a
+zero weight for every neighbour outside the block, so no top-level input reaches the tile's
+forcing to zero, and no top-level case has coefficients large enough for the lane mutants.
+
+The survivors below keep every port of the tile as the interface defines it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - change
+     - why no run fails
+   * - ``ofe_sram_256x128.sv``: clock of coefficient bank 0 inverted
+     - The bank reads half a cycle early. Bank 0 is read at most every other cycle, and the
+       lane takes each word one edge after its read, before the next read can change it.
+       Only timing analysis can see the change.
+   * - ``ofe_clock_gate.sv``: reset term of the lane clock gate inverted
+     - The lane clock runs whenever the tile is out of reset and stops in reset. No register
+       behind the gate has a reset, and no sweep uses a window entry from before its own
+       start, so only power changes.
+   * - ``ofe_tile.sv``: coefficient bank 0 read in every cycle
+     - The extra reads repeat the address of the last red read of bank 0, so the bank
+       output is unchanged when the lane takes it.
+   * - ``ofe_tile.sv``: write enable of state bank 3 stuck at 1
+     - Every read of bank 3 then writes zero into the word it reads. The bank holds black
+       increment and black flow words, and each is written again before its next read:
+       by the same sweep, or by the next block's load and first sweep.
+   * - ``ofe_tile.sv``: red own increment register loaded in every cycle
+     - For the odd pixel of a word the register reloads the word it already holds, since
+       the schedule makes no access to that bank in between.
+
 Running
 -------
 
@@ -227,6 +344,7 @@ From any directory::
     tests/bench/run.sh            # build, then every run in tests/bench/runs.txt
     tests/bench/run.sh edges      # build, then one run
     tests/xcheck/run.sh           # four-state run
+    make -C tests/tile bench      # build, then the three runs of ofe_tile_tb
 
 ``tests/bench/run.sh`` builds with Verilator into ``build/bench/obj`` and runs from the
 repository root, two runs at a time, each with the entry of ``runs.txt`` followed by
@@ -236,6 +354,10 @@ last line other than Verilator's closing report is ``BENCH PASS``, and no ``BENC
 failed runs and exits non-zero on any failure. ``reset_min`` adds
 ``+verilator+rand+reset+2`` so that every register starts from a random value. The build
 takes about six minutes on two threads, and the twelve runs together take about 12 s.
+
+``make -C tests/tile bench`` builds ``ofe_tile_tb`` into ``build/tile/bench`` and runs
+``blocks``, ``ignored`` and ``reset`` from the repository root, with logs beside the
+binary. The three runs take well under a second together.
 
 ``tests/xcheck/run.sh`` writes the netlist and logs to ``build/bench/xcheck`` and prints
 ``XCHECK PASS`` or ``XCHECK FAIL``, exiting non-zero on failure. Given a netlist file as

@@ -452,6 +452,7 @@ TOP_CASES = {
     "omega100": (lambda: textured_block_scene(28), 10, 128, 20, 8),
     "omega150": (lambda: textured_block_scene(28), 10, 192, 20, 8),
     "omega190": (lambda: textured_block_scene(28), 10, 243, 20, 8),
+    "sweeps0": (lambda: textured_block_scene(28), 0, 192, 20, 8),
     "clamp": (clamp_scene, 10, 192, 24, 12),
     "single": (single_scene, 10, 192, 24, 12),
 }

@@ -32,6 +32,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the tile at its own ports, beside the top-level testbench that tests it in place
+[[extra_bench]]
+top = "ofe_tile_tb"
+files = ["tests/tile/ofe_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=blocks", "+test=ignored", "+test=reset"]
+
 # the top's reference buffers, for the top-level testbench that tests the tile in place
 [[macro]]
 name = "fakeram7_256x32"

@@ -647,6 +647,7 @@ module ofe_tb;
     run_case("omega100", 100);
     run_case("omega150", 100);
     run_case("omega190", 100);
+    run_case("sweeps0", 100);
   endtask
 
   // register map, access types and responses

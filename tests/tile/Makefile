@@ -1,4 +1,4 @@
-# Unit test of ofe_tile: make [CASES="dir ..."] [LANES="2 4"], also lint and synth
+# Unit test of ofe_tile: make [CASES="dir ..."] [LANES="2 4"], also bench, lint and synth
 ROOT    := $(abspath ../..)
 BUILD   ?= $(ROOT)/build/tile
 CASES   ?= $(wildcard $(ROOT)/tests/cases/tile/*)
@@ -12,7 +12,7 @@ SOURCES := $(ROOT)/rtl/ofe_pkg.sv $(ROOT)/rtl/ofe_clock_gate.sv \
            $(ROOT)/tests/tile/tb_tile.sv
 WARNINGS := -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN
 
-.PHONY: all build lint synth icarus clean
+.PHONY: all build bench lint synth icarus clean
 all: build
 	@test -n "$(CASES)" || (echo "FAIL no cases"; exit 1)
 	@status=0; \
@@ -31,6 +31,28 @@ $(BUILD)/l%/Vtb_tile: $(SOURCES)
 	mkdir -p $(BUILD)/l$*
 	timeout 900 verilator --binary --timing --assert $(WARNINGS) --build-jobs $(JOBS) \
 	  -GLANES=$* --top-module tb_tile -Mdir $(BUILD)/l$* $(SOURCES) $(CELLS)
+
+# the signed-off testbench at the tile's ports, from the repository root like sign-off
+RUNS       := blocks ignored reset
+BENCH_SRCS := $(filter-out $(ROOT)/tests/tile/tb_tile.sv,$(SOURCES)) $(ROOT)/tests/tile/ofe_tile_tb.sv
+
+bench: $(BUILD)/bench/ofe_tile_tb
+	@status=0; \
+	for run in $(RUNS); do \
+	  log=$(BUILD)/bench/$$run.log; \
+	  (cd $(ROOT) && timeout 120 $(BUILD)/bench/ofe_tile_tb +test=$$run +period_ns=0.962) > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run (see $$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+$(BUILD)/bench/ofe_tile_tb: $(BENCH_SRCS)
+	mkdir -p $(BUILD)/bench
+	timeout 900 verilator --binary --timing --timescale 1ns/1ps $(WARNINGS) --build-jobs $(JOBS) \
+	  --top-module ofe_tile_tb -Mdir $(BUILD)/bench/obj -o ../ofe_tile_tb $(BENCH_SRCS) $(CELLS)
 
 lint:
 	for lanes in $(LANES); do \
