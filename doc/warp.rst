@@ -5,7 +5,7 @@ The warp unit ``ofe_warp`` turns one block into 1,024 load words, one pixel a cy
 raster order. It streams the block's flow and reference pixels into a line buffer, works
 out each pixel's sample position a few pixels ahead of time, fetches the target words that
 the sample needs into a small row cache, and hands the pixel, its 2x2 target patch and its
-four neighbours to a 30-stage arithmetic pipeline that drives the load bus. The arithmetic
+four neighbours to a 18-stage arithmetic pipeline that drives the load bus. The arithmetic
 is the one in the numerics document (section "Warp: one pixel"), bit for bit. Ports are in
 the specification, section "Warp unit interface".
 
@@ -24,7 +24,7 @@ The unit has four modules.
    * - ``ofe_warp_linearize``
      - bilinear sample, gradients, data and edge weights, right-hand sides, block inverse
    * - ``ofe_warp_mult``
-     - three-cycle signed multiplier, Booth rows and carry-save adders
+     - sum of products and an addend, reduced to two carry-save rows
    * - ``ofe_warp_delay``
      - delay line for values that wait for a product
 
@@ -33,7 +33,7 @@ Block timing
 
 ``start`` loads the block constants and clears the unit. With the flow-in present and no
 cache miss, a block runs as below. Every stall cycle moves the later events by one cycle,
-so ``done`` always comes 1,090 cycles plus the number of stall cycles after ``start``.
+so ``done`` always comes 1,078 cycles plus the number of stall cycles after ``start``.
 
 .. list-table::
    :header-rows: 1
@@ -46,11 +46,11 @@ so ``done`` always comes 1,090 cycles plus the number of stall cycles after ``st
      - first pixel enters the line buffer
    * - 36
      - pixel (0, 0) leaves the row cache for the arithmetic pipeline
-   * - 66
+   * - 54
      - first load word, ``ld_first``
-   * - 1,089
+   * - 1,077
      - last load word
-   * - 1,090
+   * - 1,078
      - ``done``, ``busy`` low
 
 The control outputs behave as follows.
@@ -107,7 +107,7 @@ consumer can go (the ``shift`` condition), followed by a fixed pipeline with val
      - 1
      - selects the 2x2 patch from the lines and the neighbours from the line buffer
    * - arithmetic
-     - 30 cycles
+     - 18 cycles
      - stages below
 
 .. list-table:: Arithmetic pipeline
@@ -116,69 +116,104 @@ consumer can go (the ``shift`` condition), followed by a fixed pipeline with val
    * - stage
      - work
    * - 1
-     - registered inputs
+     - registered inputs, ``SMOOTH`` table of the east, north and south edges
    * - 2
-     - differences in the patch, flow differences to the open neighbours, smoothness index
+     - ``top``, ``bot``, differences in the patch, flow differences to the open
+       neighbours, ``ALPHA * SMOOTH`` and the edge weights
    * - 3
-     - ``top``, ``bot``, ``Ix``, ``SMOOTH`` table
+     - ``Ix``, ``Iy``, ``It`` and their zeroing without a data term, ``Fu`` and ``Fv``
+       in carry-save form, ``Su``
    * - 4
-     - ``Iy``, the terms of ``Iw`` reduced to two rows
+     - ``s``, ``Fu >>> 4`` and ``Fv >>> 4`` clamped to 19 bits
    * - 5
-     - ``Iw``
+     - leading one of ``s``, table index and shift
    * - 6
-     - ``It``, zeroing of ``Ix``, ``Iy`` and ``It`` without a data term
-   * - 4 to 6
-     - ``ALPHA * SMOOTH`` of the east, north and south edges, edge weights of the open
-       edges
-   * - 7 to 9
-     - ``It*It`` and the eight flow products
-   * - 8
-     - ``Su``
-   * - 10
-     - ``s``, low halves of the flow sums
-   * - 11
-     - ``Fu``, ``Fv``, leading one of ``s``, table index and shift
-   * - 12
      - ``RSQRT`` table
-   * - 13 to 15
-     - ``EPS * RSQRT``, the five gradient products
-   * - 16
-     - ``wd``, gradient products shifted by 8
-   * - 17 to 19
-     - the five weighted products
-   * - 20
-     - ``Auu``, ``Avv``, ``Auv``, sums for ``b_u`` and ``b_v``
-   * - 21
-     - saturation of ``b_u`` and ``b_v``
-   * - 21 to 23
-     - ``Auu * Avv`` and ``Auv * Auv``
-   * - 24
+   * - 7
+     - ``EPS * RSQRT``
+   * - 8
+     - ``wd``, the five gradient products in carry-save form
+   * - 9
+     - the five gradient products, shifted by 8
+   * - 10
+     - ``Auu``, ``Avv``, ``Auv``, ``Bxt``, ``Byt`` in carry-save form
+   * - 11
+     - ``Auu``, ``Avv``, ``Auv``, ``Bxt``, ``Byt``
+   * - 12
+     - ``det`` in carry-save form, ``b_u`` and ``b_v`` saturated
+   * - 13
      - ``det``
-   * - 25
-     - leading one of ``det``, table index, ``k``
-   * - 26
+   * - 14
+     - leading one of ``det``, table index, ``k``, the sign test
+   * - 15
      - ``RECIP`` table
-   * - 27 to 29
+   * - 16
+     - the three inverse products in carry-save form
+   * - 17
      - the three inverse products
-   * - 30
+   * - 18
      - shift and saturation, the coefficient word on ``ld_coef``
 
-The bilinear terms use ``A * (32 - f) + B * f = 32 * A + (B - A) * f``, so ``top``,
-``bot`` and ``Ix`` take one product each. Their factor has five bits, and we write each
-product as a sum of shifted terms, which maps to one carry-save tree and one adder
-instead of a multiplier followed by an adder. ``Iw`` keeps the form
-``top * (32 - fy) + bot * fy``: stage 4 takes its eleven terms through five carry-save
-levels, and stage 5 adds the last two rows. Zeroing ``Ix``, ``Iy`` and ``It``
-where there is no data term does not change a result, because ``wd`` is 0 there, but it
-keeps unknown target bytes out of the products in a four-state simulation.
+A product takes one stage where its tree and adder fit in the cycle with margin, and
+otherwise two, the first ending in two carry-save rows. A register keeps only the bits
+that the numerics use. The bilinear terms use
+``A * (32 - f) + B * f = 32 * A + (B - A) * f``, so ``top``, ``bot`` and ``Ix`` take one
+product each. Their factor has five bits, and we write each product as a sum of shifted
+terms, which maps to one carry-save tree and one adder. ``Iw`` itself is never formed.
+Since ``1024 * R`` is a multiple of 32, ``It`` equals
+``(top * (32 - fy) + bot * fy - 1024 * R) >>> 5``, which stage 3 takes through one tree
+of twelve rows and one adder. Zeroing ``Ix``, ``Iy`` and ``It`` where there is no data
+term does not change a result, because ``wd`` is 0 there, but it keeps unknown target
+bytes out of the products in a four-state simulation.
+
+Several sums are folded into the trees of their products in the same way. ``Auu`` is
+``(wd * qxx + (Su << 14)) >> 14``, which has the floor of ``Axx + Su``, and ``s`` takes
+``EPS * EPS << 10`` as an addend. A negative product uses ``-x * y = ~x * y + y``, so
+``det`` is one tree of ``Auu * Avv``, ``~Auv * Auv`` and ``Auv``, and ``m_uv`` takes
+``~Auv * r + r``. ``Fu >>> 4`` is clamped to 19 bits before it waits for ``Bxt``.
+Because ``|2 * Bxt|`` is at most 130,050, below 2^17, a clamped value saturates ``b_u``
+exactly as the full one does. The same holds for ``Fv``.
 
 The west edge of a pixel is the east edge of the pixel before it, which entered the
-pipeline earlier, so the west weight is not computed again. Stage 6 keeps the last east
+pipeline earlier, so the west weight is not computed again. Stage 2 keeps the last east
 weight of a valid pixel, and the output stage does the same, so only three weights go
-down the 22-stage delay line. Where the west edge is closed, the edge before it is closed
+down the 15-stage delay line. Where the west edge is closed, the edge before it is closed
 as well and its weight is 0. The five gradient products are only needed with ``wd``, so
-we delay ``Ix``, ``Iy`` and ``It`` by six stages and form the products at stages 13 to
-15, which keeps 42 bits in the delay line instead of 96.
+we delay ``Ix``, ``Iy`` and ``It`` by four stages and form the products in stages 8
+and 9,
+which keeps 42 bits in the delay line instead of 93. ``wd`` drives five products. The
+two diagonal ones take a second copy of it without the data mask, which they do not need
+since their gradient products are 0 there, and the copy halves the fanout of each bit.
+
+The delay lines carry these values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - values
+     - bits
+     - stages
+   * - east, north and south weights
+     - 36
+     - 15
+   * - ``Ix``, ``Iy``, ``It`` and the data bit
+     - 43
+     - 4
+   * - ``Fu``, ``Fv`` after the clamp
+     - 38
+     - 7
+   * - ``Su``
+     - 14
+     - 6
+   * - ``Auu``, ``Avv``, ``Auv``
+     - 51
+     - 4
+   * - ``b_u``, ``b_v``
+     - 32
+     - 5
+   * - ``k`` and the sign test, the shift of ``wd``
+     - 7, 4
+     - 3, 2
 
 The first sample position stage has a single adder in front of its registers. A register
 loaded on each shift holds the tap pixel's flow plus the block's sample base, and the tap
@@ -188,8 +223,8 @@ consumer's. The image check compares ``sx`` and ``sy`` with bounds worked out at
 
 The flow word is not carried down the pipeline. When a pixel enters the output register,
 it is the oldest pixel in flight, and we read its flow back from the line buffer, as many
-entries behind the consumer as there are pixels in flight (at most 30 of the 32 entries
-kept). This saves about 950 flip-flops.
+entries behind the consumer as there are pixels in flight (at most 17 of the 32 entries
+kept). This saves about 500 flip-flops.
 
 Row cache
 ---------
@@ -321,12 +356,16 @@ Multipliers
 -----------
 
 There are 34 products. The 28 with two operands wider than 8 bits go through
-``ofe_warp_mult`` and take three cycles. The first cycle forms the radix-4 Booth rows of
-the product and takes them through carry-save adders down to three rows. The second
-reduces those to two rows and adds their low halves, and the third adds the high halves
-with the carry. Every row is kept at the full product width, so the carry-save sums wrap
-exactly as the product does. The one-cycle products with a factor of five or six bits are
-sums of shifted terms.
+``ofe_warp_mult``, which adds one or more products and an addend in one tree and leaves
+two carry-save rows. The partial products are a plain AND array, one row for each bit of
+the second operand. A signed operand's top bit has negative weight, so the partial
+products that carry it are inverted and one constant row makes up the difference. The
+rows go through 3:2 carry-save levels, and the stage that takes the product adds the two
+rows, or registers them for the next stage to add. In the flow's synthesis the AND array
+maps to fewer cells than the Booth multipliers of ``synth -booth``, for example 1,263
+against 1,939 cells for a 12 x 17-bit product with its registers (run record "Warp unit
+area"). The products with
+a factor of five or six bits are sums of shifted terms as before.
 
 .. list-table::
    :header-rows: 1
@@ -334,62 +373,82 @@ sums of shifted terms.
    * - products
      - operand bits
      - count
-     - cycles
+     - stages
    * - ``top`` and ``bot``, ``(T01 - T00) * fx``
      - 9 x 5
      - 2
-     - 1
+     - 2
    * - ``Ix``, ``(dbot - dtop) * fy``
      - 10 x 5
      - 1
-     - 1
-   * - ``Iw``, ``top * (32 - fy)`` and ``bot * fy`` in carry-save form
+     - 3
+   * - ``It``, ``top * (32 - fy)`` and ``bot * fy`` in one tree
      - 14 x 6, 14 x 5
      - 2
-     - 1
+     - 3
    * - ``ALPHA * SMOOTH``, east, north and south edges
-     - 13 x 10
+     - 12 x 9
      - 3
-     - 3
-   * - ``EPS * RSQRT``
-     - 9 x 17
+     - 2
+   * - ``w_k * (u_k - u)``, four in each of two trees
+     - 17 x 12
+     - 8
+     - 3, added in 4
+   * - ``It * It`` with ``EPS * EPS << 10``
+     - 14 x 14
      - 1
-     - 3
+     - 4
+   * - ``EPS * RSQRT``
+     - 16 x 8
+     - 1
+     - 7
    * - ``EPS * EPS``, once a block at ``start``
      - 8 x 8
      - 1
      - 1
-   * - ``It * It`` and the five gradient products
+   * - the five gradient products
      - 14 x 14
-     - 6
-     - 3
-   * - ``w_k * (u_k - u)``, ``w_k * (v_k - v)``
-     - 13 x 17
-     - 8
-     - 3
-   * - ``wd`` times the five products
-     - 14 x 20
      - 5
-     - 3
-   * - ``Auu * Avv``, ``Auv * Auv``
-     - 19 x 19
+     - 8 and 9
+   * - ``wd`` times the five products
+     - 18 or 19 x 13
+     - 5
+     - 10 and 11
+   * - ``Auu * Avv``, ``~Auv * Auv`` in one tree
+     - 18 x 18
      - 2
+     - 12 and 13
+   * - ``Avv * r``, ``Auu * r``, ``~Auv * r``
+     - 18 x 16
      - 3
-   * - ``Avv * r``, ``Auu * r``, ``-Auv * r``
-     - 19 x 17
-     - 3
-     - 3
-
-The flow sums ``Fu`` and ``Fv`` take their four products through two carry-save levels
-and add the low halves in stage 10 and the high halves in stage 11, so neither stage has
-an adder wider than 17 bits.
+     - 16 and 17
 
 Clock gate and reset
 --------------------
 
 Every register of the unit is behind one ``ofe_clock_gate``, enabled by
 ``start | busy | done``. The ``done`` term lets the edge after ``done`` clear it and the
-load bus. Reset opens the gate through the wrapper, and the control registers, the valid
+load bus. Registers that load from a single source under one condition sit behind a
+second gate of their own instead of a load multiplexer, which saves one cell a bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+   * - ``u_shift_gate``
+     - ``shift``
+     - line buffer, sample position registers, the queue's pixel fields
+   * - ``g_fifo[i].u_clock_gate``
+     - ``read_pending`` and ``fifo_write == i``
+     - FIFO entry i
+   * - ``u_cache.g_line[i].u_clock_gate``
+     - ``fill_pending`` and ``fill_slot == i``
+     - word of cache line i
+
+These gates take the unit's gated clock as their input. Reset opens every gate through
+the wrapper, and the control registers, the valid
 bits of the pipeline, cache lines and queue, and the load bus reset synchronously. The
 line buffer, FIFO, cache lines and arithmetic registers have no reset, since nothing reads
 them before they have been written in the block. The unit testbench's four-state run
@@ -398,105 +457,51 @@ checks that no unknown value reaches a control output or a valid load word.
 Size
 ----
 
-We measure the size of ``ofe_warp`` alone in two ways. The generic count comes from Yosys
-0.69 with ``read_slang`` and ``synth -flatten``, the clock-gate cell as a black box. The
-mapped count comes from the trial timing run below, after ABC and before buffering.
+We measure ``ofe_warp`` alone with the flow's synthesis script at 962 ps, the unit as
+its own top level with no black boxes, and time the netlist in OpenSTA at the SS corner
+with an ideal clock and no wires, 29 ps of setup uncertainty and 5% derates. The run
+record "Warp unit area" has the steps between the two rows below.
 
 .. list-table::
    :header-rows: 1
 
    * - netlist
-     - generic cells
-     - mapped cells
+     - cells
      - flip-flops
-     - mapped area
-   * - with three-cycle multipliers split on the second operand
-     - 72,026
-     - 84,705
-     - 13,908
-     - 10,945 um2
-   * - as it stands
-     - 70,846
-     - 78,335
-     - 13,172
-     - 10,235 um2
+     - cell area
+     - worst register-to-register slack
+   * - three-cycle Booth multipliers, 30 arithmetic stages
+     - 85,132
+     - 13,196
+     - 11,181 um2
+     - +237 ps
+   * - as it stands, 18 arithmetic stages
+     - 64,428
+     - 8,646
+     - 8,420 um2
+     - +150 ps
 
-Of the flip-flops, 2,600 are in the line buffer, 1,150 in the cache lines and tags, 640 in
-the FIFO and about 550 in the queue and the examined pixels. Most of the rest are in the
-arithmetic pipeline, its multipliers and delay lines. The carry-save multipliers took
-about 4,400 mapped cells off. The reused west weight saves a multiplier and 12 bits of the
-22-stage delay line, and the late gradient products save about 330 flip-flops. The unit is
-still far above the share of the top level that the first estimate allowed.
+Of the flip-flops, 2,590 are in the line buffer, 1,585 in the row cache (1,024 of them in
+its lines), 640 in the FIFO and 3,388 in the arithmetic pipeline, of which 1,261 are in
+the delay lines. Most of the remaining cells are the 28 products and their trees, so the
+unit's size now follows the number of partial-product bits rather than its registers.
 
 Timing
 ------
 
-A trial timing run maps the unit onto the ASAP7 RVT cells at the slow corner (Yosys with
-``synth -flatten -booth``, the ABC speed script at 962 ps), buffers high-fanout nets with
-OpenROAD ``repair_design``, and times it with an ideal clock and no wire load. SRAM data
-arrive 268 ps into the cycle and outputs leave 50 ps before its end. The second set of
-rows gives ABC the driving cell and load of the project's synthesis script as well. The
-unit does not meet 962 ps yet.
+ABC maps for delay and then recovers area on every path shorter than the longest one in
+its own delay model, so the slack of most register paths follows the unit's deepest
+stage. With every product formed and added in one stage, that stage was 1,540 ps in
+ABC's model and the unit missed by 36 ps. The stages that still held a tree of more than
+about twelve rows and an adder of 30 bits or more were then cut after the tree, which
+brought ABC's longest path to 1,141 ps and the worst register-to-register slack to
++150 ps, in the flow products of stage 3. The row cache's worst path, the resolution of
+the examined pixels, has +185 ps, and the clock-gate enables more than +250 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - netlist
-     - worst slack
-     - total negative slack
-     - failing endpoints
-   * - with two-cycle multipliers
-     - -436 ps
-     - -137 ns
-     - 793
-   * - with three-cycle multipliers split on the second operand
-     - -195 ps
-     - -45 ns
-     - 551
-   * - carry-save multipliers
-     - -168 ps
-     - -10.3 ns
-     - 220
-   * - and the sample position, cache and ``Iw`` changes
-     - -72 ps
-     - -4.3 ns
-     - 125
-   * - as it stands
-     - -98 ps
-     - -4.3 ns
-     - 133
-   * - split multipliers, with driving cell and load
-     - -234 ps
-     - -70 ns
-     - 694
-   * - as it stands, with driving cell and load
-     - -120 ps
-     - -8.3 ns
-     - 165
-
-The worst slack no longer follows one structure. The ABC speed script maps for delay and
-then recovers area on every path that is shorter than the longest one, which in its own
-delay model was 1,232 ps before and is 1,038 ps now. The flip-flop's clock-to-output
-time, its setup time and the buffers that OpenROAD adds then leave many of the relaxed
-paths near -100 ps. A run is repeatable, but which paths these are changes with every
-change to the RTL. For example, the low half of a flow sum, a 16-bit adder behind two
-carry-save levels, met before the last two changes and misses by 98 ps after them.
-
-Mapped alone in the same way, the row cache meets 962 ps with 75 ps to spare, and the
-linearization pipeline misses by 64 ps on 12 endpoints, all of them adders that ABC left
-as a ripple of majority gates (``s``, a flow sum, the right-hand sides and the weight
-sum). In the whole unit both miss by more, because area recovery works up to the unit's
-longest path. The row cache's resolution fails in every version of the whole unit. Its tag
-match and the check of the missing words take about 490 ps after the flip-flop and its
-buffers, and the select of the next examined pixels fans out to about 70 flip-flops, which
-takes another 300 ps.
-
-We have not yet found the path that sets the 1,038 ps. Mapped without the cache and the
-pipeline, the rest of the unit alone reaches 958 ps in ABC's model, and we suspect
-``shift``, which enables the 2,600 flip-flops of the line buffer and which OpenROAD
-buffers without trouble. The next steps are to find that path, to resolve the cache from a
-hit vector registered a cycle ahead for the candidates of the next examined pixels, and to
-split the remaining adders wider than about 24 bits as we split the flow sums.
+The timing run puts inputs and outputs at 40% of the period. Its worst path is then
+``block_y`` to the image bounds loaded at ``start`` (-171 ps), which at the top starts at
+the scheduler's register rather than 385 ps into the cycle, and the feedthrough from
+``fin_rows_valid`` and ``fin_gnt`` to ``ref_ce`` and ``fin_req``, as before.
 
 Testbench
 ---------

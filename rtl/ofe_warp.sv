@@ -221,11 +221,28 @@ module ofe_warp (
   end
 
   // Words outside the image are pushed as they come off the port and masked at the tail.
-  always_ff @(posedge warp_clk) begin
-    if (read_pending) begin
-      fifo_flow[fifo_write] <= fin_rdata;
-      fifo_ref[fifo_write]  <= ref_rdata;
+  // Each entry has a clock gate of its own in place of a load multiplexer.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic entry_clk;
+
+    ofe_clock_gate u_clock_gate (
+      .clk       (warp_clk),
+      .rst_n     (rst_n),
+      .enable    (read_pending && fifo_write == 2'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [127:0] flow_word;
+    logic [31:0]  ref_word;
+
+    always_ff @(posedge entry_clk) begin
+      flow_word <= fin_rdata;
+      ref_word  <= ref_rdata;
     end
+
+    assign fifo_flow[entry] = flow_word;
+    assign fifo_ref[entry]  = ref_word;
   end
 
   // line buffer tail
@@ -247,15 +264,24 @@ module ofe_warp (
                                   : '0;
 
   // line buffer: entry CENTRE is the consumer's pixel, one row either side
+  // The registers that load on every shift and on nothing else sit behind a clock gate
+  // enabled by shift, which saves a multiplexer a bit.
+  logic                 shift_clk;
   logic [39:0]          line [TAIL + 1];
 
-  always_ff @(posedge warp_clk) begin
-    if (shift) begin
-      for (int entry = 0; entry < TAIL; entry++) begin
-        line[entry] <= line[entry + 1];
-      end
-      line[TAIL] <= tail_pixel;
+  ofe_clock_gate u_shift_gate (
+    .clk       (warp_clk),
+    .rst_n     (rst_n),
+    .enable    (shift),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    for (int entry = 0; entry < TAIL; entry++) begin
+      line[entry] <= line[entry + 1];
     end
+    line[TAIL] <= tail_pixel;
   end
 
   // sample position, first stage
@@ -275,11 +301,9 @@ module ofe_warp (
   assign sample_x_next = ahead_x + $signed({9'd0, ahead_index[4:0], 5'd0});
   assign sample_y_next = ahead_y + $signed({9'd0, ahead_index[9:5], 5'd0});
 
-  always_ff @(posedge warp_clk) begin
-    if (shift) begin
-      ahead_x <= 19'(signed'(line[ADDRESS_TAP + 1][15:0])) + sample_x_base;
-      ahead_y <= 19'(signed'(line[ADDRESS_TAP + 1][31:16])) + sample_y_base;
-    end
+  always_ff @(posedge shift_clk) begin
+    ahead_x <= 19'(signed'(line[ADDRESS_TAP + 1][15:0])) + sample_x_base;
+    ahead_y <= 19'(signed'(line[ADDRESS_TAP + 1][31:16])) + sample_y_base;
   end
 
   logic signed [18:0]   sample_x;
@@ -296,11 +320,9 @@ module ofe_warp (
     end
   end
 
-  always_ff @(posedge warp_clk) begin
-    if (shift) begin
-      sample_x <= sample_x_next;
-      sample_y <= sample_y_next;
-    end
+  always_ff @(posedge shift_clk) begin
+    sample_x <= sample_x_next;
+    sample_y <= sample_y_next;
   end
 
   // sample position, window clamp and word addresses
@@ -350,7 +372,9 @@ module ofe_warp (
     .LOOKAHEAD (LOOKAHEAD)
   ) u_cache (
     .clk          (warp_clk),
+    .shift_clk    (shift_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (start),
     .shift        (shift),
     .position     (position),

@@ -11,7 +11,9 @@ module ofe_warp_cache #(
   parameter int LOOKAHEAD = 8
 ) (
   input  logic                    clk,
+  input  logic                    shift_clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    clear,
   input  logic                    shift,
   input  logic signed [11:0]      position,
@@ -300,10 +302,28 @@ module ofe_warp_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_pending) begin
-      line_word[fill_slot] <= tgt_rdata;
+  // Each line's word has a clock gate of its own in place of a load multiplexer.
+  for (genvar line = 0; line < LINES; line++) begin : g_line
+    logic line_clk;
+
+    ofe_clock_gate u_clock_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (fill_pending && fill_slot == slot_t'(line)),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    logic [127:0] word;
+
+    always_ff @(posedge line_clk) begin
+      word <= tgt_rdata;
     end
+
+    assign line_word[line] = word;
+  end
+
+  always_ff @(posedge clk) begin
     if (allocate) begin
       line_tag[victim] <= miss_addr;
     end
@@ -367,21 +387,27 @@ module ofe_warp_cache #(
     end
   end
 
+  // The queue moves on the shift clock, which only runs when shift is high.
+  always_ff @(posedge shift_clk) begin
+    for (int entry = 0; entry < LOOKAHEAD - 1; entry++) begin
+      queue_clamped[entry] <= queue_clamped[entry + 1];
+      queue_x_low[entry]   <= queue_x_low[entry + 1];
+      queue_fx[entry]      <= queue_fx[entry + 1];
+      queue_fy[entry]      <= queue_fy[entry + 1];
+      queue_addr[entry]    <= queue_addr[entry + 1];
+    end
+    queue_clamped[LOOKAHEAD-1] <= in_clamped;
+    queue_x_low[LOOKAHEAD-1]   <= in_x_low;
+    queue_fx[LOOKAHEAD-1]      <= in_fx;
+    queue_fy[LOOKAHEAD-1]      <= in_fy;
+    queue_addr[LOOKAHEAD-1]    <= in_addr;
+  end
+
   always_ff @(posedge clk) begin
     if (shift) begin
       for (int entry = 0; entry < LOOKAHEAD - 1; entry++) begin
-        queue_clamped[entry] <= queue_clamped[entry + 1];
-        queue_x_low[entry]   <= queue_x_low[entry + 1];
-        queue_fx[entry]      <= queue_fx[entry + 1];
-        queue_fy[entry]      <= queue_fy[entry + 1];
-        queue_addr[entry]    <= queue_addr[entry + 1];
-        queue_slot[entry]    <= queue_slot[entry + 1];
+        queue_slot[entry] <= queue_slot[entry + 1];
       end
-      queue_clamped[LOOKAHEAD-1] <= in_clamped;
-      queue_x_low[LOOKAHEAD-1]   <= in_x_low;
-      queue_fx[LOOKAHEAD-1]      <= in_fx;
-      queue_fy[LOOKAHEAD-1]      <= in_fy;
-      queue_addr[LOOKAHEAD-1]    <= in_addr;
     end
     // The examined pixels' lines are written whether or not they resolve. A pixel is
     // examined until it resolves, so the last write is the one it keeps, and no resolved

@@ -1,176 +1,119 @@
-// Three-cycle signed multiplier of the warp datapath
+// Product sum of the warp datapath
 //
-// The first cycle forms the radix-4 Booth rows of a times b and reduces them with
-// carry-save adders to at most FIRST_ROWS rows. The second reduces those to two rows and
-// adds their low halves, and the third adds the high halves. Every row is kept at the
-// full product width, so the carry-save sums wrap exactly as the product does. Each of the
-// first two cycles needs at least one carry-save level, so FIRST_ROWS lies between 3 and
-// the number of Booth rows less one.
+// Adds TERMS products a * b and an addend in one carry-save tree and leaves two rows, whose
+// sum modulo 2^WIDTH is the result. The partial products are a plain AND array, each row
+// one bit of b. A signed operand's top bit has negative weight, so the partial products
+// that carry it are inverted and their offset goes into one constant row. The caller
+// adds the two rows, in the same cycle or the next one.
 module ofe_warp_mult #(
   parameter int A_WIDTH = 14,
   parameter int B_WIDTH = 14,
-  parameter int FIRST_ROWS = 3
+  parameter bit A_SIGNED = 1'b1,
+  parameter bit B_SIGNED = 1'b1,
+  parameter int TERMS = 1,
+  parameter int WIDTH = A_WIDTH + B_WIDTH
 ) (
-  input  logic                              clk,
-  input  logic signed [A_WIDTH-1:0]         a,
-  input  logic signed [B_WIDTH-1:0]         b,
-  output logic signed [A_WIDTH+B_WIDTH-1:0] product
+  input  logic [TERMS-1:0][A_WIDTH-1:0] a,
+  input  logic [TERMS-1:0][B_WIDTH-1:0] b,
+  input  logic [WIDTH-1:0]              addend,
+  output logic [1:0][WIDTH-1:0]         rows
 );
 
-  function automatic int reduced(input int rows);
-    return (rows / 3) * 2 + rows % 3;
+  localparam int ROWS = TERMS * B_WIDTH + 2;
+
+  function automatic bit negative(input int a_bit, input int b_bit);
+    return (A_SIGNED && a_bit == A_WIDTH - 1) != (B_SIGNED && b_bit == B_WIDTH - 1);
   endfunction
 
-  function automatic int rows_after(input int rows, input int levels);
+  function automatic logic [WIDTH-1:0] offset();
+    logic [WIDTH-1:0] sum;
+    sum = '0;
+    for (int term = 0; term < TERMS; term++) begin
+      for (int b_bit = 0; b_bit < B_WIDTH; b_bit++) begin
+        for (int a_bit = 0; a_bit < A_WIDTH; a_bit++) begin
+          if (negative(a_bit, b_bit)) begin
+            sum = sum - (WIDTH'(1) << (a_bit + b_bit));
+          end
+        end
+      end
+    end
+    return sum;
+  endfunction
+
+  localparam logic [WIDTH-1:0] OFFSET = offset();
+
+  function automatic int reduced(input int count);
+    return (count / 3) * 2 + count % 3;
+  endfunction
+
+  function automatic int rows_after(input int levels);
     int count;
-    count = rows;
+    count = ROWS;
     for (int level = 0; level < levels; level++) begin
       count = reduced(count);
     end
     return count;
   endfunction
 
-  function automatic int levels_to(input int rows, input int target);
+  function automatic int level_count();
     int count;
     int levels;
-    count = rows;
+    count = ROWS;
     levels = 0;
-    while (count > target) begin
+    while (count > 2) begin
       count = reduced(count);
       levels++;
     end
     return levels;
   endfunction
 
-  localparam int WIDTH = A_WIDTH + B_WIDTH;
-  localparam int DIGITS = (B_WIDTH + 1) / 2;
-  localparam int ROWS = DIGITS + 1;
-  localparam int FIRST_LEVELS = levels_to(ROWS, FIRST_ROWS);
-  localparam int HELD_ROWS = rows_after(ROWS, FIRST_LEVELS);
-  localparam int SECOND_LEVELS = levels_to(HELD_ROWS, 2);
-  localparam int LOW_WIDTH = WIDTH / 2;
+  localparam int LEVELS = level_count();
 
-  typedef logic [WIDTH-1:0] row_t;
+  // partial products
+  logic [ROWS-1:0][WIDTH-1:0] partial_row;
 
-  // Booth rows
-  // A negative digit takes the complement of its multiple, and the missing 1 goes into
-  // the last row at the digit's position.
-  logic [2*DIGITS:0]   b_bits;
-  row_t                single;
-  row_t                double;
-  logic [ROWS-1:0][WIDTH-1:0] booth_row;
+  for (genvar term = 0; term < TERMS; term++) begin : g_term
+    for (genvar b_bit = 0; b_bit < B_WIDTH; b_bit++) begin : g_row
+      logic [A_WIDTH-1:0] partial;
 
-  assign b_bits = {(2*DIGITS)'(b), 1'b0};
-  assign single = WIDTH'(a);
-  assign double = single << 1;
-
-  always_comb begin
-    booth_row[DIGITS] = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      logic low;
-      logic middle;
-      logic high;
-      row_t magnitude;
-      low = b_bits[2*digit];
-      middle = b_bits[2*digit + 1];
-      high = b_bits[2*digit + 2];
-      if (middle != low) begin
-        magnitude = single;
-      end else if (high != middle) begin
-        magnitude = double;
-      end else begin
-        magnitude = '0;
+      for (genvar a_bit = 0; a_bit < A_WIDTH; a_bit++) begin : g_bit
+        localparam bit INVERT = negative(a_bit, b_bit);
+        assign partial[a_bit] = (a[term][a_bit] & b[term][b_bit]) ^ INVERT;
       end
-      booth_row[digit] = (magnitude ^ {WIDTH{high}}) << (2 * digit);
-      booth_row[DIGITS][2*digit] = high;
+
+      assign partial_row[term * B_WIDTH + b_bit] = WIDTH'(partial) << b_bit;
     end
   end
 
-  // first carry-save levels
-  logic [HELD_ROWS-1:0][WIDTH-1:0] held_row;
+  assign partial_row[ROWS-2] = addend;
+  assign partial_row[ROWS-1] = OFFSET;
 
-  for (genvar level = 1; level <= FIRST_LEVELS; level++) begin : g_first
-    localparam int IN = rows_after(ROWS, level - 1);
-    localparam int OUT = reduced(IN);
+  // carry-save levels, three rows to two
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    logic [rows_after(level)-1:0][WIDTH-1:0] row;
 
-    logic [IN-1:0][WIDTH-1:0] source;
-    logic [OUT-1:0][WIDTH-1:0] row;
+    if (level == 0) begin : g_start
+      assign row = partial_row;
+    end else begin : g_next
+      localparam int PREVIOUS = rows_after(level - 1);
 
-    if (level == 1) begin : g_start
-      assign source = booth_row;
-    end else begin : g_chain
-      assign source = g_first[level - 1].row;
-    end
+      for (genvar group = 0; group < PREVIOUS / 3; group++) begin : g_group
+        logic [WIDTH-1:0] first;
+        logic [WIDTH-1:0] second;
+        logic [WIDTH-1:0] third;
 
-    always_comb begin
-      for (int group = 0; group < IN / 3; group++) begin
-        row[2*group] = source[3*group] ^ source[3*group + 1] ^ source[3*group + 2];
-        row[2*group + 1] = ((source[3*group] & source[3*group + 1])
-                            | (source[3*group] & source[3*group + 2])
-                            | (source[3*group + 1] & source[3*group + 2])) << 1;
+        assign first = g_level[level - 1].row[3*group];
+        assign second = g_level[level - 1].row[3*group + 1];
+        assign third = g_level[level - 1].row[3*group + 2];
+        assign row[2*group] = first ^ second ^ third;
+        assign row[2*group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
       end
-      for (int rest = 0; rest < IN % 3; rest++) begin
-        row[2*(IN/3) + rest] = source[3*(IN/3) + rest];
+      for (genvar rest = 0; rest < PREVIOUS % 3; rest++) begin : g_rest
+        assign row[2*(PREVIOUS / 3) + rest] = g_level[level - 1].row[3*(PREVIOUS / 3) + rest];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    held_row <= g_first[FIRST_LEVELS].row;
-  end
-
-  // second carry-save levels
-  row_t                sum_row;
-  row_t                carry_row;
-
-  for (genvar level = 1; level <= SECOND_LEVELS; level++) begin : g_second
-    localparam int IN = rows_after(HELD_ROWS, level - 1);
-    localparam int OUT = reduced(IN);
-
-    logic [IN-1:0][WIDTH-1:0] source;
-    logic [OUT-1:0][WIDTH-1:0] row;
-
-    if (level == 1) begin : g_start
-      assign source = held_row;
-    end else begin : g_chain
-      assign source = g_second[level - 1].row;
-    end
-
-    always_comb begin
-      for (int group = 0; group < IN / 3; group++) begin
-        row[2*group] = source[3*group] ^ source[3*group + 1] ^ source[3*group + 2];
-        row[2*group + 1] = ((source[3*group] & source[3*group + 1])
-                            | (source[3*group] & source[3*group + 2])
-                            | (source[3*group + 1] & source[3*group + 2])) << 1;
-      end
-      for (int rest = 0; rest < IN % 3; rest++) begin
-        row[2*(IN/3) + rest] = source[3*(IN/3) + rest];
-      end
-    end
-  end
-
-  // The second cycle also adds the low halves of the two rows, and the third adds the
-  // high halves with the carry out of the low ones.
-  logic [LOW_WIDTH:0]              low_sum;
-  logic [WIDTH-LOW_WIDTH-1:0]      high_sum;
-  logic [WIDTH-LOW_WIDTH-1:0]      high_carry;
-  logic [LOW_WIDTH-1:0]            low_held;
-  logic                            low_carry;
-
-  assign sum_row = g_second[SECOND_LEVELS].row[0];
-  assign carry_row = g_second[SECOND_LEVELS].row[1];
-  assign low_sum = (LOW_WIDTH + 1)'(sum_row[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(carry_row[LOW_WIDTH-1:0]);
-
-  always_ff @(posedge clk) begin
-    low_held   <= low_sum[LOW_WIDTH-1:0];
-    low_carry  <= low_sum[LOW_WIDTH];
-    high_sum   <= sum_row[WIDTH-1:LOW_WIDTH];
-    high_carry <= carry_row[WIDTH-1:LOW_WIDTH];
-  end
-
-  // product
-  always_ff @(posedge clk) begin
-    product <= {high_sum + high_carry + (WIDTH - LOW_WIDTH)'(low_carry), low_held};
-  end
+  assign rows = g_level[LEVELS].row;
 
 endmodule
