@@ -1,6 +1,6 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets.
 # Usage: openroad -exit check_floorplan.tcl, with DESIGN, OUT_DIR and CHECKPOINT set.
-source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/backend.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
@@ -156,10 +156,10 @@ verdict layers [expr {![llength $too_high]}] \
 
 # scan readiness
 set plain {}
-set scan_count 0
+set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} { incr scan_count; continue }
+  if {[string match SDFH* $master]} { lappend scan_flops $inst; continue }
   if {[regexp {^(DFF|DHL|DLL|ASYNC_DFF|SDFL)} $master]} {
     set exempt 0
     foreach pattern $scan_exempt {
@@ -172,8 +172,82 @@ set chain_ports 0
 foreach bterm [$block getBTerms] {
   if {[string match {scan_in*} [$bterm getName]]} { incr chain_ports }
 }
-verdict scan [expr {![llength $plain] && $chain_ports == $scan_chains && $scan_count > 0}] \
-  "$scan_count scan flops, [llength $plain] plain flops[expr {[llength $plain] ? " (e.g. [lindex $plain 0])" : ""}], $chain_ports scan_in ports for $scan_chains planned chains"
+verdict scan [expr {![llength $plain] && $chain_ports == $scan_chains && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops[expr {[llength $plain] ? " (e.g. [lindex $plain 0])" : ""}], $chain_ports scan_in ports for $scan_chains planned chains"
+
+# scan chains
+# Databases up to placement have none of the chains that the scan stage stitches, so those
+# scan_in ports drive nothing. From the scan stage on, each chain is followed from its scan_in
+# port through SI and QN to its scan_out port, on one clock, and every scan flop but the
+# excluded ones must lie on exactly one chain.
+set stage [file rootname [file tail $::env(CHECKPOINT)]]
+if {$stage in {floorplan pdn global_place place}} {
+  set loaded {}
+  foreach index [concat {*}[dict values $scan_plan]] {
+    if {[llength [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms]]} { lappend loaded "scan_in\[$index\]" }
+  }
+  verdict scan_chains [expr {![llength $loaded]}] [expr {[llength $loaded] ? "stitched before the scan stage: [join $loaded {, }] drive pins" : "not stitched before the scan stage"}]
+} else {
+  set faults {}
+  set on_chain {}
+  set lengths {}
+  for {set index 0} {$index < $scan_chains} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set length 0
+    set clocks {}
+    set through ""
+    while {1} {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} { lappend sinks [list $inst $pin] }
+      }
+      if {[llength $sinks] != 1} {
+        if {$net ne $out_net} { lappend faults "chain $index stops after $length flops at [$net getName] with [llength $sinks] scan loads" }
+        break
+      }
+      lassign [lindex $sinks 0] inst pin
+      if {[[$inst getMaster] isBlock]} {
+        if {![regexp {^scan_in\[(\d+)\]$} $pin -> local] || [[$inst findITerm "scan_out\[$local\]"] getNet] ne $out_net} {
+          lappend faults "chain $index does not run straight through [$inst getName]"
+        }
+        set through "through [$inst getName] chain $local"
+        lappend clocks [clock_root $inst clk]
+        break
+      }
+      if {[dict exists $on_chain $inst]} {
+        lappend faults "chain $index meets [$inst getName] a second time"
+        break
+      }
+      dict set on_chain $inst $index
+      lappend clocks [clock_root $inst]
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq $out_net} break
+    }
+    if {[llength [lsort -unique $clocks]] != 1} { lappend faults "chain $index has clocks [lsort -unique $clocks]" }
+    lappend lengths [expr {$through eq "" ? "$length on [lindex $clocks 0]" : $through}]
+  }
+  set missing 0
+  set excluded 0
+  foreach inst $scan_flops {
+    set left_out 0
+    foreach pattern $scan_excluded {
+      if {[regexp -- $pattern [string map {\\ {}} [$inst getName]]]} { set left_out 1 }
+    }
+    if {$left_out} {
+      incr excluded
+      if {[dict exists $on_chain $inst]} { lappend faults "[$inst getName] is excluded but on chain [dict get $on_chain $inst]" }
+    } elseif {![dict exists $on_chain $inst]} {
+      incr missing
+    }
+  }
+  if {$missing} { lappend faults "$missing scan flops on no chain" }
+  verdict scan_chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] :
+    "$scan_chains chains from scan_in to scan_out ([join $lengths {, }]), $excluded excluded flops off the chains"}]
+}
 
 source $::env(FLOW_DIR)/scripts/$design.checks.tcl
 
