@@ -28,11 +28,12 @@ TILE_RTL := $(PRIMITIVES) $(filter-out rtl/ofe_tile_link.sv,$(sort $(wildcard rt
 TOP_RTL := $(PRIMITIVES) $(filter-out $(PRIMITIVES),$(sort $(wildcard rtl/*.sv)))
 
 COMMON := flow/scripts/common.tcl flow/scripts/platform.tcl
+BACKEND := $(COMMON) flow/scripts/backend.tcl
 
-.PHONY: all tile top synth floorplan pdn global_place place views check ci-place early lanes clean FORCE \
+.PHONY: all tile top synth floorplan pdn global_place place scan cts groute droute final gds views check ci-place early lanes clean FORCE \
   ci ci-model ci-xcheck ci-function ci-early pictures
 all: tile top
-tile: $(BUILD)/ofe_tile/place.odb $(BUILD)/ofe_tile/views.done
+tile: $(BUILD)/ofe_tile/final.gds $(BUILD)/ofe_tile/views.done
 top: $(BUILD)/ofe_top/place.odb
 
 # Hash stamps: each stage's .sha changes only when the content of its inputs does, so a stage
@@ -45,7 +46,7 @@ endef
 
 # One design's stages: $(1) is the design, $(2) its RTL, $(3) extra inputs of the floorplan.
 define design_rules
-$(BUILD)/$(1)/synth.sha: $(2) flow/scripts/synth.tcl flow/scripts/platform.tcl flow/settings/$(1).tcl FORCE
+$(BUILD)/$(1)/synth.sha: $(2) flow/scripts/synth.tcl flow/scripts/platform.tcl flow/settings/$(1)/synth.tcl FORCE
 	$$(call stamp,LANES=$$(LANES))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
@@ -55,20 +56,46 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 	@grep -E "cells$$$$|Chip area" $(BUILD)/$(1)/synth_stat.rpt
 
 $(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.v flow/scripts/floorplan.tcl flow/scripts/$(1).floorplan.tcl \
-    flow/scripts/$(1).pins.tcl flow/sdc/$(1).func.sdc flow/settings/$(1).tcl $(COMMON) $(3) FORCE
+    flow/scripts/$(1).pins.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/floorplan.tcl $(COMMON) $(3) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/pdn.sha: $(BUILD)/$(1)/floorplan.odb flow/scripts/pdn.tcl flow/scripts/$(1).pdn.tcl \
-    flow/settings/$(1).tcl $(COMMON) FORCE
+    flow/settings/$(1)/floorplan.tcl $(COMMON) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/global_place.sha: $(BUILD)/$(1)/pdn.odb flow/scripts/global_place.tcl flow/scripts/$(1).pins.tcl \
-    flow/sdc/$(1).func.sdc flow/settings/$(1).tcl $(COMMON) FORCE
+    flow/sdc/$(1).func.sdc flow/settings/$(1)/place.tcl $(COMMON) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/global_place.odb flow/scripts/place.tcl $(wildcard flow/scripts/$(1).place.tcl) \
-    flow/sdc/$(1).func.sdc flow/settings/$(1).tcl $(COMMON) FORCE
+    flow/sdc/$(1).func.sdc flow/settings/$(1)/place.tcl $(COMMON) FORCE
 	$$(call stamp)
+
+$(BUILD)/$(1)/scan.sha: $(BUILD)/$(1)/place.odb flow/scripts/scan.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/scan.tcl \
+    $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/scan.odb flow/scripts/cts.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/cts.tcl \
+    $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/groute.sha: $(BUILD)/$(1)/cts.odb flow/scripts/groute.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
+    $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/droute.sha: $(BUILD)/$(1)/groute.odb flow/scripts/droute.tcl flow/settings/$(1)/route.tcl $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/droute.odb flow/scripts/final.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
+    $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/gds.sha: $(BUILD)/$(1)/final.odb flow/scripts/stream.sh $(4) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha
+	FLOW_HOME=$$(FLOW_HOME) PYTHON_EXE=$$(PYTHON_EXE) flow/scripts/stream.sh $(1) $(BUILD)/$(1) $(4) \
+	  > $(BUILD)/$(1)/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/stream.log; exit 1; }
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sha
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
@@ -76,23 +103,27 @@ $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sha
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/$$*.log | tail -20; exit 1; }
 	@test -f $$@
 
-$(BUILD)/$(1)/check.done: $(BUILD)/$(1)/place.odb flow/scripts/check_floorplan.tcl flow/scripts/$(1).checks.tcl
+$(BUILD)/$(1)/check.done: $(BUILD)/$(1)/scan.odb flow/scripts/check_floorplan.tcl flow/scripts/$(1).checks.tcl \
+    flow/settings/$(1)/checks.tcl $(BACKEND)
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) CHECKPOINT=$$< $$(OPENROAD) flow/scripts/check_floorplan.tcl \
 	  2>&1 | grep -E "^(PASS|FAIL|check_floorplan|FLOW-FAIL)" | tee $(BUILD)/$(1)/check.rpt
 	@grep -q "all passed" $(BUILD)/$(1)/check.rpt
 	@touch $$@
 endef
 
-$(eval $(call design_rules,ofe_tile,$(TILE_RTL),))
-$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(BUILD)/ofe_tile/views.done))
+$(eval $(call design_rules,ofe_tile,$(TILE_RTL),,))
+$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(BUILD)/ofe_tile/views.done,$(BUILD)/ofe_tile/final.gds))
 
 # tile views for the top: abstract LEF and one Liberty model a corner, each in its own session
-$(BUILD)/ofe_tile/views.sha: $(BUILD)/ofe_tile/place.odb flow/scripts/views.tcl flow/sdc/ofe_tile.func.sdc $(COMMON) FORCE
-	$(call stamp)
+# The views come from the routed tile; VIEWS_STAGE=place gives early ones for top-level work.
+VIEWS_STAGE ?= final
+$(BUILD)/ofe_tile/views.sha: $(BUILD)/ofe_tile/$(VIEWS_STAGE).odb flow/scripts/views.tcl flow/sdc/ofe_tile.func.sdc \
+    $(COMMON) FORCE
+	$(call stamp,$(VIEWS_STAGE))
 
 $(BUILD)/ofe_tile/views.done: $(BUILD)/ofe_tile/views.sha
 	for corner in SS TT FF; do \
-	  DESIGN=ofe_tile OUT_DIR=$(BUILD)/ofe_tile SDC=flow/sdc/ofe_tile.func.sdc CORNER=$$corner \
+	  DESIGN=ofe_tile OUT_DIR=$(BUILD)/ofe_tile SDC=flow/sdc/ofe_tile.func.sdc CORNER=$$corner VIEWS_STAGE=$(VIEWS_STAGE) \
 	    timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/ofe_tile/views_$$corner.log 2>&1 \
 	    || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/ofe_tile/views_$$corner.log; exit 1; }; \
 	done
@@ -101,10 +132,16 @@ $(BUILD)/ofe_tile/views.done: $(BUILD)/ofe_tile/views.sha
 # stage names for the tile, or for the top with DESIGN=ofe_top
 DESIGN ?= ofe_tile
 synth: $(BUILD)/$(DESIGN)/synth.v
+cts: $(BUILD)/$(DESIGN)/cts.odb
+groute: $(BUILD)/$(DESIGN)/groute.odb
+droute: $(BUILD)/$(DESIGN)/droute.odb
+final: $(BUILD)/$(DESIGN)/final.odb
+gds: $(BUILD)/$(DESIGN)/final.gds
 floorplan: $(BUILD)/$(DESIGN)/floorplan.odb
 pdn: $(BUILD)/$(DESIGN)/pdn.odb
 global_place: $(BUILD)/$(DESIGN)/global_place.odb
 place: $(BUILD)/$(DESIGN)/place.odb
+scan: $(BUILD)/$(DESIGN)/scan.odb
 check: $(BUILD)/$(DESIGN)/check.done
 views: $(BUILD)/ofe_tile/views.done
 

@@ -56,7 +56,7 @@ def main():
         "bench": {"top": "ofe_tb", "files": bench, "inc": [], "data": ["tests/cases"],
                   "seconds": 40, "timescale": "1ns/1ps", "plusargs": bench_runs()},
         "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64", "ofe_tile"],
-        "flow": {"config": "flow/settings/ofe_top.tcl", "sdc": ["flow/sdc/ofe_top.func.sdc"]},
+        "flow": {"config": "Makefile", "sdc": ["flow/sdc/ofe_top.func.sdc"]},
     })
 
     block = dict(common)
@@ -68,7 +68,7 @@ def main():
                   "inc": [], "data": ["tests/cases"], "instance": "dut.u_tile0",
                   "timescale": "1ns/1ps", "plusargs": TILE_RUNS},
         "macros": ["fakeram_256x128", "fakeram_256x64"],
-        "flow": {"config": "flow/settings/ofe_tile.tcl", "sdc": ["flow/sdc/ofe_tile.func.sdc"]},
+        "flow": {"config": "Makefile", "sdc": ["flow/sdc/ofe_tile.func.sdc"]},
     })
 
     for name, design in (("ofe_top", top), ("ofe_tile", block)):

@@ -74,7 +74,7 @@
     "fakeram_256x64"
   ],
   "flow": {
-    "config": "flow/settings/ofe_tile.tcl",
+    "config": "Makefile",
     "sdc": [
       "flow/sdc/ofe_tile.func.sdc"
     ]

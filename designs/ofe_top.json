@@ -97,7 +97,7 @@
     "ofe_tile"
   ],
   "flow": {
-    "config": "flow/settings/ofe_top.tcl",
+    "config": "Makefile",
     "sdc": [
       "flow/sdc/ofe_top.func.sdc"
     ]

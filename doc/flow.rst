@@ -21,7 +21,7 @@ Running the flow
      - ``ofe_top`` through placement, on the tile's views
    * - ``make <stage> DESIGN=<design>``
      - one stage and those before it: ``synth``, ``floorplan``, ``pdn``, ``global_place``,
-       ``place``
+       ``place``, ``scan``, ``cts``, ``groute``, ``droute``, ``final``, ``gds``
    * - ``make check DESIGN=<design>``
      - the floorplan and scan targets on the placed database
    * - ``make ci-place``
@@ -38,7 +38,9 @@ variable serves that study only.
 A stage runs again only when the content of one of its inputs changes. Each stage has a
 ``.sha`` stamp, the hash of its input files (scripts, settings, constraints, the RTL or the
 previous checkpoint), which is rewritten only when that hash changes, so touching a file or
-checking it out again does not rebuild anything. Every OpenROAD run uses 8 threads.
+checking it out again does not rebuild anything. ``make`` runs OpenROAD with ``-threads 8``.
+The thread count is set on the command line only, and a run repeats exactly only at the same
+count.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +50,9 @@ checking it out again does not rebuild anything. Every OpenROAD run uses 8 threa
      - work
    * - synth
      - ``flow/scripts/synth.tcl``
-     - Yosys with ``read_slang``, Booth multipliers, flops from the LVT library, logic by ABC
-       over the LVT, RVT and SLVT libraries at SS with a 962 ps target
+     - Yosys with ``read_slang``, Booth multipliers, Kogge-Stone carry trees, flops from the
+       LVT library, logic by ABC over the LVT, RVT and SLVT libraries at SS with a 962 ps
+       target
    * - floorplan
      - ``floorplan.tcl`` with ``<design>.floorplan.tcl`` and ``<design>.pins.tcl``
      - scan flops swapped in, outline, macros, first pins, taps
@@ -58,17 +61,40 @@ checking it out again does not rebuild anything. Every OpenROAD run uses 8 threa
      - supply nets, grid, grid check
    * - global_place
      - ``global_place.tcl``
-     - a first pass, pins placed again from it, then timing-driven and routability-driven
-       global placement
+     - a first pass, pins placed again from it, buffer trees of the test controls, then
+       timing-driven and routability-driven global placement
    * - place
      - ``place.tcl``
-     - ``repair_design``, detailed placement, supply and timing reports
+     - port buffers, ``repair_design``, setup repair by Vt swaps and sizing, detailed
+       placement, supply and timing reports
+   * - scan
+     - ``scan.tcl``
+     - scan chains stitched by location, tie cells on ``scan_out`` removed, chain report
+       and netlist
+   * - cts
+     - ``cts.tcl``
+     - clock trees, delay chains at the SRAM clock pins, setup and then hold repair at SS and
+       FF, detailed placement
+   * - groute
+     - ``groute.tcl``
+     - pin access, global route, repair on its parasitics, incremental route, antenna diodes
+   * - droute
+     - ``droute.tcl``
+     - detailed route, antenna repair rounds, violation count
+   * - final
+     - ``final.tcl``
+     - fill and decaps, extraction, SPEF, DEF, netlist and the routed database
+   * - gds
+     - ``stream.sh``
+     - the DEF merged with the kit's cell layouts (and the tile's GDS at the top) by KLayout
    * - views
      - ``views.tcl``
      - the tile's abstract LEF and one Liberty model a corner (SS, TT, FF), each in its own
        session
 
-Settings are kept by stage in ``flow/settings/<design>.tcl``. The kit's files are used in
+Settings are kept by stage in ``flow/settings/<design>/<stage>.tcl``, and each stage's stamp
+covers its own file only, so a change to the routing settings does not place the design
+again. The kit's files are used in
 place from ``$FLOW_HOME/platforms/asap7``.
 
 Synthesis keeps register names: each flop takes the name of the net it drives
@@ -117,7 +143,8 @@ The first run of the placement stage also met the last check in earnest: the buf
 floorplan and scan targets: utilization within one point of the target, legal macros in
 their planned orientation and against the planned core edges, no row or cell inside a
 macro's halo, every port on its planned edge and layer, no wire above the level's layers,
-and every flop a scan flop with one ``scan_in`` port per planned chain. At the top it also
+and every flop a scan flop with one ``scan_in`` port per planned chain. From the scan
+stage on it also holds the stitched chains (see Scan chains below). At the top it also
 holds the die's aspect ratio to 1.55 to 1.65, the tile channels to 10 um and the link cells
 to their strips. It failed as it should on the first placed tile, whose utilization was
 61.9%, and it found supply pins on M1, M2 and M6 there too: pdngen makes a pin of every rail
@@ -189,7 +216,8 @@ assumed 3,900 um2 of cells and counted the macros into the utilization. With the
 RTL, 66,000 to 88,000 cells at synthesis as it changed, the tile is about 30% wider.
 
 Macros get a halo of 1.08 um across and 0.54 um along their edges. Rows are cut under the
-macros and their halos, and a hard placement blockage over each macro and its halo keeps
+macros and their halos by ``tapcell``, which is given this halo because its own default is
+2 um, and a hard placement blockage over each macro and its halo keeps
 global placement out as well, which the cut rows alone did not (125 cells stood in halos
 after the first global placement with them). Taps stand at the row ends and every 25 um. The 317 signal pins
 are on the east edge on M4, placed by ``place_pins`` once the cells have a first placement.
@@ -245,8 +273,7 @@ overflow stuck at 1.27). Without them it already puts these cells beside the til
 The west one holds ``u_ref0``, ``u_tgt0`` and ``u_tgt1``, mirrored so that their pins face
 east. The east one holds ``u_ref1``, ``u_flow_in`` and ``u_flow_out`` at R0, pins facing
 west. The warp unit, scheduler and registers are placed between the columns, and the AXI
-master below them, above its pins. Placement blockages keep cells out of the two channels
-between the tiles.
+master below them, above its pins.
 
 Clock, reset, AXI4 pins are on the south edge under the spine. The AHB-Lite, interrupt,
 ``hclk``, ``hresetn`` and scan pins, about 160 of them, are on the west edge at the mouth of
@@ -254,14 +281,164 @@ the left tiles' channel, on M4 and M6 at one track apart, and reach the spine th
 channel. There are no pins on the north or east edges. Blocks and SRAMs sit on the M4 pitch
 so that their pins are on the top's tracks.
 
+The channels keep their rows. Between the tiles' halos a channel holds 30 rows (8.1 um), and
+every row segment at the top is open to cells and has its end caps and taps. The nets of the
+west pins run about 220 um through the left channel to the spine. At 0.032 kohm and 0.17 fF
+a micron such a wire alone has a slew above the 160 ps limit, so it needs repeaters
+along the channel and a port buffer at its mouth, and both can stand in the channel's rows. A
+placement blockage must never cover a row, because the legalizer counts the taps and end caps
+under it as outside the rows (DPL-0033). Where cells must stay out, the rows are cut instead.
+
+``scan_en`` reaches all 22,051 scan flops of the top. Repair builds the Steiner tree of a net
+again whenever one of its cells changes, so with ``scan_en`` in one piece every resized flop
+cost a tree of 22,000 pins, and neither ``repair_design`` nor a timing-driven pass ended.
+The flow therefore builds a buffer tree for ``scan_en`` (``buffer_tree_nets`` in the settings)
+from the first placement, before the timing-driven pass: the loads are halved across the wider
+side of their box until a group has 24, each group gets a ``BUFx4f`` at its centre, and the
+buffers of a level are the loads of the next. Each tile's ``scan_en`` pin gets a buffer of its
+own, on a net that repair leaves alone, because the tile's views give that pin 10.5 pF (the
+tile's own scan flops, unbuffered), more than any buffer may drive. Those four nets stay over
+the slew limit until the tile buffers ``scan_en`` itself. The clock nets are left to the clock
+tree stage.
+
 Global placement at the top takes one timing-driven pass instead of two, at 30% overflow,
-because each pass buffers and resizes the whole top and the first of two had not ended after
-20 minutes.
+because each pass repairs and rebuffers the whole top (the pass of run 10 took about 20 of
+the stage's 35 minutes). Before the detailed placer, every input and output port gets a
+``BUFx2`` (``buffer_ports``), so that ``repair_design`` can treat the ports' nets like any
+other, and the kit's x1p and xp sizes are barred from repair as in synthesis. The functional
+SDC ties ``scan_en`` and ``test_mode`` to 0, and repair leaves constant nets alone, so their
+case analysis is lifted for ``repair_design`` only (``placement_repair_test_controls``). Slew
+and load limits hold in shift as well. The link regions are off at the top, because the detailed placer
+stopped with a segmentation fault in ``placeGroups`` with them.
 
 The top routes signals on M2 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
 as in the tile, M7 straps every 21.6 um outside the tiles, and a mesh of 1.6 um straps every
 25 um on M8 and M9, with the supply pins on M9. The tiles' M7 pins meet the M8 mesh. M6 and
 M8 run in the same direction, so the M7 straps are what joins the spine's grid to the mesh.
+
+Scan chains
+-----------
+
+Every flop is an ``SDFH`` from the floorplan on, with ``SE`` on ``scan_en`` and ``SI`` on its
+own ``QN``. The scan stage (``flow/scripts/scan.tcl``) runs on the placed database, before
+the clock trees, and stitches the chains by location. It takes the first flop's ``SI`` from
+the chain's ``scan_in`` port and every further ``SI`` from the ``QN`` net of the flop before
+it, and it moves the ``scan_out`` port onto the last flop's ``QN`` net. ``SDFH`` has only
+``QN``, so each flop inverts, and a chain of odd length shifts out the inverted pattern.
+
+The tile has four chains on ``clk``. The top has 21 ports. Chains 0 to 15 are the tiles' own,
+which the RTL joins to the top's ports, and the top adds four core chains on ``clk`` and one
+fabric chain on ``hclk``. No chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - chain
+   * - ``scan_in[3:0]``, ``scan_out[3:0]`` of the tile
+     - ``clk``
+     - chains 0 to 3 of the tile, from the west
+   * - ``scan_in[4k+i]``, ``scan_out[4k+i]`` of the top
+     - ``clk``
+     - chain ``i`` of ``u_tile<k>``
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - ``clk``
+     - the top's core chains, from the west
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``hclk``
+     - the fabric chain, every ``hclk`` register
+
+Order
+~~~~~
+
+The flops of one clock are sorted by x and split into as many bands as the clock has chains,
+with equal counts, the first chain taking the west band. Each band is swept in rows of
+height h, every other row running back, from the end of the band nearer the chain's
+``scan_in`` pin. For n flops spread over a band of area A, the sweeps add up to about A/h
+and the steps inside the rows to about n h / 3, since two neighbours in a row lie h/3 apart
+in y on average. The sum is least at h = sqrt(3 A / n), which the stage rounds to whole
+placement rows. This gives 2.16 to 3.51 um (8 to 13 rows) in the tile and 2.70 to 8.64 um
+at the top. The tile's ``scan_in`` pins are at the south end of its east edge and its
+``scan_out`` pins at the north end, so its chains run from south to north.
+
+The first stage of every synchronizer, the first flop of an ``ofe_sync`` or
+``ofe_reset_sync`` instance, stays out of the chains, because sign-off's crossing check fails
+a chain that ends on one. The top has eight (``scan_excluded`` in its settings), the tile
+none. Such a flop keeps its ``SI`` on its own ``QN`` and toggles while ``scan_en`` is high.
+Its second stage is on a chain and observes it after a capture cycle.
+
+Synthesis ties ``scan_out`` low through one buffer a port from a shared tie cell. The stage
+removes these buffers and the tie cell once its last load is gone, and also any buffer left
+without load: timing-driven placement had buffered some ``QN`` nets whose only load was the
+flop's own ``SI``. It adds no cell, so the placement is not legalized again. The ``SI`` nets
+are short flop-to-flop paths, and hold in shift is left to the stages after the clock tree.
+
+The stage writes ``scan.chains.rpt`` (length, clock and wire estimate of each chain),
+``scan.order`` (the flops of each chain from ``scan_in`` on) and the netlist ``scan.v``
+next to its checkpoint. The wire estimate is the Manhattan distance from pin to pin along
+the chain, ports included, on the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, chains
+     - clock
+     - flops per chain
+     - wire estimate (um)
+   * - tile, 0 to 3
+     - ``clk``
+     - 2,146, 2,146, 2,146, 2,147
+     - 4,581, 6,079, 4,053, 5,650
+   * - top, 0 to 15
+     - ``clk``
+     - the tile's
+     - in the tile
+   * - top, 16 to 19
+     - ``clk``
+     - 5,392 each
+     - 16,142, 12,702, 12,404, 15,769
+   * - top, 20
+     - ``hclk``
+     - 475
+     - 1,912
+
+The figures come from the run record "Scan chains" (the tile of run 7 and the top of run 9).
+The longest chain, 5,392 flops, takes 53.9 us to load at the 10 ns shift period.
+
+``check_floorplan.tcl`` holds the chains on a checkpoint of the scan stage or later. It
+follows each ``scan_in`` port through ``SI`` and ``QN`` to its own ``scan_out`` port, or
+straight through a block's chain of the same index, and requires one clock a chain and every
+scan flop but the excluded ones on exactly one chain. On a checkpoint up to placement it only
+requires that the chains the stage will stitch are not there yet.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``tests/scan/run.sh ofe_tile`` (or ``ofe_top``) simulates the stage's netlist in Icarus
+Verilog, with the SRAM models in ``tb/models`` and, at the top, the tile's own netlist for
+``u_tile0`` to ``u_tile3``. ``tests/scan/shift_cone.py`` first cuts the netlist down to the
+cells that shifting depends on (flops, clock gates and the cells that drive the clock,
+``scan_en``, ``SI`` and ``scan_out`` nets), 11% of the tile's cells and 14% of the top's.
+The nets it leaves undriven simulate as X, so a chain that needed a removed cell would fail.
+
+The cell models are written by ``tests/scan/liberty_models.py`` from the kit's TT Liberty
+files: an assign for each function, a register with a nonblocking assignment for each
+``ff`` group and a latch on the low clock phase for the clock gate. With ``MODELS=kit`` the
+script uses the kit's own Verilog in place instead, whose user-defined primitives make the
+run about four times slower. The kit has Verilog for its RVT cells only, so the script then
+writes LVT and SLVT copies with the module names changed into the build folder.
+
+The testbench holds ``test_mode``, ``scan_en``, ``rst_n`` and ``hresetn`` high, drives
+``hclk`` from ``clk`` and shifts a pseudo-random pattern into every chain for the longest
+chain's length plus 96 cycles. From cycle L on, a chain of L flops must show the bit that
+went in L cycles earlier, inverted when L is odd, and after each of the last 32 edges every
+flop must hold the bit that its place in ``scan.order`` implies. A single snapshot would miss
+two neighbours swapped one time in two. Each chain gets a PASS or FAIL line, the last line
+reads ``scan: N passed, M failed``, and the script exits non-zero on a failure, a missing
+tool or file, or a run that ends early. ``NETLIST``, ``CHAIN_REPORT`` and ``CHAIN_ORDER``
+point it at other files, for example the routed netlist. A run took 35 seconds on the tile
+and 7 minutes on the top, on one core (run record "Scan chains").
 
 Clocking plan
 -------------
@@ -392,7 +569,7 @@ The flow adds one waiver of its own, outside the SDC. At the top, ``scan_out[0]`
 ``scan_out[15]`` come straight from the tiles, which tie them low until the chains are
 stitched. The tile's Liberty model therefore has no arc to them, and the flow's
 unconstrained-endpoint check skips exactly those ports (``unconstrained_waived`` in the
-top's settings). The waiver must go when the chains are stitched.
+top's settings). The waiver must go once the top reads views of a stitched tile.
 
 The views of the tile are written with ``::flow_views`` set, which leaves out the driving
 cell, because ``write_timing_model`` would count it into every arc.

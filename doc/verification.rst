@@ -363,3 +363,182 @@ binary. The three runs take well under a second together.
 ``XCHECK PASS`` or ``XCHECK FAIL``, exiting non-zero on failure. Given a netlist file as
 its argument it skips the conversion, which is how a netlist edited by hand (a reset
 removed, say) is checked.
+
+Own checks
+----------
+
+Sign-off times each level on its own, with the tile as a Liberty model at the top, and it has
+no bound on the cell mix. Three scripts in ``checks/`` cover what it leaves out: timing of
+the whole die with the tiles as netlists, the SLVT share and hold-buffer area that the design
+review bounds, and the arrival of each clock at registers, SRAMs and tiles. They repeat no
+check that sign-off makes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - tool
+     - items
+     - limit
+   * - ``flat_timing.tcl``
+     - ``sta``
+     - setup and hold WNS and TNS of the whole die, worst paths into and out of the tiles
+     - slack of at least 0
+   * - ``cell_mix.tcl``
+     - ``openroad``
+     - SLVT share of the standard cells, hold-buffer share of their area
+     - 32% of cells, under 8% of area, and under 6% for the base design
+   * - ``clock_tree.tcl``
+     - ``openroad``
+     - insertion delay and skew at the registers, SRAM and tile clock arrival, clock slew
+     - none, so every figure is reported only
+
+Each script prints one line per item: ``PASS`` or ``FAIL`` with the figure and the limit, or
+``INFO`` for a figure with no limit. The last line is ``<script>: all passed`` or
+``<script>: N failed``. The exit status is 0 when all passed, 1 when an item failed and 2
+when the check could not run: a missing tool, kit file or input, ``FLOW_HOME`` unset, an
+SDC that names a missing object, a warning from ``read_spef``, a driver without parasitics,
+a report with no counts or a Tcl error. A check that cannot run prints ``FAIL <script> could not run:`` and the reason.
+
+Inputs
+~~~~~~
+
+``openroad`` and ``sta`` pass no arguments to a script, so inputs and limits come from the
+environment. Relative paths are taken from the current directory, and the defaults from the
+repository root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - script
+     - default
+   * - ``SOURCE``
+     - flat
+     - ``flow`` (``build/<design>/final.v`` and ``final.spef``), or ``signoff``
+       (``build/signoff/<design>/layout/final.v`` and ``parasitics/<corner>.spef``)
+   * - ``TILE_NETLIST``, ``TILE_SPEF``, ``TOP_NETLIST``, ``TOP_SPEF``
+     - flat
+     - from ``SOURCE``
+   * - ``MODE``
+     - flat, clock
+     - ``func`` (or ``shift``), which picks ``flow/sdc/<design>.<mode>.sdc``
+   * - ``CORNER``
+     - flat, clock
+     - ``SS`` (or ``FF``)
+   * - ``SDC``
+     - flat, clock
+     - from ``MODE``
+   * - ``DESIGN``
+     - cell mix, clock
+     - ``ofe_tile`` (or ``ofe_top``)
+   * - ``ODB``, ``SPEF``
+     - cell mix, clock
+     - ``build/<design>/final.odb``, ``build/<design>/final.spef``
+   * - ``TILE_LIB``
+     - clock, top only
+     - ``build/ofe_tile/ofe_tile_<corner>.lib``
+   * - ``SLACK_LIMIT``, ``PATH_COUNT``
+     - flat
+     - 0 ps, 5 boundary paths a side
+   * - ``SLVT_LIMIT``, ``HOLD_LIMIT``, ``HOLD_BASE_LIMIT``
+     - cell mix
+     - 32, 8 and 6 (%)
+
+``FLOW_HOME`` must name the flow's home, as for the ``Makefile``. Every run loads one
+corner, because with several loaded the views and the clock latencies mix. From the
+repository root::
+
+    MODE=func CORNER=SS sta -no_init -exit -threads 2 checks/flat_timing.tcl
+    SOURCE=signoff MODE=shift CORNER=FF sta -no_init -exit -threads 2 checks/flat_timing.tcl
+    DESIGN=ofe_top openroad -exit -no_init -threads 2 checks/cell_mix.tcl
+    DESIGN=ofe_tile CORNER=FF openroad -exit -no_init -threads 2 checks/clock_tree.tcl
+
+Flat timing
+~~~~~~~~~~~
+
+The script reads the kit's Liberty at the corner, both netlists, and links ``ofe_top`` with
+each ``ofe_tile`` instance as the tile's netlist. It sets ``::clock_tree_built``, reads the
+top's SDC for the mode and the top's SPEF, then the tile's SPEF once for each instance with
+``read_spef -path u_tileN``. The top's SDC derates only the top's SRAM masters, so the script
+adds the tile SDC's 10% on ``fakeram_256x64`` to keep the tile's state banks as pessimistic
+as in the tile's own sign-off. A driver without parasitics stops the run unless nothing
+reads it (unused inputs such as upper AHB address bits and unstitched scan inputs, and the
+clock tree's ``clkload`` cells). The boundary paths are those through any pin of a tile.
+
+It runs in ``sta``, not in ``openroad``. ``openroad`` links a hierarchy only with
+``link_design -hier``, which it marks as in development, and on the same netlists and SPEF
+files that link left 600 drivers without parasitics and 668 with only part of them, where
+``sta`` left only the 48 inputs that nothing reads. A corner takes about 4.5 minutes and
+6.2 GB with 452,229 instances.
+
+Cell mix
+~~~~~~~~
+
+Fillers and decaps (LEF class ``CORE SPACER``) and taps (``CORE WELLTAP``) are left out of
+the counts and the area, and so are the SRAMs and the tiles. At the top only the top's own
+cells count, since each tile is checked at its own level. A cell is SLVT when its master ends
+in ``_ASAP7_75t_SL``.
+
+A hold buffer is a cell whose instance name is ``hold`` followed by a number, the name that
+``repair_timing -hold`` gives every cell it inserts. This was checked on the tile's
+clock-tree database against its placed database: all 2,744 cells named so were new after
+the CTS stage, and none existed before it (2,143 ``HB4xp67`` and 601 ``BUFx2``). Because a
+change of that name in OpenROAD would make the share read zero, the script also fails when a
+cell named ``hold<N>`` is anything but a buffer or delay cell, and says so when it finds
+none.
+
+Clock trees
+~~~~~~~~~~~
+
+Arrivals are the late arrival of the clock's rising edge at each clock pin, with the SDC's
+derates, taken from the routed database and its SPEF. Insertion delay is the minimum, mean
+and maximum over the registers of each clock, and skew is their spread. SRAMs and tiles are
+reported apart. Each SRAM's arrival is compared with the mean of the registers that launch
+into its inputs, because the tree hangs the SRAM clock pins about 40 ps early so that those
+registers' clock-to-output covers the SRAMs' hold. Each tile's arrival is compared with the
+mean of the top's registers.
+
+Neither these documents nor the sign-off limits give a skew or insertion limit, so the
+figures are reported only. Clock slew is reported as the worst pin on any clock net. Its
+90 ps limit is the SDC's ``set_max_transition -clock_path``, which sign-off's electrical
+check already holds at each corner.
+
+How the checks fail
+~~~~~~~~~~~~~~~~~~~
+
+No routed database existed when the scripts were written, so each was run on the tile's
+clock-tree database (``cts.odb``) and on the top's global placement, with SPEF files written
+by ``estimate_parasitics -placement``. These runs show that the scripts work and fail as they
+should, and their figures are not results of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - result
+   * - ``cell_mix.tcl``
+     - ``SLVT_LIMIT=10`` on the tile's clock-tree database, whose share is 11.5%
+     - ``FAIL ofe_tile slvt_share 11.5% (8730 of 76028 cells) (limit 10%)``, exit 1
+   * - ``cell_mix.tcl``
+     - a copy of that database with one ``AND2x2`` renamed ``hold99999``
+     - ``FAIL ofe_tile hold_cells_are_buffers AND2x2_ASAP7_75t_R 1``, exit 1
+   * - ``cell_mix.tcl``
+     - no ``build/ofe_tile/final.odb`` yet, and ``FLOW_HOME`` unset
+     - ``FAIL cell_mix could not run``, exit 2
+   * - ``clock_tree.tcl``
+     - a copy of the tile's SPEF without the net ``_002000_``
+     - ``FAIL clock_tree could not run: 1 drivers without parasitics``, exit 2
+   * - ``clock_tree.tcl``
+     - the top's SPEF on the tile's database
+     - ``FAIL clock_tree could not run: read_spef warned``, exit 2
+   * - ``flat_timing.tcl``
+     - the placed tile and the globally placed top, whose clocks have no tree
+     - ``FAIL func/SS setup_wns -205577.6 ps``, hold and both boundary items likewise, exit 1
+   * - ``flat_timing.tcl``
+     - no ``final.spef`` for the top, and ``SOURCE=signoff`` before any sign-off run
+     - ``FAIL flat_timing could not run``, exit 2
+
+None of the scripts has yet been run on a routed database, on sign-off's outputs or with a
+passing flat timing.

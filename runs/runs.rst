@@ -121,6 +121,39 @@ no routing overflow or DRC count yet.
      - 26.6
      - 12.5%
      - placed top
+   * - 10
+     - ``ofe_tile``, scan chains on run 7
+     - scan
+     - 77,770
+     - 10,245
+     - 55.9%
+     - -198.8
+     - -38.8
+     - -4.4
+     - 5.6%
+     - scan chains
+   * - 11
+     - ``ofe_top``, scan chains on run 9
+     - scan (on the global placement)
+     - 147,228
+     - 19,521
+     - n/a
+     - -1,260.2
+     - -2,313.6
+     - 0.9
+     - 12.5%
+     - scan chains
+   * - 12
+     - ``ofe_top``, rows fixed, ``scan_en`` tree, repair on, timing-driven
+     - place
+     - 153,690
+     - 20,968
+     - 34.3%
+     - -498.2
+     - -173.5
+     - 43.8
+     - 6.0%
+     - placed top
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts. Holds of
 -4 to -5 ps are the 5 ps hold uncertainty on flops that share an ideal clock, and are left

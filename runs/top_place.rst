@@ -67,3 +67,116 @@ in the west end of the channel between the upper and lower left tiles. ``cut_row
 beside the tiles' halos are cut, which we have not yet traced. The layout picture of the top is therefore drawn from the
 global placement. The die is 534.60 x 334.26 um (1.599:1), with most of the top's logic in
 the 69 um strip along the south edge and in the spine between the SRAM columns.
+
+Top placed and repaired
+-----------------------
+
+Run 12 took the same netlist (138,027 cells, 22,051 scan flops) and tile views as run 9
+from the floorplan to a legal placed database, with ``repair_design`` on and one
+timing-driven pass of global placement.
+
+The failing tap and end cells were not in short rows. ``cut_rows`` cut the rows with the
+1.08 x 0.54 um halo, and then ``tapcell`` cut them again with its own default halo of 2 um,
+so the rows stood 2 um off every macro (``ROW_735_1_1`` is a segment cut twice). Neither
+cut looks at placement blockages, so the 30 rows of each tile channel ran under the hard
+blockage that was meant to keep the channel clear. Their taps and end caps were placed
+there, and the legalizer counts every cell under a hard blockage as outside the rows. The
+floorplan now gives ``tapcell`` the macro halo and cuts the rows only there, and the channel
+blockages are gone, so every row segment is open to cells. The left channel needs its rows
+in any case, for the port buffers and the repeaters of the west pins' nets on their way to
+the spine. The detailed placer's reach is back at its default of 500 sites and 100 rows
+(27 um each way).
+
+``repair_design`` was slow because of ``scan_en``. After the scan swap it is one net of
+22,058 pins: 22,051 SE pins, two clock gates and the four tiles, whose ``scan_en`` pins carry
+10.5 pF each in the views. A trace of the stalled run showed repair in
+``EstimateParasitics::updateParasitics``, building the Steiner tree of a huge net again after
+each resized flop. Marking ``scan_en`` dont_touch was not enough (repair stalled in the same
+place on a trial), so the flow now builds a buffer tree for it (919, 39 and 2 ``BUFx4f`` in three
+levels) after the first placement pass, and gives each tile pin a buffer of its own on a net
+that repair leaves alone. On run 9's placement ``repair_design`` then ended in 264 s at 4
+threads. Two more faults showed up in the placement stage. ``buffer_ports`` picked
+``HB3xp67`` delay cells, because the kit's barred sizes were only applied in synthesis.
+Repair also left ``scan_en`` and ``test_mode`` at their 2 ns slews, because the functional SDC
+ties them to 0 and constant nets are skipped. The first placed run still had 15,500 slew
+violations, nearly all of them on SE pins. The second bars the x1p and xp sizes, buffers the
+ports with ``BUFx2`` and lifts the case analysis for repair only:
+
+.. code-block:: text
+
+   [INFO RSZ-0027] Inserted 15 BUFx2_ASAP7_75t_R input buffers.
+   [INFO RSZ-0028] Inserted 265 BUFx2_ASAP7_75t_R output buffers.
+   [INFO RSZ-0034] Found 1080 slew violations.
+   [INFO RSZ-0038] Inserted 2502 buffers in 1080 nets.
+   after repair_design: 55 slew, 0 capacitance violations
+   Total Placement Failures:          0
+   max displacement           64.5 u
+
+With the tree in place the timing-driven pass ended. Of the stage's 35 minutes, its
+``repair_design`` took about 5 and the rebuffering of all 127,529 driver pins that follows
+it about 20:
+
+.. code-block:: text
+
+   [INFO GPL-0106] Timing-driven: worst slack -1.25e-09
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 656.803 um^2 (+3.05%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - run 9
+     - run 12
+   * - floorplan, grid, global placement, placement (4 threads)
+     - not timed at 4 threads; global placement 6 min
+     - 37 s, 136 s, 2,088 s, 258 s
+   * - global placement
+     - wirelength and routability
+     - one timing-driven pass at 30% overflow
+   * - ``repair_design``
+     - off (no progress in 18 min)
+     - on, 1,080 nets repaired
+   * - detailed placement reach
+     - 3,000 x 400 um
+     - 27 x 27 um
+   * - placement check
+     - 227 taps and end caps outside the rows
+     - passed
+   * - WNS, TNS at SS (ideal clocks)
+     - -1,260.8 ps, -2,270.9 ns (global placement)
+     - -498.2 ps, -173.5 ns (3,198 endpoints)
+   * - worst ``clk`` path
+     - -1,260.8 ps in ``u_warp``
+     - -358.7 ps, AXI into ``u_tgt0``
+   * - hold
+     - 26.6 ps
+     - 43.8 ps
+   * - cells, standard-cell area, utilization
+     - 147,233, 19,522 um2, 31.9%
+     - 153,690, 20,968 um2, 34.3%
+   * - SLVT share
+     - 12.5%
+     - 6.0%
+
+The worst placed path is still ``hresetn`` to ``ahb_hresp`` (-498.2 ps) and to
+``ahb_hreadyout`` (-452.6 ps). It is a combinational path from a west pin through
+``u_regs`` in the spine and back, 14 cells deep, and the two AHB-Lite budgets leave it
+75 ps of the 2,500 ps period, so only the RTL (a registered response) or the budgets can
+close it. In ``clk`` the worst paths start at one flop of the AXI master in the south strip
+(``_245504_`` at (379, 30) um), fan out through 42 loads and about 15 levels of
+logic into ``axi_tgt_wdata`` and then cross about 250 um to the write data of
+``u_tgt0`` and ``u_tgt1`` in the west SRAM column. Three repeaters, a ``BUFx24`` and the last
+wire take about 220 ps of that path. The warp unit's paths no longer lead. These areas are being cut,
+so setup repair stayed off.
+
+The 55 slew violations left are the four tile ``scan_en`` nets (41 to 44 ns, by the tiles'
+10.5 pF) and the 47 buffers behind one ``TIELOx1`` (``_245509_``, 560 to 700 ps). Both are
+constant in the functional mode.
+
+Not checked or still open: ``check_floorplan`` on the placed database fails on supply pins
+on M8 and on the empty link strips. Both failures were already there on run 9's global
+placement. The link regions stayed off, and the cause of the ``placeGroups`` crash was not
+looked for. The timing-driven pass ran before the x1p and xp sizes were barred, and one
+``HB1xp67`` is left from it. The tile's views will need a buffered ``scan_en`` in the tile.
+Shift-mode timing, clock trees and routing were not run, and no routing congestion was
+measured beyond the placer's estimate (weighted congestion 1.069).

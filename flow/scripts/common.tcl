@@ -3,8 +3,11 @@
 source $::env(FLOW_DIR)/scripts/platform.tcl
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
-source $::env(FLOW_DIR)/settings/$design.tcl
-set_thread_count 8
+foreach stage {synth floorplan place scan cts route checks} {
+  set settings $::env(FLOW_DIR)/settings/$design/$stage.tcl
+  if {[file exists $settings]} { source $settings }
+}
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 # liberty lines that OpenSTA skips: output-port timing groups in the kit's SIMPLE libraries
 suppress_message STA 1212
 
@@ -30,6 +33,13 @@ proc load_checkpoint {name {corner SS}} {
   global out
   read_views $corner
   read_db $out/$name.odb
+  bar_cells
+}
+
+# The kit's x1p and xp sizes stay barred in every stage as in synthesis, or the HB delay
+# cells come in as port and hold buffers.
+proc bar_cells {} {
+  set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7*}]
 }
 
 # A constraint that names nothing only warns in OpenSTA, so the log is searched for it.
@@ -266,4 +276,79 @@ proc report_worst_paths {file count} {
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
   close $f
+}
+
+# Buffer tree for a high-fanout net, from the cells' present locations. The loads are halved
+# across the wider side of their box until a group fits one buffer, and each level's buffers
+# are the loads of the next. A block pin gets a buffer of its own, on a net that repair
+# leaves alone, because a block's pin may carry more load than any buffer is allowed to drive.
+proc buffer_tree {net_name master_name fanout} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads {}
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] ok x y
+      set branch [tree_buffer $block $master $net ${net_name}_block_[incr count] $x $y [list $iterm]]
+      [$branch getNet] setDoNotTouch 1
+      continue
+    }
+    set box [$inst getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+
+  set level 0
+  while {[llength $loads] > $fanout} {
+    incr level
+    set count 0
+    set next {}
+    foreach group [split_loads $loads $fanout] {
+      set x 0
+      set y 0
+      set iterms {}
+      foreach load $group {
+        set x [expr {$x + [lindex $load 0]}]
+        set y [expr {$y + [lindex $load 1]}]
+        lappend iterms [lindex $load 2]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set branch [tree_buffer $block $master $net ${net_name}_tree${level}_[incr count] $x $y $iterms]
+      lappend next [list $x $y [[$branch getInst] findITerm A]]
+    }
+    puts "buffer tree $net_name level $level: [llength $next] buffers"
+    set loads $next
+  }
+}
+
+proc split_loads {loads fanout} {
+  if {[llength $loads] <= $fanout} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
+  # halves in whole groups, so the leaves come out full
+  set half [expr {(([llength $loads] + $fanout - 1) / $fanout + 1) / 2 * $fanout}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $fanout] [split_loads [lrange $sorted $half end] $fanout]]
+}
+
+# One buffer of a tree at (x, y): its input on the parent net, its output on a new net
+# that takes over the given loads. Returns the buffer's output terminal.
+proc tree_buffer {block master parent name x y iterms} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [$buffer findITerm Y]
 }

@@ -49,8 +49,8 @@ foreach inst [$block getInsts] {
 }
 
 # taps and rows around macros
-cut_rows -endcap_master $tap_cell -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+# tapcell cuts the rows around the macros itself, with a halo of 2 um unless it is given one.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
 
 read_constraints $::env(SDC)
 check_constraints

@@ -60,11 +60,5 @@ foreach {side patterns} $sram_columns {
   }
 }
 
-# The channels between upper and lower tiles carry the west pins' nets and stay free of cells.
-foreach x [list $die_margin $east_x] {
-  set blockage [odb::dbBlockage_create $block [dbu $x] [dbu [expr {$lower_y + $tile_height}]] \
-    [dbu [expr {$x + $tile_width}]] [dbu $upper_y]]
-}
-
 # first pin placement
 source $::env(FLOW_DIR)/scripts/ofe_top.pins.tcl

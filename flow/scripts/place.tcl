@@ -6,11 +6,21 @@ set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
+if {[info exists placement_buffer_ports] && $placement_buffer_ports} {
+  buffer_ports -inputs -outputs -buffer_cell $driver_cell
+}
+
+# Slew and load limits hold in every mode, but the functional SDC ties the test controls to
+# constants, and repair leaves constant nets alone. They are freed for repair only.
 if {$placement_repair_design} {
+  set test_controls [expr {[info exists placement_repair_test_controls] ? $placement_repair_test_controls : {}}]
+  foreach port $test_controls { unset_case_analysis [get_ports $port] }
   repair_design
+  foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+  puts "after repair_design: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
 if {$placement_repair_timing} {
-  repair_timing -setup -setup_margin 0 -max_utilization 70
+  repair_timing -setup -setup_margin 0 -sequence [join $placement_repair_moves ,] -max_utilization 70
 }
 if {$placement_link_regions && [file exists $::env(FLOW_DIR)/scripts/$design.place.tcl]} {
   source $::env(FLOW_DIR)/scripts/$design.place.tcl

@@ -1,7 +1,7 @@
 # Synthesis in Yosys, mapped at the SS corner
 yosys -import
 source $::env(FLOW_DIR)/scripts/platform.tcl
-source $::env(FLOW_DIR)/settings/$::env(DESIGN).tcl
+source $::env(FLOW_DIR)/settings/$::env(DESIGN)/synth.tcl
 
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)

@@ -1,13 +1,21 @@
-# Abstract LEF and a Liberty model of the placed tile, one corner a session
+# Abstract LEF and a Liberty model of the tile, one corner a session
 source $::env(FLOW_DIR)/scripts/common.tcl
 set corner $::env(CORNER)
-load_checkpoint place $corner
+set stage $::env(VIEWS_STAGE)
+load_checkpoint $stage $corner
 
-# Written before the tree and routing, so every figure in them is an estimate.
+# With several corners loaded, every model got the slow clock-to-output, so each corner has a
+# session of its own. The driver cell would count into every arc, so the SDC leaves it out.
 set ::flow_views 1
-read_constraints $::env(SDC)
-set_layer_parasitics
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  read_spef $out/final.spef
+} else {
+  read_constraints $::env(SDC)
+  set_layer_parasitics
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 if {$corner eq "SS"} {

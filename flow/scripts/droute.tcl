@@ -1,0 +1,24 @@
+# Detailed route
+source $::env(FLOW_DIR)/scripts/backend.tcl
+load_checkpoint_corners groute
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+if {![grt::have_routes]} { flow_fail "no global routes in the groute checkpoint" }
+
+set route_args [list -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers 1] -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route -output_drc $out/droute.drc.rpt -output_maze $out/droute.maze.log {*}$route_args
+
+# antenna repair, one more route for each round that added diodes
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $out/droute.drc.rpt {*}$route_args
+}
+check_antennas -report_file $out/droute.antenna.rpt
+
+set violations [regexp -all -line {^\s*violation type:} [exec cat $out/droute.drc.rpt]]
+puts "detailed route violations: $violations"
+write_checkpoint droute
+if {$violations > 0} { flow_fail "detailed route left $violations violations" }
+if {![design_is_routed]} { flow_fail "unrouted nets remain" }

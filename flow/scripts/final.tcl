@@ -1,0 +1,26 @@
+# Fill, extraction and the routed database
+source $::env(FLOW_DIR)/scripts/backend.tcl
+load_checkpoint_corners droute
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
+check_supplies
+
+# parasitics from the routed wires, the same for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
+
+check_constraints
+report_stage final
+report_worst_paths $out/final.paths.rpt 30
+report_clock_latencies $out/final.clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final.drv.rpt
+
+write_def $out/final.def
+write_verilog $out/final.v
+write_checkpoint final

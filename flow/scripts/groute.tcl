@@ -1,0 +1,39 @@
+# Global route, with setup and hold repaired on its parasitics
+source $::env(FLOW_DIR)/scripts/backend.tcl
+load_checkpoint_corners cts
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_layer_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+pin_access
+
+# An overflow stops the stage, with the congestion report kept for the picture.
+global_route -congestion_iterations 30 -congestion_report_file $out/groute.congestion.rpt \
+  -critical_nets_percentage 10
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+
+# repair on routed estimates, then the changed nets routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -sequence [join $route_repair_moves ,] \
+  -max_utilization $max_utilization
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 \
+  -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+detailed_placement -max_displacement $placement_max_displacement
+if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
+global_route -end_incremental -congestion_report_file $out/groute.congestion_repair.rpt
+repair_antennas -iterations 5 -ratio_margin 20
+if {[catch {check_placement -verbose} message]} { flow_fail "check_placement after antenna repair: $message" }
+global_connect
+
+estimate_parasitics -global_routing
+check_constraints
+check_supplies
+report_stage groute
+report_worst_paths $out/groute.paths.rpt 30
+write_checkpoint groute

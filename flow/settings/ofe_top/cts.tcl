@@ -1,0 +1,18 @@
+# ofe_top settings: clock tree and repair
+
+set cts_input scan
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+# SRAM clock pins lead the registers by about this much, in steps of one buffer
+set sram_clock_lead 40
+set sram_clock_step 20
+set sram_clock_chain 12
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set cts_setup_margin 10
+set cts_repair_tns 100
+set cts_repair_moves {unbuffer vt_swap sizeup swap}
+set cts_hold_margin 10
+set max_utilization 70
+set hold_buffer_percent 8
