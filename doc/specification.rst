@@ -179,8 +179,8 @@ request.
      - out, out, in, in
      - read of the flow-in buffer. A request is served only in a cycle with ``fin_gnt``
        high. The warp unit's reads have priority, and the AXI master's flow-in beats wait
-       in a short queue for a free cycle, so ``fin_gnt`` falls only when that queue is
-       full.
+       in a short queue for a free cycle, so ``fin_gnt`` falls only in a cycle in which a
+       beat arrives at a full queue.
    * - ``fin_rows_valid[5:0]``
      - in
      - rows of this block's flow-in that are complete in the buffer (0 to 32)
@@ -237,7 +237,7 @@ followed by all black ones.
 
 The requirement is at most 7,000 cycles a block. The tile measures 6,462 cycles at
 ``LANES`` = 2 and 3,885 at ``LANES`` = 4 in its own unit test, and the top-level
-testbench's sustained workload measures a steady-state period of 6,584 cycles, 6,564 at a
+testbench's sustained workload measures a steady-state period of 6,590 cycles, 6,581 at a
 read latency of 300 cycles. ``LANES`` stays at 2, the count nearest the planned 26,000
 cells a tile, although both counts came out far above it.
 

@@ -56,7 +56,7 @@ Block rate
 ~~~~~~~~~~
 
 Three things limit how often the top can hand a tile a block: the warp unit, the number
-of read bursts in flight, and for windows clamped at the right edge the receive queue. The
+of read bursts in flight, and for windows clamped at the right edge the fill queue. The
 figures below are worked out from the issue sequence with read latency L, the cycles from
 a read address handshake to the cycle before the first beat.
 
@@ -71,11 +71,12 @@ therefore needs at least (129 (L + 2) + 641) / 16 cycles. At L = 0 the read data
 one beat a cycle, is the larger term.
 
 An edge block here is the last block of a block row. Its window is clamped on the right
-and each row is read as three beats that drain in five cycles, because the last beat
-completes three window words and the first one completes none. The queue credit below
-lets seven such rows be in flight, so the 64 rows take about nine round trips of L + 20
-cycles. The other 65 bursts of the block go at the rate of the interior bound, since the
-master issues the reference rows before the window and the flow-in rows after it.
+and each row is read as three beats for four window words, because the last beat
+completes three words and the first one completes none. The first table below was worked
+out for 16 read bursts and the 16-entry receive queue of that time, whose credit let seven
+such rows be in flight, so the 64 rows took about nine round trips of L + 20 cycles. The
+other 65 bursts of the block go at the rate of the interior bound, since the master issues
+the reference rows before the window and the flow-in rows after it.
 
 .. list-table:: Cycles a block
    :header-rows: 1
@@ -126,38 +127,53 @@ tiles set the period, 6,586 cycles.
 No ordering of the reads helps, since the interior figure is the bound of 16 bursts in
 flight and the measured spacing sits on it. Reaching 1,750 cycles at L = 300 needs at
 least 23 read bursts in flight, and 32 lower the bound of an interior block to about 1,240
-cycles. The edge block also needs a deeper receive queue then. With 32 entries the
-credit allows 15 of its rows in flight and the block takes about 2,100 cycles. Both sizes
-are parameters of ``ofe_axi`` (``READ_BURSTS`` and ``RX_DEPTH``), and both are 32, the
-interface's limit.
+cycles. ``READ_BURSTS`` is therefore 32, the interface's limit.
+
+The edge block then needs many of its rows in flight as well. Each row in flight holds an
+entry of the fill queue (see the receive path below), so ``FILL_DEPTH`` entries allow that
+many rows, and the 64 window rows take about 64 / ``FILL_DEPTH`` round trips of L + 20
+cycles. Three interior blocks take about 3 x 1,430 = 4,290 cycles of the 7,000, which
+leaves some 2,700 for the edge block, of which its other 65 bursts take about 600. At
+L = 300 that asks for at least 11 rows in flight. ``FILL_DEPTH`` is 16, which brings the
+window to about 1,300 cycles and keeps the period set by the tiles. With 8 the block
+period misses the requirement.
 
 The table gives the block period of the testbench's ``latency300`` run and the spacing of
-successive blocks, first with 16 read bursts and a 16-entry queue, then with the 32 and 32
-in force.
+successive blocks. The first two rows are from the earlier receive queue, where every
+beat took an entry. The last row is the design in force.
 
 .. list-table::
    :header-rows: 1
 
-   * - read bursts, receive queue
+   * - read bursts, queue
      - interior block
      - edge block
      - block period
-   * - 16, 16
+   * - 16, receive queue of 16
      - 2,460 to 2,500
      - 3,990 to 4,050
      - 11,505
-   * - 32, 32
+   * - 32, receive queue of 32
      - 1,410 to 1,450
      - 1,780 to 1,920
      - 6,564
+   * - 32, fill queue of 8
+     - 1,410 to 1,440
+     - 2,970 to 3,000
+     - 7,272
+   * - 32, fill queue of 16
+     - 1,410 to 1,450
+     - 1,770 to 1,930
+     - 6,581
 
 At 32 an interior block takes about 1,430 cycles rather than the bound of 1,240, so some
 other step of the fetch now shows. We have not traced which one. The period is set by the
 tiles again.
 
 At L = 40 the last flow-in row of block n+1 arrives at about the time the warp of block n
-ends, so the wait costs little. The bench's workload at L = 40 has a block period of 6,584
-cycles with the wait and the flow-in pacing, against 6,698 without either. At L = 300 the
+ends, so the wait costs little. With the earlier receive queue the bench's workload at
+L = 40 had a block period of 6,584 cycles with the wait and the flow-in pacing, against
+6,698 without either. It now measures 6,590. At L = 300 the
 read channel sets the rate, and the measured spacing matches the bound.
 
 AXI master
@@ -166,10 +182,12 @@ AXI master
 The master keeps everything in order. It uses ID 0 on both channels, issues each read as a
 *job* of one row segment (one to eight beats), and splits a job that crosses a 4 KB page
 into two bursts. A job never exceeds 128 bytes, so it crosses at most one page boundary.
-Every read burst leaves a descriptor with its kind, buffer half, row, first beat and length
-in a queue of ``READ_BURSTS`` entries, 32 as the interface allows. The queue's fill limits
-the outstanding read bursts, and the receive side reads it to give every returning beat a
-tag.
+Every read burst leaves a descriptor in a queue of ``READ_BURSTS`` entries, 32 as the
+interface allows. The queue's fill limits the outstanding read bursts. A descriptor holds
+only the kind, the buffer half and whether the burst ends a row and a kind, since the rows
+of a kind come back in order from row 0. The receive side counts the rows and the beats
+within a row, and gives every returning beat its tag from the head descriptor and the
+counts.
 
 Read sequence
 ~~~~~~~~~~~~~
@@ -221,76 +239,81 @@ rows 48 to 63 are issued only after the copy has finished, because their words o
 the staging area. Responses return in order, so all reference beats of a block arrive
 before its first target beat.
 
-Receive queue and its credit
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Receive path and left-over words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every beat enters a 32-entry queue (``RX_DEPTH``) and is drained in one cycle, except a
-target beat that completes several window words, which stays one cycle per word. That
-happens only where the window is clamped sideways, where a row takes ``4 - k'`` extra
-cycles, ``k'`` being the number of its beats that complete a word. Since ``m_axi_rready``
-never falls, the issue side must make sure that the queue cannot overflow however the
-interconnect bunches the read data. A job is issued when either of two bounds allows it:
+Every beat is tagged on arrival and held for one cycle in a stage register, and in the
+next cycle it is written to its buffer. The centre beat goes to the shift registers, a
+reference beat to the staging words and a flow-in beat to the flow-in queue below. A target
+beat writes the one window word whose last byte it brings, if there is one. There is no
+queue of beats, so the read data never waits and ``m_axi_rready`` can stay high.
 
-* the beats issued and not yet drained, including the new job, fit in the queue;
-* the drain cycles still in the queue, plus the extra cycles of the target rows in
-  flight and of the new row, are at most ``RX_DEPTH - 1``.
+A row of an interior window has four or five beats and never more than one word a beat.
+A row of a window clamped sideways has fewer beats than words. Its extra words, the
+*left-over words*, are of two kinds:
 
-The second bound holds because beats arrive at most one a cycle and every cycle with a
-beat at the head drains one cycle of work, so the queue can only grow by the extra cycles.
-We count that work exactly: each arriving beat adds one plus its extra cycles, and each
-cycle with a head takes one away.
+* *fill words*, all of whose pixels lie left or right of the image, so every byte is the
+  row's first or last pixel;
+* at most one *wide word* a row. It starts in the row's last beat and runs past the image's
+  right edge, so it needs bytes ``o`` to 15 of that beat.
 
-The first bound suits rows of one beat, the second rows of three or more. Interior rows
-have no extra cycles and are never held.
+Left-over words are written in cycles in which the target port is free: no beat in the
+stage, or a beat that writes no word of its own. The wide word goes first, then fill
+words, then the reference copy. For example, with W = 128 and OX = 84 every row reads beats
+5 to 7. Beat 5 completes no word, beat 6 completes word 0, and beat 7 completes word 1, the
+wide word 2 (columns 116 to 127 and four fill bytes) and the fill word 3.
 
-At L = 0 the credit costs nothing. At L = 300 a window clamped on one side needs several
-round trips, as the table gives. The first two rows are right-edge windows with a small
-shift, aligned to a beat or not, the last two a right-edge block under a uniform flow of
-40 pixels.
+The wide word waits in the previous-beat register, which the next target beat overwrites.
+Where the window starts inside the image, the first beat of every row completes no word,
+so the wide word of row r is written at the latest in the cycle of row r+1's first beat.
+Where it starts left of the image (only in images narrower than 63 pixels), that beat has
+a word of its own, and the master issues the next row only after the wide word is
+written, one row a round trip.
 
-.. list-table::
-   :header-rows: 1
+The fill words of a row need only two bytes, byte 0 of its first beat and byte
+``(W-1) % 16`` of its last. They wait in a fill queue of ``FILL_DEPTH`` entries (16), one
+entry a row, pushed with the row's last beat. Every row of a window has the same fill
+words, so the entries come in row order and need no row number. A target row with fill
+words is issued only if the fill queue has an entry for it, counting the rows in flight.
+The queue therefore cannot overflow whatever the timing of the read data, since a row
+cannot push before it is issued. The sizing of ``FILL_DEPTH`` is under the block rate
+above.
 
-   * - window rows
-     - extra cycles a row
-     - rows in flight
-     - 64 rows at L = 300
-   * - three beats, aligned
-     - 1
-     - 15
-     - about 1,300 cycles
-   * - three beats, not aligned
-     - 2
-     - 7
-     - about 2,900 cycles
-   * - two beats
-     - 2
-     - 8
-     - about 2,600 cycles
-   * - one beat
-     - 3
-     - 16
-     - about 1,300 cycles
+The window is complete once its last beat has been taken, the wide word is written and
+the fill queue is empty. The fetch of the next block waits for that before it works out
+its own window, because the window constants and the previous-beat register still belong
+to this window. The window keeps its own copy of the shift, since the next block's centre
+beat can arrive before the last left-over word is written.
+
+The previous-beat register, the fill queue entries, the three flow-in queue entries and
+the two write-data entries each sit behind a clock gate of their own, in place of hold
+multiplexers.
 
 Flow-in write queue
 ~~~~~~~~~~~~~~~~~~~
 
 The warp unit reads the flow-in buffer at most about one cycle in four, and its reads come
-first. Flow-in beats leave the receive queue into a four-entry queue of their own and are
-written in the first cycle without a warp read. ``fin_gnt`` falls only while that queue is
-full, and a full queue writes one beat in every cycle, so it never holds back the receive
-queue and the credit above does not count it. The receive side reports a flow-in row
-complete only when its last beat is in the buffer.
+first. A flow-in beat that finds the port free and nothing waiting is written from the
+stage at once. Otherwise it waits in a three-entry queue, which writes its head in the first
+cycle without a warp read. ``fin_gnt`` falls only in a cycle in which a beat arrives at a
+full queue, which then writes its head to make room, so the queue never holds back the read
+data. The receive side reports a flow-in row complete only when its last beat is in the
+buffer.
 
 The queue alone is not enough when many released rows wait to be read, for example when
 the next block's window was late. Their beats would come back at one a cycle, and with the
 warp unit's reads the port would need more than one access a cycle for as long as the
 stream lasts. While the warp unit is busy the master therefore issues at most one flow-in
 row every 16 cycles (``FIN_PACE``). Eight beats and about four warp reads then share 16
-cycles. In the eight cycles of a burst the warp unit reads about twice, so the queue
-holds two or three beats and empties before the next row. The warp unit releases a row only
-every 32 cycles, so the pacing only slows a backlog. At L = 300 the 16 bursts in flight
-allow one row every 19 cycles, so the pacing costs almost nothing there either.
+cycles. In the eight cycles of a burst the warp unit reads about twice, and the queue
+takes the beats that meet a read. The warp unit releases a row only every 32 cycles, so
+the pacing only slows a backlog. At L = 300 the 32 bursts in flight allow one row every 10
+cycles, so the pacing costs almost nothing there either.
+
+A one-entry queue gave ``grad_low`` 3 stall cycles, where the bench requires none, and a
+two-entry queue refused one warp read in the top-level smoke test at L = 0, which requires
+none either. Three entries pass both, and the bench's cases stall about as often as with
+the earlier four-entry queue (``workload`` 220 cycles against 218).
 
 Write-back
 ~~~~~~~~~~
@@ -400,10 +423,10 @@ The interface asks for at least 16 ``clk`` and 4 ``hclk`` cycles of ``rst_n``, a
 Open points
 -----------
 
-* At L = 300 the testbench's ``latency300`` run measures a block period of 6,564 cycles
+* At L = 300 the testbench's ``latency300`` run measures a block period of 6,581 cycles
   with 32 read bursts in flight, within the 7,000 required but with little margin. At 16
   bursts the same run measured 11,505.
+* A window that starts left of the image and runs past its right edge (images narrower than
+  63 pixels) is fetched one row a round trip, because of its wide words.
 * ``STATUS.BUSY`` lags the core by two ``hclk`` edges after ``hresetn`` rises. A START in that
   gap while the core is still busy is accepted, and the pass runs after the current one.
-* The receive path has no clock gate. Its queue is written only with ``m_axi_rvalid``, and a
-  gate per entry would save the hold multiplexers of 16 entries of 142 bits.

@@ -192,9 +192,6 @@ result that the interface fixes or needs stimulus that no case provides yet.
 
    * - change
      - why no run fails
-   * - ``ofe_axi.sv``: bit 1 of the read-issue credit count stuck at 1
-     - Reads leave later than they could, never earlier. ``latency300`` measures 6,814
-       cycles a block instead of 6,564, still within the 7,000 required.
    * - ``ofe_clock_gate.sv``: SE pin of the clock gate stuck at 1
      - The gate is always open, which costs power only.
    * - ``ofe_reset_sync.sv``: the scan bypass taken in functional mode

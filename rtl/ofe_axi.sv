@@ -4,8 +4,8 @@
 // bursts where it crosses 4 KB, and every burst leaves a descriptor that tells the
 // receive side where its beats go. The write side is in ofe_axi_write.
 module ofe_axi #(
-  parameter int RX_DEPTH    = 32,
-  parameter int READ_BURSTS = 32
+  parameter int READ_BURSTS = 32,
+  parameter int FILL_DEPTH  = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -151,15 +151,11 @@ module ofe_axi #(
   // receive side
   logic         desc_push;
   logic [1:0]   desc_kind;
-  logic [5:0]   desc_row;
-  logic [2:0]   desc_beat;
-  logic [3:0]   desc_len;
   logic         desc_row_end;
   logic         desc_kind_end;
   logic         desc_full;
-  logic [1:0]   arrival_extra;
-  logic [6:0]   queue_work;
-  logic [4:0]   queue_fill;
+  logic         fill_done;
+  logic         wide_written;
   logic         centre_valid;
   logic [11:0]  shift_u;
   logic [11:0]  shift_v;
@@ -172,14 +168,18 @@ module ofe_axi #(
   logic [3:0]   win_low_current;
   logic [19:0]  win_left_count;
   logic [19:0]  win_right_start;
+  logic [3:0]   win_deferred;
+  logic [3:0]   win_fill;
+  logic         window_open;
   logic         window_done;
 
   ofe_axi_rx #(
-    .DEPTH  (RX_DEPTH),
-    .BURSTS (READ_BURSTS)
+    .BURSTS     (READ_BURSTS),
+    .FILL_DEPTH (FILL_DEPTH)
   ) u_rx (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .rvalid           (m_axi_rvalid),
     .rdata            (m_axi_rdata),
     .rresp            (m_axi_rresp),
@@ -188,15 +188,11 @@ module ofe_axi #(
     .desc_push        (desc_push),
     .desc_kind        (desc_kind),
     .desc_buf         (block_buf),
-    .desc_row         (desc_row),
-    .desc_beat        (desc_beat),
-    .desc_len         (desc_len),
     .desc_row_end     (desc_row_end),
     .desc_kind_end    (desc_kind_end),
     .desc_full        (desc_full),
-    .arrival_extra    (arrival_extra),
-    .queue_work       (queue_work),
-    .queue_fill       (queue_fill),
+    .fill_done        (fill_done),
+    .wide_written     (wide_written),
     .block_start      (fetch_start),
     .centre_lane      (centre_x[1:0]),
     .ref_rows         (rows),
@@ -214,6 +210,9 @@ module ofe_axi #(
     .win_low_current  (win_low_current),
     .win_left_count   (win_left_count),
     .win_right_start  (win_right_start),
+    .win_deferred     (win_deferred),
+    .win_fill         (win_fill),
+    .window_open      (window_open),
     .window_done      (window_done),
     .window_buf       (window_buf),
     .fin_row_done     (fin_row_done),
@@ -236,11 +235,9 @@ module ofe_axi #(
     .fin_gnt          (fin_gnt)
   );
 
-  // The shift still belongs to this window when its last beat is written, because the
-  // next block's centre beat comes after it.
-  assign window_ready   = window_done;
-  assign window_shift_u = shift_u;
-  assign window_shift_v = shift_v;
+  // The next block's centre beat can come back before the last left-over word of this
+  // window is written, so the window keeps its own copy of the shift.
+  assign window_ready = window_done;
 
   // window geometry, three register stages after the centre shift
   logic signed [13:0] origin_x;
@@ -252,12 +249,15 @@ module ofe_axi #(
   logic        [7:0]  first_beat;
   logic        [7:0]  last_beat;
   logic        [2:0]  row_length;
-  logic        [1:0]  excess;
+  logic               row_fills;
+  logic               wide_charged;
   logic signed [13:0] row_y;
   logic signed [14:0] word_x [4];
   logic signed [14:0] right_gap [4];
   logic signed [10:0] wanted_beat [4];
   logic        [7:0]  emit_beat [4];
+  logic        [3:0]  deferred;
+  logic        [3:0]  pure_fill;
 
   function automatic logic [11:0] clamp_to(input logic signed [13:0] value, input logic [11:0] limit);
     if (value < 0) begin
@@ -274,12 +274,15 @@ module ofe_axi #(
       word_x[j]      = 15'(origin_x) + 15'(16 * j);
       right_gap[j]   = $signed({3'b000, cfg_width}) - word_x[j];
       wanted_beat[j] = 11'(origin_beat) + 11'(j) + {10'd0, origin_x[3:0] != 4'd0};
+      deferred[j]    = 1'b1;
+      pure_fill[j]   = win_left_count[5 * j + 4] | (win_right_start[5 * j +: 5] == 5'd0);
       if (wanted_beat[j] < $signed({3'b000, first_beat})) begin
         emit_beat[j] = first_beat;
       end else if (wanted_beat[j] > $signed({3'b000, last_beat})) begin
         emit_beat[j] = last_beat;
       end else begin
         emit_beat[j] = wanted_beat[j][7:0];
+        deferred[j]  = 1'b0;
       end
     end
   end
@@ -287,8 +290,10 @@ module ofe_axi #(
   always_ff @(posedge clk) begin
     case (state)
       WINDOW_ORIGIN: begin
-        origin_x <= $signed({2'b00, block_x}) - 14'sd16 + 14'(signed'(shift_u));
-        origin_y <= $signed({2'b00, block_y}) - 14'sd16 + 14'(signed'(shift_v));
+        origin_x       <= $signed({2'b00, block_x}) - 14'sd16 + 14'(signed'(shift_u));
+        origin_y       <= $signed({2'b00, block_y}) - 14'sd16 + 14'(signed'(shift_v));
+        window_shift_u <= shift_u;
+        window_shift_v <= shift_v;
       end
       WINDOW_EDGES: begin
         first_column <= clamp_to(origin_x, last_column);
@@ -319,9 +324,11 @@ module ofe_axi #(
           win_low_current[j]        <= (wanted_beat[j] - {10'd0, origin_x[3:0] != 4'd0})
                                        == $signed({3'b000, emit_beat[j]});
         end
-        row_length <= 3'(last_beat - first_beat + 8'd1);
-        excess     <= 2'd3 - 2'(emit_beat[1] != emit_beat[0]) - 2'(emit_beat[2] != emit_beat[1])
-                          - 2'(emit_beat[3] != emit_beat[2]);
+        row_length   <= 3'(last_beat - first_beat + 8'd1);
+        win_deferred <= deferred;
+        win_fill     <= pure_fill;
+        row_fills    <= (deferred & pure_fill) != 4'd0;
+        wide_charged <= ((deferred & ~pure_fill) != 4'd0) && origin_x < 0;
       end
       default: begin
       end
@@ -397,60 +404,39 @@ module ofe_axi #(
     endcase
   end
 
-  // credit of the receive queue
-  // A target row that yields more buffer words than beats holds the queue for extra
-  // cycles. A job is issued only if one of two bounds keeps the queue within RX_DEPTH
-  // beats whatever the timing of the read data: the beats issued and not yet drained,
-  // or the drain cycles still queued plus the extra cycles of the rows in flight. The
-  // second holds because beats arrive at most one a cycle and each queued cycle drains
-  // one unit of work.
-  logic [5:0] excess_open;
-  logic [1:0] next_excess;
-  logic [3:0] next_len;
-  logic [7:0] beats_open;
-  logic       excess_room;
-  logic       slot_room;
-  logic       queue_room;
-  logic       tgt_job;
+  // credit of the left-over words
+  // Every beat is written in the cycle after it arrives, except the words that a row of a
+  // clamped window has beyond one a beat. A target row with fill words is issued only if
+  // the fill queue has an entry for it, counting the rows in flight. The wide word of a row
+  // waits in the previous-beat register and is written in the free cycle of the next row's
+  // first beat. Where that beat writes a word of its own (the window starts left of the
+  // image), the next row waits until the wide word is written.
+  localparam int FILL_BITS = $clog2(FILL_DEPTH);
 
-  always_comb begin
-    next_excess = 2'd0;
-    case (state)
-      CENTRE_ADDRESS: begin
-        next_len = 4'd1;
-      end
-      REF_ROWS: begin
-        next_len = two_halves ? 4'd2 : 4'd1;
-      end
-      TGT_ROWS: begin
-        next_len    = {1'b0, row_length};
-        next_excess = excess;
-      end
-      default: begin
-        next_len = fin_beats;
-      end
-    endcase
-  end
+  logic [FILL_BITS:0] fill_open;
+  logic               wide_wait;
+  logic               queue_room;
+  logic               tgt_job;
 
-  assign excess_room = ({1'b0, queue_work} + {2'b00, excess_open} + {6'd0, next_excess})
-                       <= 8'(RX_DEPTH - 1);
-  assign slot_room   = ({4'd0, queue_fill} + {1'b0, beats_open} + {5'd0, next_len})
-                       <= 9'(RX_DEPTH);
-  assign queue_room  = excess_room | slot_room;
+  assign queue_room = (state != TGT_ROWS) |
+                      ((~row_fills | (fill_open != (FILL_BITS + 1)'(FILL_DEPTH))) & ~wide_wait);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beats_open <= '0;
+      fill_open <= '0;
     end else begin
-      beats_open <= beats_open + (job_load ? {4'd0, next_len} : 8'd0) - {7'd0, m_axi_rvalid};
+      fill_open <= fill_open + {{FILL_BITS{1'b0}}, tgt_job & row_fills}
+                             - {{FILL_BITS{1'b0}}, fill_done};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      excess_open <= '0;
-    end else begin
-      excess_open <= excess_open + (tgt_job ? {4'd0, excess} : 6'd0) - {4'd0, arrival_extra};
+      wide_wait <= 1'b0;
+    end else if (tgt_job && wide_charged) begin
+      wide_wait <= 1'b1;
+    end else if (wide_written) begin
+      wide_wait <= 1'b0;
     end
   end
 
@@ -480,8 +466,6 @@ module ofe_axi #(
   logic [27:0] job_addr;
   logic [3:0]  job_len;
   logic [1:0]  job_kind;
-  logic [5:0]  job_row;
-  logic [2:0]  job_beat;
   logic        job_last;
   logic [27:0] row_addr;
   logic [5:0]  row_count;
@@ -542,7 +526,7 @@ module ofe_axi #(
           end
         end
         CENTRE_WAIT: begin
-          if (centre_valid) begin
+          if (centre_valid && !window_open) begin
             state <= WINDOW_ORIGIN;
           end
         end
@@ -579,25 +563,60 @@ module ofe_axi #(
     end
   end
 
+  // one adder for the first beat of each kind and the steps from row to row
+  logic [27:0] step_base;
+  logic [13:0] step;
+  logic [27:0] step_sum;
+
+  always_comb begin
+    step_base = row_addr;
+    step      = cfg_flow_stride;
+    case (state)
+      CENTRE_ADDRESS: begin
+        step_base = multiply_result;
+        step      = {4'd0, centre_x[11:2]};
+      end
+      REF_ADDRESS: begin
+        step_base = multiply_result;
+        step      = {6'd0, block_x[11:4]};
+      end
+      TGT_ADDRESS: begin
+        step_base = multiply_result;
+        step      = {6'd0, first_beat};
+      end
+      FIN_ADDRESS: begin
+        step_base = multiply_result;
+        step      = {4'd0, block_x[11:2]};
+      end
+      REF_ROWS, TGT_ROWS: begin
+        step = {2'd0, cfg_img_stride};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign step_sum = step_base + {14'd0, step};
+
   // row addresses and counts
   always_ff @(posedge clk) begin
     case (state)
       REF_ADDRESS: begin
-        row_addr  <= multiply_result + {20'd0, block_x[11:4]};
+        row_addr  <= step_sum;
         row_count <= '0;
       end
       TGT_ADDRESS: begin
-        row_addr  <= multiply_result + {20'd0, first_beat};
+        row_addr  <= step_sum;
         row_count <= '0;
         row_y     <= origin_y;
       end
       FIN_ADDRESS: begin
-        row_addr  <= multiply_result + {18'd0, block_x[11:2]};
+        row_addr  <= step_sum;
         row_count <= '0;
       end
       REF_ROWS: begin
         if (job_load) begin
-          row_addr  <= row_addr + {16'd0, cfg_img_stride};
+          row_addr  <= step_sum;
           row_count <= row_count + 6'd1;
         end
       end
@@ -605,7 +624,7 @@ module ofe_axi #(
         if (job_load) begin
           // clamped rows repeat the same image row
           if (row_y >= 0 && row_y < $signed({2'b00, last_row})) begin
-            row_addr <= row_addr + {16'd0, cfg_img_stride};
+            row_addr <= step_sum;
           end
           row_y     <= row_y + 14'sd1;
           row_count <= row_count + 6'd1;
@@ -613,7 +632,7 @@ module ofe_axi #(
       end
       FIN_ROWS: begin
         if (job_load) begin
-          row_addr  <= row_addr + {14'd0, cfg_flow_stride};
+          row_addr  <= step_sum;
           row_count <= row_count + 6'd1;
         end
       end
@@ -642,11 +661,10 @@ module ofe_axi #(
   always_ff @(posedge clk) begin
     if (job_load) begin
       job_last <= last_row_of_kind;
-      job_row  <= row_count;
-      job_beat <= '0;
       case (state)
         CENTRE_ADDRESS: begin
-          job_addr <= multiply_result + {18'd0, centre_x[11:2]};
+          job_last <= 1'b1;
+          job_addr <= step_sum;
           job_len  <= 4'd1;
           job_kind <= KIND_CENTRE;
         end
@@ -669,7 +687,6 @@ module ofe_axi #(
     end else if (ar_load && crossing) begin
       job_addr <= job_addr + {24'd0, first_len};
       job_len  <= job_len - first_len;
-      job_beat <= job_beat + first_len[2:0];
     end
   end
 
@@ -692,9 +709,6 @@ module ofe_axi #(
 
   assign desc_push     = ar_load;
   assign desc_kind     = job_kind;
-  assign desc_row      = job_row;
-  assign desc_beat     = job_beat;
-  assign desc_len      = first_len;
   assign desc_row_end  = ~crossing;
   assign desc_kind_end = job_last & ~crossing;
 

@@ -1,15 +1,18 @@
-// Read data side of the AXI master: tags each beat from the burst descriptors, queues
-// it, and drains the queue into the buffers. Target beats are realigned and clamped to
-// the window, reference beats are staged in the top quarter of the target window being
-// filled and copied word by word into the reference block, flow-in beats wait in a short
-// queue for a cycle in which the warp unit does not read the flow-in buffer, and the
-// centre beat yields the window shift.
+// Read data side of the AXI master. Each beat is tagged from the burst descriptors, held in
+// a stage register for one cycle and then written straight into its buffer: target beats
+// realigned and clamped to the window, reference beats into the staging words of the target
+// half being filled, flow-in beats into a short queue in front of the flow-in buffer, and the
+// centre beat into the window shift. A target beat writes at most one word of its own in that
+// cycle. The words that a clamped row has left over are written in later cycles in which the
+// target port is free, a word of one fill byte from the fill queue and the one word that needs
+// the row's last beat from the previous-beat register.
 module ofe_axi_rx #(
-  parameter int DEPTH  = 8,
-  parameter int BURSTS = 16
+  parameter int BURSTS     = 16,
+  parameter int FILL_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // read data channel
   input  logic         rvalid,
@@ -22,17 +25,13 @@ module ofe_axi_rx #(
   input  logic         desc_push,
   input  logic [1:0]   desc_kind,
   input  logic         desc_buf,
-  input  logic [5:0]   desc_row,
-  input  logic [2:0]   desc_beat,
-  input  logic [3:0]   desc_len,
   input  logic         desc_row_end,
   input  logic         desc_kind_end,
   output logic         desc_full,
 
-  // credit accounting
-  output logic [1:0]   arrival_extra,
-  output logic [6:0]   queue_work,
-  output logic [4:0]   queue_fill,
+  // credit returns
+  output logic         fill_done,
+  output logic         wide_written,
 
   // block being fetched
   input  logic         block_start,
@@ -54,8 +53,11 @@ module ofe_axi_rx #(
   input  logic [3:0]   win_low_current,
   input  logic [19:0]  win_left_count,
   input  logic [19:0]  win_right_start,
+  input  logic [3:0]   win_deferred,
+  input  logic [3:0]   win_fill,
 
   // completion
+  output logic         window_open,
   output logic         window_done,
   output logic         window_buf,
   output logic         fin_row_done,
@@ -85,16 +87,14 @@ module ofe_axi_rx #(
   localparam logic [1:0] KIND_TGT    = 2'd2;
   localparam logic [1:0] KIND_FIN    = 2'd3;
 
-  localparam int QUEUE_BITS = $clog2(DEPTH);
-  localparam int DESC_BITS  = $clog2(BURSTS);
+  localparam int DESC_BITS = $clog2(BURSTS);
 
   // descriptor queue, one entry a burst in flight
+  // Rows of a kind come back in order from row 0, so the row and the beat within it are
+  // counted here and only the row and kind ends travel with the burst.
   typedef struct packed {
     logic [1:0] kind;
     logic       buffer;
-    logic [5:0] row;
-    logic [2:0] beat;
-    logic [3:0] len;
     logic       row_end;
     logic       kind_end;
   } desc_t;
@@ -103,20 +103,22 @@ module ofe_axi_rx #(
   logic [DESC_BITS-1:0] desc_wr;
   logic [DESC_BITS-1:0] desc_rd;
   logic [DESC_BITS:0]   desc_count;
-  desc_t      desc_head;
-  logic [3:0] beat_count;
-  logic       beat_last;
-  logic       desc_pop;
+  desc_t                desc_head;
+  logic [5:0]           row_count;
+  logic [2:0]           beat_count;
+  logic                 row_end;
+  logic                 kind_end;
+  logic                 desc_pop;
 
   assign desc_head = desc_mem[desc_rd];
   assign desc_full = (desc_count == (DESC_BITS + 1)'(BURSTS));
-  assign beat_last = (beat_count == desc_head.len - 4'd1);
-  assign desc_pop  = rvalid & beat_last;
+  assign desc_pop  = rvalid & rlast;
+  assign row_end   = desc_pop & desc_head.row_end;
+  assign kind_end  = desc_pop & desc_head.kind_end;
 
   always_ff @(posedge clk) begin
     if (desc_push) begin
-      desc_mem[desc_wr] <= '{desc_kind, desc_buf, desc_row, desc_beat, desc_len, desc_row_end,
-                             desc_kind_end};
+      desc_mem[desc_wr] <= '{desc_kind, desc_buf, desc_row_end, desc_kind_end};
     end
   end
 
@@ -125,6 +127,7 @@ module ofe_axi_rx #(
       desc_wr    <= '0;
       desc_rd    <= '0;
       desc_count <= '0;
+      row_count  <= '0;
       beat_count <= '0;
     end else begin
       if (desc_push) begin
@@ -134,8 +137,15 @@ module ofe_axi_rx #(
         desc_rd <= desc_rd + 1'b1;
       end
       desc_count <= desc_count + {{DESC_BITS{1'b0}}, desc_push} - {{DESC_BITS{1'b0}}, desc_pop};
-      if (rvalid) begin
-        beat_count <= beat_last ? 4'd0 : beat_count + 4'd1;
+      if (kind_end) begin
+        row_count <= '0;
+      end else if (row_end) begin
+        row_count <= row_count + 6'd1;
+      end
+      if (row_end) begin
+        beat_count <= '0;
+      end else if (rvalid) begin
+        beat_count <= beat_count + 3'd1;
       end
     end
   end
@@ -149,7 +159,9 @@ module ofe_axi_rx #(
     end
   end
 
-  // beat queue
+  // stage register
+  // Tag and data load in every cycle and count only with stage_valid, which saves their hold
+  // multiplexers.
   typedef struct packed {
     logic [1:0] kind;
     logic       buffer;
@@ -157,94 +169,64 @@ module ofe_axi_rx #(
     logic [2:0] beat;
     logic       row_end;
     logic       kind_end;
+    logic       own;
+    logic [1:0] own_word;
+    logic       wide;
   } tag_t;
 
-  tag_t            tag_mem  [DEPTH];
-  logic [127:0]    data_mem [DEPTH];
-  logic [QUEUE_BITS-1:0] queue_wr;
-  logic [QUEUE_BITS-1:0] queue_rd;
-  logic [QUEUE_BITS:0]   queue_count;
-  tag_t            head_tag;
-  logic [127:0]    head_data;
-  logic            head_valid;
-  logic            pop;
+  logic         stage_valid;
+  tag_t         stage;
+  logic [127:0] stage_data;
 
-  assign head_tag    = tag_mem[queue_rd];
-  assign head_data   = data_mem[queue_rd];
-  assign head_valid  = (queue_count != '0);
-  assign queue_fill  = 5'(queue_count);
-  // extra drain cycles of the arriving beat, one for each window word after the first
-  logic [2:0] arrival_beat;
-  logic [2:0] arrival_words;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= rvalid;
+    end
+  end
 
-  assign arrival_beat = desc_head.beat + beat_count[2:0];
+  // words that the arriving beat completes, decoded a cycle ahead
+  logic [3:0] at_beat;
+  logic [1:0] own_word;
 
   always_comb begin
-    arrival_words = '0;
+    own_word = '0;
     for (int j = 0; j < 4; j++) begin
-      arrival_words = arrival_words + {2'd0, win_emit_beat[3 * j +: 3] == arrival_beat};
-    end
-  end
-
-  assign arrival_extra = (rvalid && desc_head.kind == KIND_TGT && arrival_words > 3'd1) ?
-                         2'(arrival_words - 3'd1) : 2'd0;
-
-  // drain cycles of the queued beats, since every cycle with a head drains one
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_work <= '0;
-    end else begin
-      queue_work <= queue_work + (rvalid ? 7'd1 + {5'd0, arrival_extra} : 7'd0)
-                               - {6'd0, head_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rvalid) begin
-      tag_mem[queue_wr]  <= '{desc_head.kind, desc_head.buffer, desc_head.row,
-                             arrival_beat, desc_head.row_end & beat_last,
-                             desc_head.kind_end & beat_last};
-      data_mem[queue_wr] <= rdata;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_wr    <= '0;
-      queue_rd    <= '0;
-      queue_count <= '0;
-    end else begin
-      if (rvalid) begin
-        queue_wr <= (queue_wr == QUEUE_BITS'(DEPTH - 1)) ? '0 : queue_wr + 1'b1;
+      at_beat[j] = (win_emit_beat[3 * j +: 3] == beat_count);
+      if (at_beat[j] && !win_deferred[j]) begin
+        own_word = 2'(j);
       end
-      if (pop) begin
-        queue_rd <= (queue_rd == QUEUE_BITS'(DEPTH - 1)) ? '0 : queue_rd + 1'b1;
-      end
-      queue_count <= queue_count + {{QUEUE_BITS{1'b0}}, rvalid} - {{QUEUE_BITS{1'b0}}, pop};
     end
   end
 
-  // every burst ends where its descriptor says, and the credit keeps the queue from
-  // overflowing
   always_ff @(posedge clk) begin
-    if (rst_n && rvalid) begin
-      assert (rlast == beat_last);
-      assert (queue_count != (QUEUE_BITS + 1)'(DEPTH) || pop);
-    end
+    stage      <= '{desc_head.kind, desc_head.buffer, row_count, beat_count, row_end, kind_end,
+                    (at_beat & ~win_deferred) != 4'd0, own_word,
+                    (at_beat & win_deferred & ~win_fill) != 4'd0};
+    stage_data <= rdata;
   end
+
+  logic take_centre;
+  logic take_ref;
+  logic take_tgt;
+  logic take_fin;
+
+  assign take_centre = stage_valid & (stage.kind == KIND_CENTRE);
+  assign take_ref    = stage_valid & (stage.kind == KIND_REF);
+  assign take_tgt    = stage_valid & (stage.kind == KIND_TGT);
+  assign take_fin    = stage_valid & (stage.kind == KIND_FIN);
 
   // centre beat
   logic [15:0] centre_u;
   logic [15:0] centre_v;
   logic [16:0] rounded_u;
   logic [16:0] rounded_v;
-  logic        take_centre;
 
-  assign centre_u    = head_data[32 * centre_lane +: 16];
-  assign centre_v    = head_data[32 * centre_lane + 16 +: 16];
-  assign rounded_u   = {centre_u[15], centre_u} + 17'd16;
-  assign rounded_v   = {centre_v[15], centre_v} + 17'd16;
-  assign take_centre = head_valid & (head_tag.kind == KIND_CENTRE);
+  assign centre_u  = stage_data[32 * centre_lane +: 16];
+  assign centre_v  = stage_data[32 * centre_lane + 16 +: 16];
+  assign rounded_u = {centre_u[15], centre_u} + 17'd16;
+  assign rounded_v = {centre_v[15], centre_v} + 17'd16;
 
   logic unused_rounding;
   assign unused_rounding = ^{rounded_u[4:0], rounded_v[4:0], ref_rows[5]};
@@ -267,10 +249,7 @@ module ofe_axi_rx #(
   end
 
   // reference staging
-  logic       take_ref;
   logic [6:0] staged;
-
-  assign take_ref = head_valid & (head_tag.kind == KIND_REF);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,15 +261,197 @@ module ofe_axi_rx #(
     end
   end
 
+  // words of the target beat
+  logic [3:0] fill_words;
+  logic       write_own;
+  logic       push_wide;
+  logic       push_fill;
+
+  assign fill_words = win_deferred & win_fill;
+  assign write_own  = take_tgt & stage.own;
+  assign push_wide  = take_tgt & stage.wide;
+  assign push_fill  = take_tgt & stage.row_end & (fill_words != 4'd0);
+
+  // left-over words
+  // The wide word of a row lies wholly in its last beat, so it is written from the
+  // previous-beat register in the next free cycle. The credit makes sure that this comes
+  // before the next target beat that writes a word of its own.
+  localparam int FILL_BITS = $clog2(FILL_DEPTH);
+
+  logic                 wide_pending;
+  logic [5:0]           wide_row;
+  logic [1:0]           wide_word;
+  logic                 port_free;
+  logic                 serve_wide;
+  logic                 serve_fill;
+  logic [127:0]         previous;
+  logic [FILL_BITS:0]   fill_count;
+
+  always_comb begin
+    wide_word = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (win_deferred[j] && !win_fill[j]) begin
+        wide_word = 2'(j);
+      end
+    end
+  end
+
+  assign port_free  = ~take_ref & ~write_own;
+  assign serve_wide = port_free & wide_pending;
+  assign serve_fill = port_free & ~wide_pending & (fill_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wide_pending <= 1'b0;
+    end else if (push_wide) begin
+      wide_pending <= 1'b1;
+    end else if (serve_wide) begin
+      wide_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_wide) begin
+      wide_row <= stage.row;
+    end
+  end
+
+  // The previous beat sits behind its own clock gate, in place of 128 hold multiplexers.
+  logic previous_clk;
+  logic [7:0] stage_right;
+  logic [7:0] previous_right;
+
+  assign stage_right = stage_data[8 * win_right_byte +: 8];
+
+  ofe_clock_gate u_previous_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (take_tgt),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous       <= stage_data;
+    previous_right <= stage_right;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && take_tgt) begin
+      assert (!wide_pending || serve_wide);
+    end
+  end
+
+  // fill queue
+  // One entry a row, pushed with its last beat: byte 0 of its first beat for the fill words
+  // left of the image and the last pixel's byte for those right of it. Every row of a window
+  // has the same fill words, so entry k belongs to row k.
+  typedef struct packed {
+    logic [7:0] left;
+    logic [7:0] right;
+  } fill_t;
+
+  fill_t                fill_mem [FILL_DEPTH];
+  logic [FILL_BITS-1:0] fill_wr;
+  logic [FILL_BITS-1:0] fill_rd;
+  fill_t                fill_head;
+  fill_t                fill_new;
+  logic [7:0]           first_byte;
+  logic [5:0]           fill_row;
+  logic [3:0]           fill_served;
+  logic [3:0]           fill_remaining;
+  logic [1:0]           fill_word;
+  logic [3:0]           fill_next;
+  logic [7:0]           fill_byte;
+  logic                 fill_pop;
+
+  assign fill_head = fill_mem[fill_rd];
+  assign fill_remaining = fill_words & ~fill_served;
+
+  always_comb begin
+    fill_word = '0;
+    for (int j = 3; j >= 0; j--) begin
+      if (fill_remaining[j]) begin
+        fill_word = 2'(j);
+      end
+    end
+  end
+
+  assign fill_next = fill_served | (4'd1 << fill_word);
+  assign fill_pop  = serve_fill & ((fill_words & ~fill_next) == 4'd0);
+  assign fill_byte = win_left_count[5 * fill_word + 4] ? fill_head.left : fill_head.right;
+
+  always_ff @(posedge clk) begin
+    if (take_tgt && stage.beat == 3'd0) begin
+      first_byte <= stage_data[7:0];
+    end
+  end
+
+  assign fill_new = '{(stage.beat == 3'd0) ? stage_data[7:0] : first_byte, stage_right};
+
+  for (genvar i = 0; i < FILL_DEPTH; i++) begin : g_fill_entry
+    logic  entry_clk;
+    fill_t entry;
+
+    ofe_clock_gate u_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (push_fill && fill_wr == FILL_BITS'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= fill_new;
+    end
+
+    assign fill_mem[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_wr     <= '0;
+      fill_rd     <= '0;
+      fill_count  <= '0;
+      fill_served <= '0;
+      fill_row    <= '0;
+    end else begin
+      if (push_fill) begin
+        fill_wr <= (fill_wr == FILL_BITS'(FILL_DEPTH - 1)) ? '0 : fill_wr + 1'b1;
+      end
+      if (fill_pop) begin
+        fill_rd <= (fill_rd == FILL_BITS'(FILL_DEPTH - 1)) ? '0 : fill_rd + 1'b1;
+      end
+      fill_count <= fill_count + {{FILL_BITS{1'b0}}, push_fill} - {{FILL_BITS{1'b0}}, fill_pop};
+      if (fill_pop) begin
+        fill_served <= '0;
+      end else if (serve_fill) begin
+        fill_served <= fill_next;
+      end
+      if (window_done) begin
+        fill_row <= '0;
+      end else if (fill_pop) begin
+        fill_row <= fill_row + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && push_fill) begin
+      assert (fill_count != (FILL_BITS + 1)'(FILL_DEPTH) || fill_pop);
+    end
+  end
+
+  assign fill_done    = fill_pop;
+  assign wide_written = serve_wide;
+
   // target realignment
-  logic         take_tgt;
+  // A fill word takes its byte through the fill path alone, and a reference beat passes with
+  // the shift and both masks cleared.
   logic [1:0]   word;
-  logic [127:0] previous;
-  logic         emit;
-  logic         beat_finished;
-  logic [2:0]   emit_beat;
-  logic [2:0]   next_emit_beat;
-  logic         low_current;
+  logic [127:0] source;
+  logic [127:0] other;
+  logic [3:0]   offset;
   logic [4:0]   left_count;
   logic [4:0]   right_start;
   logic [255:0] pair;
@@ -299,18 +460,29 @@ module ofe_axi_rx #(
   logic [7:0]   right_fill;
   logic [127:0] aligned;
 
-  assign take_tgt       = head_valid & (head_tag.kind == KIND_TGT);
-  assign emit_beat      = win_emit_beat[3 * word +: 3];
-  assign next_emit_beat = win_emit_beat[3 * (word + 2'd1) +: 3];
-  assign emit           = take_tgt & (emit_beat == head_tag.beat);
-  assign beat_finished  = ~emit | (word == 2'd3) | (next_emit_beat != head_tag.beat);
-  assign low_current    = win_low_current[word];
-  assign left_count     = win_left_count[5 * word +: 5];
-  assign right_start    = win_right_start[5 * word +: 5];
-  assign pair           = {head_data, low_current ? head_data : previous};
-  assign shifted        = pair[8 * win_offset +: 128];
-  assign left_fill      = head_data[7:0];
-  assign right_fill     = head_data[8 * win_right_byte +: 8];
+  always_comb begin
+    word = stage.own_word;
+    if (serve_wide) begin
+      word = wide_word;
+    end else if (serve_fill) begin
+      word = fill_word;
+    end
+    source      = serve_wide ? previous : stage_data;
+    other       = (take_ref | win_low_current[word]) ? source : previous;
+    offset      = win_offset;
+    left_count  = win_left_count[5 * word +: 5];
+    right_start = win_right_start[5 * word +: 5];
+    if (take_ref) begin
+      offset      = '0;
+      left_count  = '0;
+      right_start = 5'd16;
+    end
+  end
+
+  assign pair       = {source, other};
+  assign shifted    = pair[8 * offset +: 128];
+  assign left_fill  = serve_fill ? fill_byte : source[7:0];
+  assign right_fill = serve_fill ? fill_byte : serve_wide ? previous_right : stage_right;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -324,50 +496,62 @@ module ofe_axi_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word <= '0;
-    end else if (take_tgt && beat_finished && head_tag.row_end) begin
-      word <= '0;
-    end else if (emit) begin
-      word <= word + 2'd1;
+  // flow-in queue
+  // The warp unit's reads of the flow-in buffer come first. A beat that meets one waits in
+  // a short queue, and a beat that finds the queue empty and the port free is written at
+  // once. The warp unit is refused only in a cycle in which a beat arrives at a full queue,
+  // which then writes its head to make room.
+  localparam int FIN_DEPTH = 3;
+  localparam int FIN_BITS  = $clog2(FIN_DEPTH);
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [7:0]   addr;
+    logic         row_end;
+    logic         kind_end;
+  } fin_t;
+
+  fin_t                fin_mem [FIN_DEPTH];
+  fin_t                fin_head;
+  fin_t                fin_new;
+  logic [FIN_BITS-1:0] fin_wr;
+  logic [FIN_BITS-1:0] fin_rd;
+  logic [FIN_BITS:0]   fin_count;
+  logic                fin_waiting;
+  logic                fin_full;
+  logic                fin_push;
+  logic                fin_pop;
+
+  assign fin_new     = '{stage_data, {stage.row[4:0], stage.beat}, stage.row_end, stage.kind_end};
+  assign fin_head    = fin_waiting ? fin_mem[fin_rd] : fin_new;
+  assign fin_waiting = (fin_count != '0);
+  assign fin_full    = (fin_count == (FIN_BITS + 1)'(FIN_DEPTH));
+  assign fin_gnt     = ~(fin_full & take_fin);
+  assign fin_we      = fin_waiting ? (~fin_req | (fin_full & take_fin)) : (take_fin & ~fin_req);
+  assign fin_push    = take_fin & (fin_waiting | fin_req);
+  assign fin_pop     = fin_waiting & fin_we;
+  assign fin_addr    = fin_head.addr;
+  assign fin_wdata   = fin_head.data;
+
+  // Each entry sits behind its own clock gate, in place of 138 hold multiplexers.
+  for (genvar i = 0; i < FIN_DEPTH; i++) begin : g_fin_entry
+    logic entry_clk;
+
+    ofe_clock_gate u_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (fin_push && fin_wr == FIN_BITS'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    fin_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= fin_new;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (take_tgt && beat_finished) begin
-      previous <= head_data;
-    end
-  end
-
-  // flow-in write queue
-  // The warp unit's reads of the flow-in buffer come first. Our beats wait here for a
-  // free cycle, and the warp unit is refused only while the queue is full. A full queue
-  // writes one beat in every cycle, so it never holds back the beat queue.
-  localparam int FIN_DEPTH = 4;
-
-  logic         take_fin;
-  logic [127:0] fin_data_mem [FIN_DEPTH];
-  logic [7:0]   fin_addr_mem [FIN_DEPTH];
-  logic         fin_row_end  [FIN_DEPTH];
-  logic         fin_kind_end [FIN_DEPTH];
-  logic [1:0]   fin_wr;
-  logic [1:0]   fin_rd;
-  logic [2:0]   fin_count;
-  logic         fin_full;
-
-  assign take_fin = head_valid & (head_tag.kind == KIND_FIN);
-  assign fin_full = (fin_count == 3'(FIN_DEPTH));
-  assign fin_gnt  = ~fin_full;
-  assign fin_we   = (fin_count != 3'd0) & (~fin_req | fin_full);
-
-  always_ff @(posedge clk) begin
-    if (take_fin) begin
-      fin_data_mem[fin_wr] <= head_data;
-      fin_addr_mem[fin_wr] <= {head_tag.row[4:0], head_tag.beat};
-      fin_row_end[fin_wr]  <= head_tag.row_end;
-      fin_kind_end[fin_wr] <= head_tag.kind_end;
-    end
+    assign fin_mem[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -376,35 +560,43 @@ module ofe_axi_rx #(
       fin_rd    <= '0;
       fin_count <= '0;
     end else begin
-      if (take_fin) begin
-        fin_wr <= fin_wr + 2'd1;
+      if (fin_push) begin
+        fin_wr <= (fin_wr == FIN_BITS'(FIN_DEPTH - 1)) ? '0 : fin_wr + 1'b1;
       end
-      if (fin_we) begin
-        fin_rd <= fin_rd + 2'd1;
+      if (fin_pop) begin
+        fin_rd <= (fin_rd == FIN_BITS'(FIN_DEPTH - 1)) ? '0 : fin_rd + 1'b1;
       end
-      fin_count <= fin_count + {2'd0, take_fin} - {2'd0, fin_we};
+      fin_count <= fin_count + {{FIN_BITS{1'b0}}, fin_push} - {{FIN_BITS{1'b0}}, fin_pop};
     end
   end
 
-  // queue pop
-  assign pop = take_centre | take_ref | take_fin | (take_tgt & beat_finished);
-
   // completion of the window and of flow-in rows
+  // The window is done when its last beat has been taken and no left-over word remains.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_done    <= 1'b0;
+      window_open <= 1'b0;
+    end else if (take_tgt && stage.kind_end) begin
+      window_open <= 1'b1;
+    end else if (window_done) begin
+      window_open <= 1'b0;
+    end
+  end
+
+  assign window_done = window_open & ~wide_pending & (fill_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       fin_row_done   <= 1'b0;
       fin_block_done <= 1'b0;
     end else begin
-      window_done    <= take_tgt & beat_finished & head_tag.kind_end;
-      fin_row_done   <= fin_we & fin_row_end[fin_rd];
-      fin_block_done <= fin_we & fin_kind_end[fin_rd];
+      fin_row_done   <= fin_we & fin_head.row_end;
+      fin_block_done <= fin_we & fin_head.kind_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_tgt) begin
-      window_buf <= head_tag.buffer;
+      window_buf <= stage.buffer;
     end
   end
 
@@ -423,7 +615,7 @@ module ofe_axi_rx #(
   logic [1:0] copy_lane;
   logic       drain_tgt;
 
-  assign drain_tgt  = take_ref | emit;
+  assign drain_tgt  = ~port_free | serve_wide | serve_fill;
   assign copy_words = copy_half ? ref_words_second : ref_words_first;
   assign copy_last  = (copy_row == ref_rows[4:0] - 5'd1) &
                       (copy_half == ref_two_halves) & ({1'b0, copy_word} == copy_words - 3'd1);
@@ -481,14 +673,21 @@ module ofe_axi_rx #(
   always_comb begin
     tgt_ce    = drain_tgt | copy_read;
     tgt_we    = drain_tgt;
-    tgt_buf   = drain_tgt ? head_tag.buffer : fetch_buf;
+    tgt_buf   = fetch_buf;
     tgt_addr  = 8'd192 + {2'd0, copy_index};
-    tgt_wdata = head_data;
+    tgt_wdata = aligned;
     if (take_ref) begin
+      tgt_buf  = stage.buffer;
       tgt_addr = 8'd192 + {2'd0, staged[5:0]};
-    end else if (emit) begin
-      tgt_addr  = {head_tag.row, word};
-      tgt_wdata = aligned;
+    end else if (write_own) begin
+      tgt_buf  = stage.buffer;
+      tgt_addr = {stage.row, stage.own_word};
+    end else if (serve_wide) begin
+      tgt_buf  = window_buf;
+      tgt_addr = {wide_row, wide_word};
+    end else if (serve_fill) begin
+      tgt_buf  = window_buf;
+      tgt_addr = {fill_row, fill_word};
     end
   end
 
@@ -498,7 +697,5 @@ module ofe_axi_rx #(
   assign ref_wdata = copy_source ? tgt_rdata1[32 * copy_lane +: 32] :
                                    tgt_rdata0[32 * copy_lane +: 32];
 
-  assign fin_addr  = fin_addr_mem[fin_rd];
-  assign fin_wdata = fin_data_mem[fin_rd];
 
 endmodule

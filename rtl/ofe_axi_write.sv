@@ -158,10 +158,27 @@ module ofe_axi_write (
     end
   end
 
+  // one adder for the first beat and the steps from beat to beat and row to row
+  logic [27:0] step_base;
+  logic [14:0] step;
+  logic [27:0] step_sum;
+
+  always_comb begin
+    if (state == ROW_ADDRESS) begin
+      step_base = block_address;
+      step      = {5'd0, block_beat};
+    end else begin
+      step_base = beat_address;
+      step      = last_beat_of_row ? {1'b0, cfg_flow_stride} - {11'd0, row_beats} + 15'd1 : 15'd1;
+    end
+  end
+
+  assign step_sum = step_base + {{13{step[14]}}, step};
+
   always_ff @(posedge write_clk) begin
     case (state)
       ROW_ADDRESS: begin
-        beat_address <= block_address + {18'd0, block_beat};
+        beat_address <= step_sum;
         row          <= '0;
         beat         <= '0;
         row_left     <= row_beats;
@@ -176,11 +193,11 @@ module ofe_axi_write (
             beat         <= '0;
             row          <= row + 5'd1;
             row_left     <= row_beats;
-            beat_address <= beat_address + {14'd0, cfg_flow_stride} - {24'd0, row_beats} + 28'd1;
+            beat_address <= step_sum;
           end else begin
             beat         <= beat + 3'd1;
             row_left     <= row_left - 4'd1;
-            beat_address <= beat_address + 28'd1;
+            beat_address <= step_sum;
           end
         end
       end
@@ -251,11 +268,29 @@ module ofe_axi_write (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (flight) begin
-      queue_data[queue_wr] <= fout_rdata;
-      queue_side[queue_wr] <= flight_side;
+  // Each entry sits behind its own clock gate, in place of 145 hold multiplexers. The gates
+  // take clk itself, since flight is low whenever the block gate is closed.
+  for (genvar i = 0; i < 2; i++) begin : g_queue_entry
+    logic entry_clk;
+
+    ofe_clock_gate u_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (flight && queue_wr == 1'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [127:0] entry_data;
+    side_t        entry_side;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= fout_rdata;
+      entry_side <= flight_side;
     end
+
+    assign queue_data[i] = entry_data;
+    assign queue_side[i] = entry_side;
   end
 
   always_ff @(posedge write_clk) begin

@@ -155,6 +155,6 @@ no routing overflow or DRC count yet.
      - 6.0%
      - placed top
 
-Cell counts at synthesis are in the record of the tile's size at two lane counts. Holds of
--4 to -5 ps are the 5 ps hold uncertainty on flops that share an ideal clock, and are left
+Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
+of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps are the 5 ps hold uncertainty on flops that share an ideal clock, and are left
 to the clock tree stage.

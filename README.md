@@ -29,8 +29,8 @@ mutant figures come from sign-off runs of the testbench as of commit `acd0685`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| block period, sustained workload | at most 7,000 cycles | 6,584 | testbench run `workload` |
-| block period at 300 cycles of read latency | at most 7,000 cycles | 6,564 | testbench run `latency300` |
+| block period, sustained workload | at most 7,000 cycles | 6,590 | testbench run `workload` |
+| block period at 300 cycles of read latency | at most 7,000 cycles | 6,581 | testbench run `latency300` |
 | testbench runs | all pass | 12 of 12 at the top, 3 of 3 for the tile in place | `signoff --only bench` |
 | mutants caught, top: all modules / control | 85% / 70% | 87% (26 of 30) / 90% (18 of 20) | `signoff --only mutants` |
 | mutants caught, tile: all modules | 85% | 83% (25 of 30) | `signoff --only mutants` |
