@@ -7,7 +7,10 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_DIR := $(CURDIR)/flow
-export TILE_VIEWS = $(BUILD)/ofe_tile
+# The top reads the tile's views from the tile's build folder, or from a saved copy of them
+# (a folder with the LEF, the three Liberty files and views.done) for top-level work alone.
+TILE_VIEWS ?= $(BUILD)/ofe_tile
+export TILE_VIEWS
 # Yosys's abc hangs with an unset or dumb terminal and a long TMPDIR.
 export TMPDIR := /tmp
 export TERM := xterm
@@ -30,7 +33,7 @@ TOP_RTL := $(PRIMITIVES) $(filter-out $(PRIMITIVES),$(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/common.tcl flow/scripts/platform.tcl
 BACKEND := $(COMMON) flow/scripts/backend.tcl
 
-.PHONY: all tile top synth floorplan pdn global_place place scan cts groute droute final gds views check ci-place early lanes clean FORCE \
+.PHONY: all tile top synth floorplan pdn global_place place scan cts hold groute droute final gds views check ci-place early lanes clean FORCE \
   ci ci-model ci-xcheck ci-function ci-early pictures
 all: tile top
 tile: $(BUILD)/ofe_tile/final.gds $(BUILD)/ofe_tile/views.done
@@ -79,7 +82,11 @@ $(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/scan.odb flow/scripts/cts.tcl flow/sdc/$(1)
     $(BACKEND) FORCE
 	$$(call stamp)
 
-$(BUILD)/$(1)/groute.sha: $(BUILD)/$(1)/cts.odb flow/scripts/groute.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
+$(BUILD)/$(1)/hold.sha: $(BUILD)/$(1)/cts.odb flow/scripts/hold.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/cts.tcl \
+    $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/groute.sha: $(BUILD)/$(1)/hold.odb flow/scripts/groute.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
     $(BACKEND) FORCE
 	$$(call stamp)
 
@@ -112,7 +119,7 @@ $(BUILD)/$(1)/check.done: $(BUILD)/$(1)/scan.odb flow/scripts/check_floorplan.tc
 endef
 
 $(eval $(call design_rules,ofe_tile,$(TILE_RTL),,))
-$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(BUILD)/ofe_tile/views.done,$(BUILD)/ofe_tile/final.gds))
+$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(TILE_VIEWS)/views.done,$(BUILD)/ofe_tile/final.gds))
 
 # tile views for the top: abstract LEF and one Liberty model a corner, each in its own session
 # The views come from the routed tile; VIEWS_STAGE=place gives early ones for top-level work.
@@ -127,12 +134,13 @@ $(BUILD)/ofe_tile/views.done: $(BUILD)/ofe_tile/views.sha
 	    timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/ofe_tile/views_$$corner.log 2>&1 \
 	    || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/ofe_tile/views_$$corner.log; exit 1; }; \
 	done
-	touch $@
+	cd $(BUILD)/ofe_tile && sha256sum ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib > views.done
 
 # stage names for the tile, or for the top with DESIGN=ofe_top
 DESIGN ?= ofe_tile
 synth: $(BUILD)/$(DESIGN)/synth.v
 cts: $(BUILD)/$(DESIGN)/cts.odb
+hold: $(BUILD)/$(DESIGN)/hold.odb
 groute: $(BUILD)/$(DESIGN)/groute.odb
 droute: $(BUILD)/$(DESIGN)/droute.odb
 final: $(BUILD)/$(DESIGN)/final.odb
@@ -162,8 +170,8 @@ ci-xcheck:
 	bash tests/xcheck/run.sh
 
 ci-function:
-	$(SIGNOFF) run signoff/ofe_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci/top_function
-	$(SIGNOFF) run signoff/ofe_tile.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci/tile_function
+	$(SIGNOFF) run signoff/ofe_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/top_function
+	$(SIGNOFF) run signoff/ofe_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/tile_function
 
 ci-early: $(BUILD)/ofe_tile/global_place.odb $(BUILD)/ofe_top/synth.v
 	$(SIGNOFF) run signoff/ofe_tile.toml --early $(BUILD)/ofe_tile/global_place.odb --out $(BUILD)/ci/tile_early

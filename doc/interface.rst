@@ -68,8 +68,8 @@ Reset of one domain alone
        no interrupt follows. ``STATUS.BUSY`` shows the core's state again once
        ``hresetn`` is high. The pass configuration that the core holds is not disturbed.
 
-No port accepts a transfer while the logic behind it is in reset. With ``hresetn`` low,
-``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and a transfer in the first cycle after
+No port accepts a transfer while the logic behind it is in reset. From the first ``hclk``
+edge with ``hresetn`` low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and a transfer in the first cycle after
 ``hresetn`` rises is accepted normally. With ``rst_n`` low the AXI4 master drives
 ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and
 ``m_axi_rready`` low.

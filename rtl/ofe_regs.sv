@@ -162,8 +162,11 @@ module ofe_regs
     end
   end
 
-  assign ahb_hreadyout = ~error_first | ~hresetn;
-  assign ahb_hresp     = (error_first | error_second) & hresetn;
+  // The response comes from registers alone. Gating it with hresetn put a path from the
+  // hresetn pin to both response pins that the two port budgets leave 75 ps for, and the
+  // registers behind it are cleared at the first hclk edge of the reset anyway.
+  assign ahb_hreadyout = ~error_first;
+  assign ahb_hresp     = error_first | error_second;
 
   // register writes
   logic        write_ok;

@@ -18,7 +18,7 @@ proc load_checkpoint_corners {name} {
 }
 
 # Clock arrival at the registers and the SRAMs, and hold at the SRAM inputs, at each corner
-proc report_clock_latencies {file} {
+proc report_clock_latencies {file {corners {}}} {
   global macro_masters
   set sram_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -27,12 +27,14 @@ proc report_clock_latencies {file} {
     }
   }
   file delete $file
-  foreach corner {SS FF} {
-    report_clock_latency -scenes $corner -digits 1 >> $file
-    report_clock_skew -setup -scenes $corner -digits 1 >> $file
-    report_clock_skew -hold -scenes $corner -digits 1 >> $file
+  if {![llength $corners]} { set corners {{}} }
+  foreach corner $corners {
+    set scene [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+    report_clock_latency {*}$scene -digits 1 >> $file
+    report_clock_skew -setup {*}$scene -digits 1 >> $file
+    report_clock_skew -hold {*}$scene -digits 1 >> $file
     if {[llength $sram_pins]} {
-      report_checks -path_delay min -scenes $corner -to $sram_pins -group_path_count 3 -digits 1 >> $file
+      report_checks -path_delay min {*}$scene -to $sram_pins -group_path_count 3 -digits 1 >> $file
     }
   }
 }

@@ -1,6 +1,6 @@
-# Clock trees, then setup and hold repair at both corners
+# Clock trees, then setup repair at SS
 source $::env(FLOW_DIR)/scripts/backend.tcl
-load_checkpoint_corners $cts_input
+load_checkpoint $cts_input
 read_constraints $::env(SDC)
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -64,13 +64,11 @@ global_connect
 
 estimate_parasitics -placement
 report_clock_latencies $out/cts.clock.rpt
-write_checkpoint cts_tree
 
-# setup first, then hold with the setup margin held
+# Setup repair with the fast corner loaded took three times as long, so hold has a stage of
+# its own.
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns \
   -sequence [join $cts_repair_moves ,] -max_utilization $max_utilization
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0 \
-  -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $placement_max_displacement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }

@@ -18,7 +18,7 @@ foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
 check_constraints
 report_stage final
 report_worst_paths $out/final.paths.rpt 30
-report_clock_latencies $out/final.clock.rpt
+report_clock_latencies $out/final.clock.rpt {SS FF}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final.drv.rpt
 
 write_def $out/final.def

@@ -1,6 +1,6 @@
 # Global route, with setup and hold repaired on its parasitics
 source $::env(FLOW_DIR)/scripts/backend.tcl
-load_checkpoint_corners cts
+load_checkpoint_corners hold
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_layer_parasitics
