@@ -37,7 +37,7 @@ BACKEND := $(COMMON) flow/scripts/backend.tcl
   ci ci-model ci-xcheck ci-function ci-early pictures
 all: tile top
 tile: $(BUILD)/ofe_tile/final.gds $(BUILD)/ofe_tile/views.done
-top: $(BUILD)/ofe_top/place.odb
+top: $(BUILD)/ofe_top/final.gds
 
 # Hash stamps: each stage's .sha changes only when the content of its inputs does, so a stage
 # runs again after a real change and never for a new date alone.
@@ -191,6 +191,40 @@ doc/images/%_place.png: $(BUILD)/%/place.def flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $< $@ $(PICTURE_LEFS) --lef $(BUILD)/ofe_tile/ofe_tile.lef \
 	  --group 'u_red=e08030' --group 'u_black=40a040' --group 'u_warp=c05090' --group 'u_axi=40a0a0' \
 	  --group 'u_link=e0c020'
+
+# Sign-off: both levels to GDS, the command on the tile and then the top, and the project's
+# own checks. Every part runs, and the target fails at the end if any part failed.
+CHECK_OPENROAD := openroad -exit -no_init -threads 2
+CHECK_STA := sta -no_init -exit -threads 2
+.PHONY: signoff own-checks own-mix own-clock own-flat own-scan
+signoff: tile top
+	status=0; \
+	$(SIGNOFF) run signoff/ofe_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/ofe_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for target in own-mix own-clock own-scan own-flat; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	bash tests/xcheck/run.sh || status=1; \
+	exit $$status
+
+own-mix:
+	for design in ofe_tile ofe_top; do DESIGN=$$design $(CHECK_OPENROAD) checks/cell_mix.tcl || exit 1; done
+
+own-clock:
+	for design in ofe_tile ofe_top; do for corner in SS FF; do \
+	  DESIGN=$$design CORNER=$$corner $(CHECK_OPENROAD) checks/clock_tree.tcl || exit 1; done; done
+
+own-scan:
+	for design in ofe_tile ofe_top; do NETLIST=$(BUILD)/$$design/final.v TILE_NETLIST=$(BUILD)/ofe_tile/final.v \
+	  bash tests/scan/run.sh $$design || exit 1; done
+
+# each flat run needs about 6 GB, so they run one after another
+own-flat:
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner SOURCE=$(or $(SOURCE),flow) $(CHECK_STA) checks/flat_timing.tcl || exit 1; done; done
 
 # early sign-off of the constraints on the placed databases
 early: $(BUILD)/ofe_tile/place.odb

@@ -1,6 +1,6 @@
-# Global route, with setup and hold repaired on its parasitics
+# Global route, with setup repaired on its parasitics at SS
 source $::env(FLOW_DIR)/scripts/backend.tcl
-load_checkpoint_corners hold
+load_checkpoint hold
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_layer_parasitics
@@ -22,8 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -sequence [join $route_repair_moves ,] \
   -max_utilization $max_utilization
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0 \
-  -max_utilization $max_utilization -max_buffer_percent $hold_buffer_percent
+set_placement_padding -global -right $placement_padding
 detailed_placement -max_displacement $placement_max_displacement
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
 global_route -end_incremental -congestion_report_file $out/groute.congestion_repair.rpt

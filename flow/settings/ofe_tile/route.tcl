@@ -3,7 +3,6 @@
 set route_adjustments {M2-M3 0.3 M4-M6 0.2}
 set route_repair_tns 100
 set route_repair_moves {unbuffer vt_swap sizeup swap}
-set route_hold_margin 10
 set route_end_iteration 30
 
 # fill
