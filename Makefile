@@ -33,7 +33,7 @@ TOP_RTL := $(PRIMITIVES) $(filter-out $(PRIMITIVES),$(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/common.tcl flow/scripts/platform.tcl
 BACKEND := $(COMMON) flow/scripts/backend.tcl
 
-.PHONY: all tile top synth floorplan pdn global_place place scan cts hold groute droute final gds views check ci-place early lanes clean FORCE \
+.PHONY: all tile top synth floorplan pdn global_place place scan cts hold groute droute eco final gds views check ci-place early lanes clean FORCE \
   ci ci-model ci-xcheck ci-function ci-early pictures
 all: tile top
 tile: $(BUILD)/ofe_tile/final.gds $(BUILD)/ofe_tile/views.done
@@ -93,7 +93,11 @@ $(BUILD)/$(1)/groute.sha: $(BUILD)/$(1)/hold.odb flow/scripts/groute.tcl flow/sd
 $(BUILD)/$(1)/droute.sha: $(BUILD)/$(1)/groute.odb flow/scripts/droute.tcl flow/settings/$(1)/route.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/droute.odb flow/scripts/final.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/droute.odb flow/scripts/eco.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
+    $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.odb flow/scripts/final.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
     $(BACKEND) FORCE
 	$$(call stamp)
 
@@ -143,6 +147,7 @@ cts: $(BUILD)/$(DESIGN)/cts.odb
 hold: $(BUILD)/$(DESIGN)/hold.odb
 groute: $(BUILD)/$(DESIGN)/groute.odb
 droute: $(BUILD)/$(DESIGN)/droute.odb
+eco: $(BUILD)/$(DESIGN)/eco.odb
 final: $(BUILD)/$(DESIGN)/final.odb
 gds: $(BUILD)/$(DESIGN)/final.gds
 floorplan: $(BUILD)/$(DESIGN)/floorplan.odb

@@ -6,8 +6,7 @@ read_constraints $::env(SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 if {![grt::have_routes]} { flow_fail "no global routes in the groute checkpoint" }
 
-set route_args [list -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -droute_end_iter $route_end_iteration -verbose 1]
+set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route -output_drc $out/droute.drc.rpt -output_maze $out/droute.maze.log {*}$route_args
 
 # antenna repair, one more route for each round that added diodes

@@ -1,6 +1,6 @@
 # Fill, extraction and the routed database
 source $::env(FLOW_DIR)/scripts/backend.tcl
-load_checkpoint_corners droute
+load_checkpoint_corners eco
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 

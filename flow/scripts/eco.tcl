@@ -1,0 +1,22 @@
+# Setup repair on the routed database by Vt swaps alone
+# The kit's Vt flavours share every cell's outline and pins, so a swap needs no new wire.
+source $::env(FLOW_DIR)/scripts/backend.tcl
+load_checkpoint droute
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco_before
+
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# a swap must leave every instance where it was, with the same outline
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} { flow_fail "[$inst getName] lost its placement" }
+}
+check_constraints
+report_stage eco
+report_worst_paths $out/eco.paths.rpt 30
+write_checkpoint eco
