@@ -1,6 +1,38 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets.
 # Usage: openroad -exit check_floorplan.tcl, with DESIGN, OUT_DIR and CHECKPOINT set.
 source $::env(FLOW_DIR)/scripts/backend.tcl
+
+# Scan inputs reached from a net, through buffers (port buffers, hold buffers on SI)
+proc scan_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+      lappend sinks [list $inst $pin]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend sinks {*}[scan_sinks $output] }
+    }
+  }
+  return $sinks
+}
+
+# A net and the nets that buffers repeat it on
+proc buffered_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets {*}[buffered_nets $output] }
+    }
+  }
+  return $nets
+}
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
@@ -198,19 +230,15 @@ if {$stage in {floorplan pdn global_place place}} {
     set clocks {}
     set through ""
     while {1} {
-      set sinks {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} { lappend sinks [list $inst $pin] }
-      }
+      set sinks [scan_sinks $net]
       if {[llength $sinks] != 1} {
         if {$net ne $out_net} { lappend faults "chain $index stops after $length flops at [$net getName] with [llength $sinks] scan loads" }
         break
       }
       lassign [lindex $sinks 0] inst pin
       if {[[$inst getMaster] isBlock]} {
-        if {![regexp {^scan_in\[(\d+)\]$} $pin -> local] || [[$inst findITerm "scan_out\[$local\]"] getNet] ne $out_net} {
+        if {![regexp {^scan_in\[(\d+)\]$} $pin -> local] ||
+            $out_net ni [buffered_nets [[$inst findITerm "scan_out\[$local\]"] getNet]]} {
           lappend faults "chain $index does not run straight through [$inst getName]"
         }
         set through "through [$inst getName] chain $local"
@@ -225,7 +253,7 @@ if {$stage in {floorplan pdn global_place place}} {
       lappend clocks [clock_root $inst]
       incr length
       set net [[$inst findITerm QN] getNet]
-      if {$net eq $out_net} break
+      if {$out_net in [buffered_nets $net]} break
     }
     if {[llength [lsort -unique $clocks]] != 1} { lappend faults "chain $index has clocks [lsort -unique $clocks]" }
     lappend lengths [expr {$through eq "" ? "$length on [lindex $clocks 0]" : $through}]

@@ -20,7 +20,8 @@ if {$placement_repair_design} {
   puts "after repair_design: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
 if {$placement_repair_timing} {
-  repair_timing -setup -setup_margin 0 -sequence [join $placement_repair_moves ,] -max_utilization 70
+  repair_timing -setup -setup_margin 0 -sequence [join $placement_repair_moves ,] \
+    -max_utilization $placement_max_utilization
 }
 if {$placement_link_regions && [file exists $::env(FLOW_DIR)/scripts/$design.place.tcl]} {
   source $::env(FLOW_DIR)/scripts/$design.place.tcl

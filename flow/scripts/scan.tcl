@@ -164,7 +164,22 @@ while {$found} {
 puts "buffers without load removed: $unloaded"
 
 # chains that run through blocks
-# The RTL joins each block's own chains to top ports, which is only checked here.
+# The RTL joins each block's own chains to top ports, which is only checked here. Port
+# buffers may stand between them.
+proc through_buffers {net} {
+  set nets [list $net]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} break
+    lappend nets $net
+  }
+  return $nets
+}
+
 foreach {pattern first} $scan_blocks {
   set inst [lindex [find_insts $pattern] 0]
   if {$inst eq ""} { flow_fail "no block matches $pattern" }
@@ -174,8 +189,8 @@ foreach {pattern first} $scan_blocks {
     set in_net [[$inst findITerm "scan_in\[$local\]"] getNet]
     set out_net [[$inst findITerm "scan_out\[$local\]"] getNet]
     if {$in_net eq "NULL" || $out_net eq "NULL" ||
-        [[$block findBTerm "scan_in\[$index\]"] getNet] ne $in_net ||
-        [[$block findBTerm "scan_out\[$index\]"] getNet] ne $out_net} {
+        $in_net ni [through_buffers [[$block findBTerm "scan_in\[$index\]"] getNet]] ||
+        [[$block findBTerm "scan_out\[$index\]"] getNet] ni [through_buffers $out_net]} {
       flow_fail "chain $index does not run straight through [$inst getName] chain $local"
     }
     dict set chains $index [dict create clock [clock_root $inst clk] flops {} block "[$inst getName] $local"]

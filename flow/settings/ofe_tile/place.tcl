@@ -16,3 +16,4 @@ set placement_repair_timing 1
 # Rebuffering held setup repair in its first pass for over 25 minutes on 166 endpoints.
 # Vt swaps and sizing alone closed the placed tile in a minute.
 set placement_repair_moves {unbuffer vt_swap sizeup swap}
+set placement_max_utilization 70

@@ -14,5 +14,6 @@ set cts_setup_margin 10
 set cts_repair_tns 100
 set cts_repair_moves {unbuffer vt_swap sizeup swap}
 set cts_hold_margin 10
-set max_utilization 70
+# The resizer counts the tiles and SRAMs into the core's utilization.
+set max_utilization 95
 set hold_buffer_percent 8

@@ -23,3 +23,5 @@ set placement_repair_design 1
 set placement_repair_test_controls {scan_en test_mode}
 set placement_repair_timing 1
 set placement_repair_moves {unbuffer vt_swap sizeup swap}
+# The resizer counts the tiles and SRAMs into the core's utilization, which starts near 80%.
+set placement_max_utilization 95
