@@ -4,8 +4,9 @@ Runs
 One row per run of the flow that decided something. Slack is at SS with the functional
 SDC: 5% derates, 29 ps setup and 5 ps hold uncertainty, scan flops in, ideal clocks and
 placement parasitics. Area is standard-cell area, taps and buffers included. Utilization
-is that area over the core less the macros. No run has reached global routing, so there is
-no routing overflow or DRC count yet.
+is that area over the core less the macros. From the clock tree on, clocks are propagated;
+routed runs give slack on extracted parasitics, global-route overflow and the detailed
+router's own violation count.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +20,8 @@ no routing overflow or DRC count yet.
      - WNS (ps)
      - TNS (ns)
      - hold (ps)
+     - overflow
+     - DRC
      - SLVT
      - record
    * - 1
@@ -30,6 +33,8 @@ no routing overflow or DRC count yet.
      - -326.1
      - -66.3
      - -4.8
+     - -
+     - -
      - not counted
      - Booth multipliers in the tile
    * - 2
@@ -41,6 +46,8 @@ no routing overflow or DRC count yet.
      - -211.9
      - -44.2
      - -4.8
+     - -
+     - -
      - not counted
      - Booth multipliers in the tile
    * - 3
@@ -52,6 +59,8 @@ no routing overflow or DRC count yet.
      - -215.7
      - -41.0
      - -4.8
+     - -
+     - -
      - 10.5%
      - placed tile
    * - 4
@@ -63,6 +72,8 @@ no routing overflow or DRC count yet.
      - -271.9
      - -44.9
      - -4.8
+     - -
+     - -
      - not kept
      - placed tile
    * - 5
@@ -74,6 +85,8 @@ no routing overflow or DRC count yet.
      - -228.6
      - -35.2
      - -4.4
+     - -
+     - -
      - 5.5%
      - placed tile
    * - 6
@@ -85,9 +98,10 @@ no routing overflow or DRC count yet.
      - -451.7 (floorplan)
      - -0.6 (floorplan)
      - -0.4 (floorplan)
+     - -
+     - -
      - 9.7%
      - placed top
-
    * - 7
      - ``ofe_tile``, halo blockages, growth 1.085
      - place, views
@@ -97,6 +111,8 @@ no routing overflow or DRC count yet.
      - -190.0
      - -32.5
      - -4.4
+     - -
+     - -
      - 5.5%
      - placed tile
    * - 8
@@ -108,6 +124,8 @@ no routing overflow or DRC count yet.
      - -188.6 (start)
      - -78.5 (start)
      - n/a
+     - -
+     - -
      - 5.5%
      - placed tile
    * - 9
@@ -119,6 +137,8 @@ no routing overflow or DRC count yet.
      - -1,260.8 (no repair)
      - -2,270.9
      - 26.6
+     - -
+     - -
      - 12.5%
      - placed top
    * - 10
@@ -130,6 +150,8 @@ no routing overflow or DRC count yet.
      - -198.8
      - -38.8
      - -4.4
+     - -
+     - -
      - 5.6%
      - scan chains
    * - 11
@@ -141,6 +163,8 @@ no routing overflow or DRC count yet.
      - -1,260.2
      - -2,313.6
      - 0.9
+     - -
+     - -
      - 12.5%
      - scan chains
    * - 12
@@ -152,8 +176,75 @@ no routing overflow or DRC count yet.
      - -498.2
      - -173.5
      - 43.8
+     - -
+     - -
      - 6.0%
      - placed top
+   * - 13
+     - ``ofe_tile``, Kogge-Stone synthesis, repair by Vt swaps and sizing
+     - place
+     - 76,249
+     - 10,254
+     - 53.3%
+     - -2.7
+     - -0.009
+     - -6.3
+     - -
+     - -
+     - 11.0%
+     - tile from synthesis to GDS
+   * - 14
+     - ``ofe_tile``, SRAMs hung on register-tree nets
+     - cts (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile from synthesis to GDS
+   * - 15
+     - ``ofe_tile``, ``scan_en`` tree, full pass
+     - final, GDS
+     - FINAL_CELLS
+     - FINAL_AREA
+     - FINAL_UTIL
+     - FINAL_WNS
+     - FINAL_TNS
+     - FINAL_HOLD
+     - 0
+     - 4
+     - FINAL_SLVT
+     - tile from synthesis to GDS
+   * - 16
+     - ``ofe_top``, new warp unit and AXI master
+     - place
+     - 105,205
+     - 13,686
+     - 21.3%
+     - -1.2
+     - -0.003
+     - 27.8
+     - -
+     - -
+     - 5.6%
+     - top placed with the new units
+   * - 17
+     - ``ofe_top``, tile views from the placed tile
+     - cts (stopped)
+     - 113,200
+     - 15,514
+     - 24.2%
+     - -23,256.6
+     - -28,024.6
+     - -22,248.7
+     - -
+     - -
+     - 5.7%
+     - top placed with the new units
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps are the 5 ps hold uncertainty on flops that share an ideal clock, and are left

@@ -180,3 +180,40 @@ looked for. The timing-driven pass ran before the x1p and xp sizes were barred, 
 ``HB1xp67`` is left from it. The tile's views will need a buffered ``scan_en`` in the tile.
 Shift-mode timing, clock trees and routing were not run, and no routing congestion was
 measured beyond the placer's estimate (weighted congestion 1.069).
+
+Top placed with the new units
+-----------------------------
+
+Run 16 placed the top with the smaller warp unit and AXI master, the AHB-Lite response from
+registers alone, the ``scan_en`` tree and setup repair by Vt swaps and sizing, on tile views
+written from the placed tile of this pass. The netlist fell from 138,027 to 87,722 cells
+at synthesis, and timing-driven global placement took 17 minutes instead of 35. Placed at SS
+with ideal clocks, the top reached -1.2 ps (TNS -3.3 ps). The worst paths now run from the
+AXI receive stage into the target window's write data, and from the row cache into its
+address, 20 to 27 cells deep.
+
+.. code-block:: text
+
+   wns_ps -1.2
+   tns_ps -3.3
+   hold_ps 27.8
+   cells 105205
+   slvt_share 0.056
+
+Run 17 took this placement into the clock-tree stage and showed that the top cannot be
+balanced to a tile view written before the tile's own tree. That view gives the tile's clock
+pin a ``max_clock_tree_path`` of 22,460 ps, the unbuffered clock net of 8,651 flops, and the
+tree builder matched it with 6,609 delay buffers in front of the top's registers:
+
+.. code-block:: text
+
+   [INFO CTS-0036]  inserted 6609 delay buffers
+   1340.3         network latency u_tile1/clk
+          24279.3 network latency u_axi.u_rx.previous[37]$_DFF_P_/CLK
+
+The input and output budgets follow the mean clock arrival, so every port path failed with
+it. We stopped the run there. The top's tree must be built on the views of the routed tile,
+which the Makefile now takes by default.
+
+Not run on the top yet: a clock tree on the routed tile's views, routing, and the shift mode
+in the flow.

@@ -5,6 +5,7 @@ load_checkpoint droute
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
+set_layer_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage eco_before

@@ -1,0 +1,137 @@
+Tile from synthesis to GDS
+==========================
+
+This record covers runs 13 to 15 of the tile: the synthesis change that closed the lanes'
+product sums, setup repair that finishes, the first clock tree and the first full pass to
+GDS.
+
+Adders in synthesis (run 13)
+----------------------------
+
+The placed tile of run 7 missed setup by 190 ps, and every worst path was a lane's five-input
+sum (``rhs_4``) with 26 to 30 cells in series. Yosys maps each carry chain with a
+Brent-Kung tree by default, and the generic ABC pass in ``synth -run fine:check`` then
+rewrote the sums before the mapping pass saw them. We synthesized the tile five ways and timed
+each netlist without wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - carry trees
+     - generic ABC pass
+     - mapping script
+     - cells
+     - worst slack (ps)
+   * - Brent-Kung
+     - yes
+     - speed
+     - 66,350
+     - -91.6
+   * - Kogge-Stone
+     - yes
+     - speed
+     - 68,183
+     - +84.2
+   * - Kogge-Stone
+     - no
+     - speed
+     - 70,828
+     - +122.0
+   * - Han-Carlson
+     - no
+     - speed
+     - 72,818
+     - +108.9
+   * - Kogge-Stone
+     - no
+     - area
+     - 79,868
+     - +269.8
+
+The third row is the flow's synthesis now. The last one would break the tile's size limit
+of 78,000 cells.
+
+Setup repair that finishes (run 13)
+-----------------------------------
+
+``repair_timing`` had not finished its first pass in 28 minutes in run 8. Run with
+``-verbose`` on the placed tile, the same repair limited to Vt swaps and sizing
+(``-sequence vt_swap,sizeup``) closed all 166 violating endpoints in about a minute, and
+with pin swaps and buffer removal added it took 72 s. The rebuffering move is what held it.
+The placement, clock-tree and route stages now repair with ``unbuffer vt_swap sizeup swap``.
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 123 instances: 27 up, 0 up match, 0 down, 96 VT
+   wns max 0.00
+
+Placed with this repair, the tile reached -2.7 ps (TNS -9.2 ps) at SS with ideal clocks,
+with 11.0% SLVT cells.
+
+First clock tree (run 14)
+-------------------------
+
+The first clock-tree stage took the SRAM clock pins off the net, built the tree and then hung
+each SRAM on the input net of the register leaf buffer nearest to it. Only 1,028 flops are
+clocked ungated (the lanes' 7,621 sit behind their clock gate), so the nearest leaf was up to
+110 um from a coefficient bank, and four SRAMs loaded one mid-level net of the tree:
+
+.. code-block:: text
+
+   379.5         network latency g_coef_bank[3].u_coef.u_ram/clk
+           863.4 network latency bank_address_q[0][6]$_DFF_P_/CLK
+   483.9 skew
+
+We stopped it. The stage now leaves the SRAMs to the tree builder, which puts them on a
+macro tree of its own, and then adds buffers at each SRAM clock pin until it arrives about
+40 ps before the registers' mean. In run 15 the registers' mean arrival was 486.7 ps at SS,
+and only one SRAM arrived early enough to need a buffer. The other seven arrive 0 to 81 ps
+after the mean, since the tree builder had already delayed the macro tree with 35 buffers of
+its own, so the SRAMs do not lead the registers as the design review asks (R4).
+
+First pass to GDS (run 15)
+--------------------------
+
+Run 15 rebuilt the tile from the floorplan with a buffer tree for ``scan_en`` (8,651 loads)
+before the timing-driven placement pass, stitched the four chains of 2,162 flops and went on
+through the new stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - cells
+     - note
+   * - place
+     - -3.7
+     - -9.6
+     - -6.3
+     - 76,415
+     - ideal clocks
+   * - scan
+     - -19.8
+     - -76.1
+     -
+     - 76,410
+     - each QN also drives the next SI
+   * - cts
+     - +2.9
+     - 0
+     - -165.5
+     - 76,966
+     - propagated clocks, 10 ps setup margin, skew 187 ps at SS
+   * - hold
+     - -24.8
+     - -62.0
+     - +9.4
+     - 82,498
+     - 5,532 hold buffers, 1,704 endpoints at SS and FF
+   * - groute
+     - -88.4
+     - -1,757.9
+     - -14.3
+     - 82,566
+     - global-route parasitics, after repair
