@@ -9,6 +9,18 @@ global_connect
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
 check_supplies
 
+# SPEF maps an instance and a net of the same name to one index, and the reader then loses
+# the net's pins, so such nets (the scan_en tree's) take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # parasitics from the routed wires, the same for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -19,6 +19,6 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/KLayou
 export GDS_ALLOW_EMPTY='fakeram.*'
 klayout -zz -rd design_name=$design -rd in_def=$out/final.def \
   -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $*" \
-  -rd seal_file="" -rd out_file=$out/final.gds.tmp -rd tech_file=$out/stream.lyt -rd layer_map="" \
+  -rd seal_file="" -rd out_file=$out/final.tmp.gds -rd tech_file=$out/stream.lyt -rd layer_map="" \
   -r $FLOW_HOME/util/def2stream.py
-mv $out/final.gds.tmp $out/final.gds
+mv $out/final.tmp.gds $out/final.gds

@@ -34,17 +34,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# scan ports
+# boundary: every port, the scan ports too, keeps the functional 55% share of the period
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-# other ports keep the functional 55% share of the shift period
-set tile_inputs [get_ports {rst_n ld_valid ld_first ld_coef[*] ld_flow[*] cfg_sweeps[*] cfg_omega[*] ul_ready}]
-set tile_outputs [get_ports {ul_valid ul_data[*] tile_idle}]
+set tile_inputs [get_ports {rst_n scan_in[*] ld_valid ld_first ld_coef[*] ld_flow[*] cfg_sweeps[*] cfg_omega[*] ul_ready}]
+set tile_outputs [get_ports {scan_out[*] ul_valid ul_data[*] tile_idle}]
 set_input_delay {*}$outside -max 5500 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max 5500 $tile_outputs

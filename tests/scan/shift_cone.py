@@ -47,6 +47,17 @@ def cut(text, outputs):
         for number, statement in enumerate(statements):
             head = statement.strip().split(None, 1)[0] if statement.strip() else ""
             if head in ("module", "input", "output", "inout", "wire", "assign"):
+                # output ports are roots, since a buffer may drive one straight from its pin
+                if head == "output":
+                    declared = re.match(r"\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(.*)", statement.strip().rstrip(";"), re.S)
+                    for port in declared.group(3).split(","):
+                        port = port.strip()
+                        if declared.group(1) is None:
+                            roots.add(port)
+                        else:
+                            high, low = int(declared.group(1)), int(declared.group(2))
+                            for bit in range(min(high, low), max(high, low) + 1):
+                                roots.add(f"{port}[{bit}]")
                 if head == "assign":
                     roots.update(net.strip() for net in re.findall(r"=\s*(\\\S+\s|[^;\s]+)", statement))
                 continue
@@ -63,11 +74,12 @@ def cut(text, outputs):
             kind = next((prefix for prefix in SHIFT_PINS if master.startswith(prefix)), None)
             if kind:
                 roots.update(pins.get(pin, "") for pin in SHIFT_PINS[kind])
-            elif master not in outputs and not master.startswith("fakeram"):
+            elif master not in outputs and not master.startswith("fakeram") and pins:
                 roots.update(pins.values())
+        # fillers, decaps and taps have no pins and no part in shifting
         keep = set()
         for number, master, pins in cells:
-            if master not in outputs and not master.startswith("fakeram"):
+            if master not in outputs and not master.startswith("fakeram") and pins:
                 keep.add(number)
             if master.startswith(tuple(SHIFT_PINS)):
                 keep.add(number)
