@@ -185,7 +185,9 @@ the floorplan the flow takes the cell area after the scan swap, multiplies it by
 that placement is expected to add (timing-driven buffering and resizing in global placement,
 which ``placed_growth`` in the settings holds), and divides by 0.56. The growth was 1.127,
 1.101 and 1.085 on three successive versions of the RTL, more where timing was missed by
-more. The latest placed run used 1.11 and is the example below:
+more. With the Kogge-Stone synthesis, which meets timing before placement, it fell to
+1.028 (run 15 in the run table: 10,040.9 um2 at the floorplan, 10,326.1 um2 placed, 53.7%),
+and the settings now hold 1.028. The latest placed run used 1.11 and is the example below:
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +209,8 @@ more. The latest placed run used 1.11 and is the example below:
    * - placed cells and utilization
      - 10,272 um2, 54.7%
 
-The placed run grew by 1.085 only, so it came out 0.3 points under the check's lower
-bound, and the settings now hold 1.085. The free width, less the four columns, is split
+That placed run grew by 1.085 only, so it came out 0.3 points under the check's lower
+bound. The free width, less the four columns, is split
 35%, 35% and 30% between the red channel, the black channel and the port side, which gave
 52.1, 52.1 and 44.5 um. Each channel takes two columns of pins, their escape routing and
 the hold buffers of the bank inputs. The architecture's first estimate of 168 x 131 um
