@@ -209,15 +209,15 @@ router's own violation count.
    * - 15
      - ``ofe_tile``, ``scan_en`` tree, full pass
      - final, GDS
-     - FINAL_CELLS
-     - FINAL_AREA
-     - FINAL_UTIL
-     - FINAL_WNS
-     - FINAL_TNS
-     - FINAL_HOLD
+     - 78,584
+     - 10,738
+     - 56.4%
+     - -50.3
+     - -0.365
+     - -21.9 (FF)
      - 0
      - 4
-     - FINAL_SLVT
+     - 12.1%
      - tile from synthesis to GDS
    * - 16
      - ``ofe_top``, new warp unit and AXI master
@@ -245,7 +245,24 @@ router's own violation count.
      - -
      - 5.7%
      - top placed with the new units
+   * - 18
+     - ``ofe_top``, on the routed tile's views
+     - place
+     - 104,975
+     - 13,637
+     - 21.2%
+     - -2.8
+     - -0.010
+     - 35.5
+     - -
+     - -
+     - 5.7%
+     - top placed with the new units
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
-of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps are the 5 ps hold uncertainty on flops that share an ideal clock, and are left
-to the clock tree stage.
+of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before
+the clock tree are the 5 ps hold uncertainty on flops that share an ideal clock. Run 15's
+cells and area are before fill and without taps, its utilization is that of the last
+stage before fill, and its slack is from the final stage on extracted parasitics, SS for
+setup and FF for hold. Its DRC column is the detailed router's own count; the sign-off
+decks found far more (record "Tile from synthesis to GDS").

@@ -135,3 +135,51 @@ through the new stages.
      - -14.3
      - 82,566
      - global-route parasitics, after repair
+   * - droute
+     - +43.6
+     - 0
+     - -46.4
+     - 82,566
+     - extracted parasitics at SS, 4 router violations left (M4 spacing)
+   * - final
+     - -50.3
+     - -364.6
+     - -21.9
+     - 78,584
+     - fill and decaps, SS and FF on the final SPEF, hold at FF
+
+Global route met no overflow. The detailed router took 35 minutes at 8 threads and 23 GB,
+fell from 17,045 violations after its first pass to 4 and stayed there. The final stage's
+first run stopped on ``DPL-0050`` (no RVT fillers in the list), and its second found that
+SPEF maps the ``scan_en`` tree's buffers and nets, which share their names, to one index, so
+that the reader lost 377 nets' pins. Those nets are now renamed in the final stage. Setup read
++43.6 ps at SS on the extraction right after routing and -50.3 ps in the final stage with both
+corners loaded and fill in place; we have not yet found what moves it.
+
+The sign-off command on run 15 (19 checks passed):
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.050303 ns; hold/func/FF: -0.021947 ns, 44 endpoints
+   FAIL  electrical   slew/func/SS: 529 pins over; port_buffers: rst_n, scan_out[0]
+   FAIL  clocks       port_skew/func/SS/clk: 0.091972 ns (at most 0.0481)
+   FAIL  ir           drop/VDD: 1.0341 % (at most 0.5)
+   FAIL  routing      Corner_Spacing/M3: 4700, Min_Area/M2: 13127
+   FAIL  drc          V1.M2.EN.2: 20343, M3.S.6: 1307; stock blocks have none
+   FAIL  lvs          gds/wires: 17 wires, vias or pins of the database are missing from the GDS
+   FAIL  rtl          1332 of 8703 registers' next states differ from the RTL
+   FAIL  sdc          input_delay/shift: scan_in[0] .. [0, 3] ns (max at least 5.5)
+   PASS  equiv, gatesim, crossings, structure, placement, grid, power, corners, parasitics,
+         bench, coverage, mutants, macros, exceptions, constrained, size, goals
+
+The shift-mode budget of the scan ports was then set to the 55% that the configuration
+states for every port, and ``--only sdc`` then passed 22 of 22 items. The project's own checks on the
+routed tile: SLVT share 12.1%, hold buffers 5,520 cells and 3.75% of the cell area, clock
+insertion 418 to 551 ps at SS with 133 ps of skew at the registers, and the shift
+simulation of the routed netlist passed all four chains after two faults of the simulation
+itself were fixed (output ports were not roots of its cone, and pinless fill cells had no
+model).
+
+Not run on the tile yet: a hold ECO on the routed database, a recorded sign-off run, and flat
+timing with the top.
+

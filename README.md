@@ -9,63 +9,87 @@ and returns the refined flow, which is written back over AXI4. Software drives i
 32-bit AHB-Lite registers. The top level `ofe_top` holds five units and six SRAMs over the
 four `ofe_tile` instances, 38 SRAM macros in all.
 
-<img src="doc/images/ofe_tile_place.png" alt="Placed solver tile" height="220"> <img src="doc/images/ofe_top_place.png" alt="Top level at global placement" height="220">
+<img src="doc/images/ofe_tile_final.png" alt="Routed solver tile" height="220"> <img src="doc/images/ofe_top_place.png" alt="Placed top level" height="220">
 
-Left, the placed tile (run 7 in the run table): its eight SRAM banks in grey, standard
-cells in blue (cells that keep a lane's name are orange for the red lane and green for the
-black lane) and the port pins on the east edge, which faces the top's spine. Right, the
-top at global placement (run 9): the four tiles, the spine with its two SRAM columns, and
-the top's logic (warp unit magenta, AXI master teal) in the spine and the south strip.
+Left, the routed tile with its fill (run 15 in the run table): the eight SRAM banks in grey,
+standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
+green for the black lanes, and the port pins on the east edge, which faces the top's spine.
+Right, the placed top (run 16): the four tiles, the spine with its two SRAM columns, and the
+top's logic (warp unit magenta, AXI master teal) in the spine and the south strip.
 
-**Status: not signed off.** This is the trial netlist: the specification, the reference
-model, the full RTL and its testbench, the constraints and the flow through placement at
-both levels. Clock trees, routing, GDS and the full sign-off run are not built yet.
+**Status: not signed off.** The tile has been taken through clock trees, routing, fill and
+GDS once, and the sign-off command has been run on it; the top is placed but has no clock
+tree or routing yet. What failed and what was not run is listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
-The RTL behind every figure is that of commit `755d1ab`, and the tile's RTL is unchanged
-since `e43bbaa`. Run numbers refer to the table in `runs/runs.rst`. The testbench and
-mutant figures come from sign-off runs of the testbench as of commit `acd0685`.
+Run numbers refer to the table in `runs/runs.rst`. The RTL behind every figure is that of
+commit `1d0e3b7`. The tile's routed figures (run 15) come from the flow of commit `c58672a`
+with the tile outline sized for a placed growth of 1.085; commit `9733f37` then sized it for
+the measured 1.028, and the tile has not been rebuilt with it. The testbench, coverage and
+mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit
+`1d0e3b7`, the tile's routed figures from a full `signoff run signoff/ofe_tile.toml` on
+run 15.
 
 | target | required | measured | source |
 |---|---|---|---|
-| block period, sustained workload | at most 7,000 cycles | 6,590 | testbench run `workload` |
-| block period at 300 cycles of read latency | at most 7,000 cycles | 6,581 | testbench run `latency300` |
-| testbench runs | all pass | 12 of 12 at the top, 3 of 3 for the tile in place | `signoff --only bench` |
-| mutants caught, top: all modules / control | 85% / 70% | 87% (26 of 30) / 90% (18 of 20) | `signoff --only mutants` |
-| mutants caught, tile: all modules | 85% | 83% (25 of 30) | `signoff --only mutants` |
-| `signoff --early` (constraints, taps) | pass | partial pass, nothing failed, both levels | tile global placement, top netlist |
-| cells, tile at synthesis | 26,000 planned; at most 78,000 (1.5 x 52,000) | 66,342 | `signoff --only size`, passed |
-| cells, top's own logic at synthesis | 17,000 planned; at most 51,000 (1.5 x 34,000) | 126,150 logic, 138,027 in all | `signoff --only size`, failed |
-| tile utilization | 56% | 55.9% | run 7 |
-| tile setup WNS at SS, placed, ideal clock | about -48 ps or better | -190 ps (TNS -32.5 ns) | run 7 |
-| SLVT share | at most 32% of cells | 5.5% (tile) | run 7 |
-| die aspect | 1.55 to 1.65 | 1.599 (534.60 x 334.26 um) | top floorplan, run 9 |
-| coverage, gate-level simulation, timing with parasitics, IR drop, DRC, LVS | pass | not run | first full pass, to come |
+| block period, sustained workload | at most 7,000 cycles | 6,579 | `signoff --only bench`, figure `bench_block_cycles` |
+| block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | same run, `bench_min_block_cycles` |
+| testbench | all runs pass | 12 of 12 at the top; the tile in place and at its own ports (3 runs) | `signoff --only bench` |
+| coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% | `signoff --only coverage` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 18; tile 27 / 18 | `signoff --only mutants` |
+| cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 70,820 | `signoff --only size` |
+| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 81,911, **fails** | `signoff --only size` |
+| tile utilization | 56% | 53.7% placed (run 15), outline since resized | run 15 |
+| placed setup WNS at SS, scan flops, ideal clocks | about -48 ps or better | tile -3.7 ps (run 15), top -1.2 ps (run 16) and -2.8 ps (run 18) | runs 15, 16, 18 |
+| SLVT share | at most 32% of cells | tile 12.1% routed, top 5.7% placed | `checks/cell_mix.tcl`, run 16 |
+| hold-buffer area | under 8%, 6% planned | tile 3.75% (5,520 cells) | `checks/cell_mix.tcl` on run 15 |
+| scan chains | 4 a tile, 21 at the top | tile 4 of 2,162 or 2,163 flops, shifted on the routed netlist; top 21 stitched (run 18) | `tests/scan/run.sh`, scan stage |
+| routed tile setup / hold | 0 / 0 | -50.3 ps at SS / -21.9 ps at FF, **fail** | `signoff run`, slack |
+| tile slew, clock and port skew | 160 ps, 90 ps clock; port skew 48 ps | 529 pins over 160 ps; port skew 92.0 ps, **fail** | `signoff run`, electrical and clocks |
+| tile static IR drop | at most 0.5% | 1.03% on VDD, **fail** | `signoff run`, ir |
+| tile DRC, LVS | clean | V1.M2.EN.2 and corner spacing by the thousand, 17 wires missing from the GDS, **fail** | `signoff run`, drc and lvs |
+| top clock tree, routing, GDS, flat timing | pass | not run | |
 
 ## Open items
 
-- Timing: the placed tile misses setup by 190 ps, in the lanes' product-sum stages. The
-  RTL was retimed once (lane of ten stages); the next steps are timing repair after
-  placement (a first `repair_timing` at the tile did not finish its first iteration in
-  28 minutes) and a higher SLVT share, which is at 5.5% of the 32% allowed.
-- Size: the top's own logic is 2.5 times the limit of 1.5 times its planned size. The warp
-  unit alone maps to about 78,000 cells. The sign-off limits plan 52,000 cells a tile and
-  34,000 at the top, twice the estimates of the requirements (26,000 and 17,000);
-  against 1.5 times 26,000 the tile's 66,342 would fail as well.
-- The top reaches global placement only. Its detailed placement fails on 227 tap and
-  edge cells outside the rows (DPL-0033), a fault of the top's row cutting, and with the
-  link registers' regions the detailed placer crashes. Electrical repair is off at the top,
-  because `repair_design` made no progress in 18 minutes on 126,000 nets, so its placed
-  timing (WNS -1,261 ps unbuffered) is not yet meaningful.
-- A probe of the testbench found 15 warp stall cycles in the low-gradient case at read
-  latency 0 with the bus always ready, where the gradient run, at its own timing, sees 0.
-  It is not yet explained.
-- Mutants: 25 of 30 caught at the tile level, one short of the bar. The tile is tested in
-  place through the top's ports, and several survivors change behaviour that the ports
-  show only when the configuration changes during a load.
-- Not built yet: scan stitching, clock trees, routing, GDS, the tile's final views, flat
-  timing, IR drop, coverage, and `make signoff`.
+- The top has no clock tree yet. Its first tree (run 17) was built on tile views written
+  from the placed tile, whose clock pin declared 22.5 ns of insertion, and the tree builder
+  answered with 6,609 delay buffers. Run 18 places the top on the routed tile's views and
+  was in its clock-tree stage at the last commit. Routing, GDS, the top's sign-off run and
+  flat timing follow.
+- The routed tile misses setup by 50 ps and hold by 22 ps. The hold repair ran before
+  routing only, and the routed database has only a Vt-swap stage for setup, so a hold ECO
+  on the routed database is the next step. Setup read +43.6 ps at SS right after routing
+  and -50.3 ps in the final stage, and that difference is not yet understood.
+- Routing quality: the sign-off reading of the routed tile shows thousands of corner
+  spacing, minimum area and V1 enclosure errors that stock blocks do not have, and 17 wires
+  were lost when the GDS was streamed. The router and stream settings need to follow a stock
+  asap7 block's.
+- Clock tree: the tree builder balances the lane clock gate's tree and the ungated tree to
+  about 190 ps of skew, which costs port skew (92 ps against 48), 5,532 hold buffers and
+  slew at the leaf buffers. The SRAM clocks arrive 10 to 125 ps before their launching
+  registers for six of the eight banks, and up to 35 ps after for the others (R4).
+- IR drop of the tile is twice its 0.5% share.
+- The `rtl` check finds 1,332 lane registers (the nibble products) whose next state differs
+  from the RTL as it reads it, while netlist-to-synthesis equivalence and the gate-level
+  runs pass. Not yet diagnosed.
+- Size: the top's own logic is 81,911 cells against 51,000. The warp unit maps to 64,428
+  and the AXI master to 14,939; the next cut must come from fewer or narrower products in
+  the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
+  the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
+  70,820 would fail as well.
+- At a release only the design's own testbench counts, and the top-level testbench alone
+  catches 25 of 30 tile mutants (it cannot set a nonzero weight outside a block). The tile
+  testbench at its own ports counts today as an extra bench.
+- `runs/signoff.csv` has no recorded row yet, so the `record` check fails.
+- Not run: flat timing (the script is `checks/flat_timing.tcl`), the clock-tree check at
+  the top, the shift mode in the flow's own stages, and `make signoff` as a whole.
+
+An earlier probe of the testbench found 15 warp stall cycles in the low-gradient case at
+read latency 0. With the new AXI master's flow-in queue the top's unit test at latency 0
+shows none, but the old cause was not found.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.
 
@@ -76,18 +100,21 @@ The test command, which CI runs on a clean clone:
     make -j 3 ci
 
 It runs the reference model's checks, the four-state Icarus check, `signoff run --only
-lock,design,bench,mutants` at both levels, the tile through global placement with its
-floorplan and scan check, and `signoff run --early` on the placed tile and the top's
-netlist. A clean clone took 13 minutes on 15 cores, three parts side by side.
+lock,design,bench,coverage,mutants` at both levels, the tile through global placement with
+its floorplan and scan check, and `signoff run --early` on the placed tile and the top's
+netlist.
 
-Other targets: `make tile` and `make top` build each level through placement, `make
-pictures` draws the layout pictures, `make lanes` repeats the lane-count study, and `bash
-tests/bench/run.sh` runs the testbench alone. `build/` may be a link to a cache folder.
+Other targets: `make tile` builds the tile to GDS and its views, `make top` builds the top to
+GDS on them, `make <stage> DESIGN=<design>` stops at a stage (the stages are listed in
+`doc/flow.rst`), `make signoff` builds both levels and runs the sign-off command on the tile
+and then the top with the project's own checks (`make own-checks`), `make pictures` draws
+the layout pictures, and `bash tests/bench/run.sh` runs the testbench alone. `build/` may be
+a link to a cache folder.
 
 Tools: the `signoff` command is the project's sign-off and is required. The flow also uses
-Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3, KLayout's Python
-module (`PYTHON_EXE`) and the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`), used in
-place.
+Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3,
+KLayout with its Python module (`PYTHON_EXE`) and the ASAP7 platform of
+OpenROAD-flow-scripts (`FLOW_HOME`), used in place.
 
 ## Repository
 
@@ -97,11 +124,12 @@ place.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and the SRAM models |
 | `model/` | the bit-exact reference model, its checks and the case generator |
-| `tests/` | generated cases (`tests/cases`, made by `model/gen_cases.py`), unit harnesses, the four-state check |
+| `tests/` | generated cases (`tests/cases`, made by `model/gen_cases.py`), the tile testbench, unit harnesses, the four-state check, the scan shift simulation |
 | `flow/` | Yosys and OpenROAD scripts, settings by stage, constraints by mode |
+| `checks/` | the project's own checks: flat timing, cell mix, clock trees |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off, written by `designs/gen_designs.py` |
 | `runs/` | the run table and a record of each run that decided something |
 
 The layout pictures under `doc/images` are drawn by `flow/scripts/picture.py` from the
-placed databases.
+placed and routed databases.
