@@ -217,3 +217,28 @@ which the Makefile now takes by default.
 
 Not run on the top yet: a clock tree on the routed tile's views, routing, and the shift mode
 in the flow.
+
+Top clock tree on the routed tile's views
+-----------------------------------------
+
+Run 18 placed the top again on the views of the routed tile (run 15), whose clock pin now
+declares an insertion of about 0.4 ns, and reached -2.8 ps placed. Its clock-tree stage built
+the trees with 181 delay buffers instead of 6,609. The registers' mean clock arrival is
+889 ps at SS, the tiles' clock pins are reached at 283 ps, and the top's registers spread to
+988 ps. Setup repair left these paths:
+
+.. code-block:: text
+
+   -495.1      5  rst_n -> u_regs.u_core_reset_sync.stage1$_SDFF_PN1_/D
+   -266.6      1  u_axi.u_rx.desc_mem[7][1]$_DFFE_PP_/QN -> scan_out[18]
+   -199.6      0  scan_in[19] -> tile_ld_coef[382]$_DFFE_PP_/SI
+   -131.2      7  scan_in[14] -> u_tile3/scan_in[2]
+
+All of them are constraint faults rather than logic. The ``rst_n`` input has the AXI budget
+against the mean clock arrival, and its path into the ``hclk`` synchronizer is bounded by a
+``set_max_delay`` of 962 ps that counts that arrival as well, so 1,274 ps are spent before
+the pin. The scan ports carry functional budgets of 385 and 404 ps, while functional mode holds
+``scan_en`` low and no data passes the scan multiplexers; the chains end wherever the
+location order leaves them, far from the west pins. The next run needs the reset bound taken
+from the pin alone and the scan ports' functional paths answered by the mode, each with its
+reason. Hold after the tree was -217.9 ps before the hold stage, which had not finished.
