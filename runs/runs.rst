@@ -258,6 +258,19 @@ router's own violation count.
      - -
      - 5.7%
      - top placed with the new units
+   * - 19
+     - ``ofe_top``, run 18 through the clock tree
+     - cts
+     - 106,463
+     - 13,953
+     - 21.7%
+     - -495.1
+     - -3.217
+     - -217.9
+     - -
+     - -
+     - 6.7%
+     - top placed with the new units
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -50,15 +50,18 @@ run 15.
 | tile slew, clock and port skew | 160 ps, 90 ps clock; port skew 48 ps | 529 pins over 160 ps; port skew 92.0 ps, **fail** | `signoff run`, electrical and clocks |
 | tile static IR drop | at most 0.5% | 1.03% on VDD, **fail** | `signoff run`, ir |
 | tile DRC, LVS | clean | V1.M2.EN.2 and corner spacing by the thousand, 17 wires missing from the GDS, **fail** | `signoff run`, drc and lvs |
-| top clock tree, routing, GDS, flat timing | pass | not run | |
+| top setup after the clock tree | 0 | -495.1 ps (constraint faults, see open items) | run 19 |
+| top routing, GDS, flat timing | pass | not run | |
 
 ## Open items
 
-- The top has no clock tree yet. Its first tree (run 17) was built on tile views written
-  from the placed tile, whose clock pin declared 22.5 ns of insertion, and the tree builder
-  answered with 6,609 delay buffers. Run 18 places the top on the routed tile's views and
-  was in its clock-tree stage at the last commit. Routing, GDS, the top's sign-off run and
-  flat timing follow.
+- The top is placed and has a first clock tree, but no routing. Its first tree (run 17) was
+  built on tile views written from the placed tile, whose clock pin declared 22.5 ns of
+  insertion, and the tree builder answered with 6,609 delay buffers. On the routed tile's
+  views (run 19) it needed 181, and setup after the tree misses by up to 495 ps on
+  constraint faults: the `rst_n` bound into the `hclk` synchronizer counts the clock's
+  arrival twice, and the scan ports carry functional budgets for paths that functional mode
+  never uses. Routing, GDS, the top's sign-off run and flat timing follow.
 - The routed tile misses setup by 50 ps and hold by 22 ps. The hold repair ran before
   routing only, and the routed database has only a Vt-swap stage for setup, so a hold ECO
   on the routed database is the next step. Setup read +43.6 ps at SS right after routing
