@@ -245,8 +245,8 @@ Size
 ----
 
 The plan's estimates were 26,000 cells a tile and 17,000 to 24,000 for the top's own
-logic. The trial synthesis, mapped to ASAP7 at the slow corner with Booth multipliers,
-measured these counts:
+logic. Synthesis, mapped to ASAP7 at the slow corner with Booth multipliers, measured these
+counts:
 
 .. list-table::
    :header-rows: 1
@@ -255,19 +255,20 @@ measured these counts:
      - cells at synthesis
      - note
    * - ``ofe_tile``, ``LANES`` = 2
-     - 78,434
-     - 66,342 after the lane was retimed with narrower partial products
+     - 70,820
+     - 66,342 with the default Brent-Kung carry trees, 78,434 before the lane was retimed
    * - ``ofe_tile``, ``LANES`` = 4
      - 143,242
-     -
+     - with the first synthesis script
    * - ``ofe_top``, own logic
-     - 138,027
-     - 126,150 without buffers; the warp unit is about 78,000
+     - 87,712
+     - 81,911 without buffers and ties; the warp unit is 64,428 and the AXI master 14,939
 
 The multipliers set the size. A tile lane forms four 16 x 31-bit inverse products and
-eight 12 x 16-bit neighbour products a cycle, and the warp unit 34 products a pixel, each
-in a three-cycle pipeline. The top's count is over the 1.5 times its planned size that
-sign-off allows, so the warp unit's area is the next piece of RTL work.
+eight 12 x 16-bit neighbour products a cycle, and the warp unit 28 products a pixel, each
+summed with its addends in one carry-save tree. The top's count is still over the 1.5 times
+its planned size that sign-off allows, so fewer or narrower products in the warp unit are
+the next piece of RTL work.
 
 Floorplan and clocking
 ----------------------
