@@ -271,6 +271,19 @@ router's own violation count.
      - -
      - 6.7%
      - top placed with the new units
+   * - 20
+     - ``ofe_top``, run 19 through hold repair
+     - hold
+     - 117,364
+     - 14,751
+     - 23.0%
+     - -446.3
+     - -4.498
+     - -184.1
+     - -
+     - -
+     - 6.1%
+     - top placed with the new units
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

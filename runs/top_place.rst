@@ -241,4 +241,16 @@ the pin. The scan ports carry functional budgets of 385 and 404 ps, while functi
 ``scan_en`` low and no data passes the scan multiplexers; the chains end wherever the
 location order leaves them, far from the west pins. The next run needs the reset bound taken
 from the pin alone and the scan ports' functional paths answered by the mode, each with its
-reason. Hold after the tree was -217.9 ps before the hold stage, which had not finished.
+reason. Hold after the tree was -217.9 ps. The hold stage (run 20) found 5,493 endpoints, inserted
+2,582 buffers before its 8% budget ran out, and left -184.1 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5493 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2582 hold buffers.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   -184.1  rst_n -> u_rst_sync.stage1$_DFF_P_
+   -139.4  u_warp.line[44][21]$_DFF_P_ -> cfg_alpha[3]$_DFFE_PP_ (scan path)
+
+The scan paths between registers that the location order puts side by side see the full
+700 ps spread of the top's tree, so the tree's balance comes before any further hold repair.

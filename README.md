@@ -61,7 +61,9 @@ run 15.
   views (run 19) it needed 181, and setup after the tree misses by up to 495 ps on
   constraint faults: the `rst_n` bound into the `hclk` synchronizer counts the clock's
   arrival twice, and the scan ports carry functional budgets for paths that functional mode
-  never uses. Routing, GDS, the top's sign-off run and flat timing follow.
+  never uses. The tree spreads the top's registers over 700 ps, and hold repair (run 20)
+  stopped at its 8% buffer budget with -184 ps left on scan paths and the reset
+  synchronizer. Routing, GDS, the top's sign-off run and flat timing follow.
 - The routed tile misses setup by 50 ps and hold by 22 ps. The hold repair ran before
   routing only, and the routed database has only a Vt-swap stage for setup, so a hold ECO
   on the routed database is the next step. Setup read +43.6 ps at SS right after routing
