@@ -93,8 +93,17 @@ $(BUILD)/$(1)/groute.sha: $(BUILD)/$(1)/hold.odb flow/scripts/groute.tcl flow/sd
 $(BUILD)/$(1)/droute.sha: $(BUILD)/$(1)/groute.odb flow/scripts/droute.tcl flow/settings/$(1)/route.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
-$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/droute.odb flow/scripts/eco.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
-    $(BACKEND) FORCE
+# parasitics of the routed database, extracted in a session that writes no database
+$(BUILD)/$(1)/extract.sha: $(BUILD)/$(1)/droute.odb flow/scripts/extract.tcl $(COMMON) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/droute.spef: $(BUILD)/$(1)/extract.sha
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) EXTRACT_STAGE=droute \
+	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/$(1)/droute_extract.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/droute_extract.log | tail -20; exit 1; }
+
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/droute.odb $(BUILD)/$(1)/droute.spef flow/scripts/eco.tcl flow/sdc/$(1).func.sdc \
+    flow/settings/$(1)/route.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.odb flow/scripts/final.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \

@@ -5,9 +5,8 @@ load_checkpoint droute
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-set_layer_parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# parasitics from the extraction session, since extraction here would rewrite the wires
+read_spef $out/droute.spef
 report_stage eco_before
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \

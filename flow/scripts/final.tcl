@@ -21,6 +21,11 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
+# The database and its exports are written ahead of extraction, which rewrites the wires.
+write_def $out/final.def
+write_verilog $out/final.v
+write_checkpoint final
+
 # parasitics from the routed wires, the same for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -33,6 +38,3 @@ report_worst_paths $out/final.paths.rpt 30
 report_clock_latencies $out/final.clock.rpt {SS FF}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final.drv.rpt
 
-write_def $out/final.def
-write_verilog $out/final.v
-write_checkpoint final

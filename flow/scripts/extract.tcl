@@ -1,0 +1,11 @@
+# Parasitics of a routed checkpoint, in a session of its own
+# OpenRCX reorders the wires it extracts and drops the router's patches and extensions, so a
+# database that has been extracted is never written back.
+source $::env(FLOW_DIR)/scripts/common.tcl
+set stage $::env(EXTRACT_STAGE)
+read_db $out/$stage.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/$stage.spef.tmp
+file rename -force $out/$stage.spef.tmp $out/$stage.spef
