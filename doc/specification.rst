@@ -46,7 +46,8 @@ because no ASAP7 scan flop has an asynchronous reset. The core reset reaches the
 through a two-stage pipeline in ``ofe_top`` (``u_rst_sync``), and each tile registers its
 ``rst_n`` once more. Each clock gate's wrapper ORs its domain's reset into the enable, so
 registers behind an idle gate still see the reset. The core reset is synchronized into
-the ``hclk`` domain and ``hresetn`` into the ``clk`` domain, and each side of every
+the ``hclk`` domain from the pipeline's second stage, so that the crossing starts at a
+register, and ``hresetn`` into the ``clk`` domain, and each side of every
 crossing is held idle while either side is in reset.
 
 Crossings

@@ -3,7 +3,8 @@ module ofe_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_retimed
 );
 
   logic stage1;
@@ -23,5 +24,9 @@ module ofe_reset_sync (
 
   // scan controls every register straight from the pin
   assign rst_n_sync = test_mode ? rst_n : stage2;
+
+  // The hclk domain takes the core reset from stage2 rather than the pin, so that its
+  // synchronizer is fed by a register and the crossing is timed from a clock edge.
+  assign rst_n_retimed = stage2;
 
 endmodule

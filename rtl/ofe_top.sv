@@ -67,12 +67,14 @@ module ofe_top (
 
   // core reset
   logic core_rst_n;
+  logic core_rst_n_retimed;
 
   ofe_reset_sync u_rst_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .rst_n_sync    (core_rst_n),
+    .rst_n_retimed (core_rst_n_retimed)
   );
 
   // registers and crossings
@@ -101,7 +103,7 @@ module ofe_top (
   ofe_regs u_regs (
     .hclk            (hclk),
     .hresetn         (hresetn),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n_retimed),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),

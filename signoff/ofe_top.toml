@@ -15,21 +15,12 @@ sdc = ["flow/sdc/ofe_top.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/ofe_top.shift.sdc"]
 
-# core reset and scan pins in functional operation, budgeted as the AXI4 pins beside them
+# core reset in functional operation, budgeted as the AXI4 pins beside it; the scan pins are
+# idle there and have their budgets in shift mode
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.385]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.385]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.404]
 
 # scan shift: every other port at 30% of the 10 ns shift period, as the scan pins
 [[timing.port]]

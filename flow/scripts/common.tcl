@@ -343,7 +343,8 @@ proc tree_buffer {block master parent name x y iterms} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # SPEF gives an instance and a net of one name a single index, so the net is named apart.
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {

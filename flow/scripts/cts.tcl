@@ -16,6 +16,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+
 # SRAM clocks delayed to just ahead of the registers
 # The tree builder puts the SRAMs on a short macro tree of their own, clocked well before the
 # registers. A chain of buffers at each SRAM's clock pin brings it to about

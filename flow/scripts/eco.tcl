@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # parasitics from the extraction session, since extraction here would rewrite the wires
+set_layer_parasitics
 read_spef $out/droute.spef
 report_stage eco_before
 

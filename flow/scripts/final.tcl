@@ -9,18 +9,6 @@ global_connect
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
 check_supplies
 
-# SPEF maps an instance and a net of the same name to one index, and the reader then loses
-# the net's pins, so such nets (the scan_en tree's) take a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
-
 # The database and its exports are written ahead of extraction, which rewrites the wires.
 write_def $out/final.def
 write_verilog $out/final.v

@@ -68,14 +68,17 @@ set_input_delay {*}$fabric_outside -min 0 [concat $ahb_inputs [get_ports hresetn
 set_output_delay {*}$fabric_outside -max 1100 [concat $ahb_outputs [get_ports irq]]
 set_output_delay {*}$fabric_outside -min 0 [concat $ahb_outputs [get_ports irq]]
 
-# scan ports, idle in functional operation, with the budgets of their clock's bus
-set_input_delay {*}$core_outside -max 385 $core_scan_in
+# scan ports
+# Functional operation holds scan_en low, so no data passes the scan multiplexers and the
+# ports are idle. They get no outside budget here, only the top's own cells and wires, and
+# shift mode gives them their tester budgets.
+set_input_delay {*}$core_outside -max 0 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 404 $core_scan_out
+set_output_delay {*}$core_outside -max 0 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$fabric_outside -max 1250 [get_ports {scan_in[20]}]
+set_input_delay {*}$fabric_outside -max 0 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$fabric_outside -max 1100 [get_ports {scan_out[20]}]
+set_output_delay {*}$fabric_outside -max 0 [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[20]}]
 
 # crossings between clk and hclk

@@ -5,6 +5,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# gated branches delayed to the ungated registers' mean arrival
+set balanced_clock_ports {clk}
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 20
+set clock_balance_chain 16
 # SRAM clock pins lead the registers by about this much, in steps of one buffer
 set sram_clock_lead 40
 set sram_clock_step 20

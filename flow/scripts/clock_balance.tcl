@@ -1,0 +1,95 @@
+# Gated branches brought level with the ungated registers
+# The tree builder balances each clock gate's input against the ungated registers, but not
+# the tree below the gate, so a large gated branch ends up well ahead of the rest. A chain of
+# delay buffers at the gate's clock input moves its whole branch later, one step at a time,
+# until its registers' mean arrival is within about half a step of the ungated registers'
+# mean. Branches that arrive late are only reported.
+
+proc is_register {master} {
+  return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+proc is_clock_gate {master} {
+  return [string match ICG* [$master getName]]
+}
+
+proc is_clock_repeater {master} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
+# register clock pins reached from a net through buffers and inverters, and the clock gates
+# that the walk stops at
+proc branch_sinks {net} {
+  set registers {}
+  set gates {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $master]} {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[is_clock_gate $master]} {
+        lappend gates $inst
+      } elseif {[is_clock_repeater $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+        }
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The clock ports' nets give the ungated registers and the first level of gates.
+set block [ord::get_db_block]
+set balance_log [open $out/cts.balance.rpt w]
+foreach clock_port $balanced_clock_ports {
+  set root_net [[$block findBTerm $clock_port] getNet]
+  lassign [branch_sinks $root_net] ungated gates
+  if {![llength $ungated]} { flow_fail "no ungated registers on $clock_port" }
+  set target [mean_arrival $ungated]
+  puts $balance_log [format "%s: %d ungated registers, mean arrival %.1f ps" $clock_port [llength $ungated] $target]
+
+  set gate_index 0
+  while {[llength $gates]} {
+    set gates [lassign $gates gate]
+    lassign [branch_sinks [[$gate findITerm GCLK] getNet]] registers nested
+    lappend gates {*}$nested
+    if {![llength $registers]} continue
+    set clock_pin [get_pins "[$gate getName]/CLK"]
+    set box [[$gate findITerm CLK] getBBox]
+    set location [list [microns [$box xMin]] [microns [$box yMin]]]
+    set before [mean_arrival $registers]
+    set count 0
+    if {$before < $target - $clock_balance_step / 2.0} {
+      # one buffer measures the step, and the rest of the chain follows from it
+      insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
+        -buffer_name clock_balance_${clock_port}_${gate_index}_0 -net_name clock_balance_net_${clock_port}_${gate_index}_0
+      estimate_parasitics -placement
+      set count 1
+      set step [expr {[mean_arrival $registers] - $before}]
+      if {$step <= 0} { flow_fail "a delay buffer ahead of [$gate getName] moved nothing" }
+      set wanted [expr {min($clock_balance_chain, $count + round(($target - [mean_arrival $registers]) / $step))}]
+      while {$count < $wanted} {
+        insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
+          -buffer_name clock_balance_${clock_port}_${gate_index}_$count -net_name clock_balance_net_${clock_port}_${gate_index}_$count
+        incr count
+      }
+      estimate_parasitics -placement
+    }
+    puts $balance_log [format "  %s: %d registers, mean %.1f ps, %d delay buffers, now %.1f ps" \
+      [$gate getName] [llength $registers] $before $count [mean_arrival $registers]]
+    incr gate_index
+  }
+}
+close $balance_log
+puts [exec cat $out/cts.balance.rpt]
