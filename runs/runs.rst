@@ -284,6 +284,19 @@ router's own violation count.
      - -
      - 6.1%
      - top placed with the new units
+   * - 21
+     - ``ofe_tile``, run 15's routed database, extracted apart
+     - final, GDS
+     - 78,584
+     - 10,738
+     - 56.4%
+     - -50.3
+     - -0.365
+     - -21.9 (FF)
+     - 0
+     - 4
+     - 11.7%
+     - tile from synthesis to GDS
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

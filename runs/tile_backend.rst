@@ -183,3 +183,46 @@ model).
 Not run on the tile yet: a hold ECO on the routed database, a recorded sign-off run, and flat
 timing with the top.
 
+
+Routing damaged by extraction
+-----------------------------
+
+The sign-off reading of run 15 had thousands of routing and DRC markers that the router had
+not left. ``drt::check_drc`` on one 10 by 11 um window of the lanes found none on
+``droute.odb`` and 10,200 on ``eco.odb``, and the same 10,200 on ``droute.odb`` once
+``extract_parasitics`` had run in the session. OpenRCX rewrites each net's wire as it
+extracts it: the DEF written after it has fewer, merged paths and none of the router's short
+patches.
+
+.. code-block:: text
+
+   before extraction   - _045967_ ... + ROUTED M3 ( 24057 6057 ) ( * 6525 )
+                          NEW M2 ( 24057 6525 ) ( 24489 * ) ... NEW M2 ( 22869 5859 ) ( 22905 * )
+   after extraction    - _045967_ ... + ROUTED M1 ( 24489 6525 ) VIA12 ( 24057 * ) VIA23 ...
+
+   window markers after extraction: Rect Only 4,697, Min Area 2,173, Short 2,034,
+   Metal Spacing 511, EolKeepOut 448, SpacingEndOfLine 210, Corner Spacing 123
+
+The eco and final stages both wrote their databases after extracting. The routed database is
+now extracted by ``extract.tcl`` in a session that writes nothing else, the eco stage reads
+that SPEF, and the final stage writes its database, DEF and netlist before it extracts.
+
+Run 21 took run 15's ``droute.odb`` through the new final stage and the stream, with the eco
+stage left out (its Vt swap crashed in ``swapMaster`` without a global router in the session,
+and the eco stage is being rewritten). Its own reading gave -50.3 ps setup at SS and
+-21.9 ps hold at FF, the sign-off figures of run 15. The +43.6 ps read after routing in run 15
+came from an extraction that annotated no net. ``signoff run --only routing,lvs,drc`` on it:
+
+.. code-block:: text
+
+   PASS  drc          the deck on 60 of 299 windows; 23,977 markers in 14 rules that stock
+                      blocks break too, not judged
+   PASS  lvs          (the 17 wires missing from the GDS are no longer missing)
+   OPEN  routing      rules/Metal_Spacing/M4: 4, g_coef_bank[n].u_coef.rdata[0] and
+                      g_state_bank[n].u_state.u_ram at y = 42.600 um
+
+The four markers left are the router's own four: each coefficient bank's lowest M4 pin is
+reached along the bank's lower edge, where the state bank below abuts it. The floorplan now
+leaves 0.576 um (twelve M4 pitches) between the banks, and the core grows from 467 to 470
+rows for it. Timing, electrical, clocks, ir and rtl were not run on run 21; its slack figures
+above are the flow's own.

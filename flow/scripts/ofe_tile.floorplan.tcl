@@ -40,13 +40,16 @@ foreach gap [list $red_width $back_gap $black_width] {
   lappend column_x [snap_up [expr {[lindex $column_x end] + $column_width + $gap}]]
 }
 set state_height 42.0
+# The coefficient bank's lowest M4 pins are routed along its edge, so the bank stands a gap
+# of twelve M4 pitches above the state bank, whose obstruction those wires broke at 0.0.
+set bank_gap 0.576
 # The banks sit on the M4 pitch (48 nm from the die's origin), so that their pins are on track,
 # which leaves them 36 nm above the core's lower edge.
 set bank_y [expr {ceil($die_margin / 0.048 - 1e-6) * 0.048}]
 
 foreach column $macro_columns x $column_x {
   lassign $column coef_pattern state_pattern orient
-  foreach pattern [list $coef_pattern $state_pattern] y [list [expr {$bank_y + $state_height}] $bank_y] {
+  foreach pattern [list $coef_pattern $state_pattern] y [list [expr {$bank_y + $state_height + $bank_gap}] $bank_y] {
     set insts [find_insts $pattern]
     if {[llength $insts] != 1} { flow_fail "macro pattern $pattern matches [llength $insts] instances" }
     place_block [lindex $insts 0] $x $y $orient

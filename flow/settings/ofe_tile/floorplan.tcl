@@ -4,7 +4,7 @@ set utilization 0.56
 # Cell area that placement adds to the floorplan's, as measured on the last placed run. The
 # outline is sized for the placed area, and it changes with how far timing is missed.
 set placed_growth 1.028
-set core_rows 467
+set core_rows 470
 set die_margin 0.54
 set macro_halo {1.08 0.54}
 set macro_orients {R0 MY}
