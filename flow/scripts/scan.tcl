@@ -134,8 +134,20 @@ dict for {index chain} $chains {
     flow_fail "scan_out\[$index\] is driven by [$cell getName] ($master), not a tie cell"
   }
   $port disconnect
-  $port connect $previous
   odb::dbNet_destroy $old
+
+  # The last QN net may have functional loads as well, so the port gets a buffer of its own.
+  set port_net [odb::dbNet_create $block "scan_out_port_net_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $driver_cell] "scan_out_port_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  lassign [bterm_xy "scan_out\[$index\]"] x y
+  set core [$block getCoreArea]
+  set margin [dbu 1.0]
+  $buffer setLocation [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+    [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  $buffer setPlacementStatus PLACED
 }
 puts "tie cells and their buffers removed: $removed"
 
@@ -223,7 +235,11 @@ close $order
 close $report
 puts [exec cat $out/scan.chains.rpt]
 
-# No cell was added, so the placement stands as it is.
+# the port buffers legalized
+global_connect
+detailed_placement -max_displacement $placement_max_displacement
+if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
+
 read_constraints $::env(SDC)
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

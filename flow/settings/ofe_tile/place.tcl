@@ -9,6 +9,8 @@ set placement_link_regions 0
 set buffer_tree_nets {scan_en}
 set buffer_tree_cell BUFx4f_ASAP7_75t_R
 set buffer_tree_fanout 24
+# Every port that switches gets a buffer of its own (sign-off's electrical check).
+set placement_buffer_ports 1
 set placement_repair_design 1
 # held low by the functional SDC, repaired as in shift
 set placement_repair_test_controls {scan_en test_mode}
