@@ -33,11 +33,11 @@ TOP_RTL := $(PRIMITIVES) $(filter-out $(PRIMITIVES),$(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/common.tcl flow/scripts/platform.tcl
 BACKEND := $(COMMON) flow/scripts/backend.tcl
 
-.PHONY: all tile top synth floorplan pdn global_place place scan cts hold groute droute eco final gds views check ci-place early lanes clean FORCE \
+.PHONY: bumps all tile top synth floorplan pdn global_place place scan cts hold groute droute eco final gds views check ci-place early lanes clean FORCE \
   ci ci-model ci-xcheck ci-function ci-early pictures
 all: tile top
 tile: $(BUILD)/ofe_tile/final.gds $(BUILD)/ofe_tile/views.done
-top: $(BUILD)/ofe_top/final.gds
+top: $(BUILD)/ofe_top/final.gds $(BUILD)/ofe_top/bumps.toml
 
 # Hash stamps: each stage's .sha changes only when the content of its inputs does, so a stage
 # runs again after a real change and never for a new date alone.
@@ -166,6 +166,14 @@ place: $(BUILD)/$(DESIGN)/place.odb
 scan: $(BUILD)/$(DESIGN)/scan.odb
 check: $(BUILD)/$(DESIGN)/check.done
 views: $(BUILD)/ofe_tile/views.done
+
+# the top's supply feed points under the bumps, for its sign-off configuration
+# The committed copy, signoff/ofe_top.bumps.toml, must equal this one (sign-off's rebuilt check).
+$(BUILD)/ofe_top/bumps.toml: $(BUILD)/ofe_top/pdn.odb flow/scripts/bump_sources.tcl
+	DESIGN=ofe_top OUT_DIR=$(BUILD)/ofe_top timeout 600 $(OPENROAD) flow/scripts/bump_sources.tcl \
+	  > $(BUILD)/ofe_top/bumps.log 2>&1 || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/ofe_top/bumps.log; exit 1; }
+bumps: $(BUILD)/ofe_top/bumps.toml
+	cp $< signoff/ofe_top.bumps.toml
 
 # CI: the tile through global placement, then its floorplan and scan targets
 ci-place: $(BUILD)/ofe_tile/global_place.odb

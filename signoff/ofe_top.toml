@@ -1,5 +1,6 @@
 # ofe_top: the top level over four ofe_tile partitions
-include = "signoff/ofe_top.limits.toml"
+# The bumps' feed points come from the top's grid (make bumps).
+include = ["signoff/ofe_top.limits.toml", "signoff/ofe_top.bumps.toml"]
 design = "designs/ofe_top.json"
 
 [files]
@@ -60,3 +61,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after placement"
+
+# the bumps' feed points, generated from the top's grid
+[[rebuilt]]
+committed = "signoff/ofe_top.bumps.toml"
+built = "build/ofe_top/bumps.toml"
