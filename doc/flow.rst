@@ -16,12 +16,17 @@ Running the flow
    * - target
      - result
    * - ``make tile``
-     - ``ofe_tile`` through placement, then its views for the top
+     - ``ofe_tile`` to GDS, then its views for the top
    * - ``make top``
-     - ``ofe_top`` through placement, on the tile's views
+     - ``ofe_top`` to GDS on the tile's views and GDS, and its bumps' feed points
    * - ``make <stage> DESIGN=<design>``
      - one stage and those before it: ``synth``, ``floorplan``, ``pdn``, ``global_place``,
-       ``place``, ``scan``, ``cts``, ``groute``, ``droute``, ``final``, ``gds``
+       ``place``, ``scan``, ``cts``, ``hold``, ``groute``, ``droute``, ``eco``, ``final``,
+       ``gds``
+   * - ``make signoff``
+     - both levels, then ``signoff run`` on the tile and the top and the project's own checks
+   * - ``make bumps``
+     - the top's feed points, copied to ``signoff/ofe_top.bumps.toml``
    * - ``make check DESIGN=<design>``
      - the floorplan and scan targets on the placed database
    * - ``make ci-place``
@@ -38,9 +43,10 @@ variable serves that study only.
 A stage runs again only when the content of one of its inputs changes. Each stage has a
 ``.sha`` stamp, the hash of its input files (scripts, settings, constraints, the RTL or the
 previous checkpoint), which is rewritten only when that hash changes, so touching a file or
-checking it out again does not rebuild anything. ``make`` runs OpenROAD with ``-threads 8``.
-The thread count is set on the command line only, and a run repeats exactly only at the same
-count.
+checking it out again does not rebuild anything. ``make`` runs OpenROAD with ``-threads 8``
+(``FLOW_THREADS`` sets another count), and a run repeats exactly only at the same count.
+OpenRCX rewrites the wires it extracts and drops the router's patches, so no stage writes a
+database after ``extract_parasitics``.
 
 .. list-table::
    :header-rows: 1
@@ -72,18 +78,28 @@ count.
      - scan chains stitched by location, tie cells on ``scan_out`` removed, chain report
        and netlist
    * - cts
-     - ``cts.tcl``
-     - clock trees, delay chains at the SRAM clock pins, setup and then hold repair at SS and
-       FF, detailed placement
+     - ``cts.tcl`` with ``clock_balance.tcl``
+     - clock trees, delay chains at the gated branches and the SRAM clock pins, setup repair
+       at SS, detailed placement
+   * - hold
+     - ``hold.tcl``
+     - hold repair at SS and FF within a buffer budget
    * - groute
      - ``groute.tcl``
      - pin access, global route, repair on its parasitics, incremental route, antenna diodes
    * - droute
      - ``droute.tcl``
      - detailed route, antenna repair rounds, violation count
+   * - extract
+     - ``extract.tcl``
+     - SPEF of the routed database, in a session that writes no database
+   * - eco
+     - ``eco.tcl``
+     - repair on the routed database with that SPEF
    * - final
      - ``final.tcl``
-     - fill and decaps, extraction, SPEF, DEF, netlist and the routed database
+     - fill and decaps, the routed database, DEF and netlist, then extraction, SPEF and
+       reports
    * - gds
      - ``stream.sh``
      - the DEF merged with the kit's cell layouts (and the tile's GDS at the top) by KLayout
@@ -452,10 +468,13 @@ the tile's views report. ``hclk`` enters on the west edge and only reaches the r
 unit. Each unit that can idle has a clock gate (``ofe_clock_gate``, an ``ICGx1``) whose test
 enable is ``scan_en``.
 
-The SRAM clock pins will be taken off the macro tree and hung on the register tree about
-40 ps early, so that the launching flops' clock-to-output covers the SRAMs' 50 ps of hold.
-Clock nets use M4 to M6 in the tile and M4 to M7 at the top, with the clock wire estimate
-set to M5, and their transition is held to 90 ps.
+The SRAM clock pins are brought to about 40 ps ahead of the registers' mean arrival, so that
+the launching flops' clock-to-output covers the SRAMs' 50 ps of hold. The tree builder
+balances each clock gate's input against the ungated registers but not the tree below the
+gate, so each gated branch then gets a chain of delay buffers at its gate's clock input
+(``clock_balance.tcl``) until its registers' mean arrival meets that of the ungated
+registers. Clock nets use M4 to M6 in the tile and M4 to M7 at the top, with the clock wire
+estimate set to M5, and their transition is held to 90 ps.
 
 Views of the tile
 -----------------
@@ -463,9 +482,11 @@ Views of the tile
 The top reads the tile through ``build/ofe_tile/ofe_tile.lef``, written by
 ``write_abstract_lef -bloat_occupied_layers`` so that M1 to M7 are blocked over the tile
 except at its pins, and one Liberty model a corner (``ofe_tile_SS.lib``, ``_TT``, ``_FF``),
-each written in a session with only that corner loaded. They come from the placed tile,
-before the tree and routing, with ideal clocks and estimated parasitics, so every figure
-that rests on them is an estimate.
+each written in a session with only that corner loaded. They come from the routed tile and
+its extracted parasitics (``VIEWS_STAGE=place`` gives early ones from the placed tile for
+top-level work). A view written before the tile's own tree declares the unbuffered clock
+net's delay as insertion, and the top's tree builder answered such a view with 6,609 delay
+buffers (run 17).
 
 Constraints
 -----------
@@ -535,9 +556,13 @@ The tile's budget leaves 55% of the period outside the tile on either side, whic
 of 962. The tile's scan ports use it in ``func`` too. In ``shift`` the tile's other ports keep
 55% of the shift period (5,500 ps). At the top, ``rst_n`` has the AXI budget because the SoC
 releases it on a ``clk`` edge as the reset of the AXI4 port. Scan chains 0 to 19 are timed on
-``clk`` and chain 20 on ``hclk``. In ``func`` the scan ports, which are idle there, take the
-budgets of their clock's bus, and in ``shift`` every other top port takes the tester's
-3,000 ps on its own clock.
+``clk`` and chain 20 on ``hclk``. In ``func`` the scan ports are idle, since ``scan_en`` is
+held low, so they get no outside budget (0 ps) and only the top's own cells and wires count.
+In ``shift`` every other top port takes the tester's 3,000 ps on its own clock. The ``hclk``
+synchronizer of the core reset takes the reset pipeline's second stage, not the ``rst_n``
+pin, so that its crossing starts at a register and the ``-ignore_clock_latency`` bound
+applies to it. From the pin, the mean clock arrival of the reference register counted into
+that bound (run 19).
 
 Exceptions
 ~~~~~~~~~~
