@@ -19,7 +19,7 @@ report_stage groute_before_repair
 
 # repair on routed estimates, then the changed nets routed again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -sequence [join $route_repair_moves ,] \
   -max_utilization $max_utilization
 set_placement_padding -global -right $placement_padding

@@ -1,6 +1,10 @@
 # ofe_tile settings: routing and fill
 
 set route_adjustments {M2-M3 0.3 M4-M6 0.2}
+# Routed wires loaded the nets more than global route's estimate: 529 pins of run 21 broke
+# the 160 ps slew limit after a repair without margin.
+set route_slew_margin 20
+set route_cap_margin 20
 set route_repair_tns 100
 set route_repair_moves {unbuffer vt_swap sizeup swap}
 set route_end_iteration 30
