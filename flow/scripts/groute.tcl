@@ -18,14 +18,23 @@ estimate_parasitics -global_routing
 report_stage groute_before_repair
 
 # repair on routed estimates, then the changed nets routed again
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin 0 -repair_tns $route_repair_tns -sequence [join $route_repair_moves ,] \
-  -max_utilization $max_utilization
+# Inside an incremental route the resizer times the nets it changed on placement estimates,
+# so run 15's repair reached -31.5 ps by its own count and -88.4 ps once those nets were
+# routed. Rounds repeat on the new routes while setup still misses.
 set_placement_padding -global -right $placement_padding
-detailed_placement -max_displacement $placement_max_displacement
-if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
-global_route -end_incremental -congestion_report_file $out/groute.congestion_repair.rpt
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  if {$round == 1} { repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin }
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns \
+    -sequence [join $route_repair_moves ,] -max_utilization $max_utilization
+  detailed_placement -max_displacement $placement_max_displacement
+  if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
+  global_route -end_incremental -congestion_report_file $out/groute.congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set slack [sta::worst_slack -max]
+  puts [format "route repair round %d: WNS %.1f ps" $round $slack]
+  if {$slack >= 0} break
+}
 repair_antennas -iterations 5 -ratio_margin 20
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement after antenna repair: $message" }
 global_connect

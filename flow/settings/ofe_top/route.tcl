@@ -6,6 +6,8 @@ set route_adjustments {M2-M3 0.3 M4-M7 0.2}
 set route_slew_margin 20
 set route_cap_margin 20
 set route_repair_tns 100
+set route_setup_margin 10
+set route_repair_rounds 3
 set route_repair_moves {unbuffer vt_swap sizeup swap}
 set route_end_iteration 30
 
