@@ -54,3 +54,127 @@ proc clock_root {inst {pin CLK}} {
   }
   return none
 }
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc late_slew {iterm} {
+  set pin [pin_of $iterm]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Buffers of a clock tree from one net down, stopping at clock gates
+proc tree_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend found $inst
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+  return $found
+}
+
+# Mean late arrival at the register clock pins below a net, clock gates excluded
+proc mean_register_arrival {net} {
+  set total 0.0
+  set count 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+        set total [expr {$total + [get_property [pin_of $iterm] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# Tree nets whose loads see more than the slew limit. A driver left far from its loads
+# (obstruction handling parks some on the far side of a bank column) is moved to their
+# median point. A driver already among its loads is cloned, each copy taking the half of
+# the loads on its side, so the branch keeps its depth.
+proc repair_clock_leaves {slew_limit far} {
+  set block [ord::get_db_block]
+  set repaired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set worst [expr {max($worst, [late_slew $iterm])}]
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {$worst <= $slew_limit || [llength $loads] < 2} continue
+    lassign [median_point $loads] x y
+    set box [$buffer getBBox]
+    if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > [dbu $far]} {
+      $buffer setLocation $x $y
+      puts [format "%s: %.1f ps, driver moved to its %d loads" [$net getName] $worst [llength $loads]]
+    } else {
+      lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}]] near other
+      lassign [median_point $near] x y
+      $buffer setLocation $x $y
+      lassign [median_point $other] x y
+      set input [[$buffer findITerm A] getNet]
+      set clone [tree_buffer $block $master $input [$buffer getName]_clone $x $y [lmap load $other { lindex $load 2 }]]
+      [$clone getNet] setSigType CLOCK
+      puts [format "%s: %.1f ps, driver cloned over %d loads" [$net getName] $worst [llength $loads]]
+    }
+    incr repaired
+  }
+  return $repaired
+}
+
+proc median_point {loads} {
+  set middle [expr {[llength $loads] / 2}]
+  return [list [lindex [lsort -integer [lmap load $loads { lindex $load 0 }]] $middle] \
+    [lindex [lsort -integer [lmap load $loads { lindex $load 1 }]] $middle]]
+}
+
+# Hang a disconnected SRAM clock pin on the register tree through a buffer of its own,
+# placed beside the nearest tree buffer whose input net is early enough for the target. The
+# estimate takes 20 ps for the buffer and 0.3 ps a micron of wire to the pin.
+proc hang_sram_clock {iterm candidates target master name} {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 1e9
+  foreach buffer $candidates {
+    set box [$buffer getBBox]
+    set distance [microns [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
+    set estimate [expr {[get_property [pin_of [$buffer findITerm A]] arrival_max_rise] + 20 + 0.3 * $distance}]
+    if {$estimate <= $target && $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { flow_fail "no tap on the register tree early enough for $name" }
+  set box [$best getBBox]
+  set output [tree_buffer $block [[ord::get_db] findMaster $master] [[$best findITerm A] getNet] $name [$box xMin] [$box yMin] [list $iterm]]
+  [$output getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}

@@ -1,9 +1,9 @@
 # Gated branches brought level with the ungated registers
 # The tree builder balances each clock gate's input against the ungated registers, but not
 # the tree below the gate, so a large gated branch ends up well ahead of the rest. A chain of
-# delay buffers at the gate's clock input moves its whole branch later, one step at a time,
-# until its registers' mean arrival is within about half a step of the ungated registers'
-# mean. Branches that arrive late are only reported.
+# delay buffers at the gate's clock input moves its whole branch later, by the number of
+# steps that brings its registers' mean arrival nearest the ungated registers' mean.
+# Branches that arrive late are only reported.
 
 proc is_register {master} {
   return [regexp {^(DFF|SDF)} [$master getName]]
@@ -71,18 +71,30 @@ foreach clock_port $balanced_clock_ports {
     set before [mean_arrival $registers]
     set count 0
     if {$before < $target - $clock_balance_step / 2.0} {
-      # one buffer measures the step, and the rest of the chain follows from it
+      # One buffer measures the step. The chain then gets the count nearest the target, and
+      # the first buffer goes again if none is nearer.
       insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
         -buffer_name clock_balance_${clock_port}_${gate_index}_0 -net_name clock_balance_net_${clock_port}_${gate_index}_0
       estimate_parasitics -placement
-      set count 1
       set step [expr {[mean_arrival $registers] - $before}]
       if {$step <= 0} { flow_fail "a delay buffer ahead of [$gate getName] moved nothing" }
-      set wanted [expr {min($clock_balance_chain, $count + round(($target - [mean_arrival $registers]) / $step))}]
-      while {$count < $wanted} {
-        insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
-          -buffer_name clock_balance_${clock_port}_${gate_index}_$count -net_name clock_balance_net_${clock_port}_${gate_index}_$count
-        incr count
+      set wanted [expr {min($clock_balance_chain, round(($target - $before) / $step))}]
+      if {$wanted < 1} {
+        set first [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+        set input [[$first findITerm A] getNet]
+        set output [[$first findITerm Y] getNet]
+        set gate_clock [$gate findITerm CLK]
+        $gate_clock disconnect
+        $gate_clock connect $input
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $output
+      } else {
+        set count 1
+        while {$count < $wanted} {
+          insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
+            -buffer_name clock_balance_${clock_port}_${gate_index}_$count -net_name clock_balance_net_${clock_port}_${gate_index}_$count
+          incr count
+        }
       }
       estimate_parasitics -placement
     }

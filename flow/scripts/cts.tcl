@@ -9,6 +9,17 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# SRAM clock pins off the net
+# The tree builder would give the SRAMs a macro tree of their own and delay the registers
+# to match it, so the pins stay unconnected until the register tree is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
@@ -16,17 +27,18 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 
-source $::env(FLOW_DIR)/scripts/clock_balance.tcl
-
-# SRAM clocks delayed to just ahead of the registers
-# The tree builder puts the SRAMs on a short macro tree of their own, clocked well before the
-# registers. A chain of buffers at each SRAM's clock pin brings it to about
-# sram_clock_lead ps ahead of the registers' mean arrival, so that its clock-to-output
-# covers hold at its inputs without hold buffers.
-proc clock_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
+# leaf slew
+foreach round {1 2} {
+  if {![repair_clock_leaves $clock_slew_target $clock_driver_far]} break
+  estimate_parasitics -placement
 }
 
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+
+# SRAM clocks on the register tree
+# Each SRAM clock pin is hung on the ungated register tree about sram_clock_lead ps ahead
+# of the registers' mean arrival, then brought up to it by a chain of buffers at the pin,
+# so that its launching flops' clock-to-output covers hold at its inputs.
 set register_arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
@@ -37,25 +49,27 @@ foreach pin [get_pins -hierarchical */CLK] {
 if {![llength $register_arrivals]} { flow_fail "no register clock pins found" }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
 set sram_target [expr {$register_mean - $sram_clock_lead}]
-puts [format "registers: %d, mean clock arrival %.1f ps, SRAM target %.1f ps" \
-  [llength $register_arrivals] $register_mean $sram_target]
+set ungated_mean [mean_register_arrival [$block findNet $clock_port]]
+puts [format "registers: %d, mean clock arrival %.1f ps (%.1f ps on the ungated tree), SRAM target %.1f ps" \
+  [llength $register_arrivals] $register_mean $ungated_mean $sram_target]
 
+set tree_taps [tree_buffers [$block findNet $clock_port]]
 set sram_index 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} continue
-  set pin "[$inst getName]/clk"
-  set box [[$inst findITerm clk] getBBox]
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  set pin [get_pins "[$inst getName]/clk"]
+  set before [hang_sram_clock $iterm $tree_taps $sram_target $sram_tap_buffer sram_clock_tap_$sram_index]
+  set box [$iterm getBBox]
   set location [list [microns [expr {[$box xMax] + [dbu 1.0]}]] [microns [$box yMin]]]
-  set before [clock_arrival $pin]
   set count 0
-  while {[clock_arrival $pin] < $sram_target - $sram_clock_step / 2.0 && $count < $sram_clock_chain} {
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin] -location $location \
+  while {[get_property $pin arrival_max_rise] < $sram_target - $sram_clock_step / 2.0 && $count < $sram_clock_chain} {
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin -location $location \
       -buffer_name sram_clock_delay_${sram_index}_$count -net_name sram_clock_${sram_index}_$count
     estimate_parasitics -placement
     incr count
   }
-  puts [format "%s: clock arrival %.1f ps, %d delay buffers, now %.1f ps" \
-    $pin $before $count [clock_arrival $pin]]
+  puts [format "%s: clock arrival %.1f ps on the tree, %d delay buffers, now %.1f ps" \
+    [get_full_name $pin] $before $count [get_property $pin arrival_max_rise]]
   incr sram_index
 }
 

@@ -10,14 +10,21 @@ set balanced_clock_ports {clk}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 20
 set clock_balance_chain 16
-# SRAM clock pins lead the registers by about this much, in steps of one buffer
+# tree nets whose loads see more slew are repaired, and a driver this far (um) from its loads is moved
+set clock_slew_target 75
+set clock_driver_far 15
+# SRAM clock pins hang on the tree of this port and lead the registers by about this much, in steps of one buffer
+set clock_port clk
 set sram_clock_lead 40
 set sram_clock_step 20
 set sram_clock_chain 12
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+# the tap drives the wire from the tree to the SRAM's pin
+set sram_tap_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 10
 set cts_repair_tns 100
 set cts_repair_moves {unbuffer vt_swap sizeup swap}
 set cts_hold_margin 10
-set max_utilization 70
+# counted with the banks, as at placement
+set max_utilization 85
 set hold_buffer_percent 8

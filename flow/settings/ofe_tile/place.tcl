@@ -18,4 +18,5 @@ set placement_repair_timing 1
 # Rebuffering held setup repair in its first pass for over 25 minutes on 166 endpoints.
 # Vt swaps and sizing alone closed the placed tile in a minute.
 set placement_repair_moves {unbuffer vt_swap sizeup swap}
-set placement_max_utilization 70
+# The resizer counts the banks into the core's utilization, which starts near 70%.
+set placement_max_utilization 85

@@ -1,0 +1,125 @@
+Tile clock tree: SRAM clocks, leaf slew and balance
+===================================================
+
+The tile's tree had two faults of its own making. The tree builder put the eight SRAM clock
+pins and the lane clock gate on one macro tree, balanced the ungated registers against the
+SRAMs' late arrivals and strung 35 delay buffers into the trunk for it (nine BUFx12 in series
+ahead of the ungated registers alone). The ungated registers, which hold nearly every port
+register, so came out 51 ps after the lanes' gated registers, and the SRAMs anywhere from
+107 ps early to 45 ps late against the registers that launch into them. With the SRAM pins
+disconnected during clock_tree_synthesis, as the closing notes advise, the builder balances
+the clock gate against the ungated registers alone. It then adds 5 delay buffers instead of
+35, and insertion falls by about 35 ps.
+
+The leaf slew came from the obstruction handling. Four level-5 buffers of the lane tree had
+been parked on the east side of bank columns 1 and 2 (x = 105.6 um), about 80 um from the
+clusters that they drive at x = 25 to 42 um, and their leaf buffers' inputs saw 124 to 151 ps:
+
+.. code-block:: text
+
+    clkbuf_leaf_11_g_lane[0].u_black.clk/A  BUFx8  27.0 45.2  slew 138.2
+    clkbuf_5_0__f_g_lane[0].u_black.clk/Y   BUFx12 105.6 16.9
+
+After the tree, every tree net whose loads see more than 75 ps is now repaired: a driver more
+than 15 um from the median of its loads is moved there, and one already among its loads is
+cloned, each copy driving half the loads from the same parent, so the branch keeps its depth.
+In the tile this moved those four buffers and cloned two ungated-tree buffers (three clones in
+all). The lane tree's spread fell from 78 to 38 ps.
+
+Each SRAM clock pin is then hung on the ungated tree through a BUFx12 tap beside the nearest
+tree buffer whose input net is early enough. The tap is chosen by estimate (20 ps for the tap,
+0.3 ps a micron of wire), and BUFx4 delay buffers at the pin then bring the pin up to
+sram_clock_lead (40 ps) ahead of the registers' mean. A first version (t2) let the
+tap climb the trunk while the pin was late. That hung long stubs on trunk nets, made the
+ungated registers 54 ps late again and gave one SRAM pin a 541 ps slew, so t3 takes the
+nearest early tap and does not climb.
+
+Figures are from our own reports on the cts checkpoint with placement parasitics at SS (M5
+clock wire RC). Arrivals are the mean of early and late (5% derates), as sign-off's mean takes
+them. The baseline is run 15's cts and hold checkpoints, which trial t0 reproduced on the same
+scan checkpoint (wns 2.9 ps, hold -165.5 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, estimated parasitics)
+     - baseline
+     - t2
+     - t3
+   * - register arrival min / mean / max (ps)
+     - 421 / 452 / 541
+     - 392 / 419 / 493
+     - 397 / 419 / 458
+   * - spread over all registers (ps)
+     - 120
+     - 101
+     - 62
+   * - gated lane registers, mean and spread (ps)
+     - 446, 74
+     - 413, 38
+     - 417, 38
+   * - ungated registers, mean and spread (ps)
+     - 498, 61
+     - 466, 54
+     - 432, 54
+   * - port registers, worst distance from mean (ps)
+     - 88.4
+     - 74.1
+     - 39.9
+   * - port registers over 48.1 ps (of 313)
+     - 161
+     - 272
+     - 0
+   * - SRAM lead over its launching registers (ps)
+     - -45 to 107
+     - 59 to 105
+     - 26 to 63
+   * - clock-net input pins over 90 ps
+     - 65 (worst 138)
+     - 4 (worst 541)
+     - 3 (worst 149)
+   * - clkbuf tree buffers (delay buffers, taps aside)
+     - 432
+     - 434
+     - 434
+   * - cts: wns / tns / hold (ps)
+     - 2.9 / 0 / -165.5
+     - 5.1 / 0 / -141.5
+     - 5.1 / 0 / -102.2
+   * - hold: endpoints to repair
+     - 1,704
+     - 1,050
+     - 1,164
+   * - hold: buffers inserted, area added
+     - 5,532, +2.1%
+     - 2,687, +1.0%
+     - 2,123, +0.8%
+   * - hold: wns / tns / hold (ps)
+     - -24.8 / -62.0 / 9.4
+     - 5.1 / 0 / 7.4
+     - 5.1 / 0 / 8.7
+
+
+t3 is the flow now (flow/scripts/cts.tcl, flow/scripts/backend.tcl and the clock-tree
+settings of both levels). The trials ran on run 15's scan checkpoint, outside the
+repository. The flow then adds the gated-branch balance of ``clock_balance.tcl`` after the
+leaf repair and ahead of the SRAM taps, which the trials did not have.
+
+Still open in t3:
+- Three clock-net pins stay over 90 ps at SS. The worst is g_coef_bank[3]'s clk pin at 149 ps,
+  whose tap got no delay buffer and so drives the whole wire from the tree to the pin, and the
+  other two are a tap's and a delay buffer's input. A tap should stand nearer the pin when its
+  wire is long.
+- The tap estimate runs late, so four SRAMs lead their launching registers by only 26 to 40 ps,
+  and bank 0's coefficient SRAM leads by 63 ps.
+- The ungated registers arrive 15 ps after the lane registers. They have 54 ps of spread, which
+  leaves the port registers 8 ps inside the 48.1 ps limit on estimated parasitics.
+
+Not checked: sign-off was not run on any trial, since its clocks, slack and electrical checks
+need the routed and extracted tile, so port skew and slew here are our estimates only. Nothing
+went past the hold stage (no global route, detailed route or extraction). Clock-pin slew at TT
+(the 60 ps limit) was not measured. Hold was repaired and judged only by hold.tcl's SS and FF
+scenes. The top was not run with the new settings, although its cts.tcl carries the same values
+and hangs its fakeram7_256x32 pins the same way (the tiles stay on the tree builder's macro tree
+there). No setting was swept. Automatic clustering (t1b, no cluster size or diameter given)
+left 150 leaf inputs over 90 ps and was dropped.
