@@ -139,7 +139,11 @@ proc repair_clock_leaves {slew_limit far} {
       $buffer setLocation $x $y
       lassign [median_point $other] x y
       set input [[$buffer findITerm A] getNet]
-      set clone [tree_buffer $block $master $input [$buffer getName]_clone $x $y [lmap load $other { lindex $load 2 }]]
+      # a buffer cloned in an earlier round already has a clone of that name
+      set clone_name [$buffer getName]_clone
+      set suffix 1
+      while {[$block findInst $clone_name] ne "NULL"} { set clone_name [$buffer getName]_clone[incr suffix] }
+      set clone [tree_buffer $block $master $input $clone_name $x $y [lmap load $other { lindex $load 2 }]]
       [$clone getNet] setSigType CLOCK
       puts [format "%s: %.1f ps, driver cloned over %d loads" [$net getName] $worst [llength $loads]]
     }
