@@ -52,12 +52,12 @@ proc mean_arrival {pins} {
 # The clock ports' nets give the ungated registers and the first level of gates.
 set block [ord::get_db_block]
 set balance_log [open $out/cts.balance.rpt w]
-foreach clock_port $balanced_clock_ports {
-  set root_net [[$block findBTerm $clock_port] getNet]
+foreach balance_port $balanced_clock_ports {
+  set root_net [[$block findBTerm $balance_port] getNet]
   lassign [branch_sinks $root_net] ungated gates
-  if {![llength $ungated]} { flow_fail "no ungated registers on $clock_port" }
+  if {![llength $ungated]} { flow_fail "no ungated registers on $balance_port" }
   set target [mean_arrival $ungated]
-  puts $balance_log [format "%s: %d ungated registers, mean arrival %.1f ps" $clock_port [llength $ungated] $target]
+  puts $balance_log [format "%s: %d ungated registers, mean arrival %.1f ps" $balance_port [llength $ungated] $target]
 
   set gate_index 0
   while {[llength $gates]} {
@@ -74,7 +74,7 @@ foreach clock_port $balanced_clock_ports {
       # One buffer measures the step. The chain then gets the count nearest the target, and
       # the first buffer goes again if none is nearer.
       insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
-        -buffer_name clock_balance_${clock_port}_${gate_index}_0 -net_name clock_balance_net_${clock_port}_${gate_index}_0
+        -buffer_name clock_balance_${balance_port}_${gate_index}_0 -net_name clock_balance_net_${balance_port}_${gate_index}_0
       estimate_parasitics -placement
       set step [expr {[mean_arrival $registers] - $before}]
       if {$step <= 0} { flow_fail "a delay buffer ahead of [$gate getName] moved nothing" }
@@ -92,7 +92,7 @@ foreach clock_port $balanced_clock_ports {
         set count 1
         while {$count < $wanted} {
           insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
-            -buffer_name clock_balance_${clock_port}_${gate_index}_$count -net_name clock_balance_net_${clock_port}_${gate_index}_$count
+            -buffer_name clock_balance_${balance_port}_${gate_index}_$count -net_name clock_balance_net_${balance_port}_${gate_index}_$count
           incr count
         }
       }
