@@ -29,12 +29,17 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     -sequence [join $route_repair_moves ,] -max_utilization $max_utilization
   detailed_placement -max_displacement $placement_max_displacement
   if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
-  global_route -end_incremental -congestion_report_file $out/groute.congestion_repair.rpt
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   set slack [sta::worst_slack -max]
   puts [format "route repair round %d: WNS %.1f ps" $round $slack]
   if {$slack >= 0} break
 }
+
+# The incremental routes run few congestion passes and overflowed in run 22's second round,
+# so the repaired placement is routed again in full.
+global_route -congestion_iterations 30 -congestion_report_file $out/groute.congestion_repair.rpt \
+  -critical_nets_percentage 10
 repair_antennas -iterations 5 -ratio_margin 20
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement after antenna repair: $message" }
 global_connect

@@ -17,7 +17,9 @@ set clock_driver_far 15
 set clock_port clk
 set sram_clock_lead 40
 set sram_clock_step 20
-set sram_clock_chain 12
+# The top's taps land on trunk buffers up to 500 ps ahead of the registers (trial on run 18's
+# placement), so its chains may run longer than the tile's.
+set sram_clock_chain 20
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 # the tap drives the wire from the tree to the SRAM's pin
 set sram_tap_buffer BUFx12_ASAP7_75t_L
