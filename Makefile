@@ -33,7 +33,7 @@ TOP_RTL := $(PRIMITIVES) $(filter-out $(PRIMITIVES),$(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/common.tcl flow/scripts/platform.tcl
 BACKEND := $(COMMON) flow/scripts/backend.tcl
 
-.PHONY: bumps all tile top synth floorplan pdn global_place place scan cts hold groute droute eco final gds views check ci-place early lanes clean FORCE \
+.PHONY: pin_plan bumps all tile top synth floorplan pdn global_place place scan cts hold groute droute eco final gds views check ci-place early lanes clean FORCE \
   ci ci-model ci-xcheck ci-function ci-early pictures
 all: tile top
 tile: $(BUILD)/ofe_tile/final.gds $(BUILD)/ofe_tile/views.done
@@ -59,7 +59,8 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 	@grep -E "cells$$$$|Chip area" $(BUILD)/$(1)/synth_stat.rpt
 
 $(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.v flow/scripts/floorplan.tcl flow/scripts/$(1).floorplan.tcl \
-    flow/scripts/$(1).pins.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/floorplan.tcl $(COMMON) $(3) FORCE
+    flow/scripts/$(1).pins.tcl $(wildcard flow/scripts/$(1).pin_plan.tcl) flow/sdc/$(1).func.sdc \
+    flow/settings/$(1)/floorplan.tcl $(COMMON) $(3) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/pdn.sha: $(BUILD)/$(1)/floorplan.odb flow/scripts/pdn.tcl flow/scripts/$(1).pdn.tcl \
@@ -67,6 +68,7 @@ $(BUILD)/$(1)/pdn.sha: $(BUILD)/$(1)/floorplan.odb flow/scripts/pdn.tcl flow/scr
 	$$(call stamp)
 
 $(BUILD)/$(1)/global_place.sha: $(BUILD)/$(1)/pdn.odb flow/scripts/global_place.tcl flow/scripts/$(1).pins.tcl \
+    $(wildcard flow/scripts/$(1).pin_plan.tcl) \
     flow/sdc/$(1).func.sdc flow/settings/$(1)/place.tcl $(COMMON) FORCE
 	$$(call stamp)
 
@@ -172,6 +174,10 @@ views: $(BUILD)/ofe_tile/views.done
 $(BUILD)/ofe_top/bumps.toml: $(BUILD)/ofe_top/pdn.odb flow/scripts/bump_sources.tcl
 	DESIGN=ofe_top OUT_DIR=$(BUILD)/ofe_top timeout 600 $(OPENROAD) flow/scripts/bump_sources.tcl \
 	  > $(BUILD)/ofe_top/bumps.log 2>&1 || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/ofe_top/bumps.log; exit 1; }
+# the tile's pins frozen from its placed checkpoint
+pin_plan:
+	DESIGN=ofe_tile OUT_DIR=$(BUILD)/ofe_tile CHECKPOINT=$(BUILD)/ofe_tile/groute.odb \
+	  PIN_PLAN=flow/scripts/ofe_tile.pin_plan.tcl $(OPENROAD) flow/scripts/pin_plan.tcl
 bumps: $(BUILD)/ofe_top/bumps.toml
 	cp $< signoff/ofe_top.bumps.toml
 

@@ -114,7 +114,10 @@ again. The kit's files are used in
 place from ``$FLOW_HOME/platforms/asap7``.
 
 Synthesis keeps register names: each flop takes the name of the net it drives
-(``rename -wire``) before it is mapped, so equivalence and scan can find it again.
+(``rename -wire``) before it is mapped, so equivalence and scan can find it again. Register
+arrays are mapped to flops right after the RTL is read, ahead of the generic passes, because
+Yosys's memory optimization drops constant bits from inside an array word and renumbers the
+bits above them (record "Register names in the lanes' nibble products").
 ``DFFHQx4`` is not used, since it has no scan twin. At the floorplan every ``DFFHQNx1`` to
 ``x3`` is replaced by the ``SDFHx1`` to ``x3`` of the same Vt, with the same name and nets.
 Its ``SE`` pin goes to ``scan_en`` and its ``SI`` pin to its own ``QN`` until the chains are

@@ -13,7 +13,11 @@ foreach inst [$block getInsts] {
 set cell_area [std_cell_area]
 set free_area [expr {$cell_area * $placed_growth / $utilization}]
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {ceil(($macro_area + $free_area) / $core_height / $site_width) * $site_width}]
+if {[info exists fixed_core_width]} {
+  set core_width $fixed_core_width
+} else {
+  set core_width [expr {ceil(($macro_area + $free_area) / $core_height / $site_width) * $site_width}]
+}
 # The die stands two rows (0.54 um) out from the core on every side, so that the outer rails
 # get their vias and no rail or strap touches the die's edge, where pdngen would make it a pin.
 set core_box [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]

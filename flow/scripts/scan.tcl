@@ -235,14 +235,23 @@ close $order
 close $report
 puts [exec cat $out/scan.chains.rpt]
 
-# the port buffers legalized
-global_connect
-detailed_placement -max_displacement $placement_max_displacement
-if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
-
 read_constraints $::env(SDC)
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+# The chains' new nets run from flop to flop and from the last flop to its port, across the
+# die at the top (run 20: 1.3 ns from a chain's end to scan_out[19]), so they are repaired
+# for slew and load as at placement, with the test controls freed.
+set test_controls [expr {[info exists placement_repair_test_controls] ? $placement_repair_test_controls : {}}]
+foreach port $test_controls { unset_case_analysis [get_ports $port] }
+repair_design
+foreach port $test_controls { set_case_analysis 0 [get_ports $port] }
+
+# the port and repair buffers legalized
+global_connect
+detailed_placement -max_displacement $placement_max_displacement
+if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
 estimate_parasitics -placement
 check_constraints
 report_stage scan

@@ -28,6 +28,13 @@ foreach module $synth_blackboxes {
   blackbox $module
 }
 
+# Register arrays are mapped to flops before synth's memory passes. Its opt_mem drops
+# constant bits inside a word (the zero top bits of the lanes' unsigned nibble products)
+# and so renumbers the bits above them, and the flops would no longer carry the RTL's names.
+yosys proc
+memory_collect
+memory_map
+
 # generic synthesis
 # Booth multipliers: the lanes' and the warp unit's products were twice as deep without them.
 # Carries use Kogge-Stone trees in place of the default Brent-Kung, and the generic ABC pass

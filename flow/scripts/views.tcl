@@ -12,6 +12,8 @@ if {$stage eq "final"} {
   read_constraints $::env(SDC)
   read_spef $out/final.spef
 } else {
+  # From the clock tree on, an early view carries the tree's own insertion delay.
+  set ::clock_tree_built [expr {$stage ni {floorplan pdn global_place place scan}}]
   read_constraints $::env(SDC)
   set_layer_parasitics
   estimate_parasitics -placement

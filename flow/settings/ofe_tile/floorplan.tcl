@@ -4,6 +4,9 @@ set utilization 0.56
 # Cell area that placement adds to the floorplan's, as measured on the last placed run. The
 # outline is sized for the placed area, and it changes with how far timing is missed.
 set placed_growth 1.028
+# The outline is fixed at the width that run 22 derived from its placed cell area at 56%
+# (placed utilization 56.7%), so that the top's floorplan holds while the netlist changes.
+set fixed_core_width 210.006
 set core_rows 470
 set die_margin 0.54
 set macro_halo {1.08 0.54}
@@ -18,6 +21,8 @@ set macro_columns {
   {{^g_coef_bank\[3\]\.u_coef\.u_ram$} {^g_state_bank\[3\]\.u_state\.u_ram$} R0}
 }
 set pin_layer M4
+# pins frozen from run 22 (make pin_plan writes the plan from the tile's placed checkpoint)
+set pin_plan $::env(FLOW_DIR)/scripts/ofe_tile.pin_plan.tcl
 proc block_views {corner} { return {} }
 
 # routing
