@@ -7,7 +7,8 @@ foreach stage {synth floorplan place scan cts route checks} {
   set settings $::env(FLOW_DIR)/settings/$design/$stage.tcl
   if {[file exists $settings]} { source $settings }
 }
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+# A run repeats exactly only at one thread count, so each design has its own.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $flow_threads}]
 # liberty lines that OpenSTA skips: output-port timing groups in the kit's SIMPLE libraries
 suppress_message STA 1212
 

@@ -1,5 +1,6 @@
 # ofe_tile settings: floorplan, supply grid and pins
 
+set flow_threads 8
 set utilization 0.56
 # Cell area that placement adds to the floorplan's, as measured on the last placed run. The
 # outline is sized for the placed area, and it changes with how far timing is missed.

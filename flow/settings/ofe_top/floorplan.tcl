@@ -1,5 +1,7 @@
 # ofe_top settings: floorplan, supply grid and pins
 
+# Four threads keep the top's detailed route near 29 GB, beside other jobs.
+set flow_threads 4
 set aspect_ratio 1.6
 set spine_width 100.0
 set tile_channel 9.6
