@@ -24,7 +24,9 @@ set sram_tap_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 10
 set cts_repair_tns 100
 set cts_repair_moves {unbuffer vt_swap sizeup swap}
-set cts_hold_margin 10
+# Routing and the setup repair at global route cost run 15 another 31 ps of hold at FF
+# (+9.4 ps after the hold stage, -21.9 ps routed), and the routed database gets no hold repair.
+set cts_hold_margin 30
 # counted with the banks, as at placement
 set max_utilization 85
 set hold_buffer_percent 8
