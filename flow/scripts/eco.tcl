@@ -10,8 +10,14 @@ set_layer_parasitics
 read_spef $out/droute.spef
 report_stage eco_before
 
+# The router's callbacks must be live before a swap, which otherwise crashes in addDirtyNet.
+# No net changes, so the incremental route ends with every wire as it was.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+global_route -end_incremental
 
 # a swap must leave every instance where it was, with the same outline
 foreach inst [[ord::get_db_block] getInsts] {
