@@ -1,0 +1,178 @@
+Hold and setup ECO trials on the routed tile
+============================================
+
+The routed tile (droute.odb of run 15) missed setup at SS and hold at FF in sign-off. We wrote
+an eco stage that repairs both on the routed database in one session and routes the changed
+nets again. Its repair part ran in full. Its route part did not finish within a 20 GB memory
+budget, so it was not adopted in this pass: the flow's eco stage keeps the Vt swaps alone
+(steps 1 to 3 below, with cells that the repair sized up given back their own master), and
+hold is repaired before routing with a 30 ps margin instead.
+
+The setup loss after routing
+----------------------------
+
+The loss from +43.6 ps to -50.3 ps was never real. The +43.6 ps came from timing with no wire
+parasitics at all. The old eco stage ran extract_parasitics in its own session and then reported,
+but extract_parasitics only fills the database and never annotates the timer. Replayed on
+droute.odb in a scratch session that wrote nothing:
+
+.. code-block:: text
+
+    in-session extraction: setup 43.6 ps, tns 0.0 ps, hold -46.4 ps
+    Found 79535 unannotated drivers.
+    after read_spef: setup -50.3 ps, tns -364.6 ps, hold 0.8 ps
+
+Both figures of the droute row in the run table, +43.6 and -46.4, are reproduced exactly. The
+worst path's clock network delays read 411.7 ps at launch and 272.9 ps at capture without wires,
+and 544.7 and 371.1 ps on the SPEF.
+
+The clean droute.odb, timed on its own SPEF (extract.tcl), gives -50.3 ps (TNS -364.6 ps) at SS
+and -21.9 ps at FF. These are the final stage's and sign-off's figures, so the corrupted wires
+of the old eco.odb moved neither. The other candidates were ruled out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session on droute.odb
+     - setup SS (ps)
+     - hold FF (ps), endpoints
+   * - SS and FF, SPEF before the SDC
+     - -50.3
+     - -21.9, 44
+   * - SS and FF, SDC before the SPEF
+     - -50.3
+     - -21.9, 49
+   * - SS alone, either order
+     - -50.3
+     - (hold at SS +0.8)
+
+
+Derates are the same 5% in every session, and the clock is propagated in all of them. The order
+of the SDC and the SPEF changes only the reference pin of the port budgets
+(u_red.weighted_2[0][52] against u_black.inverse_4[0][18]), and with it the hold endpoint count.
+The order with the SPEF first gives sign-off's 44, so the stage now reads the SPEF first. The
+worst setup paths are register to register in u_red (product_5 to half_6), and the capture
+flop's clock arrives about 164 ps before the launch's (534.5 against 370.6 ps).
+
+What the stage does
+-------------------
+
+The trial script took these steps:
+1. It loads both corners, reads droute.spef for each corner, then the SDC, then the SPEF again.
+   The SPEF is read again because a set_load read after it is timed wrongly until it is.
+2. It starts incremental global routing before the first edit. A Vt swap without it crashed in
+   grt::GlobalRouter::addDirtyNet.
+3. It repairs setup by Vt swaps with no parasitics estimated, so every net keeps its extracted
+   wire. With estimate_parasitics set first, resizer put placement estimates on each swapped
+   cell's nets, and its WNS read -56.4 ps instead of -33.5 ps.
+4. It estimates placement parasitics, reads the SPEF again, and repairs hold to 10 ps with 5 ps
+   of setup margin. Endpoints the repair leaves get a buffer at the pin (insert_buffer
+   -load_pins) and another pass.
+5. It legalizes the new and resized cells with every other cell locked, then runs
+   global_connect, check_placement and check_supplies.
+6. It destroys the wires of every net on a new or resized cell and ends the incremental global
+   route.
+7. It runs detailed_route and retries after DRT-1231. Antenna repair rounds follow, as in the
+   droute stage.
+8. The stage fails unless the router's violations and check_antennas are zero and
+   design_is_routed holds. It then writes eco.odb.
+
+It used settings eco_hold_margin 10, eco_hold_buffer_percent 1 and eco_hold_buffer
+BUFx2_ASAP7_75t_R, which are not in the repository.
+
+Results
+-------
+
+The repair part, from the stage's own reports (eco_before.summary, eco.summary):
+
+.. code-block:: text
+
+    [INFO RSZ-0051] Resized 158 instances: 2 up, 0 up match, 0 down, 156 VT
+    [INFO RSZ-0032] Inserted 325 hold buffers.
+    new and resized cells: 327, max displacement 18.1 u, average 0.0 u
+    nets to route again: 641
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - droute.odb, SPEF
+     - after repair, before route
+   * - setup SS worst (ps)
+     - -50.3
+     - -33.5
+   * - setup SS TNS (ps)
+     - -364.6
+     - -110.1
+   * - hold FF worst (ps)
+     - -21.9
+     - +10.0
+   * - cells
+     - 82,566
+     - 82,891
+   * - SLVT share
+     - 11.5%
+     - 11.7%
+   * - utilization
+     - 56.44%
+     - 56.57%
+
+
+The right column is the stage's own estimate. It uses the SPEF on untouched nets and placement
+estimates on the 641 changed ones. Setup is not closed by Vt swaps. The remaining 7 endpoints
+under the 5 ps margin are in u_red.half_6, whose paths are already SLVT throughout. In a trial,
+a further sizing pass moved WNS by 0.05 ps and TNS from -110.1 to -88.9 ps. The cause is the 164 ps of skew, which a Vt swap cannot
+reach, so the tree or useful skew on those flops is the next step.
+
+The route
+---------
+
+The router does not route just the changed nets on a routed database. It goes over the whole
+tile again, and its first pass grew past our 20 GB budget in each attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - whole tile, in the stage session, 4 threads
+     - 20.8 GB at 20% of pass 0, stopped
+   * - whole tile, LEF and snapshot only, MALLOC_ARENA_MAX=2
+     - 20.6 GB at about 25% of pass 0, stopped
+   * - other nets without guides, snapshot
+     - 20.5 GB at about 20% of pass 0, stopped
+   * - other nets marked special
+     - 16.9 GB, 0 violations, other wires lost
+
+
+The run-15 droute stage peaked at 23.7 GB at 8 threads, so this route needs about the same.
+
+We also tried routing the 641 nets alone, with every other net marked special for the route.
+That ran to 0 violations at 16.9 GB, after two fixes. The guides of the special nets had to be
+set aside (DRT-0218). The stored access points had to be removed (a crash in
+updateDbAccessPoints). But the router destroyed the regular wiring of all 78,620 special nets
+(design_is_routed listed exactly that many). Its shape query also showed that this wiring had
+never been an obstacle (M2 held 75,429 shapes, the same count as with no routing loaded). That
+method is wrong, and we took it out of the script.
+
+The route part of the trial script was the whole-tile route that ran without errors to 20% of
+pass 0 (0 violations) before the memory stop. It must run where the droute stage can, with
+about 24 GB.
+
+Not checked
+-----------
+
+- The stage has not been run to the end. There is no eco.odb, no eco.spef, no final.odb and
+  no signoff run (build/so_slack was not made).
+- Timing after the route, drt::check_drc windows, check_antennas and design_is_routed on a
+  finished database were not run.
+- The DRT-1231 retry and the leftover-hold insert_buffer round have not run. Hold repair left
+  no endpoint, and the router never stopped with DRT-1231.
+- Hold after repair is an estimate: +10.0 ps at FF in the stage, and +22.9 ps at SS in the
+  trial. Flat timing with the top was not run.
+- The top was not run with this script. It shares the script, and its settings have the same
+  three new entries.
+- run 15's droute.spef lost the pins of the scan_en tree nets, which shared names with their
+  buffers (STA-1652, more than 1,000 lines). The tree buffers' nets are now named apart when
+  they are made, and extract.tcl stops on any such clash.
+
