@@ -193,10 +193,12 @@ each pair's pins face the channel in which its lane is placed. The two pairs sta
 back. The west column is against the core's west edge, and every column against its north
 and south edges.
 
-The core is 467 rows (126.09 um) high, the first row count above a column's 126 um. The
-banks sit on the M4 pitch, so their pins are on the routing tracks, which leaves them 36 nm
-above the core's lower edge. The die is two rows taller than the core at top and bottom,
-so that the outermost rails get their vias.
+The core is 470 rows (126.9 um) high, enough for a column's 126 um and a gap of 0.576 um
+(twelve M4 pitches) between its two banks. The coefficient bank's lowest pins are routed
+along its lower edge, and with the banks abutting, those wires broke the spacing to the state
+bank below (four markers in runs 15 and 21). The banks sit on the M4 pitch, so their pins are
+on the routing tracks, which leaves them 36 nm above the core's lower edge. The die is two
+rows taller than the core at top and bottom, so that the outermost rails get their vias.
 
 The width follows from the cells. Utilization is the standard-cell area, taps and buffers
 included, over the core area less the macros, and the target is 56% on the placed tile. At
@@ -204,9 +206,10 @@ the floorplan the flow takes the cell area after the scan swap, multiplies it by
 that placement is expected to add (timing-driven buffering and resizing in global placement,
 which ``placed_growth`` in the settings holds), and divides by 0.56. The growth was 1.127,
 1.101 and 1.085 on three successive versions of the RTL, more where timing was missed by
-more. With the Kogge-Stone synthesis, which meets timing before placement, it fell to
-1.028 (run 15 in the run table: 10,040.9 um2 at the floorplan, 10,326.1 um2 placed, 53.7%),
-and the settings now hold 1.028. The latest placed run used 1.11 and is the example below:
+more, and 1.028 with the Kogge-Stone synthesis, which meets timing before placement (run 15).
+Run 22 sized the tile with 1.028 and placed at 56.7%, and the top of this pass is built on
+that tile, so its width is now fixed in the settings (``fixed_core_width``) and its pins in a
+plan written from that run (``ofe_tile.pin_plan.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -215,37 +218,38 @@ and the settings now hold 1.028. The latest placed run used 1.11 and is the exam
      - value
    * - macro area, four of each bank
      - 8,426.9 um2
-   * - cells at the floorplan, scan flops in
-     - 9,468 um2
-   * - expected placed cells (x 1.11)
-     - 10,509 um2
+   * - cells at the floorplan, scan flops in (run 22)
+     - 9,925.0 um2
+   * - expected placed cells (x 1.028)
+     - 10,202.9 um2
    * - free area at 56%
-     - 18,767 um2
-   * - core, 126.09 um high
-     - 215.68 x 126.09 um
+     - 18,219.5 um2
+   * - core, 126.9 um high
+     - 210.006 x 126.9 um
    * - die, 0.54 um out from the core on every side
-     - 216.76 x 127.17 um
-   * - placed cells and utilization
-     - 10,272 um2, 54.7%
+     - 211.086 x 127.98 um
+   * - placed cells and utilization (run 22)
+     - 10,323.8 um2, 56.7%
 
-That placed run grew by 1.085 only, so it came out 0.3 points under the check's lower
-bound. The free width, less the four columns, is split
-35%, 35% and 30% between the red channel, the black channel and the port side, which gave
-52.1, 52.1 and 44.5 um. Each channel takes two columns of pins, their escape routing and
+The free width, less the four columns, is split
+35%, 35% and 30% between the red channel, the black channel and the port side, which gives
+50.13, 50.13 and 42.84 um. Each channel takes two columns of pins, their escape routing and
 the hold buffers of the bank inputs. The architecture's first estimate of 168 x 131 um
 assumed 3,900 um2 of cells and counted the macros into the utilization. With the present
-RTL, 66,000 to 88,000 cells at synthesis as it changed, the tile is about 30% wider.
+RTL, 66,000 to 88,000 cells at synthesis as it changed, the tile is about 25% wider.
 
 Macros get a halo of 1.08 um across and 0.54 um along their edges. Rows are cut under the
 macros and their halos by ``tapcell``, which is given this halo because its own default is
 2 um, and a hard placement blockage over each macro and its halo keeps
 global placement out as well, which the cut rows alone did not (125 cells stood in halos
 after the first global placement with them). Taps stand at the row ends and every 25 um. The 317 signal pins
-are on the east edge on M4, placed by ``place_pins`` once the cells have a first placement.
+are on the east edge on M4. They were placed by ``place_pins`` once the cells had a first
+placement, and are now frozen from run 22.
 
-The grid has followpin rails on M1 and M2, straps on M5 (0.12 um, 5.4 um pitch), M6
-(0.288 um, 5.4 um pitch) and M7 (0.544 um, 10.8 um pitch), and the supply pins on M7, where
-the top joins them. The M5 straps cross the banks' M4 supply rails, which a macro grid
+The grid has followpin rails on M1 and M2, straps on M5 (0.12 um, 3.6 um pitch, with a
+pair of its own at each row end beside a bank and pairs every 2.7 um over the banks), M6
+(0.288 um, 5.4 um pitch) and M7 (0.544 um, 5.4 um pitch), and the supply pins on M7, where
+the top joins them. The record "Tile supply grid and static IR drop" derives the pitches. The M5 straps cross the banks' M4 supply rails, which a macro grid
 connects. Signals route on M2 to M6, clocks on M4 to M6.
 
 Floorplan of the top
@@ -253,7 +257,7 @@ Floorplan of the top
 
 The four tiles stand in two columns around a vertical spine, against the north edge. The
 left tiles are at R0 with their pins facing east, the right ones mirrored so that theirs
-face west, and the tiles of a column are 9.63 um apart (9.6 um rounded to the M4 pitch).
+face west, and the tiles of a column are 9.64 um apart (9.6 um rounded to the M4 pitch).
 The spine is 100 um wide, and the die is 1.6 times as wide as it is high, so what lies below
 the lower tiles is a strip along the south edge:
 
@@ -262,7 +266,7 @@ the lower tiles is a strip along the south edge:
    +----------+-+----+--------+----+-+----------+
    | u_tile0 >|l|ref0|        |ref1|l|< u_tile1 |
    |          |i|tgt0| warp,  |fin |i|          |
-   +----------+n|tgt1| sched, |fout|n+----------+   channels 9.63 um
+   +----------+n|tgt1| sched, |fout|n+----------+   channels 9.64 um
    | u_tile2 >|k|    | regs   |    |k|< u_tile3 |
    |          | |    |        |    | |          |
    +----------+-+----+--------+----+-+----------+
@@ -276,13 +280,13 @@ the lower tiles is a strip along the south edge:
    * - quantity
      - value
    * - core width, two tiles and the spine
-     - 2 x 216.76 + 100 = 533.52 um
+     - 2 x 211.086 + 100 = 522.18 um
    * - die, 0.54 um out from the core
-     - 534.60 x 334.26 um, 1.599:1
+     - 523.26 x 327.24 um, 1.599:1
    * - tile array height, two tiles and a channel
-     - 2 x 127.17 + 9.63 = 263.97 um
+     - 2 x 127.98 + 9.64 = 265.6 um
    * - south strip below the lower tiles
-     - 69.2 um
+     - 60.56 um
 
 In the spine, a strip of 10 um along each edge holds the link registers of the two tiles on
 that side (``u_link0`` to ``u_link3``). Synthesis names registers after their nets, so the
