@@ -20,9 +20,6 @@ sources.VDD = [
   ["M9", 55.740, 269.000],
   ["M9", 55.740, 275.000],
   ["M9", 55.740, 281.000],
-  ["M9", 55.740, 319.000],
-  ["M9", 55.740, 325.000],
-  ["M9", 55.740, 331.000],
   ["M9", 105.740, 19.000],
   ["M9", 105.740, 25.000],
   ["M9", 105.740, 31.000],
@@ -41,9 +38,6 @@ sources.VDD = [
   ["M9", 105.740, 269.000],
   ["M9", 105.740, 275.000],
   ["M9", 105.740, 281.000],
-  ["M9", 105.740, 319.000],
-  ["M9", 105.740, 325.000],
-  ["M9", 105.740, 331.000],
   ["M9", 155.740, 19.000],
   ["M9", 155.740, 25.000],
   ["M9", 155.740, 31.000],
@@ -62,9 +56,6 @@ sources.VDD = [
   ["M9", 155.740, 269.000],
   ["M9", 155.740, 275.000],
   ["M9", 155.740, 281.000],
-  ["M9", 155.740, 319.000],
-  ["M9", 155.740, 325.000],
-  ["M9", 155.740, 331.000],
   ["M9", 205.740, 19.000],
   ["M9", 205.740, 25.000],
   ["M9", 205.740, 31.000],
@@ -83,9 +74,6 @@ sources.VDD = [
   ["M9", 205.740, 269.000],
   ["M9", 205.740, 275.000],
   ["M9", 205.740, 281.000],
-  ["M9", 205.740, 319.000],
-  ["M9", 205.740, 325.000],
-  ["M9", 205.740, 331.000],
   ["M9", 255.740, 19.000],
   ["M9", 255.740, 25.000],
   ["M9", 255.740, 31.000],
@@ -104,9 +92,6 @@ sources.VDD = [
   ["M9", 255.740, 269.000],
   ["M9", 255.740, 275.000],
   ["M9", 255.740, 281.000],
-  ["M9", 255.740, 319.000],
-  ["M9", 255.740, 325.000],
-  ["M9", 255.740, 331.000],
   ["M9", 305.740, 19.000],
   ["M9", 305.740, 25.000],
   ["M9", 305.740, 31.000],
@@ -125,9 +110,6 @@ sources.VDD = [
   ["M9", 305.740, 269.000],
   ["M9", 305.740, 275.000],
   ["M9", 305.740, 281.000],
-  ["M9", 305.740, 319.000],
-  ["M9", 305.740, 325.000],
-  ["M9", 305.740, 331.000],
   ["M9", 355.740, 19.000],
   ["M9", 355.740, 25.000],
   ["M9", 355.740, 31.000],
@@ -146,9 +128,6 @@ sources.VDD = [
   ["M9", 355.740, 269.000],
   ["M9", 355.740, 275.000],
   ["M9", 355.740, 281.000],
-  ["M9", 355.740, 319.000],
-  ["M9", 355.740, 325.000],
-  ["M9", 355.740, 331.000],
   ["M9", 405.740, 19.000],
   ["M9", 405.740, 25.000],
   ["M9", 405.740, 31.000],
@@ -167,9 +146,6 @@ sources.VDD = [
   ["M9", 405.740, 269.000],
   ["M9", 405.740, 275.000],
   ["M9", 405.740, 281.000],
-  ["M9", 405.740, 319.000],
-  ["M9", 405.740, 325.000],
-  ["M9", 405.740, 331.000],
   ["M9", 455.740, 19.000],
   ["M9", 455.740, 25.000],
   ["M9", 455.740, 31.000],
@@ -188,9 +164,6 @@ sources.VDD = [
   ["M9", 455.740, 269.000],
   ["M9", 455.740, 275.000],
   ["M9", 455.740, 281.000],
-  ["M9", 455.740, 319.000],
-  ["M9", 455.740, 325.000],
-  ["M9", 455.740, 331.000],
   ["M9", 505.740, 19.000],
   ["M9", 505.740, 25.000],
   ["M9", 505.740, 31.000],
@@ -209,9 +182,6 @@ sources.VDD = [
   ["M9", 505.740, 269.000],
   ["M9", 505.740, 275.000],
   ["M9", 505.740, 281.000],
-  ["M9", 505.740, 319.000],
-  ["M9", 505.740, 325.000],
-  ["M9", 505.740, 331.000],
 ]
 sources.VSS = [
   ["M9", 52.540, 44.000],
