@@ -281,6 +281,38 @@ and its six SRAMs. Each tile faces the spine with all of its ports on one edge, 
 left tiles are placed R0 and the right ones MY. AXI4 pins are on the south edge, and the
 AHB-Lite, interrupt and scan pins on the west edge.
 
+The outline follows from the measured tile. The tile's placed cells (10,324 um2 on the
+routed-stage run that the top is built on) at 56% utilization, beside its eight banks
+(8,427 um2), give a core of 210.006 x 126.9 um and a die of 211.086 x 127.98 um. Two tile
+widths and the spine give the top's core width, two tile heights and a 9.64 um channel its
+tile array, and the south strip makes up the 1.6:1 ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size (um)
+   * - tile die
+     - 211.086 x 127.98
+   * - top core width, two tiles and the 100 um spine
+     - 522.18
+   * - top die
+     - 523.26 x 327.24 (1.599:1)
+   * - south strip below the lower tiles
+     - 60.56
+
+The floorplan scripts hold these sizes: the tile's width and pins are fixed in its settings,
+and the top derives its outline from the tile's.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0aa59cb``, the last change to ``rtl/`` (the core reset reaches
+the ``hclk`` synchronizer from the reset pipeline's second stage). From then on, an RTL
+change needs a reason from a report, a review finding or a failing test, named in its
+commit. One such reason is already open: the top's own logic is over its cell budget, and
+the next change to the warp unit will answer the size report.
+
 Related documents
 -----------------
 
