@@ -256,14 +256,15 @@ counts:
      - cells at synthesis
      - note
    * - ``ofe_tile``, ``LANES`` = 2
-     - 70,820
-     - 66,342 with the default Brent-Kung carry trees, 78,434 before the lane was retimed
+     - 69,796
+     - 70,820 before register arrays were mapped ahead of synthesis, 66,342 with the default
+       Brent-Kung carry trees, 78,434 before the lane was retimed
    * - ``ofe_tile``, ``LANES`` = 4
      - 143,242
      - with the first synthesis script
    * - ``ofe_top``, own logic
-     - 87,712
-     - 81,911 without buffers and ties; the warp unit is 64,428 and the AXI master 14,939
+     - 87,691
+     - 81,897 without buffers and ties; the warp unit is 64,428 and the AXI master 14,939
 
 The multipliers set the size. A tile lane forms four 16 x 31-bit inverse products and
 eight 12 x 16-bit neighbour products a cycle, and the warp unit 28 products a pixel, each
