@@ -28,7 +28,8 @@ set cts_repair_tns 100
 set cts_repair_moves {unbuffer vt_swap sizeup swap}
 # Routing and the setup repair at global route cost run 15 another 31 ps of hold at FF
 # (+9.4 ps after the hold stage, -21.9 ps routed), and the routed database gets no hold repair.
-set cts_hold_margin 30
+# A 30 ps margin took the tile's whole 8% buffer budget on 11,924 endpoints (run 23).
+set cts_hold_margin 18
 # The resizer counts the tiles and SRAMs into the core's utilization.
 set max_utilization 95
 set hold_buffer_percent 8
