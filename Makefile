@@ -209,7 +209,8 @@ ci-early: $(BUILD)/ofe_tile/global_place.odb $(BUILD)/ofe_top/synth.v
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
   asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64 fakeram7_256x32,--lef $(LEF_DIR)/$(lef).lef)
-pictures: doc/images/ofe_tile_place.png doc/images/ofe_top_place.png doc/images/ofe_tile_final.png
+pictures: doc/images/ofe_tile_place.png doc/images/ofe_top_place.png doc/images/ofe_tile_final.png \
+  doc/images/ofe_top_final.png
 
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb flow/scripts/write_def.tcl
 	DESIGN=$* OUT_DIR=$(BUILD)/$* STAGE=place $(OPENROAD) flow/scripts/write_def.tcl > $(BUILD)/$*/write_def.log 2>&1
@@ -217,6 +218,10 @@ $(BUILD)/%/place.def: $(BUILD)/%/place.odb flow/scripts/write_def.tcl
 doc/images/ofe_tile_final.png: $(BUILD)/ofe_tile/final.odb flow/scripts/picture.py
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/ofe_tile/final.def $@ $(PICTURE_LEFS) \
 	  --group 'u_red=e08030' --group 'u_black=40a040'
+
+doc/images/ofe_top_final.png: $(BUILD)/ofe_top/final.odb flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD)/ofe_top/final.def $@ $(PICTURE_LEFS) --lef $(BUILD)/ofe_tile/ofe_tile.lef \
+	  --group 'u_warp=c05090' --group 'u_axi=40a0a0' --group 'u_link=e0c020'
 
 doc/images/%_place.png: $(BUILD)/%/place.def flow/scripts/picture.py
 	@mkdir -p $(@D)
