@@ -16,12 +16,23 @@ sdc = ["flow/sdc/ofe_top.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/ofe_top.shift.sdc"]
 
-# core reset in functional operation, budgeted as the AXI4 pins beside it; the scan pins are
-# idle there and have their budgets in shift mode
+# core reset in functional operation, budgeted as the AXI4 pins beside it
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.385]
+
+# Scan pins are idle in functional operation, where scan_en is held low, so they take a
+# token 100 ps of outside budget there; shift mode gives them the tester's.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
 
 # scan shift: every other port at 30% of the 10 ns shift period, as the scan pins
 [[timing.port]]

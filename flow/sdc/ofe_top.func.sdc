@@ -70,15 +70,15 @@ set_output_delay {*}$fabric_outside -min 0 [concat $ahb_outputs [get_ports irq]]
 
 # scan ports
 # Functional operation holds scan_en low, so no data passes the scan multiplexers and the
-# ports are idle. They get no outside budget here, only the top's own cells and wires, and
-# shift mode gives them their tester budgets.
-set_input_delay {*}$core_outside -max 0 $core_scan_in
+# ports are idle. They get a token 100 ps outside, and shift mode gives them their tester
+# budgets.
+set_input_delay {*}$core_outside -max 100 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 100 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$fabric_outside -max 0 [get_ports {scan_in[20]}]
+set_input_delay {*}$fabric_outside -max 100 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$fabric_outside -max 0 [get_ports {scan_out[20]}]
+set_output_delay {*}$fabric_outside -max 100 [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[20]}]
 
 # crossings between clk and hclk
