@@ -564,7 +564,8 @@ of 962. The tile's scan ports use it in ``func`` too. In ``shift`` the tile's ot
 55% of the shift period (5,500 ps). At the top, ``rst_n`` has the AXI budget because the SoC
 releases it on a ``clk`` edge as the reset of the AXI4 port. Scan chains 0 to 19 are timed on
 ``clk`` and chain 20 on ``hclk``. In ``func`` the scan ports are idle, since ``scan_en`` is
-held low, so they get no outside budget (0 ps) and only the top's own cells and wires count.
+held low, so they get a token 100 ps of outside budget (sign-off's sdc check wants a positive
+one), and the top's own cells and wires have the rest of the period.
 In ``shift`` every other top port takes the tester's 3,000 ps on its own clock. The ``hclk``
 synchronizer of the core reset takes the reset pipeline's second stage, not the ``rst_n``
 pin, so that its crossing starts at a register and the ``-ignore_clock_latency`` bound
