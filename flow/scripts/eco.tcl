@@ -11,7 +11,8 @@ read_spef $out/droute.spef
 report_stage eco_before
 
 # The router's callbacks must be live before a swap, which otherwise crashes in addDirtyNet.
-# No net changes, so the incremental route ends with every wire as it was.
+# The incremental route is never ended: its end routed the swapped cells' nets again and left
+# 82 of them open in run 23, while a swap needs no new wire.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set masters [dict create]
@@ -32,7 +33,6 @@ dict for {inst master} $masters {
   }
 }
 puts "cells given back their own size: $restored"
-global_route -end_incremental
 
 # a swap must leave every instance where it was, with the same outline
 foreach inst [$block getInsts] {
