@@ -297,6 +297,32 @@ router's own violation count.
      - 4
      - 11.7%
      - tile from synthesis to GDS
+   * - 22
+     - ``ofe_tile``, new grid, tree and outline at 56%, first synthesis
+     - groute (views for the top)
+     - 79,382
+     - 10,648
+     - 58.4%
+     - -51.4
+     - -1.211
+     - -2.4
+     - 0
+     - -
+     - 12.1%
+     - tile from synthesis to GDS
+   * - 23
+     - ``ofe_tile``, register arrays mapped first, outline and pins of run 22
+     - final, GDS, views
+     - 80,609
+     - 10,714
+     - 58.8%
+     - -13.8
+     - -0.047
+     - -22.8 (FF)
+     - 0
+     - 0
+     - 13.8%
+     - tile from synthesis to GDS
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -226,3 +226,87 @@ reached along the bank's lower edge, where the state bank below abuts it. The fl
 leaves 0.576 um (twelve M4 pitches) between the banks, and the core grows from 467 to 470
 rows for it. Timing, electrical, clocks, ir and rtl were not run on run 21; its slack figures
 above are the flow's own.
+
+New grid, clock tree and outline (runs 22 and 23)
+--------------------------------------------------
+
+Run 22 took the tile from the floorplan with the grid of the record "Tile supply grid and
+static IR drop", the clock tree of the record "Tile clock tree", port buffers, the outline at
+56% for a placed growth of 1.028 and a 0.576 um gap between the banks (scripts of commit
+``cc14071``). It placed at 56.7% and -9.1 ps. Its first global-route repair ended in
+``GRT-0116``: the incremental routes of the second repair round overflowed. The rounds now
+allow congestion and the repaired placement is then routed again in full. Setup went from
+-124.4 ps before repair to -84.3, -23.4 and -23.1 ps over three rounds, and -51.4 ps after
+the full route. We stopped run 22 in detailed routing, wrote the tile's views from its global
+route checkpoint and built the top on them, and froze its outline (210.006 um) and its pins.
+
+Run 23 is the same flow on the synthesis that maps register arrays first (record "Register
+names in the lanes' nibble products"), with the outline and pins of run 22 and the hold
+margin at 18 ps (scripts of commit ``e0e235b``). A 30 ps margin had found 11,924 endpoints
+and stopped at the 8% buffer budget (``RSZ-0060``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - cells
+     - note
+   * - place
+     - -4.2
+     - -4.2
+     - +20.4
+     - 74,753
+     - 55.9% placed
+   * - scan
+     - -11.9
+     - -20.2
+     - +17.2
+     - 74,773
+     - chains' nets repaired
+   * - cts
+     - +9.8
+     - 0
+     - -53.4
+     - 75,302
+     - no gated branch needed a balance chain
+   * - hold
+     - +9.8
+     - 0
+     - +15.7
+     - 80,338
+     - 5,036 hold buffers, 3,349 endpoints
+   * - groute
+     - -41.4
+     - -567.1
+     - +1.4
+     - 80,609
+     - three repair rounds and a full route, no overflow
+   * - droute, on its SPEF
+     - -24.7
+     - -138.3
+     - +3.1 (SS)
+     - 80,609
+     - 0 router violations, 25 minutes, 23.9 GB
+   * - eco
+     - -15.3
+     - -68.1
+     - +3.1 (SS)
+     - 80,609
+     - Vt swaps, 2 cells given back their size
+   * - final
+     - -13.8
+     - -46.7
+     - -22.8 (FF)
+     - 80,609
+     - before fill and decaps; hold at FF
+
+Setup after routing was 26 ps better than the global route's estimate, and 37 ps better than
+run 15's. Hold at FF came out at -22.8 ps, on scan paths between neighbouring flops of one
+lane (``product_5[1][194]`` to ``[195]``) and at the state banks' data inputs, so the 18 ps
+margin before routing did not carry through routing. The final stage counts 510 pins over the
+160 ps slew limit, most of them ``SE`` pins: the global-route repair does not free the test
+controls from their case analysis as the placement and scan stages do, so the ``scan_en``
+tree's routed nets were never repaired.
