@@ -7,7 +7,9 @@ set route_slew_margin 20
 set route_cap_margin 20
 set route_repair_tns 100
 set route_setup_margin 10
-set route_repair_rounds 3
+# The top's first repair round stayed in repair_design, which runs on one thread, for over
+# 25 minutes on 113,000 nets (run 24), so this pass routes the top without repair.
+set route_repair_rounds 0
 set route_repair_moves {unbuffer vt_swap sizeup swap}
 set route_end_iteration 30
 
