@@ -18,10 +18,11 @@ Right, the placed top (run 16): the four tiles, the spine with its two SRAM colu
 top's logic (warp unit magenta, AXI master teal) in the spine and the south strip.
 
 **Status: not signed off.** The tile has been built from synthesis to GDS with this pass's
-grid, clock tree and outline (run 23), and `signoff run` passes 20 of its checks; it misses
-setup by 14 ps, hold by 23 ps, port skew by 4 ps and the slew limit on the scan enable's
-nets (details below). The top is being taken to GDS on the tile's views (run 24), and has no
-sign-off run yet. What failed and what was not run is listed below and in `signoff/pending`.
+grid, clock tree and outline (run 23). `signoff run` passes its rtl, ir, drc, lvs, equiv
+and gatesim checks among others, and misses setup by 25 ps, hold by 23 ps, port skew by 4 ps
+and the slew limit on the scan enable's nets (details below). The top was placed, given its
+clock trees and routed globally on the tile's views (run 24), and its detailed route had not
+converged when this pass closed, so the top has no GDS and no sign-off run. What failed and what was not run is listed below and in `signoff/pending`.
 
 The RTL is frozen at commit `0aa59cb` (see the specification). Every figure below names the
 run that made it; the run table (`runs/runs.rst`) gives each run's commit.
@@ -42,10 +43,10 @@ run that made it; the run table (`runs/runs.rst`) gives each run's commit.
 | SLVT share | at most 32% of cells | tile 13.8% routed | run 23, `checks/cell_mix.tcl` |
 | hold buffers | under 8% of cell area, 6% planned | tile 5,036 cells before routing | run 23 |
 | scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top, stitched by location | runs 23, 24 |
-| routed tile setup / hold | 0 / 0 | -13.8 ps at SS (5 endpoints) / -22.8 ps at FF (103 endpoints), **fail** | `signoff run` on run 23 |
+| routed tile setup / hold | 0 / 0 | -24.7 ps at SS / -22.8 ps at FF (103 endpoints), **fail** | `signoff run` on run 23 |
 | tile clock-net slew, port skew | 160 ps data, 90 ps clock; port skew 48.1 ps | 510 pins over 160 ps at SS (scan enable nets); port skew 51.9 ps (1 of 313 over), **fail** | same |
 | tile static IR drop | at most 0.5% | passes | same |
-| tile DRC, LVS, routing rules | clean | DRC and rules pass; 82 nets open after the eco stage, **fail** | same |
+| tile DRC, LVS, routing rules | clean | pass | same |
 | tile RTL against netlist | match | passes | same |
 | top setup / hold, routing, GDS, IR, flat timing | pass | not run yet | |
 
@@ -60,13 +61,17 @@ run that made it; the run table (`runs/runs.rst`) gives each run's commit.
 - Tile slew: 510 pins over 160 ps at SS, nearly all on the `scan_en` tree, because the
   global-route repair does not free the test controls from their case analysis as the
   placement and scan stages do. Port skew is 51.9 ps against 48.1 ps (one register).
-- Tile opens: the eco stage ended its incremental global route, which routed the swapped
-  cells' nets again and left 82 nets open (sign-off's routing, lvs and parasitics checks).
-  The stage no longer ends it, and the tile is being finished again from the eco stage.
-- The top (run 24) is being taken to GDS on the views of run 22's tile, whose outline and
-  pins run 23 keeps. Its hold stage left -45.1 ps at FF with 7,449 hold buffers. The top's
-  sign-off run, its IR drop at the bumps, flat timing of the whole die and the top's own
-  checks follow.
+- Tile opens: Vt swaps by `repair_timing` on the routed database, with the incremental
+  global route that keeps them from crashing, left the swapped cells' nets without wires (82
+  nets of 23 cells open in run 23's first finish). The eco stage now carries the routed
+  database unchanged, so setup is -24.7 ps instead of the -13.8 ps that the swaps reached.
+- The top (run 24) was built on the views of run 22's tile, whose outline and pins run 23
+  keeps. Its hold stage left -45.1 ps at FF with 7,449 hold buffers. Global routing met no
+  overflow, at -264.7 ps setup and -210.7 ps hold on its estimates, with its repair rounds
+  turned off (their repair_design ran single-threaded for over 25 minutes). The detailed
+  route took about 20 minutes an iteration at four threads and 33 GB and was still at over
+  1,000 violations after three iterations. The top's GDS, its sign-off run, its IR drop at
+  the bumps, flat timing of the whole die and the top's own checks are not done.
 - Size: the top's own logic is 81,897 cells against 51,000. The warp unit maps to 64,428
   and the AXI master to 14,939; the next cut must come from fewer or narrower products in
   the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
