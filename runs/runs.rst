@@ -316,13 +316,26 @@ router's own violation count.
      - 80,609
      - 10,714
      - 58.8%
-     - -13.8
-     - -0.047
+     - -24.7
+     - -0.138
      - -22.8 (FF)
      - 0
      - 0
-     - 13.8%
+     - 13.7%
      - tile from synthesis to GDS
+   * - 24
+     - ``ofe_top`` on run 22's tile views, first pass to detailed route
+     - groute (droute not converged)
+     - 120,419
+     - 15,040
+     - 26.9%
+     - -264.7
+     - -14.844
+     - -210.7
+     - 0
+     - over 1,000
+     - 5.9%
+     - top placed with the new units
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

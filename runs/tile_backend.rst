@@ -290,18 +290,18 @@ and stopped at the 8% buffer budget (``RSZ-0060``).
      - +3.1 (SS)
      - 80,609
      - 0 router violations, 25 minutes, 23.9 GB
-   * - eco
+   * - eco, first finish
      - -15.3
      - -68.1
      - +3.1 (SS)
      - 80,609
-     - Vt swaps, 2 cells given back their size
+     - Vt swaps, 2 cells given back their size; 82 nets left open
    * - final
-     - -13.8
-     - -46.7
+     - -24.7
+     - -138.3
      - -22.8 (FF)
      - 80,609
-     - before fill and decaps; hold at FF
+     - eco stage carrying the routed database; before fill; hold at FF
 
 Setup after routing was 26 ps better than the global route's estimate, and 37 ps better than
 run 15's. Hold at FF came out at -22.8 ps, on scan paths between neighbouring flops of one
@@ -310,3 +310,13 @@ margin before routing did not carry through routing. The final stage counts 510 
 160 ps slew limit, most of them ``SE`` pins: the global-route repair does not free the test
 controls from their case analysis as the placement and scan stages do, so the ``scan_en``
 tree's routed nets were never repaired.
+
+Run 23 was finished twice. In the first finish the eco stage's Vt swaps reached -15.3 ps and
+the final stage -13.8 ps, but sign-off found 82 nets open (routing, lvs and parasitics). All
+of them touch one of the 23 swapped cells, and the swapped cells' pin shapes are those of
+their old masters, but the nets had lost their wires: in ``eco.odb``, ``net9803`` (a hold
+buffer to a swapped flop's ``SI``) has no ``ROUTED`` statement at all. ``repair_timing``
+crashes in ``addDirtyNet`` without an incremental global route in the session, and with one
+the swaps cost the nets their wires, whether or not the incremental route is ended. The eco
+stage now only reports and writes the routed database, and the second finish gave -24.7 ps.
+The tile's sign-off run on it (``signoff run --record``) is summarised in the README.

@@ -254,3 +254,82 @@ reason. Hold after the tree was -217.9 ps. The hold stage (run 20) found 5,493 e
 
 The scan paths between registers that the location order puts side by side see the full
 700 ps spread of the top's tree, so the tree's balance comes before any further hold repair.
+
+Top to global and detailed route on run 22's tile (run 24)
+-----------------------------------------------------------
+
+Run 24 built the top from synthesis on the views that run 22's tile wrote from its global
+route checkpoint, with the constraint fixes of commit ``0aa59cb`` (the ``hclk`` synchronizer
+of the core reset fed from the reset pipeline, scan ports without functional budgets), the
+clock tree of the record "Tile clock tree" with the gated-branch balance, and the scan
+stage's repair of the chains' nets. The stages up to the clock tree ran under ``make`` with
+the scan ports at 0 ps in functional mode; the SDC then took the token 100 ps that sign-off's
+sdc check asks for, and because that SDC is an input of every stage, the stages from the
+hold repair on were run by hand with ``make``'s environment (``TILE_VIEWS`` pointing at run
+22's views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - cells
+     - note
+   * - place
+     - -17.7
+     - -0.083
+     - +35.0
+     - 104,530
+     - ideal clocks
+   * - scan
+     - -36.9
+     - -1.602
+     - +6.5
+     - 104,652
+     - 21 chains, 142 repair buffers on their nets
+   * - cts
+     - -53.7
+     - -0.660
+     - -158.4
+     - 106,289
+     - registers' mean arrival 820 ps, SRAMs 784 to 850 ps
+   * - hold
+     - -52.0
+     - -1.201
+     - -45.1
+     - 120,419
+     - 7,449 hold buffers on 7,110 endpoints, RSZ-0064
+   * - groute
+     - -264.7
+     - -14.844
+     - -210.7
+     - 120,419
+     - no overflow, no repair rounds
+
+The balance step delayed the warp unit's main gate and two AXI gates by one buffer each and
+left the rest within half a step of the ungated registers' 836 ps. The SRAM taps at the top
+land on trunk buffers up to 500 ps early, so their chains ran to 15 and 17 buffers (the top's
+chain limit is now 20). After the tree the worst paths are the crossings between ``hclk``
+and ``clk`` (``clamp_count`` to ``u_regs.clamp_reg``, ``handover_width`` to ``cfg_width``),
+which run from the west pins' registers to the spine under the 962 ps bound.
+
+The first global-route repair round stayed in ``repair_design``, which runs on one thread,
+for over 25 minutes on 113,000 nets, so we stopped it and routed the top without repair
+rounds. The global route met no overflow. Its parasitics put setup at -264.7 ps and hold at
+-210.7 ps, both far worse than after the hold stage. The detailed route, at four threads,
+took about 20 minutes an iteration and 33 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 15941 violations.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 2322 violations.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 100% with 1397 violations.
+
+It had not converged when this pass closed, so the top has no routed database, GDS or
+sign-off run. Not run on the top: detailed route to the end, extraction, final, GDS, the IR
+analysis at the bumps, flat timing, and its own checks on a routed netlist.
