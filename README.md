@@ -20,9 +20,10 @@ top's logic (warp unit magenta, AXI master teal) in the spine and the south stri
 **Status: not signed off.** The tile has been built from synthesis to GDS with this pass's
 grid, clock tree and outline (run 23). `signoff run` passes its rtl, ir, drc, lvs, equiv
 and gatesim checks among others, and misses setup by 25 ps, hold by 23 ps, port skew by 4 ps
-and the slew limit on the scan enable's nets (details below). The top was placed, given its
-clock trees and routed globally on the tile's views (run 24), and its detailed route had not
-converged when this pass closed, so the top has no GDS and no sign-off run. What failed and what was not run is listed below and in `signoff/pending`.
+and the slew limit on the scan enable's nets (details below). The top was built on the tile's
+views to GDS (run 24: 5 router violations, setup -260.7 ps, hold -196.1 ps), and a sign-off
+run without drc and mutants passed 18 checks and failed gatesim, structure, crossings,
+routing, lvs, slack, clocks, electrical, levels and record (see Open items). What failed and what was not run is listed below and in `signoff/pending`.
 
 The RTL is frozen at commit `0aa59cb` (see the specification). Every figure below names the
 run that made it; the run table (`runs/runs.rst`) gives each run's commit.
@@ -48,7 +49,9 @@ run that made it; the run table (`runs/runs.rst`) gives each run's commit.
 | tile static IR drop | at most 0.5% | passes | same |
 | tile DRC, LVS, routing rules | clean | pass | same |
 | tile RTL against netlist | match | passes | same |
-| top setup / hold, routing, GDS, IR, flat timing | pass | not run yet | |
+| top setup / hold | 0 / 0 | -260.7 ps at SS (331 endpoints), **fail** | `signoff run` on run 24, without drc and mutants |
+| top routing, LVS | clean | 4 Metal_Spacing markers at SRAM pins; the mirrored tiles not at their place in the GDS, **fail** | same |
+| top IR, flat timing, own checks | pass | ir passed in that run; flat timing and own checks not run | same |
 
 ## Open items
 
@@ -66,12 +69,18 @@ run that made it; the run table (`runs/runs.rst`) gives each run's commit.
   nets of 23 cells open in run 23's first finish). The eco stage now carries the routed
   database unchanged, so setup is -24.7 ps instead of the -13.8 ps that the swaps reached.
 - The top (run 24) was built on the views of run 22's tile, whose outline and pins run 23
-  keeps. Its hold stage left -45.1 ps at FF with 7,449 hold buffers. Global routing met no
-  overflow, at -264.7 ps setup and -210.7 ps hold on its estimates, with its repair rounds
-  turned off (their repair_design ran single-threaded for over 25 minutes). The detailed
-  route took about 20 minutes an iteration at four threads and 33 GB and was still at over
-  1,000 violations after three iterations. The top's GDS, its sign-off run, its IR drop at
-  the bumps, flat timing of the whole die and the top's own checks are not done.
+  keeps, with its global-route repair turned off (repair_design ran single-threaded for over
+  25 minutes). It routed to 5 violations in 25 detailed-route iterations (33 GB at four
+  threads) and reached GDS at -260.7 ps setup and -196.1 ps hold. Its sign-off run (drc and
+  mutants left out) failed: gatesim (an assertion in the tile, ofe_tile.sv line 428, on the
+  synthesized top from one random start), structure (50 constant outputs and 42 unread
+  inputs not listed), crossings (269 clk/hclk crossings without a [[crossing]] entry, and
+  hresetn's first stage feeding more than one flop), routing (4 spacing markers at the
+  SRAMs' lowest pins, as in the tile before its gap), lvs (the mirrored tiles not at their
+  place in the GDS), slack, clocks (port skew 173 ps), electrical (1,189 slew pins, long
+  wire-buffer chains), levels (the tile GDS had not been judged by its own run when the top
+  read it) and record (no top row). None of these has been diagnosed further. Flat timing
+  and the top's own checks were not run.
 - Size: the top's own logic is 81,897 cells against 51,000. The warp unit maps to 64,428
   and the AXI master to 14,939; the next cut must come from fewer or narrower products in
   the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
