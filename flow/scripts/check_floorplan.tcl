@@ -62,6 +62,7 @@ verdict utilization [expr {abs($measured - $utilization) <= $utilization_toleran
   [format "%.1f%% of the free core, target %.1f%% within %.1f" [expr {100 * $measured}] \
     [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
 
+lassign $macro_halo halo_x halo_y
 # macros: legal, on track, in the planned orientation and against the core edge where planned
 set core [$block getCoreArea]
 set macros {}
@@ -101,7 +102,10 @@ foreach {pattern orient edges} $macro_plan {
         south { set gap [expr {[$box yMin] - [$core yMin]}] }
         north { set gap [expr {[$core yMax] - [$box yMax]}] }
       }
-      if {$gap < 0 || $gap >= [dbu $row_height]} { lappend faults "$name stands [microns $gap] um off the $edge core edge" }
+      # Against the edge means that no row of cells fits between the macro and the edge: rows
+      # are cut back by the halo, so the strip may be as wide as the halo plus less than a row.
+      set edge_halo [expr {$edge in {west east} ? $halo_x : $halo_y}]
+      if {$gap < 0 || $gap >= [dbu [expr {$edge_halo + $row_height}]]} { lappend faults "$name stands [microns $gap] um off the $edge core edge" }
     }
   }
 }
