@@ -9,15 +9,22 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# SRAM clock pins off the net
-# The tree builder would give the SRAMs a macro tree of their own and delay the registers
-# to match it, so the pins stay unconnected until the register tree is built.
+# SRAM and block clock pins off the net
+# The tree builder would give the SRAMs and blocks a macro tree of their own and delay the
+# registers to match it, so the pins stay unconnected until the register tree is built.
 set sram_clock_pins {}
+set block_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_clock_pins $iterm
-  $iterm disconnect
+  set master [$inst getMaster]
+  if {[$master getName] in $macro_masters} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  } elseif {[$master isBlock]} {
+    set iterm [$inst findITerm $clock_port]
+    lappend block_clock_pins $iterm
+    $iterm disconnect
+  }
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -34,6 +41,7 @@ foreach round {1 2} {
 }
 
 source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+if {[llength $block_clock_pins]} { source $::env(FLOW_DIR)/scripts/block_clock.tcl }
 
 # SRAM clocks on the register tree
 # Each SRAM clock pin is hung on the ungated register tree about sram_clock_lead ps ahead

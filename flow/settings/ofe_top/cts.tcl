@@ -33,3 +33,6 @@ set cts_hold_margin 18
 # The resizer counts the tiles and SRAMs into the core's utilization.
 set max_utilization 95
 set hold_buffer_percent 8
+# tiles' clock pins: a buffer each from one at the port, and a chain on the earlier side
+set block_clock_buffer BUFx12_ASAP7_75t_L
+set block_balance_chain 16
