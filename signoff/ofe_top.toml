@@ -61,10 +61,78 @@ lef = "build/ofe_tile/ofe_tile.lef"
 gds = "build/ofe_tile/final.gds"
 lib = { slow = "build/ofe_tile/ofe_tile_SS.lib", fast = "build/ofe_tile/ofe_tile_FF.lib", typical = "build/ofe_tile/ofe_tile_TT.lib" }
 
+# fixed AXI4 fields
+[[allow]]
+what = "constant_output"
+names = ["m_axi_*addr[0]", "m_axi_*addr[1]", "m_axi_*addr[2]", "m_axi_*addr[3]"]
+reason = "every burst is INCR with 16-byte beats from a 16-byte aligned address, so AxADDR[3:0] is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_*len[4]", "m_axi_*len[5]", "m_axi_*len[6]", "m_axi_*len[7]"]
+reason = "bursts are 1 to 16 beats long, so the top four bits of AxLEN are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_a*id", "m_axi_a*size", "m_axi_a*burst", "m_axi_a*lock", "m_axi_a*cache", "m_axi_a*prot"]
+reason = "fixed by the interface: ID 0 on both channels so that responses return in order, AxSIZE 4, INCR bursts, AxLOCK 0, AxCACHE 4'b0011 and AxPROT 3'b000"
+
+# ignored inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[1*]",
+         "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]",
+         "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+         "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the sixteen word registers decode from HADDR[7:2] alone; the bits above lie outside the register map, which the fabric's decoder selects with HSEL, and only word transfers are accepted"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the slave has no wait states and decodes every beat on its own, so NONSEQ and SEQ are alike, the burst type does not matter and HPROT is not checked"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rid"]
+reason = "every request is issued with ID 0, so responses return in order and their IDs carry nothing"
+
+# clk and hclk crossings
+# hresetn is not listed: it is released on an hclk edge and timed as an hclk input, so it is
+# the plain synchronous reset of the hclk registers. It enters clk from fabric_reset_n.
+[[crossing]]
+scheme = "synchroniser"
+from = ["start_req", "start_ack", "done_req", "done_ack"]
+reason = "requests and acknowledges of the four-phase start and done handshakes, each a register into its own two-stage ofe_sync"
+
+# The source is named by its unit, since the busy level moves from a decode of
+# u_regs_core.state to a flop of its own at the next top run.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_core.*"]
+to = ["u_regs.u_busy_sync.stage1"]
+reason = "core busy level into its two-stage ofe_sync, read as STATUS.BUSY"
+
 [[crossing]]
 scheme = "reset"
-from = ["hresetn"]
-reason = "fabric reset, used directly in the hclk domain and synchronized into clk"
+from = ["rst_n"]
+reason = "the core reset pin may assert at any time, and enters clk only through the two stages of u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n_retimed", "fabric_reset_n"]
+reason = "each reset level enters the other domain from a register of its own domain (the core reset pipeline's second stage, the fabric's hresetn_q) through a two-stage ofe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["handover_*"]
+to = ["cfg_*"]
+reason = "the handover registers are loaded only while both sides of the start handshake are idle, and the core captures them on launch, which follows the synchronized start request and fabric reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["stall_count", "clamp_count", "axi_error"]
+to = ["u_regs.stall_reg", "u_regs.clamp_reg", "u_regs.status_error", "u_regs.irq_status", "irq"]
+reason = "the pass counters and error flag hold from the end of the pass until the next start, and the fabric samples them on the done event, which follows the synchronized done request"
 
 # scan chains are stitched after placement; functional mode holds the test controls low
 [[inserted]]
