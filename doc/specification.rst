@@ -312,7 +312,10 @@ The RTL is frozen at commit ``0aa59cb``, the last change to ``rtl/`` (the core r
 the ``hclk`` synchronizer from the reset pipeline's second stage). From then on, an RTL
 change needs a reason from a report, a review finding or a failing test, named in its
 commit. One such reason is already open: the top's own logic is over its cell budget, and
-the next change to the warp unit will answer the size report.
+the next change to the warp unit will answer the size report. The crossings report gave
+another. The core busy level was a decode of ``ofe_regs_core``'s two state bits ahead of its
+``hclk`` synchronizer and could glitch when the pass moves from RUN to REPORT, so it is now
+a flop of its own, set and cleared with the state.
 
 Related documents
 -----------------

@@ -82,11 +82,13 @@ module ofe_regs_core (
   logic   launch;
 
   assign launch = req_live & ~start_ack & (state == IDLE);
-  assign busy   = (state != IDLE);
 
+  // Busy is a flop of its own, set and cleared with the state, because it crosses into
+  // hclk and a decode of the two state bits can glitch on the RUN to REPORT step.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
+      busy       <= 1'b0;
       start_ack  <= 1'b0;
       done_req   <= 1'b0;
       pass_start <= 1'b0;
@@ -103,20 +105,24 @@ module ofe_regs_core (
         IDLE: begin
           if (launch) begin
             state <= RUN;
+            busy  <= 1'b1;
           end
         end
         RUN: begin
           if (pass_done) begin
             state <= fabric_up ? REPORT : IDLE;
+            busy  <= fabric_up;
           end
         end
         default: begin
           // a fabric reset drops the report
           if (!fabric_up) begin
             state    <= IDLE;
+            busy     <= 1'b0;
             done_req <= 1'b0;
           end else if (done_req && ack_sync) begin
             state    <= IDLE;
+            busy     <= 1'b0;
             done_req <= 1'b0;
           end else if (!ack_sync) begin
             done_req <= 1'b1;

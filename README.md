@@ -81,6 +81,12 @@ run that made it; the run table (`runs/runs.rst`) gives each run's commit.
   wire-buffer chains), levels (the tile GDS had not been judged by its own run when the top
   read it) and record (no top row). None of these has been diagnosed further. Flat timing
   and the top's own checks were not run.
+- Structure and crossings were judged again on run 24's netlist with the top's lists filled
+  in. Structure passes, with 50 constant outputs (fixed AXI4 fields, aligned addresses,
+  short bursts) and 42 unread inputs (AHB address bits outside the register map, IDs,
+  HBURST, HPROT) listed with their reasons. Crossings finds one real fault: the core busy
+  level reaches `u_regs.u_busy_sync` through a decode of two state bits. The RTL now
+  registers it, which the next top run has to carry into the netlist.
 - Size: the top's own logic is 81,897 cells against 51,000. The warp unit maps to 64,428
   and the AXI master to 14,939; the next cut must come from fewer or narrower products in
   the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
