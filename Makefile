@@ -233,7 +233,7 @@ doc/images/%_place.png: $(BUILD)/%/place.def flow/scripts/picture.py
 # own checks. Every part runs, and the target fails at the end if any part failed.
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 CHECK_STA := sta -no_init -exit -threads 2
-.PHONY: signoff own-checks own-mix own-clock own-flat own-scan
+.PHONY: signoff own-checks own-mix own-clock own-flat own-scan own-floorplan own-supply
 signoff: tile top
 	status=0; \
 	$(SIGNOFF) run signoff/ofe_tile.toml || status=1; \
@@ -241,27 +241,51 @@ signoff: tile top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Every design, corner and mode runs, and each target fails at the end if any run failed.
 own-checks:
 	status=0; \
-	for target in own-mix own-clock own-scan own-flat; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in own-mix own-clock own-scan own-flat own-floorplan own-supply; do \
+	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 
 own-mix:
-	for design in ofe_tile ofe_top; do DESIGN=$$design $(CHECK_OPENROAD) checks/cell_mix.tcl || exit 1; done
+	status=0; \
+	for design in ofe_tile ofe_top; do DESIGN=$$design $(CHECK_OPENROAD) checks/cell_mix.tcl || status=1; done; \
+	exit $$status
 
 own-clock:
+	status=0; \
 	for design in ofe_tile ofe_top; do for corner in SS FF; do \
-	  DESIGN=$$design CORNER=$$corner $(CHECK_OPENROAD) checks/clock_tree.tcl || exit 1; done; done
+	  DESIGN=$$design CORNER=$$corner $(CHECK_OPENROAD) checks/clock_tree.tcl || status=1; done; done; \
+	exit $$status
 
 own-scan:
+	status=0; \
 	for design in ofe_tile ofe_top; do NETLIST=$(BUILD)/$$design/final.v TILE_NETLIST=$(BUILD)/ofe_tile/final.v \
-	  bash tests/scan/run.sh $$design || exit 1; done
+	  bash tests/scan/run.sh $$design || status=1; done; \
+	exit $$status
 
 # each flat run needs about 6 GB, so they run one after another
 own-flat:
+	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner SOURCE=$(or $(SOURCE),flow) $(CHECK_STA) checks/flat_timing.tcl || exit 1; done; done
+	  MODE=$$mode CORNER=$$corner SOURCE=$(or $(SOURCE),flow) $(CHECK_STA) checks/flat_timing.tcl || status=1; done; done; \
+	exit $$status
+
+# floorplan targets on the routed databases
+own-floorplan:
+	status=0; \
+	for design in ofe_tile ofe_top; do \
+	  DESIGN=$$design OUT_DIR=$(BUILD)/$$design CHECKPOINT=$(BUILD)/$$design/final.odb $(CHECK_OPENROAD) \
+	    flow/scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check_floorplan|FLOW-FAIL)" \
+	    | tee $(BUILD)/$$design/own_floorplan.rpt; \
+	  grep -q "all passed" $(BUILD)/$$design/own_floorplan.rpt || status=1; done; \
+	exit $$status
+
+# the IR budget's split and the top's feed points under the bumps
+own-supply:
+	$(CHECK_OPENROAD) checks/supply_split.tcl
 
 # early sign-off of the constraints on the placed databases
 early: $(BUILD)/ofe_tile/place.odb

@@ -461,7 +461,10 @@ went in L cycles earlier, inverted when L is odd, and after each of the last 32 
 flop must hold the bit that its place in ``scan.order`` implies. A single snapshot would miss
 two neighbours swapped one time in two. Each chain gets a PASS or FAIL line, the last line
 reads ``scan: N passed, M failed``, and the script exits non-zero on a failure, a missing
-tool or file, or a run that ends early. ``NETLIST``, ``CHAIN_REPORT`` and ``CHAIN_ORDER``
+tool or file, or a run that ends early. Before the bench is built, ``tests/scan/trace_chains.py``
+follows the chains in the netlist and the script fails unless they match ``scan.order``,
+since an order left by a later stage run would fail every flop. ``CHAINS=netlist`` takes the
+traced order and lengths instead. ``NETLIST``, ``CHAIN_REPORT`` and ``CHAIN_ORDER``
 point it at other files, for example the routed netlist. A run took 35 seconds on the tile
 and 7 minutes on the top, on one core (run record "Scan chains").
 

@@ -365,10 +365,13 @@ Own checks
 ----------
 
 Sign-off times each level on its own, with the tile as a Liberty model at the top, and it has
-no bound on the cell mix. Three scripts in ``checks/`` cover what it leaves out: timing of
+no bound on the cell mix. Four scripts in ``checks/`` cover what it leaves out: timing of
 the whole die with the tiles as netlists, the SLVT share and hold-buffer area that the design
-review bounds, and the arrival of each clock at registers, SRAMs and tiles. They repeat no
-check that sign-off makes.
+review bounds, the arrival of each clock at registers, SRAMs and tiles, and the split of the
+IR budget between the levels with the top's feed points under the bumps. They repeat no
+check that sign-off makes. ``make own-checks`` runs them with ``check_floorplan.tcl`` on
+both routed databases, the shift simulation of both routed netlists and the four-state run,
+and every part runs even when an earlier one failed.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +392,10 @@ check that sign-off makes.
      - ``openroad``
      - insertion delay and skew at the registers, SRAM and tile clock arrival, clock slew
      - none, so every figure is reported only
+   * - ``supply_split.tcl``
+     - ``openroad``
+     - the IR limits of both levels, and the top's feed points against its routed straps
+     - 3% together, every point on its net's metal, two or more points under each 16 um pad
 
 Each script prints one line per item: ``PASS`` or ``FAIL`` with the figure and the limit, or
 ``INFO`` for a figure with no limit. The last line is ``<script>: all passed`` or
@@ -501,41 +508,25 @@ figures are reported only. Clock slew is reported as the worst pin on any clock 
 90 ps limit is the SDC's ``set_max_transition -clock_path``, which sign-off's electrical
 check already holds at each corner.
 
+Supply split
+~~~~~~~~~~~~
+
+The 3% static drop budget is split into 0.5% in a tile and 2.4% at the top (design review,
+R6), and sign-off's ``ir`` check measures each level against its own share. The script reads
+``ir_drop_pct`` from both locked limits files and requires the sum within 3%. It then reads
+the feed points of ``signoff/ofe_top.bumps.toml`` and requires every point to lie on a wire
+of its net and layer in the routed top. Points of one net within 16 um of each other form a
+pad, which must hold two or more of them, since one point a bump gave 2.7% in the review's
+case. Pads must lie on the die and those of VDD and VSS at least 16 um apart. ``IR_BUDGET``,
+``PAD_SIZE``, ``TILE_LIMITS``, ``TOP_LIMITS``, ``BUMPS`` and ``ODB`` change its inputs.
+
 How the checks fail
 ~~~~~~~~~~~~~~~~~~~
 
-No routed database existed when the scripts were written, so each was run on the tile's
-clock-tree database (``cts.odb``) and on the top's global placement, with SPEF files written
-by ``estimate_parasitics -placement``. These runs show that the scripts work and fail as they
-should, and their figures are not results of the design.
-
-.. list-table::
-   :header-rows: 1
-
-   * - script
-     - bad input
-     - result
-   * - ``cell_mix.tcl``
-     - ``SLVT_LIMIT=10`` on the tile's clock-tree database, whose share is 11.5%
-     - ``FAIL ofe_tile slvt_share 11.5% (8730 of 76028 cells) (limit 10%)``, exit 1
-   * - ``cell_mix.tcl``
-     - a copy of that database with one ``AND2x2`` renamed ``hold99999``
-     - ``FAIL ofe_tile hold_cells_are_buffers AND2x2_ASAP7_75t_R 1``, exit 1
-   * - ``cell_mix.tcl``
-     - no ``build/ofe_tile/final.odb`` yet, and ``FLOW_HOME`` unset
-     - ``FAIL cell_mix could not run``, exit 2
-   * - ``clock_tree.tcl``
-     - a copy of the tile's SPEF without the net ``_002000_``
-     - ``FAIL clock_tree could not run: 1 drivers without parasitics``, exit 2
-   * - ``clock_tree.tcl``
-     - the top's SPEF on the tile's database
-     - ``FAIL clock_tree could not run: read_spef warned``, exit 2
-   * - ``flat_timing.tcl``
-     - the placed tile and the globally placed top, whose clocks have no tree
-     - ``FAIL func/SS setup_wns -205577.6 ps``, hold and both boundary items likewise, exit 1
-   * - ``flat_timing.tcl``
-     - no ``final.spef`` for the top, and ``SOURCE=signoff`` before any sign-off run
-     - ``FAIL flat_timing could not run``, exit 2
-
-None of the scripts has yet been run on a routed database, on sign-off's outputs or with a
-passing flat timing.
+``checks/bad_inputs.sh`` runs every own check on a copy of its input with one thing wrong
+(a logic cell named as a hold buffer, a SPEF without a clock net, two flops swapped in a
+chain, a flop's scan enable tied low, an SRAM turned round, a tile moved out of its channel, a
+feed point off its strap, a tile share of 0.7% and an interrupt register that never loads).
+Each check must fail, and the script ends with ``N passed, N failed``, where a pass is a
+check that failed as it should. Its copies go to ``build/own_bad``. The run record "Own checks
+on the routed levels" lists the results on the tile of run 23 and the top of run 24.

@@ -57,7 +57,14 @@ proc layer_number {name} {
 }
 
 # utilization
-set measured [utilization]
+# Fillers and decaps (CORE SPACER) fill a routed database's rows, so they are taken back out.
+set spacer_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} { set spacer_area [expr {$spacer_area + double([$master getWidth]) * [$master getHeight]}] }
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set measured [expr {[utilization] * (1 - $spacer_area / $units / $units / [std_cell_area])}]
 verdict utilization [expr {abs($measured - $utilization) <= $utilization_tolerance}] \
   [format "%.1f%% of the free core, target %.1f%% within %.1f" [expr {100 * $measured}] \
     [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]

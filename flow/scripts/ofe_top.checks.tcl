@@ -16,19 +16,48 @@ verdict channels [expr {[tcl::mathfunc::max {*}$channels] <= 10.0 && [tcl::mathf
   "tile channels [join $channels { and }] um, at most 10"
 
 # link cells inside their strips
-set outside 0
-set members 0
+# The strips are regions only when placement sets them (placement_link_regions). Without them
+# each strip and its cells are found as ofe_top.place.tcl would find them.
+set strips {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
     foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        incr members
-        set cell [$inst getBBox]
-        if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-          incr outside
-        }
-      }
+      lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]
     }
   }
 }
-verdict link_strips [expr {$members > 0 && !$outside}] "$members link cells, $outside outside their strips"
+if {![llength $strips]} {
+  foreach tile_pattern $link_tiles {
+    set tile [lindex [find_insts $tile_pattern] 0]
+    set tile_box [$tile getBBox]
+    if {[$tile getOrient] eq "R0"} {
+      set x0 [$tile_box xMax]
+      set x1 [expr {$x0 + [dbu $link_strip]}]
+    } else {
+      set x1 [$tile_box xMin]
+      set x0 [expr {$x1 - [dbu $link_strip]}]
+    }
+    set members {}
+    foreach iterm [$tile getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $link_fanout_limit} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst ne $tile && ![[$inst getMaster] isBlock]} { dict set members [$inst getName] $inst }
+      }
+    }
+    lappend strips [list $x0 [$tile_box yMin] $x1 [$tile_box yMax]] [dict values $members]
+  }
+}
+set outside {}
+set members 0
+foreach {box insts} $strips {
+  lassign $box x0 y0 x1 y1
+  foreach inst $insts {
+    incr members
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x0 || [$cell xMax] > $x1 || [$cell yMin] < $y0 || [$cell yMax] > $y1} { lappend outside [$inst getName] }
+  }
+}
+verdict link_strips [expr {$members > 0 && ![llength $outside]}] \
+  "$members link cells, [llength $outside] outside their strips[expr {[llength $outside] ? " (e.g. [lrange $outside 0 2])" : ""}]"

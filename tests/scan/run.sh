@@ -34,7 +34,29 @@ if [ "$design" = ofe_top ]; then
     test -s "$file" || fail "$file is missing"
   done
 fi
-mkdir -p "$build/cells"
+mkdir -p "$build/cells" "$build/traced"
+
+# chains as stitched in the netlists
+# The bench checks each flop against the scan stage's order, so that order must belong to the
+# netlist: a stage run after the routed one leaves a different order behind. CHAINS=netlist
+# takes the order traced from the netlist instead, which still tests shifting.
+case ${CHAINS:-stage} in
+  stage)
+    python3 "$root/tests/scan/trace_chains.py" "$netlist" "$build/traced/scan.order" "$build/traced/scan.chains.rpt" \
+      --compare "$order" || fail "chain order of $netlist"
+    ;;
+  netlist)
+    python3 "$root/tests/scan/trace_chains.py" "$netlist" "$build/traced/scan.order" "$build/traced/scan.chains.rpt" \
+      || fail "chain trace of $netlist"
+    order=$build/traced/scan.order
+    report=$build/traced/scan.chains.rpt
+    ;;
+  *) fail "CHAINS is stage or netlist" ;;
+esac
+if [ "$design" = ofe_top ]; then
+  python3 "$root/tests/scan/trace_chains.py" "$tile_netlist" "$build/traced/tile.order" "$build/traced/tile.chains.rpt" \
+    --compare "$tile_dir/scan.order" || fail "chain order of $tile_netlist"
+fi
 
 # cell models
 # MODELS=liberty (the default) writes them from the kit's TT Liberty files, with registers

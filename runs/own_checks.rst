@@ -1,0 +1,192 @@
+Own checks on the routed levels
+===============================
+
+The project's own checks ran for the first time on routed results: the tile of run 23 and
+the top of run 24, both routed to GDS. Copies of both build folders were checked with
+``make own-checks`` and its parts, on two threads, one flat run at a time. The top's
+``floorplan.odb`` to ``hold.odb``, ``scan.order`` and ``scan.chains.rpt`` in that folder
+come from a later top run that did not finish. Every other input named below is from run 24.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 36 10
+
+   * - check
+     - input
+     - figure
+     - verdict
+   * - flat timing, func/SS
+     - tile 23 and top 24, ``final.v`` and ``final.spef``
+     - setup -260.7 ps (TNS -15.8 ns), hold -153.9 ps, boundary setup +119.5 ps, boundary
+       hold -97.9 ps
+     - fail
+   * - flat timing, func/FF
+     - same
+     - setup +74.7 ps, hold -196.1 ps (TNS -31.5 ns), boundary hold -102.3 ps
+     - fail
+   * - flat timing, shift/SS
+     - same
+     - setup +701.1 ps, hold -153.9 ps, boundary hold -97.9 ps
+     - fail
+   * - flat timing, shift/FF
+     - same
+     - setup +834.1 ps, hold -196.1 ps, boundary hold -102.3 ps
+     - fail
+   * - cell mix, tile
+     - tile 23 ``final.odb``
+     - SLVT 14.4% of 77,073 cells, hold buffers 3.46% of the area (5,036 cells)
+     - pass
+   * - cell mix, top
+     - top 24 ``final.odb``
+     - SLVT 6.3% of 111,589 cells, hold buffers 6.98% (14,130 cells): under 8%, over the
+       base design's 6%
+     - fail
+   * - clock tree, tile SS and FF
+     - tile 23 ``final.odb`` and ``final.spef``
+     - insertion 391 to 505 ps at SS (mean 421), skew 114.3 ps at SS and 89.4 ps at FF,
+       SRAMs -43.0 to +35.7 ps from their launching registers
+     - figures only
+   * - clock tree, top SS and FF
+     - top 24, with the tile 23 Liberty views
+     - ``clk`` insertion 707 to 930 ps at SS, skew 223.5 ps (SS) and 179.4 ps (FF); ``hclk``
+       skew 304.2 ps (SS); tiles 457 to 483 ps early of the registers' mean at SS; clock slew
+       598.7 ps at ``wire18434/A``
+     - figures only
+   * - floorplan, tile
+     - tile 23 ``final.odb``
+     - utilization 58.8% against 56% within 1; macros, keep-outs, 319 pins on the east edge,
+       layers and 4 chains pass
+     - fail
+   * - floorplan, top
+     - top 24 ``final.odb``
+     - aspect 1.599, channels 9.636 um, macros, layers and 21 chains pass; 104 supply pin
+       shapes on M8 (52 a net, planned M9 only); 299 of 1,950 link cells outside their strips
+     - fail
+   * - supply split
+     - locked limits, ``signoff/ofe_top.bumps.toml``, top 24 ``final.odb``
+     - 0.5% + 2.4% = 2.9% of the 3% budget; 360 feed points on their nets' M9 straps, 60 pads
+       a net with three points each, VDD and VSS pads 25 um apart
+     - pass
+   * - scan shift, tile
+     - tile 23 ``final.v``, ``scan.order``
+     - 4 of 4 chains (2,162 to 2,163 flops), in 1 min 43 s
+     - pass
+   * - scan shift, top
+     - top 24 ``final.v`` with tile 23 ``final.v``
+     - ``scan.order`` is not this netlist's; with the order traced from the netlist, chains 16
+       to 20 pass and the 16 chains through the tiles shift only X
+     - fail
+   * - four-state run
+     - RTL
+     - no X or Z on the control outputs after both resets
+     - pass
+
+Sign-off's own checks were not run here. Its ``ir`` check is the measurement of the drop at
+each level, and the supply split check only holds the limits and the feed points that it
+uses.
+
+What was fixed
+--------------
+
+The Makefile's own targets stopped at the first failing run, so ``own-flat`` timed func/SS
+and skipped the other three runs. Each target now runs every design, corner and mode and
+fails at the end. ``own-checks`` also runs ``check_floorplan.tcl`` on both routed databases
+(``own-floorplan``) and the new supply split check (``own-supply``).
+
+``check_floorplan.tcl`` counted fillers and decaps as used area, and read 95.9% on the
+routed tile. It now takes ``CORE SPACER`` cells out. Its link strip verdict read the strips
+from the database's regions, which the top's placement no longer sets
+(``placement_link_regions`` is 0), so it found 0 cells and failed without a figure. It now
+builds the strips and finds their cells as ``ofe_top.place.tcl`` does when no region exists.
+
+The scan stage's order of the top in the build folder belongs to the later run, and the shift
+bench would have failed every flop of the top's chains for that reason alone.
+``tests/scan/trace_chains.py`` follows the chains in the netlist, and ``tests/scan/run.sh``
+now compares them with the stage's order before simulating:
+
+.. code-block:: text
+
+    FAIL: .../ofe_top/scan.order is not the order of build/ofe_top/final.v: entry 1 is
+      16 tile_ld_coef[502]$_DFFE_PP_ there and 16 tile_ld_coef[499]$_DFFE_PP_ in the netlist
+
+``CHAINS=netlist`` simulates with the traced order instead, which is how the top's shift
+figure above was taken. The verdict of ``own-scan`` on the top stays a fail until a scan
+order of the same run exists.
+
+No own check held the IR split or the feed points under the bumps, so
+``checks/supply_split.tcl`` was added. It reads ``ir_drop_pct`` from both locked limits files
+and requires their sum within 3%. It also reads the feed points of the top's sign-off
+configuration and requires each one to lie on its net's metal in the routed top, at least two
+of them under each 16 um pad, and pads of the two nets at least a pad apart.
+
+Bad inputs
+----------
+
+``checks/bad_inputs.sh`` builds each bad copy under ``build/own_bad`` and runs its check,
+which must fail. It prints ``N passed, N failed``, where a pass is a check that failed as it
+should.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - check
+     - bad input
+     - result
+   * - cell mix
+     - the tile's ``final.odb`` with one ``AND2x2`` renamed ``hold99999``
+     - ``FAIL ofe_tile hold_cells_are_buffers AND2x2_ASAP7_75t_SL 1``, exit 1
+   * - clock tree
+     - the tile's SPEF without the net ``clknet_leaf_1_clk_regs``
+     - ``could not run: 1 drivers without parasitics``, exit 2
+   * - flat timing
+     - the same SPEF as each tile's parasitics
+     - see below
+   * - scan order
+     - the tile's ``final.v`` with the 10th and 11th flops of chain 0 swapped
+     - ``FAIL: chain order of build/own_bad/tile_swapped.v``, exit 1
+   * - scan shift
+     - the tile's ``final.v`` with the ``SE`` of chain 0's 10th flop tied low
+     - ``FAIL chain 0 ... 97 of 97 bits out wrong``, exit 1
+   * - floorplan, tile
+     - the tile's ``final.odb`` with one SRAM turned R180
+     - see below
+   * - floorplan, top
+     - the top's ``final.odb`` with ``u_tile2`` 6 um further south
+     - see below
+   * - supply split
+     - the bumps file with the first VDD point 3 um off its strap
+     - see below
+   * - supply split
+     - the tile's limits with ``ir_drop_pct = 0.7``
+     - see below
+   * - four-state run
+     - the converted netlist with the ``irq`` register holding its own value
+     - see below
+
+Misses
+------
+
+These stay as misses. The flat timing figures are those of sign-off's ``ofe_top:slack`` row,
+whose reason now says so. The others have no row in the pending list:
+
+* the top's hold buffers take 6.98% of its cell area, over the 6% that the design review
+  gives the base design;
+* the routed tile's utilization is 58.8%, outside 56% within one point;
+* the top's supply pins have 52 shapes a net on M8 as well as M9;
+* 299 of 1,950 cells on the tiles' link nets stand outside their strips, most of them
+  repair buffers (``place15634`` and the like);
+* the 16 scan chains through the tiles shift only X at the top, while the same tile netlist
+  passes on its own and the top's own five chains pass. The cause was not found;
+* no scan order of run 24 exists, so the top's shift bench cannot pass as ``own-scan`` runs it.
+
+Not run
+-------
+
+The flat timing with ``SOURCE=signoff`` (no sign-off run in this build folder), the shift
+bench with the kit's Verilog models, and the four-state run on a netlist (it runs on the RTL
+only). Clock skew and insertion have no limit in the documents, so the clock tree check can
+only fail when it cannot run.

@@ -121,9 +121,12 @@ testbench alone. `build/` may be a link to a cache folder.
 The project's own checks cover what the sign-off command does not measure: flat timing of
 the whole die (`checks/flat_timing.tcl`), the SLVT share and hold-buffer area
 (`checks/cell_mix.tcl`), clock skew and insertion at each level (`checks/clock_tree.tcl`), the
-floorplan targets (`make check`), the scan shift simulation (`tests/scan/run.sh`) and the
-four-state Icarus run (`tests/xcheck/run.sh`). Static IR drop is the sign-off command's `ir`
-check, fed at the tile's M7 pins and at the top's bumps (`signoff/ofe_top.bumps.toml`).
+floorplan targets on the routed databases (`flow/scripts/check_floorplan.tcl`), the scan shift
+simulation (`tests/scan/run.sh`) and the four-state Icarus run (`tests/xcheck/run.sh`). Static
+IR drop is the sign-off command's `ir` check, fed at the tile's M7 pins and at the top's bumps
+(`signoff/ofe_top.bumps.toml`). `checks/supply_split.tcl` holds the split of the 3% budget and
+those feed points against the routed top, and `checks/bad_inputs.sh` shows every own check
+failing on a bad copy of its input.
 
 Tools: the `signoff` command is the project's sign-off and is required. The flow also uses
 Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3,
@@ -140,7 +143,7 @@ OpenROAD-flow-scripts (`FLOW_HOME`), used in place.
 | `model/` | the bit-exact reference model, its checks and the case generator |
 | `tests/` | generated cases (`tests/cases`, made by `model/gen_cases.py`), the tile testbench, unit harnesses, the four-state check, the scan shift simulation |
 | `flow/` | Yosys and OpenROAD scripts, settings by stage, constraints by mode |
-| `checks/` | the project's own checks: flat timing, cell mix, clock trees |
+| `checks/` | the project's own checks: flat timing, cell mix, clock trees, supply split, bad inputs |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off, written by `designs/gen_designs.py` |
 | `runs/` | the run table and a record of each run that decided something |
