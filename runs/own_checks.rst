@@ -52,7 +52,7 @@ Results
    * - clock tree, top SS and FF
      - top 24, with the tile 23 Liberty views
      - ``clk`` insertion 707 to 930 ps at SS, skew 223.5 ps (SS) and 179.4 ps (FF); ``hclk``
-       skew 304.2 ps (SS); tiles 457 to 483 ps early of the registers' mean at SS; clock slew
+       skew 304.2 ps (SS); tiles 456 to 483 ps ahead of the registers' mean at SS; clock slew
        598.7 ps at ``wire18434/A``
      - figures only
    * - floorplan, tile
@@ -72,12 +72,12 @@ Results
      - pass
    * - scan shift, tile
      - tile 23 ``final.v``, ``scan.order``
-     - 4 of 4 chains (2,162 to 2,163 flops), in 1 min 43 s
+     - 4 of 4 chains (2,162 to 2,163 flops), in under a minute
      - pass
    * - scan shift, top
      - top 24 ``final.v`` with tile 23 ``final.v``
      - ``scan.order`` is not this netlist's; with the order traced from the netlist, chains 16
-       to 20 pass and the 16 chains through the tiles shift only X
+       to 20 pass and the 16 chains through the tiles shift only X (4 min 55 s)
      - fail
    * - four-state run
      - RTL
@@ -127,7 +127,8 @@ Bad inputs
 
 ``checks/bad_inputs.sh`` builds each bad copy under ``build/own_bad`` and runs its check,
 which must fail. It prints ``N passed, N failed``, where a pass is a check that failed as it
-should.
+should. It ran in two parts (4 and 6 cases, the second after a fix to its SRAM edit), and all
+ten cases passed.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ should.
      - ``could not run: 1 drivers without parasitics``, exit 2
    * - flat timing
      - the same SPEF as each tile's parasitics
-     - see below
+     - ``could not run: 4 drivers without parasitics`` (one in each tile), exit 2
    * - scan order
      - the tile's ``final.v`` with the 10th and 11th flops of chain 0 swapped
      - ``FAIL: chain order of build/own_bad/tile_swapped.v``, exit 1
@@ -153,19 +154,19 @@ should.
      - ``FAIL chain 0 ... 97 of 97 bits out wrong``, exit 1
    * - floorplan, tile
      - the tile's ``final.odb`` with one SRAM turned R180
-     - see below
+     - ``FAIL macros: g_coef_bank[0].u_coef.u_ram is R180``, exit 1
    * - floorplan, top
      - the top's ``final.odb`` with ``u_tile2`` 6 um further south
-     - see below
+     - ``FAIL channels: tile channels 15.636 and 9.636 um, at most 10``, exit 1
    * - supply split
      - the bumps file with the first VDD point 3 um off its strap
-     - see below
+     - ``FAIL VDD feed_points_on_straps 1 of 180 off the net's metal``, exit 1
    * - supply split
      - the tile's limits with ``ir_drop_pct = 0.7``
-     - see below
+     - ``FAIL ir_split ... 3.10% together (limit 3.0%)``, exit 1
    * - four-state run
      - the converted netlist with the ``irq`` register holding its own value
-     - see below
+     - ``XCHECK FAIL: 245 unknown values on the control outputs after reset``, exit 1
 
 Misses
 ------
