@@ -330,6 +330,35 @@ took about 20 minutes an iteration and 33 GB:
    [INFO DRT-0195] Start 2nd optimization iteration.
        Completing 100% with 1397 violations.
 
-It had not converged when this pass closed, so the top has no routed database, GDS or
-sign-off run. Not run on the top: detailed route to the end, extraction, final, GDS, the IR
-analysis at the bumps, flat timing, and its own checks on a routed netlist.
+The route went on to 25 iterations and ended with 5 violations, and the final stage, the
+GDS and a sign-off run without drc and mutants followed (signoff/pending lists each miss).
+The final stage's figures on its own extraction:
+
+.. code-block:: text
+
+   wns_ps -260.7
+   tns_ps -12448.2
+   hold_ps -196.1
+   route_violations 5
+
+Reading the result
+------------------
+
+The worst path runs inside the warp unit, from ``u_linearize.s7_ix[8]`` to
+``s8_xx_rows[12]``. Its NOR2x1 at (280.9, 194.7) drives 21 fF to loads at x = 302.9 and
+327.0, because ``u_flow_out.u_ram`` (x 284.9 to 301.6, y 116.7 to 200.7) stands between
+them and the route goes round it. Placement estimated the net as a straight 22 um run, so
+the path looked 200 ps better at the hold stage than at global route. The spine's logic is
+placed on both sides of its SRAM columns, and that is the cause of most of the loss from
+the hold stage to global route.
+
+The clock tree is the other cause. The tree builder treats the 24 clock gates under
+``clk`` as macros, builds a register tree and a macro tree and delays the registers to the
+gates' own subtrees. With the warp unit's gates nested two deep, the registers' mean arrival
+came to 831 ps, spread from 667 to 905 ps, and the tiles' pins at 296 ps. The 240 ps spread
+is what the 7,449 hold buffers paid for. A trial on the same scan database with the tiles'
+clock pins taken off the tree builder's net (tapped from the port and balanced afterwards,
+flow/scripts/block_clock.tcl) left the registers at 785 ps, so the depth comes from the
+nested gates and not from the tiles.
+
+Not run on run 24: drc, mutants, flat timing and the top's own checks.
