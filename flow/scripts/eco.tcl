@@ -18,6 +18,11 @@ set_layer_parasitics
 read_routed_parasitics
 read_constraints $::env(SDC)
 report_stage eco_before
+if {!$eco_repair} {
+  report_worst_paths $out/eco.paths.rpt 30
+  write_checkpoint eco
+  exit
+}
 
 # cells as routed: master and connections
 proc cell_signature {inst} {

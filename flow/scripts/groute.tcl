@@ -24,7 +24,9 @@ report_stage groute_before_repair
 set_placement_padding -global -right $placement_padding
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -start_incremental
-  if {$round == 1} { repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin }
+  if {$round == 1 && (![info exists route_repair_design] || $route_repair_design)} {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  }
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_repair_tns \
     -sequence [join $route_repair_moves ,] -max_utilization $max_utilization
   detailed_placement -max_displacement $placement_max_displacement

@@ -21,6 +21,40 @@ proc serpentine {flops row_step from_north} {
   return $ordered
 }
 
+# The clock gate nearest a flop's clock pin, through buffers and inverters, or none
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} { return [$cell getName] }
+    if {![regexp {^(BUF|INV)} $master]} break
+    set net [[$cell findITerm A] getNet]
+  }
+  return none
+}
+
+# A gated branch's tree is built apart from the rest, so a chain takes each clock gate's flops
+# one after another, groups in the order of their mean row, and each group in serpentine.
+proc gate_grouped {flops row_step from_north} {
+  set groups [dict create]
+  foreach inst $flops { dict lappend groups [clock_gate_of $inst] $inst }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0.0
+    foreach inst $members { set sum [expr {$sum + [lindex [$inst getLocation] 1]}] }
+    set mean [expr {$sum / [llength $members]}]
+    lappend keyed [list [expr {$from_north ? -$mean : $mean}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[serpentine [lindex $item 1] $row_step $from_north]
+  }
+  return $ordered
+}
+
 proc bterm_xy {name} {
   lassign [[[ord::get_db_block] findBTerm $name] getFirstPinLocation] found x y
   return [list $x $y]
@@ -89,7 +123,12 @@ dict for {clock indices} $scan_plan {
     set step [expr {max(1, round(sqrt(3.0 * $width * $height / [llength $members]) / $row)) * $row}]
     set middle [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
     set from_north [expr {[lindex [bterm_xy "scan_in\[$index\]"] 1] > $middle}]
-    dict set chains $index [dict create clock $clock flops [serpentine $members $step $from_north] step $step]
+    if {[info exists scan_gate_groups] && $scan_gate_groups} {
+      set ordered [gate_grouped $members $step $from_north]
+    } else {
+      set ordered [serpentine $members $step $from_north]
+    }
+    dict set chains $index [dict create clock $clock flops $ordered step $step]
   }
 }
 

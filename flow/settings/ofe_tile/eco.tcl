@@ -1,5 +1,6 @@
 # ofe_tile settings: repair on the routed database (the setup margin is with the routing settings)
 
+set eco_repair 1
 set eco_setup_moves {vt_swap sizeup}
 set eco_slew_margin 10
 # Hold read 4 to 6 ps worse in flat timing with the top than in the block alone, and the
