@@ -72,7 +72,9 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-set_placement_padding -global -right $placement_padding
+# A new cell that abutted a routed flop left its D pin without an access point (DRT-1231),
+# so the moving cells keep a site clear on both sides.
+set_placement_padding -global -left $placement_padding -right $placement_padding
 detailed_placement -max_displacement $placement_max_displacement
 foreach inst $held { $inst setPlacementStatus PLACED }
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
@@ -94,8 +96,32 @@ foreach inst $changed {
 puts "eco: [llength $changed] new, resized or reconnected cells, [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
+# A routed net whose pin has lost its access point stops the router (DRT-1231). The nets of
+# that pin's cell lose their wires too, and the route starts again.
+proc route_changed_nets {route_args} {
+  global out block
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/eco.drc.rpt {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    if {![regexp {Pin (\S+)/[^/ ]+ does not have access point} "$log $message" -> name]} { flow_fail "detailed_route: $message" }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { flow_fail "detailed_route: no cell $name" }
+    puts "eco: [$inst getName] has a pin without access point, its nets are routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  flow_fail "detailed_route stopped on pin access five times"
+}
+
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
-detailed_route -output_drc $out/eco.drc.rpt {*}$route_args
+route_changed_nets $route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $out/eco.drc.rpt {*}$route_args
