@@ -47,7 +47,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One design's stages: $(1) is the design, $(2) its RTL, $(3) extra inputs of the floorplan.
+# One design's stages: $(1) is the design, $(2) its RTL, $(3) extra inputs of the floorplan,
+# $(4) the LEF and GDS of the blocks it places.
 define design_rules
 $(BUILD)/$(1)/synth.sha: $(2) flow/scripts/synth.tcl flow/scripts/platform.tcl flow/settings/$(1)/synth.tcl FORCE
 	$$(call stamp,LANES=$$(LANES))
@@ -134,7 +135,7 @@ $(BUILD)/$(1)/check.done: $(BUILD)/$(1)/scan.odb flow/scripts/check_floorplan.tc
 endef
 
 $(eval $(call design_rules,ofe_tile,$(TILE_RTL),,))
-$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(TILE_VIEWS)/views.done,$(BUILD)/ofe_tile/final.gds))
+$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(TILE_VIEWS)/views.done,$(TILE_VIEWS)/ofe_tile.lef $(BUILD)/ofe_tile/final.gds))
 
 # tile views for the top: abstract LEF and one Liberty model a corner, each in its own session
 # The views come from the routed tile; VIEWS_STAGE=place gives early ones for top-level work.
@@ -150,6 +151,9 @@ $(BUILD)/ofe_tile/views.done: $(BUILD)/ofe_tile/views.sha
 	    || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/ofe_tile/views_$$corner.log; exit 1; }; \
 	done
 	cd $(BUILD)/ofe_tile && sha256sum ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib > views.done
+
+# the abstract LEF, written with the views, that the top's stream places the tiles by
+$(TILE_VIEWS)/ofe_tile.lef: $(TILE_VIEWS)/views.done ;
 
 # stage names for the tile, or for the top with DESIGN=ofe_top
 DESIGN ?= ofe_tile

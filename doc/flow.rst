@@ -102,7 +102,8 @@ database after ``extract_parasitics``.
        reports
    * - gds
      - ``stream.sh``
-     - the DEF merged with the kit's cell layouts (and the tile's GDS at the top) by KLayout
+     - the DEF merged with the kit's cell layouts (and the tile's GDS at the top, placed by
+       its abstract LEF) by KLayout
    * - views
      - ``views.tcl``
      - the tile's abstract LEF and one Liberty model a corner (SS, TT, FF), each in its own
@@ -154,6 +155,11 @@ A stage exits with an error, and make stops, on any of these faults:
        ``check_power_grid`` on VDD and VSS
      - one tap cell's VDD disconnected after ``pdngen`` stopped the grid stage
        ("1 supply pins are not connected")
+   * - a placed block without its LEF
+     - the GDS stream: KLayout would read the block as an empty outline and put each
+       mirrored copy one block width west of its place
+     - streaming run 24's top with the tile's GDS but not its LEF stopped ("Macro not found
+       in LEF file: ofe_tile")
 
 The first run of the placement stage also met the last check in earnest: the buffers that
 ``repair_design`` adds had no supply until ``global_connect`` was run again.
