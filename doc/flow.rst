@@ -301,6 +301,9 @@ holds them by a placement region to the strip beside the tile, over the tile's h
 the channel mouths stay clear. The regions are set after global placement and bind the
 legalizer only, because global placement diverged with them (GPL-0305, the groups'
 overflow stuck at 1.27). Without them it already puts these cells beside the tiles' pins. Next to each strip a column of SRAMs hangs from the north edge.
+The SRAMs of a column are 0.576 um (twelve M4 pitches) apart, as the tile's banks are, since
+each one's lowest M4 pin is 48 nm above its lower edge and the SRAM below it has M4
+obstruction up to its top edge (four spacing markers in run 24).
 The west one holds ``u_ref0``, ``u_tgt0`` and ``u_tgt1``, mirrored so that their pins face
 east. The east one holds ``u_ref1``, ``u_flow_in`` and ``u_flow_out`` at R0, pins facing
 west. The warp unit, scheduler and registers are placed between the columns, and the AXI

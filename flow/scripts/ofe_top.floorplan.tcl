@@ -44,14 +44,20 @@ puts [format "outline %.3f x %.3f um (%.3f), spine %.2f um, channel %.2f um, sou
 # spine SRAMs
 # Two columns hang from the north edge, each set one strip in from its side of the spine.
 # The west column is mirrored so its pins face east, the east column faces west.
+# As in the tile, each SRAM stands twelve M4 pitches below the one above it. The upper one's
+# lowest M4 pin and the wire into it lie 48 nm over its lower edge, and the lower one's M4
+# obstruction counts as wide metal, which needs 72 nm.
+set sram_gap 0.576
 foreach {side patterns} $sram_columns {
   set y $core_top
+  set gap 0.0
   foreach pattern $patterns {
     set insts [find_insts $pattern]
     if {[llength $insts] != 1} { flow_fail "SRAM pattern $pattern matches [llength $insts] instances" }
     set inst [lindex $insts 0]
     set width [microns [[$inst getMaster] getWidth]]
-    set y [snap_down [expr {$y - [microns [[$inst getMaster] getHeight]]}] 0.048]
+    set y [snap_down [expr {$y - $gap - [microns [[$inst getMaster] getHeight]]}] 0.048]
+    set gap $sram_gap
     if {$side eq "west"} {
       place_block $inst [snap_up [expr {$spine_west + $link_strip}] $site_width] $y MY
     } else {
