@@ -102,7 +102,8 @@ database after ``extract_parasitics``.
        reports
    * - gds
      - ``stream.sh``
-     - the DEF merged with the kit's cell layouts (and the tile's GDS at the top) by KLayout
+     - the DEF merged with the kit's cell layouts (and the tile's GDS at the top, placed by
+       its abstract LEF) by KLayout
    * - views
      - ``views.tcl``
      - the tile's abstract LEF and one Liberty model a corner (SS, TT, FF), each in its own
@@ -154,6 +155,11 @@ A stage exits with an error, and make stops, on any of these faults:
        ``check_power_grid`` on VDD and VSS
      - one tap cell's VDD disconnected after ``pdngen`` stopped the grid stage
        ("1 supply pins are not connected")
+   * - a placed block without its LEF
+     - the GDS stream: KLayout would read the block as an empty outline and put each
+       mirrored copy one block width west of its place
+     - streaming run 24's top with the tile's GDS but not its LEF stopped ("Macro not found
+       in LEF file: ofe_tile")
 
 The first run of the placement stage also met the last check in earnest: the buffers that
 ``repair_design`` adds had no supply until ``global_connect`` was run again.
@@ -295,6 +301,9 @@ holds them by a placement region to the strip beside the tile, over the tile's h
 the channel mouths stay clear. The regions are set after global placement and bind the
 legalizer only, because global placement diverged with them (GPL-0305, the groups'
 overflow stuck at 1.27). Without them it already puts these cells beside the tiles' pins. Next to each strip a column of SRAMs hangs from the north edge.
+The SRAMs of a column are 0.576 um (twelve M4 pitches) apart, as the tile's banks are, since
+each one's lowest M4 pin is 48 nm above its lower edge and the SRAM below it has M4
+obstruction up to its top edge (four spacing markers in run 24).
 The west one holds ``u_ref0``, ``u_tgt0`` and ``u_tgt1``, mirrored so that their pins face
 east. The east one holds ``u_ref1``, ``u_flow_in`` and ``u_flow_out`` at R0, pins facing
 west. The warp unit, scheduler and registers are placed between the columns, and the AXI
