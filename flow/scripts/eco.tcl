@@ -77,6 +77,7 @@ foreach inst [$block getInsts] {
 set_placement_padding -global -left $placement_padding -right $placement_padding
 detailed_placement -max_displacement $placement_max_displacement
 foreach inst $held { $inst setPlacementStatus PLACED }
+set_placement_padding -global -left 0 -right $placement_padding
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
 global_connect
 check_supplies
