@@ -72,57 +72,34 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-# A new cell that abutted a routed flop left its D pin without an access point (DRT-1231),
-# so the moving cells keep a site clear on both sides.
-set_placement_padding -global -left $placement_padding -right $placement_padding
+set_placement_padding -global -right $placement_padding
 detailed_placement -max_displacement $placement_max_displacement
 foreach inst $held { $inst setPlacementStatus PLACED }
-set_placement_padding -global -left 0 -right $placement_padding
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
 global_connect
 check_supplies
 
-# Every net on a changed cell loses its wire and is routed again.
-set rerouted {}
+# nets to route again
+# Routing the changed nets alone stopped twice in the router's third pass (DRT-1231), each
+# time on an untouched flop whose pin had no access point once its wire was ripped up, so
+# every signal wire goes and the design is routed again on the kept guides.
+set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { incr rerouted }
   }
 }
-puts "eco: [llength $changed] new, resized or reconnected cells, [dict size $rerouted] nets to route again"
+puts "eco: [llength $changed] new, resized or reconnected cells, $rerouted signal pins on them"
 global_route -end_incremental
-
-# A routed net whose pin has lost its access point stops the router (DRT-1231). The nets of
-# that pin's cell lose their wires too, and the route starts again.
-proc route_changed_nets {route_args} {
-  global out block
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/eco.drc.rpt {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    if {![regexp {Pin (\S+)/[^/ ]+ does not have access point} "$log $message" -> name]} { flow_fail "detailed_route: $message" }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { flow_fail "detailed_route: no cell $name" }
-    puts "eco: [$inst getName] has a pin without access point, its nets are routed again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  flow_fail "detailed_route stopped on pin access five times"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
-route_changed_nets $route_args
+detailed_route -output_drc $out/eco.drc.rpt {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $out/eco.drc.rpt {*}$route_args
@@ -132,7 +109,7 @@ check_antennas -report_file $out/eco.antenna.rpt
 set violations [regexp -all -line {^\s*violation type:} [exec cat $out/eco.drc.rpt]]
 set f [open $out/eco.summary w]
 puts $f "eco_cells [llength $changed]"
-puts $f "eco_nets [dict size $rerouted]"
+puts $f "eco_pins $rerouted"
 puts $f "route_violations $violations"
 close $f
 puts "eco route violations: $violations"
