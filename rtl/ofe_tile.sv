@@ -421,11 +421,19 @@ module ofe_tile
 
   // The port mux ORs its requests, so the schedule must keep every bank to one request a
   // cycle. The assertions check it, and the coefficient banks too.
+  // reset_n comes from rst_n_q, and in the top rst_n from the reset pipeline's stage2, and
+  // both can power up high, so the first two edges can see random bank controls. The checks
+  // skip them: $past has no history there and reads low. They stay out of synthesis, which
+  // has no use for $past.
   always_ff @(posedge clk) begin
     if (reset_n) begin
       for (int b = 0; b < 4; b++) begin
-        assert ((bank_hits[b] & (bank_hits[b] - 1'b1)) == '0);
-        assert (!(coef_read_q[b] && coef_load_hit[b]));
+`ifndef SYNTHESIS
+        if ($past(reset_n, 2)) begin
+          assert ((bank_hits[b] & (bank_hits[b] - 1'b1)) == '0);
+          assert (!(coef_read_q[b] && coef_load_hit[b]));
+        end
+`endif
       end
     end
   end
