@@ -421,10 +421,9 @@ module ofe_tile
 
   // The port mux ORs its requests, so the schedule must keep every bank to one request a
   // cycle. The assertions check it, and the coefficient banks too.
-  // reset_n comes from rst_n_q, and in the top rst_n from the reset pipeline's stage2, and
-  // both can power up high, so the first two edges can see random bank controls. The checks
-  // skip them: $past has no history there and reads low. They stay out of synthesis, which
-  // has no use for $past.
+  // The checks skip the first two edges after power-up, where rst_n_q and the top's reset
+  // pipeline can still start high while the bank controls are random. $past has no history
+  // on those edges and reads low. The guard stays out of synthesis with the assertions.
   always_ff @(posedge clk) begin
     if (reset_n) begin
       for (int b = 0; b < 4; b++) begin

@@ -23,9 +23,13 @@ and gatesim checks among others, and misses setup by 25 ps, hold by 23 ps, port 
 and the slew limit on the scan enable's nets (details below). The top was built on the tile's
 views to GDS (run 24: 5 router violations, setup -260.7 ps, hold -196.1 ps), and a sign-off
 run without drc and mutants passed 18 checks and failed gatesim, structure, crossings,
-routing, lvs, slack, clocks, electrical, levels and record (see Open items). What failed and what was not run is listed below and in `signoff/pending`.
+routing, lvs, slack, clocks, electrical, levels and record (see Open items). The gatesim
+failure came from the tile's bank assertions at power-up, and a gatesim run on the same
+netlists passes since their fix. What failed and what was not run is listed below and in `signoff/pending`.
 
-The RTL is frozen at commit `0aa59cb` (see the specification). Every figure below names the
+The RTL is frozen at commit `0aa59cb` (see the specification). Since then only the guard of
+the tile's bank assertions has changed, which synthesis does not read (run record "Top
+gate-level simulation from random starts"). Every figure below names the
 run that made it; the run table (`runs/runs.rst`) gives each run's commit.
 
 ## Targets and measured results
@@ -72,8 +76,8 @@ run that made it; the run table (`runs/runs.rst`) gives each run's commit.
   keeps, with its global-route repair turned off (repair_design ran single-threaded for over
   25 minutes). It routed to 5 violations in 25 detailed-route iterations (33 GB at four
   threads) and reached GDS at -260.7 ps setup and -196.1 ps hold. Its sign-off run (drc and
-  mutants left out) failed: gatesim (an assertion in the tile, ofe_tile.sv line 428, on the
-  synthesized top from one random start), structure (50 constant outputs and 42 unread
+  mutants left out) failed: gatesim (an assertion in the tile, ofe_tile.sv line 428, from
+  one random start, now fixed), structure (50 constant outputs and 42 unread
   inputs not listed), crossings (269 clk/hclk crossings without a [[crossing]] entry, and
   hresetn's first stage feeding more than one flop), routing (4 spacing markers at the
   SRAMs' lowest pins, as in the tile before its gap), lvs (the mirrored tiles not at their
