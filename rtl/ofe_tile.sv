@@ -421,11 +421,18 @@ module ofe_tile
 
   // The port mux ORs its requests, so the schedule must keep every bank to one request a
   // cycle. The assertions check it, and the coefficient banks too.
+  // The checks skip the first two edges after power-up, where rst_n_q and the top's reset
+  // pipeline can still start high while the bank controls are random. $past has no history
+  // on those edges and reads low. The guard stays out of synthesis with the assertions.
   always_ff @(posedge clk) begin
     if (reset_n) begin
       for (int b = 0; b < 4; b++) begin
-        assert ((bank_hits[b] & (bank_hits[b] - 1'b1)) == '0);
-        assert (!(coef_read_q[b] && coef_load_hit[b]));
+`ifndef SYNTHESIS
+        if ($past(reset_n, 2)) begin
+          assert ((bank_hits[b] & (bank_hits[b] - 1'b1)) == '0);
+          assert (!(coef_read_q[b] && coef_load_hit[b]));
+        end
+`endif
       end
     end
   end
