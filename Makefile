@@ -233,6 +233,42 @@ doc/images/%_place.png: $(BUILD)/%/place.def flow/scripts/picture.py
 	  --group 'u_red=e08030' --group 'u_black=40a040' --group 'u_warp=c05090' --group 'u_axi=40a0a0' \
 	  --group 'u_link=e0c020'
 
+# congestion and IR-drop maps of the routed levels, committed under doc/images
+# gui::dump_heatmap finds no data in a session without the GUI, so the congestion session runs
+# the GUI offscreen. The IR maps read the voltage files of a sign-off run's ir check, from
+# SIGNOFF_DIR_<design>. RUN_<design> puts the run's number in the pictures' titles.
+MAP_OPENROAD := openroad -gui -exit -no_init -threads 2
+MAP_LEFS := $(foreach lef,fakeram_256x128 fakeram_256x64 fakeram7_256x32,--lef $(LEF_DIR)/$(lef).lef)
+SUPPLY_V := 0.7
+SIGNOFF_DIR_ofe_tile ?= $(BUILD)/signoff/ofe_tile
+SIGNOFF_DIR_ofe_top ?= $(BUILD)/signoff/ofe_top
+.PHONY: maps
+maps: doc/images/ofe_tile_congestion.png doc/images/ofe_top_congestion.png doc/images/ofe_tile_ir.png \
+  doc/images/ofe_top_ir.png
+
+# $(1) is the design, $(2) its title, $(3) the LEF of its blocks, $(4) and $(5) the pixels an um
+define map_rules
+$(BUILD)/$(1)/congestion.csv: $(BUILD)/$(1)/groute.odb flow/scripts/congestion_map.tcl flow/sdc/$(1).func.sdc \
+    flow/settings/$(1)/route.tcl $(BACKEND)
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc FLOW_THREADS=2 QT_QPA_PLATFORM=offscreen \
+	  timeout $$(STAGE_TIMEOUT) $$(MAP_OPENROAD) flow/scripts/congestion_map.tcl > $(BUILD)/$(1)/congestion.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/congestion.log | tail -20; exit 1; }
+	@test -f $$@
+
+doc/images/$(1)_congestion.png: $(BUILD)/$(1)/congestion.csv $(BUILD)/$(1)/final.odb flow/scripts/congestion_map.py \
+    flow/scripts/ir_map.py
+	python3 flow/scripts/congestion_map.py $$< $$@ --def $(BUILD)/$(1)/final.def $$(MAP_LEFS) $(3) --scale $(4) \
+	  --title "$(2)$$(if $$(RUN_$(1)), RUN $$(RUN_$(1))) ROUTING CONGESTION AT GLOBAL ROUTE"
+
+doc/images/$(1)_ir.png: $$(SIGNOFF_DIR_$(1))/ir/VDD.voltage.csv $$(SIGNOFF_DIR_$(1))/ir/VSS.voltage.csv \
+    $(BUILD)/$(1)/final.odb flow/scripts/ir_map.py
+	python3 flow/scripts/ir_map.py $$@ $$(filter %.csv,$$^) --supply $$(SUPPLY_V) --def $(BUILD)/$(1)/final.def \
+	  $$(MAP_LEFS) $(3) --scale $(5) --title "$(2)$$(if $$(RUN_$(1)), RUN $$(RUN_$(1))) STATIC IR DROP"
+endef
+
+$(eval $(call map_rules,ofe_tile,OFE_TILE,,3.5,2))
+$(eval $(call map_rules,ofe_top,OFE_TOP,--lef $(TILE_VIEWS)/ofe_tile.lef,1.75,1))
+
 # Sign-off: both levels to GDS, the command on the tile and then the top, and the project's
 # own checks. Every part runs, and the target fails at the end if any part failed.
 CHECK_OPENROAD := openroad -exit -no_init -threads 2

@@ -320,3 +320,91 @@ crashes in ``addDirtyNet`` without an incremental global route in the session, a
 the swaps cost the nets their wires, whether or not the incremental route is ended. The eco
 stage now only reports and writes the routed database, and the second finish gave -24.7 ps.
 The tile's sign-off run on it (``signoff run --record``) is summarised in the README.
+
+Worst paths of run 23
+~~~~~~~~~~~~~~~~~~~~~
+
+Every path that still fails setup in the final stage is in lane 0's reduction, from the
+right-hand sums and the inverses into the products (``final.paths.rpt``, SS):
+
+.. code-block:: text
+
+    slack_ps  depth  startpoint -> endpoint
+       -24.7     20  g_lane[0].u_red.rhs_4[0][12]$_DFF_P_/QN -> g_lane[0].u_red.product_5[1][270]$_DFF_P_/D
+       -22.2     20  g_lane[0].u_red.rhs_4[0][12]$_DFF_P_/QN -> g_lane[0].u_red.product_5[1][268]$_DFF_P_/D
+       -15.3     24  g_lane[0].u_red.inverse_4[1][2]$_DFF_P_/QN -> g_lane[0].u_red.product_5[1][186]$_DFF_P_/D
+       -14.0     25  g_lane[0].u_red.inverse_4[2][2]$_DFF_P_/QN -> g_lane[0].u_red.product_5[1][18]$_DFF_P_/D
+       -12.7     25  g_lane[0].u_red.product_5[1][254]$_DFF_P_/QN -> g_lane[0].u_red.half_6[1][68]$_DFF_P_/D
+
+The worst of them, from ``final.setup.rpt``:
+
+.. code-block:: text
+
+   Startpoint: g_lane[0].u_red.rhs_4[0][12]$_DFF_P_
+   Endpoint: g_lane[0].u_red.product_5[1][270]$_DFF_P_
+                         465.8  465.8   clock network delay (propagated)
+        11   22.7   68.0   44.0  578.7 ^ place5472/Y (BUFx5_ASAP7_75t_L)
+         1   18.0   72.1   42.3  934.2 ^ wire13841/Y (BUFx3_ASAP7_75t_SL)
+                              1328.4   data arrival time
+                         348.3 1310.3   clock network delay (propagated)
+                          38.3 1319.6   clock reconvergence pessimism
+                              1303.7   data required time
+                               -24.7   slack (VIOLATED)
+
+The start flop is placed at (36.7, 53.7) um and the end flop at (110.6, 19.2) um, on either
+side of the middle bank pair (x 67.4 to 100.9 um). The path crosses that pair three times,
+each time on a wire buffer or a cell placed at one of its edges (``_090312_`` at x = 105.0,
+``wire13840`` at x = 65.7, ``wire13833`` at x = 102.1 um), and the capture clock arrives
+117.5 ps before the launch clock, of which pessimism removal gives back 38.3 ps.
+
+Routing congestion of run 23
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../doc/images/ofe_tile_congestion.png
+
+``make doc/images/ofe_tile_congestion.png`` (``flow/scripts/congestion_map.tcl`` and
+``congestion_map.py``) routes run 23's ``groute.odb`` again with the stage's options and draws
+OpenROAD's routing heat map, one value for each 0.57 um global-route cell. The heat map
+counts the tracks that the layer adjustments, the supply stripes and the obstructions take
+away as used, so no cell reads below 26% and the SRAMs read 85 to 100%. The SRAMs are drawn
+grey for that reason. The route itself met no overflow, with 28.9% of the derated tracks in
+use (50.1% on M2, 40.6% on M3).
+
+Outside the SRAMs the cells average 61%, and 0.9% of that area is over 90%. The hot spots
+are the two edges of the middle bank pair where the coefficient and state banks meet
+(x 100 to 110 um and 60 to 70 um, y 30 to 50 um), where up to half the cells are over 80%, and a
+band in the lower right-hand lanes (x 120 to 150 um, y 0 to 40 um). Lane 0's worst path
+crosses the pair at these edges, so much of the traffic there is lane logic placed on both
+sides of the pair. No cell overflowed.
+
+Static IR drop of run 23
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../doc/images/ofe_tile_ir.png
+
+``make doc/images/ofe_tile_ir.png SIGNOFF_DIR_ofe_tile=...`` (``flow/scripts/ir_map.py``)
+draws the voltage files of the ir check of the tile's sign-off run on run 23 (VDD and VSS,
+1 um bins, each at its worst node, the grey boxes SRAMs). Both nets are fed over their 117 M7
+pin shapes, and the drop is well inside the tile's 0.5% share of the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - place
+     - mean drop
+   * - VDD
+     - 2.16 mV (0.31%)
+     - ``sram_clock_tap_5``, (104.3, 45.1) um
+     - 0.30 mV
+   * - VSS
+     - 2.04 mV (0.29%)
+     - ``sram_clock_tap_6``, (104.3, 44.8) um
+     - 0.30 mV
+
+The worst spot on both nets is the cluster of SRAM clock-tap buffers and a register clock
+buffer at the right-hand edge of the middle bank pair, level with the gap between its banks.
+The rest of the map follows the rows of the lanes. Away from that cluster no VDD node drops
+by more than 1.8 mV, and the next worst are the state banks' supply pins (``g_state_bank[1]``
+and ``[3]`` at y = 21.7 um, 1.78 mV).

@@ -362,3 +362,93 @@ flow/scripts/block_clock.tcl) left the registers at 785 ps, so the depth comes f
 nested gates and not from the tiles.
 
 Not run on run 24: drc, mutants, flat timing and the top's own checks.
+
+Worst paths of run 24
+~~~~~~~~~~~~~~~~~~~~~
+
+The final stage's worst setup paths at SS (``final.paths.rpt``) are the warp unit's
+linearization, from one flop of ``s7_ix`` into the ``s8_xx_rows`` products:
+
+.. code-block:: text
+
+    slack_ps  depth  startpoint -> endpoint
+      -260.7     14  u_warp.u_linearize.s7_ix[8]$_DFF_P_/QN -> u_warp.u_linearize.s8_xx_rows[12]$_DFF_P_/D
+      -237.3     14  u_warp.u_linearize.s7_ix[8]$_DFF_P_/QN -> u_warp.u_linearize.s8_xx_rows[13]$_DFF_P_/D
+      -231.6     14  u_warp.u_linearize.s7_ix[8]$_DFF_P_/QN -> u_warp.u_linearize.s8_xx_rows[39]$_DFF_P_/D
+      -104.4     13  u_warp.fifo_read[1]$_SDFFE_PP0P_/QN -> u_warp.line[64][19]$_SDFF_PN0_/D
+      -103.9     20  u_warp.u_linearize.s8_xx_rows[33]$_DFF_P_/QN -> u_warp.u_linearize.s9_qxx[17]$_DFF_P_/D
+
+The worst of them, from ``final.setup.rpt``:
+
+.. code-block:: text
+
+   Startpoint: u_warp.u_linearize.s7_ix[8]$_DFF_P_
+   Endpoint: u_warp.u_linearize.s8_xx_rows[12]$_DFF_P_
+                         718.6  718.6   clock network delay (propagated)
+        29   45.6   42.6   57.0  881.9 v place12489/Y (BUFx10_ASAP7_75t_L)
+         2   22.8  363.6  224.5 1106.4 ^ _128873_/Y (NOR2x1_ASAP7_75t_R)
+         3   28.1  236.3  103.8 1434.6 ^ _128893_/Y (MAJx2_ASAP7_75t_R)
+                              1912.4   data arrival time
+                         671.7 1633.7   clock network delay (propagated)
+                          69.3 1674.0   clock reconvergence pessimism
+                              1651.6   data required time
+                              -260.7   slack (VIOLATED)
+
+The NOR2x1 alone takes 224.5 ps. It stands at (280.9, 194.7) um, west of
+``u_flow_out.u_ram``, and both its loads stand at x = 302.9 um, east of it. In the routed
+database its net runs north along the SRAM column's west side to y = 242 um, crosses over
+``u_flow_in.u_ram`` and comes back south, about 115 um of wire for a 22 um distance. In
+``hclk`` the worst path is ``u_regs.data_word`` to the ``ahb_hreadyout`` port (-65.7 ps), with
+its 1,100 ps output budget.
+
+Routing congestion of run 24
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../doc/images/ofe_top_congestion.png
+
+``make doc/images/ofe_top_congestion.png`` routes run 24's ``groute.odb`` again with the
+stage's options, on run 22's tile views as run 24 was, and draws OpenROAD's routing heat map
+(0.57 um global-route cells, with the SRAMs and tiles grey because the heat map counts their
+obstructed tracks as used). The route took 3 minutes 19 s at two threads and met no
+overflow, with 15.7% of the derated tracks in use (25.1% on M3, 23.0% on M2, 4.3% on M7).
+
+Outside the blocks the cells average 51%, and 1.3% of that area is over 90%. The busiest
+place is the 10 um strip between the east SRAM column and the east tiles (x 301.6 to
+311.6 um, y 130 to 210 um), where up to 47% of the cells are over 90%, and the worst path's
+net comes back south through its upper end. Next are the strip between the west tiles and the west SRAM column near the tile channel (x 211.6 to 221.7 um,
+y 180 to 190 um), the west tile channel next to the spine (x 160 to 211.6 um,
+y 189.1 to 198.7 um) and the corner where the spine opens into the south strip beside
+``u_tile2`` (x 200 to 220 um, y 50 to 70 um). The south strip away from the spine and the
+east tile channel are mostly at 30 to 55%.
+
+Static IR drop of run 24
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: ../doc/images/ofe_top_ir.png
+
+``make doc/images/ofe_top_ir.png SIGNOFF_DIR_ofe_top=...`` draws the voltage files of the ir
+check of the top's sign-off run on run 24 (VDD and VSS, 1 um bins, each at its worst node,
+SRAMs and tiles grey). Both nets are fed at the 180 feed points under the bumps, and both
+pass the top's 2.4% share of the budget, VDD by 0.02 points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - place
+     - mean drop
+   * - VDD
+     - 16.63 mV (2.38%)
+     - ``u_ref1.u_ram`` pin, (297.5, 305.9) um
+     - 2.68 mV
+   * - VSS
+     - 13.54 mV (1.93%)
+     - ``u_ref0.u_ram`` pin, (225.8, 305.5) um
+     - 4.33 mV
+
+Both worst drops are at the supply pins of the reference SRAMs at the north end of the spine,
+and the drop falls off from there along the spine to the south. In the south strip VSS
+reaches 9.2 mV under the warp unit's clock buffers (``clkbuf_leaf_74_u_warp.shift_clk`` at
+(294, 14) um) while VDD stays below 4.2 mV. The top's grid sees each tile only at its supply
+pins, which drop by less than 0.6 mV, so the tiles are empty on the map.
