@@ -50,6 +50,43 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $eco_setup_
 estimate_parasitics -placement
 read_routed_parasitics
 
+# Useful skew
+# The worst paths run from late-clocked flops to flops clocked about 95 ps earlier, whose own
+# paths out have hundreds of ps to spare (run 25). Such a capture flop gets delay buffers at
+# its clock pin while its setup misses, as long as its paths out and its hold keep their
+# margins. Flops on a port path are left alone, so the port budgets keep their mean.
+proc on_port_path {name} {
+  with_output_to_variable text { report_checks -from [all_inputs] -to [get_pins $name/D] -format end }
+  if {[regexp {(MET|VIOLATED)} $text]} { return 1 }
+  with_output_to_variable text { report_checks -from [get_pins $name/CLK] -to [all_outputs] -format end }
+  return [regexp {(MET|VIOLATED)} $text]
+}
+if {$eco_useful_skew} {
+  set skewed 0
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set data [get_pins $name/D]
+    if {[get_property $data slack_max] >= $eco_setup_margin || [on_port_path $name]} continue
+    set count 0
+    while {[get_property $data slack_max] < $eco_setup_margin && $count < $eco_skew_chain &&
+           [get_property [get_pins $name/QN] slack_max] > $eco_skew_out_margin &&
+           [get_property $data slack_min] > $eco_skew_hold_margin} {
+      insert_buffer -buffer_cell $eco_skew_buffer -load_pins [get_pins $name/CLK] \
+        -buffer_name useful_skew_${index}_$count -net_name useful_skew_net_${index}_$count
+      estimate_parasitics -placement
+      read_routed_parasitics
+      incr count
+    }
+    puts [format "useful skew: %s, %d buffers, setup %.1f ps, hold %.1f ps" $name $count \
+      [get_property $data slack_max] [get_property $data slack_min]]
+    incr skewed $count
+    incr index
+  }
+  puts "useful skew: $skewed buffers on $index flops"
+}
+
 # The scan_en tree broke the slew limit on its routed wires, and the functional SDC holds it
 # constant, which repair leaves alone. It is freed for this repair only.
 foreach port $placement_repair_test_controls { unset_case_analysis [get_ports $port] }

@@ -2,8 +2,15 @@
 
 set eco_repair 1
 set eco_setup_moves {vt_swap sizeup}
-set eco_slew_margin 10
+# The full route after the repair left 10 pins up to 13 ps over the limit at a 10 ps margin (run 25).
+set eco_slew_margin 20
 # Hold read 4 to 6 ps worse in flat timing with the top than in the block alone, and the
 # typical corner, which the repair doesn't load, missed by 8.7 ps where FF missed by 22.8 (run 23).
 set eco_hold_margin 12
 set eco_hold_buffer_percent 2
+# capture flops' clocks delayed where their own paths out and hold can spare it
+set eco_useful_skew 1
+set eco_skew_buffer BUFx4_ASAP7_75t_L
+set eco_skew_chain 4
+set eco_skew_out_margin 40
+set eco_skew_hold_margin 25

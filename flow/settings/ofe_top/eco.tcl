@@ -3,6 +3,7 @@
 # The repair routes the whole top again, which took 110 minutes and 33 GB at four threads
 # in run 24's detailed route, so the top's routed database is carried unchanged for now.
 set eco_repair 0
+set eco_useful_skew 0
 set eco_setup_moves {vt_swap sizeup}
 set eco_slew_margin 10
 set eco_hold_margin 12
