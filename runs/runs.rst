@@ -324,18 +324,31 @@ router's own violation count.
      - 13.7%
      - tile from synthesis to GDS
    * - 24
-     - ``ofe_top`` on run 22's tile views, first pass to detailed route
-     - groute (droute not converged)
+     - ``ofe_top`` on run 22's tile views, first pass to GDS
+     - final, GDS
      - 120,419
      - 15,040
      - 26.9%
-     - -264.7
-     - -14.844
-     - -210.7
+     - -260.7
+     - -12.448
+     - -196.1 (FF)
      - 0
-     - over 1,000
-     - 5.9%
-     - top placed with the new units
+     - 5
+     - 4.7%
+     - Top to global and detailed route on run 22's tile (run 24)
+   * - 25
+     - ``ofe_tile``, run 23's routed database through the eco stage
+     - final, GDS, views
+     - 81,231
+     - 10,792
+     - 59.2%
+     - -19.7
+     - -0.072
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 13.9%
+     - Hold and setup ECO trials on the routed tile
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -176,3 +176,80 @@ Not checked
   buffers (STA-1652, more than 1,000 lines). The tree buffers' nets are now named apart when
   they are made, and extract.tcl stops on any such clash.
 
+
+The eco stage of run 25
+-----------------------
+
+Run 25 is run 23's routed tile (droute.odb and its SPEF, unchanged) through the eco stage
+that now lands in the flow (flow/scripts/eco.tcl). It repairs setup by Vt swaps and sizing on
+the extracted wires, frees the test controls for a slew repair, repairs hold to 12 ps at FF
+with 5 ps of setup kept, and legalizes the new, resized and reconnected cells with every
+other cell held. Three attempts failed before it ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what happened
+     - change
+   * - 1
+     - ``repair_timing`` swapped the pins of 7 cells (RSZ-0043), which the stage did not count
+       as changed, so their old wires would have stayed on the wrong pins
+     - ``-skip_pin_swap``, and a cell counts as changed when its master or any connection does
+   * - 2 and 3
+     - routing only the 6,813 changed nets stopped in the router's third pass with DRT-1231,
+       each time on an untouched flop (``u_black.difference_7[0][8]``, then
+       ``u_black.inverse_2[0][6]``) whose pin had no access point once its wire was ripped up;
+       destroying that cell's wires and routing again met the next one
+     - every signal wire is destroyed and the whole tile routed again on the kept guides
+   * - 4
+     - ``check_placement`` failed on padding after the new cells were legalized with a site
+       clear on both sides (DPL-0011)
+     - the flow's own right-side padding
+
+The fourth attempt ran in about 35 minutes at 8 threads and 25 GB, most of it the route:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 27 instances: 4 up, 0 up match, 0 down, 23 VT
+   [INFO RSZ-0038] Inserted 230 buffers in 132 nets.
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   eco: 3022 new, resized or reconnected cells, 11983 signal pins on them
+   [INFO DRT-0199]   Number of violations = 17204.   (pass 0)
+   [INFO DRT-0199]   Number of violations = 15.      (pass 3)
+   [INFO DRT-0199]   Number of violations = 0.       (pass 6)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 23 final
+     - run 25 repair estimate
+     - run 25 final
+   * - setup SS (ps)
+     - -24.7
+     - -15.2
+     - -19.7
+   * - hold FF (ps)
+     - -22.8
+     - +12.0
+     - +7.1
+   * - slew pins over 160 ps (SS)
+     - 510
+     - -
+     - 10
+   * - router violations
+     - 0
+     - -
+     - 0
+
+Setup still misses on five u_red paths. Each runs from a flop clocked at about 505 ps
+(``inverse_4``, ``product_5[1][254]``) to one clocked at about 410 ps (``product_5``,
+``half_6``), and a Vt swap can't reach that 95 ps of skew. The capture flops have 375 to
+528 ps to spare on their own paths out and over 100 ps of hold at their inputs, so a trial
+on the final database (timing only, nothing written) put BUFx4 delay buffers at their clock
+pins, one or two each on nine flops: setup went from -19.7 to +5.7 ps, and the worst hold
+anywhere to -2.3 ps, which the stage's hold repair then takes. The eco stage now does this
+before its slew and hold repairs, on flops that are on no port path, and its slew margin is
+20 ps, since the full route left 10 pins up to 13 ps over the limit at 10 ps. That stage has
+not run yet.
