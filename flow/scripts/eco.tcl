@@ -50,6 +50,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $eco_setup_
 estimate_parasitics -placement
 read_routed_parasitics
 
+if {[info exists eco_port_skew_target]} { source $::env(FLOW_DIR)/scripts/port_clock.tcl }
+
 # Useful skew
 # The worst paths run from late-clocked flops to flops clocked about 95 ps earlier, whose own
 # paths out have hundreds of ps to spare (run 25). Such a capture flop gets delay buffers at

@@ -14,3 +14,7 @@ set eco_skew_buffer BUFx4_ASAP7_75t_L
 set eco_skew_chain 4
 set eco_skew_out_margin 40
 set eco_skew_hold_margin 25
+# A port register 54 ps behind the port registers' mean broke the 48.1 ps port skew (run 25),
+# so a late one moves to the leaf within reach (um) whose arrival is nearest the mean.
+set eco_port_skew_target 35
+set eco_port_clock_reach 30
