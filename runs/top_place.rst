@@ -452,3 +452,68 @@ and the drop falls off from there along the spine to the south. In the south str
 reaches 9.2 mV under the warp unit's clock buffers (``clkbuf_leaf_74_u_warp.shift_clk`` at
 (294, 14) um) while VDD stays below 4.2 mV. The top's grid sees each tile only at its supply
 pins, which drop by less than 0.6 mV, so the tiles are empty on the map.
+
+Top with the tiles tapped from the port and chains by clock gate (run 26)
+-------------------------------------------------------------------------
+
+Run 26 rebuilt the top from synthesis with the fixes that run 24's reading called for. The
+core busy level crosses into ``hclk`` from a flop of its own, the SRAMs of a column stand
+0.576 um apart, the tiles' clock pins leave the tree builder's net and are tapped from the
+port (flow/scripts/block_clock.tcl), each scan chain takes one clock gate's flops after
+another, and global route gets one repair round of setup alone. It ran under ``make`` with
+``TILE_VIEWS`` on run 23's tile views, since run 25's tile was still in its eco stage. Run 25
+left the tile's LEF unchanged and moved its Liberty clock-tree paths by 1 to 3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - cells
+     - note
+   * - place
+     - -24.1
+     - -0.099
+     - +41.4
+     - 105,098
+     - ideal clocks
+   * - scan
+     - -69.0
+     - -1.463
+     - +37.9
+     - 105,175
+     - chain wire 9,085 to 11,343 um (6,303 to 9,233 by location alone)
+   * - cts
+     - -49.1
+     - -0.765
+     - -96.6
+     - 106,801
+     - registers' mean arrival 891 ps, tiles' registers 852 ps
+   * - hold
+     - -49.6
+     - -1.001
+     - +16.1
+     - 113,043
+     - 4,909 hold buffers (7,449 in run 24)
+   * - groute, before repair
+     - -222.6
+     - -10.964
+     - -30.5
+     - 113,043
+     - no overflow
+   * - groute
+     - -113.5
+     - -0.756
+     - -0.6
+     - 113,027
+     - one setup round (its own estimate -80.7), routed again in full
+
+With each gate's flops in a run, the chains' neighbours share a branch of the tree, and the
+hold after the tree went from -158.4 to -96.6 ps. The hold repair met its margin with a
+third fewer buffers, and global route, which lost 210 ps of hold in run 24, lost 31 ps.
+The block taps put the tiles' pins at 237 ps, and eight delay buffers at the pins brought
+the tiles' registers to 852 ps against the top's 891 ps (the chain limit stopped them 39 ps
+short). The register tree itself still reaches 891 ps, the depth that the nested clock gates
+give, so that is the next thing to change in the top's clock tree.
