@@ -514,6 +514,7 @@ With each gate's flops in a run, the chains' neighbours share a branch of the tr
 hold after the tree went from -158.4 to -96.6 ps. The hold repair met its margin with a
 third fewer buffers, and global route, which lost 210 ps of hold in run 24, lost 31 ps.
 The block taps put the tiles' pins at 237 ps, and eight delay buffers at the pins brought
-the tiles' registers to 852 ps against the top's 891 ps (the chain limit stopped them 39 ps
-short). The register tree itself still reaches 891 ps, the depth that the nested clock gates
+the tiles' registers to 852 ps against the top's 891 ps. The first buffer, which measures
+the step, gave 31.7 ps with the long wire behind it, and the seven after it less, so the
+chain ended 39 ps short. The register tree itself still reaches 891 ps, the depth that the nested clock gates
 give, so that is the next thing to change in the top's clock tree.
