@@ -11,97 +11,98 @@ four `ofe_tile` instances, 38 SRAM macros in all.
 
 <img src="doc/images/ofe_tile_final.png" alt="Routed solver tile" height="220"> <img src="doc/images/ofe_top_place.png" alt="Placed top level" height="220">
 
-Left, the routed tile with its fill (run 23 in the run table): the eight SRAM banks in grey,
+Left, the routed tile with its fill (run 25 in the run table): the eight SRAM banks in grey,
 standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
 green for the black lanes, and the port pins on the east edge, which faces the top's spine.
 Right, the placed top (run 16): the four tiles, the spine with its two SRAM columns, and the
 top's logic (warp unit magenta, AXI master teal) in the spine and the south strip.
 
-**Status: not signed off.** The tile has been built from synthesis to GDS with this pass's
-grid, clock tree and outline (run 23). `signoff run` passes its rtl, ir, drc, lvs, equiv
-and gatesim checks among others, and misses setup by 25 ps, hold by 23 ps, port skew by 4 ps
-and the slew limit on the scan enable's nets (details below). The top was built on the tile's
-views to GDS (run 24: 5 router violations, setup -260.7 ps, hold -196.1 ps), and a sign-off
-run without drc and mutants passed 18 checks and failed gatesim, structure, crossings,
-routing, lvs, slack, clocks, electrical, levels and record (see Open items). The gatesim
-failure came from the tile's bank assertions at power-up, and a gatesim run on the same
-netlists passes since their fix. What failed and what was not run is listed below and in `signoff/pending`.
+<img src="doc/images/ofe_top_congestion.png" alt="Top routing congestion" height="200"> <img src="doc/images/ofe_top_ir.png" alt="Top static IR drop" height="200">
 
-The RTL is frozen at commit `0aa59cb` (see the specification). Since then only the guard of
-the tile's bank assertions has changed, which synthesis does not read (run record "Top
-gate-level simulation from random starts"). Every figure below names the
-run that made it; the run table (`runs/runs.rst`) gives each run's commit.
+Left, the top's routing congestion at global route (run 24, `flow/scripts/congestion_map.tcl`):
+no overflow, with the traffic in the spine and the busiest strip between the east SRAM
+column and the east tiles. Right, its static IR drop from the sign-off `ir` check (run 24):
+16.6 mV on VDD (2.38% against the top's 2.4% share) at the north end of the spine. The
+tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir.png`
+(worst drop 2.16 mV, about 0.3% against 0.5%).
+
+**Status: not signed off.** The tile (run 25: run 23's routed database through the new eco
+stage, commit `97c3e81`) gives SIGNOFF OPEN with 25 checks passed, among them rtl, equiv,
+gatesim, mutants, drc, lvs, routing, ir and hold at every corner. Three stay open: setup
+misses by 19.7 ps on five lane paths, 10 pins are up to 13 ps over the 160 ps slew limit,
+and one port register is 54.1 ps from the port registers' mean against 48.1 ps. The eco
+stage now carries a fix for each (useful skew at the capture flops, a 20 ps slew margin and
+a leaf move for the late register), each tried on run 25's database in a timing-only
+session, but the stage has not been run with them. The top was rebuilt from synthesis as run
+26 on run 23's tile views with the crossing, SRAM-gap, clock and scan fixes; it met hold
+after its clock tree with 4,909 buffers and reached global route at -113.5 ps setup (run 24:
+-264.7 ps). Its detailed route, GDS and sign-off run had not finished when this README was
+written, so the top's sign-off figures below are still run 24's. What failed and what was
+not run is listed below and in `signoff/pending`.
+
+The RTL was frozen at commit `0aa59cb` (see the specification). Two changes came after, each
+with its report: the core busy level into `hclk` is now a flop (crossings report), and the
+tile's bank assertions wait two edges after power-up (gate-level failure from a random
+start). Neither changes the tile's synthesized netlist, which is byte-identical. Every figure
+below names the run that made it; the run table (`runs/runs.rst`) gives each run's record.
 
 ## Targets and measured results
 
 | target | required | measured | source |
 |---|---|---|---|
-| block period, sustained workload | at most 7,000 cycles | 6,579 | `signoff --only bench` at `4103f3d`, figure `bench_block_cycles` |
-| block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | same run, `bench_min_block_cycles` |
-| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | same run |
-| coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% | same run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 / 18; tile 27 / 18 | same run |
-| cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | `signoff --only size` |
+| block period, sustained workload | at most 7,000 cycles | 6,579 | `signoff run` on tile run 25, figure `bench_block_cycles` |
+| block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | `signoff --only bench` at `4103f3d`, `bench_min_block_cycles` |
+| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 24's sign-off; tile: run 25's |
+| coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% (own bench alone 97.3% / 91.6%) | same runs |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15) | tile run 25 |
+| cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 25, `size` |
 | cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 81,897, **fails** | `signoff --only size` |
-| tile utilization | 56% | 55.9% placed | run 23 |
-| tile outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 24 |
-| SLVT share | at most 32% of cells | tile 13.8% routed | run 23, `checks/cell_mix.tcl` |
-| hold buffers | under 8% of cell area, 6% planned | tile 5,036 cells before routing | run 23 |
-| scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top, stitched by location | runs 23, 24 |
-| routed tile setup / hold | 0 / 0 | -24.7 ps at SS / -22.8 ps at FF (103 endpoints), **fail** | `signoff run` on run 23 |
-| tile clock-net slew, port skew | 160 ps data, 90 ps clock; port skew 48.1 ps | 510 pins over 160 ps at SS (scan enable nets); port skew 51.9 ps (1 of 313 over), **fail** | same |
-| tile static IR drop | at most 0.5% | passes | same |
-| tile DRC, LVS, routing rules | clean | pass | same |
-| tile RTL against netlist | match | passes | same |
-| top setup / hold | 0 / 0 | -260.7 ps at SS (331 endpoints), **fail** | `signoff run` on run 24, without drc and mutants |
-| top routing, LVS | clean | 4 Metal_Spacing markers at SRAM pins; the mirrored tiles not at their place in the GDS, **fail** | same |
-| top IR, flat timing, own checks | pass | ir passed in that run; flat timing and own checks not run | same |
+| tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
+| outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
+| SLVT share | at most 32% of cells | tile 14.4%, top 6.3% | `checks/cell_mix.tcl` on runs 23 and 24 |
+| hold buffers | under 8% of cell area, 6% planned | tile 3.5%; top 7.0% (run 24), **over 6%** | same |
+| scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location from run 26 | runs 25, 26 |
+| routed tile setup / hold | 0 / 0 | -19.7 ps at SS (5 endpoints), **fail** / +7.1 ps at FF, passes | `signoff run` on run 25 |
+| tile slew, port skew | 160 ps; 48.1 ps | 10 pins up to 173 ps at SS; 54.1 ps (1 of 313 registers), **fail** | same |
+| tile static IR drop | at most 0.5% | 2.16 mV (about 0.3%) | same |
+| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | same |
+| top setup / hold | 0 / 0 | -260.7 ps / -196.1 ps, **fail** (run 26 at global route: -113.5 / -0.6 ps) | `signoff run` on run 24 without drc and mutants |
+| top LVS, structure, gate-level simulation | pass | pass on run 24's layout with the GDS merge, lists and assertion guard fixed | `signoff --only lvs`, `structure`, `gatesim` on run 24 |
+| top routing, crossings | clean | 4 M4 spacing markers at SRAM pins; one glitch-prone crossing, both fixed in run 26's floorplan and RTL, **open** | run 24 |
+| top static IR drop | at most 2.4% | 2.38% on VDD | run 24's sign-off |
+| flat timing of the die | 0 / 0 | -260.7 ps setup, -196.1 ps hold, **fail** | `checks/flat_timing.tcl` on tile 23 and top 24 |
 
 ## Open items
 
-- Tile timing after routing: setup -13.8 ps at SS on five lane paths and hold -22.8 ps at FF
-  on 103 endpoints, most of them scan paths between neighbouring flops and the state banks'
-  data inputs. The flow's eco stage only swaps Vt (run 23: -24.7 to -15.3 ps). A hold and
-  setup ECO with an incremental detailed route was written and its repair works, but its
-  route needs a whole-tile detailed route of about 24 GB and was not adopted (record "Hold
-  and setup ECO trials on the routed tile").
-- Tile slew: 510 pins over 160 ps at SS, nearly all on the `scan_en` tree, because the
-  global-route repair does not free the test controls from their case analysis as the
-  placement and scan stages do. Port skew is 51.9 ps against 48.1 ps (one register).
-- Tile opens: Vt swaps by `repair_timing` on the routed database, with the incremental
-  global route that keeps them from crashing, left the swapped cells' nets without wires (82
-  nets of 23 cells open in run 23's first finish). The eco stage now carries the routed
-  database unchanged, so setup is -24.7 ps instead of the -13.8 ps that the swaps reached.
-- The top (run 24) was built on the views of run 22's tile, whose outline and pins run 23
-  keeps, with its global-route repair turned off (repair_design ran single-threaded for over
-  25 minutes). It routed to 5 violations in 25 detailed-route iterations (33 GB at four
-  threads) and reached GDS at -260.7 ps setup and -196.1 ps hold. Its sign-off run (drc and
-  mutants left out) failed: gatesim (an assertion in the tile, ofe_tile.sv line 428, from
-  one random start, now fixed), structure (50 constant outputs and 42 unread
-  inputs not listed), crossings (269 clk/hclk crossings without a [[crossing]] entry, and
-  hresetn's first stage feeding more than one flop), routing (4 spacing markers at the
-  SRAMs' lowest pins, as in the tile before its gap), lvs (the mirrored tiles not at their
-  place in the GDS), slack, clocks (port skew 173 ps), electrical (1,189 slew pins, long
-  wire-buffer chains), levels (the tile GDS had not been judged by its own run when the top
-  read it) and record (no top row). None of these has been diagnosed further. Flat timing
-  and the top's own checks were not run.
-- Structure and crossings were judged again on run 24's netlist with the top's lists filled
-  in. Structure passes, with 50 constant outputs (fixed AXI4 fields, aligned addresses,
-  short bursts) and 42 unread inputs (AHB address bits outside the register map, IDs,
-  HBURST, HPROT) listed with their reasons. Crossings finds one real fault: the core busy
-  level reaches `u_regs.u_busy_sync` through a decode of two state bits. The RTL now
-  registers it, which the next top run has to carry into the netlist.
+- Tile: setup, slew and port skew as above. The eco stage (`flow/scripts/eco.tcl`) repairs
+  setup by Vt swaps, slew with the test controls freed and hold, legalizes the changed cells
+  with the rest held, and routes the whole tile again on its kept guides, since routing the
+  changed nets alone stopped twice on untouched pins (DRT-1231; record "Hold and setup ECO
+  trials on the routed tile"). Useful skew, the port-register leaf move and the 20 ps slew
+  margin were added after run 25 and have not run in the stage.
+- Top timing: run 26's register tree reaches 891 ps, which the nested clock gates set, and
+  the spine's logic sits on both sides of the SRAM columns, so nets detour round them (the
+  worst path of run 24, record "Top on the committed RTL"). The top's routed database gets
+  no repair yet: a repair means a second full route of about 110 minutes and 33 GB.
+- Top checks still to run on a run-26 layout: routing, crossings, lvs, structure, gatesim,
+  slack, clocks, electrical, levels (the tile's own run must say PASS on the GDS the top
+  reads) and the top's row in `runs/signoff.csv`. drc and mutants have not run at the top.
+- Own checks (record "Own checks on the routed levels"): flat timing fails at every corner
+  and mode; the top's hold buffers are 7.0% against the planned 6%; 299 of 1,950 link cells
+  lie outside their strips; the top's supply pins have shapes on M8 as well as M9; in the
+  top's scan simulation the 16 chains through the tiles shift only X, although the same tile
+  netlist passes alone (cause not found); the tile's routed utilization is 58.8%.
 - Size: the top's own logic is 81,897 cells against 51,000. The warp unit maps to 64,428
   and the AXI master to 14,939; the next cut must come from fewer or narrower products in
   the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
   the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
   69,796 would fail as well.
 - At a release only the design's own testbench counts, and the top-level testbench alone
-  reaches 97.3% of the tile's lines, 91.4% of its branches and catches 25 of its 30 mutants
-  (15 of 20 control mutants; it cannot set a nonzero weight outside a block). The tile
-  testbench at its own ports counts today as an extra bench.
-- No congestion map is drawn: the global router reports overflow only, and both levels
-  routed globally without any.
+  reaches 97.3% of the tile's lines, 91.6% of its branches and catches 25 of its 30 mutants
+  (15 of 20 control mutants; it cannot set a nonzero weight outside a block).
+- `flow/scripts/ofe_top.checks.tcl` repeats the link-strip arithmetic of
+  `flow/scripts/ofe_top.place.tcl`; they are kept apart for now because the placement script
+  is an input of the top's placement stage.
 
 An earlier probe of the testbench found 15 warp stall cycles in the low-gradient case at
 read latency 0. With the new AXI master's flow-in queue the top's unit test at latency 0
