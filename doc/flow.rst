@@ -75,12 +75,13 @@ database after ``extract_parasitics``.
        placement, supply and timing reports
    * - scan
      - ``scan.tcl``
-     - scan chains stitched by location, tie cells on ``scan_out`` removed, chain report
-       and netlist
+     - scan chains stitched by location (at the top, one clock gate's flops after another),
+       tie cells on ``scan_out`` removed, chain report and netlist
    * - cts
-     - ``cts.tcl`` with ``clock_balance.tcl``
-     - clock trees, delay chains at the gated branches and the SRAM clock pins, setup repair
-       at SS, detailed placement
+     - ``cts.tcl`` with ``clock_balance.tcl`` and ``block_clock.tcl``
+     - clock trees, delay chains at the gated branches and the SRAM clock pins, the tiles'
+       clock pins tapped from the port and balanced to the registers (top), setup repair at
+       SS, detailed placement
    * - hold
      - ``hold.tcl``
      - hold repair at SS and FF within a buffer budget
@@ -94,8 +95,11 @@ database after ``extract_parasitics``.
      - ``extract.tcl``
      - SPEF of the routed database, in a session that writes no database
    * - eco
-     - ``eco.tcl``
-     - repair on the routed database with that SPEF
+     - ``eco.tcl`` with ``port_clock.tcl``
+     - on that SPEF: setup by Vt swaps and sizing, late port registers moved to a nearer
+       clock leaf, useful skew at capture flops, slew with the test controls freed, hold;
+       the changed cells legalized with the rest held, then a full detailed route on the
+       kept guides (the top carries its routed database unchanged for now)
    * - final
      - ``final.tcl``
      - fill and decaps, the routed database, DEF and netlist, then extraction, SPEF and
