@@ -368,7 +368,7 @@ At the top a chain's flops are taken one clock gate at a time, each gate's group
 serpentine and the groups in the order of their mean row (``scan_gate_groups``). The clock
 tree builds each gated branch apart, and in run 24 the location order put flops of branches
 up to 240 ps apart side by side, so hold repair spent 7,449 buffers on the chains. Run 26,
-with the groups, needed 4,909, for about 40% more chain wire.
+with the groups, needed 4,909, for 28% more chain wire on the four core chains.
 
 The tile has four chains on ``clk``. The top has 21 ports. Chains 0 to 15 are the tiles' own,
 which the RTL joins to the top's ports, and the top adds four core chains on ``clk`` and one
