@@ -21,6 +21,8 @@ YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads 8
 SIGNOFF := signoff
 STAGE_TIMEOUT := 5400
+# The top's detailed route ran 106 minutes in run 24 and was stopped at 90 in run 26.
+ROUTE_TIMEOUT := 14400
 
 # LANES is for sizing studies only: the tile is built at its RTL default.
 LANES ?=
@@ -122,7 +124,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sha
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
-	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/$$*.tcl > $(BUILD)/$(1)/$$*.log 2>&1 \
+	  timeout $$(if $$(filter droute eco,$$*),$$(ROUTE_TIMEOUT),$$(STAGE_TIMEOUT)) $$(OPENROAD) flow/scripts/$$*.tcl > $(BUILD)/$(1)/$$*.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/$$*.log | tail -20; exit 1; }
 	@test -f $$@
 
