@@ -349,6 +349,19 @@ router's own violation count.
      - 0
      - 13.9%
      - Hold and setup ECO trials on the routed tile
+   * - 26
+     - ``ofe_top``, tiles tapped from the port, chains by clock gate, one setup round
+     - groute (detailed route stopped by the time-out)
+     - 113,027
+     - 14,439
+     - 25.8%
+     - -113.5
+     - -0.756
+     - -0.6
+     - 0
+     - -
+     - 7.9%
+     - Top with the tiles tapped from the port and chains by clock gate (run 26)
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -518,3 +518,10 @@ the tiles' registers to 852 ps against the top's 891 ps. The first buffer, which
 the step, gave 31.7 ps with the long wire behind it, and the seven after it less, so the
 chain ended 39 ps short. The register tree itself still reaches 891 ps, the depth that the nested clock gates
 give, so that is the next thing to change in the top's clock tree.
+
+The detailed route ran at four threads beside the tile's eco stage and its sign-off run, and
+``make``'s 90-minute stage time-out stopped it 10% into its third pass, after 24,091 and then
+2,799 violations (run 24: 24,837 and 2,890, with 106 minutes for the whole route). Run 26
+therefore has no routed database. The detailed route and eco stages now have a time-out of
+four hours. Not run on run 26: the rest of the detailed route, extraction, final, GDS and any
+sign-off check that reads its layout.
