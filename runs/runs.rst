@@ -362,6 +362,19 @@ router's own violation count.
      - -
      - 7.9%
      - Top with the tiles tapped from the port and chains by clock gate (run 26)
+   * - 27
+     - ``ofe_tile``, run 23's routed database, eco stage with useful skew and port-register move
+     - final, GDS, views
+     - 81,399
+     - 10,816
+     - 59.4%
+     - -10.4
+     - -0.011
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 13.9%
+     - Useful skew and the port-register move (run 27)
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -253,3 +253,47 @@ anywhere to -2.3 ps, which the stage's hold repair then takes. The eco stage now
 before its slew and hold repairs, on flops that are on no port path, and its slew margin is
 20 ps, since the full route left 10 pins up to 13 ps over the limit at 10 ps. That stage has
 not run yet.
+
+Useful skew and the port-register move (run 27)
+-----------------------------------------------
+
+Run 27 ran the eco stage again on run 23's routed database with the three additions. The
+late port register moved to a leaf 70 ps earlier, and seven capture flops got eight delay
+buffers at their clock pins:
+
+.. code-block:: text
+
+   port clocks: 313 registers, mean arrival 422.5 ps
+   port clocks: g_lane[0].u_red.product_5[0][262]$_DFF_P_ from 476.4 to 406.1 ps on clknet_leaf_45_clk_regs
+   useful skew: 8 buffers on 7 flops
+   [INFO RSZ-0038] Inserted 383 buffers in 222 nets.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   eco: 4286 new, resized or reconnected cells, 17735 signal pins on them
+
+The full route again ended at 0 violations (17,354, 2,016, 1,264, 35, 2, 2, 0 by pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 25 final
+     - run 27 repair estimate
+     - run 27 final
+   * - setup SS (ps)
+     - -19.7 (5 endpoints)
+     - -3.9
+     - -10.4 (2 endpoints)
+   * - hold FF (ps)
+     - +7.1
+     - +12.0
+     - +8.6
+   * - slew pins over 160 ps (SS, flow's report)
+     - 10
+     - -
+     - 2, both on clock nets
+
+The worst path left, ``inverse_4[0][2]`` to ``product_5[0][185]``, was above the 5 ps margin
+when the useful-skew step looked at it, and the slew repair that follows it then buffered
+one of its nets, so it got no delay buffer. The step belongs after the slew repair. The two
+slew pins are the clock pin of ``g_state_bank[1]`` (164.3 ps) and a clock buffer's input
+(162.0 ps), on tree nets that the slew repair leaves alone.
