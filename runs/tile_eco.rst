@@ -297,3 +297,19 @@ when the useful-skew step looked at it, and the slew repair that follows it then
 one of its nets, so it got no delay buffer. The step belongs after the slew repair. The two
 slew pins are the clock pin of ``g_state_bank[1]`` (164.3 ps) and a clock buffer's input
 (162.0 ps), on tree nets that the slew repair leaves alone.
+
+Sign-off of run 27 found that the port-register move was wrong. Its equiv check failed on
+one register:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 1 of 8649 registers' next states differ from the synthesised netlist: g_lane[0].u_red.product_5[0][262]
+
+The step had picked ``clknet_leaf_45_clk_regs``, a leaf of the ungated tree, for a register
+below ``u_lane_gate``, so the register lost its clock enable. Its clocks check met the port
+skew for the same reason, and that pass does not count. The step (flow/scripts/port_clock.tcl)
+now takes only leaves that hang from the same gate or port as the register's own. A
+timing-only trial of the corrected step on run 23's final database found no such leaf more
+than 4.7 ps earlier (476.4 to 471.7 ps against a 422.5 ps mean), so the port skew is open
+again and needs a change in the tree itself. The corrected step has not run in the stage.

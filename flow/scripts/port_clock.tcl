@@ -31,7 +31,20 @@ if {![dict size $arrivals]} { flow_fail "no port registers found" }
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
 puts [format "port clocks: %d registers, mean arrival %.1f ps" [dict size $arrivals] $mean]
 
-# leaf nets of the tree and their drivers' arrival
+# The net that a leaf's buffers hang from: a clock gate's output or the clock port's net
+proc leaf_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} { return [$net getName] }
+    set input [[$cell findITerm A] getNet]
+    if {$input eq "NULL"} { return [$net getName] }
+    set net $input
+  }
+}
+
+# leaf nets of the tree, their drivers' arrival and the gate or port above them
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -43,7 +56,7 @@ foreach net [$block getNets] {
   }
   if {!$registers} continue
   lassign [$driver getAvgXY] ok x y
-  lappend leaves [list $net $x $y [get_property [pin_of $driver] arrival_max_rise]]
+  lappend leaves [list $net $x $y [get_property [pin_of $driver] arrival_max_rise] [leaf_source $net]]
 }
 
 dict for {name arrival} $arrivals {
@@ -55,9 +68,13 @@ dict for {name arrival} $arrivals {
   set own_driver [get_property [pin_of [$own getFirstOutput]] arrival_max_rise]
   set best ""
   set best_gap [expr {abs($arrival - $mean)}]
+  # Run 27 moved a gated register onto the ungated tree, which the equivalence check caught,
+  # so only leaves below the same gate or port are candidates.
+  set own_source [leaf_source $own]
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_arrival
-    if {$net eq $own || abs($leaf_x - $x) + abs($leaf_y - $y) > [dbu $eco_port_clock_reach]} continue
+    lassign $leaf net leaf_x leaf_y leaf_arrival source
+    if {$net eq $own || $source ne $own_source} continue
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > [dbu $eco_port_clock_reach]} continue
     # the pin keeps about the wire delay it had below its own driver
     set gap [expr {abs($leaf_arrival + $arrival - $own_driver - $mean)}]
     if {$gap < $best_gap} {

@@ -11,7 +11,7 @@ four `ofe_tile` instances, 38 SRAM macros in all.
 
 <img src="doc/images/ofe_tile_final.png" alt="Routed solver tile" height="220"> <img src="doc/images/ofe_top_place.png" alt="Placed top level" height="220">
 
-Left, the routed tile with its fill (run 25 in the run table): the eight SRAM banks in grey,
+Left, the routed tile with its fill (run 27 in the run table): the eight SRAM banks in grey,
 standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
 green for the black lanes, and the port pins on the east edge, which faces the top's spine.
 Right, the placed top (run 16): the four tiles, the spine with its two SRAM columns, and the
@@ -26,19 +26,19 @@ column and the east tiles. Right, its static IR drop from the sign-off `ir` chec
 tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir.png`
 (worst drop 2.16 mV, about 0.3% against 0.5%).
 
-**Status: not signed off.** The tile (run 25: run 23's routed database through the new eco
-stage, commit `97c3e81`) gives SIGNOFF OPEN with 25 checks passed, among them rtl, equiv,
-gatesim, mutants, drc, lvs, routing, ir and hold at every corner. Three stay open: setup
-misses by 19.7 ps on five lane paths, 10 pins are up to 13 ps over the 160 ps slew limit,
-and one port register is 54.1 ps from the port registers' mean against 48.1 ps. The eco
-stage now carries a fix for each (useful skew at the capture flops, a 20 ps slew margin and
-a leaf move for the late register), each tried on run 25's database in a timing-only
-session, but the stage has not been run with them. The top was rebuilt from synthesis as run
-26 on run 23's tile views with the crossing, SRAM-gap, clock and scan fixes; it met hold
-after its clock tree with 4,909 buffers and reached global route at -113.5 ps setup (run 24:
--264.7 ps). Its detailed route, GDS and sign-off run had not finished when this README was
-written, so the top's sign-off figures below are still run 24's. What failed and what was
-not run is listed below and in `signoff/pending`.
+**Status: not signed off.** The tile's latest build is run 27: run 23's routed database
+through the eco stage as of commit `259bd1b`, with useful skew, a port-register leaf move
+and a 20 ps slew margin. Its sign-off run (with `--record`) misses setup by 10.4 ps on two
+lane paths and the slew limit on two clock-net pins by up to 4.3 ps, and its equiv check
+failed: the port-register step moved one gated register onto the ungated tree. That step is
+now corrected but has not run, and the port skew it was meant to fix (54.1 ps against
+48.1 ps in run 25) is open again. Run 25, before these additions, passed 25 checks, among
+them rtl, equiv, gatesim, mutants, drc, lvs, routing, ir and hold at every corner. The top
+was rebuilt from synthesis as run 26 on run 23's tile views with the crossing, SRAM-gap,
+clock and scan fixes; it met hold after its clock tree with 4,909 buffers and reached global
+route at -113.5 ps setup (run 24: -264.7 ps), but `make`'s 90-minute stage time-out stopped
+its detailed route, so the top's layout and sign-off figures below are still run 24's. What
+failed and what was not run is listed below and in `signoff/pending`.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Two changes came after, each
 with its report: the core busy level into `hclk` is now a flop (crossings report), and the
@@ -62,10 +62,10 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
 | SLVT share | at most 32% of cells | tile 14.4%, top 6.3% | `checks/cell_mix.tcl` on runs 23 and 24 |
 | hold buffers | under 8% of cell area, 6% planned | tile 3.5%; top 7.0% (run 24), **over 6%** | same |
 | scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location from run 26 | runs 25, 26 |
-| routed tile setup / hold | 0 / 0 | -19.7 ps at SS (5 endpoints), **fail** / +7.1 ps at FF, passes | `signoff run` on run 25 |
-| tile slew, port skew | 160 ps; 48.1 ps | 10 pins up to 173 ps at SS; 54.1 ps (1 of 313 registers), **fail** | same |
-| tile static IR drop | at most 0.5% | 2.16 mV (about 0.3%) | same |
-| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | same |
+| routed tile setup / hold | 0 / 0 | -10.4 ps at SS (2 endpoints), **fail** / passes at every corner | `signoff run` on run 27 |
+| tile slew, port skew | 160 ps; 48.1 ps | 2 clock-net pins up to 164.3 ps at SS (run 27); 54.1 ps, 1 of 313 registers (run 25), **fail** | runs 25 and 27 |
+| tile static IR drop | at most 0.5% | 2.16 mV (about 0.3%) | run 25 |
+| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass in run 25; run 27's netlist differs from synthesis at one register, **fail** | runs 25 and 27 |
 | top setup / hold | 0 / 0 | -260.7 ps / -196.1 ps, **fail** (run 26 at global route: -113.5 / -0.6 ps) | `signoff run` on run 24 without drc and mutants |
 | top LVS, structure, gate-level simulation | pass | pass on run 24's layout with the GDS merge, lists and assertion guard fixed | `signoff --only lvs`, `structure`, `gatesim` on run 24 |
 | top routing, crossings | clean | 4 M4 spacing markers at SRAM pins; one glitch-prone crossing, both fixed in run 26's floorplan and RTL, **open** | run 24 |
@@ -74,12 +74,14 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
 
 ## Open items
 
-- Tile: setup, slew and port skew as above. The eco stage (`flow/scripts/eco.tcl`) repairs
-  setup by Vt swaps, slew with the test controls freed and hold, legalizes the changed cells
-  with the rest held, and routes the whole tile again on its kept guides, since routing the
-  changed nets alone stopped twice on untouched pins (DRT-1231; record "Hold and setup ECO
-  trials on the routed tile"). Useful skew, the port-register leaf move and the 20 ps slew
-  margin were added after run 25 and have not run in the stage.
+- Tile: setup, slew, port skew and the equiv miss as above. The eco stage
+  (`flow/scripts/eco.tcl`) repairs setup by Vt swaps, moves late port registers to an earlier
+  leaf below their own gate, delays capture flops' clocks where their paths out and hold can
+  spare it, repairs slew with the test controls freed and then hold, legalizes the changed
+  cells with the rest held, and routes the whole tile again on its kept guides, since routing
+  the changed nets alone stopped twice on untouched pins (DRT-1231; record "Hold and setup ECO
+  trials on the routed tile"). Next: the useful-skew step after the slew repair, clock-net
+  slew, and a tree change for the late port register.
 - Top timing: run 26's register tree reaches 891 ps, which the nested clock gates set, and
   the spine's logic sits on both sides of the SRAM columns, so nets detour round them (the
   worst path of run 24, record "Top on the committed RTL"). The top's routed database gets
