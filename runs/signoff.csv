@@ -1,14 +1,14 @@
 name,figure,value
 ofe_tile,bench_block_cycles,6579
-ofe_tile,cell_area_um2,10689
+ofe_tile,cell_area_um2,10713.5
 ofe_tile,core_area_um2,26649.8
 ofe_tile,die_area_um2,27014.8
 ofe_tile,excepted_endpoints,0
 ofe_tile,exceptions,4
-ofe_tile,hold_slack_ns,0.007098
+ofe_tile,hold_slack_ns,0.00809
 ofe_tile,period_ns,0.962
-ofe_tile,power_mw,78.5655
-ofe_tile,setup_slack_ns,-0.019696
+ofe_tile,power_mw,78.5866
+ofe_tile,setup_slack_ns,-0.010391
 ofe_tile,synth_cells,69796
 ofe_tile,timed_endpoints,36562
-ofe_tile,wire_length_um,424005
+ofe_tile,wire_length_um,423487

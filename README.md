@@ -29,8 +29,8 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 **Status: not signed off.** The tile's latest build is run 27: run 23's routed database
 through the eco stage as of commit `259bd1b`, with useful skew, a port-register leaf move
 and a 20 ps slew margin. Its sign-off run (with `--record`) misses setup by 10.4 ps on two
-lane paths and the slew limit on two clock-net pins by up to 4.3 ps, and its equiv check
-failed: the port-register step moved one gated register onto the ungated tree. That step is
+lane paths and the slew limit on two clock-net pins by up to 4.3 ps, and its equiv and rtl
+checks failed on one register: the port-register step moved one gated register onto the ungated tree. That step is
 now corrected but has not run, and the port skew it was meant to fix (54.1 ps against
 48.1 ps in run 25) is open again. Run 25, before these additions, passed 25 checks, among
 them rtl, equiv, gatesim, mutants, drc, lvs, routing, ir and hold at every corner. The top
@@ -65,7 +65,7 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
 | routed tile setup / hold | 0 / 0 | -10.4 ps at SS (2 endpoints), **fail** / passes at every corner | `signoff run` on run 27 |
 | tile slew, port skew | 160 ps; 48.1 ps | 2 clock-net pins up to 164.3 ps at SS (run 27); 54.1 ps, 1 of 313 registers (run 25), **fail** | runs 25 and 27 |
 | tile static IR drop | at most 0.5% | 2.16 mV (about 0.3%) | run 25 |
-| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass in run 25; run 27's netlist differs from synthesis at one register, **fail** | runs 25 and 27 |
+| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass in run 25; run 27's netlist differs from synthesis and RTL at one register, **fail** | runs 25 and 27 |
 | top setup / hold | 0 / 0 | -260.7 ps / -196.1 ps, **fail** (run 26 at global route: -113.5 / -0.6 ps) | `signoff run` on run 24 without drc and mutants |
 | top LVS, structure, gate-level simulation | pass | pass on run 24's layout with the GDS merge, lists and assertion guard fixed | `signoff --only lvs`, `structure`, `gatesim` on run 24 |
 | top routing, crossings | clean | 4 M4 spacing markers at SRAM pins; one glitch-prone crossing, both fixed in run 26's floorplan and RTL, **open** | run 24 |
