@@ -52,11 +52,18 @@ read_routed_parasitics
 
 if {[info exists eco_port_skew_target]} { source $::env(FLOW_DIR)/scripts/port_clock.tcl }
 
+# The scan_en tree broke the slew limit on its routed wires, and the functional SDC holds it
+# constant, which repair leaves alone. It is freed for this repair only.
+foreach port $placement_repair_test_controls { unset_case_analysis [get_ports $port] }
+repair_design -slew_margin $eco_slew_margin
+foreach port $placement_repair_test_controls { set_case_analysis 0 [get_ports $port] }
+
 # Useful skew
 # The worst paths run from late-clocked flops to flops clocked about 95 ps earlier, whose own
 # paths out have hundreds of ps to spare (run 25). Such a capture flop gets delay buffers at
 # its clock pin while its setup misses, as long as its paths out and its hold keep their
-# margins. Flops on a port path are left alone, so the port budgets keep their mean.
+# margins. Flops on a port path are left alone, so the port budgets keep their mean. It runs
+# after the slew repair, whose buffers slowed a path that it had passed over in run 27.
 proc on_port_path {name} {
   with_output_to_variable text { report_checks -from [all_inputs] -to [get_pins $name/D] -format end }
   if {[regexp {(MET|VIOLATED)} $text]} { return 1 }
@@ -88,12 +95,6 @@ if {$eco_useful_skew} {
   }
   puts "useful skew: $skewed buffers on $index flops"
 }
-
-# The scan_en tree broke the slew limit on its routed wires, and the functional SDC holds it
-# constant, which repair leaves alone. It is freed for this repair only.
-foreach port $placement_repair_test_controls { unset_case_analysis [get_ports $port] }
-repair_design -slew_margin $eco_slew_margin
-foreach port $placement_repair_test_controls { set_case_analysis 0 [get_ports $port] }
 
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
   -max_utilization $max_utilization -max_buffer_percent $eco_hold_buffer_percent
