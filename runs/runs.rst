@@ -375,6 +375,19 @@ router's own violation count.
      - 0
      - 13.9%
      - Useful skew and the port-register move (run 27)
+   * - 28
+     - ``ofe_tile``, run 23's routed database, eco stage with both corrections
+     - final, GDS, views
+     - -
+     - -
+     - -
+     - +3.0
+     - 0.0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - -
+     - Run 28
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -313,3 +313,24 @@ now takes only leaves that hang from the same gate or port as the register's own
 timing-only trial of the corrected step on run 23's final database found no such leaf more
 than 4.7 ps earlier (476.4 to 471.7 ps against a 422.5 ps mean), so the port skew is open
 again and needs a change in the tree itself. The corrected step has not run in the stage.
+
+Run 28
+------
+
+Run 28 ran the eco stage with both corrections on run 23's routed database. The
+port-register step found no earlier leaf below the register's own gate worth the move
+(476.4 to 471.7 ps against a 422.5 ps mean), and the useful-skew step, now after the slew
+repair, put eight buffers on eight flops. The route again ended at 0 violations. The final
+stage's own figures, on its extraction:
+
+.. code-block:: text
+
+   wns_ps 3.0
+   tns_ps 0.0
+   hold_ps 0.3
+   g_state_bank[1].u_state.u_ram/clk     160.00  163.89   -3.89 (VIOLATED)
+   clkbuf_5_1__f_g_lane[0].u_black.clk/A  160.00  160.67   -0.67 (VIOLATED)
+
+Setup is met at SS in the flow's own timing, and hold at FF by 0.3 ps. The two clock-net
+slew pins and the port skew of run 25 remain. The sign-off run of run 28 had not finished
+when this record was written, so none of its checks is reported here.

@@ -82,7 +82,10 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
   the changed nets alone stopped twice on untouched pins (DRT-1231; record "Hold and setup ECO
   trials on the routed tile"). After run 27 the port-register step keeps a register below its
   own gate and the useful-skew step runs after the slew repair; neither change has run in a
-  signed-off build yet. Next: clock-net slew and a tree change for the late port register.
+  signed-off build yet. Run 28 ran both: the flow's own final timing meets setup (+3.0 ps at
+  SS) and hold (+0.3 ps at FF) with 0 router violations, two clock-net pins still over the
+  slew limit; its sign-off run had not finished at this commit. Next: clock-net slew and a
+  tree change for the late port register.
 - Top timing: run 26's register tree reaches 891 ps, which the nested clock gates set, and
   the spine's logic sits on both sides of the SRAM columns, so nets detour round them (the
   worst path of run 24, record "Top on the committed RTL"). The top's routed database gets
