@@ -334,3 +334,7 @@ stage's own figures, on its extraction:
 Setup is met at SS in the flow's own timing, and hold at FF by 0.3 ps. The two clock-net
 slew pins and the port skew of run 25 remain. The sign-off run of run 28 had not finished
 when this record was written, so none of its checks is reported here.
+
+Its sign-off run (with ``--record``) then finished: equiv, rtl and slack pass outright and
+failed only on their now stale pending rows, which are removed; clocks (port skew) and
+electrical (two clock-net slew pins) stay open.
