@@ -16,7 +16,14 @@ if {$stage eq "final"} {
   set ::clock_tree_built [expr {$stage ni {floorplan pdn global_place place scan}}]
   read_constraints $::env(SDC)
   set_layer_parasitics
-  estimate_parasitics -placement
+  # From global route on, the wires are estimated on their routes: a view from placement
+  # estimates can misjudge the tree's latency by tens of ps.
+  if {$stage eq "groute"} {
+    if {![grt::have_routes]} { flow_fail "no global routes in the groute checkpoint" }
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
