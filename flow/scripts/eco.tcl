@@ -24,9 +24,9 @@ if {!$eco_repair} {
   exit
 }
 
-# cells as routed: master and connections
+# cells as routed: master, place and connections
 proc cell_signature {inst} {
-  set signature [[$inst getMaster] getName]
+  set signature [list [[$inst getMaster] getName] [$inst getLocation]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL"} { lappend signature [[$iterm getMTerm] getName] [$net getName] }
@@ -50,6 +50,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $eco_setup_
 estimate_parasitics -placement
 read_routed_parasitics
 
+if {[info exists eco_clock_slew_target]} { source $::env(FLOW_DIR)/scripts/clock_slew.tcl }
 if {[info exists eco_port_skew_target]} { source $::env(FLOW_DIR)/scripts/port_clock.tcl }
 
 # The scan_en tree broke the slew limit on its routed wires, and the functional SDC holds it

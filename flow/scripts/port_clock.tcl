@@ -31,13 +31,14 @@ if {![dict size $arrivals]} { flow_fail "no port registers found" }
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
 puts [format "port clocks: %d registers, mean arrival %.1f ps" [dict size $arrivals] $mean]
 
-# The net that a leaf's buffers hang from: a clock gate's output or the clock port's net
+# The net that a leaf's buffers hang from: a clock gate's output, an inverter's or the clock
+# port's net. Only buffers are passed, so two leaves of one source have one polarity.
 proc leaf_source {net} {
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return [$net getName] }
     set cell [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} { return [$net getName] }
+    if {![string match BUF* [[$cell getMaster] getName]]} { return [$net getName] }
     set input [[$cell findITerm A] getNet]
     if {$input eq "NULL"} { return [$net getName] }
     set net $input
@@ -71,7 +72,21 @@ dict for {name arrival} $arrivals {
   # Run 27 moved a gated register onto the ungated tree, which the equivalence check caught,
   # so only leaves below the same gate or port are candidates.
   set own_source [leaf_source $own]
-  foreach leaf $leaves {
+  # The nets above the register's own leaf, up to its gate or port, are candidates too: one
+  # buffer stage up is about 20 ps earlier where no other leaf of the gate is (run 28).
+  set candidates $leaves
+  set net $own
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set above [$net getFirstOutput]
+    if {$above eq "NULL"} break
+    lassign [$above getAvgXY] ok above_x above_y
+    lappend candidates [list $net $above_x $above_y [get_property [pin_of $above] arrival_max_rise] $own_source]
+  }
+  foreach leaf $candidates {
     lassign $leaf net leaf_x leaf_y leaf_arrival source
     if {$net eq $own || $source ne $own_source} continue
     if {abs($leaf_x - $x) + abs($leaf_y - $y) > [dbu $eco_port_clock_reach]} continue

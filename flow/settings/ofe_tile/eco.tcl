@@ -18,3 +18,8 @@ set eco_skew_hold_margin 25
 # so a late one moves to the leaf within reach (um) whose arrival is nearest the mean.
 set eco_port_skew_target 35
 set eco_port_clock_reach 30
+# Two routed clock pins came out 0.7 and 3.9 ps over the 160 ps limit (run 28): clock nets over
+# this target on the extracted wires get a larger driver, one size at a time.
+set eco_clock_slew_target 140
+set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco_clock_move_distance 20
