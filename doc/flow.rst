@@ -463,8 +463,11 @@ Shift simulation
 Verilog, with the SRAM models in ``tb/models`` and, at the top, the tile's own netlist for
 ``u_tile0`` to ``u_tile3``. ``tests/scan/shift_cone.py`` first cuts the netlist down to the
 cells that shifting depends on (flops, clock gates and the cells that drive the clock,
-``scan_en``, ``SI`` and ``scan_out`` nets), 11% of the tile's cells and 14% of the top's.
-The nets it leaves undriven simulate as X, so a chain that needed a removed cell would fail.
+``scan_en``, ``SI`` and ``scan_out`` nets, and every net on a tile instance's pins), 11% of
+the tile's cells and 14% of the top's. The nets it leaves undriven simulate as X, so a chain
+that needed a removed cell would fail. A tile's bus pins take a concatenation of nets, and
+the script stops if it cannot read every pin of a block instance, because the buffers that
+drive an unread ``scan_in`` bit would be cut and the tile's chains would shift X.
 
 The cell models are written by ``tests/scan/liberty_models.py`` from the kit's TT Liberty
 files: an assign for each function, a register with a nonblocking assignment for each

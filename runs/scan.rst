@@ -146,3 +146,65 @@ scan stage").
 Not run: the stage from the Makefile, the tile's views from the stitched tile (so the top's
 waiver on ``scan_out[0]`` to ``scan_out[15]`` stays), the shift SDC in the flow, hold in
 shift, and sign-off.
+
+Tiles' chains at the top
+------------------------
+
+On the scan stage's netlists of a later top (chains 16 to 19 of 3,092 and 3,093 flops on
+``clk``, 475 on ``hclk``) and tile (2,162 and 2,163 flops), the top's five own chains
+passed and the 16 chains through the tiles shifted only X, while the same tile netlist passed
+alone. The first flop of every tile chain already held X:
+
+.. code-block:: text
+
+   chain 0: edge 3158 flop 1 (u_tile0/g_lane[0].u_red.product_5[0][262]$_DFF_P_) holds x, expected 1
+   scan: 5 passed, 16 failed
+
+The fault was in the bench's netlist cut, not in the netlist. In the top each tile's
+``scan_in`` is a concatenation, ``.scan_in({net16998, net16996, net16994, net16961})`` on
+``u_tile0``, and each bit comes from the port through placement buffers
+(``scan_in[3]`` through ``wire3934``, ``place16999`` and ``place16998`` to ``net16998``).
+``shift_cone.py`` read a pin only when it held a single net, so it never saw these nets as
+roots and cut their buffers, and the tiles' ``scan_in`` pins floated. The stitched top of run
+11 passed 21 of 21 with the same pin parser, so its ports probably met the tiles without buffers
+between them. That netlist was not checked here. The tiles' ``clk``, ``scan_en``
+(``scan_en_block_1`` to ``scan_en_block_4`` from the ``scan_en`` port) and ``test_mode``
+pins are single nets and were kept. In the tile ``scan_en`` drives the ``SE`` of the one clock
+gate (``u_lane_gate.u_icg``), so the gated clock runs during shift. The two netlists define
+only ``ofe_top`` and ``ofe_tile``, so no module names clash.
+
+``shift_cone.py`` now reads every net of a concatenation and stops when it cannot read
+every pin of a block instance. The tile's cut is byte for byte the same as before. At the top
+it keeps 820 more cells, 704 of which drive a tile pin directly, most of them on the
+tiles' other bus inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - cells kept
+     - chains passed
+     - time
+   * - ``ofe_tile``
+     - 9,785 of 74,773
+     - 4 of 4
+     - 39 s
+   * - ``ofe_top``, before
+     - 25,700 of 179,957
+     - 5 of 21
+     - 3 min 49 s
+   * - ``ofe_top``, after
+     - 26,520 of 179,957
+     - 21 of 21
+     - 4 min 21 s
+
+The top's run still fails on a bad input. With the ``SE`` pin of the fifth flop of the tile's
+chain 2 tied low, chains 2, 6, 10 and 14 failed (1,027 of 1,027 bits out wrong, 69,056 of
+69,184 flop checks wrong) and the other 17 passed, with exit status 1. With the top's buffer
+to ``u_tile0``'s ``scan_in[3]`` fed from ``1'b0``, the chain trace stopped the run before
+simulation ("chain 3 stops after 0 flops at scan_in[3] with 0 scan loads"). With the old
+pin parser, the new pin check stops the cut at the first SRAM instance
+(``\u_flow_in.u_ram: read 3 of the 6 pins of fakeram_256x128``).
+
+Not run: the routed top (record "Own checks on the routed levels"), the kit's Verilog models,
+and a top case in ``checks/bad_inputs.sh``.

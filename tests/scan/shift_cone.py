@@ -12,7 +12,8 @@ import re
 import sys
 
 STATEMENT = re.compile(r"\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+NET = re.compile(r"\\\S+|[^\s{},]+")
 SHIFT_PINS = {"SDFH": ("CLK", "SE", "SI"), "ICG": ("CLK", "SE")}
 
 
@@ -65,17 +66,27 @@ def cut(text, outputs):
             if not match:
                 continue
             master, name, connections = match.groups()
-            pins = {pin: (net or "").strip() for pin, net in CONNECTION.findall(connections)}
+            # a block's bus pins take a concatenation of nets, {a, b, ...}
+            pins = {pin: NET.findall(nets) for pin, nets in CONNECTION.findall(connections)}
+            if master not in outputs:
+                # A pin left unread here drops the cells that drive it, so the block's chains
+                # would shift X with nothing said about the cut.
+                heads = re.findall(r"\.\w+\s*\(", re.sub(r"\\\S+\s", " ", connections))
+                if len(heads) != len(pins):
+                    sys.exit(f"{name.strip()}: read {len(pins)} of the {len(heads)} pins of {master}")
             cells.append((number, master, pins))
-            for pin, net in pins.items():
-                if master in outputs and pin in outputs[master] and net:
-                    drivers[net] = len(cells) - 1
+            for pin, nets in pins.items():
+                if master in outputs and pin in outputs[master]:
+                    for net in nets:
+                        drivers[net] = len(cells) - 1
         for number, master, pins in cells:
             kind = next((prefix for prefix in SHIFT_PINS if master.startswith(prefix)), None)
             if kind:
-                roots.update(pins.get(pin, "") for pin in SHIFT_PINS[kind])
+                for pin in SHIFT_PINS[kind]:
+                    roots.update(pins.get(pin, []))
             elif master not in outputs and not master.startswith("fakeram") and pins:
-                roots.update(pins.values())
+                for nets in pins.values():
+                    roots.update(nets)
         # fillers, decaps and taps have no pins and no part in shifting
         keep = set()
         for number, master, pins in cells:
@@ -94,7 +105,8 @@ def cut(text, outputs):
             keep.add(number)
             kind = next((prefix for prefix in SHIFT_PINS if master.startswith(prefix)), None)
             inputs = SHIFT_PINS[kind] if kind else [pin for pin in pins if pin not in outputs[master]]
-            work.extend(pins[pin] for pin in inputs if pins.get(pin))
+            for pin in inputs:
+                work.extend(pins.get(pin, []))
         cells_total += len(cells)
         kept_total += len([cell for cell in cells if cell[0] in keep])
         dropped = {cell[0] for cell in cells} - keep

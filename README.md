@@ -95,9 +95,10 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
   reads) and the top's row in `runs/signoff.csv`. drc and mutants have not run at the top.
 - Own checks (record "Own checks on the routed levels"): flat timing fails at every corner
   and mode; the top's hold buffers are 7.0% against the planned 6%; 299 of 1,950 link cells
-  lie outside their strips; the top's supply pins have shapes on M8 as well as M9; in the
-  top's scan simulation the 16 chains through the tiles shift only X, although the same tile
-  netlist passes alone (cause not found); the tile's routed utilization is 58.8%.
+  lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
+  tile's routed utilization is 58.8%. The top's scan simulation now passes 21 of 21 chains
+  on the scan stage's netlists (record "Scan chains", section "Tiles' chains at the top"),
+  but it has not been repeated on a routed top.
 - Size: the top's own logic is 81,897 cells against 51,000. The warp unit maps to 64,428
   and the AXI master to 14,939; the next cut must come from fewer or narrower products in
   the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
