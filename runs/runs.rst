@@ -388,6 +388,19 @@ router's own violation count.
      - 0
      - -
      - Run 28
+   * - 29
+     - ``ofe_tile`` from synthesis, eco stage with clock-net slew and the port register's gate nets
+     - final, GDS, views; SIGNOFF PASS
+     - 81,391
+     - 10,816
+     - 59.4%
+     - +9.6
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 13.6%
+     - Run 29: clock-net slew and the port register
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

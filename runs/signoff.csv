@@ -1,14 +1,14 @@
 name,figure,value
 ofe_tile,bench_block_cycles,6579
-ofe_tile,cell_area_um2,10713.1
+ofe_tile,cell_area_um2,10713.5
 ofe_tile,core_area_um2,26649.8
 ofe_tile,die_area_um2,27014.8
 ofe_tile,excepted_endpoints,0
 ofe_tile,exceptions,4
-ofe_tile,hold_slack_ns,0.004966
+ofe_tile,hold_slack_ns,0.003006
 ofe_tile,period_ns,0.962
-ofe_tile,power_mw,78.5832
-ofe_tile,setup_slack_ns,0.002967
+ofe_tile,power_mw,78.5918
+ofe_tile,setup_slack_ns,0.009649
 ofe_tile,synth_cells,69796
 ofe_tile,timed_endpoints,36562
-ofe_tile,wire_length_um,423465
+ofe_tile,wire_length_um,423308

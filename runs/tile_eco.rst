@@ -338,3 +338,77 @@ when this record was written, so none of its checks is reported here.
 Its sign-off run (with ``--record``) then finished: equiv, rtl and slack pass outright and
 failed only on their now stale pending rows, which are removed; clocks (port skew) and
 electrical (two clock-net slew pins) stay open.
+
+Run 29: clock-net slew and the port register
+--------------------------------------------
+
+Run 29 built the tile again from synthesis on a new machine. Every stage up to the detailed
+route repeated run 23 exactly (global route -41.4 ps, -567.1 ns TNS, +1.4 ps hold, 80,609
+cells; detailed route 0 violations), so the eco stage met the same database as runs 25 to 28.
+The stage has two additions (flow/scripts/clock_slew.tcl and a change to
+flow/scripts/port_clock.tcl):
+
+* a clock net whose loads see more than 140 ps on the extracted wires gets a larger driver,
+  one size at a time up to BUFx24, as long as the driver's own input net stays within 140 ps
+  or its slew before. A net with one load that is still over and whose driver stands more
+  than 20 um from it has the driver moved half way towards the load, pushed out of any macro.
+  A trial on global-route estimates showed that the largest driver takes only 7 to 8 ps off,
+  since most of the slew is in the wire;
+* the port-register step also offers the nets above the register's own leaf, up to its gate,
+  and stops at inverters, so that a candidate always has the register's own polarity and gate.
+  A moved cell now counts as changed, so that it is legalized.
+
+.. code-block:: text
+
+   clock slew: clkbuf_5_1__f_g_lane[0].u_black.clk/A from 155.2 to 148.3 ps, clkbuf_4_0_0_g_lane\[0\].u_black.clk BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   clock slew: g_state_bank[1].u_state.u_ram/clk from 163.8 to 155.8 ps, sram_clock_tap_5 BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   clock slew: g_state_bank[1].u_state.u_ram/clk at 155.8 ps, sram_clock_tap_5 moved from (105.1, 45.0) to (83.1, 37.1) um
+   clock slew: g_coef_bank[0].u_coef.u_ram/clk from 161.4 to 155.5 ps, sram_clock_tap_0 BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   clock slew: g_coef_bank[0].u_coef.u_ram/clk at 155.5 ps, sram_clock_tap_0 moved from (23.0, 36.9) to (60.0, 79.4) um
+   port clocks: 313 registers, mean arrival 422.6 ps
+   port clocks: g_lane[0].u_red.product_5[0][262]$_DFF_P_ from 473.6 to 427.9 ps on clknet_5_0__leaf_g_lane\[0\].u_black.clk
+   useful skew: 8 buffers on 8 flops
+   [INFO RSZ-0032] Inserted 19 hold buffers.
+   eco: 4277 new, resized or reconnected cells, 17722 signal pins on them
+
+The larger u_black tree buffer made its branch earlier, and the late port register then found
+a leaf of its own gate 46 ps earlier, where run 28 had found none nearer than 4.7 ps. The full
+route ended at 0 violations (17,142, 2,016, 1,314, 33, 0 by pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 28 (flow's final)
+     - run 29 (sign-off)
+     - limit
+   * - setup, func SS (ps)
+     - +3.0
+     - +9.6
+     - 0
+   * - hold, func FF (ps)
+     - +0.3
+     - +3.0
+     - 0
+   * - clock-net pins over the slew limit
+     - 2 (163.9 and 160.7 ps)
+     - 0
+     - 160 ps
+   * - port-register skew (ps)
+     - 54.1 (run 25's sign-off)
+     - 21.9
+     - 48.1
+   * - clock-pin slew at TT (ps)
+     - -
+     - 42.7
+     - 60
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The sign-off run with ``--record`` passed every check that applies to the tile, 28 of them
+(SIGNOFF PASS). A first run had failed only on the two pending rows of clocks and electrical,
+which nothing failed under any more, and those rows were removed before it. The moved
+drivers' new wires were judged only by that run; the eco stage itself cannot time them before
+the route.
