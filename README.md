@@ -11,7 +11,7 @@ four `ofe_tile` instances, 38 SRAM macros in all.
 
 <img src="doc/images/ofe_tile_final.png" alt="Routed solver tile" height="220"> <img src="doc/images/ofe_top_place.png" alt="Placed top level" height="220">
 
-Left, the routed tile with its fill (run 27 in the run table): the eight SRAM banks in grey,
+Left, the routed tile with its fill (run 29 in the run table): the eight SRAM banks in grey,
 standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
 green for the black lanes, and the port pins on the east edge, which faces the top's spine.
 Right, the placed top (run 16): the four tiles, the spine with its two SRAM columns, and the
@@ -24,21 +24,18 @@ no overflow, with the traffic in the spine and the busiest strip between the eas
 column and the east tiles. Right, its static IR drop from the sign-off `ir` check (run 24):
 16.6 mV on VDD (2.38% against the top's 2.4% share) at the north end of the spine. The
 tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir.png`
-(worst drop 2.16 mV, about 0.3% against 0.5%).
+(run 29: worst drop 1.78 mV, 0.25% against 0.5%).
 
-**Status: not signed off.** The tile's latest build is run 27: run 23's routed database
-through the eco stage as of commit `259bd1b`, with useful skew, a port-register leaf move
-and a 20 ps slew margin. Its sign-off run (with `--record`) misses setup by 10.4 ps on two
-lane paths and the slew limit on two clock-net pins by up to 4.3 ps, and its equiv and rtl
-checks failed on one register: the port-register step moved one gated register onto the ungated tree. That step is
-now corrected but has not run, and the port skew it was meant to fix (54.1 ps against
-48.1 ps in run 25) is open again. Run 25, before these additions, passed 25 checks, among
-them rtl, equiv, gatesim, mutants, drc, lvs, routing, ir and hold at every corner. The top
-was rebuilt from synthesis as run 26 on run 23's tile views with the crossing, SRAM-gap,
-clock and scan fixes; it met hold after its clock tree with 4,909 buffers and reached global
-route at -113.5 ps setup (run 24: -264.7 ps), but `make`'s 90-minute stage time-out stopped
-its detailed route, so the top's layout and sign-off figures below are still run 24's. What
-failed and what was not run is listed below and in `signoff/pending`.
+**Status: the tile is signed off, the top is not.** Tile run 29, built from synthesis at
+commit `8b48372`, gets `SIGNOFF PASS` from the sign-off command with `--record` (28 checks
+pass, the rest do not apply to a block): setup +9.6 ps at SS, hold +3.0 ps at FF, no pin
+over the slew limit, port-register skew 21.9 ps against 48.1 ps, 0 DRC and LVS faults.
+Its eco stage now sizes and moves the drivers of clock nets whose routed slew is near the
+limit and lets a late port register take a net above its own leaf (record "Run 29: clock-net
+slew and the port register"). The top has no routed layout on the current RTL yet: run 26
+was stopped in its detailed route by a time-out, and run 30, on the tile's global-route
+views, is routing. The top's sign-off figures below are still run 24's. What failed and what
+was not run is listed below and in `signoff/pending`.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Two changes came after, each
 with its report: the core busy level into `hclk` is now a flop (crossings report), and the
@@ -50,22 +47,22 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
 
 | target | required | measured | source |
 |---|---|---|---|
-| block period, sustained workload | at most 7,000 cycles | 6,579 | `signoff run` on tile run 25, figure `bench_block_cycles` |
+| block period, sustained workload | at most 7,000 cycles | 6,579 | `signoff run` on tile run 29, figure `bench_block_cycles` |
 | block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | `signoff --only bench` at `4103f3d`, `bench_min_block_cycles` |
-| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 24's sign-off; tile: run 25's |
+| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 24's sign-off; tile: run 29's |
 | coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% (own bench alone 97.3% / 91.6%) | same runs |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15) | tile run 25 |
-| cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 25, `size` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15) | tile run 29 |
+| cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 29, `size` |
 | cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 81,897, **fails** | `signoff --only size` |
 | tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
 | outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
 | SLVT share | at most 32% of cells | tile 14.4%, top 6.3% | `checks/cell_mix.tcl` on runs 23 and 24 |
 | hold buffers | under 8% of cell area, 6% planned | tile 3.5%; top 7.0% (run 24), **over 6%** | same |
 | scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location from run 26 | runs 25, 26 |
-| routed tile setup / hold | 0 / 0 | -10.4 ps at SS (2 endpoints), **fail** / passes at every corner | `signoff run` on run 27 |
-| tile slew, port skew | 160 ps; 48.1 ps | 2 clock-net pins up to 164.3 ps at SS (run 27); 54.1 ps, 1 of 313 registers (run 25), **fail** | runs 25 and 27 |
-| tile static IR drop | at most 0.5% | 2.16 mV (about 0.3%) | run 25 |
-| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass in run 25; run 27's netlist differs from synthesis and RTL at one register, **fail** | runs 25 and 27 |
+| routed tile setup / hold | 0 / 0 | +9.6 ps at SS / +3.0 ps at FF, passes in both modes at every corner | `signoff run` on run 29 |
+| tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 29 (`electrical`, `clocks`) |
+| tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 29 |
+| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 29 |
 | top setup / hold | 0 / 0 | -260.7 ps / -196.1 ps, **fail** (run 26 at global route: -113.5 / -0.6 ps) | `signoff run` on run 24 without drc and mutants |
 | top LVS, structure, gate-level simulation | pass | pass on run 24's layout with the GDS merge, lists and assertion guard fixed | `signoff --only lvs`, `structure`, `gatesim` on run 24 |
 | top routing, crossings | clean | 4 M4 spacing markers at SRAM pins; one glitch-prone crossing, both fixed in run 26's floorplan and RTL, **open** | run 24 |
@@ -74,18 +71,15 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
 
 ## Open items
 
-- Tile: setup, slew, port skew and the equiv miss as above. The eco stage
-  (`flow/scripts/eco.tcl`) repairs setup by Vt swaps, moves late port registers to an earlier
-  leaf below their own gate, delays capture flops' clocks where their paths out and hold can
-  spare it, repairs slew with the test controls freed and then hold, legalizes the changed
-  cells with the rest held, and routes the whole tile again on its kept guides, since routing
-  the changed nets alone stopped twice on untouched pins (DRT-1231; record "Hold and setup ECO
-  trials on the routed tile"). After run 27 the port-register step keeps a register below its
-  own gate and the useful-skew step runs after the slew repair; neither change has run in a
-  signed-off build yet. Run 28 ran both: the flow's own final timing meets setup (+3.0 ps at
-  SS) and hold (+0.3 ps at FF) with 0 router violations, two clock-net pins still over the
-  slew limit; its sign-off run had not finished at this commit. Next: clock-net slew and a
-  tree change for the late port register.
+- Tile: nothing is open at the tile's own level. The eco stage (`flow/scripts/eco.tcl`)
+  repairs setup by Vt swaps, sizes or moves the drivers of clock nets near the slew limit,
+  moves late port registers to an earlier net of their own gate, delays capture flops' clocks
+  where their paths out and hold can spare it, repairs slew with the test controls freed and
+  then hold, legalizes the changed cells with the rest held, and routes the whole tile again
+  on its kept guides, since routing the changed nets alone stopped twice on untouched pins
+  (DRT-1231; record "Hold and setup ECO trials on the routed tile"). The margins it leaves
+  are thin (setup 9.6 ps, hold 3.0 ps at FF), and flat timing of the whole die read hold
+  inside a tile 4 to 6 ps worse than the tile alone.
 - Top timing: run 26's register tree reaches 891 ps, which the nested clock gates set, and
   the spine's logic sits on both sides of the SRAM columns, so nets detour round them (the
   worst path of run 24, record "Top on the committed RTL"). The top's routed database gets
