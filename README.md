@@ -78,8 +78,8 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
   then hold, legalizes the changed cells with the rest held, and routes the whole tile again
   on its kept guides, since routing the changed nets alone stopped twice on untouched pins
   (DRT-1231; record "Hold and setup ECO trials on the routed tile"). The margins it leaves
-  are thin (setup 9.6 ps, hold 3.0 ps at FF), and flat timing of the whole die read hold
-  inside a tile 4 to 6 ps worse than the tile alone.
+  are thin (setup 9.6 ps, hold 3.0 ps at FF), and the whole die's flat timing has not been
+  run on this tile yet.
 - Top timing: run 26's register tree reaches 891 ps, which the nested clock gates set, and
   the spine's logic sits on both sides of the SRAM columns, so nets detour round them (the
   worst path of run 24, record "Top on the committed RTL"). The top's routed database gets
