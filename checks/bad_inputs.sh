@@ -11,7 +11,7 @@ bad=build/own_bad
 mkdir -p "$bad"
 openroad="openroad -exit -no_init -threads 2"
 sta="sta -no_init -exit -threads 2"
-cases=(mix clock flat scan_order scan_shift floorplan_tile floorplan_top supply_strap supply_split xcheck)
+cases=(mix clock clock_slew flat scan_order scan_shift floorplan_tile floorplan_top supply_strap supply_split xcheck)
 [ $# -gt 0 ] && cases=("$@")
 passed=0
 failed=0
@@ -67,6 +67,11 @@ for case in "${cases[@]}"; do
     clock)
       expect clock 2 "^FAIL clock_tree could not run: .*drivers without parasitics" \
         env DESIGN=ofe_tile SPEF="$(missing_net_spef)" $openroad checks/clock_tree.tcl
+      ;;
+    clock_slew)
+      # a limit that the tree's own pins cannot meet
+      expect clock_slew 1 "^FAIL ofe_tile func/SS clock_slew" \
+        env DESIGN=ofe_tile CLOCK_SLEW_LIMIT=40 $openroad checks/clock_tree.tcl
       ;;
     flat)
       expect flat 2 "^FAIL flat_timing could not run: .*drivers without parasitics" \

@@ -94,8 +94,10 @@ run_check {
   }
 
   # slew on the clock nets
-  # Signoff's electrical check holds every clock pin to the SDC's 90 ps at each corner, so the
-  # figure is only reported here.
+  # The SDC holds clock pins to 90 ps with set_max_transition -clock_path, which OpenSTA here
+  # reads but never checks (no violator even at a 40 ps limit), so sign-off's electrical check
+  # does not see it and this check holds the limit.
+  set clock_slew_limit [number_setting CLOCK_SLEW_LIMIT 90]
   set worst 0
   set worst_pin ""
   set counted 0
@@ -104,12 +106,13 @@ run_check {
     if {![sta::is_clock $pin]} continue
     incr counted
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > 90} { incr slow }
+    if {$slew > $clock_slew_limit} { incr slow }
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]
     }
   }
   if {!$counted} { stop "no pin on a clock net" }
-  note "$run clock_slew" [format "max %.1f ps at %s, %d of %d clock pins over the SDC's 90 ps" $worst $worst_pin $slow $counted]
+  verdict [expr {$slow == 0}] "$run clock_slew" \
+    [format "max %.1f ps at %s, %d of %d clock pins over" $worst $worst_pin $slow $counted] "${clock_slew_limit} ps"
 }

@@ -191,3 +191,46 @@ The flat timing with ``SOURCE=signoff`` (no sign-off run in this build folder), 
 bench with the kit's Verilog models, and the four-state run on a netlist (it runs on the RTL
 only). Clock skew and insertion have no limit in the documents, so the clock tree check can
 only fail when it cannot run.
+
+Tile run 29
+-----------
+
+The tile's own checks ran again on run 29 (``final.odb``, ``final.spef`` and ``final.v`` of
+that build, two threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - cell mix
+     - SLVT 14.3% of 77,855 cells; hold buffers 3.70% of the area (5,427 cells, all buffers)
+     - pass
+   * - floorplan
+     - as for run 23, outline, pins, channels and layers
+     - pass
+   * - scan shift, ``final.v``
+     - 4 of 4 chains (2,162 to 2,163 flops)
+     - pass
+   * - clock tree, SS
+     - insertion 391.0 / 420.5 / 474.1 ps (min, mean, max), skew 83.1 ps; 6 of 9,735 clock
+       pins over 90 ps, worst 126.8 ps at ``g_coef_bank[0].u_coef.u_ram/clk``
+     - fail
+   * - clock tree, FF
+     - insertion 231.8 / 253.0 / 297.9 ps, skew 66.2 ps; 1 pin over 90 ps, 121.7 ps at the same
+       SRAM pin
+     - fail
+
+The clock tree check now holds the SDC's 90 ps clock-net limit itself. The SDC sets it with
+``set_max_transition -clock_path 90``, and a trial on run 29's routed tile showed that the
+STA here reads that command but never reports a violator, even with the limit lowered to
+40 ps, while a ``-data_path`` limit is reported. Sign-off's electrical check therefore passes
+these pins, and its pending row says so with a 'tool:' reason. ``checks/bad_inputs.sh`` has a
+case for the new verdict (a 40 ps limit on the same tile, which fails).
+
+The worst pin is an SRAM clock fed from a tap buffer on a tree net about 180 um away: that
+SRAM's neighbourhood of the tree was later than its target, so the clock stage picked an
+early buffer across the tile, and the eco stage only moved the tap half way. The others are
+tree nets at 90 to 96 ps. The fix is in the clock stage: repeaters on a long SRAM tap, and the
+eco stage's clock-net target taken from the 90 ps limit instead of the 160 ps one.
