@@ -231,6 +231,8 @@ case for the new verdict (a 40 ps limit on the same tile, which fails).
 
 The worst pin is an SRAM clock fed from a tap buffer on a tree net about 180 um away: that
 SRAM's neighbourhood of the tree was later than its target, so the clock stage picked an
-early buffer across the tile, and the eco stage only moved the tap half way. The others are
-tree nets at 90 to 96 ps. The fix is in the clock stage: repeaters on a long SRAM tap, and the
+early buffer across the tile, and the eco stage only moved the tap half way. The other five
+are the inputs of tree buffers and of one SRAM tap on three trunk nets, at 91.2 to 95.5 ps:
+``clknet_1_0_0_clk_regs`` (a BUFx12 with six loads) and two nets of the u_black branch, one of
+which the eco stage had already given a BUFx24. The fix is in the clock stage: repeaters on a long SRAM tap, and the
 eco stage's clock-net target taken from the 90 ps limit instead of the 160 ps one.
