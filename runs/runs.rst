@@ -401,6 +401,19 @@ router's own violation count.
      - 0
      - 13.6%
      - Run 29: clock-net slew and the port register
+   * - 30
+     - ``ofe_top`` on tile run 29's global-route views, flow of run 26
+     - final, GDS
+     - 112,698
+     - 14,406
+     - 25.8%
+     - -100.6
+     - -0.961
+     - -21.0 (FF)
+     - 0
+     - 1
+     - 5.9%
+     - Top routed on the tile's global-route views (run 30)
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -525,3 +525,97 @@ The detailed route ran at four threads beside the tile's eco stage and its sign-
 therefore has no routed database. The detailed route and eco stages now have a time-out of
 four hours. Not run on run 26: the rest of the detailed route, extraction, final, GDS and any
 sign-off check that reads its layout.
+
+Top routed on the tile's global-route views (run 30)
+----------------------------------------------------
+
+Run 30 is the first top on the current RTL to reach GDS. It was built from synthesis with the
+flow of run 26 while tile run 29 was still routing, so it read the tile's views written from
+run 29's global-route database (``make views VIEWS_STAGE=groute``, copied to a folder of their
+own and given as ``TILE_VIEWS``). Those views now take their wires from the global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - cells
+     - note
+   * - place
+     - -24.4
+     - -0.094
+     - +39.0
+     - 105,101
+     - ideal clocks
+   * - scan
+     - -72.6
+     - -1.524
+     - +37.2
+     - 105,184
+     -
+   * - cts
+     - -85.6
+     - -0.355
+     - -106.2
+     - 106,799
+     - registers' mean arrival 897.8 ps, tiles' registers 859.2 ps after 7 delay buffers
+   * - hold
+     - -113.8
+     - -2.310
+     - +17.6
+     - 112,709
+     - 5,910 hold buffers (run 26: 4,909)
+   * - groute, before repair
+     - -171.5
+     - -
+     - +20.4
+     - 112,709
+     - no overflow
+   * - groute
+     - -147.0
+     - -1.463
+     - +18.4
+     - 112,698
+     - one setup round (-145.7 ps), routed again in full
+   * - droute, on its extraction
+     - -82.0
+     - -0.744
+     - -38.5 (FF)
+     - 112,698
+     - 1 router violation
+   * - final
+     - -100.6
+     - -0.961
+     - -21.0 (FF)
+     - 112,698
+     - 1,182 pins over the slew limit
+
+The detailed route ran 2 h 22 min at four threads with a peak of 34.4 GB, down from 25,406
+violations after the first pass to 2,893, 1,938, 55 and 11, and it ended with one:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:clk net:m_axi_bid[0]
+   	bbox = (211.6560, 0.0000) - (211.6800, 0.0840) on Layer M5
+
+That is two port pins on the south edge, ``clk`` and ``m_axi_bid[0]``, whose wires meet at
+the die's edge, so the pin placement has to leave them apart.
+
+The worst setup paths are the ones of global route. ``m_axi_arready`` reaches
+``u_axi.job_addr`` through the 28-bit address add of the 4 KB split (-100.6 ps), and
+``u_warp.u_linearize.s6_rsqrt`` reaches ``s7_scaled`` through a 16 x 8 multiply and its final
+add in one stage (-82.0 ps). Both are changed in the RTL after this run (see the
+specification's RTL freeze). The hold misses at FF are on the paths into the tiles, where the
+top read the tiles' hold time from the early views (``tile_ld_flow[76]`` into ``u_tile1``,
+-21.0 ps against a 197.5 ps hold time). The routed tile's own views give it 30 ps less
+insertion at FF (241 ps against 272 ps, the midpoints of the clock-tree paths), and 46 ps less
+at SS, so the top was balanced to a tile that is later than the real one.
+
+Of the 1,182 slew misses, 42 of the worst (690 ps) are the buffers of constant outputs such as
+``m_axi_awcache``, all driven by one ``TIELOx1`` cell: synthesis maps constants with
+``hilomap -singleton``. The rest lie between 160 and 500 ps, and the top's routed database
+gets no slew repair (its eco stage is a pass-through). Not changed yet: a tie cell per load,
+and the top's eco repair, which needs another full route of about 2.5 hours.

@@ -104,11 +104,10 @@ scheme = "synchroniser"
 from = ["start_req", "start_ack", "done_req", "done_ack"]
 reason = "requests and acknowledges of the four-phase start and done handshakes, each a register into its own two-stage ofe_sync"
 
-# The source is named by its unit, since the busy level moves from a decode of
-# u_regs_core.state to a flop of its own at the next top run.
+# The busy flop of ofe_regs_core takes the name of the top's net that it drives.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs_core.*"]
+from = ["core_busy"]
 to = ["u_regs.u_busy_sync.stage1"]
 reason = "core busy level into its two-stage ofe_sync, read as STATUS.BUSY"
 
