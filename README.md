@@ -30,12 +30,19 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 commit `8b48372`, gets `SIGNOFF PASS` from the sign-off command with `--record` (28 checks
 pass, the rest do not apply to a block): setup +9.6 ps at SS, hold +3.0 ps at FF, no pin
 over the slew limit, port-register skew 21.9 ps against 48.1 ps, 0 DRC and LVS faults.
-Its eco stage now sizes and moves the drivers of clock nets whose routed slew is near the
-limit and lets a late port register take a net above its own leaf (record "Run 29: clock-net
-slew and the port register"). The top has no routed layout on the current RTL yet: run 26
-was stopped in its detailed route by a time-out, and run 30, on the tile's global-route
-views, is routing. The top's sign-off figures below are still run 24's. What failed and what
-was not run is listed below and in `signoff/pending`.
+Its eco stage sizes and moves the drivers of clock nets whose routed slew is near the limit
+and lets a late port register take a net above its own leaf (record "Run 29: clock-net slew
+and the port register"). The sign-off command does not check the SDC's 90 ps clock-net limit
+(its STA ignores `set_max_transition -clock_path`), and the project's clock tree check finds
+six tile clock pins over it, up to 126.8 ps, so that limit is open (pending row with a
+'tool:' reason).
+
+The top reached GDS for the first time on the current RTL as run 30, built while the tile was
+routing and therefore on the tile's global-route views. Its sign-off run (with `--record`,
+commit `e633361`) passes lvs, gatesim (24 of 24), equiv, rtl, structure, bench, coverage,
+power and the constraint checks, and misses setup by 82.0 ps and hold by 36.8 ps, the slew
+limit at 1,182 pins, port skew by 0.6 ps and the IR budget (2.83% against 2.4%). What failed
+and what was not run is listed below and in `signoff/pending`.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Two changes came after, each
 with its report: the core busy level into `hclk` is now a flop (crossings report), and the
@@ -49,11 +56,11 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
 |---|---|---|---|
 | block period, sustained workload | at most 7,000 cycles | 6,579 | `signoff run` on tile run 29, figure `bench_block_cycles` |
 | block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | `signoff --only bench` at `4103f3d`, `bench_min_block_cycles` |
-| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 24's sign-off; tile: run 29's |
+| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 30's sign-off; tile: run 29's |
 | coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% (own bench alone 97.3% / 91.6%) | same runs |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15) | tile run 29 |
 | cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 29, `size` |
-| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 81,897, **fails** | `signoff --only size` |
+| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 82,000, **fails** | `signoff run` on run 30, `size` |
 | tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
 | outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
 | SLVT share | at most 32% of cells | tile 14.4%, top 6.3% | `checks/cell_mix.tcl` on runs 23 and 24 |
@@ -63,10 +70,11 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
 | tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 29 (`electrical`, `clocks`) |
 | tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 29 |
 | tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 29 |
-| top setup / hold | 0 / 0 | -260.7 ps / -196.1 ps, **fail** (run 26 at global route: -113.5 / -0.6 ps) | `signoff run` on run 24 without drc and mutants |
-| top LVS, structure, gate-level simulation | pass | pass on run 24's layout with the GDS merge, lists and assertion guard fixed | `signoff --only lvs`, `structure`, `gatesim` on run 24 |
-| top routing, crossings | clean | 4 M4 spacing markers at SRAM pins; one glitch-prone crossing, both fixed in run 26's floorplan and RTL, **open** | run 24 |
-| top static IR drop | at most 2.4% | 2.38% on VDD | run 24's sign-off |
+| top setup / hold | 0 / 0 | -82.0 ps at SS (35 endpoints) / -36.8 ps at FF (158 endpoints), **fail** | `signoff run` on run 30 |
+| top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 30 |
+| top routing, crossings | clean | 1 router violation (M5 spacing between the `clk` and `m_axi_bid[0]` pins at the south edge); the busy crossing unlisted under its flat name `core_busy`, entry corrected but not run again, **open** | run 30 (routing check still running at this commit) |
+| top slew, port skew | 160 ps; 48.1 ps | 1,182 pins over, worst 653 ps on constant outputs from one tie cell; 48.7 ps at TT and FF, **fail** | `signoff run` on run 30 |
+| top static IR drop | at most 2.4% | 2.83% on VDD (19.8 mV at the north end of the spine), **fail** | `signoff run` on run 30 |
 | flat timing of the die | 0 / 0 | -260.7 ps setup, -196.1 ps hold, **fail** | `checks/flat_timing.tcl` on tile 23 and top 24 |
 
 ## Open items
@@ -80,20 +88,26 @@ below names the run that made it; the run table (`runs/runs.rst`) gives each run
   (DRT-1231; record "Hold and setup ECO trials on the routed tile"). The margins it leaves
   are thin (setup 9.6 ps, hold 3.0 ps at FF), and the whole die's flat timing has not been
   run on this tile yet.
-- Top timing: run 26's register tree reaches 891 ps, which the nested clock gates set, and
-  the spine's logic sits on both sides of the SRAM columns, so nets detour round them (the
-  worst path of run 24, record "Top on the committed RTL"). The top's routed database gets
-  no repair yet: a repair means a second full route of about 110 minutes and 33 GB.
-- Top checks still to run on a run-26 layout: routing, crossings, lvs, structure, gatesim,
-  slack, clocks, electrical, levels (the tile's own run must say PASS on the GDS the top
-  reads) and the top's row in `runs/signoff.csv`. drc and mutants have not run at the top.
+- Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
+  clock fed 180 um from its tree net. An eco stage that rebuffers such nets is being tried
+  on run 29's routed database and has not landed.
+- Top timing (run 30): the worst setup paths go through the AXI master's 4 KB split add
+  behind `m_axi_arready` and through a multiply and add in one stage of the warp unit's
+  linearization; the hold misses are at AXI inputs and at the tiles' inputs, where the top
+  was balanced to the tile's global-route views, 30 ps later at FF than the routed tile. The
+  register tree reaches about 900 ps through the nested clock gates. The top's routed
+  database gets no repair yet: its detailed route alone took 2 h 22 min and 34 GB.
+- Top slew: constant outputs share one tie cell (synthesis's `hilomap -singleton`), and the
+  routed top has no slew repair. Top IR drop is 2.83% against 2.4% at the north SRAMs.
+- Top checks: routing, drc, mutants, levels and the top's row in `runs/signoff.csv` come
+  from run 30's sign-off run, which had not finished at this commit.
 - Own checks (record "Own checks on the routed levels"): flat timing fails at every corner
   and mode; the top's hold buffers are 7.0% against the planned 6%; 299 of 1,950 link cells
   lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
   tile's routed utilization is 58.8%. The top's scan simulation now passes 21 of 21 chains
   on the scan stage's netlists (record "Scan chains", section "Tiles' chains at the top"),
   but it has not been repeated on a routed top.
-- Size: the top's own logic is 81,897 cells against 51,000. The warp unit maps to 64,428
+- Size: the top's own logic is 82,000 cells against 51,000 (run 30). The warp unit maps to 64,428
   and the AXI master to 14,939; the next cut must come from fewer or narrower products in
   the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
   the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
