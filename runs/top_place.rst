@@ -619,3 +619,64 @@ Of the 1,182 slew misses, 42 of the worst (690 ps) are the buffers of constant o
 ``hilomap -singleton``. The rest lie between 160 and 500 ps, and the top's routed database
 gets no slew repair (its eco stage is a pass-through). Not changed yet: a tie cell per load,
 and the top's eco repair, which needs another full route of about 2.5 hours.
+
+Sign-off of run 30
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran on run 30 with ``--record`` and every check, drc included (72
+minutes at eight jobs, most of it drc). It read the routed tile's own views and GDS (tile run
+29), not the early views the top was built on.
+
+.. code-block:: text
+
+   OPEN  slack        28 of 36 items passed
+         fail setup/func/SS: -0.082011 ns, u_warp.u_linearize.s6_rsqrt[4]$_DFF_P_/QN to u_warp.u_linearize.s7_scaled[22]$_DFF_P_/D; 35 of 27096 endpoints miss
+         fail output_setup/func/SS: -0.027346 ns, rst_n to m_axi_awvalid; 3 of 270 endpoints miss
+         fail hold/func/FF: -0.03678 ns, m_axi_rlast to u_axi.u_rx.desc_count[1]$_SDFF_PN0_/D; 158 of 27096 endpoints miss
+   OPEN  clocks       fail port_skew/func/TT/clk: 0.04872 ns (at most 0.0481), m_axi_awlen[2]$_DFFE_PP_/CLK; 10 of 755 port registers over
+   OPEN  electrical   fail slew/func/SS: 1182 pins over; worst _155319_/A 0.6531 ns (at most 0.16)
+                      fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[20]
+   FAIL  ir           fail drop/VDD: 2.8344 % (at most 2.4), 19.8 mV at u_ref1.u_ram (297.454, 305.856)
+   OPEN  crossings    fail unlisted/func: core_busy (clk) to u_regs.u_busy_sync.stage1 (hclk)
+   PASS  drc          note: the deck ran on 350 of the die's 1749 windows
+   SIGNOFF FAIL ofe_top (not signed off): 22 passed; failed: routing, ir, levels, record; open: size, crossings, slack, clocks, electrical
+
+Routing, levels and record failed only on pending rows of run 24 under which nothing failed
+any more, and those rows are removed: the routing check passes every item on run 30's layout
+(the router's one spacing fault at the south edge is not among its markers, and drc passed on
+the windows it read), the tile's GDS is the signed-off run 29, and the top's figures are now
+in ``runs/signoff.csv``. lvs, gatesim (24 of 24), equiv, rtl, structure, design, bench,
+coverage, mutants, power, macros, grid, placement, sdc, constrained and exceptions pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 24
+     - run 30
+     - limit
+   * - setup, func SS (ps)
+     - -260.7 (331 endpoints)
+     - -82.0 (35)
+     - 0
+   * - hold, func FF (ps)
+     - -196.1
+     - -36.8 (158)
+     - 0
+   * - pins over the slew limit at SS
+     - 1,189
+     - 1,182
+     - 0
+   * - port-register skew (ps)
+     - 173
+     - 48.7
+     - 48.1
+   * - VDD static drop
+     - 2.38%
+     - 2.83%
+     - 2.4%
+
+The worst drop sits, as in run 24, at the reference SRAMs' supply pins at the north end of the
+spine, and it grew from 2.38% to 2.83%; the cause has not been analysed. The busy crossing was mended in the
+configuration only: with its entry naming ``core_busy``, a run of ``--only crossings`` on the
+same netlist passes every item, and its pending row is removed.
