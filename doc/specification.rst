@@ -317,6 +317,13 @@ another. The core busy level was a decode of ``ofe_regs_core``'s two state bits 
 ``hclk`` synchronizer and could glitch when the pass moves from RUN to REPORT, so it is now
 a flop of its own, set and cleared with the state.
 
+The top's global-route timing report of run 30 gave a third. Its worst path ran from the
+input ``m_axi_arready``, which has 385 ps of the cycle outside, through the 28-bit add that
+moves a job on to its second burst after a 4 KB crossing, into ``job_addr`` (-147.0 ps at the
+slow corner). The AXI4 master now works out a job's split when the job loads and keeps the
+first length, the remainder and the next page in registers, so ``m_axi_arready`` only selects
+between the job and its remainder. The read address channel is unchanged cycle for cycle.
+
 Related documents
 -----------------
 

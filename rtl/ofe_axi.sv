@@ -464,16 +464,16 @@ module ofe_axi #(
   // job walk
   logic        job_valid;
   logic [27:0] job_addr;
-  logic [3:0]  job_len;
   logic [1:0]  job_kind;
   logic        job_last;
   logic [27:0] row_addr;
   logic [5:0]  row_count;
   logic        ar_free;
   logic        ar_load;
-  logic [8:0]  page_room;
   logic        crossing;
   logic [3:0]  first_len;
+  logic [3:0]  rest_len;
+  logic [19:0] next_page;
 
   assign last_row_of_kind = (state == TGT_ROWS) ? (row_count == 6'd63) : (row_count == rows - 6'd1);
   assign tgt_job          = (state == TGT_ROWS) & job_load;
@@ -642,11 +642,29 @@ module ofe_axi #(
   end
 
   // job register, split at 4 KB into the read address channel
-  assign ar_free   = ~m_axi_arvalid | m_axi_arready;
-  assign ar_load   = job_valid & ar_free & ~desc_full;
-  assign page_room = 9'd256 - {1'b0, job_addr[7:0]};
-  assign crossing  = {5'd0, job_len} > page_room;
-  assign first_len = crossing ? page_room[3:0] : job_len;
+  // The split is worked out when the job loads, from row_addr, and kept with the job. The
+  // second burst starts on the next page, so m_axi_arready only selects between the job and
+  // its remainder. A centre job is one beat and never splits, so its step_sum is not needed.
+  logic [3:0] load_len;
+  logic [8:0] load_room;
+  logic       load_crossing;
+  logic [3:0] load_first_len;
+
+  always_comb begin
+    case (state)
+      CENTRE_ADDRESS: load_len = 4'd1;
+      REF_ROWS:       load_len = two_halves ? 4'd2 : 4'd1;
+      TGT_ROWS:       load_len = {1'b0, row_length};
+      default:        load_len = fin_beats;
+    endcase
+  end
+
+  assign load_room      = 9'd256 - {1'b0, row_addr[7:0]};
+  assign load_crossing  = {5'd0, load_len} > load_room;
+  assign load_first_len = load_crossing ? load_room[3:0] : load_len;
+
+  assign ar_free = ~m_axi_arvalid | m_axi_arready;
+  assign ar_load = job_valid & ar_free & ~desc_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -660,33 +678,34 @@ module ofe_axi #(
 
   always_ff @(posedge clk) begin
     if (job_load) begin
-      job_last <= last_row_of_kind;
+      job_last  <= last_row_of_kind;
+      crossing  <= load_crossing;
+      first_len <= load_first_len;
+      rest_len  <= load_len - load_first_len;
+      next_page <= row_addr[27:8] + 20'd1;
       case (state)
         CENTRE_ADDRESS: begin
           job_last <= 1'b1;
           job_addr <= step_sum;
-          job_len  <= 4'd1;
           job_kind <= KIND_CENTRE;
         end
         REF_ROWS: begin
           job_addr <= row_addr;
-          job_len  <= two_halves ? 4'd2 : 4'd1;
           job_kind <= KIND_REF;
         end
         TGT_ROWS: begin
           job_addr <= row_addr;
-          job_len  <= {1'b0, row_length};
           job_kind <= KIND_TGT;
         end
         default: begin
           job_addr <= row_addr;
-          job_len  <= fin_beats;
           job_kind <= KIND_FIN;
         end
       endcase
     end else if (ar_load && crossing) begin
-      job_addr <= job_addr + {24'd0, first_len};
-      job_len  <= job_len - first_len;
+      job_addr  <= {next_page, 8'd0};
+      crossing  <= 1'b0;
+      first_len <= rest_len;
     end
   end
 
