@@ -70,6 +70,11 @@ The protocol checker samples the master port on every ``clk`` edge. It requires:
      - every VALID, ``RREADY`` and ``BREADY`` low while ``rst_n`` is low, and ``RREADY``
        and ``BREADY`` high whenever it is high
 
+The bench also requires AWVALID, WVALID and ARVALID to be low just after ``rst_n`` rises and
+at the next three ``clk`` edges, while the reset pipeline still holds the core. With ``rst_n``
+high these are the core's own valids ahead of their AND with ``rst_n``, and their being low is
+the condition for a false path from ``rst_n`` to the three ports.
+
 The AHB-Lite driver samples the slave's outputs at the ``hclk`` edge. An OKAY transfer
 must complete with no wait state. An ERROR must show ``HREADYOUT`` 0 and ``HRESP`` 1 in
 its first cycle and both 1 in its second. A monitor also checks that ``HREADYOUT`` is 1,

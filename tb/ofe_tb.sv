@@ -501,6 +501,25 @@ module ofe_tb;
   //--------------------------------------------------------------------------------------
   // resets
 
+  // valids low across the release of rst_n
+  // The top's valids are the core's ANDed with rst_n, so once rst_n is high the ports show
+  // the core's own. A false path from rst_n to them is sound only if these are low when rst_n
+  // rises and while the two-stage reset pipeline still holds the core, which is checked here
+  // up to the third clk edge after the rise.
+  task automatic check_valids_low(input string moment);
+    if ({m_axi_awvalid, m_axi_wvalid, m_axi_arvalid} !== 3'b000)
+      fail($sformatf("AXI valids (aw w ar) %b %s", {m_axi_awvalid, m_axi_wvalid, m_axi_arvalid}, moment));
+  endtask
+
+  always @(posedge rst_n) begin
+    #1ps;
+    check_valids_low("as rst_n rose");
+    for (int i = 1; i <= 3; i++) begin
+      @(posedge clk);
+      if (rst_n) check_valids_low($sformatf("at clk edge %0d after rst_n rose", i));
+    end
+  end
+
   // Hold rst_n low for at least the given edges of both clocks, then release it just
   // after a clk edge.
   task automatic core_reset(input int clk_edges, input int hclk_edges);
