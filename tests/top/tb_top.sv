@@ -526,17 +526,17 @@ module tb_top;
     reg_write(32'h04, 32'h0, 1'b1);
     reg_check(32'h04, 32'h0);
 
-    fork
-      begin
-        wait (irq);
-      end
-      begin
-        repeat (200000) @(posedge clk);
+    // done interrupt or time-out
+    // We wait in a loop rather than a fork with join_any, because Verilator 5.046 splits
+    // this long initial block between the fork and its join and cannot then compile the join.
+    for (int cycles = 0; !irq; cycles++) begin
+      if (cycles == 200000) begin
         $display("ERROR: time-out waiting for the done interrupt");
         errors++;
+        break;
       end
-    join_any
-    disable fork;
+      @(posedge clk or posedge irq);
+    end
 
     reg_check(32'h10, 32'h1);
     reg_check(32'h38, stall_cycles);
