@@ -75,6 +75,12 @@ at the next three ``clk`` edges, while the reset pipeline still holds the core. 
 high these are the core's own valids ahead of their AND with ``rst_n``, and their being low is
 the condition for a false path from ``rst_n`` to the three ports.
 
+This check was seen to fail on two edited copies of the RTL, both with ARVALID broken. With
+the ARVALID register in ``ofe_axi.sv`` reset to 1, ``registers`` stops at 19.8 ns on
+``AXI valids (aw w ar) 001 as rst_n rose``. With ARVALID forced high in ``ofe_top.sv`` for
+one cycle from the first falling ``clk`` edge after the rise, ``registers`` and
+``core_reset`` stop on ``001 at clk edge 1 after rst_n rose``.
+
 The AHB-Lite driver samples the slave's outputs at the ``hclk`` edge. An OKAY transfer
 must complete with no wait state. An ERROR must show ``HREADYOUT`` 0 and ``HRESP`` 1 in
 its first cycle and both 1 in its second. A monitor also checks that ``HREADYOUT`` is 1,
