@@ -317,6 +317,13 @@ another. The core busy level was a decode of ``ofe_regs_core``'s two state bits 
 ``hclk`` synchronizer and could glitch when the pass moves from RUN to REPORT, so it is now
 a flop of its own, set and cleared with the state.
 
+The top's global-route timing report of run 30 gave a third reason. Its worst
+register-to-register paths in the warp unit ran from the registered ``RSQRT`` value through
+the whole ``EPS * RSQRT`` product and its adder (-103 ps). The table is now read in stage 5,
+stage 6 forms the product's two carry-save rows and stage 7 adds them, so the pipeline
+keeps its 18 cycles and every result. The warp unit's document gives the stage slacks
+before and after.
+
 Related documents
 -----------------
 

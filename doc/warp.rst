@@ -126,9 +126,9 @@ consumer can go (the ``shift`` condition), followed by a fixed pipeline with val
    * - 4
      - ``s``, ``Fu >>> 4`` and ``Fv >>> 4`` clamped to 19 bits
    * - 5
-     - leading one of ``s``, table index and shift
+     - leading one of ``s``, ``RSQRT`` table and shift
    * - 6
-     - ``RSQRT`` table
+     - ``EPS * RSQRT`` in carry-save form
    * - 7
      - ``EPS * RSQRT``
    * - 8
@@ -401,7 +401,7 @@ a factor of five or six bits are sums of shifted terms as before.
    * - ``EPS * RSQRT``
      - 16 x 8
      - 1
-     - 7
+     - 6 and 7
    * - ``EPS * EPS``, once a block at ``start``
      - 8 x 8
      - 1
@@ -497,6 +497,36 @@ about twelve rows and an adder of 30 bits or more were then cut after the tree, 
 brought ABC's longest path to 1,141 ps and the worst register-to-register slack to
 +150 ps, in the flow products of stage 3. The row cache's worst path, the resolution of
 the examined pixels, has +185 ps, and the clock-gate enables more than +250 ps.
+
+``EPS * RSQRT`` was first formed and added in stage 7 from a registered table value, and
+after global routing at the top it was the unit's worst path (-103 ps, 26 cells deep). Its
+tree now ends in two carry-save rows in stage 6, and stage 7 only adds them. The table
+read moved into stage 5 behind the leading-one search. Yosys turns the table into a ROM
+and folds registers on its index into a registered output, so a table read from registered
+index bits in stage 6 would come out of synthesis in stage 5 all the same, under other
+register names. At the top's floorplan (ideal clocks, no wires) the three stages changed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before
+     - after
+   * - 5, leading one (and now the table)
+     - +151.7 ps
+     - +145.8 ps
+   * - 6, table (now the tree)
+     - +433.9 ps
+     - +293.2 ps
+   * - 7, tree and adder (now the adder)
+     - +90.5 ps
+     - +303.9 ps
+
+The flow products of stage 3 went from +87.1 ps to +138.5 ps with no change of their own,
+which fits ABC mapping every path against the new, shorter longest one. The unit
+keeps its latency of 18 cycles, and the top's synthesis has 33 more flip-flops and 109
+more cells (87,924 against 87,815).
 
 The timing run puts inputs and outputs at 40% of the period. Its worst path is then
 ``block_y`` to the image bounds loaded at ``start`` (-171 ps), which at the top starts at

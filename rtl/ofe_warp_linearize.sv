@@ -313,41 +313,41 @@ module ofe_warp_linearize (
     s4_s  <= s_rows[0] + s_rows[1];
   end
 
-  // stage 5: normalize s
+  // stage 5: normalize s, reciprocal square root table
+  // The table is read here rather than from registered index bits in stage 6, because
+  // synthesis folds index registers into the table and would retime it into this stage anyway.
   logic [5:0]              s_msb;
   logic [26:0]             s_normal;
 
   assign s_msb = msb_index(33'(s4_s));
   assign s_normal = s4_s << (6'd26 - s_msb);
 
-  logic                    s5_parity;
-  logic [6:0]              s5_index;
+  logic [15:0]             s5_rsqrt;
   logic [3:0]              s5_shift;
 
   always_ff @(posedge clk) begin
-    s5_parity <= s_msb[0];
-    s5_index  <= s_normal[25:19];
-    s5_shift  <= 4'(s_msb[5:1] - 5'd1);
+    s5_rsqrt <= RSQRT[{s_msb[0], s_normal[25:19]}*16 +: 16];
+    s5_shift <= 4'(s_msb[5:1] - 5'd1);
   end
 
-  // stage 6: reciprocal square root table
-  logic [15:0]             s6_rsqrt;
-
-  always_ff @(posedge clk) begin
-    s6_rsqrt <= RSQRT[{s5_parity, s5_index}*16 +: 16];
-  end
-
-  // stage 7: epsilon times the table value
+  // stage 6: epsilon times the table value in carry-save form
   logic [1:0][23:0]        scaled_rows;
 
   ofe_warp_mult #(
     .A_WIDTH (16), .B_WIDTH (8), .A_SIGNED (1'b0), .B_SIGNED (1'b0), .WIDTH (24)
-  ) u_mult_scaled (.a(s6_rsqrt), .b(epsilon), .addend('0), .rows(scaled_rows));
+  ) u_mult_scaled (.a(s5_rsqrt), .b(epsilon), .addend('0), .rows(scaled_rows));
 
+  logic [1:0][23:0]        s6_scaled_rows;
+
+  always_ff @(posedge clk) begin
+    s6_scaled_rows <= scaled_rows;
+  end
+
+  // stage 7: epsilon times the table value
   logic [23:0]             s7_scaled;
 
   always_ff @(posedge clk) begin
-    s7_scaled <= scaled_rows[0] + scaled_rows[1];
+    s7_scaled <= s6_scaled_rows[0] + s6_scaled_rows[1];
   end
 
   // stage 8: data weight, gradient products in carry-save form
