@@ -317,6 +317,18 @@ another. The core busy level was a decode of ``ofe_regs_core``'s two state bits 
 ``hclk`` synchronizer and could glitch when the pass moves from RUN to REPORT, so it is now
 a flop of its own, set and cleared with the state.
 
+The top's global-route timing report of run 30 gave two more. Its worst path ran from the
+input ``m_axi_arready``, which has 385 ps of the cycle outside, through the 28-bit add that
+moves a job on to its second burst after a 4 KB crossing, into ``job_addr`` (-147.0 ps at the
+slow corner). The AXI4 master now works out a job's split when the job loads and keeps the
+first length, the remainder and the next page in registers, so ``m_axi_arready`` only selects
+between the job and its remainder. The read address channel is unchanged cycle for cycle.
+Its worst register-to-register paths in the warp unit ran from the registered ``RSQRT``
+value through the whole ``EPS * RSQRT`` product and its adder (-103 ps). The table is now
+read in stage 5, stage 6 forms the product's two carry-save rows and stage 7 adds them, so
+the pipeline keeps its 18 cycles and every result. The warp unit's document gives the stage
+slacks before and after.
+
 Related documents
 -----------------
 
