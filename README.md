@@ -45,11 +45,16 @@ rtl, mutants and structure, and misses setup by 82.0 ps and hold by 36.8 ps, the
 at 1,182 pins, port skew by 0.6 ps and the IR budget (2.83% against 2.4%). What failed
 and what was not run is listed below and in `signoff/pending`.
 
-The RTL was frozen at commit `0aa59cb` (see the specification). Two changes came after, each
-with its report: the core busy level into `hclk` is now a flop (crossings report), and the
+The RTL was frozen at commit `0aa59cb` (see the specification). Four changes came after,
+each with its report: the core busy level into `hclk` is now a flop (crossings report), the
 tile's bank assertions wait two edges after power-up (gate-level failure from a random
-start). Neither changes the tile's synthesized netlist, which is byte-identical. Every figure
-below names the run that made it; the run table (`runs/runs.rst`) gives each run's record.
+start), and, from top run 30's global-route timing report, the AXI master works out a read
+job's 4 KB split when the job loads and the warp unit's linearization forms its `EPS * RSQRT`
+product a stage earlier in carry-save form. None changes the tile's synthesized netlist. The
+last two came after run 30, so the top's figures below are from the RTL before them (commit
+`4d65437`); the bench, the model checks and the four-state check pass on the merged RTL
+(12 of 12 bench runs), and the top has not been rebuilt on it. Every figure below names the
+run that made it; the run table (`runs/runs.rst`) gives each run's record.
 
 ## Targets and measured results
 
