@@ -95,9 +95,9 @@ database after ``extract_parasitics``.
      - ``extract.tcl``
      - SPEF of the routed database, in a session that writes no database
    * - eco
-     - ``eco.tcl`` with ``port_clock.tcl``
-     - on that SPEF: setup by Vt swaps and sizing, late port registers moved to a nearer
-       clock leaf, useful skew at capture flops, slew with the test controls freed, hold;
+     - ``eco.tcl`` with ``clock_slew.tcl`` and ``port_clock.tcl``
+     - on that SPEF: setup by Vt swaps and sizing, larger drivers for clock nets near the
+       slew target, late port registers moved to an earlier net of their own gate, useful skew at capture flops, slew with the test controls freed, hold;
        the changed cells legalized with the rest held, then a full detailed route on the
        kept guides (the top carries its routed database unchanged for now)
    * - final
@@ -515,8 +515,10 @@ The top reads the tile through ``build/ofe_tile/ofe_tile.lef``, written by
 ``write_abstract_lef -bloat_occupied_layers`` so that M1 to M7 are blocked over the tile
 except at its pins, and one Liberty model a corner (``ofe_tile_SS.lib``, ``_TT``, ``_FF``),
 each written in a session with only that corner loaded. They come from the routed tile and
-its extracted parasitics (``VIEWS_STAGE=place`` gives early ones from the placed tile for
-top-level work). A view written before the tile's own tree declares the unbuffered clock
+its extracted parasitics. ``VIEWS_STAGE`` gives early ones for top-level work, from the
+placed tile or, with the wires taken from their routes, from the tile's global route. Early
+views put the tile's clock later than the routed tile has it (run 29's global-route views by
+46 ps at SS and 30 ps at FF), and a top balanced to them misses hold at the tiles' inputs. A view written before the tile's own tree declares the unbuffered clock
 net's delay as insertion, and the top's tree builder answered such a view with 6,609 delay
 buffers (run 17).
 
