@@ -414,6 +414,19 @@ router's own violation count.
      - 1
      - 5.9%
      - Top routed on the tile's global-route views (run 30)
+   * - 31
+     - ``ofe_tile``, run 29's routed database, eco trial with clock nets rebuffered to 80 ps (not landed)
+     - final, GDS
+     - 81,713
+     - 10,842
+     - 59.5%
+     - -54.1
+     - -0.726
+     - +0.4 (FF)
+     - 0
+     - 0
+     - 13.6%
+     - Clock nets rebuffered for the 90 ps limit (run 31, not landed)
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

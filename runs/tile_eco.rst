@@ -412,3 +412,53 @@ The sign-off run with ``--record`` passed every check that applies to the tile, 
 which nothing failed under any more, and those rows were removed before it. The moved
 drivers' new wires were judged only by that run; the eco stage itself cannot time them before
 the route.
+
+Clock nets rebuffered for the 90 ps limit (run 31, not landed)
+---------------------------------------------------------------
+
+The project's clock tree check found six clock pins of run 29 over the SDC's 90 ps limit
+(record "Own checks on the routed levels", section "Tile run 29"). Run 31 tried the eco stage
+on run 29's routed database with the clock-net step aimed at 80 ps instead of 140 ps, and with
+two more moves for a net that a larger driver does not bring under the target: a single far
+load (an SRAM clock) got its driver and BUFx12 repeaters spread along the way from the driver
+above, one every 40 um, and a net with several loads got a copy of its driver for the half of
+its loads on the far side. The change was tried in a separate build folder and is not in the
+flow.
+
+.. code-block:: text
+
+   clock slew: g_coef_bank[0].u_coef.u_ram/clk at 155.5 ps, 180 um from the driver above, sram_clock_tap_0 moved and 3 repeaters
+   clock slew: clkbuf_5_1__f_g_lane[0].u_black.clk/A at 148.3 ps, clkbuf_4_0_0_g_lane\[0\].u_black.clk split over its 3 loads
+   clock slew: 5 drivers sized, 6 nets rebuffered, 0 left over 80 ps
+   useful skew: 12 buffers on 12 flops
+   [INFO RSZ-0032] Inserted 192 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 29
+     - run 31
+   * - setup at SS, final stage (ps)
+     - +9.6
+     - -54.1
+   * - hold at FF, final stage (ps)
+     - +3.0
+     - +0.4
+   * - clock pins over 90 ps, SS (own check)
+     - 6, worst 126.8 ps at an SRAM clock
+     - 4, worst 112.9 ps at ``clkbuf_4_1_0_g_lane[0].u_black.clk/A``
+   * - router violations
+     - 0
+     - 0
+
+The SRAM clock came under the limit, but the trial failed on both counts that matter. The
+stage's own estimate after its repairs read +4.7 ps, and the final stage -54.1 ps on
+``u_red.inverse_4`` to ``u_red.product_5`` paths: the split and resized u_black branches clock
+those capture flops earlier, and inside the stage the rebuffered nets were timed on the old
+extraction of their names, so neither the setup repair, which ran before the step, nor the
+useful skew after it saw the change. The same stale wires let the input-net guard pass a
+BUFx24 whose input net then read 112.9 ps. Any such move has to be judged on new wires, so
+it belongs in the clock stage, where the tree is still timed on estimates, with a margin for
+routing, or in an eco round that extracts again before it repairs. Run 29 stays the tile's
+build, and the six pins stay open.

@@ -95,8 +95,9 @@ run that made it; the run table (`runs/runs.rst`) gives each run's record.
   are thin (setup 9.6 ps, hold 3.0 ps at FF), and the whole die's flat timing has not been
   run on this tile yet.
 - Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
-  clock fed 180 um from its tree net. An eco stage that rebuffers such nets is being tried
-  on run 29's routed database and has not landed.
+  clock fed 180 um from its tree net. Rebuffering those nets in the eco stage (run 31, not
+  landed) left four pins over and broke setup by 54.1 ps, since the stage timed the new
+  wires on the old extraction; the fix belongs in the clock stage.
 - Top timing (run 30): the worst setup paths go through the AXI master's 4 KB split add
   behind `m_axi_arready` and through a multiply and add in one stage of the warp unit's
   linearization; the hold misses are at AXI inputs and at the tiles' inputs, where the top
