@@ -39,8 +39,8 @@ six tile clock pins over it, up to 126.8 ps, so that limit is open (pending row 
 'tool:' reason).
 
 The top reached GDS for the first time on the current RTL as run 30, built while the tile was
-routing and therefore on the tile's global-route views. Its sign-off run (with `--record`,
-commit `e633361`) passes 22 checks, among them drc, lvs, routing, gatesim (24 of 24), equiv,
+routing and therefore on the tile's global-route views (flow and RTL of commit `199c2e3`).
+Its sign-off run (with `--record`, at commit `e7e90f9`) passes 22 checks, among them drc, lvs, routing, gatesim (24 of 24), equiv,
 rtl, mutants and structure, and misses setup by 82.0 ps and hold by 36.8 ps, the slew limit
 at 1,182 pins, port skew by 0.6 ps and the IR budget (2.83% against 2.4%). What failed
 and what was not run is listed below and in `signoff/pending`.
