@@ -68,3 +68,13 @@ foreach {side patterns} $sram_columns {
 
 # first pin placement
 source $::env(FLOW_DIR)/scripts/ofe_top.pins.tcl
+
+# a tie cell for each load
+# Synthesis maps each constant polarity to one tie cell (hilomap -singleton), which at this
+# level fed 42 buffers of constant outputs along the south edge at 653 ps of slew (run 30).
+# Each load gets a tie cell of its own here, and global placement sets it beside that load.
+foreach tie [list $tie_hi $tie_lo] {
+  lassign $tie master port
+  set cell [lindex [get_lib_cells */$master] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $cell library]]/$master/$port
+}

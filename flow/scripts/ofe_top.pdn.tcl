@@ -9,8 +9,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 1.0
 # The tiles' M7 pins join the mesh only where M8 crosses them, so M8, which carries no
 # signal, runs at twice M9's density.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 2.0 -extend_to_boundary
+# In run 30 VDD dropped most (19.8 mV) along the north edge, which lies up to 50 um from the
+# last row of VDD bumps, and least within 25 um of a row, so the drop is mostly in the mesh
+# between the bumps and the cells. M8 and M9 straps are 3.2 um wide for that, twice run 30's.
+add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 1.6 -pitch 12.5 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 1.6 -pitch 25.0 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -21,8 +21,19 @@ foreach bterm [$block getBTerms] {
     lappend west_pins $name
   }
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:$spine_west-$spine_east
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south_pins clk] \
+  -region bottom:$spine_west-$spine_east
 set_io_pin_constraint -pin_names $west_pins -region left:$channel_bottom-$channel_top
+
+# clk alone at the middle of the spine's south edge
+# Run 30's one detailed-route violation was M5 spacing between the clock tree's wire into clk
+# and m_axi_bid[0]'s pin on the next track, so no other pin comes within clk_clearance of it.
+# Its x is snapped to the M5 pin grid, whose centres stand 12 nm off a 48 nm pitch.
+set clk_clearance 1.0
+set clk_x [expr {round(((($spine_west + $spine_east) / 2.0) - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0.042] -pin_size {0.024 0.084}
+set clk_window [format "bottom:%.3f-%.3f" [expr {$clk_x - $clk_clearance}] [expr {$clk_x + $clk_clearance}]]
+
 # The west group has about 160 pins for a 10 um mouth, so it takes every track of M4 and M6.
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks \
-  -exclude top:* -exclude right:*
+  -exclude top:* -exclude right:* -exclude $clk_window

@@ -61,6 +61,14 @@ set_input_delay {*}$core_outside -max 385 [concat $axi_inputs [get_ports rst_n]]
 set_input_delay {*}$core_outside -min 0 [concat $axi_inputs [get_ports rst_n]]
 set_output_delay {*}$core_outside -max 404 $axi_outputs
 set_output_delay {*}$core_outside -min 0 $axi_outputs
+# rst_n reaches m_axi_awvalid, m_axi_wvalid and m_axi_arvalid only through the AND that forces
+# them low while the port is in reset. When rst_n rises, the core's valid registers are still
+# held by the two-stage reset pipeline, so the AND's output stays low through that edge and the
+# next three clk edges (the bench's check of the valids across the release of rst_n); when
+# rst_n falls, the valids drop at once, which the interface's reset allows on any edge. No
+# rst_n edge thus launches a change that the interconnect samples on the next clk edge, and the
+# setup check of these three paths is false. Their hold check stays.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports {m_axi_awvalid m_axi_wvalid m_axi_arvalid}]
 
 # AHB-Lite slave, fabric reset and interrupt on hclk
 set_input_delay {*}$fabric_outside -max 1250 [concat $ahb_inputs [get_ports hresetn]]

@@ -1,7 +1,8 @@
 # ofe_top settings: floorplan, supply grid and pins
 
-# Four threads keep the top's detailed route near 29 GB, beside other jobs.
-set flow_threads 4
+# Eight threads: at four, the detailed route took 2 h 22 min and peaked at 34 GB (run 30), so
+# no other large job runs beside the top's route.
+set flow_threads 8
 set aspect_ratio 1.6
 set spine_width 100.0
 set tile_channel 9.6

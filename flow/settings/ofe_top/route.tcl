@@ -7,11 +7,11 @@ set route_slew_margin 20
 set route_cap_margin 20
 set route_repair_tns 100
 set route_setup_margin 10
-# The top's first repair round stayed in repair_design, which runs on one thread, for over
-# 25 minutes on 113,000 nets (run 24), so the top's one round repairs setup alone and slew
-# is left to the routed database's repair.
+# The top's first repair round stays in repair_design, which runs on one thread, for over
+# 25 minutes on 113,000 nets (run 24), but the routed top gets no repair of its own, and
+# without this one run 30 ended with 1,182 pins over the slew limit, 980 of them under 200 ps.
 set route_repair_rounds 1
-set route_repair_design 0
+set route_repair_design 1
 set route_repair_moves {unbuffer vt_swap sizeup swap}
 set route_end_iteration 30
 
