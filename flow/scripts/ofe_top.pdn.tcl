@@ -6,14 +6,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 1.0
+# M7 runs at twice run 30's density (pitch 10.8 um), for the north edge's drop below.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
 # The tiles' M7 pins join the mesh only where M8 crosses them, so M8, which carries no
 # signal, runs at twice M9's density.
 # In run 30 VDD dropped most (19.8 mV) along the north edge, which lies up to 50 um from the
-# last row of VDD bumps, and least within 25 um of a row, so the drop is mostly in the mesh
-# between the bumps and the cells. M8 and M9 straps are 3.2 um wide for that, twice run 30's.
-add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 1.6 -pitch 12.5 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 1.6 -pitch 25.0 -offset 2.0 -extend_to_boundary
+# last row of VDD bumps, and least within 25 um of a row, so the drop is mostly in the
+# vertical straps between the bumps and the cells. M8 and M9 straps take the layers' largest
+# width, 2.0 um against run 30's 1.6, and M7 straps come twice as often. M9 keeps its pitch,
+# since the bumps stand over every other M9 strap of their rail.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 25.0 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
