@@ -2,186 +2,186 @@
 # from the top's grid (build/ofe_top/pdn.odb). Do not edit; run 'make bumps'.
 [power]
 sources.VDD = [
-  ["M9", 55.740, 19.000],
-  ["M9", 55.740, 25.000],
-  ["M9", 55.740, 31.000],
-  ["M9", 55.740, 69.000],
-  ["M9", 55.740, 75.000],
-  ["M9", 55.740, 81.000],
-  ["M9", 55.740, 119.000],
-  ["M9", 55.740, 125.000],
-  ["M9", 55.740, 131.000],
-  ["M9", 55.740, 169.000],
-  ["M9", 55.740, 175.000],
-  ["M9", 55.740, 181.000],
-  ["M9", 55.740, 219.000],
-  ["M9", 55.740, 225.000],
-  ["M9", 55.740, 231.000],
-  ["M9", 55.740, 269.000],
-  ["M9", 55.740, 275.000],
-  ["M9", 55.740, 281.000],
-  ["M9", 105.740, 19.000],
-  ["M9", 105.740, 25.000],
-  ["M9", 105.740, 31.000],
-  ["M9", 105.740, 69.000],
-  ["M9", 105.740, 75.000],
-  ["M9", 105.740, 81.000],
-  ["M9", 105.740, 119.000],
-  ["M9", 105.740, 125.000],
-  ["M9", 105.740, 131.000],
-  ["M9", 105.740, 169.000],
-  ["M9", 105.740, 175.000],
-  ["M9", 105.740, 181.000],
-  ["M9", 105.740, 219.000],
-  ["M9", 105.740, 225.000],
-  ["M9", 105.740, 231.000],
-  ["M9", 105.740, 269.000],
-  ["M9", 105.740, 275.000],
-  ["M9", 105.740, 281.000],
-  ["M9", 155.740, 19.000],
-  ["M9", 155.740, 25.000],
-  ["M9", 155.740, 31.000],
-  ["M9", 155.740, 69.000],
-  ["M9", 155.740, 75.000],
-  ["M9", 155.740, 81.000],
-  ["M9", 155.740, 119.000],
-  ["M9", 155.740, 125.000],
-  ["M9", 155.740, 131.000],
-  ["M9", 155.740, 169.000],
-  ["M9", 155.740, 175.000],
-  ["M9", 155.740, 181.000],
-  ["M9", 155.740, 219.000],
-  ["M9", 155.740, 225.000],
-  ["M9", 155.740, 231.000],
-  ["M9", 155.740, 269.000],
-  ["M9", 155.740, 275.000],
-  ["M9", 155.740, 281.000],
-  ["M9", 205.740, 19.000],
-  ["M9", 205.740, 25.000],
-  ["M9", 205.740, 31.000],
-  ["M9", 205.740, 69.000],
-  ["M9", 205.740, 75.000],
-  ["M9", 205.740, 81.000],
-  ["M9", 205.740, 119.000],
-  ["M9", 205.740, 125.000],
-  ["M9", 205.740, 131.000],
-  ["M9", 205.740, 169.000],
-  ["M9", 205.740, 175.000],
-  ["M9", 205.740, 181.000],
-  ["M9", 205.740, 219.000],
-  ["M9", 205.740, 225.000],
-  ["M9", 205.740, 231.000],
-  ["M9", 205.740, 269.000],
-  ["M9", 205.740, 275.000],
-  ["M9", 205.740, 281.000],
-  ["M9", 255.740, 19.000],
-  ["M9", 255.740, 25.000],
-  ["M9", 255.740, 31.000],
-  ["M9", 255.740, 69.000],
-  ["M9", 255.740, 75.000],
-  ["M9", 255.740, 81.000],
-  ["M9", 255.740, 119.000],
-  ["M9", 255.740, 125.000],
-  ["M9", 255.740, 131.000],
-  ["M9", 255.740, 169.000],
-  ["M9", 255.740, 175.000],
-  ["M9", 255.740, 181.000],
-  ["M9", 255.740, 219.000],
-  ["M9", 255.740, 225.000],
-  ["M9", 255.740, 231.000],
-  ["M9", 255.740, 269.000],
-  ["M9", 255.740, 275.000],
-  ["M9", 255.740, 281.000],
-  ["M9", 305.740, 19.000],
-  ["M9", 305.740, 25.000],
-  ["M9", 305.740, 31.000],
-  ["M9", 305.740, 69.000],
-  ["M9", 305.740, 75.000],
-  ["M9", 305.740, 81.000],
-  ["M9", 305.740, 119.000],
-  ["M9", 305.740, 125.000],
-  ["M9", 305.740, 131.000],
-  ["M9", 305.740, 169.000],
-  ["M9", 305.740, 175.000],
-  ["M9", 305.740, 181.000],
-  ["M9", 305.740, 219.000],
-  ["M9", 305.740, 225.000],
-  ["M9", 305.740, 231.000],
-  ["M9", 305.740, 269.000],
-  ["M9", 305.740, 275.000],
-  ["M9", 305.740, 281.000],
-  ["M9", 355.740, 19.000],
-  ["M9", 355.740, 25.000],
-  ["M9", 355.740, 31.000],
-  ["M9", 355.740, 69.000],
-  ["M9", 355.740, 75.000],
-  ["M9", 355.740, 81.000],
-  ["M9", 355.740, 119.000],
-  ["M9", 355.740, 125.000],
-  ["M9", 355.740, 131.000],
-  ["M9", 355.740, 169.000],
-  ["M9", 355.740, 175.000],
-  ["M9", 355.740, 181.000],
-  ["M9", 355.740, 219.000],
-  ["M9", 355.740, 225.000],
-  ["M9", 355.740, 231.000],
-  ["M9", 355.740, 269.000],
-  ["M9", 355.740, 275.000],
-  ["M9", 355.740, 281.000],
-  ["M9", 405.740, 19.000],
-  ["M9", 405.740, 25.000],
-  ["M9", 405.740, 31.000],
-  ["M9", 405.740, 69.000],
-  ["M9", 405.740, 75.000],
-  ["M9", 405.740, 81.000],
-  ["M9", 405.740, 119.000],
-  ["M9", 405.740, 125.000],
-  ["M9", 405.740, 131.000],
-  ["M9", 405.740, 169.000],
-  ["M9", 405.740, 175.000],
-  ["M9", 405.740, 181.000],
-  ["M9", 405.740, 219.000],
-  ["M9", 405.740, 225.000],
-  ["M9", 405.740, 231.000],
-  ["M9", 405.740, 269.000],
-  ["M9", 405.740, 275.000],
-  ["M9", 405.740, 281.000],
-  ["M9", 455.740, 19.000],
-  ["M9", 455.740, 25.000],
-  ["M9", 455.740, 31.000],
-  ["M9", 455.740, 69.000],
-  ["M9", 455.740, 75.000],
-  ["M9", 455.740, 81.000],
-  ["M9", 455.740, 119.000],
-  ["M9", 455.740, 125.000],
-  ["M9", 455.740, 131.000],
-  ["M9", 455.740, 169.000],
-  ["M9", 455.740, 175.000],
-  ["M9", 455.740, 181.000],
-  ["M9", 455.740, 219.000],
-  ["M9", 455.740, 225.000],
-  ["M9", 455.740, 231.000],
-  ["M9", 455.740, 269.000],
-  ["M9", 455.740, 275.000],
-  ["M9", 455.740, 281.000],
-  ["M9", 505.740, 19.000],
-  ["M9", 505.740, 25.000],
-  ["M9", 505.740, 31.000],
-  ["M9", 505.740, 69.000],
-  ["M9", 505.740, 75.000],
-  ["M9", 505.740, 81.000],
-  ["M9", 505.740, 119.000],
-  ["M9", 505.740, 125.000],
-  ["M9", 505.740, 131.000],
-  ["M9", 505.740, 169.000],
-  ["M9", 505.740, 175.000],
-  ["M9", 505.740, 181.000],
-  ["M9", 505.740, 219.000],
-  ["M9", 505.740, 225.000],
-  ["M9", 505.740, 231.000],
-  ["M9", 505.740, 269.000],
-  ["M9", 505.740, 275.000],
-  ["M9", 505.740, 281.000],
+  ["M9", 56.140, 19.000],
+  ["M9", 56.140, 25.000],
+  ["M9", 56.140, 31.000],
+  ["M9", 56.140, 69.000],
+  ["M9", 56.140, 75.000],
+  ["M9", 56.140, 81.000],
+  ["M9", 56.140, 119.000],
+  ["M9", 56.140, 125.000],
+  ["M9", 56.140, 131.000],
+  ["M9", 56.140, 169.000],
+  ["M9", 56.140, 175.000],
+  ["M9", 56.140, 181.000],
+  ["M9", 56.140, 219.000],
+  ["M9", 56.140, 225.000],
+  ["M9", 56.140, 231.000],
+  ["M9", 56.140, 269.000],
+  ["M9", 56.140, 275.000],
+  ["M9", 56.140, 281.000],
+  ["M9", 106.140, 19.000],
+  ["M9", 106.140, 25.000],
+  ["M9", 106.140, 31.000],
+  ["M9", 106.140, 69.000],
+  ["M9", 106.140, 75.000],
+  ["M9", 106.140, 81.000],
+  ["M9", 106.140, 119.000],
+  ["M9", 106.140, 125.000],
+  ["M9", 106.140, 131.000],
+  ["M9", 106.140, 169.000],
+  ["M9", 106.140, 175.000],
+  ["M9", 106.140, 181.000],
+  ["M9", 106.140, 219.000],
+  ["M9", 106.140, 225.000],
+  ["M9", 106.140, 231.000],
+  ["M9", 106.140, 269.000],
+  ["M9", 106.140, 275.000],
+  ["M9", 106.140, 281.000],
+  ["M9", 156.140, 19.000],
+  ["M9", 156.140, 25.000],
+  ["M9", 156.140, 31.000],
+  ["M9", 156.140, 69.000],
+  ["M9", 156.140, 75.000],
+  ["M9", 156.140, 81.000],
+  ["M9", 156.140, 119.000],
+  ["M9", 156.140, 125.000],
+  ["M9", 156.140, 131.000],
+  ["M9", 156.140, 169.000],
+  ["M9", 156.140, 175.000],
+  ["M9", 156.140, 181.000],
+  ["M9", 156.140, 219.000],
+  ["M9", 156.140, 225.000],
+  ["M9", 156.140, 231.000],
+  ["M9", 156.140, 269.000],
+  ["M9", 156.140, 275.000],
+  ["M9", 156.140, 281.000],
+  ["M9", 206.140, 19.000],
+  ["M9", 206.140, 25.000],
+  ["M9", 206.140, 31.000],
+  ["M9", 206.140, 69.000],
+  ["M9", 206.140, 75.000],
+  ["M9", 206.140, 81.000],
+  ["M9", 206.140, 119.000],
+  ["M9", 206.140, 125.000],
+  ["M9", 206.140, 131.000],
+  ["M9", 206.140, 169.000],
+  ["M9", 206.140, 175.000],
+  ["M9", 206.140, 181.000],
+  ["M9", 206.140, 219.000],
+  ["M9", 206.140, 225.000],
+  ["M9", 206.140, 231.000],
+  ["M9", 206.140, 269.000],
+  ["M9", 206.140, 275.000],
+  ["M9", 206.140, 281.000],
+  ["M9", 256.140, 19.000],
+  ["M9", 256.140, 25.000],
+  ["M9", 256.140, 31.000],
+  ["M9", 256.140, 69.000],
+  ["M9", 256.140, 75.000],
+  ["M9", 256.140, 81.000],
+  ["M9", 256.140, 119.000],
+  ["M9", 256.140, 125.000],
+  ["M9", 256.140, 131.000],
+  ["M9", 256.140, 169.000],
+  ["M9", 256.140, 175.000],
+  ["M9", 256.140, 181.000],
+  ["M9", 256.140, 219.000],
+  ["M9", 256.140, 225.000],
+  ["M9", 256.140, 231.000],
+  ["M9", 256.140, 269.000],
+  ["M9", 256.140, 275.000],
+  ["M9", 256.140, 281.000],
+  ["M9", 306.140, 19.000],
+  ["M9", 306.140, 25.000],
+  ["M9", 306.140, 31.000],
+  ["M9", 306.140, 69.000],
+  ["M9", 306.140, 75.000],
+  ["M9", 306.140, 81.000],
+  ["M9", 306.140, 119.000],
+  ["M9", 306.140, 125.000],
+  ["M9", 306.140, 131.000],
+  ["M9", 306.140, 169.000],
+  ["M9", 306.140, 175.000],
+  ["M9", 306.140, 181.000],
+  ["M9", 306.140, 219.000],
+  ["M9", 306.140, 225.000],
+  ["M9", 306.140, 231.000],
+  ["M9", 306.140, 269.000],
+  ["M9", 306.140, 275.000],
+  ["M9", 306.140, 281.000],
+  ["M9", 356.140, 19.000],
+  ["M9", 356.140, 25.000],
+  ["M9", 356.140, 31.000],
+  ["M9", 356.140, 69.000],
+  ["M9", 356.140, 75.000],
+  ["M9", 356.140, 81.000],
+  ["M9", 356.140, 119.000],
+  ["M9", 356.140, 125.000],
+  ["M9", 356.140, 131.000],
+  ["M9", 356.140, 169.000],
+  ["M9", 356.140, 175.000],
+  ["M9", 356.140, 181.000],
+  ["M9", 356.140, 219.000],
+  ["M9", 356.140, 225.000],
+  ["M9", 356.140, 231.000],
+  ["M9", 356.140, 269.000],
+  ["M9", 356.140, 275.000],
+  ["M9", 356.140, 281.000],
+  ["M9", 406.140, 19.000],
+  ["M9", 406.140, 25.000],
+  ["M9", 406.140, 31.000],
+  ["M9", 406.140, 69.000],
+  ["M9", 406.140, 75.000],
+  ["M9", 406.140, 81.000],
+  ["M9", 406.140, 119.000],
+  ["M9", 406.140, 125.000],
+  ["M9", 406.140, 131.000],
+  ["M9", 406.140, 169.000],
+  ["M9", 406.140, 175.000],
+  ["M9", 406.140, 181.000],
+  ["M9", 406.140, 219.000],
+  ["M9", 406.140, 225.000],
+  ["M9", 406.140, 231.000],
+  ["M9", 406.140, 269.000],
+  ["M9", 406.140, 275.000],
+  ["M9", 406.140, 281.000],
+  ["M9", 456.140, 19.000],
+  ["M9", 456.140, 25.000],
+  ["M9", 456.140, 31.000],
+  ["M9", 456.140, 69.000],
+  ["M9", 456.140, 75.000],
+  ["M9", 456.140, 81.000],
+  ["M9", 456.140, 119.000],
+  ["M9", 456.140, 125.000],
+  ["M9", 456.140, 131.000],
+  ["M9", 456.140, 169.000],
+  ["M9", 456.140, 175.000],
+  ["M9", 456.140, 181.000],
+  ["M9", 456.140, 219.000],
+  ["M9", 456.140, 225.000],
+  ["M9", 456.140, 231.000],
+  ["M9", 456.140, 269.000],
+  ["M9", 456.140, 275.000],
+  ["M9", 456.140, 281.000],
+  ["M9", 506.140, 19.000],
+  ["M9", 506.140, 25.000],
+  ["M9", 506.140, 31.000],
+  ["M9", 506.140, 69.000],
+  ["M9", 506.140, 75.000],
+  ["M9", 506.140, 81.000],
+  ["M9", 506.140, 119.000],
+  ["M9", 506.140, 125.000],
+  ["M9", 506.140, 131.000],
+  ["M9", 506.140, 169.000],
+  ["M9", 506.140, 175.000],
+  ["M9", 506.140, 181.000],
+  ["M9", 506.140, 219.000],
+  ["M9", 506.140, 225.000],
+  ["M9", 506.140, 231.000],
+  ["M9", 506.140, 269.000],
+  ["M9", 506.140, 275.000],
+  ["M9", 506.140, 281.000],
 ]
 sources.VSS = [
   ["M9", 52.540, 44.000],
