@@ -61,7 +61,8 @@ database after ``extract_parasitics``.
        target
    * - floorplan
      - ``floorplan.tcl`` with ``<design>.floorplan.tcl`` and ``<design>.pins.tcl``
-     - scan flops swapped in, outline, macros, first pins, taps
+     - scan flops swapped in, outline, macros, first pins, taps; at the top a tie cell for
+       each load (``repair_tie_fanout``)
    * - pdn
      - ``pdn.tcl`` with ``<design>.pdn.tcl``
      - supply nets, grid, grid check
@@ -313,7 +314,9 @@ east. The east one holds ``u_ref1``, ``u_flow_in`` and ``u_flow_out`` at R0, pin
 west. The warp unit, scheduler and registers are placed between the columns, and the AXI
 master below them, above its pins.
 
-Clock, reset, AXI4 pins are on the south edge under the spine. The AHB-Lite, interrupt,
+Clock, reset, AXI4 pins are on the south edge under the spine. ``clk`` stands alone at the
+middle of that edge, with no other pin within 1 um of it: on the next track, run 30's clock
+wire into it broke M5 spacing with ``m_axi_bid[0]``'s pin. The AHB-Lite, interrupt,
 ``hclk``, ``hresetn`` and scan pins, about 160 of them, are on the west edge at the mouth of
 the left tiles' channel, on M4 and M6 at one track apart, and reach the spine through that
 channel. There are no pins on the north or east edges. Blocks and SRAMs sit on the M4 pitch
@@ -350,8 +353,10 @@ and load limits hold in shift as well. The link regions are off at the top, beca
 stopped with a segmentation fault in ``placeGroups`` with them.
 
 The top routes signals on M2 to M7. Its grid has rails on M1 and M2 and straps on M5 and M6
-as in the tile, M7 straps every 21.6 um outside the tiles, and a mesh of 1.6 um straps every
-25 um on M8 and M9, with the supply pins on M9. The tiles' M7 pins meet the M8 mesh. M6 and
+as in the tile, M7 straps every 10.8 um outside the tiles, and a mesh of 2.0 um straps (the
+layers' largest width) every 12.5 um on M8 and every 25 um on M9, with the supply pins on M9.
+Run 30's grid had 1.6 um straps and M7 every 21.6 um, and its VDD dropped 2.83% along the
+north edge, up to 50 um from the last row of VDD bumps. The tiles' M7 pins meet the M8 mesh. M6 and
 M8 run in the same direction, so the M7 straps are what joins the spine's grid to the mesh.
 
 Scan chains
@@ -624,8 +629,20 @@ Exceptions
    * - 10% derate on ``fakeram_256x128``, ``fakeram_256x64`` and ``fakeram7_256x32``
      - both
      - typical-only views
+   * - ``set_false_path -setup`` from ``rst_n`` to ``m_axi_awvalid``, ``m_axi_wvalid`` and
+       ``m_axi_arvalid`` (top)
+     - ``func``
+     - these ports are the core's valids ANDed with ``rst_n``. When ``rst_n`` rises the reset
+       pipeline still holds the core, so the core's valids are low and the ports stay low
+       through that edge and the next three; when ``rst_n`` falls the ports drop at once, as
+       the interface's reset allows. No ``rst_n`` edge launches a change that the
+       interconnect samples on the next ``clk`` edge. The hold check stays. Proof: the
+       bench's check of the valids across the release of ``rst_n`` (verification plan,
+       section "Testbench"), seen to fail on two broken copies of the RTL. Run 30 missed this
+       setup by 27.3 ps.
 
-There is no multicycle path and no false path inside one clock.
+There is no multicycle path, and the one false path inside one clock is the setup check
+from ``rst_n`` to the three valids above, with its bench assertion.
 
 The flow adds one waiver of its own, outside the SDC. At the top, ``scan_out[0]`` to
 ``scan_out[15]`` come straight from the tiles, which tie them low until the chains are
