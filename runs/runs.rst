@@ -427,6 +427,32 @@ router's own violation count.
      - 0
      - 13.6%
      - Clock nets rebuffered for the 90 ps limit (run 31, not landed)
+   * - 32
+     - ``ofe_top`` on tile run 29's routed views: a tie cell a load, ``clk`` alone at the spine's middle, wider grid, slew repair at global route, eight threads
+     - final, GDS
+     - 111,837
+     - 14,404
+     - 25.8%
+     - -68.9
+     - -2.072
+     - -50.2 (FF)
+     - 0
+     - 0
+     - 8.7%
+     - Top run 32 on the routed tile's views
+   * - 33
+     - ``ofe_tile`` from run 29's scan stage: SRAM clock repeaters, tree repair at 60 ps, eco clock sizing at 85 ps (not landed)
+     - final, GDS, views
+     - 81,023
+     - 10,788
+     - 59.2%
+     - -1.1
+     - -0.001
+     - -0.4 (FF)
+     - 0
+     - 0
+     - 13.4%
+     - SRAM clock repeaters and the 90 ps clock-net limit (run 33)
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -680,3 +680,129 @@ The worst drop sits, as in run 24, at the reference SRAMs' supply pins at the no
 spine, and it grew from 2.38% to 2.83%; the cause has not been analysed. The busy crossing was mended in the
 configuration only: with its entry naming ``core_busy``, a run of ``--only crossings`` on the
 same netlist passes every item, and its pending row is removed.
+
+Top run 32 on the routed tile's views
+-------------------------------------
+
+Run 32 rebuilt the top from synthesis on the RTL after run 30's two changes (the AXI master's
+4 KB split worked out at job load, the linearization's ``EPS * RSQRT`` a stage earlier) and on
+the routed tile's own views (tile run 29, ``TILE_VIEWS`` at its default), with the flow of
+commits ``c0724d0``, ``b398242`` and ``851021a``. Each change answers a line of run 30's
+sign-off:
+
+- a tie cell for each load (``repair_tie_fanout`` in ``ofe_top.floorplan.tcl``): 9 TIEHI and
+  47 TIELO cells instead of one of each, where one TIELO had fed 42 buffers at 653 ps;
+- ``clk`` placed alone at the middle of the south edge, with no pin within 1 um: run 30's one
+  router fault was M5 spacing between its clock wire and ``m_axi_bid[0]``'s pin;
+- a setup false path from ``rst_n`` to the three AXI valids, with the bench's check as its
+  proof (flow document, section "Exceptions"); run 30 missed that output setup by 27.3 ps;
+- M8 and M9 straps 2.0 um wide (the layers' largest; a first try at 3.2 um stopped pdngen
+  with PDN-0107) and M7 straps every 10.8 um, for the VDD drop along the north edge;
+- ``repair_design`` in the global-route repair round: it found 311 slew violations, resized
+  83 cells and put 382 buffers on 239 nets, in minutes rather than the 25 of run 24;
+- eight threads instead of four: the detailed route took 61 minutes (run 30: 142) and peaked
+  at 35.2 GB, with the tile's eco stage held stopped meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - run 30, setup / hold
+   * - place
+     - +0.2
+     - +42.4
+     - -24.4 / -
+   * - cts
+     - -45.8
+     - -42.0
+     - -85.6 / -106.2
+   * - hold
+     - -43.4
+     - -16.5
+     - -113.8 / +17.6
+   * - groute
+     - -83.4
+     - -21.0
+     - -147.0 / +18.4
+   * - final (extracted)
+     - -68.9
+     - -50.2
+     - -100.6 / -21.0
+
+The hold stage's repair stopped early (RSZ-0064) with 205 buffers, at -16.1 ps on
+``u_axi.u_rx.fill_mem[59]``'s ``SI``; run 30's had put in 5,910. The detailed route ended with
+no violation. The worst setup paths at the final stage are the core reset's retimed register
+into the warp unit's clock gate enable (-68.9 ps, 10 levels), ``cfg_epsilon`` and ``cfg_width``
+into the warp unit's block registers, and the receive stage's register into ``u_tgt1``'s write
+data through the alignment (-48.0 ps, 31 levels).
+
+Sign-off of run 32
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran on run 32 with ``--record`` and every check at commit ``3fb6a58``
+(65 minutes at eight jobs, drc 3,898 s of it). It read tile run 29's views and GDS.
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.068878 ns, core_rst_n_retimed$_SDFF_PN0_/QN to u_warp.u_clock_gate.u_icg/ENA; 114 of 27212 endpoints miss
+         fail hold/func/FF: -0.050183 ns, u_warp.fifo_flow[293]$_DFF_P_/QN to u_axi.u_rx.fill_mem[59]$_DFF_P_/SI; 232 of 27212 endpoints miss
+   OPEN  electrical   fail slew/func/SS: 386 pins over; worst block_clock_tap_1/A 0.3163 ns (at most 0.16)
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.096452 ns (at most 0.0481), u_axi.u_rx.fin_new[0]$_DFF_P_/CLK at 0.8188, mean 0.7223; 748 of 755 port registers over
+   FAIL  ir           fail pending/*: nothing fails under the pending row ofe_top:ir: remove the row
+   PASS  drc          note: the deck ran on 350 of the die's 1749 windows
+   FAIL  levels       fail ofe_tile: build/signoff/ofe_tile/report.json says PASS, but changed since: rtl/ofe_axi.sv, rtl/ofe_warp_linearize.sv
+   SIGNOFF FAIL ofe_top (not signed off): 24 passed; failed: ir, levels; open: size, slack, clocks, electrical
+
+The drop is now 14.85 mV on VDD (2.12%) and 11.39 mV on VSS (1.63%), both at the north end of
+the spine, against 2.4%, so the ir check passes but for its stale pending row, which is
+removed. levels failed because the tile's sign-off report predates the two RTL changes of the
+top's units, whose files the tile's report also lists; the tile's sign-off is run again on the
+same tile. Output setup, port buffers (``scan_in[20]`` now meets a repair buffer, ``wire16462``) and routing
+pass; lvs, gatesim (24 of 24), equiv, rtl, mutants, bench (16 of 16), coverage, crossings,
+constrained, exceptions, sdc, corners, power and structure pass as in run 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 30
+     - run 32
+     - limit
+   * - setup, func SS (ps)
+     - -82.0 (35 endpoints)
+     - -68.9 (114)
+     - 0
+   * - hold, func FF (ps)
+     - -36.8 (158)
+     - -50.2 (232)
+     - 0
+   * - pins over the slew limit at SS
+     - 1,182, worst 653 ps
+     - 386, worst 316 ps
+     - 0
+   * - port-register skew at SS (ps)
+     - under the limit (48.7 at TT)
+     - 96.5
+     - 48.1
+   * - VDD static drop
+     - 2.83%
+     - 2.12%
+     - 2.4%
+
+Read from the reports, not yet mended:
+
+- Hold: the misses are ``SI`` pins where a chain passes from one clock gate's flops to the
+  next gate's, up to 125 ps apart at FF (``u_warp.fifo_flow[293]`` at 391.7 ps, its next flop
+  ``u_axi.u_rx.fill_mem[59]`` at 516.5 ps). The hold stage's repair stopped on one of them, and
+  the routed top gets no repair.
+- Slew: the worst pins are the inputs of the taps that feed the tiles' clock pins
+  (``block_clock_tap_0`` and ``_1``, 292 and 316 ps), driven over the spine from the port.
+- Port skew: the register tree spreads from 629.6 ps to 871.3 ps at SS (``final.clock.rpt``),
+  and the AXI receive registers are the latest; the cause of the wider spread than run 30's
+  has not been found.
+- Setup: the reset's retimed register reaches the warp unit's clock gate enable, which the
+  gate's early clock leaves less than a period for, and the receive alignment to the target
+  SRAM is 31 levels deep; both are RTL structure.
