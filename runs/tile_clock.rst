@@ -123,3 +123,66 @@ scenes. The top was not run with the new settings, although its cts.tcl carries 
 and hangs its fakeram7_256x32 pins the same way (the tiles stay on the tree builder's macro tree
 there). No setting was swept. Automatic clustering (t1b, no cluster size or diameter given)
 left 150 leaf inputs over 90 ps and was dropped.
+
+SRAM clock repeaters and the 90 ps clock-net limit (run 33)
+----------------------------------------------------------
+
+Run 29 met sign-off but not the SDC's 90 ps limit on clock nets, which sign-off's STA does
+not check (see the project's clock tree check): six pins at SS, worst 126.8 ps at
+``g_coef_bank[0].u_coef.u_ram/clk``, whose tap stood 180 um from the pin, and five tree pins
+at 91.2 to 95.5 ps. Run 31 rebuffered those nets in the eco stage and broke setup, so run 33
+changes the clock stage instead, from the scan stage of run 29's build (the scan stage
+changed too, by the ``scan_in`` port buffers):
+
+- ``repeat_clock_wire`` (``flow/scripts/backend.tcl``) puts a repeater (``BUFx8``) beside
+  each SRAM clock pin, which loads 25 fF, and more along the straight line from the tap,
+  clear of macros, so that no stretch exceeds ``sram_tap_reach`` (60 um). The tap is chosen
+  with 20 ps counted for each repeater, and the delay chain goes in ahead of the last
+  repeater, which keeps driving the pin. The top's settings set no reach, so the top is
+  unchanged.
+- The tree's repair target (``clock_slew_target``) is 60 ps instead of 75.
+- The eco stage sizes the drivers of routed clock nets over 85 ps instead of 140.
+
+Figures of the scratch script that lists clock pins over a slew (global-route or placement
+parasitics, outside the repository) and of the project's clock tree check on the routed
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 29
+     - run 33
+   * - SRAM clock pins after the tree, placement estimate (M5 RC), SS
+     - not printed by run 29's stage
+     - 35.1 to 35.8 ps, 1 to 3 repeaters each
+   * - SRAM clock arrival after the tree, target 398.8 ps
+     - 388.2 to 463.3 ps
+     - 400.5 to 426.5 ps
+   * - clock pins over 70 ps on global-route parasitics, SS
+     - 24, worst 209.5 ps at ``g_coef_bank[0]``'s clk
+     - 9, worst 173.6 ps at ``clkbuf_5_1__f_g_lane[0].u_black.clk/A``
+   * - eco: clock drivers sized
+     - 0
+     - 4 (two lane-tree level-4 buffers to ``BUFx24``, a trunk clone and an SRAM tap to ``BUFx16f``)
+   * - routed clock pins over 90 ps (own check), SS / FF
+     - 6, worst 126.8 ps / 1, worst 121.7 ps
+     - 0, worst 81.9 ps / 0, worst 75.2 ps
+   * - eco stage's own figures before the route: setup / hold at FF
+     - not kept
+     - +5.2 / +12.0 ps
+   * - final stage: setup at SS / hold at FF
+     - +9.6 / +3.0 ps
+     - -1.1 ps (``u_black.product_5`` to ``half_6``) / -0.4 ps (``bank_wdata_q[0][0]``)
+
+A first version of the repeaters (trial A, in the same build folder, not kept) spaced them
+along the wire but put none at the pin: after the tree, two SRAM pins still read 97.9 and
+100.2 ps on placement estimates, since 60 um of wire into a 25 fF pin is itself too slow.
+
+Global-route parasitics read the lane tree's level-4 nets about 1.8 times their routed slew,
+so the nine pins over 70 ps there came out at 81.9 ps at most when routed. The clock-net
+limit is met. The full route after the eco repair took 6.3 ps of setup and 12.4 ps of hold,
+about what it took in run 29, but from smaller margins, so run 33 misses by 1.1 and 0.4 ps.
+The lane tree's level-4 buffers still stand on the west side of the middle bank column, 60 to
+80 um from the level-5 buffers that they drive, as in run 15's tree; sizing took 7 to 8 ps off
+their nets.
