@@ -759,8 +759,8 @@ The sign-off command ran on run 32 with ``--record`` and every check at commit `
 The drop is now 14.85 mV on VDD (2.12%) and 11.39 mV on VSS (1.63%), both at the north end of
 the spine, against 2.4%, so the ir check passes but for its stale pending row, which is
 removed. levels failed because the tile's sign-off report predates the two RTL changes of the
-top's units, whose files the tile's report also lists; the tile's sign-off is run again on the
-same tile. Output setup, port buffers (``scan_in[20]`` now meets a repair buffer, ``wire16462``) and routing
+top's units, whose files the tile's report also lists; a new sign-off of the same tile was
+started and did not finish in time to be recorded. Output setup, port buffers (``scan_in[20]`` now meets a repair buffer, ``wire16462``) and routing
 pass; lvs, gatesim (24 of 24), equiv, rtl, mutants, bench (16 of 16), coverage, crossings,
 constrained, exceptions, sdc, corners, power and structure pass as in run 30.
 

@@ -48,7 +48,8 @@ mutants, crossings and structure; the IR drop now meets its share (2.12% against
 output setup passes. It misses setup by 68.9 ps and hold by 50.2 ps, the slew limit at 386
 pins and port skew by 48 ps (96.5 ps against 48.1 ps), and its logic is still 82,087 cells
 against 51,000. The levels check failed because the tile's sign-off report predated the two
-RTL changes of the top's units; the tile's sign-off was run again. What failed and what was
+RTL changes of the top's units; a new sign-off of the unchanged tile was started but did not finish
+in time to be recorded, so levels stays open. What failed and what was
 not run is listed below, in `signoff/pending` and in the record "Top run 32 on the routed
 tile's views".
 
