@@ -112,9 +112,18 @@ $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/droute.odb $(BUILD)/$(1)/droute.spef flow/s
     flow/settings/$(1)/route.tcl flow/settings/$(1)/eco.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.odb flow/scripts/final.tcl flow/sdc/$(1).func.sdc flow/settings/$(1)/route.tcl \
-    $(BACKEND) FORCE
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.odb flow/scripts/final.tcl flow/scripts/trim.tcl flow/sdc/$(1).func.sdc \
+    flow/settings/$(1)/route.tcl flow/settings/$(1)/trim.tcl $(BACKEND) FORCE
 	$$(call stamp)
+
+# the final stage, then Vt swaps on its extracted database (trim.tcl), which write it again
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
+	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/final.log | tail -20; exit 1; }
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
+	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/trim.tcl > $(BUILD)/$(1)/trim.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/trim.log | tail -20; exit 1; }
 
 $(BUILD)/$(1)/gds.sha: $(BUILD)/$(1)/final.odb flow/scripts/stream.sh $(4) FORCE
 	$$(call stamp)
