@@ -108,7 +108,8 @@ $(BUILD)/$(1)/droute.spef: $(BUILD)/$(1)/extract.sha
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/droute_extract.log | tail -20; exit 1; }
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/droute.odb $(BUILD)/$(1)/droute.spef flow/scripts/eco.tcl flow/sdc/$(1).func.sdc \
-    flow/scripts/clock_slew.tcl flow/scripts/port_clock.tcl \
+    flow/scripts/clock_slew.tcl flow/scripts/port_clock.tcl flow/scripts/eco_clock.tcl \
+    flow/scripts/clock_balance.tcl flow/scripts/block_clock.tcl \
     flow/settings/$(1)/route.tcl flow/settings/$(1)/eco.tcl $(BACKEND) FORCE
 	$$(call stamp)
 

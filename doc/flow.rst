@@ -96,15 +96,23 @@ database after ``extract_parasitics``.
      - ``extract.tcl``
      - SPEF of the routed database, in a session that writes no database
    * - eco
-     - ``eco.tcl`` with ``clock_slew.tcl`` and ``port_clock.tcl``
-     - on that SPEF: setup by Vt swaps and sizing, larger drivers for clock nets near the
-       slew target, late port registers moved to an earlier net of their own gate, useful skew at capture flops, slew with the test controls freed, hold;
-       the changed cells legalized with the rest held, then a full detailed route on the
-       kept guides (the top carries its routed database unchanged for now)
+     - ``eco.tcl`` with ``clock_slew.tcl``, ``port_clock.tcl`` and, at the top,
+       ``eco_clock.tcl``
+     - on that SPEF: at the top first the clock (larger drivers for clock nets over the slew
+       target, each tile's tap and delay chain spread along its wire from the port's buffer,
+       the gated branches balanced again with ``clock_balance.tcl``, the tiles and the SRAM
+       clock pins brought back to the registers' mean and to their lead); then setup by Vt
+       swaps and sizing, at the tile larger drivers for clock nets near the slew target, late
+       port registers moved to an earlier net of their own gate, useful skew at capture flops
+       (tile), slew with the test controls freed, hold; the changed cells legalized with the
+       rest held, then a full detailed route on the kept guides
    * - final
-     - ``final.tcl``
+     - ``final.tcl``, then ``trim.tcl``
      - fill and decaps, the routed database, DEF and netlist, then extraction, SPEF and
-       reports
+       reports; then, in a session of its own on that database and SPEF, the cells of each
+       setup path under the margin swapped to SLVT one at a time where the endpoint gains
+       and hold at FF keeps its margin (a swap keeps footprint and pins, so the routes and
+       the SPEF stand), and the database, DEF, netlist and reports written again
    * - gds
      - ``stream.sh``
      - the DEF merged with the kit's cell layouts (and the tile's GDS at the top, placed by

@@ -17,6 +17,9 @@ proc block_tree_latency {lib} {
   return [expr {($value(min) + $value(max)) / 2.0}]
 }
 
+# The eco stage sources this file for block_tree_latency alone.
+if {[info exists block_clock_procs_only]} return
+
 set block_latency [block_tree_latency [lindex [block_views SS] 1]]
 set port_net [[$block findBTerm $clock_port] getNet]
 set tree_roots {}

@@ -4,6 +4,12 @@
 # delay buffers at the gate's clock input moves its whole branch later, by the number of
 # steps that brings its registers' mean arrival nearest the ungated registers' mean.
 # Branches that arrive late are only reported.
+# The clock stage runs it on placement estimates. The eco stage runs it again on the extracted
+# wires, and sets beforehand the report (balance_report), the new cells' name prefix
+# (balance_prefix) and the command that updates parasitics after an insertion (balance_refresh).
+if {![info exists balance_report]} { set balance_report $out/cts.balance.rpt }
+if {![info exists balance_prefix]} { set balance_prefix clock_balance }
+if {![info exists balance_refresh]} { set balance_refresh {estimate_parasitics -placement} }
 
 proc is_register {master} {
   return [regexp {^(DFF|SDF)} [$master getName]]
@@ -51,7 +57,7 @@ proc mean_arrival {pins} {
 
 # The clock ports' nets give the ungated registers and the first level of gates.
 set block [ord::get_db_block]
-set balance_log [open $out/cts.balance.rpt w]
+set balance_log [open $balance_report w]
 foreach balance_port $balanced_clock_ports {
   set root_net [[$block findBTerm $balance_port] getNet]
   lassign [branch_sinks $root_net] ungated gates
@@ -74,8 +80,8 @@ foreach balance_port $balanced_clock_ports {
       # One buffer measures the step. The chain then gets the count nearest the target, and
       # the first buffer goes again if none is nearer.
       insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
-        -buffer_name clock_balance_${balance_port}_${gate_index}_0 -net_name clock_balance_net_${balance_port}_${gate_index}_0
-      estimate_parasitics -placement
+        -buffer_name ${balance_prefix}_${balance_port}_${gate_index}_0 -net_name ${balance_prefix}_net_${balance_port}_${gate_index}_0
+      eval $balance_refresh
       set step [expr {[mean_arrival $registers] - $before}]
       if {$step <= 0} { flow_fail "a delay buffer ahead of [$gate getName] moved nothing" }
       set wanted [expr {min($clock_balance_chain, round(($target - $before) / $step))}]
@@ -92,11 +98,11 @@ foreach balance_port $balanced_clock_ports {
         set count 1
         while {$count < $wanted} {
           insert_buffer -buffer_cell $clock_balance_buffer -load_pins $clock_pin -location $location \
-            -buffer_name clock_balance_${balance_port}_${gate_index}_$count -net_name clock_balance_net_${balance_port}_${gate_index}_$count
+            -buffer_name ${balance_prefix}_${balance_port}_${gate_index}_$count -net_name ${balance_prefix}_net_${balance_port}_${gate_index}_$count
           incr count
         }
       }
-      estimate_parasitics -placement
+      eval $balance_refresh
     }
     puts $balance_log [format "  %s: %d registers, mean %.1f ps, %d delay buffers, now %.1f ps" \
       [$gate getName] [llength $registers] $before $count [mean_arrival $registers]]
@@ -104,4 +110,4 @@ foreach balance_port $balanced_clock_ports {
   }
 }
 close $balance_log
-puts [exec cat $out/cts.balance.rpt]
+puts [exec cat $balance_report]

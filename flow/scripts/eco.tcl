@@ -41,6 +41,13 @@ foreach inst [$block getInsts] {
 # A Vt swap without an incremental route in the session crashes in addDirtyNet.
 global_route -start_incremental
 
+# A top's clock is mended first, since it moves every path under the repairs: clock nets
+# over the slew target, then the blocks' chains and the gated branches (eco_clock.tcl).
+if {[info exists eco_block_clock_port]} {
+  source $::env(FLOW_DIR)/scripts/clock_slew.tcl
+  source $::env(FLOW_DIR)/scripts/eco_clock.tcl
+}
+
 # Setup first, by Vt swaps and sizing on the extracted wires: with estimates set, the resizer
 # puts placement parasitics on every net of a swapped cell.
 repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $eco_setup_moves ,] \
@@ -50,7 +57,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence [join $eco_setup_
 estimate_parasitics -placement
 read_routed_parasitics
 
-if {[info exists eco_clock_slew_target]} { source $::env(FLOW_DIR)/scripts/clock_slew.tcl }
+if {[info exists eco_clock_slew_target] && ![info exists eco_block_clock_port]} {
+  source $::env(FLOW_DIR)/scripts/clock_slew.tcl
+}
 if {[info exists eco_port_skew_target]} { source $::env(FLOW_DIR)/scripts/port_clock.tcl }
 
 # The scan_en tree broke the slew limit on its routed wires, and the functional SDC holds it

@@ -1,10 +1,21 @@
 # ofe_top settings: repair on the routed database (the setup margin is with the routing settings)
 
-# The repair routes the whole top again, which took 110 minutes and 33 GB at four threads
-# in run 24's detailed route, so the top's routed database is carried unchanged for now.
-set eco_repair 0
+# The repair routes the whole top again on its kept guides (the routed top's detailed route
+# took 61 minutes at eight threads in run 32).
+set eco_repair 1
 set eco_useful_skew 0
 set eco_setup_moves {vt_swap sizeup}
 set eco_slew_margin 10
 set eco_hold_margin 12
 set eco_hold_buffer_percent 2
+# Clock nets whose loads see more than this on the extracted wires get a larger driver (the
+# SDC holds clock nets to 90 ps).
+set eco_clock_slew_target 85
+set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco_clock_move_distance 20
+# The blocks' clock chains spread along their wires and the gated branches balanced again on
+# the extracted wires (eco_clock.tcl), on the tree of this port.
+set eco_block_clock_port clk
+# wire load of a moved clock buffer's new nets until the route: M5's capacitance in the
+# platform's RC table, in fF a micron
+set eco_clock_wire_cap 0.172
