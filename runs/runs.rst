@@ -453,6 +453,19 @@ router's own violation count.
      - 0
      - 13.4%
      - SRAM clock repeaters and the 90 ps clock-net limit (run 33)
+   * - 34
+     - ``ofe_tile``, run 33 from its eco stage with eco margins of 12 ps (setup) and 20 ps (hold), then the Vt-swap trim (not landed)
+     - final, trim, GDS, views, sign-off
+     - 84,030
+     - 11,008
+     - 60.4%
+     - +4.4
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 13.0%
+     - SRAM clock repeaters and the 90 ps clock-net limit (run 33)
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

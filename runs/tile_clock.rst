@@ -186,3 +186,40 @@ about what it took in run 29, but from smaller margins, so run 33 misses by 1.1 
 The lane tree's level-4 buffers still stand on the west side of the middle bank column, 60 to
 80 um from the level-5 buffers that they drive, as in run 15's tree; sizing took 7 to 8 ps off
 their nets.
+
+Run 34: higher eco margins and the Vt-swap trim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 34 took run 33's build (branch ``tile-clock``) from its eco stage again, with the repair
+aiming at 12 ps of setup and 20 ps of hold, since run 33's full route after the repair had
+taken 6.3 and 12.4 ps. The repair reached only +1.1 ps of setup (its own figure, from -46.1
+ps before), and hold +20.0 ps; after the route the final stage read -10.4 ps of setup (three
+endpoints, all ``u_red.product_5`` in lane 0) and +1.3 ps of hold at FF. On the worst path a
+hold buffer of the repair (``hold14884``, ``BUFx2`` RVT, 39.8 ps) stands in line ahead of the
+launch flop's fanout, and the capture flop's clock is 80 ps earlier than the launch's.
+
+The new trim step (``trim.tcl``, run after the final stage on its database and SPEF) swapped
+five cells to SLVT: ``_093830_`` (OR2), ``hold14884``, ``_086200_`` (AO21), ``_086079_`` (INV)
+and ``_093986_`` (AO21). Setup rose to +4.4 ps, hold stayed at +1.3 ps. On tile run 29's final
+database the same step swaps nothing (setup +9.6 ps is above its 3 ps margin).
+
+The own clock-tree check passes on run 34: 81.2 ps at SS and 74.6 ps at FF at most, against
+90 ps, at ``clkbuf_leaf_17_clk_regs/A``. The sign-off command, run with ``--record`` in the
+branch's worktree, ended OPEN:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 13 pins over; worst g_lane[0].u_red.product_5[0][181]$_DFF_P_/SE 0.2162 ns (at most 0.16)
+         fail slew/func/TT: 9 pins over
+         fail slew/func/FF: 7 pins over
+   PASS  slack        36 of 36 items passed
+   figures: ... setup_slack_ns=0.004361 hold_slack_ns=0.001334 ...
+   SIGNOFF OPEN ofe_tile (not signed off): 27 passed; open: electrical
+
+The slew misses were already in the final stage's own report (``final.drv.rpt``, 13 pins):
+seven ``SE`` pins of lane 0's ``product_5`` flops at 210 to 216 ps, two gate inputs at 191 ps
+and three ``D`` pins. The eco stage's slew repair runs before its hold repair and its full
+route, and nothing mends slew after them. Tile run 29 therefore stays the tile's build; the
+clock repeaters wait for an eco stage that repairs slew again after the hold buffers.
+
