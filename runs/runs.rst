@@ -466,6 +466,19 @@ router's own violation count.
      - 0
      - 13.0%
      - SRAM clock repeaters and the 90 ps clock-net limit (run 33)
+   * - 35
+     - ``ofe_top``, run 32 from its eco stage: the clock mended on the extracted wires, setup, slew and hold repair, a full route, then the Vt-swap trim
+     - eco, final, trim, GDS, sign-off
+     - 112,584
+     - 14,494
+     - 25.9%
+     - -42.0
+     - -0.846
+     - -5.5 (FF)
+     - 0
+     - 0
+     - 8.9%
+     - Top run 35: the clock mended on the routed top
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -806,3 +806,138 @@ Read from the reports, not yet mended:
 - Setup: the reset's retimed register reaches the warp unit's clock gate enable, which the
   gate's early clock leaves less than a period for, and the receive alignment to the target
   SRAM is 31 levels deep; both are RTL structure.
+
+Top run 35: the clock mended on the routed top
+----------------------------------------------
+
+Run 35 took run 32's routed database (same synthesis, placement, tree and route, on tile run
+29's views) through the eco stage with its repair turned on at the top, at commits
+``9379381`` (the Vt-swap trim after the final stage) and ``e709a4a`` (the top's clock ECO).
+The diagnosis came from run 32's routed clock arrivals at SS, dumped per register: the warp
+unit's 8,517 registers sat at 740 ps on average, the AXI master's 2,088 at 834 ps, so the
+port registers, all in the AXI master, stood about 100 ps after the clock's mean (port skew
+96.5 ps), and every scan ``SI`` where a chain passes from the warp unit to the AXI master
+missed hold by up to 50 ps. The clock stage had balanced the gated branches on placement
+estimates (its report put the warp unit's gate at 862.7 ps against 871.5 ps for the ungated
+registers); the routed wires made that branch about 100 ps faster than the rest.
+
+The eco stage now mends a top's clock first, on the extracted wires (``eco_clock.tcl``):
+
+- clock nets over 85 ps: six drivers sized up, three SRAM taps moved half way to their pins;
+- each tile's tap and its delay chain (eight buffers) spread evenly along the straight line
+  from the port's buffer to the tile's clock pin, clear of macros, each on a net of its own:
+  the worst chain input fell from 316 ps (run 32, ``block_clock_tap_1/A``) to 40.4 ps on
+  estimates;
+- the gated branches balanced again with ``clock_balance.tcl`` against the ungated registers'
+  845.3 ps: the warp unit's gate got four delay buffers (738.0 to 840.3 ps), seven gates in
+  all;
+- the tiles' registers (pin arrival and the middle of the tile's Liberty clock-tree paths)
+  brought level with the top's registers, 844.9 ps: three delay buffers at the north tiles'
+  pins and five at the south tiles';
+- SRAM clock pins that led the registers by more than 40 ps and half a step got one delay
+  buffer each (``u_flow_in``, ``u_flow_out``, ``u_tgt0``, ``u_tgt1``).
+
+Then setup repair (242 cells resized, 221 of them Vt swaps), slew repair (137 violations, 225
+buffers on 135 nets) and hold repair (267 endpoints, 495 buffers), legalization of the 3,431
+changed cells with the rest held, and a full detailed route on the kept guides: 75 minutes at
+eight threads, 40.6 GB at its peak, no violation. A first attempt of the same stage was ended
+by the kernel's out-of-memory killer in its route, while it was held stopped to let the
+tile's sign-off run beside it: stopping a process keeps its memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - run 32, routed (eco stage's own figure before repair)
+     - -68.9
+     - -50.2
+   * - after the clock ECO (first line of the setup repair)
+     - -26.2
+     - not printed
+   * - after setup, slew and hold repair, before the route
+     - -9.2
+     - +12.0
+   * - final stage, extracted
+     - -42.0
+     - -5.5
+   * - after the trim (7 cells to SLVT)
+     - -42.0 (TNS -0.846 ns, was -0.912)
+     - -5.5
+
+The route took 33 ps of setup on the receive alignment's paths into ``u_tgt1``'s write data
+(``u_axi.u_rx.stage_valid`` to ``u_tgt1.u_ram/wd_in[62]``, 30 levels); where the route took
+it was not traced. The clock there is as intended: the own clock check on run 35 reads the
+register tree from 814.4 to 886.8 ps at SS (run 32: 629.6 to 871.3 ps in its clock report,
+the warp unit's registers at 740) and ``u_tgt1``'s clock pin at 811.9 ps, 43.3 ps ahead of the
+mean of the 780 registers that launch into it. The 30 levels of the alignment are RTL
+structure. The trim swapped the
+cells that gained on seven other endpoints (into ``u_flow_out`` and ``u_tgt1`` write data,
+``u_warp.u_cache.examine_addr`` and ``u_axi.multiply_result``) but none on that path helped.
+
+Sign-off of run 35
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran on run 35 with ``--record`` and every check at commit ``e709a4a``
+with the run records of this section uncommitted (51 minutes at eight jobs, drc 2,647 s of
+it), on tile run 29's views and GDS and tile run 29's sign-off report, which was run again
+before it.
+
+.. code-block:: text
+
+   OPEN  size         fail cells: 82087 cells (at most 51000), buffers and ties aside; 34000 planned
+   OPEN  electrical   fail slew/func/SS: 3 pins over; worst wire15482/A 0.3003 ns (at most 0.16), u_warp.u_linearize.s17_weight[29]$_DFF_P_/D 0.1635 ns (at most 0.16)
+   OPEN  slack        33 of 36 items passed
+         fail setup/func/SS: -0.042022 ns (at least 0), u_axi.u_rx.stage_valid$_SDFF_PN0_/QN to u_tgt1.u_ram/wd_in[62]; 62 of 27212 endpoints miss, by 0.8457 ns in all
+         fail hold/func/FF: -0.000605 ns (at least 0), m_axi_rdata[114] to u_axi.u_rx.fin_new[124]$_DFF_P_/D; 3 of 27212 endpoints miss, by 0.000924 ns in all
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row ofe_top:clocks: remove the row
+   FAIL  levels       1 of 2 items passed
+         fail pending/*: nothing fails under the pending row ofe_top:levels: remove the row
+   PASS  drc, lvs, routing, ir, gatesim (24 of 24), bench (16 of 16), coverage, mutants, equiv, rtl, crossings, ...
+   SIGNOFF FAIL ofe_top (not signed off): 25 passed; failed: clocks, levels; open: size, slack, electrical
+
+clocks and levels failed only on their pending rows, whose faults are mended: port-register
+skew is 37.7 ps at SS, 36.0 at TT and 36.6 at FF against 48.1 ps, with no port register over
+(run 32: 96.5 ps, 748 of 755 over), and the tile's report is newer than every RTL file it
+lists. Both rows are removed from ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 32
+     - run 35
+     - limit
+   * - setup, func SS (ps)
+     - -68.9 (114 endpoints)
+     - -42.0 (62)
+     - 0
+   * - hold, func FF (ps)
+     - -50.2 (232)
+     - -0.6 (3)
+     - 0
+   * - pins over the slew limit at SS
+     - 386, worst 316 ps
+     - 3, worst 300 ps
+     - 0
+   * - port-register skew at SS (ps)
+     - 96.5
+     - 37.7
+     - 48.1
+   * - VDD static drop
+     - 2.12%
+     - 2.12%
+     - 2.4%
+
+The project's own checks (``make own-checks``) on run 35 and tile run 29: cell mix passes
+(top SLVT 9.6%, hold buffers 3.45% of cell area); the scan shift simulation passes 4 of 4
+chains of the tile and 21 of 21 of the top on the routed netlists; the clock-net check fails
+at the top with 5 pins over 90 ps at SS and 2 at FF (worst 125.6 ps at ``u_ref0.u_ram/clk``;
+run 32: 11 pins, 316.3 ps) and at the tile as before; flat timing of the whole die reads
+setup -42.0 ps at func SS (the top's own path), hold -0.3 ps at func FF and -3.8 ps at shift
+FF, and the tile boundary's paths pass at every corner (worst hold 2.1 ps at FF); the
+floorplan check fails as before on the tile's routed utilization (59.4%), the top's supply
+pins on M8 and 302 of 1,726 link cells outside their strips; the supply split and the
+four-state run pass.

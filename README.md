@@ -14,14 +14,15 @@ four `ofe_tile` instances, 38 SRAM macros in all.
 Left, the routed tile with its fill (run 29 in the run table): the eight SRAM banks in grey,
 standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
 green for the black lanes, and the port pins on the east edge, which faces the top's spine.
-Right, the routed top (run 32): the four tiles, the spine with its two SRAM columns, the
+Right, the routed top (run 35): the four tiles, the spine with its two SRAM columns, the
 top's logic in the spine and the south strip (warp unit magenta, AXI master teal), fill in
 blue and the port pins in red on the west and south edges.
 
 <img src="doc/images/ofe_top_congestion.png" alt="Top routing congestion" height="200"> <img src="doc/images/ofe_top_ir.png" alt="Top static IR drop" height="200">
 
-Left, the top's routing congestion at global route (run 32, `flow/scripts/congestion_map.tcl`):
-no overflow. Right, its static IR drop from the sign-off `ir` check (run 32): 14.85 mV on VDD
+Left, the top's routing congestion at global route (run 32, whose global routes run 35's eco
+stage keeps, `flow/scripts/congestion_map.tcl`): no overflow. Right, its static IR drop from
+the sign-off `ir` check (run 35): 14.85 mV on VDD
 (2.12% against the top's 2.4% share) at the north end of the spine, down from 2.83% in run 30
 with wider M8 and M9 straps and twice as many M7 straps. The
 tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir.png`
@@ -38,20 +39,25 @@ and the port register"). The sign-off command does not check the SDC's 90 ps clo
 six tile clock pins over it, up to 126.8 ps, so that limit is open (pending row with a
 'tool:' reason).
 
-The top's latest build is run 32, from synthesis on the current RTL and on the routed tile's
-own views (tile run 29), with the flow of commits `c0724d0` to `851021a`: a tie cell for each
-load, `clk` alone at the middle of the south edge, a setup false path from `rst_n` to the
-three AXI valids (proof: the bench's reset check), a wider supply mesh and slew repair at
-global route. It routed with no violation. Its sign-off run (with `--record`, at commit
-`3fb6a58`) passes 24 checks, among them drc, lvs, routing, gatesim (24 of 24), equiv, rtl,
-mutants, crossings and structure; the IR drop now meets its share (2.12% against 2.4%) and
-output setup passes. It misses setup by 68.9 ps and hold by 50.2 ps, the slew limit at 386
-pins and port skew by 48 ps (96.5 ps against 48.1 ps), and its logic is still 82,087 cells
-against 51,000. The levels check failed because the tile's sign-off report predated the two
-RTL changes of the top's units; a new sign-off of the unchanged tile was started but did not finish
-in time to be recorded, so levels stays open. What failed and what was
-not run is listed below, in `signoff/pending` and in the record "Top run 32 on the routed
-tile's views".
+The top's latest build is run 35: run 32's routed database (synthesis at the current RTL,
+on tile run 29's views) taken through the eco stage, which now mends a top's clock on the
+extracted wires before its repairs (`flow/scripts/eco_clock.tcl`: each tile's tap and delay
+chain spread along its wire, the gated branches balanced again, the tiles and SRAM clock pins
+brought back to the registers' mean and lead), then repairs setup, slew and hold and routes
+the top again, followed by the final stage's Vt-swap trim (`flow/scripts/trim.tcl`), at
+commits `9379381` and `e709a4a`. The cause of run 32's port skew and hold misses was the
+routed tree: the warp unit's registers arrived about 100 ps before the AXI master's. In run
+35's sign-off (with `--record`, at commit `e709a4a` plus records only; see the record "Top
+run 35: the clock mended on the routed top"), port skew, hold at SS and the slew of the
+tiles' clock taps pass; setup misses by 42.0 ps (62 endpoints, the receive alignment into
+`u_tgt1`'s write data, 30 levels of RTL), hold at FF by 0.6 ps (3 input-port paths), slew at
+3 pins (worst 300 ps at a repair buffer's input, `wire15482/A`), and the top's logic is
+still 82,087 cells against 51,000. The verdict was `SIGNOFF FAIL` (25 checks pass,
+among them drc, lvs, routing, ir at 2.12%, gatesim 24 of 24, bench 16 of 16, coverage,
+mutants, equiv, rtl and crossings): clocks and levels failed only on their pending rows,
+whose faults are mended (port skew 37.7 ps against 48.1 ps; the tile's report, run again on
+tile run 29, is newer than the RTL), and both rows are removed; size, slack and electrical
+stay open. What failed and what was not run is listed below and in `signoff/pending`.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Four changes came after,
 each with its report: the core busy level into `hclk` is now a flop (crossings report), the
@@ -59,7 +65,7 @@ tile's bank assertions wait two edges after power-up (gate-level failure from a 
 start), and, from top run 30's global-route timing report, the AXI master works out a read
 job's 4 KB split when the job loads and the warp unit's linearization forms its `EPS * RSQRT`
 product a stage earlier in carry-save form. None changes the tile's synthesized netlist. Top
-run 32 is built on all four. Every figure below names the run that made it; the run table
+runs 32 and 35 are built on all four. Every figure below names the run that made it; the run table
 (`runs/runs.rst`) gives each run's record.
 
 ## Targets and measured results
@@ -68,29 +74,29 @@ run 32 is built on all four. Every figure below names the run that made it; the 
 |---|---|---|---|
 | block period, sustained workload | at most 7,000 cycles | 6,579 | `signoff run` on tile run 29, figure `bench_block_cycles` |
 | block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | `signoff --only bench` at `4103f3d`, `bench_min_block_cycles` |
-| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 32's sign-off; tile: run 29's |
+| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 35's sign-off; tile: run 29's |
 | coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% (own bench alone 97.3% / 91.6%) | same runs |
-| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | top run 32's sign-off |
+| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | top run 35's sign-off |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15) | tile run 29 |
 | cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 29, `size` |
-| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 82,087, **fails** | `signoff run` on run 32, `size` |
+| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 82,087, **fails** | `signoff run` on run 35 (synthesis of run 32), `size` |
 | tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
 | outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
-| SLVT share | at most 32% of cells | tile 14.3%, top 9.5% | `checks/cell_mix.tcl` on runs 29 and 32 |
-| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 3.21% | same |
-| scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 32 |
+| SLVT share | at most 32% of cells | tile 14.3%, top 9.6% | `checks/cell_mix.tcl` on runs 29 and 35 |
+| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 3.45% | same |
+| scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 35 |
 | routed tile setup / hold | 0 / 0 | +9.6 ps at SS / +3.0 ps at FF, passes in both modes at every corner | `signoff run` on run 29 |
 | tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 29 (`electrical`, `clocks`) |
 | tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 29 |
 | tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 29 |
-| top setup / hold | 0 / 0 | -68.9 ps at SS (114 endpoints) / -50.2 ps at FF (232 endpoints), **fail** | `signoff run` on run 32 |
-| top output setup | 0 | passes (run 30: -27.3 ps from `rst_n` to the valids, now a setup false path with its proof) | `signoff run` on run 32 |
-| top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 32 |
-| top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0; drc passes on the 350 of 1,749 windows that it reads | `signoff run` on run 32 |
-| top slew, port skew | 160 ps; 48.1 ps | 386 pins over at SS, worst 316 ps at the tap that feeds a tile's clock pin; 96.5 ps at SS, **fail** | `signoff run` on run 32 |
-| top static IR drop | at most 2.4% | 2.12% on VDD (14.85 mV at the north end of the spine), 1.63% on VSS | `signoff run` on run 32 |
-| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (run 29); top: 11 over, worst 316.3 ps (run 32), **fail** | `checks/clock_tree.tcl` |
-| flat timing of the die | 0 / 0 | -260.7 ps setup, -196.1 ps hold, **fail** | `checks/flat_timing.tcl` on tile 23 and top 24 |
+| top setup / hold | 0 / 0 | -42.0 ps at SS (62 endpoints) / -0.6 ps at FF (3 endpoints), **fail** (run 32: -68.9 / -50.2) | `signoff run` on run 35 |
+| top output setup | 0 | passes (run 30: -27.3 ps from `rst_n` to the valids, now a setup false path with its proof) | `signoff run` on run 35 |
+| top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 35 |
+| top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0; drc passes on the 350 of 1,749 windows that it reads | `signoff run` on run 35 |
+| top slew, port skew | 160 ps; 48.1 ps | 3 pins over at SS, worst 300 ps at a repair buffer's input, **fails**; 37.7 ps at SS, passes (run 32: 386 pins, 96.5 ps) | `signoff run` on run 35 |
+| top static IR drop | at most 2.4% | 2.12% on VDD (14.85 mV at the north end of the spine), 1.63% on VSS | `signoff run` on run 35 |
+| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (run 29; run 34 on a branch: none over, 81.2 ps); top: 5 over, worst 125.6 ps at an SRAM clock pin (run 35), **fail** | `checks/clock_tree.tcl` |
+| flat timing of the die | 0 / 0 | setup -42.0 ps (func SS), hold -0.3 ps (func FF) and -3.8 ps (shift FF), **fail**; tile boundary paths pass (hold 2.1 ps at FF) | `checks/flat_timing.tcl` on tile 29 and top 35 |
 
 ## Open items
 
@@ -101,28 +107,36 @@ run 32 is built on all four. Every figure below names the run that made it; the 
   then hold, legalizes the changed cells with the rest held, and routes the whole tile again
   on its kept guides, since routing the changed nets alone stopped twice on untouched pins
   (DRT-1231; record "Hold and setup ECO trials on the routed tile"). The margins it leaves
-  are thin (setup 9.6 ps, hold 3.0 ps at FF), and the whole die's flat timing has not been
-  run on this tile yet.
+  are thin (setup 9.6 ps, hold 3.0 ps at FF); in the whole die's flat timing with top run
+  35 its boundary paths pass (hold 2.1 ps at FF).
 - Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
-  clock fed 180 um from its tree net. Run 33 (record "SRAM clock repeaters and the 90 ps
-  clock-net limit (run 33)", on a branch, not in the flow) puts repeaters between each SRAM's
-  tap and pin in the clock stage and meets the limit (worst 81.9 ps), but its final stage
-  misses setup by 1.1 ps and hold by 0.4 ps, so tile run 29 stays the tile's build.
-- Top timing (run 32): the worst setup paths are the core reset's retimed register into the
-  warp unit's clock gate enable (-68.9 ps) and the receive stage's register into the target
-  SRAM's write data through the alignment (31 levels); both are RTL structure. The hold misses
-  are scan `SI` pins where a chain passes between clock gates up to 125 ps apart, which the
-  hold stage's repair stopped on. Port-register skew grew to 96.5 ps, with the register tree
-  spread from 630 to 871 ps at SS, cause not yet found. The routed top gets no repair: its
-  eco stage would route the whole top again (61 minutes at eight threads).
-- Top slew: 386 pins at SS, worst the taps that feed the tiles' clock pins (316 ps). The
-  top's clock nets also break the SDC's 90 ps (own check: 11 pins at SS).
-- Own checks on run 32 and tile run 29 (`make own-checks`): cell mix passes (SLVT 9.5% at the
-  top, hold buffers 3.21%); the scan shift simulation passes 21 of 21 chains on the routed
-  top's netlist; clock slew fails at both levels as above; 367 of 1,726 link cells lie outside
-  their strips; the top's supply pins have shapes on M8 as well as M9; the tile's routed
-  utilization is 59.4% against 56%. Flat timing of the whole die: see the table.
-- Size: the top's own logic is 82,087 cells against 51,000 (run 32). The warp unit maps to 64,428
+  clock fed 180 um from its tree net. Runs 33 and 34 (record "SRAM clock repeaters and the
+  90 ps clock-net limit (run 33)", on the branch `tile-clock`, not in the flow) put repeaters
+  between each SRAM's tap and pin in the clock stage and meet the limit (worst 81.2 ps).
+  Run 34, with the new Vt-swap trim, meets setup (+4.4 ps) and hold (+1.3 ps) at sign-off, but
+  13 pins break the 160 ps slew limit after its eco route (seven `SE` pins of one lane's
+  products at up to 216 ps), so tile run 29 stays the tile's build. The eco stage needs a
+  slew repair after its hold repair and route.
+- Top timing (run 35): setup misses by 42.0 ps on 62 endpoints; the worst 30 are the receive
+  alignment's 26 to 30 levels from `u_axi.u_rx.stage_valid` into `u_tgt1`'s write data, which the
+  route made 33 ps worse than the eco repair's estimate and Vt swaps cannot mend: RTL
+  structure (a pipeline stage in the alignment). Hold misses by 0.6 ps on three input-port
+  paths into `u_axi.u_rx.fin_new`. The eco stage's repair reached -9.2 ps and +12.0 ps
+  before its full route (75 minutes, 40.6 GB at eight threads); nothing runs beside it.
+- Top slew: 3 pins at SS, worst a repair buffer's input from global route (`wire15482/A`,
+  300 ps). The top's clock nets break the SDC's 90 ps at 5 pins (own check, worst 125.6 ps at
+  `u_ref0.u_ram/clk`, whose tap the eco stage moved half way to the pin).
+- Own checks on run 35 and tile run 29 (`make own-checks`): cell mix passes (SLVT 9.6% at the
+  top, hold buffers 3.45%); the scan shift simulation passes 21 of 21 chains on the routed
+  top's netlist; clock slew fails at both levels as above; flat timing of the whole die
+  fails on the top's own setup path and on hold by 0.3 ps (func FF) and 3.8 ps (shift FF),
+  with the tile boundary passing; 302 of 1,726 link cells lie outside their strips; the top's
+  supply pins have shapes on M8 as well as M9; the tile's routed utilization is 59.4%
+  against 56%.
+- The top's run 35 used tile run 29's views. Tile run 34's flow changes (SRAM clock
+  repeaters, the `scan_in` port buffer) touch the scan and clock stages of both levels, so
+  merging them rebuilds the top from its scan stage.
+- Size: the top's own logic is 82,087 cells against 51,000 (runs 32 and 35). The warp unit maps to 64,428
   and the AXI master to 14,939; the next cut must come from fewer or narrower products in
   the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
   the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
