@@ -901,7 +901,8 @@ before it.
 clocks and levels failed only on their pending rows, whose faults are mended: port-register
 skew is 37.7 ps at SS, 36.0 at TT and 36.6 at FF against 48.1 ps, with no port register over
 (run 32: 96.5 ps, 748 of 755 over), and the tile's report is newer than every RTL file it
-lists. Both rows are removed from ``signoff/pending``.
+lists. Both rows are removed from ``signoff/pending``, and ``signoff run --only clocks,levels``
+(its own output folder) then passed both: clocks 16 of 16 items, levels 1 of 1.
 
 .. list-table::
    :header-rows: 1

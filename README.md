@@ -56,7 +56,7 @@ still 82,087 cells against 51,000. The verdict was `SIGNOFF FAIL` (25 checks pas
 among them drc, lvs, routing, ir at 2.12%, gatesim 24 of 24, bench 16 of 16, coverage,
 mutants, equiv, rtl and crossings): clocks and levels failed only on their pending rows,
 whose faults are mended (port skew 37.7 ps against 48.1 ps; the tile's report, run again on
-tile run 29, is newer than the RTL), and both rows are removed; size, slack and electrical
+tile run 29, is newer than the RTL), and both rows are removed (`--only clocks,levels` then passed both); size, slack and electrical
 stay open. What failed and what was not run is listed below and in `signoff/pending`.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Four changes came after,
