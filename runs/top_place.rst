@@ -844,6 +844,12 @@ eight threads, 40.6 GB at its peak, no violation. A first attempt of the same st
 by the kernel's out-of-memory killer in its route, while it was held stopped to let the
 tile's sign-off run beside it: stopping a process keeps its memory.
 
+In this build folder the tile's eco and final stages were not run again for these commits:
+their stamps changed with ``eco.tcl`` (whose new steps run only where ``eco_block_clock_port``
+is set, at the top) and with ``trim.tcl`` (which swaps nothing on tile run 29, setup +9.6 ps
+against its 3 ps margin, as a trial on a copy showed), so tile run 29's databases were kept
+and the stamps renewed. A clean ``make`` runs both stages again.
+
 .. list-table::
    :header-rows: 1
 
