@@ -329,6 +329,15 @@ read in stage 5, stage 6 forms the product's two carry-save rows and stage 7 add
 the pipeline keeps its 18 cycles and every result. The warp unit's document gives the stage
 slacks before and after.
 
+The sign-off timing report of top run 35 gave the next one. All 62 setup misses at the slow
+corner (-42.0 ps worst) ran from the receive side's stage register through the target
+realignment, 26 to 30 levels, into the write-data pins of the target buffers. The receive
+side now loads each target write into a write register and makes it a cycle later, and the
+window is handed over a cycle later to match. The bench's block period did not grow: 6,572
+cycles on the sustained workload against 6,575 before, and 6,553 at 300 cycles of read
+latency both times (the bench's workload and latency300 runs at the commit that made the
+change and at the one before).
+
 Related documents
 -----------------
 

@@ -243,7 +243,13 @@ Receive path and left-over words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every beat is tagged on arrival and held for one cycle in a stage register, and in the
-next cycle it is written to its buffer. The centre beat goes to the shift registers, a
+next cycle it is written to its buffer. A target buffer write goes through one more register:
+the word is realigned and its address chosen in the beat's cycle, loaded into the write
+register, and written from there in the following cycle, so the realignment's byte shift and
+fills end in a flop beside the receive side rather than at the target buffer's write-data
+pins across the die. The reference copy reads the target port only in a cycle with no write
+due from that register, and the window is handed to the scheduler a cycle after its last write
+was decided, when that write is made. The centre beat goes to the shift registers, a
 reference beat to the staging words and a flow-in beat to the flow-in queue below. A target
 beat writes the one window word whose last byte it brings, if there is one. There is no
 queue of beats, so the read data never waits and ``m_axi_rready`` can stay high.

@@ -237,7 +237,32 @@ module ofe_axi #(
 
   // The next block's centre beat can come back before the last left-over word of this
   // window is written, so the window keeps its own copy of the shift.
-  assign window_ready = window_done;
+  // The receive side makes each target write a cycle after deciding it, so the window is
+  // handed over a cycle after its last write was decided, once that write is made. The
+  // window's buffer bit changes only with a target beat, and none comes between the two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_ready <= 1'b0;
+    end else begin
+      window_ready <= window_done;
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic window_done_buf;
+
+  always_ff @(posedge clk) begin
+    if (window_done) begin
+      window_done_buf <= window_buf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && window_ready) begin
+      assert (window_buf == window_done_buf);
+    end
+  end
+`endif
 
   // window geometry, three register stages after the centre shift
   logic signed [13:0] origin_x;

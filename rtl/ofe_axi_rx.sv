@@ -615,11 +615,13 @@ module ofe_axi_rx #(
   logic [1:0] copy_lane;
   logic       drain_tgt;
 
+  logic       write_due;
+
   assign drain_tgt  = ~port_free | serve_wide | serve_fill;
   assign copy_words = copy_half ? ref_words_second : ref_words_first;
   assign copy_last  = (copy_row == ref_rows[4:0] - 5'd1) &
                       (copy_half == ref_two_halves) & ({1'b0, copy_word} == copy_words - 3'd1);
-  assign copy_read  = copy_run & ~drain_tgt & ({1'b0, copy_index} < staged);
+  assign copy_read  = copy_run & ~write_due & ({1'b0, copy_index} < staged);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -670,25 +672,52 @@ module ofe_axi_rx #(
   end
 
   // buffer ports
+  // A target write is decided in the cycle of its beat and made in the next one from the
+  // write register, so the realignment ends in a flop next to this unit and only the
+  // register's outputs cross to the target buffers. A copy read takes the port in a cycle in
+  // which no write is due; a staged reference word is thus read at the earliest two cycles
+  // after its beat, one after its write.
+  logic         write_buf;
+  logic [7:0]   write_addr;
+  logic         due_buf;
+  logic [7:0]   due_addr;
+  logic [127:0] due_data;
+
   always_comb begin
-    tgt_ce    = drain_tgt | copy_read;
-    tgt_we    = drain_tgt;
-    tgt_buf   = fetch_buf;
-    tgt_addr  = 8'd192 + {2'd0, copy_index};
-    tgt_wdata = aligned;
-    if (take_ref) begin
-      tgt_buf  = stage.buffer;
-      tgt_addr = 8'd192 + {2'd0, staged[5:0]};
-    end else if (write_own) begin
-      tgt_buf  = stage.buffer;
-      tgt_addr = {stage.row, stage.own_word};
+    write_buf  = stage.buffer;
+    write_addr = 8'd192 + {2'd0, staged[5:0]};
+    if (write_own) begin
+      write_addr = {stage.row, stage.own_word};
     end else if (serve_wide) begin
-      tgt_buf  = window_buf;
-      tgt_addr = {wide_row, wide_word};
+      write_buf  = window_buf;
+      write_addr = {wide_row, wide_word};
     end else if (serve_fill) begin
-      tgt_buf  = window_buf;
-      tgt_addr = {fill_row, fill_word};
+      write_buf  = window_buf;
+      write_addr = {fill_row, fill_word};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_due <= 1'b0;
+    end else begin
+      write_due <= drain_tgt;
+    end
+  end
+
+  // Address and data load in every cycle and count only with write_due.
+  always_ff @(posedge clk) begin
+    due_buf  <= write_buf;
+    due_addr <= write_addr;
+    due_data <= aligned;
+  end
+
+  always_comb begin
+    tgt_ce    = write_due | copy_read;
+    tgt_we    = write_due;
+    tgt_buf   = write_due ? due_buf : fetch_buf;
+    tgt_addr  = write_due ? due_addr : 8'd192 + {2'd0, copy_index};
+    tgt_wdata = due_data;
   end
 
   assign ref_we    = copy_write;
