@@ -112,7 +112,10 @@ database after ``extract_parasitics``.
        reports; then, in a session of its own on that database and SPEF, the cells of each
        setup path under the margin swapped to SLVT one at a time where the endpoint gains
        and hold at FF keeps its margin (a swap keeps footprint and pins, so the routes and
-       the SPEF stand), and the database, DEF, netlist and reports written again
+       the SPEF stand); the driver of each pin over the slew limit swapped to SLVT where its
+       slew falls; the cells of each hold path at FF under its target swapped to the next
+       slower flavour where the endpoint gains and setup through the cell keeps its margin;
+       and the database, DEF, netlist and reports written again
    * - gds
      - ``stream.sh``
      - the DEF merged with the kit's cell layouts (and the tile's GDS at the top, placed by

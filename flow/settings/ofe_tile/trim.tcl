@@ -6,3 +6,5 @@ set trim_setup_margin 3
 set trim_hold_margin 5
 set trim_paths 50
 set trim_rounds 5
+# hold at FF (ps) below which path cells take the slower flavour
+set trim_hold_target 0
