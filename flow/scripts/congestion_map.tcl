@@ -13,7 +13,8 @@ pin_access
 
 # The heat map reads the router's grid, which only a route in this session fills, so the
 # stage's full route runs again here, without its repair.
-global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt \
+set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 30}]
+global_route -congestion_iterations $iterations -congestion_report_file $out/congestion.rpt \
   -critical_nets_percentage 10 -allow_congestion -verbose
 
 # x0,y0,x1,y1 in um and the usage of each global-route cell in percent, all layers

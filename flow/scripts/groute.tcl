@@ -12,7 +12,8 @@ foreach {layers adjustment} $route_adjustments {
 pin_access
 
 # An overflow stops the stage, with the congestion report kept for the picture.
-global_route -congestion_iterations 30 -congestion_report_file $out/groute.congestion.rpt \
+set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 30}]
+global_route -congestion_iterations $iterations -congestion_report_file $out/groute.congestion.rpt \
   -critical_nets_percentage 10
 estimate_parasitics -global_routing
 report_stage groute_before_repair
@@ -40,7 +41,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
 
 # The incremental routes run few congestion passes and overflowed in run 22's second round,
 # so the repaired placement is routed again in full.
-global_route -congestion_iterations 30 -congestion_report_file $out/groute.congestion_repair.rpt \
+global_route -congestion_iterations $iterations -congestion_report_file $out/groute.congestion_repair.rpt \
   -critical_nets_percentage 10
 repair_antennas -iterations 5 -ratio_margin 20
 if {[catch {check_placement -verbose} message]} { flow_fail "check_placement after antenna repair: $message" }

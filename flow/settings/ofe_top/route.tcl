@@ -14,6 +14,11 @@ set route_repair_rounds 1
 set route_repair_design 1
 set route_repair_moves {unbuffer vt_swap sizeup swap}
 set route_end_iteration 30
+# The maze router widens a net's search box a little with each congestion iteration. Three
+# nets from the AHB ports in the west channel mouth to the register file in the south strip
+# have to go round the lower tile by the spine, 170 um outside their box, and still crossed
+# the tile after 30 iterations (run 36); 32 extra iterations found the way with no overflow.
+set route_congestion_iterations 100
 
 # setup margin of the Vt-swap repair on the routed database
 set eco_setup_margin 5
