@@ -327,15 +327,22 @@ master below them, above its pins.
 
 Clock, reset, AXI4 pins are on the south edge under the spine. ``clk`` stands alone at the
 middle of that edge, with no other pin within 1 um of it: on the next track, run 30's clock
-wire into it broke M5 spacing with ``m_axi_bid[0]``'s pin. The AHB-Lite, interrupt,
-``hclk``, ``hresetn`` and scan pins, about 160 of them, are on the west edge at the mouth of
-the left tiles' channel, on M4 and M6 at one track apart, and reach the spine through that
-channel. There are no pins on the north or east edges. Blocks and SRAMs sit on the M4 pitch
-so that their pins are on the top's tracks.
+wire into it broke M5 spacing with ``m_axi_bid[0]``'s pin. The scan pins and ``test_mode``
+(45) are on the west edge at the mouth of the left tiles' channel, on M4 and M6 at one track
+apart, and reach the spine through that channel. The AHB-Lite, interrupt, ``hclk`` and
+``hresetn`` pins (116) are on the west edge beside the south strip. They stood at the channel
+mouth with the scan pins up to run 35, but in run 36's first placement the register file
+went to the south strip, and three of its nets then had to round the lower tile by the spine:
+global route overflowed on them after 30 iterations, and on the ``hclk`` path to
+``ahb_hreadyout`` two stages that drive such detours took 324 and 458 ps (-623.5 ps before
+repair). Beside
+the south strip the AHB pins reach a register file in the strip or in the spine without
+crossing a tile. There are no pins on the north or east edges. Blocks and SRAMs sit on the
+M4 pitch so that their pins are on the top's tracks.
 
 The channels keep their rows. Between the tiles' halos a channel holds 30 rows (8.1 um), and
 every row segment at the top is open to cells and has its end caps and taps. The nets of the
-west pins run about 220 um through the left channel to the spine. At 0.032 kohm and 0.17 fF
+scan pins run about 220 um through the left channel to the spine. At 0.032 kohm and 0.17 fF
 a micron such a wire alone has a slew above the 160 ps limit, so it needs repeaters
 along the channel and a port buffer at its mouth, and both can stand in the channel's rows. A
 placement blockage must never cover a row, because the legalizer counts the taps and end caps
