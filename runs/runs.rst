@@ -479,6 +479,32 @@ router's own violation count.
      - 0
      - 8.9%
      - Top run 35: the clock mended on the routed top
+   * - 36
+     - ``ofe_top`` from synthesis with the receive side's write register, on tile run 29's views, AHB pins at the channel mouth
+     - global route, stopped
+     - 111,926
+     - 14,469
+     - 25.9%
+     - -623.5 (``hclk``, before repair)
+     - -14.085
+     - -131.8 (before repair)
+     - 672 gcells at 30 iterations
+     -
+     - 7.3%
+     - Top runs 36 and 37: the receive side's write register and the AHB pins
+   * - 37
+     - ``ofe_top``, run 36's synthesis placed again with the AHB pins beside the south strip and 100 congestion iterations
+     - detailed route (eco running at this commit)
+     - 108,658
+     - 14,168
+     - 25.3%
+     - -4.2 (global route)
+     - -0.005
+     - +16.0
+     - 0
+     - 0
+     - 7.5%
+     - Top runs 36 and 37: the receive side's write register and the AHB pins
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -948,3 +948,97 @@ FF, and the tile boundary's paths pass at every corner (worst hold 2.1 ps at FF)
 floorplan check fails as before on the tile's routed utilization (59.4%), the top's supply
 pins on M8 and 302 of 1,726 link cells outside their strips; the supply split and the
 four-state run pass.
+
+Top runs 36 and 37: the receive side's write register and the AHB pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 35's sign-off setup misses all ran from the receive side's stage register through the
+target realignment (26 to 30 levels) into the write-data pins of ``u_tgt0`` and ``u_tgt1``.
+At commit ``f821fa4`` the receive side loads each target write into a write register and
+makes it a cycle later; the copy reads take the port only in a cycle with no write due, and
+the window is handed over a cycle later. The bench passed 12 of 12 runs and the four-state
+run passed; the sustained block period went from 6,575 to 6,572 cycles. Synthesis of the top
+gave 88,243 cells (run 32: 87,878), the 139 new flip-flops and their buffers.
+
+Run 36 took the top from that synthesis, on tile run 29's views, with the pin plan of run 35.
+Its first global route stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   violation type: Vertical congestion
+   	srcs: net:net15473
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (16.5300, 107.7300) - (17.1000, 108.3000) on Layer -
+
+672 gcells overflowed, 224 on each of three nets, all straight across the lower-west tile.
+Traced back, the three nets belong to ``hresetn``, ``ahb_hwdata[26]`` and ``ahb_hwdata[27]``:
+the register file had gone to the south strip in this placement (288 of its 290 named cells;
+in run 32 all 290 were in the spine), while the AHB pins stood at the mouth of the left
+channel. Repair buffers sat at the channel's edge (36.1, 189.8 um) and in the south strip
+(44.1, 60.2 um) on either side of the tile, and the only way between them is round the tile
+by the spine, about 170 um outside the net's box. The maze router widens its search box with
+each congestion iteration; a global route alone on run 36's hold database with 100 iterations
+found the ways after 32 extra iterations with no overflow, so the top's routing settings now
+allow 100 (commit ``12858fa``, ``route_congestion_iterations``; the tile keeps 30, so its
+global route is unchanged and its stamp was renewed by hand in this build folder). With that,
+run 36's global route went through, but its timing before repair showed what the detours
+cost:
+
+.. code-block:: text
+
+   Startpoint: u_regs.data_word$_SDFFE_PN0P_ (rising edge-triggered flip-flop clocked by hclk)
+   Endpoint: ahb_hreadyout (output port clocked by hclk)
+        1   74.7   21.8   37.2 1128.1 v wire15724/Y (BUFx16f_ASAP7_75t_R)
+        1    4.0   35.9  323.8 1451.9 v wire14629/Y (BUFx6f_ASAP7_75t_L)
+        1   88.5   22.7   39.2 1998.0 v wire15677/Y (BUFx16f_ASAP7_75t_R)
+        1    5.9   47.9  457.9 2455.8 v wire14365/Y (BUFx6f_ASAP7_75t_L)
+                             -623.5   slack (VIOLATED)
+
+Run 36 was stopped there. The AHB-Lite, interrupt, ``hclk`` and ``hresetn`` pins moved to
+the west edge beside the south strip, and the scan pins stay alone at the channel mouth
+(commit ``a2ac563``), so a register file in the strip or in the spine reaches its pins
+without crossing a tile. Run 37 is the top placed again from run 36's synthesis with that pin
+plan. The register file stayed in the south strip (290 cells) beside its pins, and the
+floorplan check on its scan database reads as run 35's (pins fail only on the M8 supply
+shapes, 303 of 1,954 link cells outside their strips).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, figure
+     - run 32
+     - run 36
+     - run 37
+   * - placement, WNS (ps)
+     - not read
+     - -2.4
+     - -0.4
+   * - hold stage, WNS / hold (ps)
+     - not read
+     - -45.1 / +14.5
+     - +11.3 / +16.4
+   * - global route before repair, WNS (ps)
+     - -74.7
+     - -623.5 (``hclk``)
+     - -41.2 (``u_warp.u_cache`` into ``u_tgt0``)
+   * - global route, WNS / hold (ps)
+     - -83.4 / -21.0
+     - stopped
+     - -4.2 / +16.0
+   * - global route overflow
+     - 0
+     - 672 gcells at 30 iterations
+     - 0
+   * - worst setup into the target buffers' write data at global route (ps)
+     - not read
+     - not read
+     - +543.4 (``u_tgt0``), +614.8 (``u_tgt1``)
+
+Run 37's worst path at global route now ends at the write register itself
+(``u_axi.u_rx.wide_pending`` to ``axi_tgt_wdata[86]``, 17 levels, -4.2 ps), inside the
+receive side, where the eco stage's Vt swaps and sizing reach it.
+
+Run 37's detailed route ended with no violation after 76 minutes at eight threads (35.7 GB
+at its peak; 24,172 violations after the first pass, 0 after the fifth). Its eco and final
+stages had not finished at the commit that carries this record.

@@ -59,13 +59,30 @@ whose faults are mended (port skew 37.7 ps against 48.1 ps; the tile's report, r
 tile run 29, is newer than the RTL), and both rows are removed (`--only clocks,levels` then passed both); size, slack and electrical
 stay open. What failed and what was not run is listed below and in `signoff/pending`.
 
-The RTL was frozen at commit `0aa59cb` (see the specification). Four changes came after,
+Since run 35 (commits `f821fa4` to `a2ac563`), the receive side makes each target write a
+cycle after deciding it, from a write register (the RTL change that run 35's setup report
+asked for); the final stage's trim also swaps the drivers of pins over the slew limit to
+SLVT and the cells of hold paths to a slower flavour; the top's global route may take 100
+congestion iterations; and the AHB-Lite, interrupt, `hclk` and `hresetn` pins moved to the
+west edge beside the south strip (record "Top runs 36 and 37: the receive side's write
+register and the AHB pins"). Run 36, the top from synthesis at `f821fa4` with the old pin
+plan, was stopped at global route: the register file had gone to the south strip and its
+nets from the channel mouth had to round a tile. Run 37, placed again with the new pin plan,
+reached global route with WNS -4.2 ps, hold +16.0 ps and no overflow, with +543 ps into the
+target buffers' write data. Its detailed route ended with no
+violation (76 minutes at eight threads, 35.7 GB at its peak); its eco and final stages, GDS
+and sign-off were not part of this commit, so run 35 stays the latest top with sign-off
+figures, and those below are run 35's unless marked.
+
+The RTL was frozen at commit `0aa59cb` (see the specification). Five changes came after,
 each with its report: the core busy level into `hclk` is now a flop (crossings report), the
 tile's bank assertions wait two edges after power-up (gate-level failure from a random
-start), and, from top run 30's global-route timing report, the AXI master works out a read
-job's 4 KB split when the job loads and the warp unit's linearization forms its `EPS * RSQRT`
-product a stage earlier in carry-save form. None changes the tile's synthesized netlist. Top
-runs 32 and 35 are built on all four. Every figure below names the run that made it; the run table
+start), from top run 30's global-route timing report the AXI master works out a read job's
+4 KB split when the job loads and the warp unit's linearization forms its `EPS * RSQRT`
+product a stage earlier in carry-save form, and from run 35's sign-off timing report the
+receive side writes the target buffers from a write register (`f821fa4`). None changes the
+tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs 36 and 37
+on all five. Every figure below names the run that made it; the run table
 (`runs/runs.rst`) gives each run's record.
 
 ## Targets and measured results
@@ -117,14 +134,21 @@ runs 32 and 35 are built on all four. Every figure below names the run that made
   13 pins break the 160 ps slew limit after its eco route (seven `SE` pins of one lane's
   products at up to 216 ps), so tile run 29 stays the tile's build. The eco stage needs a
   slew repair after its hold repair and route.
-- Top timing (run 35): setup misses by 42.0 ps on 62 endpoints; the worst 30 are the receive
-  alignment's 26 to 30 levels from `u_axi.u_rx.stage_valid` into `u_tgt1`'s write data, which the
-  route made 33 ps worse than the eco repair's estimate and Vt swaps cannot mend: RTL
-  structure (a pipeline stage in the alignment). Hold misses by 0.6 ps on three input-port
-  paths into `u_axi.u_rx.fin_new`. The eco stage's repair reached -9.2 ps and +12.0 ps
-  before its full route (75 minutes, 40.6 GB at eight threads); nothing runs beside it.
-- Top slew: 3 pins at SS, worst a repair buffer's input from global route (`wire15482/A`,
-  300 ps). The top's clock nets break the SDC's 90 ps at 5 pins (own check, worst 125.6 ps at
+- Top timing (run 35): setup misses by 42.0 ps on 62 endpoints, all the receive alignment's
+  26 to 30 levels from `u_axi.u_rx.stage_valid` into the target buffers' write data. Hold
+  misses by 0.6 ps on three input-port paths into `u_axi.u_rx.fin_new`. The RTL now ends
+  the alignment in a write register, and in run 37 at global route those write-data pins
+  have +543 ps, the worst path (-4.2 ps) ending at the write register inside the receive
+  side; run 37's eco, final stage and sign-off are still to come. On a copy of run 35's final
+  database, the trim's new hold step mended the input-port path in the flow's own timing
+  (-5.5 to +2.3 ps at FF) with three swaps to RVT, leaving a scan-in path at -0.3 ps whose
+  cells are RVT already. The eco stage's repair runs before a full route (75 minutes,
+  40.6 GB at eight threads in run 35); nothing runs beside it.
+- Top slew: 3 pins at SS in run 35, worst a repair buffer's input (`wire15482/A`, 300 ps),
+  whose net from the eco stage's repair runs 190 um of wire for 150 um of distance; an SLVT
+  driver (the trim's new slew step, tried on a copy) takes it only to 297 ps, so such a net
+  needs a buffer and a route, which the eco stage does not yet do after its route. The
+  trim's slew step mended the other two pins on that copy. The top's clock nets break the SDC's 90 ps at 5 pins (own check, worst 125.6 ps at
   `u_ref0.u_ram/clk`, whose tap the eco stage moved half way to the pin).
 - Own checks on run 35 and tile run 29 (`make own-checks`): cell mix passes (SLVT 9.6% at the
   top, hold buffers 3.45%); the scan shift simulation passes 21 of 21 chains on the routed
@@ -144,6 +168,10 @@ runs 32 and 35 are built on all four. Every figure below names the run that made
 - At a release only the design's own testbench counts, and the top-level testbench alone
   reaches 97.3% of the tile's lines, 91.6% of its branches and catches 25 of its 30 mutants
   (15 of 20 control mutants; it cannot set a nonzero weight outside a block).
+- Pin plan: the AHB-Lite, interrupt, `hclk` and `hresetn` pins are beside the south strip,
+  not at the channel mouth as the first floorplan had them (record "Top runs 36 and 37"), and
+  the floorplan document says so. Placement put the register file in the spine in run 32 and
+  in the south strip in runs 36 and 37; nothing holds it to either.
 - `flow/scripts/ofe_top.checks.tcl` repeats the link-strip arithmetic of
   `flow/scripts/ofe_top.place.tcl`; they are kept apart for now because the placement script
   is an input of the top's placement stage.
