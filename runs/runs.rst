@@ -494,16 +494,16 @@ router's own violation count.
      - Top runs 36 and 37: the receive side's write register and the AHB pins
    * - 37
      - ``ofe_top``, run 36's synthesis placed again with the AHB pins beside the south strip and 100 congestion iterations
-     - detailed route (eco running at this commit)
-     - 108,658
-     - 14,168
-     - 25.3%
-     - -4.2 (global route)
-     - -0.005
-     - +16.0
+     - eco, final, trim, GDS, sign-off
+     - 109,281 before fill
+     - 14,248 before fill
+     - 25.5%
+     - +3.1
+     - 0
+     - -10.7 (FF)
      - 0
      - 0
-     - 7.5%
+     - 8.1%
      - Top runs 36 and 37: the receive side's write register and the AHB pins
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those

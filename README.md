@@ -14,15 +14,16 @@ four `ofe_tile` instances, 38 SRAM macros in all.
 Left, the routed tile with its fill (run 29 in the run table): the eight SRAM banks in grey,
 standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
 green for the black lanes, and the port pins on the east edge, which faces the top's spine.
-Right, the routed top (run 35): the four tiles, the spine with its two SRAM columns, the
+Right, the routed top (run 37): the four tiles, the spine with its two SRAM columns, the
 top's logic in the spine and the south strip (warp unit magenta, AXI master teal), fill in
-blue and the port pins in red on the west and south edges.
+blue and the port pins in red on the west edge (scan at the channel mouth, AHB-Lite beside
+the south strip) and the south edge.
 
 <img src="doc/images/ofe_top_congestion.png" alt="Top routing congestion" height="200"> <img src="doc/images/ofe_top_ir.png" alt="Top static IR drop" height="200">
 
-Left, the top's routing congestion at global route (run 32, whose global routes run 35's eco
-stage keeps, `flow/scripts/congestion_map.tcl`): no overflow. Right, its static IR drop from
-the sign-off `ir` check (run 35): 14.85 mV on VDD
+Left, the top's routing congestion at global route (run 32, `flow/scripts/congestion_map.tcl`;
+not drawn again for run 37, whose global route also has no overflow). Right, its static IR drop from
+the sign-off `ir` check (run 37): 14.82 mV on VDD
 (2.12% against the top's 2.4% share) at the north end of the spine, down from 2.83% in run 30
 with wider M8 and M9 straps and twice as many M7 straps. The
 tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir.png`
@@ -70,9 +71,13 @@ plan, was stopped at global route: the register file had gone to the south strip
 nets from the channel mouth had to round a tile. Run 37, placed again with the new pin plan,
 reached global route with WNS -4.2 ps, hold +16.0 ps and no overflow, with +543 ps into the
 target buffers' write data. Its detailed route ended with no
-violation (76 minutes at eight threads, 35.7 GB at its peak); its eco and final stages, GDS
-and sign-off were not part of this commit, so run 35 stays the latest top with sign-off
-figures, and those below are run 35's unless marked.
+violation, and after the eco stage and the trim (27 SLVT swaps) the sign-off command, run on
+it with `--record` at commit `781aed1` (record "Sign-off of run 37"), reads setup passing at
+every corner (run 35: -42.0 ps), hold -10.7 ps at FF on one path into `u_tile0`'s load bus,
+2 pins over the slew limit (worst 199 ps), 3 register clock pins of the register file over the
+clocks check's 60 ps at TT, and a new rtl failure (two row-cache registers through 156
+registers that synthesis left without a partner). The verdict is not a pass (clocks and rtl fail, size, slack and electrical are open); drc had not finished at this commit. The table below gives run
+37's figures where it names run 37, run 35's elsewhere.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Five changes came after,
 each with its report: the core busy level into `hclk` is now a flop (crossings report), the
@@ -96,24 +101,25 @@ on all five. Every figure below names the run that made it; the run table
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | top run 35's sign-off |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15) | tile run 29 |
 | cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 29, `size` |
-| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 82,087, **fails** | `signoff run` on run 35 (synthesis of run 32), `size` |
+| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 82,418, **fails** | `signoff run` on run 37, `size` |
 | tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
 | outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
-| SLVT share | at most 32% of cells | tile 14.3%, top 9.6% | `checks/cell_mix.tcl` on runs 29 and 35 |
-| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 3.45% | same |
+| SLVT share | at most 32% of cells | tile 14.3%, top 8.1% | `checks/cell_mix.tcl` on runs 29 and 37 |
+| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 3.11% | same |
 | scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 35 |
 | routed tile setup / hold | 0 / 0 | +9.6 ps at SS / +3.0 ps at FF, passes in both modes at every corner | `signoff run` on run 29 |
 | tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 29 (`electrical`, `clocks`) |
 | tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 29 |
 | tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 29 |
-| top setup / hold | 0 / 0 | -42.0 ps at SS (62 endpoints) / -0.6 ps at FF (3 endpoints), **fail** (run 32: -68.9 / -50.2) | `signoff run` on run 35 |
+| top setup / hold | 0 / 0 | passes at every corner / -10.7 ps at FF (1 endpoint, into `u_tile0/ld_coef[0]`), **fail** (run 35: -42.0 / -0.6) | `signoff run` on run 37 |
 | top output setup | 0 | passes (run 30: -27.3 ps from `rst_n` to the valids, now a setup false path with its proof) | `signoff run` on run 35 |
 | top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 35 |
+| top RTL against netlist (`rtl`) | match | 2 of 13,472 registers differ (through 156 registers without a partner), **fails** (run 35: passes) | `signoff run` on run 37 |
 | top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0; drc passes on the 350 of 1,749 windows that it reads | `signoff run` on run 35 |
-| top slew, port skew | 160 ps; 48.1 ps | 3 pins over at SS, worst 300 ps at a repair buffer's input, **fails**; 37.7 ps at SS, passes (run 32: 386 pins, 96.5 ps) | `signoff run` on run 35 |
-| top static IR drop | at most 2.4% | 2.12% on VDD (14.85 mV at the north end of the spine), 1.63% on VSS | `signoff run` on run 35 |
-| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (run 29; run 34 on a branch: none over, 81.2 ps); top: 5 over, worst 125.6 ps at an SRAM clock pin (run 35), **fail** | `checks/clock_tree.tcl` |
-| flat timing of the die | 0 / 0 | setup -42.0 ps (func SS), hold -0.3 ps (func FF) and -3.8 ps (shift FF), **fail**; tile boundary paths pass (hold 2.1 ps at FF) | `checks/flat_timing.tcl` on tile 29 and top 35 |
+| top slew, port skew | 160 ps; 48.1 ps | 2 pins over at SS, worst 199 ps at a repair buffer's input, **fails** (run 35: 3, 300 ps); port skew passes | `signoff run` on run 37 |
+| top static IR drop | at most 2.4% | 2.12% on VDD (14.82 mV at the north end of the spine), 1.62% on VSS | `signoff run` on run 37 |
+| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (run 29; run 34 on a branch: none over, 81.2 ps); top: 11 over, worst 130.1 ps at an SRAM clock pin (run 37), **fail** | `checks/clock_tree.tcl` |
+| flat timing of the die | 0 / 0 | setup -71.4 ps (func SS, `u_axi.u_rx.desc_mem`, not diagnosed), hold -24.4 ps (func and shift FF, tile boundary), **fail** | `checks/flat_timing.tcl` on tile 29 and top 37 |
 
 ## Open items
 
@@ -134,30 +140,29 @@ on all five. Every figure below names the run that made it; the run table
   13 pins break the 160 ps slew limit after its eco route (seven `SE` pins of one lane's
   products at up to 216 ps), so tile run 29 stays the tile's build. The eco stage needs a
   slew repair after its hold repair and route.
-- Top timing (run 35): setup misses by 42.0 ps on 62 endpoints, all the receive alignment's
-  26 to 30 levels from `u_axi.u_rx.stage_valid` into the target buffers' write data. Hold
-  misses by 0.6 ps on three input-port paths into `u_axi.u_rx.fin_new`. The RTL now ends
-  the alignment in a write register, and in run 37 at global route those write-data pins
-  have +543 ps, the worst path (-4.2 ps) ending at the write register inside the receive
-  side; run 37's eco, final stage and sign-off are still to come. On a copy of run 35's final
-  database, the trim's new hold step mended the input-port path in the flow's own timing
-  (-5.5 to +2.3 ps at FF) with three swaps to RVT, leaving a scan-in path at -0.3 ps whose
-  cells are RVT already. The eco stage's repair runs before a full route (75 minutes,
-  40.6 GB at eight threads in run 35); nothing runs beside it.
-- Top slew: 3 pins at SS in run 35, worst a repair buffer's input (`wire15482/A`, 300 ps),
-  whose net from the eco stage's repair runs 190 um of wire for 150 um of distance; an SLVT
-  driver (the trim's new slew step, tried on a copy) takes it only to 297 ps, so such a net
-  needs a buffer and a route, which the eco stage does not yet do after its route. The
-  trim's slew step mended the other two pins on that copy. The top's clock nets break the SDC's 90 ps at 5 pins (own check, worst 125.6 ps at
-  `u_ref0.u_ram/clk`, whose tap the eco stage moved half way to the pin).
-- Own checks on run 35 and tile run 29 (`make own-checks`): cell mix passes (SLVT 9.6% at the
-  top, hold buffers 3.45%); the scan shift simulation passes 21 of 21 chains on the routed
-  top's netlist; clock slew fails at both levels as above; flat timing of the whole die
-  fails on the top's own setup path and on hold by 0.3 ps (func FF) and 3.8 ps (shift FF),
-  with the tile boundary passing; 302 of 1,726 link cells lie outside their strips; the top's
-  supply pins have shapes on M8 as well as M9; the tile's routed utilization is 59.4%
-  against 56%.
-- The top's run 35 used tile run 29's views. Tile run 34's flow changes (SRAM clock
+- Top timing: run 37 meets setup at sign-off at every corner (the receive side's new write
+  register; run 35 missed by 42.0 ps). Hold misses by 10.7 ps at FF on one path from
+  `tile_ld_coef[384]` into `u_tile0/ld_coef[0]`, after the eco repair had left +12.1 ps before
+  its full route; its cells after the launching flop are RVT already, so the trim's hold step
+  could not slow them. The eco stage's repair runs before a full route (70 minutes, 38.7 GB
+  at eight threads in run 37); nothing runs beside it. The register file's clock pins break
+  the clocks check's 60 ps at TT (3 pins, 124.7 ps), and the rtl check fails on two row-cache
+  registers through 156 registers without a partner; neither was diagnosed yet.
+- Top slew: 2 pins at SS in run 37 (199 and 173 ps; run 35: 3, 300 ps), inputs of repair
+  buffers whose routed nets are longer than their estimates; an SLVT driver (the trim's slew
+  step) takes about 4 ps off each, so such a net needs a buffer and a route, which the eco
+  stage does not yet do after its route. The top's clock nets break the SDC's 90 ps at 11 pins
+  (own check, worst 130.1 ps at `u_ref1.u_ram/clk`).
+- Own checks on run 37 and tile run 29 (`make own-mix own-clock own-flat own-floorplan
+  own-scan`; the supply split and the four-state run were last run on run 35): cell mix
+  passes (SLVT 8.1% at the top, hold buffers 3.11%); the scan shift simulation passes 21 of
+  21 chains on the routed top's netlist and 4 of 4 on the tile's; clock slew fails at both
+  levels as above; flat timing of the whole die fails on setup (-71.4 ps at func SS into
+  `u_axi.u_rx.desc_mem`, where the sign-off's timing with the tile's Liberty views passes,
+  not diagnosed) and on hold at the tile boundary (-24.4 ps at FF); 303 of 1,653 link cells
+  lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
+  tile's routed utilization is 59.4% against 56%.
+- The top's runs 35 and 37 used tile run 29's views. Tile run 34's flow changes (SRAM clock
   repeaters, the `scan_in` port buffer) touch the scan and clock stages of both levels, so
   merging them rebuilds the top from its scan stage.
 - Size: the top's own logic is 82,087 cells against 51,000 (runs 32 and 35). The warp unit maps to 64,428
