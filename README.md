@@ -76,7 +76,7 @@ it with `--record` at commit `781aed1` (record "Sign-off of run 37"), reads setu
 every corner (run 35: -42.0 ps), hold -10.7 ps at FF on one path into `u_tile0`'s load bus,
 2 pins over the slew limit (worst 199 ps), 3 register clock pins of the register file over the
 clocks check's 60 ps at TT, and a new rtl failure (two row-cache registers through 156
-registers that synthesis left without a partner). The verdict is not a pass (clocks and rtl fail, size, slack and electrical are open); drc had not finished at this commit. The table below gives run
+registers that synthesis left without a partner). The verdict was `SIGNOFF FAIL` (24 checks pass, among them drc, lvs, routing, ir, gatesim, bench, coverage, mutants and equiv; rtl, clocks and levels fail, levels because tile run 29's sign-off report is older than the write register's top-only RTL; size, slack and electrical are open). The table below gives run
 37's figures where it names run 37, run 35's elsewhere.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Five changes came after,
