@@ -140,6 +140,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after placement"
 
+# The row cache's queue holds each pixel's four word addresses, and words 1 and 3 repeat the
+# row and column bits of words 0 and 2, so synthesis keeps one flop for each repeated field.
+# The rtl check partners those flops in the synthesized netlist, but after scan insertion no
+# longer partners bit 26 (word 3's lowest row bit, kept in bit 18's flop) of entries 2 to 7,
+# and then fails on the examined addresses that it feeds (run 37, and trial run 39's scan
+# database, where it passes with this entry). The equiv check proves the layout against the
+# synthesized netlist in full.
+[[retimed]]
+registers = ["u_warp.u_cache.queue_addr"]
+reason = "synthesis keeps one flop for each address field that the queue entries' words repeat, which the rtl check no longer partners after scan insertion"
+
 # the bumps' feed points, generated from the top's grid
 [[rebuilt]]
 committed = "signoff/ofe_top.bumps.toml"
