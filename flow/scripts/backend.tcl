@@ -134,7 +134,10 @@ proc repair_clock_leaves {slew_limit far} {
       $buffer setLocation $x $y
       puts [format "%s: %.1f ps, driver moved to its %d loads" [$net getName] $worst [llength $loads]]
     } else {
-      lassign [split_loads $loads [expr {([llength $loads] + 1) / 2}]] near other
+      set groups {}
+      if {[info exists ::clock_split_gap]} { set groups [split_loads_at_gap $loads [dbu $::clock_split_gap]] }
+      if {![llength $groups]} { set groups [split_loads $loads [expr {([llength $loads] + 1) / 2}]] }
+      lassign $groups near other
       lassign [median_point $near] x y
       $buffer setLocation $x $y
       lassign [median_point $other] x y
@@ -150,6 +153,27 @@ proc repair_clock_leaves {slew_limit far} {
     incr repaired
   }
   return $repaired
+}
+
+# With clock_split_gap (um) set, a leaf whose loads fall apart along their wider axis by more
+# than that is split at its widest gap, not in halves: in run 37 three of the register file's
+# port registers by the AHB pins shared a leaf with registers 110 um away, and its halves each
+# kept some of both. Returns the two groups, or nothing where no gap is that wide.
+proc split_loads_at_gap {loads gap} {
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set widest 0
+  set at -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+    if {$step > $widest} { set widest $step; set at $i }
+  }
+  if {$widest <= $gap} { return {} }
+  return [list [lrange $sorted 0 $at-1] [lrange $sorted $at end]]
 }
 
 proc median_point {loads} {

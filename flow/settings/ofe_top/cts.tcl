@@ -13,6 +13,10 @@ set clock_balance_chain 16
 # tree nets whose loads see more slew are repaired, and a driver this far (um) from its loads is moved
 set clock_slew_target 75
 set clock_driver_far 15
+# A leaf whose loads stand more than this far apart (um) is split at that gap: in run 37 the
+# register file's port registers by the AHB pins shared a leaf with registers 110 um away,
+# and three clock pins broke the 60 ps limit of the clocks check at TT (124.7 ps).
+set clock_split_gap 40
 # SRAM clock pins hang on the tree of this port and lead the registers by about this much, in steps of one buffer
 set clock_port clk
 set sram_clock_lead 40
