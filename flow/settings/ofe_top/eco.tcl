@@ -5,9 +5,14 @@
 set eco_repair 1
 set eco_useful_skew 0
 set eco_setup_moves {vt_swap sizeup}
-set eco_slew_margin 10
-set eco_hold_margin 12
-set eco_hold_buffer_percent 2
+# The repair's new nets are judged on placement estimates until the route after it: two
+# of run 37's wire buffers, whose input nets the route took round other cells, came out at
+# 199 and 173 ps against the 160 ps limit after a repair to 144 ps (10%), hence 25%.
+set eco_slew_margin 25
+# Run 37's eco repair left hold at FF at +12.1 ps, and its route then cost one path into a
+# tile's load bus 22.8 ps (-10.7 ps in the final stage and at sign-off), hence 25 ps.
+set eco_hold_margin 25
+set eco_hold_buffer_percent 3
 # Clock nets whose loads see more than this on the extracted wires get a larger driver (the
 # SDC holds clock nets to 90 ps).
 set eco_clock_slew_target 85
