@@ -7,9 +7,11 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_DIR := $(CURDIR)/flow
-# The top reads the tile's views from the tile's build folder, or from a saved copy of them
-# (a folder with the LEF, the three Liberty files and views.done) for top-level work alone.
-TILE_VIEWS ?= $(BUILD)/ofe_tile
+# The top reads the tile's released views: views/ofe_tile holds the LEF, the three Liberty
+# files and views.done with their hashes, copied from the tile's build by `make release-views`,
+# so that the top can be built while the tile is. `make check-views` fails when the tile's
+# build no longer gives the released views; `make signoff` runs it.
+TILE_VIEWS ?= views/ofe_tile
 export TILE_VIEWS
 # Yosys's abc hangs with an unset or dumb terminal and a long TMPDIR.
 export TMPDIR := /tmp
@@ -168,6 +170,20 @@ $(BUILD)/ofe_tile/views.done: $(BUILD)/ofe_tile/views.sha
 # the abstract LEF, written with the views, that the top's stream places the tiles by
 $(TILE_VIEWS)/ofe_tile.lef: $(TILE_VIEWS)/views.done ;
 
+# the released copy of the tile's views, and the check that the views the top reads are the
+# ones the tile's build gives
+TILE_VIEW_FILES := ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib views.done
+.PHONY: release-views check-views
+release-views: $(BUILD)/ofe_tile/views.done
+	mkdir -p views/ofe_tile
+	cd $(BUILD)/ofe_tile && cp $(TILE_VIEW_FILES) $(CURDIR)/views/ofe_tile/
+check-views: $(BUILD)/ofe_tile/views.done
+	cmp $(BUILD)/ofe_tile/views.done $(TILE_VIEWS)/views.done \
+	  || { echo "check-views: FAIL, the tile's build gives other views than $(TILE_VIEWS)"; exit 1; }
+	cd $(TILE_VIEWS) && sha256sum --check --quiet views.done \
+	  || { echo "check-views: FAIL, $(TILE_VIEWS) does not hold the views that its views.done lists"; exit 1; }
+	@echo "check-views: PASS, the top's tile views ($(TILE_VIEWS)) are the tile build's"
+
 # stage names for the tile, or for the top with DESIGN=ofe_top
 DESIGN ?= ofe_tile
 synth: $(BUILD)/$(DESIGN)/synth.v
@@ -289,6 +305,7 @@ CHECK_STA := sta -no_init -exit -threads 2
 .PHONY: signoff own-checks own-mix own-clock own-flat own-scan own-floorplan own-supply
 signoff: tile top
 	status=0; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(SIGNOFF) run signoff/ofe_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/ofe_top.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -11,7 +11,7 @@ bad=build/own_bad
 mkdir -p "$bad"
 openroad="openroad -exit -no_init -threads 2"
 sta="sta -no_init -exit -threads 2"
-cases=(mix clock clock_slew flat scan_order scan_shift floorplan_tile floorplan_top supply_strap supply_split xcheck)
+cases=(mix clock clock_slew flat scan_order scan_shift floorplan_tile floorplan_top supply_strap supply_split xcheck views_stale views_edited)
 [ $# -gt 0 ] && cases=("$@")
 passed=0
 failed=0
@@ -148,6 +148,22 @@ PY
       [ -s build/bench/xcheck/ofe_top_net.v ] || bash tests/xcheck/run.sh > /dev/null 2>&1
       sed 's/^\( *\\u_regs\.irq  <= \)_[0-9]*_;/\1\\u_regs.irq ;/' build/bench/xcheck/ofe_top_net.v > $bad/xcheck_irq_held.v
       expect xcheck 1 "^XCHECK FAIL" bash tests/xcheck/run.sh $bad/xcheck_irq_held.v
+      ;;
+    views_stale)
+      # released views whose list names other hashes than the tile's build gives
+      rm -rf $bad/views_stale && mkdir -p $bad/views_stale
+      (cd build/ofe_tile && cp ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib views.done "$root/$bad/views_stale/")
+      sed -i '1s/^./0/' $bad/views_stale/views.done
+      expect views_stale 2 "^check-views: FAIL, the tile's build gives other views" \
+        make --no-print-directory check-views TILE_VIEWS=$bad/views_stale
+      ;;
+    views_edited)
+      # released views with one Liberty line changed under their own list
+      rm -rf $bad/views_edited && mkdir -p $bad/views_edited
+      (cd build/ofe_tile && cp ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib views.done "$root/$bad/views_edited/")
+      sed -i 's/^\(  *area *: *\)[0-9.]*/\10/' $bad/views_edited/ofe_tile_FF.lib
+      expect views_edited 2 "^check-views: FAIL, .* does not hold the views" \
+        make --no-print-directory check-views TILE_VIEWS=$bad/views_edited
       ;;
     *)
       echo "FAIL $case: no such case"

@@ -18,7 +18,13 @@ Running the flow
    * - ``make tile``
      - ``ofe_tile`` to GDS, then its views for the top
    * - ``make top``
-     - ``ofe_top`` to GDS on the tile's views and GDS, and its bumps' feed points
+     - ``ofe_top`` to GDS on the tile's released views (``views/ofe_tile``) and the tile's
+       GDS, and its bumps' feed points
+   * - ``make release-views``
+     - the tile's views copied from its build to ``views/ofe_tile``, for the top
+   * - ``make check-views``
+     - fails if the tile's build gives other views than the released ones (part of
+       ``make signoff``)
    * - ``make <stage> DESIGN=<design>``
      - one stage and those before it: ``synth``, ``floorplan``, ``pdn``, ``global_place``,
        ``place``, ``scan``, ``cts``, ``hold``, ``groute``, ``droute``, ``eco``, ``final``,
@@ -80,9 +86,11 @@ database after ``extract_parasitics``.
        tie cells on ``scan_out`` removed, chain report and netlist
    * - cts
      - ``cts.tcl`` with ``clock_balance.tcl`` and ``block_clock.tcl``
-     - clock trees, delay chains at the gated branches and the SRAM clock pins, the tiles'
-       clock pins tapped from the port and balanced to the registers (top), setup repair at
-       SS, detailed placement
+     - clock trees; leaf nets over the slew target get their driver moved to the loads or a
+       clone over half of them (at the top, over the group beyond the widest gap where the
+       loads stand more than ``clock_split_gap`` apart); delay chains at the gated branches
+       and the SRAM clock pins, the tiles' clock pins tapped from the port and balanced to
+       the registers (top), setup repair at SS, detailed placement
    * - hold
      - ``hold.tcl``
      - hold repair at SS and FF within a buffer budget
