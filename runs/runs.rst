@@ -505,6 +505,32 @@ router's own violation count.
      - 0
      - 8.1%
      - Top runs 36 and 37: the receive side's write register and the AHB pins
+   * - 38
+     - ``ofe_tile`` from synthesis on a new machine, run 29's settings
+     - final, GDS, views (released to ``views/ofe_tile``); SIGNOFF PASS
+     - 81,391
+     - 10,816
+     - 59.4%
+     - +9.6
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 13.6%
+     - Run 38: run 29 built again on a new machine
+   * - 39
+     - ``ofe_top`` trial on tile run 38's clock-tree views, leaf split at 40 um gaps
+     - clock tree
+     - 102,768
+     - 13,700
+     - 24.5%
+     - +4.5
+     - 0.0
+     - -58.0
+     - -
+     - -
+     - 7.6%
+     - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

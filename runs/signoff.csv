@@ -1,5 +1,5 @@
 name,figure,value
-ofe_tile,bench_block_cycles,6579
+ofe_tile,bench_block_cycles,6577
 ofe_tile,cell_area_um2,10713.5
 ofe_tile,core_area_um2,26649.8
 ofe_tile,die_area_um2,27014.8

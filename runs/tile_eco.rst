@@ -462,3 +462,46 @@ BUFx24 whose input net then read 112.9 ps. Any such move has to be judged on new
 it belongs in the clock stage, where the tree is still timed on estimates, with a margin for
 routing, or in an eco round that extracts again before it repairs. Run 29 stays the tile's
 build, and the six pins stay open.
+
+Run 38: run 29 built again on a new machine
+-------------------------------------------
+
+Run 38 built the tile from synthesis at commit ``82215df`` on a new machine, eight threads
+for each OpenROAD stage. The tile's RTL and settings are those of run 29; the shared scripts
+have since gained the trim's slew and hold steps and the global route's iteration setting,
+neither of which acts on the tile. Every figure repeated run 29: global route -41.4 ps,
+-567.1 ns TNS, +1.4 ps hold on 80,609 cells; detailed route 0 violations; the eco stage
+changed the same 4,277 cells (17,722 pins) and its full route went 17,142, 2,016, 1,314, 33
+and 0 violations by pass; the final stage read +9.6 ps setup and +3.0 ps hold at FF, and
+the trim swapped nothing. Its views were released to ``views/ofe_tile`` for the top.
+
+The leaf split that came in for the top (``clock_split_gap``, commit ``7ba170b``) changed
+``flow/scripts/backend.tcl``, an input of the tile's stages from scan on, while the tile's
+detailed route ran; its eco and final stages ran with the new script. The tile sets no gap,
+so its code path is the one before. To check this the
+tile's clock stage ran again on run 38's scan database with the new script: its clock,
+balance and summary reports were the same byte for byte, and its database differed in one
+inverter's orientation (the detailed placer mirrored 20,899 cells against 20,900 in the
+build, where the split code is not reached, so OpenROAD's mirroring step does not always
+repeat itself). A ``make`` then began the tile again from scan and was stopped in global
+route; the scan, clock and hold databases in the build folder are from that restart, the
+later ones from run 38, and the stamps were brought up to date by hand.
+
+The sign-off command ran on run 38 with ``--record`` and every check (six jobs, 36 minutes,
+drc on 58 of 286 windows): ``SIGNOFF PASS``, 28 checks pass and the rest do not apply to a
+block. Its figures are run 29's but for the block period, 6,577 cycles against 6,579, which
+the bench measures through the top with the receive side's write register. The electrical
+check still passes under the pending 'tool:' row, whose clock-path limit its STA does not
+check; the project's clock tree check on run 38 reads run 29's six pins over 90 ps at SS
+(worst 126.8 ps) and one at FF, and its cell mix check run 29's 14.3% SLVT and 3.70% hold
+buffers.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 420 s
+   PASS  clocks       10 of 10 items passed, 933 s
+   PASS  drc          3 of 3 items passed, 2044 s
+   PASS  ir           2 of 2 items passed, 2072 s
+   PASS  mutants      2 of 2 items passed, 2136 s
+   figures: bench_block_cycles=6577 synth_cells=69796 die_area_um2=27015 core_area_um2=26650 cell_area_um2=10713 wire_length_um=4.2331e+05 power_mw=78.592 period_ns=0.962 setup_slack_ns=0.009649 hold_slack_ns=0.003006 timed_endpoints=36562 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS ofe_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
