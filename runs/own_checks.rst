@@ -128,7 +128,8 @@ Bad inputs
 ``checks/bad_inputs.sh`` builds each bad copy under ``build/own_bad`` and runs its check,
 which must fail. It prints ``N passed, N failed``, where a pass is a check that failed as it
 should. It ran in two parts (4 and 6 cases, the second after a fix to its SRAM edit), and all
-ten cases passed.
+ten cases passed. The two cases of the released tile views (``views_stale`` and
+``views_edited``) came later and were run alone on tile run 38: both passed.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,12 @@ ten cases passed.
    * - four-state run
      - the converted netlist with the ``irq`` register holding its own value
      - ``XCHECK FAIL: 245 unknown values on the control outputs after reset``, exit 1
+   * - released views (``make check-views``)
+     - a copy of tile run 38's views whose ``views.done`` has its first digit changed
+     - ``check-views: FAIL, the tile's build gives other views than build/own_bad/views_stale``, exit 2
+   * - released views (``make check-views``)
+     - a copy of tile run 38's views with the area line of ``ofe_tile_FF.lib`` set to 0
+     - ``check-views: FAIL, build/own_bad/views_edited does not hold the views that its views.done lists``, exit 2
 
 Misses
 ------

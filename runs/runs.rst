@@ -531,6 +531,19 @@ router's own violation count.
      - -
      - 7.6%
      - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
+   * - 40
+     - ``ofe_top`` on tile run 38's released views, leaf split at 40 um gaps, eco margins of 25 ps hold and 25% slew
+     - clock tree (the run goes on)
+     - 102,744
+     - 13,697
+     - 24.5%
+     - +12.0
+     - 0.0
+     - -59.1
+     - -
+     - -
+     - 7.6%
+     - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -29,55 +29,44 @@ with wider M8 and M9 straps and twice as many M7 straps. The
 tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir.png`
 (run 29: worst drop 1.78 mV, 0.25% against 0.5%).
 
-**Status: the tile is signed off, the top is not.** Tile run 29, built from synthesis at
-commit `8b48372`, gets `SIGNOFF PASS` from the sign-off command with `--record` (28 checks
-pass, the rest do not apply to a block): setup +9.6 ps at SS, hold +3.0 ps at FF, no pin
-over the slew limit, port-register skew 21.9 ps against 48.1 ps, 0 DRC and LVS faults.
-Its eco stage sizes and moves the drivers of clock nets whose routed slew is near the limit
-and lets a late port register take a net above its own leaf (record "Run 29: clock-net slew
-and the port register"). The sign-off command does not check the SDC's 90 ps clock-net limit
-(its STA ignores `set_max_transition -clock_path`), and the project's clock tree check finds
-six tile clock pins over it, up to 126.8 ps, so that limit is open (pending row with a
-'tool:' reason).
+**Status: the tile is signed off, the top is not.** Tile run 38, built again from synthesis
+at commit `82215df` on a new machine, repeats tile run 29 figure for figure and gets
+`SIGNOFF PASS` from the sign-off command with `--record` (28 checks pass, the rest
+do not apply to a block): setup +9.6 ps at SS, hold +3.0 ps at FF, no pin over the slew limit,
+0 DRC and LVS faults. Its eco stage sizes and moves the drivers of clock nets whose routed
+slew is near the limit and lets a late port register take a net above its own leaf (record
+"Run 29: clock-net slew and the port register"). The sign-off command does not check the
+SDC's 90 ps clock-net limit (its STA ignores `set_max_transition -clock_path`), and the
+project's clock tree check finds six tile clock pins over it, up to 126.8 ps (runs 29 and 38), so that
+limit is open (pending row with a 'tool:' reason, tried again on run 38). The tile's views are
+released to `views/ofe_tile`, which the top reads (`make release-views`, `make check-views`).
 
-The top's latest build is run 35: run 32's routed database (synthesis at the current RTL,
-on tile run 29's views) taken through the eco stage, which now mends a top's clock on the
-extracted wires before its repairs (`flow/scripts/eco_clock.tcl`: each tile's tap and delay
-chain spread along its wire, the gated branches balanced again, the tiles and SRAM clock pins
-brought back to the registers' mean and lead), then repairs setup, slew and hold and routes
-the top again, followed by the final stage's Vt-swap trim (`flow/scripts/trim.tcl`), at
-commits `9379381` and `e709a4a`. The cause of run 32's port skew and hold misses was the
-routed tree: the warp unit's registers arrived about 100 ps before the AXI master's. In run
-35's sign-off (with `--record`, at commit `e709a4a` plus records only; see the record "Top
-run 35: the clock mended on the routed top"), port skew, hold at SS and the slew of the
-tiles' clock taps pass; setup misses by 42.0 ps (62 endpoints, the receive alignment into
-`u_tgt1`'s write data, 30 levels of RTL), hold at FF by 0.6 ps (3 input-port paths), slew at
-3 pins (worst 300 ps at a repair buffer's input, `wire15482/A`), and the top's logic is
-still 82,087 cells against 51,000. The verdict was `SIGNOFF FAIL` (25 checks pass,
-among them drc, lvs, routing, ir at 2.12%, gatesim 24 of 24, bench 16 of 16, coverage,
-mutants, equiv, rtl and crossings): clocks and levels failed only on their pending rows,
-whose faults are mended (port skew 37.7 ps against 48.1 ps; the tile's report, run again on
-tile run 29, is newer than the RTL), and both rows are removed (`--only clocks,levels` then passed both); size, slack and electrical
-stay open. What failed and what was not run is listed below and in `signoff/pending`.
+The top's last sign-off is run 37's (record "Sign-off of run 37", at commit `781aed1`):
+`SIGNOFF FAIL`, 24 checks pass, among them drc, lvs, routing, ir (2.12%), gatesim, bench,
+coverage, mutants and equiv; setup passes at every corner; hold misses by 10.7 ps at FF on one
+path into `u_tile0`'s load bus; 2 pins are over the slew limit (worst 199 ps); rtl, clocks and
+levels fail; size, slack and electrical are open. Since then (commits `3f1bd3b` to `1d64653`,
+record "Runs 39 and 40: the rtl check's queue registers and the register file's clock
+leaf"):
 
-Since run 35 (commits `f821fa4` to `a2ac563`), the receive side makes each target write a
-cycle after deciding it, from a write register (the RTL change that run 35's setup report
-asked for); the final stage's trim also swaps the drivers of pins over the slew limit to
-SLVT and the cells of hold paths to a slower flavour; the top's global route may take 100
-congestion iterations; and the AHB-Lite, interrupt, `hclk` and `hresetn` pins moved to the
-west edge beside the south strip (record "Top runs 36 and 37: the receive side's write
-register and the AHB pins"). Run 36, the top from synthesis at `f821fa4` with the old pin
-plan, was stopped at global route: the register file had gone to the south strip and its
-nets from the channel mouth had to round a tile. Run 37, placed again with the new pin plan,
-reached global route with WNS -4.2 ps, hold +16.0 ps and no overflow, with +543 ps into the
-target buffers' write data. Its detailed route ended with no
-violation, and after the eco stage and the trim (27 SLVT swaps) the sign-off command, run on
-it with `--record` at commit `781aed1` (record "Sign-off of run 37"), reads setup passing at
-every corner (run 35: -42.0 ps), hold -10.7 ps at FF on one path into `u_tile0`'s load bus,
-2 pins over the slew limit (worst 199 ps), 3 register clock pins of the register file over the
-clocks check's 60 ps at TT, and a new rtl failure (two row-cache registers through 156
-registers that synthesis left without a partner). The verdict was `SIGNOFF FAIL` (24 checks pass, among them drc, lvs, routing, ir, gatesim, bench, coverage, mutants and equiv; rtl, clocks and levels fail, levels because tile run 29's sign-off report is older than the write register's top-only RTL; size, slack and electrical are open). The table below gives run
-37's figures where it names run 37, run 35's elsewhere.
+- rtl: the check partners the row cache's merged queue flops in the synthesized netlist but,
+  after scan insertion, not bit 26 of six entries; with the queue listed under `[[retimed]]`
+  it passes on a trial top's scan database (trial run 39).
+- clocks: run 37's three register clock pins over 60 ps at TT are the register file's AHB
+  response registers by the AHB pins, on a clock leaf shared with registers 110 um away. The
+  clock stage now splits such a leaf at its widest gap; on trial run 39 the worst register
+  clock pin at TT fell from 142.4 to 43.1 ps (placement estimates).
+- slack and electrical: the top's eco stage repairs hold to 25 ps and slew to a 25% margin,
+  since run 37's route took 22.8 ps of hold from one path and left two repair nets over the
+  limit.
+- levels: tile run 38's sign-off report is newer than the RTL.
+
+Top run 40, from the same synthesis on tile run 38's views with these changes, was at
+its hold stage when this README was written; its clock stage read +12.0 ps setup and a worst
+register clock pin of 42.8 ps at TT on placement estimates (record "Runs 39 and 40"). None of
+its figures are sign-off figures. The table
+below gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's
+elsewhere.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Five changes came after,
 each with its report: the core busy level into `hclk` is now a flop (crossings report), the
@@ -94,23 +83,23 @@ on all five. Every figure below names the run that made it; the run table
 
 | target | required | measured | source |
 |---|---|---|---|
-| block period, sustained workload | at most 7,000 cycles | 6,579 | `signoff run` on tile run 29, figure `bench_block_cycles` |
+| block period, sustained workload | at most 7,000 cycles | 6,577 | `signoff run` on tile run 38, figure `bench_block_cycles` (the top's bench with the write register) |
 | block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | `signoff --only bench` at `4103f3d`, `bench_min_block_cycles` |
-| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 35's sign-off; tile: run 29's |
+| testbench | all runs pass | 16 of 16 items at the top; the tile in place and at its own ports | top: run 35's sign-off; tile: run 38's |
 | coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% (own bench alone 97.3% / 91.6%) | same runs |
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | top run 35's sign-off |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15) | tile run 29 |
-| cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 29, `size` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15) | tile run 38 |
+| cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 38, `size` |
 | cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 82,418, **fails** | `signoff run` on run 37, `size` |
 | tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
 | outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
-| SLVT share | at most 32% of cells | tile 14.3%, top 8.1% | `checks/cell_mix.tcl` on runs 29 and 37 |
+| SLVT share | at most 32% of cells | tile 14.3%, top 8.1% | `checks/cell_mix.tcl` on runs 38 and 37 |
 | hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 3.11% | same |
 | scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 35 |
-| routed tile setup / hold | 0 / 0 | +9.6 ps at SS / +3.0 ps at FF, passes in both modes at every corner | `signoff run` on run 29 |
-| tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 29 (`electrical`, `clocks`) |
-| tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 29 |
-| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 29 |
+| routed tile setup / hold | 0 / 0 | +9.6 ps at SS / +3.0 ps at FF, passes in both modes at every corner | `signoff run` on run 38 |
+| tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 38 (`electrical`, `clocks`) |
+| tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 38 |
+| tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 38 |
 | top setup / hold | 0 / 0 | passes at every corner / -10.7 ps at FF (1 endpoint, into `u_tile0/ld_coef[0]`), **fail** (run 35: -42.0 / -0.6) | `signoff run` on run 37 |
 | top output setup | 0 | passes (run 30: -27.3 ps from `rst_n` to the valids, now a setup false path with its proof) | `signoff run` on run 35 |
 | top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 35 |
@@ -118,7 +107,7 @@ on all five. Every figure below names the run that made it; the run table
 | top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0; drc passes on the 350 of 1,749 windows that it reads | `signoff run` on run 35 |
 | top slew, port skew | 160 ps; 48.1 ps | 2 pins over at SS, worst 199 ps at a repair buffer's input, **fails** (run 35: 3, 300 ps); port skew passes | `signoff run` on run 37 |
 | top static IR drop | at most 2.4% | 2.12% on VDD (14.82 mV at the north end of the spine), 1.62% on VSS | `signoff run` on run 37 |
-| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (run 29; run 34 on a branch: none over, 81.2 ps); top: 11 over, worst 130.1 ps at an SRAM clock pin (run 37), **fail** | `checks/clock_tree.tcl` |
+| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 11 over, worst 130.1 ps at an SRAM clock pin (run 37), **fail** | `checks/clock_tree.tcl` |
 | flat timing of the die | 0 / 0 | setup -71.4 ps (func SS, `u_axi.u_rx.desc_mem`, not diagnosed), hold -24.4 ps (func and shift FF, tile boundary), **fail** | `checks/flat_timing.tcl` on tile 29 and top 37 |
 
 ## Open items
@@ -138,23 +127,26 @@ on all five. Every figure below names the run that made it; the run table
   between each SRAM's tap and pin in the clock stage and meet the limit (worst 81.2 ps).
   Run 34, with the new Vt-swap trim, meets setup (+4.4 ps) and hold (+1.3 ps) at sign-off, but
   13 pins break the 160 ps slew limit after its eco route (seven `SE` pins of one lane's
-  products at up to 216 ps), so tile run 29 stays the tile's build. The eco stage needs a
+  products at up to 216 ps), so the tile's build stays at run 29's flow (run 38 repeats it). The eco stage needs a
   slew repair after its hold repair and route.
 - Top timing: run 37 meets setup at sign-off at every corner (the receive side's new write
   register; run 35 missed by 42.0 ps). Hold misses by 10.7 ps at FF on one path from
   `tile_ld_coef[384]` into `u_tile0/ld_coef[0]`, after the eco repair had left +12.1 ps before
   its full route; its cells after the launching flop are RVT already, so the trim's hold step
   could not slow them. The eco stage's repair runs before a full route (70 minutes, 38.7 GB
-  at eight threads in run 37); nothing runs beside it. The register file's clock pins break
-  the clocks check's 60 ps at TT (3 pins, 124.7 ps), and the rtl check fails on two row-cache
-  registers through 156 registers without a partner; neither was diagnosed yet.
+  at eight threads in run 37); nothing runs beside it. Its hold margin at the top is now
+  25 ps, untried until run 40's eco stage. The register file's three clock pins over the
+  clocks check's 60 ps at TT and the rtl check's two row-cache registers are diagnosed, and
+  their fixes (the leaf split and the `[[retimed]]` entry) were tried only on trial run 39's
+  clock and scan databases, not yet under a sign-off of a routed top.
 - Top slew: 2 pins at SS in run 37 (199 and 173 ps; run 35: 3, 300 ps), inputs of repair
   buffers whose routed nets are longer than their estimates; an SLVT driver (the trim's slew
   step) takes about 4 ps off each, so such a net needs a buffer and a route, which the eco
-  stage does not yet do after its route. The top's clock nets break the SDC's 90 ps at 11 pins
+  stage does not yet do after its route; its slew margin at the top is now 25% (run 40). The top's clock nets break the SDC's 90 ps at 11 pins
   (own check, worst 130.1 ps at `u_ref1.u_ram/clk`).
 - Own checks on run 37 and tile run 29 (`make own-mix own-clock own-flat own-floorplan
-  own-scan`; the supply split and the four-state run were last run on run 35): cell mix
+  own-scan`; the supply split and the four-state run were last run on run 35; on tile run 38
+  the cell mix and clock tree checks alone, with run 29's figures): cell mix
   passes (SLVT 8.1% at the top, hold buffers 3.11%); the scan shift simulation passes 21 of
   21 chains on the routed top's netlist and 4 of 4 on the tile's; clock slew fails at both
   levels as above; flat timing of the whole die fails on setup (-71.4 ps at func SS into
@@ -162,7 +154,7 @@ on all five. Every figure below names the run that made it; the run table
   not diagnosed) and on hold at the tile boundary (-24.4 ps at FF); 303 of 1,653 link cells
   lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
   tile's routed utilization is 59.4% against 56%.
-- The top's runs 35 and 37 used tile run 29's views. Tile run 34's flow changes (SRAM clock
+- The top's runs 35 and 37 used tile run 29's views, run 40 those of run 38, which repeats it. Tile run 34's flow changes (SRAM clock
   repeaters, the `scan_in` port buffer) touch the scan and clock stages of both levels, so
   merging them rebuilds the top from its scan stage.
 - Size: the top's own logic is 82,087 cells against 51,000 (runs 32 and 35). The warp unit maps to 64,428
@@ -198,10 +190,12 @@ lock,design,bench,coverage,mutants` at both levels, the tile through global plac
 its floorplan and scan check, and `signoff run --early` on the placed tile and the top's
 netlist.
 
-Other targets: `make tile` builds the tile to GDS and its views, `make top` builds the top to
-GDS on them with its bumps' feed points, `make <stage> DESIGN=<design>` stops at a stage (the
-stages are listed in `doc/flow.rst`), `make signoff` builds both levels and runs the sign-off
-command on the tile and then the top with the project's own checks (`make own-checks`),
+Other targets: `make tile` builds the tile to GDS and its views, `make release-views` copies
+those views to `views/ofe_tile`, `make check-views` fails if the tile's build gives other
+views than the released ones, `make top` builds the top to GDS on the released views (and the
+tile's GDS) with its bumps' feed points, `make <stage> DESIGN=<design>` stops at a stage (the
+stages are listed in `doc/flow.rst`), `make signoff` builds both levels and runs `make check-views`, the sign-off
+command on the tile and then the top, and the project's own checks (`make own-checks`),
 `make pictures` draws the layout pictures, `make pin_plan` and `make bumps` write the tile's
 frozen pins and the top's feed points again, and `bash tests/bench/run.sh` runs the
 testbench alone. `build/` may be a link to a cache folder.
@@ -233,6 +227,7 @@ OpenROAD-flow-scripts (`FLOW_HOME`), used in place.
 | `flow/` | Yosys and OpenROAD scripts, settings by stage, constraints by mode |
 | `checks/` | the project's own checks: flat timing, cell mix, clock trees, supply split, bad inputs |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | the tile's released views for the top, generated by `make release-views` |
 | `designs/` | design descriptions for sign-off, written by `designs/gen_designs.py` |
 | `runs/` | the run table and a record of each run that decided something |
 
