@@ -55,6 +55,12 @@ missing_net_spef() {
   echo "$spef"
 }
 
+# a fresh copy of the tile build's views: views_copy NAME
+views_copy() {
+  rm -rf "$bad/$1" && mkdir -p "$bad/$1"
+  (cd build/ofe_tile && cp ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib views.done "$root/$bad/$1/")
+}
+
 for case in "${cases[@]}"; do
   case $case in
     mix)
@@ -151,16 +157,14 @@ PY
       ;;
     views_stale)
       # released views whose list names other hashes than the tile's build gives
-      rm -rf $bad/views_stale && mkdir -p $bad/views_stale
-      (cd build/ofe_tile && cp ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib views.done "$root/$bad/views_stale/")
+      views_copy views_stale
       sed -i '1s/^./0/' $bad/views_stale/views.done
       expect views_stale 2 "^check-views: FAIL, the tile's build gives other views" \
         make --no-print-directory check-views TILE_VIEWS=$bad/views_stale
       ;;
     views_edited)
       # released views with one Liberty line changed under their own list
-      rm -rf $bad/views_edited && mkdir -p $bad/views_edited
-      (cd build/ofe_tile && cp ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib views.done "$root/$bad/views_edited/")
+      views_copy views_edited
       sed -i 's/^\(  *area *: *\)[0-9.]*/\10/' $bad/views_edited/ofe_tile_FF.lib
       expect views_edited 2 "^check-views: FAIL, .* does not hold the views" \
         make --no-print-directory check-views TILE_VIEWS=$bad/views_edited
