@@ -265,9 +265,13 @@ module ofe_warp (
 
   // line buffer: entry CENTRE is the consumer's pixel, one row either side
   // The registers that load on every shift and on nothing else sit behind a clock gate
-  // enabled by shift, which saves a multiplexer a bit.
+  // enabled by shift, which saves a multiplexer a bit. The flops have an inverted output
+  // only, so each entry stores the inverse of the one behind it and every QN drives the
+  // next D directly. Entries an odd distance from the tail hold the inverted pixel, and
+  // pixel[] gives every entry as the true value.
   logic                 shift_clk;
   logic [39:0]          line [TAIL + 1];
+  logic [39:0]          pixel [TAIL + 1];
 
   ofe_clock_gate u_shift_gate (
     .clk       (warp_clk),
@@ -279,9 +283,13 @@ module ofe_warp (
 
   always_ff @(posedge shift_clk) begin
     for (int entry = 0; entry < TAIL; entry++) begin
-      line[entry] <= line[entry + 1];
+      line[entry] <= ~line[entry + 1];
     end
     line[TAIL] <= tail_pixel;
+  end
+
+  for (genvar entry = 0; entry <= TAIL; entry++) begin : g_pixel
+    assign pixel[entry] = (TAIL - entry) % 2 == 1 ? ~line[entry] : line[entry];
   end
 
   // sample position, first stage
@@ -302,8 +310,8 @@ module ofe_warp (
   assign sample_y_next = ahead_y + $signed({9'd0, ahead_index[9:5], 5'd0});
 
   always_ff @(posedge shift_clk) begin
-    ahead_x <= 19'(signed'(line[ADDRESS_TAP + 1][15:0])) + sample_x_base;
-    ahead_y <= 19'(signed'(line[ADDRESS_TAP + 1][31:16])) + sample_y_base;
+    ahead_x <= 19'(signed'(pixel[ADDRESS_TAP + 1][15:0])) + sample_x_base;
+    ahead_y <= 19'(signed'(pixel[ADDRESS_TAP + 1][31:16])) + sample_y_base;
   end
 
   logic signed [18:0]   sample_x;
@@ -420,10 +428,10 @@ module ofe_warp (
 
   always_comb begin
     logic [39:0] neighbour [4];
-    neighbour[0] = line[CENTRE + 1];
-    neighbour[1] = line[CENTRE - 1];
-    neighbour[2] = line[CENTRE - SPAN];
-    neighbour[3] = line[CENTRE + SPAN];
+    neighbour[0] = pixel[CENTRE + 1];
+    neighbour[1] = pixel[CENTRE - 1];
+    neighbour[2] = pixel[CENTRE - SPAN];
+    neighbour[3] = pixel[CENTRE + SPAN];
     for (int k = 0; k < 4; k++) begin
       neighbour_u[k]   = neighbour[k][15:0];
       neighbour_v[k]   = neighbour[k][31:16];
@@ -447,9 +455,9 @@ module ofe_warp (
     .in_fx     (head_fx),
     .in_fy     (head_fy),
     .in_data   (head_data),
-    .in_ref    (line[CENTRE][39:32]),
-    .in_u      (line[CENTRE][15:0]),
-    .in_v      (line[CENTRE][31:16]),
+    .in_ref    (pixel[CENTRE][39:32]),
+    .in_u      (pixel[CENTRE][15:0]),
+    .in_v      (pixel[CENTRE][31:16]),
     .in_open   (edge_open),
     .in_ref_k  (neighbour_ref),
     .in_u_k    (neighbour_u),
@@ -498,7 +506,7 @@ module ofe_warp (
       end
       out_last <= pre_valid && out_count == 10'd1023;
       ld_first <= pre_valid && out_count == 10'd0;
-      ld_flow  <= pre_valid ? line[CENTRE - int'(in_flight)][31:0] : '0;
+      ld_flow  <= pre_valid ? pixel[CENTRE - int'(in_flight)][31:0] : '0;
       done     <= done_next;
       stall    <= active && !shift && warm == 2'd2;
       clamp    <= consume && head_clamped;

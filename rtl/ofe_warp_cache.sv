@@ -387,13 +387,19 @@ module ofe_warp_cache #(
     end
   end
 
-  // The queue moves on the shift clock, which only runs when shift is high.
+  // The queue moves on the shift clock, which only runs when shift is high. As in the line
+  // buffer, the pixel fields are inverted from one entry to the next, so that each QN
+  // drives the next D directly, and entries an odd distance from the tail hold them
+  // inverted. The word addresses keep their polarity. Synthesis merges their repeated
+  // fields, and the top's sign-off lists those merged flops by name for its rtl check.
+  localparam bit HEAD_INVERTED = (LOOKAHEAD - 1) % 2 == 1;
+
   always_ff @(posedge shift_clk) begin
     for (int entry = 0; entry < LOOKAHEAD - 1; entry++) begin
-      queue_clamped[entry] <= queue_clamped[entry + 1];
-      queue_x_low[entry]   <= queue_x_low[entry + 1];
-      queue_fx[entry]      <= queue_fx[entry + 1];
-      queue_fy[entry]      <= queue_fy[entry + 1];
+      queue_clamped[entry] <= ~queue_clamped[entry + 1];
+      queue_x_low[entry]   <= ~queue_x_low[entry + 1];
+      queue_fx[entry]      <= ~queue_fx[entry + 1];
+      queue_fy[entry]      <= ~queue_fy[entry + 1];
       queue_addr[entry]    <= queue_addr[entry + 1];
     end
     queue_clamped[LOOKAHEAD-1] <= in_clamped;
@@ -428,9 +434,9 @@ module ofe_warp_cache #(
   logic [4:0]                     byte_index;
 
   assign head_data = queue_data[0];
-  assign head_clamped = queue_clamped[0];
-  assign head_fx = queue_fx[0];
-  assign head_fy = queue_fy[0];
+  assign head_clamped = queue_clamped[0] ^ HEAD_INVERTED;
+  assign head_fx = HEAD_INVERTED ? ~queue_fx[0] : queue_fx[0];
+  assign head_fy = HEAD_INVERTED ? ~queue_fy[0] : queue_fy[0];
   assign head_ready = fetch_pointer != '0
                       && (!queue_data[0]
                           || (line_ready[queue_slot[0][0]] && line_ready[queue_slot[0][1]]
@@ -438,7 +444,7 @@ module ofe_warp_cache #(
 
   assign top_row = {line_word[queue_slot[0][1]][7:0], line_word[queue_slot[0][0]]};
   assign bottom_row = {line_word[queue_slot[0][3]][7:0], line_word[queue_slot[0][2]]};
-  assign byte_index = {1'b0, queue_x_low[0]};
+  assign byte_index = {1'b0, HEAD_INVERTED ? ~queue_x_low[0] : queue_x_low[0]};
   assign head_t00 = top_row[8*byte_index +: 8];
   assign head_t01 = top_row[8*(byte_index + 5'd1) +: 8];
   assign head_t10 = bottom_row[8*byte_index +: 8];
