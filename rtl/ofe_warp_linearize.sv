@@ -261,11 +261,11 @@ module ofe_warp_linearize (
   logic [1:0][30:0]        fv_rows;
 
   ofe_warp_mult #(
-    .A_WIDTH (17), .B_WIDTH (12), .A_SIGNED (1'b1), .B_SIGNED (1'b0), .TERMS (4), .WIDTH (31)
+    .A_WIDTH (17), .B_WIDTH (12), .TERMS (4), .A_SIGNED ('1), .B_SIGNED ('0), .WIDTH (31)
   ) u_mult_fu (.a(s2_du), .b(s2_weight), .addend('0), .rows(fu_rows));
 
   ofe_warp_mult #(
-    .A_WIDTH (17), .B_WIDTH (12), .A_SIGNED (1'b1), .B_SIGNED (1'b0), .TERMS (4), .WIDTH (31)
+    .A_WIDTH (17), .B_WIDTH (12), .TERMS (4), .A_SIGNED ('1), .B_SIGNED ('0), .WIDTH (31)
   ) u_mult_fv (.a(s2_dv), .b(s2_weight), .addend('0), .rows(fv_rows));
 
   logic signed [13:0]      s3_ix;
@@ -300,8 +300,8 @@ module ofe_warp_linearize (
   logic [1:0][26:0]        s_rows;
 
   ofe_warp_mult #(
-    .A_WIDTH (14), .B_WIDTH (14), .WIDTH (27)
-  ) u_mult_tt (.a(s3_it), .b(s3_it), .addend(27'(eps_term)), .rows(s_rows));
+    .A_WIDTH (14), .B_WIDTH (14), .SQUARE (1'b1), .WIDTH (27)
+  ) u_mult_tt (.a(s3_it), .b('0), .addend(27'(eps_term)), .rows(s_rows));
 
   logic signed [18:0]      s4_fu;
   logic signed [18:0]      s4_fv;
@@ -372,8 +372,8 @@ module ofe_warp_linearize (
   logic [1:0][26:0]        xt_rows;
   logic [1:0][26:0]        yt_rows;
 
-  ofe_warp_mult #(.WIDTH(26)) u_mult_xx (.a(s7_ix), .b(s7_ix), .addend('0), .rows(xx_rows));
-  ofe_warp_mult #(.WIDTH(26)) u_mult_yy (.a(s7_iy), .b(s7_iy), .addend('0), .rows(yy_rows));
+  ofe_warp_mult #(.SQUARE(1'b1), .WIDTH(26)) u_mult_xx (.a(s7_ix), .b('0), .addend('0), .rows(xx_rows));
+  ofe_warp_mult #(.SQUARE(1'b1), .WIDTH(26)) u_mult_yy (.a(s7_iy), .b('0), .addend('0), .rows(yy_rows));
   ofe_warp_mult #(.WIDTH(27)) u_mult_xy (.a(s7_ix), .b(s7_iy), .addend('0), .rows(xy_rows));
   ofe_warp_mult #(.WIDTH(27)) u_mult_xt (.a(s7_ix), .b(s7_it), .addend('0), .rows(xt_rows));
   ofe_warp_mult #(.WIDTH(27)) u_mult_yt (.a(s7_iy), .b(s7_it), .addend('0), .rows(yt_rows));
@@ -498,7 +498,7 @@ module ofe_warp_linearize (
   end
 
   // stage 12: determinant in carry-save form, saturated right-hand sides
-  // det = Auu * Avv - Auv * Auv, with -Auv * Auv taken as ~Auv * Auv + Auv.
+  // det = Auu * Avv - Auv * Auv, the second term a negated square
   logic signed [18:0]      s11_fu;
   logic signed [18:0]      s11_fv;
   logic [1:0][33:0]        det_rows;
@@ -506,10 +506,13 @@ module ofe_warp_linearize (
   ofe_warp_delay #(.WIDTH(38), .DEPTH(7)) u_delay_flow (
     .clk(clk), .in_data({s4_fu, s4_fv}), .out_data({s11_fu, s11_fv}));
 
-  ofe_warp_mult #(.A_WIDTH(18), .B_WIDTH(18), .TERMS(2), .WIDTH(34)) u_mult_det (
-    .a      ({~18'(s11_auv), {1'b0, s11_auu}}),
-    .b      ({18'(s11_auv), {1'b0, s11_avv}}),
-    .addend (34'(s11_auv)),
+  ofe_warp_mult #(
+    .A_WIDTH (17), .B_WIDTH (17), .TERMS (2), .A_SIGNED (2'b10), .B_SIGNED (2'b00),
+    .SQUARE (2'b10), .NEGATE (2'b10), .WIDTH (34)
+  ) u_mult_det (
+    .a      ({s11_auv, s11_auu}),
+    .b      ({17'd0, s11_avv}),
+    .addend ('0),
     .rows   (det_rows));
 
   logic [1:0][33:0]        s12_det_rows;
@@ -559,7 +562,7 @@ module ofe_warp_linearize (
     s15_recip <= RECIP[32'(s14_index)*16 +: 16];
   end
 
-  // stage 16: inverse products in carry-save form, -Auv * r taken as ~Auv * r + r
+  // stage 16: inverse products in carry-save form
   logic [16:0]             s15_auu;
   logic [16:0]             s15_avv;
   logic signed [16:0]      s15_auv;
@@ -570,12 +573,12 @@ module ofe_warp_linearize (
   ofe_warp_delay #(.WIDTH(51), .DEPTH(4)) u_delay_block (
     .clk(clk), .in_data({s11_auu, s11_avv, s11_auv}), .out_data({s15_auu, s15_avv, s15_auv}));
 
-  ofe_warp_mult #(.A_WIDTH(18), .B_WIDTH(16), .B_SIGNED(1'b0), .WIDTH(34)) u_mult_muu (
-    .a({1'b0, s15_avv}), .b(s15_recip), .addend('0), .rows(muu_rows));
-  ofe_warp_mult #(.A_WIDTH(18), .B_WIDTH(16), .B_SIGNED(1'b0), .WIDTH(34)) u_mult_mvv (
-    .a({1'b0, s15_auu}), .b(s15_recip), .addend('0), .rows(mvv_rows));
-  ofe_warp_mult #(.A_WIDTH(18), .B_WIDTH(16), .B_SIGNED(1'b0), .WIDTH(34)) u_mult_muv (
-    .a(~18'(s15_auv)), .b(s15_recip), .addend(34'(s15_recip)), .rows(muv_rows));
+  ofe_warp_mult #(.A_WIDTH(17), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0), .WIDTH(34)) u_mult_muu (
+    .a(s15_avv), .b(s15_recip), .addend('0), .rows(muu_rows));
+  ofe_warp_mult #(.A_WIDTH(17), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0), .WIDTH(34)) u_mult_mvv (
+    .a(s15_auu), .b(s15_recip), .addend('0), .rows(mvv_rows));
+  ofe_warp_mult #(.A_WIDTH(17), .B_WIDTH(16), .B_SIGNED(1'b0), .NEGATE(1'b1), .WIDTH(34)) u_mult_muv (
+    .a(s15_auv), .b(s15_recip), .addend('0), .rows(muv_rows));
 
   logic [1:0][33:0]        s16_muu_rows;
   logic [1:0][33:0]        s16_mvv_rows;
