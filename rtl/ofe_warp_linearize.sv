@@ -88,6 +88,14 @@ module ofe_warp_linearize (
     return index;
   endfunction
 
+  // carry out of the low bits of two rows
+  function automatic logic low_carry(input logic [31:0] first, input logic [31:0] second,
+                                     input int bits);
+    logic [32:0] sum;
+    sum = 33'(first) + 33'(second);
+    return sum[bits];
+  endfunction
+
   // Products with a factor of five or six bits are written as sums of shifted terms, which
   // map to one carry-save tree and one carry-propagate adder.
   function automatic logic [19:0] scaled(input logic [19:0] value, input logic [5:0] factor);
@@ -378,14 +386,17 @@ module ofe_warp_linearize (
   ofe_warp_mult #(.WIDTH(27)) u_mult_xt (.a(s7_ix), .b(s7_it), .addend('0), .rows(xt_rows));
   ofe_warp_mult #(.WIDTH(27)) u_mult_yt (.a(s7_iy), .b(s7_it), .addend('0), .rows(yt_rows));
 
+  // Stage 9 drops the low eight bits of each product, so the rows are registered from
+  // bit 8 up with the carry out of the bits below.
   logic [12:0]             wd_c;
   logic [12:0]             s8_wd;
   logic [12:0]             s8_wd_diagonal;
-  logic [1:0][25:0]        s8_xx_rows;
-  logic [1:0][25:0]        s8_yy_rows;
-  logic [1:0][26:0]        s8_xy_rows;
-  logic [1:0][26:0]        s8_xt_rows;
-  logic [1:0][26:0]        s8_yt_rows;
+  logic [1:0][17:0]        s8_xx_rows;
+  logic [1:0][17:0]        s8_yy_rows;
+  logic [1:0][18:0]        s8_xy_rows;
+  logic [1:0][18:0]        s8_xt_rows;
+  logic [1:0][18:0]        s8_yt_rows;
+  logic [4:0]              s8_carry;
 
   assign wd_c = wd_shifted[23:13] != '0 || (wd_shifted[12] && wd_shifted[11:0] != '0) ? 13'd4096
                                                                                      : wd_shifted[12:0];
@@ -396,25 +407,30 @@ module ofe_warp_linearize (
   always_ff @(posedge clk) begin
     s8_wd          <= s7_data ? wd_c : '0;
     s8_wd_diagonal <= wd_c;
-    s8_xx_rows     <= xx_rows;
-    s8_yy_rows     <= yy_rows;
-    s8_xy_rows     <= xy_rows;
-    s8_xt_rows     <= xt_rows;
-    s8_yt_rows     <= yt_rows;
+    s8_xx_rows     <= {xx_rows[1][25:8], xx_rows[0][25:8]};
+    s8_yy_rows     <= {yy_rows[1][25:8], yy_rows[0][25:8]};
+    s8_xy_rows     <= {xy_rows[1][26:8], xy_rows[0][26:8]};
+    s8_xt_rows     <= {xt_rows[1][26:8], xt_rows[0][26:8]};
+    s8_yt_rows     <= {yt_rows[1][26:8], yt_rows[0][26:8]};
+    s8_carry[0]    <= low_carry(32'(xx_rows[0][7:0]), 32'(xx_rows[1][7:0]), 8);
+    s8_carry[1]    <= low_carry(32'(yy_rows[0][7:0]), 32'(yy_rows[1][7:0]), 8);
+    s8_carry[2]    <= low_carry(32'(xy_rows[0][7:0]), 32'(xy_rows[1][7:0]), 8);
+    s8_carry[3]    <= low_carry(32'(xt_rows[0][7:0]), 32'(xt_rows[1][7:0]), 8);
+    s8_carry[4]    <= low_carry(32'(yt_rows[0][7:0]), 32'(yt_rows[1][7:0]), 8);
   end
 
   // stage 9: gradient products
-  logic [25:0]             xx_c;
-  logic [25:0]             yy_c;
-  logic [26:0]             xy_c;
-  logic [26:0]             xt_c;
-  logic [26:0]             yt_c;
+  logic [17:0]             xx_c;
+  logic [17:0]             yy_c;
+  logic [18:0]             xy_c;
+  logic [18:0]             xt_c;
+  logic [18:0]             yt_c;
 
-  assign xx_c = s8_xx_rows[0] + s8_xx_rows[1];
-  assign yy_c = s8_yy_rows[0] + s8_yy_rows[1];
-  assign xy_c = s8_xy_rows[0] + s8_xy_rows[1];
-  assign xt_c = s8_xt_rows[0] + s8_xt_rows[1];
-  assign yt_c = s8_yt_rows[0] + s8_yt_rows[1];
+  assign xx_c = s8_xx_rows[0] + s8_xx_rows[1] + 18'(s8_carry[0]);
+  assign yy_c = s8_yy_rows[0] + s8_yy_rows[1] + 18'(s8_carry[1]);
+  assign xy_c = s8_xy_rows[0] + s8_xy_rows[1] + 19'(s8_carry[2]);
+  assign xt_c = s8_xt_rows[0] + s8_xt_rows[1] + 19'(s8_carry[3]);
+  assign yt_c = s8_yt_rows[0] + s8_yt_rows[1] + 19'(s8_carry[4]);
 
   logic [12:0]             s9_wd;
   logic [12:0]             s9_wd_diagonal;
@@ -427,11 +443,11 @@ module ofe_warp_linearize (
   always_ff @(posedge clk) begin
     s9_wd          <= s8_wd;
     s9_wd_diagonal <= s8_wd_diagonal;
-    s9_qxx         <= xx_c[25:8];
-    s9_qyy         <= yy_c[25:8];
-    s9_qxy         <= xy_c[26:8];
-    s9_qxt         <= xt_c[26:8];
-    s9_qyt         <= yt_c[26:8];
+    s9_qxx         <= xx_c;
+    s9_qyy         <= yy_c;
+    s9_qxy         <= xy_c;
+    s9_qxt         <= xt_c;
+    s9_qyt         <= yt_c;
   end
 
   // stage 10: weighted data products in carry-save form
@@ -442,11 +458,11 @@ module ofe_warp_linearize (
   logic [1:0][31:0]        auv_rows;
   logic [1:0][31:0]        bxt_rows;
   logic [1:0][31:0]        byt_rows;
-  logic [30:0]             auu_c;
-  logic [30:0]             avv_c;
-  logic [31:0]             auv_c;
-  logic [31:0]             bxt_c;
-  logic [31:0]             byt_c;
+  logic [16:0]             auu_c;
+  logic [16:0]             avv_c;
+  logic [16:0]             auv_c;
+  logic [16:0]             bxt_c;
+  logic [16:0]             byt_c;
 
   ofe_warp_delay #(.WIDTH(14), .DEPTH(6)) u_delay_sum (
     .clk(clk), .in_data(s3_sum_weight), .out_data(s9_sum_weight));
@@ -462,26 +478,34 @@ module ofe_warp_linearize (
   ofe_warp_mult #(.A_WIDTH(19), .B_WIDTH(13), .A_SIGNED(1'b1), .B_SIGNED(1'b0), .WIDTH(32)) u_mult_byt (
     .a(s9_qyt), .b(s9_wd), .addend('0), .rows(byt_rows));
 
-  logic [1:0][30:0]        s10_auu_rows;
-  logic [1:0][30:0]        s10_avv_rows;
-  logic [1:0][31:0]        s10_auv_rows;
-  logic [1:0][31:0]        s10_bxt_rows;
-  logic [1:0][31:0]        s10_byt_rows;
+  // Stage 11 keeps bits 30 to 14 of each sum, so the rows are likewise registered from
+  // bit 14 up with the carry out of the bits below.
+  logic [1:0][16:0]        s10_auu_rows;
+  logic [1:0][16:0]        s10_avv_rows;
+  logic [1:0][16:0]        s10_auv_rows;
+  logic [1:0][16:0]        s10_bxt_rows;
+  logic [1:0][16:0]        s10_byt_rows;
+  logic [4:0]              s10_carry;
 
   always_ff @(posedge clk) begin
-    s10_auu_rows <= auu_rows;
-    s10_avv_rows <= avv_rows;
-    s10_auv_rows <= auv_rows;
-    s10_bxt_rows <= bxt_rows;
-    s10_byt_rows <= byt_rows;
+    s10_auu_rows <= {auu_rows[1][30:14], auu_rows[0][30:14]};
+    s10_avv_rows <= {avv_rows[1][30:14], avv_rows[0][30:14]};
+    s10_auv_rows <= {auv_rows[1][30:14], auv_rows[0][30:14]};
+    s10_bxt_rows <= {bxt_rows[1][30:14], bxt_rows[0][30:14]};
+    s10_byt_rows <= {byt_rows[1][30:14], byt_rows[0][30:14]};
+    s10_carry[0] <= low_carry(32'(auu_rows[0][13:0]), 32'(auu_rows[1][13:0]), 14);
+    s10_carry[1] <= low_carry(32'(avv_rows[0][13:0]), 32'(avv_rows[1][13:0]), 14);
+    s10_carry[2] <= low_carry(32'(auv_rows[0][13:0]), 32'(auv_rows[1][13:0]), 14);
+    s10_carry[3] <= low_carry(32'(bxt_rows[0][13:0]), 32'(bxt_rows[1][13:0]), 14);
+    s10_carry[4] <= low_carry(32'(byt_rows[0][13:0]), 32'(byt_rows[1][13:0]), 14);
   end
 
   // stage 11: diagonal block and data terms
-  assign auu_c = s10_auu_rows[0] + s10_auu_rows[1];
-  assign avv_c = s10_avv_rows[0] + s10_avv_rows[1];
-  assign auv_c = s10_auv_rows[0] + s10_auv_rows[1];
-  assign bxt_c = s10_bxt_rows[0] + s10_bxt_rows[1];
-  assign byt_c = s10_byt_rows[0] + s10_byt_rows[1];
+  assign auu_c = s10_auu_rows[0] + s10_auu_rows[1] + 17'(s10_carry[0]);
+  assign avv_c = s10_avv_rows[0] + s10_avv_rows[1] + 17'(s10_carry[1]);
+  assign auv_c = s10_auv_rows[0] + s10_auv_rows[1] + 17'(s10_carry[2]);
+  assign bxt_c = s10_bxt_rows[0] + s10_bxt_rows[1] + 17'(s10_carry[3]);
+  assign byt_c = s10_byt_rows[0] + s10_byt_rows[1] + 17'(s10_carry[4]);
 
   logic [16:0]             s11_auu;
   logic [16:0]             s11_avv;
@@ -490,11 +514,11 @@ module ofe_warp_linearize (
   logic signed [16:0]      s11_byt;
 
   always_ff @(posedge clk) begin
-    s11_auu <= auu_c[30:14];
-    s11_avv <= avv_c[30:14];
-    s11_auv <= auv_c[30:14];
-    s11_bxt <= bxt_c[30:14];
-    s11_byt <= byt_c[30:14];
+    s11_auu <= auu_c;
+    s11_avv <= avv_c;
+    s11_auv <= auv_c;
+    s11_bxt <= bxt_c;
+    s11_byt <= byt_c;
   end
 
   // stage 12: determinant in carry-save form, saturated right-hand sides
