@@ -98,6 +98,12 @@ module ofe_warp (
   logic signed [18:0]   x_image_next;
   logic signed [18:0]   y_image_next;
 
+  logic [1:0][15:0]     eps_rows;
+
+  ofe_warp_mult #(
+    .A_WIDTH (8), .B_WIDTH (8), .A_SIGNED (1'b0), .B_SIGNED (1'b0), .SQUARE (1'b1), .WIDTH (16)
+  ) u_mult_eps (.a(epsilon), .b('0), .addend('0), .rows(eps_rows));
+
   assign x_base_next = (19'sd16 - 19'(signed'(shift_u))) <<< 5;
   assign y_base_next = (19'sd16 - 19'(signed'(shift_v))) <<< 5;
   assign x_image_next = x_base_next - $signed({2'b00, block_x, 5'd0});
@@ -115,7 +121,7 @@ module ofe_warp (
       outside_y_high <= y_image_next + $signed({2'b00, img_height - 12'd1, 5'd0});
       alpha_block    <= alpha;
       epsilon_block  <= epsilon;
-      eps_term       <= {16'(epsilon) * 16'(epsilon), 10'd0};
+      eps_term       <= {eps_rows[0] + eps_rows[1], 10'd0};
     end
   end
 
