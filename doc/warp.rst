@@ -168,9 +168,13 @@ bytes out of the products in a four-state simulation.
 
 Several sums are folded into the trees of their products in the same way. ``Auu`` is
 ``(wd * qxx + (Su << 14)) >> 14``, which has the floor of ``Axx + Su``, and ``s`` takes
-``EPS * EPS << 10`` as an addend. A negative product uses ``-x * y = ~x * y + y``, so
-``det`` is one tree of ``Auu * Avv``, ``~Auv * Auv`` and ``Auv``, and ``m_uv`` takes
-``~Auv * r + r``. ``Fu >>> 4`` is clamped to 19 bits before it waits for ``Bxt``.
+``EPS * EPS << 10`` as an addend. A negated product has all its partial products
+inverted, with their offset in the tree's constant row, so ``det`` is one tree of
+``Auu * Avv`` and the negated square of ``Auv``, and ``m_uv`` is ``-Auv * r`` at the cost
+of ``m_uu``. Stages 9 and 11 drop the low 8 and 14 bits of their sums, so stages 8 and 10
+register the two rows from those bits up together with the carry out of the bits below,
+and the adders after them are 17 to 19 bits wide. ``Fu >>> 4`` is clamped to 19 bits
+before it waits for ``Bxt``.
 Because ``|2 * Bxt|`` is at most 130,050, below 2^17, a clamped value saturates ``b_u``
 exactly as the full one does. The same holds for ``Fv``.
 
@@ -184,6 +188,15 @@ and 9,
 which keeps 42 bits in the delay line instead of 93. ``wd`` drives five products. The
 two diagonal ones take a second copy of it without the data mask, which they do not need
 since their gradient products are 0 there, and the copy halves the fanout of each bit.
+
+The library's flip-flops have an inverted output only, so a register loaded from another
+register needs an inverter between them, one cell for each bit of a shift register. The
+delay lines, the line buffer and the queue's pixel fields therefore store every other
+entry inverted, and each QN drives the next D directly. In the line buffer the entries an
+odd distance from the tail hold the inverted pixel, and the taps read it back through
+``pixel[]``. This saves about 3,900 cells (run record "Warp unit size at unchanged
+outputs"). The queue's word addresses are the exception, because synthesis merges their
+repeated fields and the top's sign-off lists those flops by name.
 
 The delay lines carry these values.
 
@@ -355,17 +368,25 @@ for that row may be written.
 Multipliers
 -----------
 
-There are 34 products. The 28 with two operands wider than 8 bits go through
-``ofe_warp_mult``, which adds one or more products and an addend in one tree and leaves
-two carry-save rows. The partial products are a plain AND array, one row for each bit of
-the second operand. A signed operand's top bit has negative weight, so the partial
-products that carry it are inverted and one constant row makes up the difference. The
-rows go through 3:2 carry-save levels, and the stage that takes the product adds the two
-rows, or registers them for the next stage to add. In the flow's synthesis the AND array
-maps to fewer cells than the Booth multipliers of ``synth -booth``, for example 1,263
-against 1,939 cells for a 12 x 17-bit product with its registers (run record "Warp unit
-area"). The products with
-a factor of five or six bits are sums of shifted terms as before.
+There are 34 products. The 28 with two operands wider than 8 bits and ``EPS * EPS`` go
+through ``ofe_warp_mult``, which adds one or more products and an addend in one tree and
+leaves two carry-save rows. The partial products are a plain AND array, one row for each
+bit of the second operand. A signed operand's top bit has negative weight, and so has
+every bit of a negated term, so those partial products are inverted and one constant row
+makes up the difference. Each term has its own signs. The rows go through 3:2 carry-save
+levels, and the stage that takes the product adds the two rows, or registers them for the
+next stage to add. In the flow's synthesis the AND array maps to fewer cells than the
+Booth multipliers of ``synth -booth``, for example 1,263 against 1,939 cells for a
+12 x 17-bit product with its registers (run record "Warp unit area"). Radix-4 Booth rows
+written into the tree came to 4,513 against 4,691 cells for the four products of ``Fu``,
+too few to pay for a new form in the unit's worst stage. The products with a factor of
+five or six bits are sums of shifted terms as before.
+
+The squares ``It * It``, ``Ix * Ix``, ``Iy * Iy``, ``Auv * Auv`` and ``EPS * EPS`` use
+half the array. In ``a * a`` each cross bit ``a_i a_j`` (i < j) appears twice, so it goes
+in once at place i + j + 1, and the diagonal bit ``a_i a_i`` is ``a_i`` at place 2i. A
+14-bit square then takes 105 partial-product bits instead of 196, and a 17-bit one 153
+instead of 289.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +416,7 @@ a factor of five or six bits are sums of shifted terms as before.
      - 8
      - 3, added in 4
    * - ``It * It`` with ``EPS * EPS << 10``
-     - 14 x 14
+     - 14, square
      - 1
      - 4
    * - ``EPS * RSQRT``
@@ -403,23 +424,23 @@ a factor of five or six bits are sums of shifted terms as before.
      - 1
      - 6 and 7
    * - ``EPS * EPS``, once a block at ``start``
-     - 8 x 8
+     - 8, square
      - 1
      - 1
    * - the five gradient products
-     - 14 x 14
+     - 14 x 14, two of them squares
      - 5
      - 8 and 9
    * - ``wd`` times the five products
      - 18 or 19 x 13
      - 5
      - 10 and 11
-   * - ``Auu * Avv``, ``~Auv * Auv`` in one tree
-     - 18 x 18
+   * - ``Auu * Avv``, ``-Auv * Auv`` in one tree
+     - 17 x 17, 17 square
      - 2
      - 12 and 13
-   * - ``Avv * r``, ``Auu * r``, ``~Auv * r``
-     - 18 x 16
+   * - ``Avv * r``, ``Auu * r``, ``-Auv * r``
+     - 17 x 16
      - 3
      - 16 and 17
 
@@ -460,7 +481,8 @@ Size
 We measure ``ofe_warp`` alone with the flow's synthesis script at 962 ps, the unit as
 its own top level with no black boxes, and time the netlist in OpenSTA at the SS corner
 with an ideal clock and no wires, 29 ps of setup uncertainty and 5% derates. The run
-record "Warp unit area" has the steps between the two rows below.
+records "Warp unit area" and "Warp unit size at unchanged outputs" have the steps between
+the rows below.
 
 .. list-table::
    :header-rows: 1
@@ -475,16 +497,22 @@ record "Warp unit area" has the steps between the two rows below.
      - 13,196
      - 11,181 um2
      - +237 ps
-   * - as it stands, 18 arithmetic stages
+   * - AND-array products, 18 arithmetic stages
      - 64,428
      - 8,646
      - 8,420 um2
      - +150 ps
+   * - as it stands, with squares, shift registers of alternate polarity and the carries
+       of dropped bits
+     - 58,533
+     - 8,619
+     - 7,997 um2
+     - +170 ps (+176 ps just before)
 
-Of the flip-flops, 2,590 are in the line buffer, 1,585 in the row cache (1,024 of them in
-its lines), 640 in the FIFO and 3,388 in the arithmetic pipeline, of which 1,261 are in
-the delay lines. Most of the remaining cells are the 28 products and their trees, so the
-unit's size now follows the number of partial-product bits rather than its registers.
+Of the flip-flops, 2,600 are in the line buffer, 1,586 in the row cache (1,024 of them in
+its lines), 640 in the FIFO and 3,343 in the arithmetic pipeline, of which 1,343 are in
+the delay lines. The products and their adders take 57% of the cells, the line buffer
+7%, and the four byte selects of the 2x2 patch from the cache lines 8%.
 
 Timing
 ------

@@ -158,8 +158,11 @@ on all five. Every figure below names the run that made it; the run table
   repeaters, the `scan_in` port buffer) touch the scan and clock stages of both levels, so
   merging them rebuilds the top from its scan stage.
 - Size: the top's own logic is 82,087 cells against 51,000 (runs 32 and 35). The warp unit maps to 64,428
-  and the AXI master to 14,939; the next cut must come from fewer or narrower products in
-  the warp unit. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
+  and the AXI master to 14,939. Squares, shift registers of alternate polarity and the
+  carries of dropped low bits take the warp unit to 58,533 cells with every output bit
+  unchanged, and the top's synthesis to 77,388 cells by the size check's count (record
+  "Warp unit size at unchanged outputs"). The rest of the gap needs fewer or narrower
+  products, which the numerics would have to allow. The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
   the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
   69,796 would fail as well.
 - At a release only the design's own testbench counts, and the top-level testbench alone
