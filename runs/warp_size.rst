@@ -263,6 +263,8 @@ the products equal.
    * - ``signoff run --only lock,design,bench,coverage``
      - design 14 of 14, bench 16 of 16 (``bench_block_cycles`` 6,577, least 6,554),
        coverage 99.7% of lines and 99.1% of branches
+   * - ``signoff run --only mutants`` (two jobs)
+     - 27 of 30 caught, 18 of 20 control mutants, as before
    * - four-state check, ``tests/xcheck/run.sh``
      - XCHECK PASS
    * - reference model, ``model/test_model.py``
