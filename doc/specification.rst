@@ -338,6 +338,15 @@ cycles on the sustained workload against 6,575 before, and 6,553 at 300 cycles o
 latency both times (the bench's workload and latency300 runs at the commit that made the
 change and at the one before).
 
+The size report gave the sixth: the top's own logic synthesized to 82,418 cells against
+51,000, 64,293 of them in the warp unit. The unit now forms its squares from half an AND
+array, takes unsigned operands where the sign bit was always zero, carries the dropped low
+bits of stages 8 and 10 rather than their full sums, and stores every other entry of its
+line buffer, delay lines and row-cache queue inverted, because the library's flops have an
+inverted output only. Every output bit is unchanged (the warp unit's tests and a random
+co-simulation of the old unit against the new over 4,500 blocks), and the unit falls to
+58,533 cells, the top to 77,388 by the size check's count, still over its limit.
+
 Related documents
 -----------------
 

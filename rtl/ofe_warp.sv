@@ -98,6 +98,12 @@ module ofe_warp (
   logic signed [18:0]   x_image_next;
   logic signed [18:0]   y_image_next;
 
+  logic [1:0][15:0]     eps_rows;
+
+  ofe_warp_mult #(
+    .A_WIDTH (8), .B_WIDTH (8), .A_SIGNED (1'b0), .B_SIGNED (1'b0), .SQUARE (1'b1), .WIDTH (16)
+  ) u_mult_eps (.a(epsilon), .b('0), .addend('0), .rows(eps_rows));
+
   assign x_base_next = (19'sd16 - 19'(signed'(shift_u))) <<< 5;
   assign y_base_next = (19'sd16 - 19'(signed'(shift_v))) <<< 5;
   assign x_image_next = x_base_next - $signed({2'b00, block_x, 5'd0});
@@ -115,7 +121,7 @@ module ofe_warp (
       outside_y_high <= y_image_next + $signed({2'b00, img_height - 12'd1, 5'd0});
       alpha_block    <= alpha;
       epsilon_block  <= epsilon;
-      eps_term       <= {16'(epsilon) * 16'(epsilon), 10'd0};
+      eps_term       <= {eps_rows[0] + eps_rows[1], 10'd0};
     end
   end
 
@@ -265,9 +271,13 @@ module ofe_warp (
 
   // line buffer: entry CENTRE is the consumer's pixel, one row either side
   // The registers that load on every shift and on nothing else sit behind a clock gate
-  // enabled by shift, which saves a multiplexer a bit.
+  // enabled by shift, which saves a multiplexer a bit. The flops have an inverted output
+  // only, so each entry stores the inverse of the one behind it and every QN drives the
+  // next D directly. Entries an odd distance from the tail hold the inverted pixel, and
+  // pixel[] gives every entry as the true value.
   logic                 shift_clk;
   logic [39:0]          line [TAIL + 1];
+  logic [39:0]          pixel [TAIL + 1];
 
   ofe_clock_gate u_shift_gate (
     .clk       (warp_clk),
@@ -279,9 +289,13 @@ module ofe_warp (
 
   always_ff @(posedge shift_clk) begin
     for (int entry = 0; entry < TAIL; entry++) begin
-      line[entry] <= line[entry + 1];
+      line[entry] <= ~line[entry + 1];
     end
     line[TAIL] <= tail_pixel;
+  end
+
+  for (genvar entry = 0; entry <= TAIL; entry++) begin : g_pixel
+    assign pixel[entry] = (TAIL - entry) % 2 == 1 ? ~line[entry] : line[entry];
   end
 
   // sample position, first stage
@@ -302,8 +316,8 @@ module ofe_warp (
   assign sample_y_next = ahead_y + $signed({9'd0, ahead_index[9:5], 5'd0});
 
   always_ff @(posedge shift_clk) begin
-    ahead_x <= 19'(signed'(line[ADDRESS_TAP + 1][15:0])) + sample_x_base;
-    ahead_y <= 19'(signed'(line[ADDRESS_TAP + 1][31:16])) + sample_y_base;
+    ahead_x <= 19'(signed'(pixel[ADDRESS_TAP + 1][15:0])) + sample_x_base;
+    ahead_y <= 19'(signed'(pixel[ADDRESS_TAP + 1][31:16])) + sample_y_base;
   end
 
   logic signed [18:0]   sample_x;
@@ -420,10 +434,10 @@ module ofe_warp (
 
   always_comb begin
     logic [39:0] neighbour [4];
-    neighbour[0] = line[CENTRE + 1];
-    neighbour[1] = line[CENTRE - 1];
-    neighbour[2] = line[CENTRE - SPAN];
-    neighbour[3] = line[CENTRE + SPAN];
+    neighbour[0] = pixel[CENTRE + 1];
+    neighbour[1] = pixel[CENTRE - 1];
+    neighbour[2] = pixel[CENTRE - SPAN];
+    neighbour[3] = pixel[CENTRE + SPAN];
     for (int k = 0; k < 4; k++) begin
       neighbour_u[k]   = neighbour[k][15:0];
       neighbour_v[k]   = neighbour[k][31:16];
@@ -447,9 +461,9 @@ module ofe_warp (
     .in_fx     (head_fx),
     .in_fy     (head_fy),
     .in_data   (head_data),
-    .in_ref    (line[CENTRE][39:32]),
-    .in_u      (line[CENTRE][15:0]),
-    .in_v      (line[CENTRE][31:16]),
+    .in_ref    (pixel[CENTRE][39:32]),
+    .in_u      (pixel[CENTRE][15:0]),
+    .in_v      (pixel[CENTRE][31:16]),
     .in_open   (edge_open),
     .in_ref_k  (neighbour_ref),
     .in_u_k    (neighbour_u),
@@ -498,7 +512,7 @@ module ofe_warp (
       end
       out_last <= pre_valid && out_count == 10'd1023;
       ld_first <= pre_valid && out_count == 10'd0;
-      ld_flow  <= pre_valid ? line[CENTRE - int'(in_flight)][31:0] : '0;
+      ld_flow  <= pre_valid ? pixel[CENTRE - int'(in_flight)][31:0] : '0;
       done     <= done_next;
       stall    <= active && !shift && warm == 2'd2;
       clamp    <= consume && head_clamped;

@@ -68,15 +68,16 @@ its figures are sign-off figures. The table
 below gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's
 elsewhere.
 
-The RTL was frozen at commit `0aa59cb` (see the specification). Five changes came after,
+The RTL was frozen at commit `0aa59cb` (see the specification). Six changes came after,
 each with its report: the core busy level into `hclk` is now a flop (crossings report), the
 tile's bank assertions wait two edges after power-up (gate-level failure from a random
 start), from top run 30's global-route timing report the AXI master works out a read job's
 4 KB split when the job loads and the warp unit's linearization forms its `EPS * RSQRT`
 product a stage earlier in carry-save form, and from run 35's sign-off timing report the
-receive side writes the target buffers from a write register (`f821fa4`). None changes the
-tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs 36 and 37
-on all five. Every figure below names the run that made it; the run table
+receive side writes the target buffers from a write register (`f821fa4`), and from the
+size report the warp unit's bit-exact cuts (merged from `warp-size`). None changes the
+tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs 36, 37 and 40
+on the first five; no top is built on the sixth yet. Every figure below names the run that made it; the run table
 (`runs/runs.rst`) gives each run's record.
 
 ## Targets and measured results
@@ -123,7 +124,8 @@ on all five. Every figure below names the run that made it; the run table
   35 its boundary paths pass (hold 2.1 ps at FF).
 - Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
   clock fed 180 um from its tree net. Runs 33 and 34 (record "SRAM clock repeaters and the
-  90 ps clock-net limit (run 33)", on the branch `tile-clock`, not in the flow) put repeaters
+  90 ps clock-net limit (run 33)"; built from the branch `tile-clock`, which did not move
+  with the repository to a new machine, so the change is in the record only) put repeaters
   between each SRAM's tap and pin in the clock stage and meet the limit (worst 81.2 ps).
   Run 34, with the new Vt-swap trim, meets setup (+4.4 ps) and hold (+1.3 ps) at sign-off, but
   13 pins break the 160 ps slew limit after its eco route (seven `SE` pins of one lane's
@@ -158,15 +160,14 @@ on all five. Every figure below names the run that made it; the run table
   repeaters, the `scan_in` port buffer) touch the scan and clock stages of both levels, so
   merging them rebuilds the top from its scan stage.
 - Size: the top's own logic is 82,087 cells against 51,000 (runs 32 and 35). The warp unit maps to 64,428
-  and the AXI master to 14,939. On the branch `warp-size`, not merged, squares, shift
-  registers of alternate polarity (each flop's inverted output feeds the next) and the
-  carries of dropped low bits take the warp unit to 58,533 cells with every output bit
-  unchanged (a random co-simulation of old against new over 4,500 blocks, no formal proof),
-  and the top's synthesis to 77,388 cells by the size check's count; its record "Warp unit
-  size at unchanged outputs" on that branch gives the cells by
-  function. It waits for the top's next build, since run 40 is built from the RTL before it.
-  The rest of the gap needs fewer or narrower products, which the numerics would have to
-  allow (about 9,000 cells from the candidates listed there). The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
+  and the AXI master to 14,939. Squares, shift registers of alternate polarity (each flop's
+  inverted output feeds the next) and the carries of dropped low bits take the warp unit to
+  58,533 cells with every output bit unchanged (a random co-simulation of old against new
+  over 4,500 blocks; no formal proof), and the top's synthesis to 77,388 cells by the size
+  check's count (record "Warp unit size at unchanged outputs"). Top run 40 is built from the
+  RTL before this change, and no top has been built from it yet. The rest of the gap needs
+  fewer or narrower products, which the numerics would have to allow (about 9,000 cells from
+  the candidates in that record). The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
   the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
   69,796 would fail as well.
 - At a release only the design's own testbench counts, and the top-level testbench alone
