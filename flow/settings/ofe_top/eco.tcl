@@ -10,10 +10,11 @@ set eco_setup_moves {vt_swap sizeup}
 # 199 and 173 ps against the 160 ps limit after a repair to 144 ps (10%), hence 25%.
 set eco_slew_margin 25
 # Run 37's eco repair left hold at FF at +12.1 ps, and its route then cost one path into a
-# tile's load bus 22.8 ps (-10.7 ps in the final stage and at sign-off), hence 25 ps.
-set eco_hold_margin 25
-# At 25 ps the repair found 10,172 endpoints at FF and stopped at the 3% budget (RSZ-0060,
-# 3,287 buffers, run 40) with the worst 0.3 ps short, hence 5%.
+# tile's load bus 22.8 ps (-10.7 ps in the final stage and at sign-off). At 25 ps the repair
+# of run 40 used up its whole buffer budget at 3% and at 5% alike and stopped (RSZ-0060)
+# with one endpoint left, u_tgt1.u_ram/wd_in[28], at 24.7 ps. Hence 20 ps, with the budget
+# at 5%.
+set eco_hold_margin 20
 set eco_hold_buffer_percent 5
 # Clock nets whose loads see more than this on the extracted wires get a larger driver (the
 # SDC holds clock nets to 90 ps).
