@@ -532,17 +532,17 @@ router's own violation count.
      - 7.6%
      - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
    * - 40
-     - ``ofe_top`` on tile run 38's released views, leaf split at 40 um gaps, eco margins of 25 ps hold and 25% slew
-     - clock tree (the run goes on)
-     - 102,744
-     - 13,697
-     - 24.5%
-     - +12.0
+     - ``ofe_top`` on tile run 38's released views, leaf split at 40 um gaps, eco margins of 20 ps hold and 25% slew
+     - detailed route (slack and cells at global route; the eco stage goes on)
+     - 108,658
+     - 14,168
+     - 25.3%
+     - -0.9
      - 0.0
-     - -59.1
-     - -
-     - -
-     - 7.6%
+     - +16.0
+     - 0
+     - 0
+     - 7.5%
      - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those

@@ -56,15 +56,21 @@ leaf"):
   response registers by the AHB pins, on a clock leaf shared with registers 110 um away. The
   clock stage now splits such a leaf at its widest gap; on trial run 39 the worst register
   clock pin at TT fell from 142.4 to 43.1 ps (placement estimates).
-- slack and electrical: the top's eco stage repairs hold to 25 ps and slew to a 25% margin,
+- slack and electrical: the top's eco stage repairs hold to 20 ps and slew to a 25% margin,
   since run 37's route took 22.8 ps of hold from one path and left two repair nets over the
-  limit.
+  limit (at 25 ps the hold repair of run 40 stopped, see below).
 - levels: tile run 38's sign-off report is newer than the RTL.
 
-Top run 40, from the same synthesis on tile run 38's views with these changes, was at
-its hold stage when this README was written; its clock stage read +12.0 ps setup and a worst
-register clock pin of 42.8 ps at TT on placement estimates (record "Runs 39 and 40"). None of
-its figures are sign-off figures. The table
+Top run 40, from the same synthesis on tile run 38's views with these changes, was in its
+eco stage's route when this README was written (record "Runs 39 and 40"). Its clock stage
+read +12.0 ps setup and a worst register clock pin of 42.8 ps at TT on placement estimates,
+its global route -0.9 ps setup and +16.0 ps hold, and its detailed route ended with no
+violation after 2 h 09 min (run 37: 76 minutes). The eco stage's hold repair to 25 ps
+stopped twice on its buffer budget (RSZ-0060, at 3% and at 5% of the cells), each time with
+one endpoint, `u_tgt1.u_ram/wd_in[28]`, left at 24.7 ps; at 20 ps it added 4,718 hold
+buffers and left hold at +20.0 ps and setup at -33.0 ps on estimates (into
+`u_tgt0.u_ram/addr_in[5]`) ahead of its full route. None of its figures are sign-off
+figures. The table
 below gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's
 elsewhere.
 
@@ -137,7 +143,7 @@ on the first five; no top is built on the sixth yet. Every figure below names th
   its full route; its cells after the launching flop are RVT already, so the trim's hold step
   could not slow them. The eco stage's repair runs before a full route (70 minutes, 38.7 GB
   at eight threads in run 37); nothing runs beside it. Its hold margin at the top is now
-  25 ps, untried until run 40's eco stage. The register file's three clock pins over the
+  20 ps (25 ps stopped on the buffer budget in run 40). The register file's three clock pins over the
   clocks check's 60 ps at TT and the rtl check's two row-cache registers are diagnosed, and
   their fixes (the leaf split and the `[[retimed]]` entry) were tried only on trial run 39's
   clock and scan databases, not yet under a sign-off of a routed top.
