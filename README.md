@@ -70,7 +70,8 @@ stopped twice on its buffer budget (RSZ-0060, at 3% and at 5% of the cells), eac
 one endpoint, `u_tgt1.u_ram/wd_in[28]`, left at 24.7 ps; at 20 ps it added 4,718 hold
 buffers and left hold at +20.0 ps and setup at -33.0 ps on estimates (into
 `u_tgt0.u_ram/addr_in[5]`) ahead of its full route. None of its figures are sign-off
-figures. The table
+figures. Its RTL and flow are those of commit `cd94b08`, ahead of the warp unit's size
+change below, so `make top` at a later commit synthesizes the top again. The table
 below gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's
 elsewhere.
 
