@@ -533,16 +533,16 @@ router's own violation count.
      - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
    * - 40
      - ``ofe_top`` on tile run 38's released views, leaf split at 40 um gaps, eco margins of 20 ps hold and 25% slew
-     - detailed route (slack and cells at global route; the eco stage goes on)
-     - 108,658
-     - 14,168
-     - 25.3%
-     - -0.9
+     - final, with the trim (cells, area, utilization and SLVT share with fill; no sign-off yet)
+     - 369,320
+     - 53,589
+     - 95.8%
+     - +3.1
      - 0.0
-     - +16.0
+     - -16.9
      - 0
      - 0
-     - 7.5%
+     - 5.7%
      - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those

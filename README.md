@@ -61,16 +61,18 @@ leaf"):
   limit (at 25 ps the hold repair of run 40 stopped, see below).
 - levels: tile run 38's sign-off report is newer than the RTL.
 
-Top run 40, from the same synthesis on tile run 38's views with these changes, was in its
-eco stage's route when this README was written (record "Runs 39 and 40"). Its clock stage
+Top run 40, from the same synthesis on tile run 38's views with these changes, reached its
+final stage (record "Runs 39 and 40") and has had no sign-off run. Its clock stage
 read +12.0 ps setup and a worst register clock pin of 42.8 ps at TT on placement estimates,
 its global route -0.9 ps setup and +16.0 ps hold, and its detailed route ended with no
 violation after 2 h 09 min (run 37: 76 minutes). The eco stage's hold repair to 25 ps
 stopped twice on its buffer budget (RSZ-0060, at 3% and at 5% of the cells), each time with
 one endpoint, `u_tgt1.u_ram/wd_in[28]`, left at 24.7 ps; at 20 ps it added 4,718 hold
 buffers and left hold at +20.0 ps and setup at -33.0 ps on estimates (into
-`u_tgt0.u_ram/addr_in[5]`) ahead of its full route. None of its figures are sign-off
-figures. Its RTL and flow are those of commit `cd94b08`, ahead of the warp unit's size
+`u_tgt0.u_ram/addr_in[5]`) ahead of its full route. After that route and the trim the
+flow reads +3.1 ps setup at SS, -16.9 ps hold at FF on run 37's path into `u_tile0`, and
+three pins over the slew limit (two repair buffers' inputs and the split hclk leaf's driver,
+up to 193.9 ps). None of its figures are sign-off figures. Its RTL and flow are those of commit `cd94b08`, ahead of the warp unit's size
 change below, so `make top` at a later commit synthesizes the top again. The table
 below gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's
 elsewhere.
