@@ -14,7 +14,7 @@ four `ofe_tile` instances, 38 SRAM macros in all.
 Left, the routed tile with its fill (run 29 in the run table): the eight SRAM banks in grey,
 standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
 green for the black lanes, and the port pins on the east edge, which faces the top's spine.
-Right, the routed top (run 37): the four tiles, the spine with its two SRAM columns, the
+Right, the routed top (run 40): the four tiles, the spine with its two SRAM columns, the
 top's logic in the spine and the south strip (warp unit magenta, AXI master teal), fill in
 blue and the port pins in red on the west edge (scan at the channel mouth, AHB-Lite beside
 the south strip) and the south edge.
