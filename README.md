@@ -72,7 +72,10 @@ buffers and left hold at +20.0 ps and setup at -33.0 ps on estimates (into
 `u_tgt0.u_ram/addr_in[5]`) ahead of its full route. After that route and the trim the
 flow reads +3.1 ps setup at SS, -16.9 ps hold at FF on run 37's path into `u_tile0`, and
 three pins over the slew limit (two repair buffers' inputs and the split hclk leaf's driver,
-up to 193.9 ps). None of its figures are sign-off figures. Its RTL and flow are those of commit `cd94b08`, ahead of the warp unit's size
+up to 193.9 ps). The sign-off command's slack, electrical, clocks and rtl checks alone, run
+on it from commit `cd94b08`, agree: rtl and clocks now pass (their pending rows are gone),
+slack and electrical stay open, with a new output setup miss of 19.2 ps from `u_tile1`'s
+scan output to `scan_out[4]`. It has had no whole sign-off run. Its RTL and flow are those of commit `cd94b08`, ahead of the warp unit's size
 change below, so `make top` at a later commit synthesizes the top again. The table
 below gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's
 elsewhere.
