@@ -37,7 +37,7 @@ TOP_RTL := $(PRIMITIVES) $(filter-out $(PRIMITIVES),$(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/common.tcl flow/scripts/platform.tcl
 BACKEND := $(COMMON) flow/scripts/backend.tcl
 
-.PHONY: pin_plan bumps all tile top synth floorplan pdn global_place place scan cts hold groute droute eco final gds views check ci-place early lanes clean FORCE \
+.PHONY: pin_plan bumps all tile top synth floorplan pdn global_place place scan cts hold groute droute eco fix final gds views check ci-place early lanes clean FORCE \
   ci ci-model ci-xcheck ci-function ci-early pictures
 all: tile top
 tile: $(BUILD)/ofe_tile/final.gds $(BUILD)/ofe_tile/views.done
@@ -52,7 +52,7 @@ define stamp
 endef
 
 # One design's stages: $(1) is the design, $(2) its RTL, $(3) extra inputs of the floorplan,
-# $(4) the LEF and GDS of the blocks it places.
+# $(4) the LEF and GDS of the blocks it places, $(5) the stage before the final one.
 define design_rules
 $(BUILD)/$(1)/synth.sha: $(2) flow/scripts/synth.tcl flow/scripts/platform.tcl flow/settings/$(1)/synth.tcl FORCE
 	$$(call stamp,LANES=$$(LANES))
@@ -115,13 +115,30 @@ $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/droute.odb $(BUILD)/$(1)/droute.spef flow/s
     flow/settings/$(1)/route.tcl flow/settings/$(1)/eco.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.odb flow/scripts/final.tcl flow/scripts/trim.tcl flow/sdc/$(1).func.sdc \
+# the last repair on the routed database, from the eco route's own extraction (fix.tcl)
+$(BUILD)/$(1)/eco_extract.sha: $(BUILD)/$(1)/eco.odb flow/scripts/extract.tcl $(COMMON) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/eco.spef: $(BUILD)/$(1)/eco_extract.sha
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) EXTRACT_STAGE=eco \
+	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/$(1)/eco_extract.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/eco_extract.log | tail -20; exit 1; }
+
+$(BUILD)/$(1)/fix.sha: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef flow/scripts/fix.tcl flow/scripts/repair_procs.tcl \
+    flow/sdc/$(1).func.sdc \
+    flow/scripts/clock_slew.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/eco.tcl \
+    $(wildcard flow/settings/$(1)/fix.tcl) $(BACKEND) FORCE
+	$$(call stamp)
+
+# $(5) is the stage that the final stage starts from: eco, or fix where the design has one.
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$(5).odb flow/scripts/final.tcl flow/scripts/trim.tcl flow/scripts/repair_procs.tcl \
+    flow/sdc/$(1).func.sdc \
     flow/settings/$(1)/route.tcl flow/settings/$(1)/trim.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
 # the final stage, then Vt swaps on its extracted database (trim.tcl), which write it again
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
-	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc FINAL_FROM=$(5) \
 	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/final.log | tail -20; exit 1; }
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
@@ -137,7 +154,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha
 
 $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.sha
 	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
-	  timeout $$(if $$(filter droute eco,$$*),$$(ROUTE_TIMEOUT),$$(STAGE_TIMEOUT)) $$(OPENROAD) flow/scripts/$$*.tcl > $(BUILD)/$(1)/$$*.log 2>&1 \
+	  timeout $$(if $$(filter droute eco fix,$$*),$$(ROUTE_TIMEOUT),$$(STAGE_TIMEOUT)) $$(OPENROAD) flow/scripts/$$*.tcl > $(BUILD)/$(1)/$$*.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/$$*.log | tail -20; exit 1; }
 	@test -f $$@
 
@@ -149,8 +166,8 @@ $(BUILD)/$(1)/check.done: $(BUILD)/$(1)/scan.odb flow/scripts/check_floorplan.tc
 	@touch $$@
 endef
 
-$(eval $(call design_rules,ofe_tile,$(TILE_RTL),,))
-$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(TILE_VIEWS)/views.done,$(TILE_VIEWS)/ofe_tile.lef $(BUILD)/ofe_tile/final.gds))
+$(eval $(call design_rules,ofe_tile,$(TILE_RTL),,,eco))
+$(eval $(call design_rules,ofe_top,$(TOP_RTL),$(TILE_VIEWS)/views.done,$(TILE_VIEWS)/ofe_tile.lef $(BUILD)/ofe_tile/final.gds,fix))
 
 # tile views for the top: abstract LEF and one Liberty model a corner, each in its own session
 # The views come from the routed tile; VIEWS_STAGE=place gives early ones for top-level work.
@@ -192,6 +209,7 @@ hold: $(BUILD)/$(DESIGN)/hold.odb
 groute: $(BUILD)/$(DESIGN)/groute.odb
 droute: $(BUILD)/$(DESIGN)/droute.odb
 eco: $(BUILD)/$(DESIGN)/eco.odb
+fix: $(BUILD)/$(DESIGN)/fix.odb
 final: $(BUILD)/$(DESIGN)/final.odb
 gds: $(BUILD)/$(DESIGN)/final.gds
 floorplan: $(BUILD)/$(DESIGN)/floorplan.odb

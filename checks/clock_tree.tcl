@@ -32,6 +32,10 @@ run_check {
   # The top times its tiles by their Liberty models.
   if {$design eq "ofe_top"} { read_liberty [input_file TILE_LIB build/ofe_tile/ofe_tile_$corner.lib] }
   read_db $odb
+  # The SDC picks its port budgets' reference pin at the clock's mean arrival when it is read,
+  # so it comes after the parasitics, which are read again for its set_load.
+  set log [captured [list read_spef $spef]]
+  if {[regexp -all -line {^(Warning|\[WARNING)} $log]} { stop "read_spef warned (above)" }
   set ::clock_tree_built 1
   read_constraints $sdc
   set log [captured [list read_spef $spef]]

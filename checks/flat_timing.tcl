@@ -9,6 +9,15 @@ proc boundary_pins {tiles} {
   return $pins
 }
 
+# parasitics: the top's, then the tile's under each instance
+proc read_parasitics {tiles top_spef tile_spef} {
+  set log [captured {
+    read_spef $top_spef
+    foreach tile $tiles { read_spef -path [get_full_name $tile] $tile_spef }
+  }]
+  if {[regexp -all -line {^(Warning|\[WARNING)} $log]} { stop "read_spef warned (above)" }
+}
+
 proc report_boundary {tiles side path_count} {
   set label [expr {$side eq "max" ? "setup" : "hold"}]
   set ends [find_timing_paths -path_delay $side -through [boundary_pins $tiles] \
@@ -63,19 +72,17 @@ run_check {
   if {![llength $tiles]} { stop "the top has no ofe_tile instance" }
   note $run "[llength $tiles] tiles ([join [lmap tile $tiles { get_full_name $tile }]]), [llength [get_cells -hierarchical *]] instances"
 
+  read_parasitics $tiles $top_spef $tile_spef
+
+  # The SDC picks its port budgets' reference pin at the clock's mean arrival when it is read,
+  # so it comes after the parasitics, which are read again for its set_load.
   set ::clock_tree_built 1
   read_constraints $sdc
   # The top's SDC derates only its own SRAM masters. The tiles' state banks get the 10% of the
   # tile's SDC, as in the tile's own sign-off.
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-
-  # parasitics: the top's, then the tile's under each instance
-  set log [captured {
-    read_spef $top_spef
-    foreach tile $tiles { read_spef -path [get_full_name $tile] $tile_spef }
-  }]
-  if {[regexp -all -line {^(Warning|\[WARNING)} $log]} { stop "read_spef warned (above)" }
+  read_parasitics $tiles $top_spef $tile_spef
 
   check_annotation $run
 

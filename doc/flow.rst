@@ -27,8 +27,8 @@ Running the flow
        ``make signoff``)
    * - ``make <stage> DESIGN=<design>``
      - one stage and those before it: ``synth``, ``floorplan``, ``pdn``, ``global_place``,
-       ``place``, ``scan``, ``cts``, ``hold``, ``groute``, ``droute``, ``eco``, ``final``,
-       ``gds``
+       ``place``, ``scan``, ``cts``, ``hold``, ``groute``, ``droute``, ``eco``, ``fix`` (top
+       only), ``final``, ``gds``
    * - ``make signoff``
      - both levels, then ``signoff run`` on the tile and the top and the project's own checks
    * - ``make bumps``
@@ -114,10 +114,23 @@ database after ``extract_parasitics``.
        port registers moved to an earlier net of their own gate, useful skew at capture flops
        (tile), slew with the test controls freed, hold; the changed cells legalized with the
        rest held, then a full detailed route on the kept guides
+   * - fix (top)
+     - ``fix.tcl`` with ``clock_slew.tcl``
+     - on the SPEF of the eco route (its own extraction session), with the SDC read after the
+       SPEF: clock loads near the slew limit, outside the tiles' clock chains, get a larger
+       driver and a repeater half way to a driver more than ``fix_repeater_distance`` away;
+       setup by Vt swaps and sizing; slew by ``repair_design``, then a repeater for each
+       signal load that it leaves near the limit on the extracted wires; hold, and a delay
+       buffer at each hold endpoint still under the margin; the new, resized and moved cells
+       legalized with the rest held, and only the nets on changed pins routed again (a Vt
+       swap keeps its wires), the route restarted with a cell's nets ripped up where it stops
+       on a pin without access point (DRT-1231). ``FIX_REPAIR_ONLY=1`` stops after the
+       repair, to judge it before the route
    * - final
      - ``final.tcl``, then ``trim.tcl``
-     - fill and decaps, the routed database, DEF and netlist, then extraction, SPEF and
-       reports; then, in a session of its own on that database and SPEF, the cells of each
+     - from ``fix`` at the top and ``eco`` at the tile: fill and decaps, the routed database,
+       DEF and netlist, then extraction, SPEF, the SDC (read after the SPEF, whose set_load
+       needs the SPEF read once more) and reports; then, in a session of its own on that database and SPEF, the cells of each
        setup path under the margin swapped to SLVT one at a time where the endpoint gains
        and hold at FF keeps its margin (a swap keeps footprint and pins, so the routes and
        the SPEF stand); the driver of each pin over the slew limit swapped to SLVT where its

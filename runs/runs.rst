@@ -533,7 +533,7 @@ router's own violation count.
      - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
    * - 40
      - ``ofe_top`` on tile run 38's released views, leaf split at 40 um gaps, eco margins of 20 ps hold and 25% slew
-     - final, with the trim (cells, area, utilization and SLVT share with fill; no sign-off yet)
+     - GDS, with the trim (cells, area, utilization and SLVT share with fill); sign-off stopped in drc
      - 369,320
      - 53,589
      - 95.8%
@@ -544,6 +544,19 @@ router's own violation count.
      - 0
      - 5.7%
      - Runs 39 and 40: the rtl check's queue registers and the register file's clock leaf
+   * - 41
+     - ``ofe_top``, run 40 from its eco route, with the first version of the fix stage (repeaters on clock loads over 85 ps, the tiles' clock wires included)
+     - final, with the trim (with fill; not streamed, no sign-off)
+     - 369,371
+     - 53,589
+     - 95.8%
+     - +3.2
+     - 0.0
+     - -24.9
+     - 0
+     - 0
+     - 5.7%
+     - Run 41: a repair after the eco route
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -1,8 +1,7 @@
 # Fill, extraction and the routed database
 source $::env(FLOW_DIR)/scripts/backend.tcl
-load_checkpoint_corners eco
+load_checkpoint_corners $::env(FINAL_FROM)
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 
 filler_placement $fill_cells
 global_connect
@@ -18,6 +17,11 @@ write_checkpoint final
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
+foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
+# The SDC picks its port budgets' reference pin at the clock's mean arrival when it is read, so
+# it comes after the extraction; a set_load read after the extraction is timed wrongly until
+# the extraction is read again.
+read_constraints $::env(SDC)
 foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
 
 check_constraints

@@ -8,9 +8,12 @@
 # already lower. The database and its exports are then written again under the same names,
 # with the final reports. Slew and hold misses are then mended in the same way.
 source $::env(FLOW_DIR)/scripts/backend.tcl
+source $::env(FLOW_DIR)/scripts/repair_procs.tcl
 source $::env(FLOW_DIR)/settings/$design/trim.tcl
 load_checkpoint_corners final
 set ::clock_tree_built 1
+# The SDC comes after the extraction (see final.tcl), which is then read again.
+foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
 read_constraints $::env(SDC)
 foreach corner {SS FF} { read_spef -corner $corner $out/final.spef }
 report_stage final_untrimmed
@@ -19,6 +22,15 @@ proc slvt_twin {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} { return "" }
   set twin [[ord::get_db] findMaster ${stem}SL]
   return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# A path's endpoint is a pin or, on an output path, a port.
+proc endpoint_object {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} { return $pin }
+  set port [get_ports -quiet $name]
+  if {![llength $port]} { flow_fail "trim: no pin or port $name" }
+  return $port
 }
 
 proc worst_hold {} {
@@ -45,7 +57,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   set kept 0
   foreach path $paths {
     lassign $path endpoint_name cells
-    set endpoint [get_pins $endpoint_name]
+    set endpoint [endpoint_object $endpoint_name]
     foreach cell $cells {
       if {[get_property $endpoint slack_max] >= $trim_setup_margin} break
       set inst [[ord::get_db_block] findInst $cell]
@@ -76,18 +88,6 @@ puts "trim: $swapped cells swapped to SLVT"
 
 # Slew misses get the SLVT flavour on their net's driver, kept if the pin's slew falls and
 # hold holds as above.
-proc slew_violators {} {
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
-      lappend pins $pin
-    } elseif {[regexp {VIOLATED} $line]} {
-      flow_fail "trim: unparsed slew line: $line"
-    }
-  }
-  return [lsort -unique $pins]
-}
 
 set quickened 0
 set sped [dict create]
@@ -158,7 +158,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
   set kept 0
   foreach path $paths {
     lassign $path endpoint_name cells
-    set endpoint [get_pins $endpoint_name]
+    set endpoint [endpoint_object $endpoint_name]
     foreach cell $cells {
       if {[get_property $endpoint slack_min] >= $trim_hold_target} break
       set inst [[ord::get_db_block] findInst $cell]

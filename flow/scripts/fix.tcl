@@ -1,0 +1,296 @@
+# Last violations of a routed design, mended on its extracted wires, with only the changed
+# nets routed again
+# The eco stage repairs on the extracted wires of the detailed route and then routes the
+# whole design again, and that route moves slack and slew by tens of ps on a few nets (top run
+# 40: hold -16.9 ps into u_tile0, two repair buffers' inputs at 193.9 and 171.6 ps, a clock
+# leaf driver's input at 189.6 ps, where the repair had left margins). This stage starts from
+# the eco route and its own extraction (eco.spef) and, in order:
+# 1. reads the SDC after the extraction, since the SDC picks its port budgets' reference pin
+#    at the clock's mean arrival when it is read: read ahead of the extraction it took a pin
+#    70 ps late at SS, which hid a 18 ps output setup miss at scan_out[4] (run 40);
+# 2. clock nets near the slew limit, outside the tiles' clock chains: larger drivers
+#    (clock_slew.tcl), then a repeater half way to each load that stands far from its driver
+#    and is still over the target;
+# 3. setup by Vt swaps and sizing, slew by repair_design, hold by repair_timing, and a delay
+#    buffer at each hold endpoint that the repair leaves under its margin;
+# 4. legalizes the new and moved cells with every other cell held, destroys the wires of the
+#    nets on them (a Vt swap keeps its footprint and its wires), and routes those nets again.
+#    A routed net whose pin loses its access point stops the router (DRT-1231): that pin's
+#    cell's nets lose their wires too, and the route starts again.
+source $::env(FLOW_DIR)/scripts/backend.tcl
+source $::env(FLOW_DIR)/scripts/repair_procs.tcl
+source $::env(FLOW_DIR)/settings/$design/eco.tcl
+source $::env(FLOW_DIR)/settings/$design/fix.tcl
+load_checkpoint_corners eco
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+proc read_routed_parasitics {} {
+  global out
+  foreach corner {SS FF} { read_spef -corner $corner $out/eco.spef }
+}
+set_layer_parasitics
+read_routed_parasitics
+read_constraints $::env(SDC)
+# A set_load read after the extraction is timed wrongly until the extraction is read again.
+read_routed_parasitics
+report_stage fix_before
+report_worst_paths $out/fix_before.paths.rpt 30
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/fix_before.drv.rpt
+
+# cells as routed: footprint (master without its Vt flavour), place and connections
+proc cell_signature {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} footprint
+  set signature [list $footprint [$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { lappend signature [[$iterm getMTerm] getName] [$net getName] }
+  }
+  return $signature
+}
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [cell_signature $inst]
+}
+
+# A Vt swap without an incremental route in the session crashes in addDirtyNet.
+global_route -start_incremental
+
+# 2. clock nets over fix_clock_slew_target
+# Run 41 spread repeaters over every clock load above the eco stage's 85 ps target: the tiles'
+# clock wires took 8 to 20 ps more once routed than their estimates had, and hold into
+# u_tile0 fell from -16.9 to -24.9 ps. Here only loads near the slew limit are mended, and
+# the tiles' clock chains, which the eco stage balanced, are left as routed.
+set eco_clock_slew_target $fix_clock_slew_target
+source $::env(FLOW_DIR)/scripts/clock_slew.tcl
+proc block_clock_nets {} {
+  global macro_masters eco_block_clock_port
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $macro_masters} continue
+    set net [[$inst findITerm $eco_block_clock_port] getNet]
+    while {$net ne "NULL"} {
+      dict set names [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} break
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+  return $names
+}
+# A load whose net's driver stands more than fix_repeater_distance um away gets a buffer half
+# way between them, clear of macros; returns 1 where it did.
+proc repeat_far_load {iterm cell name} {
+  global fix_repeater_distance
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  lassign [$iterm getAvgXY] ok x y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= [dbu $fix_repeater_distance]} { return 0 }
+  lassign [clear_of_macros [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] mid_x mid_y
+  set pin [pin_of $iterm]
+  set slew [late_slew $iterm]
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [list [microns $mid_x] [microns $mid_y]] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "repeater: %s at %.1f ps, %.0f um from %s, %s at (%.1f, %.1f) um" [get_full_name $pin] $slew \
+    [microns $distance] [[$driver getInst] getName] $cell [microns $mid_x] [microns $mid_y]]
+  return 1
+}
+
+set block_nets [block_clock_nets]
+set repeaters 0
+foreach net [clock_network_nets] {
+  if {[dict exists $block_nets [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [late_slew $iterm] <= $fix_clock_slew_target} continue
+    if {[repeat_far_load $iterm $fix_clock_repeater fix_clock_repeater_$repeaters]} {
+      # insert_buffer appends a number to the names that it is given
+      [$iterm getNet] setSigType CLOCK
+      incr repeaters
+    }
+  }
+}
+if {$repeaters} {
+  estimate_parasitics -placement
+  read_routed_parasitics
+}
+puts "clock repeaters: $repeaters"
+
+# 3. setup by Vt swaps and sizing on the extracted wires, before any estimate is set
+repair_timing -setup -setup_margin $fix_setup_margin -sequence [join $eco_setup_moves ,] \
+  -skip_pin_swap -max_utilization $max_utilization
+estimate_parasitics -placement
+read_routed_parasitics
+
+foreach port $placement_repair_test_controls { unset_case_analysis [get_ports $port] }
+repair_design -slew_margin $fix_slew_margin
+
+# repair_design judges a net by its own estimate, and left run 41's two long repair nets over
+# the limit on their extracted wires (182 and 169 ps). Loads still over fix_slew_target get a
+# repeater half way to their driver.
+if {![regexp {set_max_transition (\S+) \[current_design\]} [exec cat $::env(SDC)] -> sdc_slew_limit]} {
+  flow_fail "$::env(SDC) sets no max transition on the design"
+}
+set_max_transition $fix_slew_target [current_design]
+set slow_pins [slew_violators]
+set_max_transition $sdc_slew_limit [current_design]
+set signal_repeaters 0
+foreach name $slow_pins {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+  if {[repeat_far_load $iterm $fix_slew_repeater fix_slew_repeater_$signal_repeaters]} { incr signal_repeaters }
+}
+if {$signal_repeaters} {
+  estimate_parasitics -placement
+  read_routed_parasitics
+}
+puts "signal repeaters: $signal_repeaters"
+foreach port $placement_repair_test_controls { set_case_analysis 0 [get_ports $port] }
+
+repair_timing -hold -hold_margin $fix_hold_margin -setup_margin 0 \
+  -max_utilization $max_utilization -max_buffer_percent $fix_hold_buffer_percent
+
+# endpoints that the repair left under the margin (RSZ-0064): a delay buffer at the pin, as
+# long as the path's setup keeps fix_setup_margin
+set inserted 0
+for {set round 0} {$round < $fix_hold_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $fix_hold_margin -sort_by_slack]
+  set added 0
+  foreach path_end $ends {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name $pin]
+    set hold_before [get_property $pin slack_min]
+    if {$hold_before >= $fix_hold_margin || [get_property $pin slack_max] < $fix_setup_margin} continue
+    insert_buffer -buffer_cell $fix_hold_buffer -load_pins $pin \
+      -buffer_name fix_hold_$inserted -net_name fix_hold_net_$inserted
+    estimate_parasitics -placement
+    read_routed_parasitics
+    puts [format "hold buffer: %s hold %.1f to %.1f ps, setup %.1f ps" $name $hold_before \
+      [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+    incr inserted
+    incr added
+  }
+  if {!$added} break
+}
+puts "hold buffers at endpoints: $inserted"
+report_stage fix_repair
+# FIX_REPAIR_ONLY=1 stops here, to judge a repair before its route.
+if {[info exists ::env(FIX_REPAIR_ONLY)]} { exit }
+
+# 4. new, resized and moved cells legalized with every routed cell held where it is
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne [cell_signature $inst]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+set_placement_padding -global -right $placement_padding
+detailed_placement -max_displacement $placement_max_displacement
+foreach inst $held { $inst setPlacementStatus PLACED }
+if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
+global_connect
+check_supplies
+
+# A new, resized or moved cell's nets lose their wires and are routed again, and of a
+# reconnected cell only the nets on the pins whose net changed; a moved cell counts as changed
+# once legalized, so the signatures are read again here.
+proc change_kind {before after} {
+  if {$before eq ""} { return new }
+  if {[lindex $before 0] ne [lindex $after 0]} { return resized }
+  if {[lrange $before 1 2] ne [lrange $after 1 2]} { return moved }
+  return reconnected
+}
+proc destroy_wire {net} {
+  global rerouted
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
+  if {[dict exists $rerouted [$net getName]]} return
+  dict set rerouted [$net getName] 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set rerouted [dict create]
+set changed {}
+set kinds [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set before [expr {[dict exists $routed_cells $name] ? [dict get $routed_cells $name] : ""}]
+  set after [cell_signature $inst]
+  if {$before eq $after} continue
+  lappend changed $inst
+  set kind [change_kind $before $after]
+  dict incr kinds $kind
+  set old_nets [dict create {*}[lrange $before 3 end]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$kind ne "reconnected" || ![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne [$net getName]} {
+      destroy_wire $net
+    }
+  }
+}
+puts "fix: [llength $changed] new, resized, moved or reconnected cells ($kinds), [dict size $rerouted] nets to route again"
+global_route -end_incremental
+
+proc route_changed_nets {route_args attempts} {
+  global out block
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/fix.drc.rpt {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { return [expr {$attempt - 1}] }
+    if {![regexp {Pin (\S+)/[^/ ]+ does not have access point} "$log $message" -> name]} {
+      flow_fail "detailed_route: $message"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { flow_fail "detailed_route: no cell $name" }
+    puts "fix: [$inst getName] has a pin without access point, its nets are routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  flow_fail "detailed_route stopped on pin access $attempts times"
+}
+
+set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
+set retries [route_changed_nets $route_args $fix_route_attempts]
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $out/fix.drc.rpt {*}$route_args
+}
+check_antennas -report_file $out/fix.antenna.rpt
+
+set violations [regexp -all -line {^\s*violation type:} [exec cat $out/fix.drc.rpt]]
+set f [open $out/fix.summary w]
+puts $f "fix_cells [llength $changed]"
+puts $f "fix_nets [dict size $rerouted]"
+puts $f "clock_repeaters $repeaters"
+puts $f "signal_repeaters $signal_repeaters"
+puts $f "hold_buffers_at_endpoints $inserted"
+puts $f "route_retries $retries"
+puts $f "route_violations $violations"
+close $f
+puts "fix route violations: $violations"
+if {![design_is_routed]} { flow_fail "unrouted nets remain" }
+write_checkpoint fix

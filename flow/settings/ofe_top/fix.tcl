@@ -1,0 +1,28 @@
+# ofe_top settings: the last repair on the routed database (fix.tcl)
+
+# Setup at SS is kept at this margin (ps) by the setup repair and by the hold buffers at
+# endpoints; the final stage's trim then works to its own.
+set fix_setup_margin 5
+# Slew repair on the extracted wires (percent below the limit). Run 40's misses came from
+# nets that the route took longer than their estimates; here only the new nets are estimated.
+set fix_slew_margin 20
+# Hold at FF (ps): run 40's full eco route took 37 ps from one path, but this stage routes only
+# the nets that it changes.
+set fix_hold_margin 10
+set fix_hold_buffer_percent 1
+set fix_hold_rounds 3
+set fix_hold_buffer BUFx2_ASAP7_75t_R
+# Clock loads over this slew (ps, against the 160 ps limit) get a larger driver and, where they
+# stand more than fix_repeater_distance um from it, a repeater half way. Run 40's split
+# hclk leaf driver stood 133 um from its parent and read 189.6 ps at its input. Run 41 mended
+# every clock load over the eco stage's 85 ps target this way, tiles' clock chains included,
+# and lost 8 ps of hold into u_tile0 and 23 ps of output setup from u_tile1 on the route.
+set fix_clock_slew_target 140
+set fix_repeater_distance 50
+set fix_clock_repeater BUFx12_ASAP7_75t_L
+# Signal loads still over this slew (ps) on the extracted wires after repair_design get a
+# repeater half way to a driver more than fix_repeater_distance um away.
+set fix_slew_target 140
+set fix_slew_repeater BUFx6f_ASAP7_75t_L
+# detailed_route restarts after a pin loses its access point (DRT-1231)
+set fix_route_attempts 8

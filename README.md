@@ -61,24 +61,31 @@ leaf"):
   limit (at 25 ps the hold repair of run 40 stopped, see below).
 - levels: tile run 38's sign-off report is newer than the RTL.
 
-Top run 40, from the same synthesis on tile run 38's views with these changes, reached its
-final stage (record "Runs 39 and 40") and has had no sign-off run. Its clock stage
-read +12.0 ps setup and a worst register clock pin of 42.8 ps at TT on placement estimates,
-its global route -0.9 ps setup and +16.0 ps hold, and its detailed route ended with no
-violation after 2 h 09 min (run 37: 76 minutes). The eco stage's hold repair to 25 ps
-stopped twice on its buffer budget (RSZ-0060, at 3% and at 5% of the cells), each time with
-one endpoint, `u_tgt1.u_ram/wd_in[28]`, left at 24.7 ps; at 20 ps it added 4,718 hold
-buffers and left hold at +20.0 ps and setup at -33.0 ps on estimates (into
-`u_tgt0.u_ram/addr_in[5]`) ahead of its full route. After that route and the trim the
-flow reads +3.1 ps setup at SS, -16.9 ps hold at FF on run 37's path into `u_tile0`, and
-three pins over the slew limit (two repair buffers' inputs and the split hclk leaf's driver,
-up to 193.9 ps). The sign-off command's slack, electrical, clocks and rtl checks alone, run
-on it from commit `cd94b08`, agree: rtl and clocks now pass (their pending rows are gone),
-slack and electrical stay open, with a new output setup miss of 19.2 ps from `u_tile1`'s
-scan output to `scan_out[4]`. It has had no whole sign-off run. Its RTL and flow are those of commit `cd94b08`, ahead of the warp unit's size
-change below, so `make top` at a later commit synthesizes the top again. The table
-below gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's
-elsewhere.
+Top run 40, from the same synthesis on tile run 38's views with these changes, reached GDS
+(record "Runs 39 and 40"). Its eco stage's hold repair to 25 ps stopped twice on its buffer
+budget (RSZ-0060); at 20 ps it added 4,718 hold buffers ahead of its full route (2 h 18 min).
+After the route and the trim the flow read +3.1 ps setup at SS, -16.9 ps hold at FF on run
+37's path into `u_tile0`, and three pins over the slew limit (up to 193.9 ps). The sign-off
+command ran on it from commit `cd94b08`, whose RTL it was built from, and was stopped in its
+drc check to free memory: every other check ended, and all pass but size, slack and
+electrical (rtl and clocks now pass, so their pending rows are gone; static IR drop 1.79% on
+VDD; drc and levels have no verdict). Slack misses the hold above and output setup at
+`scan_out[4]` by 19.2 ps; electrical has the three slew pins.
+
+Run 41 (record "Run 41: a repair after the eco route") found why the flow had not seen the
+output miss: the SDC picks its port budgets' reference pin at the clock's mean arrival when it
+is read, and the final stage read it before the SPEF, which made the output budgets about
+70 ps loose. The final stage, the trim and the own timing checks now read the SDC after the
+SPEF. It also tried a new stage after the eco route, `fix` (`flow/scripts/fix.tcl`), which
+repairs on the eco route's extraction and routes only the changed nets: on run 40 its route
+of 117 nets ended clean but took 1 h 09 min and 41 GB, and after the trim setup read +3.2 ps,
+hold -24.9 ps (its repeaters on the tiles' clock wires delayed `u_tile0`'s clock by 8 ps) and
+two pins stayed over the slew limit (182.0 and 169.2 ps: scan-output wires that run 130 um
+over tile 0, which `repair_design` buffered beside their drivers). The stage now leaves the
+tiles' clock chains alone; that version has run only up to its route. Run 41 was not streamed
+or signed off. Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
+size change below, so `make top` at a later commit synthesizes the top again. The table below
+gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's elsewhere.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Six changes came after,
 each with its report: the core busy level into `hclk` is now a flop (crossings report), the
@@ -113,13 +120,13 @@ on the first five; no top is built on the sixth yet. Every figure below names th
 | tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 38 (`electrical`, `clocks`) |
 | tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 38 |
 | tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 38 |
-| top setup / hold | 0 / 0 | passes at every corner / -10.7 ps at FF (1 endpoint, into `u_tile0/ld_coef[0]`), **fail** (run 35: -42.0 / -0.6) | `signoff run` on run 37 |
-| top output setup | 0 | passes (run 30: -27.3 ps from `rst_n` to the valids, now a setup false path with its proof) | `signoff run` on run 35 |
-| top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 35 |
-| top RTL against netlist (`rtl`) | match | 2 of 13,472 registers differ (through 156 registers without a partner), **fails** (run 35: passes) | `signoff run` on run 37 |
-| top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0; drc passes on the 350 of 1,749 windows that it reads | `signoff run` on run 35 |
-| top slew, port skew | 160 ps; 48.1 ps | 2 pins over at SS, worst 199 ps at a repair buffer's input, **fails** (run 35: 3, 300 ps); port skew passes | `signoff run` on run 37 |
-| top static IR drop | at most 2.4% | 2.12% on VDD (14.82 mV at the north end of the spine), 1.62% on VSS | `signoff run` on run 37 |
+| top setup / hold | 0 / 0 | register paths pass at every corner / -16.9 ps at FF (1 endpoint, into `u_tile0/ld_coef[0]`), **fail** (run 37: passes / -10.7) | `signoff run` on run 40, stopped in drc |
+| top output setup | 0 | -19.2 ps at SS, `u_tile1/scan_out[0]` to `scan_out[4]`, **fail** (run 37: passes) | `signoff run` on run 40, stopped in drc |
+| top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 40, stopped in drc |
+| top RTL against netlist (`rtl`) | match | passes (run 37: 2 of 13,472 registers differed) | `signoff run` on run 40, stopped in drc |
+| top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0 (run 40); drc passes on the 350 of 1,749 windows that it reads (run 35; not ended on run 40) | `signoff run` on runs 40 and 35 |
+| top slew, port skew | 160 ps; 48.1 ps | 3 pins over at SS, worst 193.8 ps at a repair buffer's input, **fails** (run 37: 2, 199 ps); port skew passes | `signoff run` on run 40, stopped in drc |
+| top static IR drop | at most 2.4% | 1.79% on VDD, 1.48% on VSS (run 37: 2.12% on VDD, 14.82 mV at the north end of the spine) | `signoff run` on run 40, stopped in drc |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 11 over, worst 130.1 ps at an SRAM clock pin (run 37), **fail** | `checks/clock_tree.tcl` |
 | flat timing of the die | 0 / 0 | setup -71.4 ps (func SS, `u_axi.u_rx.desc_mem`, not diagnosed), hold -24.4 ps (func and shift FF, tile boundary), **fail** | `checks/flat_timing.tcl` on tile 29 and top 37 |
 
@@ -143,21 +150,24 @@ on the first five; no top is built on the sixth yet. Every figure below names th
   13 pins break the 160 ps slew limit after its eco route (seven `SE` pins of one lane's
   products at up to 216 ps), so the tile's build stays at run 29's flow (run 38 repeats it). The eco stage needs a
   slew repair after its hold repair and route.
-- Top timing: run 37 meets setup at sign-off at every corner (the receive side's new write
-  register; run 35 missed by 42.0 ps). Hold misses by 10.7 ps at FF on one path from
-  `tile_ld_coef[384]` into `u_tile0/ld_coef[0]`, after the eco repair had left +12.1 ps before
-  its full route; its cells after the launching flop are RVT already, so the trim's hold step
-  could not slow them. The eco stage's repair runs before a full route (70 minutes, 38.7 GB
-  at eight threads in run 37); nothing runs beside it. Its hold margin at the top is now
-  20 ps (25 ps stopped on the buffer budget in run 40). The register file's three clock pins over the
-  clocks check's 60 ps at TT and the rtl check's two row-cache registers are diagnosed, and
-  their fixes (the leaf split and the `[[retimed]]` entry) were tried only on trial run 39's
-  clock and scan databases, not yet under a sign-off of a routed top.
-- Top slew: 2 pins at SS in run 37 (199 and 173 ps; run 35: 3, 300 ps), inputs of repair
-  buffers whose routed nets are longer than their estimates; an SLVT driver (the trim's slew
-  step) takes about 4 ps off each, so such a net needs a buffer and a route, which the eco
-  stage does not yet do after its route; its slew margin at the top is now 25% (run 40). The top's clock nets break the SDC's 90 ps at 11 pins
-  (own check, worst 130.1 ps at `u_ref1.u_ram/clk`).
+- Top timing: run 40 meets setup on register paths at every corner at sign-off, misses
+  output setup at `scan_out[4]` by 19.2 ps and hold by 16.9 ps at FF on run 37's path from
+  `tile_ld_coef[384]` into `u_tile0/ld_coef[0]` (run 37: -10.7 ps), after the eco repair to
+  20 ps whose full route took about 37 ps from that path. The flow did not see the output miss
+  because its final stage read the SDC before the SPEF (now after). The new `fix` stage
+  repairs after the eco route and routes only the changed nets; its first version on run 40
+  (run 41) lost 8 ps more of that hold to repeaters on the tiles' clock wires and was
+  corrected, and the corrected version has not run to the end. Its route costs about an hour
+  and 41 GB at the top, against 2 h 18 min for the eco stage's full route; nothing else of
+  that size can run beside either.
+- Top slew: 3 pins at SS in run 40 (193.8 ps at `wire19545/A`, 189.6 ps at the split hclk
+  leaf's driver, and `wire19731/A`). The two repair buffers' inputs are the ends of the scan
+  outputs' wires from the south strip to the ports at the channel mouth, 130 um over tile 0,
+  where no buffer can stand; `repair_design` buffers them beside their drivers, which leaves
+  the long stretch (run 41: 182.0 and 169.2 ps after its repair). They need a route through
+  the channel, or ports nearer their drivers. The hclk leaf driver got a repeater in run 41 and
+  was no longer over. The top's clock nets break the SDC's 90 ps at 11 pins (own check on run
+  37, worst 130.1 ps at `u_ref1.u_ram/clk`).
 - Own checks on run 37 and tile run 29 (`make own-mix own-clock own-flat own-floorplan
   own-scan`; the supply split and the four-state run were last run on run 35; on tile run 38
   the cell mix and clock tree checks alone, with run 29's figures): cell mix
