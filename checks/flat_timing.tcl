@@ -18,15 +18,20 @@ proc read_parasitics {tiles top_spef tile_spef} {
   if {[regexp -all -line {^(Warning|\[WARNING)} $log]} { stop "read_spef warned (above)" }
 }
 
+# the worst paths, one an endpoint, each as a note: through the tiles' boundary pins, or anywhere
+proc note_worst_paths {item ends} {
+  foreach path_end $ends {
+    note "$::run $item" [format "%.1f ps %s -> %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+
 proc report_boundary {tiles side path_count} {
   set label [expr {$side eq "max" ? "setup" : "hold"}]
   set ends [find_timing_paths -path_delay $side -through [boundary_pins $tiles] \
     -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
   if {![llength $ends]} { stop "no $label path crosses a tile boundary" }
-  foreach path_end $ends {
-    note "$::run boundary_$label" [format "%.1f ps %s -> %s" [get_property $path_end slack] \
-      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-  }
+  note_worst_paths boundary_$label $ends
   set worst [get_property [lindex $ends 0] slack]
   verdict [expr {$worst >= $::slack_limit}] "$::run boundary_${label}_wns" [format "%.1f ps" $worst] ">= $::slack_limit ps"
 }
@@ -91,6 +96,8 @@ run_check {
     set worst [sta::worst_slack -$side]
     if {abs($worst) > 1e20} { stop "no constrained $label path" }
     set total [sta::total_negative_slack -$side]
+    note_worst_paths ${label}_worst [find_timing_paths -path_delay $side -group_path_count $path_count \
+      -endpoint_path_count 1 -sort_by_slack]
     verdict [expr {$worst >= $slack_limit}] "$run ${label}_wns" [format "%.1f ps, TNS %.1f ps" $worst $total] ">= $slack_limit ps"
   }
 

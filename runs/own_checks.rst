@@ -243,3 +243,70 @@ are the inputs of tree buffers and of one SRAM tap on three trunk nets, at 91.2 
 ``clknet_1_0_0_clk_regs`` (a BUFx12 with six loads) and two nets of the u_black branch, one of
 which the eco stage had already given a BUFx24. The fix is in the clock stage: repeaters on a long SRAM tap, and the
 eco stage's clock-net target taken from the 90 ps limit instead of the 160 ps one.
+
+Top run 40
+----------
+
+The top's own checks ran on run 40 (its ``final.odb``, ``final.spef`` and ``final.v``, with
+tile run 38's build for the tile), from the scripts of commit ``04b1aee``, where the flat
+timing and clock tree checks read the SDC after the SPEF (the SDC's port budgets count from
+a reference pin that it picks at the clock's mean arrival when it is read; record "Run 41: a
+repair after the eco route"). Each target was run by hand with the run's files named by the
+checks' variables (``ODB``, ``SPEF``, ``TOP_NETLIST``, ``TOP_SPEF``, ``NETLIST``,
+``CHAIN_ORDER``, ``CHAIN_REPORT``), since the build folder held a later run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - cell mix
+     - SLVT 7.9% of 105,419 cells; hold buffers 5.23% of the cell area (10,302 cells, all
+       buffers; under 6% planned for the base)
+     - pass
+   * - clock tree, SS
+     - clk insertion 619.1 / 653.7 / 687.4 ps (min / mean / max), skew 68.3 ps; hclk 191.0 /
+       203.3 / 271.6 ps; 11 of 16,229 clock pins over 90 ps, worst 189.6 ps at
+       ``clkbuf_leaf_19_hclk/A``
+     - fail
+   * - clock tree, FF
+     - clk insertion 358.9 / 377.2 / 411.7 ps, skew 52.7 ps; 7 pins over 90 ps, worst 186.3 ps
+       at the same pin
+     - fail
+   * - flat timing, func SS
+     - setup -30.8 ps (TNS -1,634.2 ps) from ``m_axi_arready`` into
+       ``u_axi.u_rx.desc_mem[28][1]``, hold +9.7 ps; tile boundary setup +5.8 ps
+       (``scan_in[9]`` into ``u_tile2``), boundary hold +18.1 ps
+     - fail
+   * - flat timing, func FF
+     - setup +85.9 ps, hold -30.6 ps (TNS -164.7 ps) at the tile boundary,
+       ``tile_ld_coef[384]`` into ``u_tile0/g_coef_bank[0].u_coef.wdata[0]``, then -10.1 ps into
+       ``u_tile3`` and -7.4 to -6.1 ps on three more paths into ``u_tile0``
+     - fail
+   * - flat timing, shift SS and FF
+     - setup +631.6 and +802.7 ps; hold +18.1 ps at SS, -30.6 ps at FF on the same path
+     - fail at FF
+   * - floorplan on the routed top
+     - aspect 1.599, channels 9.636 um, macros, halos, layers, 21 chains pass; 104 pin faults
+       (the supply pins' shapes on M8), 303 of 1,653 link cells outside their strips
+     - fail
+   * - scan shift simulation of the routed netlist
+     - 21 of 21 chains, every flop in order
+     - pass
+
+The flat hold miss is the sign-off's (-16.9 ps there, with the tile's Liberty model) 13.7 ps
+worse, and four more boundary paths miss in flat timing alone, so the tile's Liberty model
+reads hold into the tile up to about 14 ps better than its netlist does.
+
+The flat timing check printed the whole die's worst slack but not its paths; it now notes
+the five worst endpoints of each side as well (``setup_worst``, ``hold_worst``). Run again at
+func SS on run 40, the setup misses are input paths into the AXI master: -30.8 ps from
+``m_axi_arready`` to ``u_axi.u_rx.desc_mem[28][1]``, -30.0 ps from ``m_axi_rvalid`` to
+``u_axi.u_rx.desc_rd[4]``, and more of the same kind (run 37's -71.4 ps into
+``u_axi.u_rx.desc_mem`` was of that kind too). The sign-off's input setup with the tile's
+Liberty views passes them. A likely cause, not checked here: the SDC's input budgets count
+from the registers' mean clock arrival, and in the flat netlist that mean takes in the tiles'
+own registers as well. The checks' changed scripts were seen to fail on their bad inputs again
+(``checks/bad_inputs.sh clock clock_slew flat``: 3 passed). The supply split and the
+four-state run were not run on run 40.

@@ -113,8 +113,8 @@ on the first five; no top is built on the sixth yet. Every figure below names th
 | cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 82,418, **fails** | `signoff run` on run 37, `size` |
 | tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
 | outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
-| SLVT share | at most 32% of cells | tile 14.3%, top 8.1% | `checks/cell_mix.tcl` on runs 38 and 37 |
-| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 3.11% | same |
+| SLVT share | at most 32% of cells | tile 14.3%, top 7.9% | `checks/cell_mix.tcl` on runs 38 and 40 |
+| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 5.23% | same |
 | scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 35 |
 | routed tile setup / hold | 0 / 0 | +9.6 ps at SS / +3.0 ps at FF, passes in both modes at every corner | `signoff run` on run 38 |
 | tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 38 (`electrical`, `clocks`) |
@@ -127,8 +127,8 @@ on the first five; no top is built on the sixth yet. Every figure below names th
 | top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0 (run 40); drc passes on the 350 of 1,749 windows that it reads (run 35; not ended on run 40) | `signoff run` on runs 40 and 35 |
 | top slew, port skew | 160 ps; 48.1 ps | 3 pins over at SS, worst 193.8 ps at a repair buffer's input, **fails** (run 37: 2, 199 ps); port skew passes | `signoff run` on run 40, stopped in drc |
 | top static IR drop | at most 2.4% | 1.79% on VDD, 1.48% on VSS (run 37: 2.12% on VDD, 14.82 mV at the north end of the spine) | `signoff run` on run 40, stopped in drc |
-| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 11 over, worst 130.1 ps at an SRAM clock pin (run 37), **fail** | `checks/clock_tree.tcl` |
-| flat timing of the die | 0 / 0 | setup -71.4 ps (func SS, `u_axi.u_rx.desc_mem`, not diagnosed), hold -24.4 ps (func and shift FF, tile boundary), **fail** | `checks/flat_timing.tcl` on tile 29 and top 37 |
+| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 11 over at SS, worst 189.6 ps at the split hclk leaf's driver (run 40; run 37: 11, 130.1 ps), **fail** | `checks/clock_tree.tcl` |
+| flat timing of the die | 0 / 0 | setup -30.8 ps (func SS, input paths into `u_axi`), hold -30.6 ps (func and shift FF, tile boundary), **fail** | `checks/flat_timing.tcl` on tile 38 and top 40 |
 
 ## Open items
 
@@ -166,18 +166,20 @@ on the first five; no top is built on the sixth yet. Every figure below names th
   where no buffer can stand; `repair_design` buffers them beside their drivers, which leaves
   the long stretch (run 41: 182.0 and 169.2 ps after its repair). They need a route through
   the channel, or ports nearer their drivers. The hclk leaf driver got a repeater in run 41 and
-  was no longer over. The top's clock nets break the SDC's 90 ps at 11 pins (own check on run
-  37, worst 130.1 ps at `u_ref1.u_ram/clk`).
-- Own checks on run 37 and tile run 29 (`make own-mix own-clock own-flat own-floorplan
-  own-scan`; the supply split and the four-state run were last run on run 35; on tile run 38
-  the cell mix and clock tree checks alone, with run 29's figures): cell mix
-  passes (SLVT 8.1% at the top, hold buffers 3.11%); the scan shift simulation passes 21 of
-  21 chains on the routed top's netlist and 4 of 4 on the tile's; clock slew fails at both
-  levels as above; flat timing of the whole die fails on setup (-71.4 ps at func SS into
-  `u_axi.u_rx.desc_mem`, where the sign-off's timing with the tile's Liberty views passes,
-  not diagnosed) and on hold at the tile boundary (-24.4 ps at FF); 303 of 1,653 link cells
-  lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
-  tile's routed utilization is 59.4% against 56%.
+  was no longer over. The top's clock nets break the SDC's 90 ps at 11 pins at SS (own check on
+  run 40, worst 189.6 ps at that leaf driver).
+- Own checks on top run 40 with tile run 38 (record "Top run 40" in `runs/own_checks.rst`;
+  run by hand on that run's files; the supply split and the four-state run were last run on
+  run 35): cell mix passes (SLVT 7.9%, hold buffers 5.23% of the cell area, under the 6%
+  planned); the scan shift simulation passes 21 of 21 chains on the routed netlist (the
+  tile's 4 of 4 on run 29); clock slew fails as above; flat timing of the whole die fails on
+  setup at func SS (-30.8 ps on input paths from `m_axi_arready` and `m_axi_rvalid` into
+  the AXI master, which sign-off passes with the tile's Liberty views; a likely cause, not
+  checked: in the flat netlist the registers' mean clock arrival, from which the input
+  budgets count, takes in the tiles' registers too) and on hold at the tile boundary (-30.6 ps
+  at FF on the sign-off's path, 13.7 ps worse than with the Liberty model); 303 of 1,653 link
+  cells lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
+  tile's routed utilization is 59.4% against 56% (run 29).
 - The top's runs 35 and 37 used tile run 29's views, run 40 those of run 38, which repeats it. Tile run 34's flow changes (SRAM clock
   repeaters, the `scan_in` port buffer) touch the scan and clock stages of both levels, so
   merging them rebuilds the top from its scan stage.
