@@ -203,7 +203,9 @@ on the first five; no top is built on the sixth yet. Every figure below names th
   in the south strip in runs 36 and 37; nothing holds it to either.
 - `flow/scripts/ofe_top.checks.tcl` repeats the link-strip arithmetic of
   `flow/scripts/ofe_top.place.tcl`; they are kept apart for now because the placement script
-  is an input of the top's placement stage.
+  is an input of the top's placement stage. Likewise `flow/scripts/fix.tcl` repeats the
+  eco stage's legalization, antenna and summary steps, since `flow/scripts/eco.tcl` is an input
+  of the tile's eco stage and is left unchanged until the tile is built again.
 
 An earlier probe of the testbench found 15 warp stall cycles in the low-gradient case at
 read latency 0. With the new AXI master's flow-in queue the top's unit test at latency 0
