@@ -557,6 +557,19 @@ router's own violation count.
      - 0
      - 5.7%
      - Run 41: a repair after the eco route
+   * - 42
+     - ``ofe_top`` on the current RTL (warp unit size change), tile run 38's views
+     - detailed route (slack from global route)
+     - 105,284
+     - 13,914
+     - 24.9%
+     - -11.2
+     - -0.02
+     - +11.6
+     - 0
+     - 0
+     - 8.1%
+     - Run 42: the top on the current RTL, to detailed route
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -83,7 +83,8 @@ hold -24.9 ps (its repeaters on the tiles' clock wires delayed `u_tile0`'s clock
 two pins stayed over the slew limit (182.0 and 169.2 ps: scan-output wires that run 130 um
 over tile 0, which `repair_design` buffered beside their drivers). The stage now leaves the
 tiles' clock chains alone; that version has run only up to its route. Run 41 was not streamed
-or signed off. Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
+or signed off. Run 42, the first top on the current RTL, has reached its detailed route with
+no violation (record "Run 42"). Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
 size change below, so `make top` at a later commit synthesizes the top again. The table below
 gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's elsewhere.
 
