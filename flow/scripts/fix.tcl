@@ -98,6 +98,14 @@ proc repeat_far_load {iterm cell name} {
   lassign [clear_of_macros [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] mid_x mid_y
   set pin [pin_of $iterm]
   set slew [late_slew $iterm]
+  # A wire that runs over a tile along the core's edge has no room beside its middle (run 40's
+  # scan outputs): such a load is left, and said so.
+  set core [[ord::get_db_block] getCoreArea]
+  if {$mid_x < [$core xMin] || $mid_x > [$core xMax] || $mid_y < [$core yMin] || $mid_y > [$core yMax]} {
+    puts [format "repeater: %s at %.1f ps, no room half way to %s, left" [get_full_name $pin] $slew \
+      [[$driver getInst] getName]]
+    return 0
+  }
   insert_buffer -buffer_cell $cell -load_pins $pin -location [list [microns $mid_x] [microns $mid_y]] \
     -buffer_name $name -net_name ${name}_net
   puts [format "repeater: %s at %.1f ps, %.0f um from %s, %s at (%.1f, %.1f) um" [get_full_name $pin] $slew \
