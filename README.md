@@ -85,8 +85,8 @@ over tile 0, which `repair_design` buffered beside their drivers). The stage now
 tiles' clock chains alone; that version has run only up to its route. Run 41 was not streamed
 or signed off. Run 42, the first top on the current RTL, has reached its detailed route with
 no violation (record "Run 42"). Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
-size change below, so `make top` at a later commit synthesizes the top again. The table below
-gives run 37's figures where it names run 37, tile run 38's for the tile, run 35's elsewhere.
+size change below, so `make top` at a later commit synthesizes the top again. Each row of the
+table below names the run that gave its figure.
 
 The RTL was frozen at commit `0aa59cb` (see the specification). Six changes came after,
 each with its report: the core busy level into `hclk` is now a flop (crossings report), the
@@ -96,8 +96,8 @@ start), from top run 30's global-route timing report the AXI master works out a 
 product a stage earlier in carry-save form, and from run 35's sign-off timing report the
 receive side writes the target buffers from a write register (`f821fa4`), and from the
 size report the warp unit's bit-exact cuts (merged from `warp-size`). None changes the
-tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs 36, 37 and 40
-on the first five; no top is built on the sixth yet. Every figure below names the run that made it; the run table
+tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs 36, 37, 40 and
+41 on the first five, and run 42 (to detailed route so far) on all six. Every figure below names the run that made it; the run table
 (`runs/runs.rst`) gives each run's record.
 
 ## Targets and measured results
@@ -189,8 +189,9 @@ on the first five; no top is built on the sixth yet. Every figure below names th
   inverted output feeds the next) and the carries of dropped low bits take the warp unit to
   58,533 cells with every output bit unchanged (a random co-simulation of old against new
   over 4,500 blocks; no formal proof), and the top's synthesis to 77,388 cells by the size
-  check's count (record "Warp unit size at unchanged outputs"). Top run 40 is built from the
-  RTL before this change, and no top has been built from it yet. The rest of the gap needs
+  check's count (record "Warp unit size at unchanged outputs"). Top runs 40 and 41 are built
+  from the RTL before this change; run 42 is built from it (83,121 cells at synthesis) and has
+  not reached sign-off. The rest of the gap needs
   fewer or narrower products, which the numerics would have to allow (about 9,000 cells from
   the candidates in that record). The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
   the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
