@@ -18,6 +18,30 @@ proc read_parasitics {tiles top_spef tile_spef} {
   if {[regexp -all -line {^(Warning|\[WARNING)} $log]} { stop "read_spef warned (above)" }
 }
 
+# The port budgets count from the mean clock arrival at the top's registers, as in the top's
+# own session, where the tiles and the SRAMs are macros and not among the registers. Flat, the
+# tiles' registers would count too: on top run 40 at SS that moved clk's mean from 611 to
+# 669 ps and its reference pin into u_tile3, and every clk port budget 58 ps later. While the
+# SDC is read, all_registers gives only the clock pins of the top's own standard cells.
+proc top_registers_only {body} {
+  rename ::sta::all_registers ::sta::flat_all_registers
+  proc ::sta::all_registers {args} {
+    set registers {}
+    set top [sta::top_instance]
+    foreach object [::sta::flat_all_registers {*}$args] {
+      set inst [expr {[string match "*Pin*" [sta::object_type $object]] ? [$object instance] : $object}]
+      if {[$inst parent] ne $top} continue
+      if {[get_property $inst ref_name] in $::macro_masters} continue
+      lappend registers $object
+    }
+    return $registers
+  }
+  set failed [catch {uplevel 1 $body} message options]
+  rename ::sta::all_registers {}
+  rename ::sta::flat_all_registers ::sta::all_registers
+  if {$failed} { return -options $options $message }
+}
+
 # the worst paths, one an endpoint, each as a note: through the tiles' boundary pins, or anywhere
 proc note_worst_paths {item ends} {
   foreach path_end $ends {
@@ -82,7 +106,13 @@ run_check {
   # The SDC picks its port budgets' reference pin at the clock's mean arrival when it is read,
   # so it comes after the parasitics, which are read again for its set_load.
   set ::clock_tree_built 1
-  read_constraints $sdc
+  top_registers_only {
+    read_constraints $sdc
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    note "$run reference" "$clock at $pin"
+  }
   # The top's SDC derates only its own SRAM masters. The tiles' state banks get the 10% of the
   # tile's SDC, as in the tile's own sign-off.
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]

@@ -310,3 +310,17 @@ from the registers' mean clock arrival, and in the flat netlist that mean takes 
 own registers as well. The checks' changed scripts were seen to fail on their bad inputs again
 (``checks/bad_inputs.sh clock clock_slew flat``: 3 passed). The supply split and the
 four-state run were not run on run 40.
+
+That cause was then checked on run 40 at func SS, with a session that read the SDC as the
+flat check does and printed the reference pins and the clock's mean arrival: clk's reference
+pin was ``u_tile3/g_lane[0].u_red.step_low_9[0][8]$_DFF_P_/CLK``, and the mean 669.1 ps
+over 47,204 registers, against 611.3 ps over the top's own 12,570 (the tiles' 34,628 at
+690.1 ps, the top's 6 SRAMs at 579.3 ps). In the top's own session the tiles and the SRAMs
+are macros and are no registers of the mean, so the flat check gave every clk port budget
+about 58 ps less than the sign-off did. The flat check now reads the SDC while
+``all_registers`` gives only the top's own standard-cell registers, and notes the reference
+pins it got. Run again at func SS on run 40 (check scripts of the next commit): clk's
+reference ``u_axi.u_rx.previous[15]$_DFF_P_/CLK``, hclk's ``handover_width[4]$_DFFE_PP_/CLK``
+as before; setup -24.0 ps, only at ``scan_out[4]`` from ``u_tile1`` (the sign-off's -19.2 ps
+output setup), then +3.1 ps; the AXI input paths pass. Hold and the boundary figures are as
+above. The other corners and modes were not run again on run 40.
