@@ -120,8 +120,11 @@ database after ``extract_parasitics``.
        SPEF: clock loads near the slew limit, outside the tiles' clock chains, get a larger
        driver and a repeater half way to a driver more than ``fix_repeater_distance`` away;
        setup by Vt swaps and sizing; slew by ``repair_design``, then a repeater for each
-       signal load that it leaves near the limit on the extracted wires; hold, and a delay
-       buffer at each hold endpoint still under the margin; the new, resized and moved cells
+       signal load that it leaves near the limit on the extracted wires; hold, to
+       ``fix_block_hold_extra`` more at the tiles' inputs (a hold uncertainty on the tiles'
+       clock pins during the repair, since the tiles' Liberty models leave the derates out of
+       their hold constraints), and a delay buffer at each hold endpoint still under the
+       margin; the new, resized and moved cells
        legalized with the rest held, and only the nets on changed pins routed again (a Vt
        swap keeps its wires), the route restarted with a cell's nets ripped up where it stops
        on a pin without access point (DRT-1231). ``FIX_REPAIR_ONLY=1`` stops after the

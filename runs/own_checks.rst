@@ -324,3 +324,17 @@ reference ``u_axi.u_rx.previous[15]$_DFF_P_/CLK``, hclk's ``handover_width[4]$_D
 as before; setup -24.0 ps, only at ``scan_out[4]`` from ``u_tile1`` (the sign-off's -19.2 ps
 output setup), then +3.1 ps; the AXI input paths pass. Hold and the boundary figures are as
 above. The other corners and modes were not run again on run 40.
+
+Why the tile's Liberty model reads hold into the tile better than its netlist: a session on
+tile run 38's final netlist and SPEF at FF, with the tile's SDC as the views read it, wrote
+the model three times with ``write_timing_model``: with the SDC's derates, with every derate
+set to 1.0, and with an early clock derate of 1.05 on top. Each time ``ld_coef[0]`` got the
+same hold constraints, 164.3 ps rising and 173.1 ps falling, so the model leaves the 5% (and
+the SRAMs' 10%) on-chip-variation derates out. The same session's own hold check of that pin
+with the derates (capture clock at 247.8 ps, library hold 5.6 ps, 56.0 ps from the pin to
+``g_coef_bank[0].u_coef.wdata[0]``) needs 197.4 ps, 24.3 ps more than the model. The top's
+sign-off of run 40 read the model's 173.1 ps on this path (-16.9 ps); flat timing read
+-30.6 ps. A clk port slew of 0 to 90 ps moved that pin's hold slack by 1.0 ps only. So the
+top's hold at the tile inputs needs that much more than the views show, or views whose
+constraints carry the derates. Neither is in the flow yet; a change to the views builds the
+top again from its floorplan.

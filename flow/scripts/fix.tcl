@@ -11,8 +11,9 @@
 # 2. clock nets near the slew limit, outside the tiles' clock chains: larger drivers
 #    (clock_slew.tcl), then a repeater half way to each load that stands far from its driver
 #    and is still over the target;
-# 3. setup by Vt swaps and sizing, slew by repair_design, hold by repair_timing, and a delay
-#    buffer at each hold endpoint that the repair leaves under its margin;
+# 3. setup by Vt swaps and sizing, slew by repair_design, hold by repair_timing (to a wider
+#    margin at the tiles' inputs, whose models leave the derates out), and a delay buffer at
+#    each hold endpoint that the repair leaves under its margin;
 # 4. legalizes the new and moved cells with every other cell held, destroys the wires of the
 #    nets on them (a Vt swap keeps its footprint and its wires), and routes those nets again.
 #    A routed net whose pin loses its access point stops the router (DRT-1231): that pin's
@@ -165,6 +166,31 @@ if {$signal_repeaters} {
 puts "signal repeaters: $signal_repeaters"
 foreach port $placement_repair_test_controls { set_case_analysis 0 [get_ports $port] }
 
+# The tiles' Liberty models leave the on-chip-variation derates out of their hold
+# constraints: write_timing_model gave u_tile0/ld_coef[0] the same 173.1 ps at FF with the
+# SDC's derates and without them, where the tile's own check with them needs 197.4 ps (tile
+# run 38), and flat timing read hold into the tiles up to 13.7 ps worse than sign-off did (top
+# run 40). So hold at the tiles' inputs is repaired to fix_block_hold_extra ps more, by a hold
+# uncertainty on the tiles' clock pins while the repair runs. A pin's uncertainty replaces
+# its clock's, so the pins keep the clock's setup uncertainty from the SDC.
+set sdc_text [exec cat $::env(SDC)]
+foreach side {setup hold} {
+  if {![regexp "set_clock_uncertainty -$side (\\S+) \\\[get_clocks $fix_block_clock\\\]" \
+        $sdc_text -> clock_uncertainty($side)]} {
+    flow_fail "$::env(SDC) sets no $side uncertainty on $fix_block_clock"
+  }
+}
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $macro_masters} continue
+  lappend block_clock_pins [get_pins [$inst getName]/$eco_block_clock_port]
+}
+if {![llength $block_clock_pins]} { flow_fail "no block clock pins for the hold margin" }
+set_clock_uncertainty -setup $clock_uncertainty(setup) $block_clock_pins
+set_clock_uncertainty -hold [expr {$clock_uncertainty(hold) + $fix_block_hold_extra}] $block_clock_pins
+puts "block inputs: hold repaired to $fix_block_hold_extra ps more at [llength $block_clock_pins] blocks"
+
 repair_timing -hold -hold_margin $fix_hold_margin -setup_margin 0 \
   -max_utilization $max_utilization -max_buffer_percent $fix_hold_buffer_percent
 
@@ -174,7 +200,9 @@ set inserted 0
 for {set round 0} {$round < $fix_hold_rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $fix_hold_margin -sort_by_slack]
-  set added 0
+  # A round's buffers go in together, and the whole extraction is read again once after
+  # them, not after each.
+  set added {}
   foreach path_end $ends {
     set pin [get_property $path_end endpoint]
     if {[get_property $pin is_port]} continue
@@ -183,16 +211,19 @@ for {set round 0} {$round < $fix_hold_rounds} {incr round} {
     if {$hold_before >= $fix_hold_margin || [get_property $pin slack_max] < $fix_setup_margin} continue
     insert_buffer -buffer_cell $fix_hold_buffer -load_pins $pin \
       -buffer_name fix_hold_$inserted -net_name fix_hold_net_$inserted
-    estimate_parasitics -placement
-    read_routed_parasitics
+    lappend added $name $hold_before
+    incr inserted
+  }
+  if {![llength $added]} break
+  estimate_parasitics -placement
+  read_routed_parasitics
+  foreach {name hold_before} $added {
     puts [format "hold buffer: %s hold %.1f to %.1f ps, setup %.1f ps" $name $hold_before \
       [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
-    incr inserted
-    incr added
   }
-  if {!$added} break
 }
 puts "hold buffers at endpoints: $inserted"
+unset_clock_uncertainty -setup -hold $block_clock_pins
 report_stage fix_repair
 # FIX_REPAIR_ONLY=1 stops here, to judge a repair before its route.
 if {[info exists ::env(FIX_REPAIR_ONLY)]} { exit }

@@ -9,7 +9,10 @@ set fix_slew_margin 20
 # Hold at FF (ps): run 40's full eco route took 37 ps from one path, but this stage routes only
 # the nets that it changes.
 set fix_hold_margin 10
-set fix_hold_buffer_percent 1
+# With fix_block_hold_extra, 333 endpoints at the tiles' inputs of run 40's final database
+# read under the margin at FF (most within 15 ps of it), so the budget leaves room for 2 or 3
+# buffers each.
+set fix_hold_buffer_percent 3
 set fix_hold_rounds 3
 set fix_hold_buffer BUFx2_ASAP7_75t_R
 # Clock loads over this slew (ps, against the 160 ps limit) get a larger driver and, where they
@@ -26,3 +29,9 @@ set fix_slew_target 140
 set fix_slew_repeater BUFx6f_ASAP7_75t_L
 # detailed_route restarts after a pin loses its access point (DRT-1231)
 set fix_route_attempts 8
+# Hold at the tiles' inputs (ps more than fix_hold_margin), repaired against the tiles' clock
+# pins on fix_block_clock: their Liberty models leave the derates out of hold constraints, by
+# 24.3 ps at u_tile0/ld_coef[0] at FF (tile run 38), and flat timing of top run 40 read that
+# path's hold 13.7 ps worse than sign-off did.
+set fix_block_hold_extra 20
+set fix_block_clock clk
