@@ -559,17 +559,18 @@ router's own violation count.
      - Run 41: a repair after the eco route
    * - 42
      - ``ofe_top`` on the current RTL (warp unit size change), tile run 38's views
-     - detailed route (slack from global route)
-     - 105,284
-     - 13,914
-     - 24.9%
-     - -11.2
-     - -0.02
-     - +11.6
+     - eco route (slack on its extraction, before the fix stage's repair); the fix stage's
+       route stopped three times on DRT-1231
+     - 111,306
+     - 14,430
+     - 25.8%
+     - -34.2
+     - -0.13
+     - +16.9
      - 0
      - 0
-     - 8.1%
-     - Run 42: the top on the current RTL, to detailed route
+     - 7.7%
+     - Run 42: the top on the current RTL, to the fix stage's route
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -83,8 +83,11 @@ hold -24.9 ps (its repeaters on the tiles' clock wires delayed `u_tile0`'s clock
 two pins stayed over the slew limit (182.0 and 169.2 ps: scan-output wires that run 130 um
 over tile 0, which `repair_design` buffered beside their drivers). The stage now leaves the
 tiles' clock chains alone; that version has run only up to its route. Run 41 was not streamed
-or signed off. Run 42, the first top on the current RTL, has reached its detailed route with
-no violation (record "Run 42"). Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
+or signed off. Run 42, the first top on the current RTL, has its eco route with no violation
+(record "Run 42: the top on the current RTL, to the fix stage's route"); its fix stage's route
+of 141 nets stopped three times on DRT-1231 (a pin without access point, each time on a
+flop's input) and starts again from its first pass each time, about 55 minutes a try, so run
+42 has no final database, GDS or sign-off yet. Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
 size change below, so `make top` at a later commit synthesizes the top again. Each row of the
 table below names the run that gave its figure.
 
@@ -129,7 +132,7 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
 | top slew, port skew | 160 ps; 48.1 ps | 3 pins over at SS, worst 193.8 ps at a repair buffer's input, **fails** (run 37: 2, 199 ps); port skew passes | `signoff run` on run 40, stopped in drc |
 | top static IR drop | at most 2.4% | 1.79% on VDD, 1.48% on VSS (run 37: 2.12% on VDD, 14.82 mV at the north end of the spine) | `signoff run` on run 40, stopped in drc |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 11 over at SS, worst 189.6 ps at the split hclk leaf's driver (run 40; run 37: 11, 130.1 ps), **fail** | `checks/clock_tree.tcl` |
-| flat timing of the die | 0 / 0 | setup -30.8 ps (func SS, input paths into `u_axi`), hold -30.6 ps (func and shift FF, tile boundary), **fail** | `checks/flat_timing.tcl` on tile 38 and top 40 |
+| flat timing of the die | 0 / 0 | setup -24.0 ps (func SS, only `scan_out[4]`, sign-off's output miss; with the check's scripts before `7ebb498`, -30.8 ps on AXI input paths), hold -30.6 ps (func and shift FF, tile boundary), **fail** | `checks/flat_timing.tcl` on tile 38 and top 40 |
 
 ## Open items
 
@@ -158,10 +161,18 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   because its final stage read the SDC before the SPEF (now after). The new `fix` stage
   repairs after the eco route and routes only the changed nets; its first version on run 40
   (run 41) lost 8 ps more of that hold to repeaters on the tiles' clock wires and was
-  corrected, and the corrected version has not run to the end. Its route costs about an hour
-  and 41 GB at the top, against 2 h 18 min for the eco stage's full route; nothing else of
-  that size can run beside either.
-- Top slew: 3 pins at SS in run 40 (193.8 ps at `wire19545/A`, 189.6 ps at the split hclk
+  corrected. The corrected version on run 42 repaired setup from -34.2 to +4.7 ps on its
+  estimates, found no hold to repair (whether it read the wider margin at the tiles' inputs
+  is not settled) and has not finished its route: it stopped three times on DRT-1231, and each
+  restart routes from the first pass again (about 55 minutes a try). Its route costs about an
+  hour and 41 GB at the top when it does not stop (run 41), against about 2 hours for the eco
+  stage's full route; nothing else of that size can run beside either. A pin-access check
+  ahead of the route, or the eco stage's full route on kept guides, would avoid the restarts;
+  neither is written.
+- Top slew: on run 42's eco route, three pins over the limit (318.2 ps at `wire20583/A`,
+  179.6 and 168.1 ps); the fix stage's `repair_design` put 68 buffers in 40 nets and left no
+  load over 140 ps on its estimates (not yet routed).
+  3 pins at SS in run 40 (193.8 ps at `wire19545/A`, 189.6 ps at the split hclk
   leaf's driver, and `wire19731/A`). The two repair buffers' inputs are the ends of the scan
   outputs' wires from the south strip to the ports at the channel mouth, 130 um over tile 0,
   where no buffer can stand; `repair_design` buffers them beside their drivers, which leaves
@@ -174,11 +185,18 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   run 35): cell mix passes (SLVT 7.9%, hold buffers 5.23% of the cell area, under the 6%
   planned); the scan shift simulation passes 21 of 21 chains on the routed netlist (the
   tile's 4 of 4 on run 29); clock slew fails as above; flat timing of the whole die fails on
-  setup at func SS (-30.8 ps on input paths from `m_axi_arready` and `m_axi_rvalid` into
-  the AXI master, which sign-off passes with the tile's Liberty views; a likely cause, not
-  checked: in the flat netlist the registers' mean clock arrival, from which the input
-  budgets count, takes in the tiles' registers too) and on hold at the tile boundary (-30.6 ps
-  at FF on the sign-off's path, 13.7 ps worse than with the Liberty model); 303 of 1,653 link
+  setup at func SS at `scan_out[4]` (-24.0 ps, the sign-off's output miss) and on hold at the
+  tile boundary (-30.6 ps at FF on the sign-off's path, 13.7 ps worse than with the Liberty
+  model). The flat check first read -30.8 ps on AXI input paths: flat, the SDC's port budgets
+  counted from a mean clock arrival that took in the tiles' registers (669 against the top's
+  611 ps at SS); it now takes the top's own registers, as the top's session does. The hold
+  gap is the tile's model: `write_timing_model` leaves the derates out of its hold
+  constraints (173.1 ps at `ld_coef[0]` at FF, where the tile's own check with the derates
+  needs 197.4 ps; record "Top run 40" in `runs/own_checks.rst`). The fix stage now repairs
+  hold at the tiles' inputs to 20 ps more than elsewhere, by a hold uncertainty on the tiles'
+  clock pins during its repair (on run 42 it found nothing to repair, which is not yet
+  explained); views that carry the derates would rebuild the top from its floorplan and are
+  not made. 303 of 1,653 link
   cells lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
   tile's routed utilization is 59.4% against 56% (run 29).
 - The top's runs 35 and 37 used tile run 29's views, run 40 those of run 38, which repeats it. Tile run 34's flow changes (SRAM clock
