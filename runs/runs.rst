@@ -560,7 +560,7 @@ router's own violation count.
    * - 42
      - ``ofe_top`` on the current RTL (warp unit size change), tile run 38's views
      - eco route (slack on its extraction, before the fix stage's repair); the fix stage's
-       route stopped three times on DRT-1231
+       route stopped four times on DRT-1231 and was stopped
      - 111,306
      - 14,430
      - 25.8%

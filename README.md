@@ -85,9 +85,9 @@ over tile 0, which `repair_design` buffered beside their drivers). The stage now
 tiles' clock chains alone; that version has run only up to its route. Run 41 was not streamed
 or signed off. Run 42, the first top on the current RTL, has its eco route with no violation
 (record "Run 42: the top on the current RTL, to the fix stage's route"); its fix stage's route
-of 141 nets stopped three times on DRT-1231 (a pin without access point, each time on a
-flop's input) and starts again from its first pass each time, about 55 minutes a try, so run
-42 has no final database, GDS or sign-off yet. Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
+of 141 nets stopped four times on DRT-1231 (a pin without access point, each time on another
+flop's input) and started again from its first pass each time, about 55 minutes a try; it was
+stopped by hand after 3 h 26 min, so run 42 has no fix or final database, GDS or sign-off. Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
 size change below, so `make top` at a later commit synthesizes the top again. Each row of the
 table below names the run that gave its figure.
 
@@ -163,8 +163,8 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   (run 41) lost 8 ps more of that hold to repeaters on the tiles' clock wires and was
   corrected. The corrected version on run 42 repaired setup from -34.2 to +4.7 ps on its
   estimates, found no hold to repair (whether it read the wider margin at the tiles' inputs
-  is not settled) and has not finished its route: it stopped three times on DRT-1231, and each
-  restart routes from the first pass again (about 55 minutes a try). Its route costs about an
+  is not settled) and did not finish its route: it stopped four times on DRT-1231, each
+  restart routed from the first pass again (about 55 minutes a try), and it was stopped. Its route costs about an
   hour and 41 GB at the top when it does not stop (run 41), against about 2 hours for the eco
   stage's full route; nothing else of that size can run beside either. A pin-access check
   ahead of the route, or the eco stage's full route on kept guides, would avoid the restarts;
