@@ -162,8 +162,8 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   repairs after the eco route and routes only the changed nets; its first version on run 40
   (run 41) lost 8 ps more of that hold to repeaters on the tiles' clock wires and was
   corrected. The corrected version on run 42 repaired setup from -34.2 to +4.7 ps on its
-  estimates, found no hold to repair (whether it read the wider margin at the tiles' inputs
-  is not settled) and did not finish its route: it stopped four times on DRT-1231, each
+  estimates, found no hold to repair (it reads the wider margin at the tiles' inputs, but run 42's
+  eco route left no tile input under it: `u_tile0/ld_coef[0]` has 110.8 ps at FF) and did not finish its route: it stopped four times on DRT-1231, each
   restart routed from the first pass again (about 55 minutes a try), and it was stopped. Its route costs about an
   hour and 41 GB at the top when it does not stop (run 41), against about 2 hours for the eco
   stage's full route; nothing else of that size can run beside either. A pin-access check
@@ -194,8 +194,7 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   constraints (173.1 ps at `ld_coef[0]` at FF, where the tile's own check with the derates
   needs 197.4 ps; record "Top run 40" in `runs/own_checks.rst`). The fix stage now repairs
   hold at the tiles' inputs to 20 ps more than elsewhere, by a hold uncertainty on the tiles'
-  clock pins during its repair (on run 42 it found nothing to repair, which is not yet
-  explained); views that carry the derates would rebuild the top from its floorplan and are
+  clock pins during its repair (on run 42 no tile input was under that margin); views that carry the derates would rebuild the top from its floorplan and are
   not made. 303 of 1,653 link
   cells lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
   tile's routed utilization is 59.4% against 56% (run 29).
