@@ -167,7 +167,7 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   restart routed from the first pass again (about 55 minutes a try), and it was stopped. Its route costs about an
   hour and 41 GB at the top when it does not stop (run 41), against about 2 hours for the eco
   stage's full route; nothing else of that size can run beside either. A pin-access check
-  ahead of the route, or the eco stage's full route on kept guides, would avoid the restarts;
+  ahead of the route, or the eco stage's full route on kept guides, might avoid the restarts;
   neither is written.
 - Top slew: on run 42's eco route, three pins over the limit (318.2 ps at `wire20583/A`,
   179.6 and 168.1 ps); the fix stage's `repair_design` put 68 buffers in 40 nets and left no
