@@ -323,7 +323,10 @@ pins it got. Run again at func SS on run 40 (check scripts of the next commit): 
 reference ``u_axi.u_rx.previous[15]$_DFF_P_/CLK``, hclk's ``handover_width[4]$_DFFE_PP_/CLK``
 as before; setup -24.0 ps, only at ``scan_out[4]`` from ``u_tile1`` (the sign-off's -19.2 ps
 output setup), then +3.1 ps; the AXI input paths pass. Hold and the boundary figures are as
-above. The other corners and modes were not run again on run 40.
+above. Run again at func FF and at shift SS and FF on run 40 with the same scripts: setup
++85.9, +631.6 and +802.7 ps and hold -30.6 ps at FF in both modes on the same tile-boundary
+path (+18.1 ps at shift SS), as in the table above; only the boundary setup at func FF moved
+with the reference pin, to +277.9 ps at ``scan_out[4]`` (was +321.2 ps at ``scan_in[9]``).
 
 Why the tile's Liberty model reads hold into the tile better than its netlist: a session on
 tile run 38's final netlist and SPEF at FF, with the tile's SDC as the views read it, wrote
