@@ -124,7 +124,8 @@ $(BUILD)/$(1)/eco.spef: $(BUILD)/$(1)/eco_extract.sha
 	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/$(1)/eco_extract.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/eco_extract.log | tail -20; exit 1; }
 
-$(BUILD)/$(1)/fix.sha: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef flow/scripts/fix.tcl flow/scripts/repair_procs.tcl \
+$(BUILD)/$(1)/fix.sha: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.spef flow/scripts/fix.tcl flow/scripts/fix_route.tcl \
+    flow/scripts/repair_procs.tcl \
     flow/sdc/$(1).func.sdc \
     flow/scripts/clock_slew.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/eco.tcl \
     $(wildcard flow/settings/$(1)/fix.tcl) $(BACKEND) FORCE

@@ -115,7 +115,7 @@ database after ``extract_parasitics``.
        (tile), slew with the test controls freed, hold; the changed cells legalized with the
        rest held, then a full detailed route on the kept guides
    * - fix (top)
-     - ``fix.tcl`` with ``clock_slew.tcl``
+     - ``fix.tcl`` with ``clock_slew.tcl`` and ``fix_route.tcl``
      - on the SPEF of the eco route (its own extraction session), with the SDC read after the
        SPEF: clock loads near the slew limit, outside the tiles' clock chains, get a larger
        driver and a repeater half way to a driver more than ``fix_repeater_distance`` away;
@@ -126,8 +126,12 @@ database after ``extract_parasitics``.
        their hold constraints), and a delay buffer at each hold endpoint still under the
        margin; the new, resized and moved cells
        legalized with the rest held, and only the nets on changed pins routed again (a Vt
-       swap keeps its wires), the route restarted with a cell's nets ripped up where it stops
-       on a pin without access point (DRT-1231). ``FIX_REPAIR_ONLY=1`` stops after the
+       swap keeps its wires). Pin access and the route run in sessions of their own on
+       ``fix_placed.odb`` (``fix_route.tcl``), since the router keeps its first copy of the
+       design's wires for the rest of a session: pin access runs until no signal pin is
+       without an access point, each round ripping up the wires of the cells that have one
+       (and then of their neighbours'), and a route that still stops on such a pin (DRT-1231)
+       rips up around it and goes back to pin access. ``FIX_REPAIR_ONLY=1`` stops after the
        repair, to judge it before the route
    * - final
      - ``final.tcl``, then ``trim.tcl``

@@ -16,8 +16,10 @@
 #    each hold endpoint that the repair leaves under its margin;
 # 4. legalizes the new and moved cells with every other cell held, destroys the wires of the
 #    nets on them (a Vt swap keeps its footprint and its wires), and routes those nets again.
-#    A routed net whose pin loses its access point stops the router (DRT-1231): that pin's
-#    cell's nets lose their wires too, and the route starts again.
+# 5. runs pin access, in a session of its own, until no signal pin is without an access point:
+#    a cell with one loses the wires of its nets, and then its neighbours' too;
+# 6. routes in a session of its own. A pin without access point that still stops the router
+#    (DRT-1231) is treated as in 5. and pin access and the route run again.
 source $::env(FLOW_DIR)/scripts/backend.tcl
 source $::env(FLOW_DIR)/scripts/repair_procs.tcl
 source $::env(FLOW_DIR)/settings/$design/eco.tcl
@@ -288,48 +290,74 @@ foreach inst [$block getInsts] {
 puts "fix: [llength $changed] new, resized, moved or reconnected cells ($kinds), [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
-proc route_changed_nets {route_args attempts} {
-  global out block
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/fix.drc.rpt {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} { return [expr {$attempt - 1}] }
-    if {![regexp {Pin (\S+)/[^/ ]+ does not have access point} "$log $message" -> name]} {
-      flow_fail "detailed_route: $message"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { flow_fail "detailed_route: no cell $name" }
-    puts "fix: [$inst getName] has a pin without access point, its nets are routed again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# 5. and 6. pin access and the route, each in a session of its own
+# The router keeps its own copy of the design from its first command in a session and does not
+# read the database's wires again: in a session on run 42's eco database, a net's wire copied
+# onto another net after a first check_drc gave no new violation in a second one, while the
+# same copy made before the first gave 9 shorts. So a route restarted in the session after
+# DRT-1231 never saw the wires that the restart had ripped up (run 42's fix route stopped four
+# times so, 13 to 50 minutes into each try), and pin access has to run in a fresh session after
+# each change to the wires. fix_route.tcl does one step a session on fix_placed.odb:
+# FIX_STEP=access runs pin_access and rips up the wires around cells with a signal pin that has
+# no access point (exit 2) until there are none; FIX_STEP=route routes and writes fix.odb, or
+# rips up around the pin that stopped it (exit 2) and leaves the route to the next try.
+# With fix_route_whole every signal wire goes and the whole design is routed again on the kept
+# guides, as in the eco stage (see the settings for why).
+if {$fix_route_whole} {
+  foreach net [$block getNets] { destroy_wire $net }
+  puts "fix: every signal wire goes, [dict size $rerouted] nets to route again"
+}
+write_checkpoint fix_placed
+set state $out/fix_route.state
+file delete -force $state
+proc route_session {step} {
+  set ::env(FIX_STEP) $step
+  flush stdout
+  if {![catch {exec openroad -exit -no_init $::env(FLOW_DIR)/scripts/fix_route.tcl >@ stdout 2>@ stderr} message options]} {
+    return 0
+  }
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 2} { return 2 }
+  flow_fail "fix_route.tcl $step: $message ($code)"
+}
+file delete -force $out/fix.odb
+set access_rounds 0
+set retries 0
+while 1 {
+  while {[route_session access] == 2} {
+    if {[incr access_rounds] >= $fix_access_rounds} {
+      puts "fix: cells keep a pin without access point after $access_rounds rounds; the route goes on"
+      break
     }
   }
-  flow_fail "detailed_route stopped on pin access $attempts times"
+  if {[route_session route] == 0} break
+  if {[incr retries] >= $fix_route_attempts} {
+    flow_fail "detailed_route stopped on pin access $retries times"
+  }
+}
+if {![file exists $out/fix.odb]} {
+  flow_fail "the route session wrote no fix.odb"
 }
 
-set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
-set retries [route_changed_nets $route_args $fix_route_attempts]
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $out/fix.drc.rpt {*}$route_args
+set added 0
+set violations ""
+set f [open $state]
+foreach line [split [read $f] \n] {
+  switch -- [lindex $line 0] {
+    ripped { incr added [lindex $line 2] }
+    violations { set violations [lindex $line 1] }
+  }
 }
-check_antennas -report_file $out/fix.antenna.rpt
-
-set violations [regexp -all -line {^\s*violation type:} [exec cat $out/fix.drc.rpt]]
+close $f
+if {$violations eq ""} { flow_fail "$state has no route violations line" }
 set f [open $out/fix.summary w]
 puts $f "fix_cells [llength $changed]"
-puts $f "fix_nets [dict size $rerouted]"
+puts $f "fix_nets [expr {[dict size $rerouted] + $added}]"
 puts $f "clock_repeaters $repeaters"
 puts $f "signal_repeaters $signal_repeaters"
 puts $f "hold_buffers_at_endpoints $inserted"
+puts $f "access_rounds $access_rounds"
 puts $f "route_retries $retries"
 puts $f "route_violations $violations"
 close $f
 puts "fix route violations: $violations"
-if {![design_is_routed]} { flow_fail "unrouted nets remain" }
-write_checkpoint fix
