@@ -341,3 +341,65 @@ sign-off of run 40 read the model's 173.1 ps on this path (-16.9 ps); flat timin
 top's hold at the tile inputs needs that much more than the views show, or views whose
 constraints carry the derates. Neither is in the flow yet; a change to the views builds the
 top again from its floorplan.
+
+Top run 42
+----------
+
+The top's own checks ran on run 42 (its ``final.odb``, ``final.spef`` and ``final.v`` after
+the fix stage's whole route and the trim, with tile run 38's build for the tile) from the
+scripts of commit ``25f04e9``, with ``make own-mix own-clock own-scan own-flat own-floorplan
+own-supply`` and ``tests/xcheck/run.sh`` while the sign-off command ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - cell mix
+     - SLVT 8.5% of 102,529 cells; hold buffers 6.16% of the cell area (11,958 cells, all
+       buffers): under 8%, over the 6% planned for the base (run 40: 5.23%); the eco stage
+       added 5,006 hold buffers for a 20 ps margin ahead of its full route
+     - fail (planned share)
+   * - clock tree, SS
+     - clk insertion 709.9 / 743.3 / 788.2 ps (min / mean / max), skew 78.3 ps; hclk 190.4 /
+       194.9 / 217.3 ps, skew 26.9 ps; 5 of 16,310 clock pins over 90 ps, worst 129.7 ps at
+       ``clkbuf_0_u_warp.g_fifo[0].u_clock_gate.clk/A`` (run 40: 11, 189.6 ps)
+     - fail
+   * - clock tree, FF
+     - clk insertion 412.4 / 434.0 / 481.4 ps, skew 69.0 ps; hclk 106.1 / 110.6 / 133.4 ps;
+       1 pin over 90 ps, 105.1 ps at ``u_ref1.u_ram/clk``
+     - fail
+   * - flat timing, func SS
+     - setup +3.4 ps, hold +9.7 ps; tile boundary setup +74.6 ps, hold +57.9 ps
+     - pass
+   * - flat timing, func FF
+     - setup +93.8 ps, hold +3.0 ps (inside each tile, ``g_lane[0].u_red.product_5[0][159]``
+       to ``bank_wdata_q[0][2]/SI``); tile boundary setup +366.5 ps, hold +14.4 ps
+     - pass
+   * - flat timing, shift SS and FF
+     - setup +667.1 and +813.4 ps; hold +27.7 and +7.2 ps; boundary hold +57.9 and +14.4 ps
+     - pass
+   * - scan shift simulation of the routed netlists
+     - top 21 of 21 chains (12,980 flops), tile 4 of 4 (8,649 flops), every flop in order
+     - pass
+   * - floorplan on the routed top (``make own-floorplan``)
+     - aspect 1.599, channels 9.636 um, macros, halos, layers, 21 chains pass; 104 pin faults
+       (the supply pins' shapes on M8), 261 of 1,632 link cells outside their strips (run
+       40: 303 of 1,653); the tile's routed utilization 59.4% against 56% (tile run 38)
+     - fail
+   * - four-state run (``tests/xcheck/run.sh``)
+     - no X or Z on the control outputs after reset
+     - pass
+   * - supply split and feed points (``make own-supply``)
+     - 0.5% + 2.4% = 2.9% (at most 3.0%); 180 feed points a net on its straps, 60 pads of two
+       or more points each, pads 25 um apart
+     - pass
+
+The tile clock figures are those of tile run 38 as before (6 pins over 90 ps at SS, worst
+126.8 ps). Flat hold at the tile boundary now passes at FF (+14.4 ps; run 40: -30.6 ps).
+Run 42's fix stage found no tile input under its wider margin there and added no hold
+buffer, so the gain comes from the stages before it; which change gave it was not looked
+into. The flat and
+sign-off setup agree (+3.4 ps at func SS); flat hold at func FF (+3.0 ps) is the tile's own
+path, which the sign-off times inside the tile's model.

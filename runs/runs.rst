@@ -558,19 +558,22 @@ router's own violation count.
      - 5.7%
      - Run 41: a repair after the eco route
    * - 42
-     - ``ofe_top`` on the current RTL (warp unit size change), tile run 38's views
-     - eco route (slack on its extraction, before the fix stage's repair); the fix stage's
-       route stopped four times on DRT-1231 and was stopped
-     - 111,306
-     - 14,430
-     - 25.8%
-     - -34.2
-     - -0.13
-     - +16.9
+     - ``ofe_top`` on the current RTL (warp unit size change), tile run 38's views; fix stage
+       with the whole route (``25f04e9``)
+     - GDS, with the trim (cells, area, utilization and SLVT share with fill); sign-off slack
+       passes (setup +3.4 ps at SS, hold +15.2 ps at FF); the fix stage's first route of
+       the changed nets alone stopped on DRT-1231
+     - 363,609
+     - 53,589
+     - 95.8%
+     - +3.4
+     - 0.0
+     - +15.2
      - 0
      - 0
-     - 7.7%
-     - Run 42: the top on the current RTL, to the fix stage's route
+     - 6.2%
+     - Run 42: the top on the current RTL, to the fix stage's route; Run 42's fix stage
+       again: pin access in a session of its own, then the whole route
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

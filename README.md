@@ -14,7 +14,7 @@ four `ofe_tile` instances, 38 SRAM macros in all.
 Left, the routed tile with its fill (run 29 in the run table): the eight SRAM banks in grey,
 standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
 green for the black lanes, and the port pins on the east edge, which faces the top's spine.
-Right, the routed top (run 40): the four tiles, the spine with its two SRAM columns, the
+Right, the routed top (run 42, `make doc/images/ofe_top_final.png` at commit `25f04e9`): the four tiles, the spine with its two SRAM columns, the
 top's logic in the spine and the south strip (warp unit magenta, AXI master teal), fill in
 blue and the port pins in red on the west edge (scan at the channel mouth, AHB-Lite beside
 the south strip) and the south edge.
@@ -41,7 +41,29 @@ project's clock tree check finds six tile clock pins over it, up to 126.8 ps (ru
 limit is open (pending row with a 'tool:' reason, tried again on run 38). The tile's views are
 released to `views/ofe_tile`, which the top reads (`make release-views`, `make check-views`).
 
-The top's last sign-off is run 37's (record "Sign-off of run 37", at commit `781aed1`):
+**Top run 42** is the first top on the current RTL to reach GDS (records "Run 42: the top on
+the current RTL, to the fix stage's route" and "Run 42's fix stage again: pin access in a
+session of its own, then the whole route"). Its fix stage repairs on the eco route's
+extraction and then routes the whole design again on the kept guides, since routing only
+the changed nets stopped on DRT-1231 at the same untouched pins in every try; the stage took
+2 h 01 min. The sign-off command ran on it from commit `25f04e9` with `--record`
+(figures in the table below): setup +3.4 ps at func SS and hold +15.2 ps at FF,
+output setup included, so slack passes in both modes at every corner for the first time at
+the top, and its check failed only on run 40's pending row, now removed; lvs, routing,
+gatesim, ir (14.8 mV, 2.11% on VDD), sdc, corners, parasitics, bench, coverage, equiv,
+crossings, structure, macros, power and the rest that had ended pass. It fails clocks (3 of
+12,988 register clock pins over 60 ps at TT, worst 68.2 ps at `u_sched.warp_clamp`'s clock
+pin; run 40 passed) and, on the flow's own reports, has three pins over the slew limit (296.1,
+171.0 and 165.0 ps). Its drc check reads 350 windows at about two a minute and had not
+ended when this was written, nor had rtl, electrical, size, levels and mutants; their
+verdicts are in the pending list when known. The project's own checks on run 42 pass flat
+timing of the whole die in both modes at SS and FF (hold at the tile boundary +14.4 ps at
+FF; run 40: -30.6 ps), the scan shift simulation (21 of 21 chains), the supply split and
+the four-state run, and fail the clock tree (5 clock pins over 90 ps at SS), the planned
+hold-buffer share (6.16% against 6%) and the floorplan's pin and link-strip items (record
+"Top run 42" in `runs/own_checks.rst`).
+
+Before it, the top's last whole sign-off was run 37's (record "Sign-off of run 37", at commit `781aed1`):
 `SIGNOFF FAIL`, 24 checks pass, among them drc, lvs, routing, ir (2.12%), gatesim, bench,
 coverage, mutants and equiv; setup passes at every corner; hold misses by 10.7 ps at FF on one
 path into `u_tile0`'s load bus; 2 pins are over the slew limit (worst 199 ps); rtl, clocks and
@@ -84,10 +106,9 @@ two pins stayed over the slew limit (182.0 and 169.2 ps: scan-output wires that 
 over tile 0, which `repair_design` buffered beside their drivers). The stage now leaves the
 tiles' clock chains alone; that version has run only up to its route. Run 41 was not streamed
 or signed off. Run 42, the first top on the current RTL, has its eco route with no violation
-(record "Run 42: the top on the current RTL, to the fix stage's route"); its fix stage's route
-of 141 nets stopped four times on DRT-1231 (a pin without access point, each time on another
-flop's input) and started again from its first pass each time, about 55 minutes a try; it was
-stopped by hand after 3 h 26 min, so run 42 has no fix or final database, GDS or sign-off. Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
+(record "Run 42: the top on the current RTL, to the fix stage's route"); its fix stage's first
+route of 141 nets stopped four times on DRT-1231 and was stopped by hand; the stage then ran
+again to GDS as above. Runs 40 and 41 are commit `cd94b08`'s RTL and flow, ahead of the warp unit's
 size change below, so `make top` at a later commit synthesizes the top again. Each row of the
 table below names the run that gave its figure.
 
@@ -100,7 +121,7 @@ product a stage earlier in carry-save form, and from run 35's sign-off timing re
 receive side writes the target buffers from a write register (`f821fa4`), and from the
 size report the warp unit's bit-exact cuts (merged from `warp-size`). None changes the
 tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs 36, 37, 40 and
-41 on the first five, and run 42 (to detailed route so far) on all six. Every figure below names the run that made it; the run table
+41 on the first five, and run 42 on all six. Every figure below names the run that made it; the run table
 (`runs/runs.rst`) gives each run's record.
 
 ## Targets and measured results
@@ -117,22 +138,23 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
 | cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 82,418, **fails** | `signoff run` on run 37, `size` |
 | tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
 | outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
-| SLVT share | at most 32% of cells | tile 14.3%, top 7.9% | `checks/cell_mix.tcl` on runs 38 and 40 |
-| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 5.23% | same |
-| scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 35 |
+| SLVT share | at most 32% of cells | tile 14.3%, top 8.5% | `checks/cell_mix.tcl` on runs 38 and 42 |
+| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 6.16%, **over the 6% planned** (run 40: 5.23%) | same |
+| scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 42 |
 | routed tile setup / hold | 0 / 0 | +9.6 ps at SS / +3.0 ps at FF, passes in both modes at every corner | `signoff run` on run 38 |
 | tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 38 (`electrical`, `clocks`) |
 | tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 38 |
 | tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 38 |
-| top setup / hold | 0 / 0 | register paths pass at every corner / -16.9 ps at FF (1 endpoint, into `u_tile0/ld_coef[0]`), **fail** (run 37: passes / -10.7) | `signoff run` on run 40, stopped in drc |
-| top output setup | 0 | -19.2 ps at SS, `u_tile1/scan_out[0]` to `scan_out[4]`, **fail** (run 37: passes) | `signoff run` on run 40, stopped in drc |
-| top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 40, stopped in drc |
+| top setup / hold | 0 / 0 | +3.4 ps at func SS / +15.2 ps at FF, pass in both modes at every corner (run 40: passes / -16.9 ps) | `signoff run` on run 42 at `25f04e9` |
+| top output setup | 0 | passes (run 40: -19.2 ps at SS at `scan_out[4]`) | `signoff run` on run 42 |
+| top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 42 |
 | top RTL against netlist (`rtl`) | match | passes (run 37: 2 of 13,472 registers differed) | `signoff run` on run 40, stopped in drc |
-| top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0 (run 40); drc passes on the 350 of 1,749 windows that it reads (run 35; not ended on run 40) | `signoff run` on runs 40 and 35 |
-| top slew, port skew | 160 ps; 48.1 ps | 3 pins over at SS, worst 193.8 ps at a repair buffer's input, **fails** (run 37: 2, 199 ps); port skew passes | `signoff run` on run 40, stopped in drc |
-| top static IR drop | at most 2.4% | 1.79% on VDD, 1.48% on VSS (run 37: 2.12% on VDD, 14.82 mV at the north end of the spine) | `signoff run` on run 40, stopped in drc |
-| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 11 over at SS, worst 189.6 ps at the split hclk leaf's driver (run 40; run 37: 11, 130.1 ps), **fail** | `checks/clock_tree.tcl` |
-| flat timing of the die | 0 / 0 | setup -24.0 ps (func SS, only `scan_out[4]`, sign-off's output miss; with the check's scripts before `7ebb498`, -30.8 ps on AXI input paths), hold -30.6 ps (func and shift FF, tile boundary), **fail** | `checks/flat_timing.tcl` on tile 38 and top 40 |
+| top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0 (run 42); drc passes on the 350 of 1,749 windows that it reads (run 35; not ended on runs 40 and 42 when this was written) | `signoff run` on runs 42 and 35 |
+| top slew, port skew | 160 ps; 48.1 ps | run 42: 3 pins over at SS on the flow's final report, worst 296.1 ps at `wire20583/A` (the sign-off's electrical check had not ended); run 40: 3 over, 193.8 ps, **fails**; port skew passes (run 40) | final stage's report on run 42; `signoff run` on run 40 |
+| top register clock-pin slew (`clocks`) | at most 60 ps at TT | 3 of 12,988 pins over, worst 68.2 ps at `u_sched.warp_clamp$_SDFF_PP0_/CLK`, **fails** (run 40: passes) | `signoff run` on run 42 |
+| top static IR drop | at most 2.4% | 14.8 mV, 2.11% on VDD, 11.4 mV, 1.63% on VSS (run 40: 1.79% on VDD) | `signoff run` on run 42 |
+| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 5 over at SS, worst 129.7 ps at `clkbuf_0_u_warp.g_fifo[0].u_clock_gate.clk/A` (run 42; run 40: 11, 189.6 ps), **fail** | `checks/clock_tree.tcl` |
+| flat timing of the die | 0 / 0 | setup +3.4 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +14.4 ps at FF, pass in both modes at SS and FF (top run 40: -24.0 / -30.6 ps) | `checks/flat_timing.tcl` on tile 38 and top 42 |
 
 ## Open items
 
@@ -154,50 +176,45 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   13 pins break the 160 ps slew limit after its eco route (seven `SE` pins of one lane's
   products at up to 216 ps), so the tile's build stays at run 29's flow (run 38 repeats it). The eco stage needs a
   slew repair after its hold repair and route.
-- Top timing: run 40 meets setup on register paths at every corner at sign-off, misses
-  output setup at `scan_out[4]` by 19.2 ps and hold by 16.9 ps at FF on run 37's path from
-  `tile_ld_coef[384]` into `u_tile0/ld_coef[0]` (run 37: -10.7 ps), after the eco repair to
-  20 ps whose full route took about 37 ps from that path. The flow did not see the output miss
-  because its final stage read the SDC before the SPEF (now after). The new `fix` stage
-  repairs after the eco route and routes only the changed nets; its first version on run 40
-  (run 41) lost 8 ps more of that hold to repeaters on the tiles' clock wires and was
-  corrected. The corrected version on run 42 repaired setup from -34.2 to +4.7 ps on its
-  estimates, found no hold to repair (it reads the wider margin at the tiles' inputs, but run 42's
-  eco route left no tile input under it: `u_tile0/ld_coef[0]` has 110.8 ps at FF) and did not finish its route: it stopped four times on DRT-1231, each
-  restart routed from the first pass again (about 55 minutes a try), and it was stopped. Its route costs about an
-  hour and 41 GB at the top when it does not stop (run 41), against about 2 hours for the eco
-  stage's full route; nothing else of that size can run beside either. A pin-access check
-  ahead of the route, or the eco stage's full route on kept guides, might avoid the restarts;
-  neither is written.
-- Top slew: on run 42's eco route, three pins over the limit (318.2 ps at `wire20583/A`,
-  179.6 and 168.1 ps); the fix stage's `repair_design` put 68 buffers in 40 nets and left no
-  load over 140 ps on its estimates (not yet routed).
-  3 pins at SS in run 40 (193.8 ps at `wire19545/A`, 189.6 ps at the split hclk
-  leaf's driver, and `wire19731/A`). The two repair buffers' inputs are the ends of the scan
-  outputs' wires from the south strip to the ports at the channel mouth, 130 um over tile 0,
-  where no buffer can stand; `repair_design` buffers them beside their drivers, which leaves
-  the long stretch (run 41: 182.0 and 169.2 ps after its repair). They need a route through
-  the channel, or ports nearer their drivers. The hclk leaf driver got a repeater in run 41 and
-  was no longer over. The top's clock nets break the SDC's 90 ps at 11 pins at SS (own check on
-  run 40, worst 189.6 ps at that leaf driver).
-- Own checks on top run 40 with tile run 38 (record "Top run 40" in `runs/own_checks.rst`;
-  run by hand on that run's files; the supply split and the four-state run were last run on
-  run 35): cell mix passes (SLVT 7.9%, hold buffers 5.23% of the cell area, under the 6%
-  planned); the scan shift simulation passes 21 of 21 chains on the routed netlist (the
-  tile's 4 of 4 on run 29); clock slew fails as above; flat timing of the whole die fails on
-  setup at func SS at `scan_out[4]` (-24.0 ps, the sign-off's output miss) and on hold at the
-  tile boundary (-30.6 ps at FF on the sign-off's path, 13.7 ps worse than with the Liberty
-  model). The flat check first read -30.8 ps on AXI input paths: flat, the SDC's port budgets
-  counted from a mean clock arrival that took in the tiles' registers (669 against the top's
-  611 ps at SS); it now takes the top's own registers, as the top's session does. The hold
-  gap is the tile's model: `write_timing_model` leaves the derates out of its hold
-  constraints (173.1 ps at `ld_coef[0]` at FF, where the tile's own check with the derates
-  needs 197.4 ps; record "Top run 40" in `runs/own_checks.rst`). The fix stage now repairs
-  hold at the tiles' inputs to 20 ps more than elsewhere, by a hold uncertainty on the tiles'
-  clock pins during its repair (on run 42 no tile input was under that margin); views that carry the derates would rebuild the top from its floorplan and are
-  not made. 303 of 1,653 link
-  cells lie outside their strips; the top's supply pins have shapes on M8 as well as M9; the
-  tile's routed utilization is 59.4% against 56% (run 29).
+- Top timing: run 42 passes the sign-off's slack check in both modes at every corner, with
+  thin margins: setup +3.4 ps at func SS after the trim's one Vt swap (-2.9 ps before it),
+  hold +15.2 ps at FF. The fix stage repairs on the eco route's extraction, but since it now
+  routes the whole design again, its repair was judged on wires that the route then changed
+  (the setup it left at +4.7 ps on its estimates came back at -2.9 ps); nothing bounds that
+  change. Routing only the changed nets would keep the repair's wires, but the router stopped
+  on DRT-1231 at untouched pins in every try (record "Run 42's fix stage again"), where pin
+  access in a session of its own found every pin accessible; its cause is inside the
+  router's rip-up and was not found. The stage takes about 2 hours at the top (33 GB for the
+  route's session beside 8 GB for the stage's own), like the eco stage, and nothing else of
+  that size can run beside it.
+- Top clocks: the sign-off's register clock-pin slew at TT fails on run 42, 3 of 12,988 pins
+  over 60 ps, worst 68.2 ps at `u_sched.warp_clamp`'s clock pin (run 40 passed; the whole
+  route of the fix stage moved the clock wires; not traced further).
+- Top slew: three pins over the 160 ps limit at SS on run 42's final database (296.1 ps at
+  `wire20583/A`, 171.0 and 165.0 ps; the flow's final report, the sign-off's electrical
+  check had not ended when this was written). Each is the far end of a two-pin net that runs
+  about 130 um along tile 0's west edge between the south strip's corner and the channel
+  mouth, driven by one of the fix stage's own `repair_design` buffers at the other end: the
+  repair and the stage's repeater step judge the new nets on placement estimates, shorter
+  than the routed wires, and no buffer can stand along tile 0's edge. Run 40 had two such
+  scan-output wires (193.8 ps) and the split hclk leaf's driver (189.6 ps, mended since).
+  They need a route through the channel, ports nearer their drivers, or a repair on routed
+  wires that places buffers in the channel. The top's clock nets break the SDC's 90 ps at 5
+  pins at SS (own check on run 42, worst 129.7 ps).
+- Own checks on top run 42 with tile run 38 (record "Top run 42" in `runs/own_checks.rst`,
+  run by hand with `make own-*` and `tests/xcheck/run.sh` at `25f04e9`): flat timing of the
+  whole die passes in both modes at SS and FF (setup +3.4 ps, hold +3.0 ps inside the tiles
+  at FF, tile boundary hold +14.4 ps at FF; run 40: -30.6 ps there), the scan shift
+  simulation 21 of 21 chains, the supply split and the four-state run; the cell mix fails
+  the planned hold-buffer share (6.16% against 6%, the eco stage's 5,006 hold buffers;
+  under the 8% limit), the clock tree check fails as above, and the floorplan check finds
+  104 pin faults (the top's supply pins have shapes on M8 as well as M9) and 261 of 1,632
+  link cells outside their strips. The tile's Liberty model leaves the derates out of its
+  hold constraints (`write_timing_model`; 173.1 ps at `ld_coef[0]` at FF against 197.4 ps
+  in the tile's own check, record "Top run 40"); the fix stage repairs hold at the tiles'
+  inputs to 20 ps more for it, and views that carry the derates would rebuild the top from
+  its floorplan and are not made. The tile's routed utilization is 59.4% against 56% (run
+  29).
 - The top's runs 35 and 37 used tile run 29's views, run 40 those of run 38, which repeats it. Tile run 34's flow changes (SRAM clock
   repeaters, the `scan_in` port buffer) touch the scan and clock stages of both levels, so
   merging them rebuilds the top from its scan stage.
@@ -207,8 +224,8 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   58,533 cells with every output bit unchanged (a random co-simulation of old against new
   over 4,500 blocks; no formal proof), and the top's synthesis to 77,388 cells by the size
   check's count (record "Warp unit size at unchanged outputs"). Top runs 40 and 41 are built
-  from the RTL before this change; run 42 is built from it (83,121 cells at synthesis) and has
-  not reached sign-off. The rest of the gap needs
+  from the RTL before this change; run 42 is built from it (83,121 cells at synthesis); the
+  size check of its sign-off had not ended when this was written. The rest of the gap needs
   fewer or narrower products, which the numerics would have to allow (about 9,000 cells from
   the candidates in that record). The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
   the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
@@ -222,9 +239,10 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   in the south strip in runs 36 and 37; nothing holds it to either.
 - `flow/scripts/ofe_top.checks.tcl` repeats the link-strip arithmetic of
   `flow/scripts/ofe_top.place.tcl`; they are kept apart for now because the placement script
-  is an input of the top's placement stage. Likewise `flow/scripts/fix.tcl` repeats the
-  eco stage's legalization, antenna and summary steps, since `flow/scripts/eco.tcl` is an input
-  of the tile's eco stage and is left unchanged until the tile is built again.
+  is an input of the top's placement stage. Likewise `flow/scripts/fix.tcl` and
+  `flow/scripts/fix_route.tcl` repeat the eco stage's legalization, whole route, antenna and
+  summary steps, since `flow/scripts/eco.tcl` is an input of the tile's eco stage and is left
+  unchanged until the tile is built again.
 
 An earlier probe of the testbench found 15 warp stall cycles in the low-gradient case at
 read latency 0. With the new AXI master's flow-in queue the top's unit test at latency 0
