@@ -188,8 +188,10 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   route's session beside 8 GB for the stage's own), like the eco stage, and nothing else of
   that size can run beside it.
 - Top clocks: the sign-off's register clock-pin slew at TT fails on run 42, 3 of 12,988 pins
-  over 60 ps, worst 68.2 ps at `u_sched.warp_clamp`'s clock pin (run 40 passed; the whole
-  route of the fix stage moved the clock wires; not traced further).
+  over 60 ps, worst 68.2 ps at `u_sched.warp_clamp`'s clock pin (run 40 passed). That flop
+  hangs on a level-4 net of the warp unit's gated tree beside its 12 leaf buffers, about
+  78 um from the net's driver; how it came there, and which the other two pins are, was not
+  traced.
 - Top slew: three pins over the 160 ps limit at SS on run 42's final database (296.1 ps at
   `wire20583/A`, 171.0 and 165.0 ps; the flow's final report, the sign-off's electrical
   check had not ended when this was written). Each is the far end of a two-pin net that runs
