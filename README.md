@@ -49,14 +49,14 @@ the changed nets stopped on DRT-1231 at the same untouched pins in every try; th
 2 h 01 min. The sign-off command ran on it from commit `25f04e9` with `--record`
 (figures in the table below): setup +3.4 ps at func SS and hold +15.2 ps at FF,
 output setup included, so slack passes in both modes at every corner for the first time at
-the top, and its check failed only on run 40's pending row, now removed; lvs, routing,
-gatesim, ir (14.8 mV, 2.11% on VDD), sdc, corners, parasitics, bench, coverage, equiv,
-crossings, structure, macros, power and the rest that had ended pass. It fails clocks (3 of
-12,988 register clock pins over 60 ps at TT, worst 68.2 ps at `u_sched.warp_clamp`'s clock
-pin; run 40 passed) and, on the flow's own reports, has three pins over the slew limit (296.1,
-171.0 and 165.0 ps). Its drc check reads 350 windows at about two a minute and had not
-ended when this was written, nor had rtl, electrical, size, levels and mutants; their
-verdicts are in the pending list when known. The project's own checks on run 42 pass flat
+the top, and its check failed only on run 40's pending row, now removed. Verdict:
+`SIGNOFF FAIL`, 25 checks pass, among them drc (350 windows, 1 h 43 min), lvs, routing,
+rtl, gatesim, mutants, ir (14.8 mV, 2.11% on VDD), sdc, corners, bench, coverage and
+equiv; failed: slack (the stale row only) and clocks (3 of 12,988 register clock pins over
+60 ps at TT, worst 68.2 ps at `u_sched.warp_clamp`'s clock pin; run 40 passed); open on the
+pending list: size (77,388 cells), electrical (3 pins over the slew limit at every corner,
+296.1 ps worst) and levels (the tile's sign-off report predates the warp unit's top-only
+files). `runs/signoff.csv` holds its 15 figures. The project's own checks on run 42 pass flat
 timing of the whole die in both modes at SS and FF (hold at the tile boundary +14.4 ps at
 FF; run 40: -30.6 ps), the scan shift simulation (21 of 21 chains), the supply split and
 the four-state run, and fail the clock tree (5 clock pins over 90 ps at SS), the planned
@@ -149,8 +149,8 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
 | top output setup | 0 | passes (run 40: -19.2 ps at SS at `scan_out[4]`) | `signoff run` on run 42 |
 | top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 42 |
 | top RTL against netlist (`rtl`) | match | passes (run 37: 2 of 13,472 registers differed) | `signoff run` on run 40, stopped in drc |
-| top routing, crossings, DRC | clean | routing check and crossings pass, the router's own count is 0 (run 42); drc passes on the 350 of 1,749 windows that it reads (run 35; not ended on runs 40 and 42 when this was written) | `signoff run` on runs 42 and 35 |
-| top slew, port skew | 160 ps; 48.1 ps | run 42: 3 pins over at SS on the flow's final report, worst 296.1 ps at `wire20583/A` (the sign-off's electrical check had not ended); run 40: 3 over, 193.8 ps, **fails**; port skew passes (run 40) | final stage's report on run 42; `signoff run` on run 40 |
+| top routing, crossings, DRC | clean | routing check, crossings and drc pass (drc on the 350 of 1,749 windows that it reads), the router's own count is 0 | `signoff run` on run 42 |
+| top slew, port skew | 160 ps; 48.1 ps | 3 pins over at every corner, worst 296.1 ps at `wire20583/A` at SS, **fails** (run 40: 3, 193.8 ps); port skew passes | `signoff run` on run 42 |
 | top register clock-pin slew (`clocks`) | at most 60 ps at TT | 3 of 12,988 pins over, worst 68.2 ps at `u_sched.warp_clamp$_SDFF_PP0_/CLK`, **fails** (run 40: passes) | `signoff run` on run 42 |
 | top static IR drop | at most 2.4% | 14.8 mV, 2.11% on VDD, 11.4 mV, 1.63% on VSS (run 40: 1.79% on VDD) | `signoff run` on run 42 |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 5 over at SS, worst 129.7 ps at `clkbuf_0_u_warp.g_fifo[0].u_clock_gate.clk/A` (run 42; run 40: 11, 189.6 ps), **fail** | `checks/clock_tree.tcl` |
@@ -192,9 +192,9 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   hangs on a level-4 net of the warp unit's gated tree beside its 12 leaf buffers, about
   78 um from the net's driver; how it came there, and which the other two pins are, was not
   traced.
-- Top slew: three pins over the 160 ps limit at SS on run 42's final database (296.1 ps at
-  `wire20583/A`, 171.0 and 165.0 ps; the flow's final report, the sign-off's electrical
-  check had not ended when this was written). Each is the far end of a two-pin net that runs
+- Top slew: three pins over the 160 ps limit at every corner on run 42 (sign-off: 296.1 ps
+  at `wire20583/A` and 171.0 ps at `wire20756/A` at SS; the flow's report: `wire13495/A` at
+  165.0 ps). Each is the far end of a two-pin net that runs
   about 130 um along tile 0's west edge between the south strip's corner and the channel
   mouth, driven by one of the fix stage's own `repair_design` buffers at the other end: the
   repair and the stage's repeater step judge the new nets on placement estimates, shorter
@@ -226,8 +226,8 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
   58,533 cells with every output bit unchanged (a random co-simulation of old against new
   over 4,500 blocks; no formal proof), and the top's synthesis to 77,388 cells by the size
   check's count (record "Warp unit size at unchanged outputs"). Top runs 40 and 41 are built
-  from the RTL before this change; run 42 is built from it (83,121 cells at synthesis); the
-  size check of its sign-off had not ended when this was written. The rest of the gap needs
+  from the RTL before this change; run 42 is built from it (83,121 cells at synthesis), and
+  its sign-off's size check counts 77,388. The rest of the gap needs
   fewer or narrower products, which the numerics would have to allow (about 9,000 cells from
   the candidates in that record). The sign-off limits plan 52,000 cells a tile and 34,000 at the top, twice
   the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000 the tile's
