@@ -55,8 +55,11 @@ rtl, gatesim, mutants, ir (14.8 mV, 2.11% on VDD), sdc, corners, bench, coverage
 equiv; failed: slack (the stale row only) and clocks (3 of 12,988 register clock pins over
 60 ps at TT, worst 68.2 ps at `u_sched.warp_clamp`'s clock pin; run 40 passed); open on the
 pending list: size (77,388 cells), electrical (3 pins over the slew limit at every corner,
-296.1 ps worst) and levels (the tile's sign-off report predates the warp unit's top-only
-files). `runs/signoff.csv` holds its 15 figures. The project's own checks on run 42 pass flat
+296.1 ps worst) and levels (the tile's sign-off report predated the warp unit's top-only
+files). `runs/signoff.csv` holds its 15 figures. The tile's sign-off then ran again from
+commit `479b232` (`SIGNOFF PASS`, 28 checks, the same figures), and `--only levels,slack`
+on the top passes both but for their pending rows, which are removed; clocks, size and
+electrical stay. The project's own checks on run 42 pass flat
 timing of the whole die in both modes at SS and FF (hold at the tile boundary +14.4 ps at
 FF; run 40: -30.6 ps), the scan shift simulation (21 of 21 chains), the supply split and
 the four-state run, and fail the clock tree (5 clock pins over 90 ps at SS), the planned
