@@ -151,7 +151,7 @@ tile's synthesized netlist. Top runs 32 and 35 are built on the first four, runs
 | top setup / hold | 0 / 0 | +3.4 ps at func SS / +15.2 ps at FF, pass in both modes at every corner (run 40: passes / -16.9 ps) | `signoff run` on run 42 at `25f04e9` |
 | top output setup | 0 | passes (run 40: -19.2 ps at SS at `scan_out[4]`) | `signoff run` on run 42 |
 | top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 42 |
-| top RTL against netlist (`rtl`) | match | passes (run 37: 2 of 13,472 registers differed) | `signoff run` on run 40, stopped in drc |
+| top RTL against netlist (`rtl`) | match | passes (run 37: 2 of 13,472 registers differed) | `signoff run` on runs 40 and 42 |
 | top routing, crossings, DRC | clean | routing check, crossings and drc pass (drc on the 350 of 1,749 windows that it reads), the router's own count is 0 | `signoff run` on run 42 |
 | top slew, port skew | 160 ps; 48.1 ps | 3 pins over at every corner, worst 296.1 ps at `wire20583/A` at SS, **fails** (run 40: 3, 193.8 ps); port skew passes | `signoff run` on run 42 |
 | top register clock-pin slew (`clocks`) | at most 60 ps at TT | 3 of 12,988 pins over, worst 68.2 ps at `u_sched.warp_clamp$_SDFF_PP0_/CLK`, **fails** (run 40: passes) | `signoff run` on run 42 |
