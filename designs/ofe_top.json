@@ -87,7 +87,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=axi_error"
+      "+test=axi_error",
+      "+test=done_reset"
     ]
   },
   "macros": [

@@ -371,8 +371,9 @@ Done handshake
 ~~~~~~~~~~~~~~
 
 At the end of the pass the core raises ``done_req`` and stays busy. The scheduler's stall
-and clamp counters and the error flag do not change until the next pass starts, so they are
-stable for the whole handshake. The fabric side, on the first cycle in which it sees the
+and clamp counters and the error flag do not change until the next pass starts, and a core
+reset does not clear them, so they are stable for the whole handshake even when ``rst_n``
+falls while the request is on its way. The fabric side, on the first cycle in which it sees the
 synchronized request, stores the two counts and the error flag and sets
 ``IRQ_STATUS.DONE`` (and ``ERROR``) in that same cycle, then raises ``done_ack``. The core drops
 the request and its busy flag on seeing the acknowledge, and the acknowledge falls in turn.
@@ -393,9 +394,10 @@ other domain.
    * - reset
      - what our units do
    * - ``rst_n`` alone
-     - Core registers, scheduler, AXI master and link registers clear. The AXI handshake
+     - Core registers, scheduler, AXI master and link registers clear, but for the pass
+       counters and the error flag, which hold for a done report in flight. The AXI handshake
        outputs are low while the pin is low. In the fabric, ``STATUS.CORE_RESET`` rises two
-       edges later, ``start_req`` and ``done_ack`` clear, BUSY falls with the synchronized
+       or three edges later, ``start_req`` and ``done_ack`` clear, BUSY falls with the synchronized
        core busy, and a ``CTRL`` write gets ERROR. Register contents stay.
    * - ``hresetn`` alone
      - The fabric registers clear and ``irq`` falls. The core sees the synchronized reset
@@ -416,10 +418,10 @@ The interface asks for at least 16 ``clk`` and 4 ``hclk`` cycles of ``rst_n``, a
 * ``rst_n``, ``clk`` side: the core reset asserts on the first edge, the core registers
   clear on the second, the tiles' own reset register and clock gates need two or three more.
   That is five edges of sixteen.
-* ``rst_n``, ``hclk`` side: ``STATUS.CORE_RESET`` is up after two edges and ``start_req`` is
-  cleared on the third, at most 7.5 ns after the fall. The core's request synchronizer
-  comes out of reset two ``clk`` edges after the pin rises, so with 10 ns of reset it
-  always samples the cleared request and never starts a pass from a stale one.
+* ``rst_n``, ``hclk`` side: ``STATUS.CORE_RESET`` is up after two or three edges and
+  ``start_req`` is cleared on the next, at most 10 ns after the fall. The core's request
+  synchronizer comes out of reset two ``clk`` edges after the pin rises, so with 10 ns of
+  reset it still samples the cleared request and never starts a pass from a stale one.
 * ``hresetn``, ``hclk`` side: one edge clears every register, since the reset is used
   directly.
 * ``hresetn``, ``clk`` side: the core sees the synchronized level after two or three edges

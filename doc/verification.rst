@@ -190,6 +190,18 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
        and ``IRQ_STATUS.ERROR`` are set, ``irq`` rises for ERROR alone, the clean pass
        clears AXI_ERROR
      - interface
+   * - ``done_reset``
+     - a random image 30 pixels wide and 6 to 8 high with ``SWEEPS`` 0 and two flow
+       fields, one spread over 28 pixels and one that samples inside the image on its odd
+       rows, SLVERR on the first write response of every pass, write latency 10; ``rst_n``
+       at its minimum length from 0 to 12 ``clk`` cycles after the last write response, at
+       a random phase, over 26 passes
+     - without a reset each field gives DONE, ERROR, AXI_ERROR and the bench's own clamp
+       count. After each reset a raised DONE carries exactly the ``IRQ_STATUS``,
+       ``STATUS``, ``STALL_COUNT`` and ``CLAMP_COUNT`` of the pass alone, and without DONE
+       the four registers read as before the pass. ``irq`` follows ``IRQ_STATUS``, and the
+       sweep must see both outcomes.
+     - interface
 
 Mutants the bench does not kill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,8 +226,8 @@ result that the interface fixes or needs stimulus that no case provides yet.
        rotates the order in which lines are filled.
    * - ``ofe_warp_cache.sv``: the victim search counting the victim itself
      - Harmful only when every other line is held by a pixel of the lookahead, which
-       needs flow that jumps by many pixels from one pixel to the next. No case has such
-       flow; a case with random flow per pixel would show it.
+       needs flow that jumps by many pixels from one pixel to the next. No case of the
+       top-level bench has such flow. The warp unit testbench's random-flow runs kill it.
    * - ``ofe_regs.sv``: the handover ``FLOW_OUT_BASE`` loaded in every cycle but START's
      - The core takes the handover two or three ``clk`` cycles after START is accepted.
        A write in the next AHB transfer, which ``registers`` makes, lands two ``hclk``
@@ -361,7 +373,7 @@ last line other than Verilator's closing report is ``BENCH PASS``, and no ``BENC
 ``%Error`` or failed assertion was printed. The script ends with a count of passed and
 failed runs and exits non-zero on any failure. ``reset_min`` adds
 ``+verilator+rand+reset+2`` so that every register starts from a random value. The build
-takes about six minutes on two threads, and the twelve runs together take about 12 s.
+takes about six minutes on two threads, and the thirteen runs together take about 17 s.
 
 ``make -C tests/tile bench`` builds ``ofe_tile_tb`` into ``build/tile/bench`` and runs
 ``blocks``, ``ignored`` and ``reset`` from the repository root, with logs beside the

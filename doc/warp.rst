@@ -266,7 +266,9 @@ Lines are replaced oldest allocation first, skipping any line that a waiting pix
 uses. Each line keeps as its stamp the index of the last examined pixel that uses it, and
 it can only be replaced once the consumer has passed that pixel. The stamp is written in
 every cycle in which an examined pixel uses the line, so it does not wait for the
-resolution either. It never falls below the index of a resolved pixel, because the
+resolution either. A pixel uses the line being allocated when one of its words is the word
+read in that cycle, so when both examined pixels need that word, the line takes the second
+pixel's index. It never falls below the index of a resolved pixel, because the
 examined pixels come after all of them. The victim is chosen a cycle ahead,
 among the lines that the pixels examined in that cycle do not use, and it is given up if
 the pixels examined when it is needed use it. This keeps the replacement search off the
@@ -569,6 +571,9 @@ Verilator: with the flow-in present at ``start``, with ``fin_gnt`` low on 30% of
 and with the flow-in arriving while the block runs, its writes taking the port as AXI
 writes would. It compares every load word and ``ld_first``, the clamp count,
 ``fin_rows_read`` and the end of ``busy``, runs three blocks back to back, and checks the
-stall count of the flow-gradient cases against the bound above. Each case then runs once
+stall count of the flow-gradient cases against the bound above. Four random-flow blocks
+(flat reference, random target, flow drawn within 3 to 9 pixels at every pixel) run back to
+back with ``fin_gnt`` held low for 30 cycles at a time, so that the flow-in FIFO runs empty
+and the consumer waits while the row cache still chooses victims. Each case then runs once
 more under Icarus, where four-state values show any register that escapes the reset.
 ``tests/warp/run.sh`` builds both and runs it all.

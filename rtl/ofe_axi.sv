@@ -790,13 +790,14 @@ module ofe_axi #(
   );
 
   // error responses of the pass
+  // Held through a core reset, like the pass counters, for a done report in flight.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_error <= 1'b0;
-    end else if (pass_start) begin
-      axi_error <= 1'b0;
-    end else if (read_error || write_error) begin
-      axi_error <= 1'b1;
+    if (rst_n) begin
+      if (pass_start) begin
+        axi_error <= 1'b0;
+      end else if (read_error || write_error) begin
+        axi_error <= 1'b1;
+      end
     end
   end
 

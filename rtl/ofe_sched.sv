@@ -437,16 +437,17 @@ module ofe_sched (
   end
 
   // counters of the pass
+  // A core reset holds the counters rather than clearing them, since the done report of
+  // a pass that has ended can still be on its way to the fabric, which samples them.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stall_count <= '0;
-      clamp_count <= '0;
-    end else if (pass_start) begin
-      stall_count <= '0;
-      clamp_count <= '0;
-    end else begin
-      stall_count <= stall_count + {31'd0, warp_stall & warp_running};
-      clamp_count <= clamp_count + {31'd0, warp_clamp & warp_running};
+    if (rst_n) begin
+      if (pass_start) begin
+        stall_count <= '0;
+        clamp_count <= '0;
+      end else begin
+        stall_count <= stall_count + {31'd0, warp_stall & warp_running};
+        clamp_count <= clamp_count + {31'd0, warp_clamp & warp_running};
+      end
     end
   end
 

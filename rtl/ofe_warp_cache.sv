@@ -247,16 +247,35 @@ module ofe_warp_cache #(
   // A line that an examined pixel uses takes that pixel's index as its stamp whether or
   // not the pixel resolves now, which keeps the resolution off the stamp path. The stamp
   // never falls below the index of a resolved pixel, since the examined pixels come after
-  // all of them.
+  // all of them. The line allocated now is used by the second pixel whenever one of its
+  // words is the word read, also when the first pixel missed that word first.
   logic [9:0]                     stamp_base;
   logic [9:0]                     stamp_next;
+  logic                           second_needs_read;
   logic                           allocate_second;
   logic [LINES-1:0]               stamp_update;
   logic [LINES-1:0]               stamp_second;
 
+  always_comb begin
+    logic earlier;
+    earlier = 1'b0;
+    second_needs_read = 1'b0;
+    for (int word = 0; word < 4; word++) begin
+      for (int other = 4; other < 8; other++) begin
+        if (word_miss[word] && !earlier && word_miss[other] && same_word[word][other]) begin
+          second_needs_read = 1'b1;
+        end
+      end
+      earlier = earlier || word_miss[word];
+    end
+    if (!miss_first && |word_miss[7:4]) begin
+      second_needs_read = 1'b1;
+    end
+  end
+
   assign stamp_base = 10'(position + 12'(fetch_pointer));
   assign stamp_next = stamp_base + 10'd1;
-  assign allocate_second = allocate && !miss_first;
+  assign allocate_second = allocate && second_needs_read;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin

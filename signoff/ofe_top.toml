@@ -131,7 +131,7 @@ reason = "the handover registers are loaded only while both sides of the start h
 scheme = "qualified"
 from = ["stall_count", "clamp_count", "axi_error"]
 to = ["u_regs.stall_reg", "u_regs.clamp_reg", "u_regs.status_error", "u_regs.irq_status", "irq"]
-reason = "the pass counters and error flag hold from the end of the pass until the next start, and the fabric samples them on the done event, which follows the synchronized done request"
+reason = "the pass counters and error flag hold from the end of the pass until the next start, through a core reset as well, and the fabric samples them on the done event, which follows the synchronized done request"
 
 # scan chains are stitched after placement; functional mode holds the test controls low
 [[inserted]]

@@ -1060,6 +1060,239 @@ module ofe_tb;
   endtask
 
   //--------------------------------------------------------------------------------------
+  // done report across a core reset
+
+  localparam int FLOW_SPREAD = 28 * 32;
+
+  logic [31:0] flow_bases [2] = '{32'h0003_0000, 32'h0003_1000};
+
+  // write responses taken by the master, and the time of the last one
+  longint  responses = 0;
+  realtime response_time = 0;
+
+  always @(posedge clk) begin
+    if (m_axi_bvalid && m_axi_bready) begin
+      responses <= responses + 1;
+      response_time <= $realtime;
+    end
+  end
+
+  typedef struct packed {
+    logic [31:0] irq_status;
+    logic [31:0] status;
+    logic [31:0] stall;
+    logic [31:0] clamp;
+  } report_t;
+
+  task automatic read_report(output report_t report);
+    u_ahb.read(IRQ_STATUS, report.irq_status);
+    u_ahb.read(STATUS, report.status);
+    u_ahb.read(STALL_COUNT, report.stall);
+    u_ahb.read(CLAMP_COUNT, report.clamp);
+  endtask
+
+  function automatic string report_text(input report_t report);
+    return $sformatf("IRQ_STATUS 0x%0h STATUS 0x%0h STALL_COUNT %0d CLAMP_COUNT %0d",
+                     report.irq_status, report.status, report.stall, report.clamp);
+  endfunction
+
+  function automatic void fill_image(input logic [31:0] base);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < img_stride; x += 16)
+        u_memory.poke(base + 32'(y * img_stride + x), {$urandom, $urandom, $urandom, $urandom});
+  endfunction
+
+  // Flow across a 28 pixel spread, so that many samples clamp. The odd rows of a mixed
+  // field sample random points of the image instead, because samples outside a short
+  // image need no target word and the cache would never stall.
+  function automatic logic [31:0] random_flow(input int x, input int y, input bit in_image);
+    if (in_image)
+      return {16'(int'($urandom_range(0, 32 * (height - 1))) - 32 * y),
+              16'(int'($urandom_range(0, 32 * (width - 1))) - 32 * x)};
+    return {16'(int'($urandom_range(0, FLOW_SPREAD)) - FLOW_SPREAD / 2),
+            16'(int'($urandom_range(0, FLOW_SPREAD)) - FLOW_SPREAD / 2)};
+  endfunction
+
+  function automatic void fill_flow(input logic [31:0] base, input bit mixed);
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < flow_stride / 4; x += 4) begin
+        logic [127:0] word;
+        for (int lane = 0; lane < 4; lane++)
+          word[32*lane +: 32] = random_flow(x + lane, y, mixed && y % 2 == 1);
+        u_memory.poke(base + 32'(y * flow_stride + 4 * x), word);
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] flow_at(input logic [31:0] base, input int x, input int y);
+    logic [127:0] word;
+    word = u_memory.peek(base + 32'(y * flow_stride + 4 * x));
+    return word[32 * (x % 4) +: 32];
+  endfunction
+
+  function automatic void set_flow(input logic [31:0] base, input int x, input int y,
+                                   input logic [31:0] flow);
+    logic [127:0] word;
+    word = u_memory.peek(base + 32'(y * flow_stride + 4 * x));
+    word[32 * (x % 4) +: 32] = flow;
+    u_memory.poke(base + 32'(y * flow_stride + 4 * x), word);
+  endfunction
+
+  // pixels inside the image whose sample the window clamp moves
+  function automatic int count_clamps(input logic [31:0] base);
+    int clamps;
+    clamps = 0;
+    for (int block_y = 0; block_y < height; block_y += 32) begin
+      for (int block_x = 0; block_x < width; block_x += 32) begin
+        logic [31:0] centre;
+        int shift_u, shift_v;
+        centre = flow_at(base, block_x + 16 < width ? block_x + 16 : width - 1,
+                         block_y + 16 < height ? block_y + 16 : height - 1);
+        shift_u = (int'($signed(centre[15:0])) + 16) >>> 5;
+        shift_v = (int'($signed(centre[31:16])) + 16) >>> 5;
+        for (int y = block_y; y < block_y + 32 && y < height; y++) begin
+          for (int x = block_x; x < block_x + 32 && x < width; x++) begin
+            logic [31:0] flow;
+            int sx, sy;
+            flow = flow_at(base, x, y);
+            sx = ((x - block_x + 16) << 5) + int'($signed(flow[15:0])) - (shift_u << 5);
+            sy = ((y - block_y + 16) << 5) + int'($signed(flow[31:16])) - (shift_v << 5);
+            if (sx < 64 || sx > 1951 || sy < 64 || sy > 1951) clamps++;
+          end
+        end
+      end
+    end
+    return clamps;
+  endfunction
+
+  // A small random image with two flow fields, SWEEPS 0. It is 30 pixels wide and 6 to 8
+  // high, because a smaller image touches too few target words to stall the cache.
+  task automatic random_case();
+    width = 30;
+    height = $urandom_range(6, 8);
+    ref_base = 32'h0001_0000;
+    tgt_base = 32'h0002_0000;
+    flow_out_base = 32'h0004_0000;
+    img_stride = 32;
+    flow_stride = 128;
+    config_regs = '{{4'h0, 12'(height), 4'h0, 12'(width)}, ref_base, tgt_base, flow_bases[0],
+                    flow_out_base, 32'(img_stride), 32'(flow_stride), 32'h0018_C000, 32'd12};
+    case_name = $sformatf("random %0d x %0d", width, height);
+    expected.delete();
+    fill_image(ref_base);
+    fill_image(tgt_base);
+    fill_flow(flow_bases[0], 0);
+    fill_flow(flow_bases[1], 1);
+
+    // Both centre pixels shift the window by 14 pixels right and down. Spread samples
+    // that fall left of or above the image then clamp, about half of them, while
+    // samples inside the image stay clear of the window's edge.
+    foreach (flow_bases[flow])
+      set_flow(flow_bases[flow], width > 16 ? 16 : width - 1, height - 1, {16'sd448, 16'sd448});
+  endtask
+
+  task automatic select_flow(input int flow);
+    flow_in_base = flow_bases[flow];
+    config_regs[3] = flow_in_base;
+    u_memory.set_geometry(width, height, ref_base, tgt_base, flow_in_base, flow_out_base,
+                          img_stride, flow_stride);
+    program_config();
+  endtask
+
+  task automatic wait_responses(input longint count);
+    longint limit;
+    limit = hclk_cycles + 100 * 400;
+    while (responses < count) begin
+      @(responses or posedge hclk);
+      if (hclk_cycles > limit) fail($sformatf("%0d write responses missing", count - responses));
+    end
+  endtask
+
+  // rst_n swept across the done report of a short pass that saw an error response and
+  // clamped samples. A DONE raised around the reset must carry that pass's results, and
+  // without one the report registers must keep what they held before the pass.
+  task automatic test_done_reset();
+    report_t results [2];
+    longint bursts;
+    int raised;
+    int dropped;
+
+    memory_timing(20, 10, 100, 0);
+    u_memory.error_write_burst = 0;
+    random_case();
+    u_ahb.write(IRQ_ENABLE, DONE | ERROR);
+
+    // each flow once without a reset
+    foreach (flow_bases[flow]) begin
+      longint first;
+      int clamps;
+      select_flow(flow);
+      first = responses;
+      start_pass();
+      wait_irq(100);
+      bursts = responses - first;
+      $display("%t %s: flow %0d irq high %.1f ns after the last of %0d write responses",
+               $realtime, test_name, flow, $realtime - response_time, bursts);
+      wait_idle(10);
+      read_report(results[flow]);
+      clamps = count_clamps(flow_bases[flow]);
+      if (results[flow].irq_status != (DONE | ERROR) || results[flow].status != AXI_ERROR
+          || results[flow].clamp != 32'(clamps))
+        fail($sformatf("case %s flow %0d: %s, expected DONE, ERROR, AXI_ERROR and %0d clamps",
+                       case_name, flow, report_text(results[flow]), clamps));
+      if (clamps == 0) fail($sformatf("case %s flow %0d clamps no sample", case_name, flow));
+      $display("%t %s: case %s flow %0d: %s", $realtime, test_name, case_name, flow,
+               report_text(results[flow]));
+      u_ahb.write(IRQ_STATUS, DONE | ERROR);
+    end
+
+    // rst_n in steps of one clk cycle from the last write response, at a random phase
+    raised = 0;
+    dropped = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = 0; offset <= 12; offset++) begin
+        int flow;
+        report_t earlier;
+        report_t later;
+        realtime delay;
+
+        flow = (round + offset) % 2;
+        select_flow(flow);
+        read_report(earlier);
+        start_pass();
+        wait_responses(responses + bursts);
+        delay = (offset + $urandom_range(0, 999) / 1000.0) * clk_period_ns * 1ns;
+        #(response_time + delay - $realtime);
+        core_reset_min();
+        wait_idle(10);
+        read_report(later);
+        $display("%t %s: rst_n %.3f ns after the last write response of flow %0d: %s",
+                 $realtime, test_name, delay, flow, report_text(later));
+        if (irq != ((later.irq_status & (DONE | ERROR)) != 0))
+          fail($sformatf("irq %0d with %s and both enabled", irq, report_text(later)));
+
+        if ((later.irq_status & DONE) != 0) begin
+          raised++;
+          if (later != results[flow])
+            fail($sformatf("DONE across rst_n %.3f ns after the last write response: %s, the pass alone %s",
+                           delay, report_text(later), report_text(results[flow])));
+        end else begin
+          dropped++;
+          if (later != earlier)
+            fail($sformatf("no DONE across rst_n %.3f ns after the last write response: %s, before the pass %s",
+                           delay, report_text(later), report_text(earlier)));
+        end
+
+        u_ahb.write(IRQ_STATUS, DONE | ERROR);
+        u_ahb.read_expect(IRQ_STATUS, ALL, 0, "IRQ_STATUS after clearing");
+      end
+    end
+
+    $display("%t %s: DONE raised in %0d passes, not in %0d", $realtime, test_name, raised, dropped);
+    if (raised == 0 || dropped == 0) fail("the sweep did not cross the done report");
+  endtask
+
+  //--------------------------------------------------------------------------------------
 
   initial begin
     realtime limit;
@@ -1087,6 +1320,7 @@ module ofe_tb;
       "fabric_reset": test_fabric_reset();
       "reset_min":    test_reset_min();
       "axi_error":    test_axi_error();
+      "done_reset":   test_done_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) @(posedge clk);

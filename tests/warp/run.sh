@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Build the warp unit testbench with Verilator and run it on the warp cases, then on the
-# flow-gradient cases that check the row cache's no-stall condition.
+# flow-gradient cases that check the row cache's no-stall condition and on random-flow
+# cases with long fin_gnt-low runs.
 # Usage: tests/warp/run.sh [case directory ...]; default is every case in tests/cases/warp.
 set -euo pipefail
 
@@ -66,6 +67,17 @@ for case_dir in "$build"/cases/*_smooth "$build"/cases/*_stall; do
     *) expect=1 ;;
   esac
   run "$name" +cases="$case_dir" +expect_stall=$expect
+done
+
+# row cache with the consumer held by an empty flow-in FIFO
+# fin_gnt is held low for 30 cycles at a time so that the four-word FIFO runs empty and
+# the consumer waits while the fetch logic still chooses victims. A random +gnt_low seldom
+# gives a run that long.
+python3 "$root/tests/warp/make_random_flow_cases.py" "$build/cases" > /dev/null
+random_flow=$(printf '%s,' "$build"/cases/random_flow_*)
+for seed in 1 2 3 4; do
+  run "random flow, gnt bursts, seed $seed" +cases="${random_flow%,}" +gnt_burst=30 +gnt_gap=12 \
+    +seed=$seed
 done
 
 # four-state run of every case with Icarus, which also checks that no unknown value

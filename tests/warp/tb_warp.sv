@@ -1,8 +1,9 @@
 // Unit testbench of ofe_warp: one or more blocks from tests/cases/warp/<case>/
 //
 // Plusargs: +cases=<dir>[,<dir>...] run back to back, +seed=<n>, +gnt_low=<percent> of
-// cycles in which fin_gnt is low without a write, +write_rate=<percent> of cycles in which
-// the flow-in writer may write, +preload=<rows> of flow-in present at start (32 for all),
+// cycles in which fin_gnt is low without a write, +gnt_burst=<cycles> of fin_gnt low after
+// each high run of 1 to +gnt_gap=<cycles>, +write_rate=<percent> of cycles in which the
+// flow-in writer may write, +preload=<rows> of flow-in present at start (32 for all),
 // +expect_stall=<0|1|-1> checks the stall count of every block against zero.
 `timescale 1ns/1ps
 module tb_warp;
@@ -158,6 +159,10 @@ module tb_warp;
 
   int            seed;
   int            gnt_low;
+  int            gnt_burst;
+  int            gnt_gap;
+  int            gnt_count;
+  bit            gnt_held;
   int            write_rate;
   int            preload;
   int            expect_stall;
@@ -177,6 +182,8 @@ module tb_warp;
     if (!rst_n) begin
       fin_we <= 1'b0;
       fin_gnt <= 1'b0;
+      gnt_count = 0;
+      gnt_held = 1'b0;
     end else begin
       logic write_now;
       write_now = writing && fin_next < rows_inside * 8 && ($urandom % 100) < write_rate;
@@ -186,7 +193,21 @@ module tb_warp;
       if (write_now) begin
         fin_next = fin_next + 1;
       end
-      fin_gnt <= !write_now && ($urandom % 100) >= gnt_low;
+
+      // burst pattern
+      if (gnt_burst > 0) begin
+        if (gnt_count > 0) begin
+          gnt_count--;
+        end else if (gnt_held) begin
+          gnt_held = 1'b0;
+          gnt_count = $urandom % gnt_gap;
+        end else begin
+          gnt_held = 1'b1;
+          gnt_count = gnt_burst - 1;
+        end
+      end
+
+      fin_gnt <= !write_now && !gnt_held && ($urandom % 100) >= gnt_low;
     end
   end
 
@@ -345,6 +366,8 @@ module tb_warp;
     end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("gnt_low=%d", gnt_low)) gnt_low = 0;
+    if (!$value$plusargs("gnt_burst=%d", gnt_burst)) gnt_burst = 0;
+    if (!$value$plusargs("gnt_gap=%d", gnt_gap)) gnt_gap = 1;
     if (!$value$plusargs("write_rate=%d", write_rate)) write_rate = 30;
     if (!$value$plusargs("preload=%d", preload)) preload = 32;
     if (!$value$plusargs("expect_stall=%d", expect_stall)) expect_stall = -1;
