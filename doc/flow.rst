@@ -690,11 +690,9 @@ Exceptions
 There is no multicycle path, and the one false path inside one clock is the setup check
 from ``rst_n`` to the three valids above, with its bench assertion.
 
-The flow adds one waiver of its own, outside the SDC. At the top, ``scan_out[0]`` to
-``scan_out[15]`` come straight from the tiles, which tie them low until the chains are
-stitched. The tile's Liberty model therefore has no arc to them, and the flow's
-unconstrained-endpoint check skips exactly those ports (``unconstrained_waived`` in the
-top's settings). The waiver must go once the top reads views of a stitched tile.
+The flow's unconstrained-endpoint check waives no endpoint at either level
+(``unconstrained_waived`` in each level's settings matches nothing). The top reads the
+routed tile's views, which have an arc from ``clk`` to each ``scan_out`` port.
 
 The views of the tile are written with ``::flow_views`` set, which leaves out the driving
 cell, because ``write_timing_model`` would count it into every arc.

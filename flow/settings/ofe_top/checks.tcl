@@ -19,8 +19,5 @@ set macro_plan {
   {^u_flow_out\.u_ram$} R0 {}
 }
 
-# constraints
-# The tile's views come from its unstitched placement, where scan_out is tied low, so they
-# have no arc to scan_out[0] to scan_out[15], and those top ports stay unconstrained until
-# the views are written from a stitched tile.
-set unconstrained_waived {^scan_out\[([0-9]|1[0-5])\]$}
+# constraints: endpoints that may stay unconstrained (a regular expression that matches nothing)
+set unconstrained_waived {^$}
