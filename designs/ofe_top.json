@@ -87,8 +87,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=axi_error",
-      "+test=done_reset"
+      "+test=axi_error"
     ]
   },
   "macros": [

@@ -160,12 +160,22 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
      - interface
    * - ``core_reset``
      - ``rst_n`` alone at a random point while reads and a write burst are outstanding,
-       write latency 150; the memory is reset with it
+       write latency 150; the memory is reset with it. Then the done report: a random
+       image 30 pixels wide and 6 to 8 high with ``SWEEPS`` 0 and two flow fields, one
+       spread over 28 pixels and one that samples inside the image on its odd rows, SLVERR
+       on the first write response of every pass, write latency 10, and ``rst_n`` at its
+       minimum length from 0 to 12 ``clk`` cycles after the last write response, at a
+       random phase, over 26 passes
      - in the reset: ``STATUS`` shows CORE_RESET and not BUSY, START gets ERROR, no DONE,
        configuration kept. An AHB transfer in the first ``hclk`` cycle after the reset
        is OKAY, CORE_RESET clears within three reads, no AXI traffic follows without a
-       START, and a full pass then matches the model.
-     - R8, R9
+       START, and a full pass then matches the model. Without a reset each flow field
+       gives DONE, ERROR, AXI_ERROR and the bench's own clamp count. After each reset of
+       the sweep a raised DONE carries exactly the ``IRQ_STATUS``, ``STATUS``,
+       ``STALL_COUNT`` and ``CLAMP_COUNT`` of the pass alone, and without DONE the four
+       registers read as before the pass. ``irq`` follows ``IRQ_STATUS``, and the sweep
+       must see both outcomes.
+     - R8, R9, interface
    * - ``fabric_reset``
      - ``hresetn`` alone for about seven ``hclk`` cycles, after the first write beat of
        ``flow40``, with ``irq`` high from an earlier pass
@@ -189,18 +199,6 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
      - the pass uses the data as returned and matches the model, ``STATUS.AXI_ERROR``
        and ``IRQ_STATUS.ERROR`` are set, ``irq`` rises for ERROR alone, the clean pass
        clears AXI_ERROR
-     - interface
-   * - ``done_reset``
-     - a random image 30 pixels wide and 6 to 8 high with ``SWEEPS`` 0 and two flow
-       fields, one spread over 28 pixels and one that samples inside the image on its odd
-       rows, SLVERR on the first write response of every pass, write latency 10; ``rst_n``
-       at its minimum length from 0 to 12 ``clk`` cycles after the last write response, at
-       a random phase, over 26 passes
-     - without a reset each field gives DONE, ERROR, AXI_ERROR and the bench's own clamp
-       count. After each reset a raised DONE carries exactly the ``IRQ_STATUS``,
-       ``STATUS``, ``STALL_COUNT`` and ``CLAMP_COUNT`` of the pass alone, and without DONE
-       the four registers read as before the pass. ``irq`` follows ``IRQ_STATUS``, and the
-       sweep must see both outcomes.
      - interface
 
 Mutants the bench does not kill
@@ -373,7 +371,7 @@ last line other than Verilator's closing report is ``BENCH PASS``, and no ``BENC
 ``%Error`` or failed assertion was printed. The script ends with a count of passed and
 failed runs and exits non-zero on any failure. ``reset_min`` adds
 ``+verilator+rand+reset+2`` so that every register starts from a random value. The build
-takes about six minutes on two threads, and the thirteen runs together take about 17 s.
+takes about six minutes on two threads, and the twelve runs together take about 16 s.
 
 ``make -C tests/tile bench`` builds ``ofe_tile_tb`` into ``build/tile/bench`` and runs
 ``blocks``, ``ignored`` and ``reset`` from the repository root, with logs beside the

@@ -1220,6 +1220,7 @@ module ofe_tb;
     memory_timing(20, 10, 100, 0);
     u_memory.error_write_burst = 0;
     random_case();
+    u_ahb.write(IRQ_STATUS, DONE | ERROR);
     u_ahb.write(IRQ_ENABLE, DONE | ERROR);
 
     // each flow once without a reset
@@ -1316,11 +1317,10 @@ module ofe_tb;
       "gradient":     test_gradient();
       "omega":        test_omega();
       "registers":    test_registers();
-      "core_reset":   test_core_reset();
+      "core_reset":   begin test_core_reset(); test_done_reset(); end
       "fabric_reset": test_fabric_reset();
       "reset_min":    test_reset_min();
       "axi_error":    test_axi_error();
-      "done_reset":   test_done_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (10) @(posedge clk);
