@@ -28,6 +28,9 @@ Clocks and resets
      - in
      - fabric reset (AHB-Lite HRESETn), active low, released on an ``hclk`` edge
 
+``clk`` and ``hclk`` may run at any frequencies up to the rated ones. Bounds given in
+cycles of one clock hold at the rated frequencies.
+
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -58,14 +61,18 @@ Reset of one domain alone
        master drives every VALID and READY low while ``rst_n`` is low, and the
        interconnect resets its port with the same signal. Flow already written stays in
        memory; a block whose write burst was cut is partly written. In the ``hclk`` domain
-       ``STATUS.CORE_RESET`` reads 1 from two ``hclk`` edges after ``rst_n`` falls until two
-       ``hclk`` edges after it rises, ``STATUS.BUSY`` falls, no done interrupt is raised,
-       and a write of ``CTRL.START`` gets an ERROR response. Register contents are kept.
+       ``STATUS.CORE_RESET`` reads 1 from two or three ``hclk`` edges after ``rst_n`` falls
+       until two or three ``hclk`` edges after it rises, ``STATUS.BUSY`` falls within four
+       ``hclk`` edges, the abandoned pass raises no done interrupt, and a write of
+       ``CTRL.START`` gets an ERROR response. A pass whose last write response came before
+       ``rst_n`` fell may still raise DONE, with its own ERROR, AXI_ERROR, STALL_COUNT and
+       CLAMP_COUNT. Register contents are kept.
    * - ``hresetn`` low, ``rst_n`` high
      - Every ``hclk`` register returns to its reset value and ``irq`` falls. A pass in
-       progress in the core is not stopped; it runs to its end and writes its flow, but
-       its done event is dropped if the fabric is still in reset or has just left it, so
-       no interrupt follows. ``STATUS.BUSY`` shows the core's state again once
+       progress in the core is not stopped; it runs to its end and writes its flow. Its done
+       event is dropped if its last write response comes while ``hresetn`` is low, may be
+       dropped if it comes in the first ``hclk`` cycle after ``hresetn`` rises, and is
+       raised if it comes later. ``STATUS.BUSY`` shows the core's state again once
        ``hresetn`` is high. The pass configuration that the core holds is not disturbed.
 
 No port accepts a transfer while the logic behind it is in reset. From the first ``hclk``
@@ -277,8 +284,8 @@ The slave is in the ``hclk`` domain and has zero wait states for every OKAY tran
 
 A transfer gets ERROR when its size is not a word, or when it writes ``CTRL`` while
 ``STATUS.CORE_RESET`` or ``STATUS.BUSY`` is 1, whatever the data. The decision rests on
-the address phase and the status alone, so the write data never reaches ``ahb_hresp``
-within a cycle. An erroneous write changes nothing. Reads of unmapped addresses return 0 and writes to them are ignored, both
+the address phase and on ``STATUS`` as it reads in the transfer's data phase, so the write
+data never reaches ``ahb_hresp`` within a cycle. An erroneous write changes nothing. Reads of unmapped addresses return 0 and writes to them are ignored, both
 with OKAY.
 
 Registers
@@ -373,13 +380,15 @@ written. Reset values apply at ``hresetn``.
      - 15:4
      - RW
      - 0
-     - bytes from one image row to the next
+     - bytes from one image row to the next. Any stride is allowed, 0 included, and a
+       stride shorter than a row makes rows overlap.
    * - 0x2C
      - ``FLOW_STRIDE``
      - 17:4
      - RW
      - 0
-     - bytes from one flow row to the next
+     - bytes from one flow row to the next. Any stride is allowed, 0 included, and a
+       stride shorter than a row makes rows overlap.
    * - 0x30
      - ``SOLVER``
      - 3:0, 15:8, 27:16
@@ -417,7 +426,8 @@ to an ``IRQ_STATUS`` bit in the same cycle as the hardware sets it leaves it set
 The configuration handed to the core is held in registers that ``hresetn`` does not clear.
 They are loaded only when ``START`` is accepted with both sides of the start handshake
 idle, so a fabric reset during the handshake cannot hand the core a mixture of old and
-cleared values.
+cleared values. A START accepted less than one ``hclk`` cycle before ``hresetn`` falls may
+or may not start its pass. A pass that starts uses that START's configuration.
 
 Solver tile ``ofe_tile``
 ------------------------
@@ -498,7 +508,7 @@ until it sees ``ul_ready`` high, then sends the block's 256 beats on consecutive
 tile at a time, only when the flow-out buffer is free, and holds it until it receives the
 first beat. It must then accept one beat every cycle. A registered grant can arrive one or
 two cycles late, and the whole block still moves as one unbroken run, so no beat is
-repeated or lost.
+repeated or lost. ``ul_valid`` is 0 from the second ``clk`` edge with ``rst_n`` low.
 
 Refined flow
 ~~~~~~~~~~~~
