@@ -51,6 +51,17 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the final stage, then Vt swaps on its extracted database (trim.tcl), which write it again:
+# $(1) is the design, $(2) its folder, $(3) the SDC and $(4) the stage that it starts from
+define final_stage
+DESIGN=$(1) OUT_DIR=$(2) SDC=$(3) FINAL_FROM=$(4) \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/final.tcl > $(2)/final.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(2)/final.log | tail -20; exit 1; }
+	DESIGN=$(1) OUT_DIR=$(2) SDC=$(3) \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/trim.tcl > $(2)/trim.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(2)/trim.log | tail -20; exit 1; }
+endef
+
 # One design's stages: $(1) is the design, $(2) its RTL, $(3) extra inputs of the floorplan,
 # $(4) the LEF and GDS of the blocks it places, $(5) the stage before the final one.
 define design_rules
@@ -137,14 +148,8 @@ $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$(5).odb flow/scripts/final.tcl flow/scri
     flow/settings/$(1)/route.tcl flow/settings/$(1)/trim.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
-# the final stage, then Vt swaps on its extracted database (trim.tcl), which write it again
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
-	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc FINAL_FROM=$(5) \
-	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
-	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/final.log | tail -20; exit 1; }
-	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/sdc/$(1).func.sdc \
-	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/trim.tcl > $(BUILD)/$(1)/trim.log 2>&1 \
-	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)/trim.log | tail -20; exit 1; }
+	$$(call final_stage,$(1),$(BUILD)/$(1),flow/sdc/$(1).func.sdc,$(5))
 
 $(BUILD)/$(1)/gds.sha: $(BUILD)/$(1)/final.odb flow/scripts/stream.sh $(4) FORCE
 	$$(call stamp)
@@ -220,6 +225,49 @@ place: $(BUILD)/$(DESIGN)/place.odb
 scan: $(BUILD)/$(DESIGN)/scan.odb
 check: $(BUILD)/$(DESIGN)/check.done
 views: $(BUILD)/ofe_tile/views.done
+
+# Automotive-grade ECO revision of a routed level, in a folder of its own: the repair on the
+# base revision's final database (automotive.tcl), then the final stage, the trim and the
+# stream as in the base, with the mode's SDC followed by the level's eco.sdc. The base's
+# final.spef is written with its final.odb. $(1) is the
+# design, $(2) the LEF and GDS of the blocks it places.
+define automotive_rules
+$(BUILD)/$(1)_eco/func.sdc: flow/sdc/$(1).func.sdc flow/sdc/$(1).eco.sdc
+	@mkdir -p $$(@D)
+	cat $$^ > $$@
+
+$(BUILD)/$(1)_eco/automotive.sha: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)_eco/func.sdc \
+    flow/scripts/automotive.tcl flow/scripts/fix_route.tcl flow/scripts/repair_procs.tcl \
+    flow/settings/$(1)/automotive.tcl flow/settings/$(1)/fix.tcl flow/settings/$(1)/eco.tcl \
+    flow/settings/$(1)/route.tcl $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)_eco/fix.odb: $(BUILD)/$(1)_eco/automotive.sha
+	cp $(BUILD)/$(1)/final.odb $(BUILD)/$(1)_eco/start.odb
+	cp $(BUILD)/$(1)/final.spef $(BUILD)/$(1)_eco/start.spef
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco SDC=$(BUILD)/$(1)_eco/func.sdc \
+	  timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/scripts/automotive.tcl > $(BUILD)/$(1)_eco/automotive.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)_eco/automotive.log | tail -20; exit 1; }
+	@test -f $$@
+
+$(BUILD)/$(1)_eco/final.sha: $(BUILD)/$(1)_eco/fix.odb flow/scripts/final.tcl flow/scripts/trim.tcl \
+    flow/scripts/repair_procs.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/trim.tcl $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)_eco/final.odb: $(BUILD)/$(1)_eco/final.sha
+	$$(call final_stage,$(1),$(BUILD)/$(1)_eco,$(BUILD)/$(1)_eco/func.sdc,fix)
+
+$(BUILD)/$(1)_eco/gds.sha: $(BUILD)/$(1)_eco/final.odb flow/scripts/stream.sh $(2) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/gds.sha
+	FLOW_HOME=$$(FLOW_HOME) PYTHON_EXE=$$(PYTHON_EXE) flow/scripts/stream.sh $(1) $(BUILD)/$(1)_eco $(2) \
+	  > $(BUILD)/$(1)_eco/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)_eco/stream.log; exit 1; }
+endef
+
+$(eval $(call automotive_rules,ofe_tile,))
+.PHONY: automotive
+automotive: $(BUILD)/ofe_tile_eco/final.gds
 
 # the top's supply feed points under the bumps, for its sign-off configuration
 # The committed copy, signoff/ofe_top.bumps.toml, must equal this one (sign-off's rebuilt check).

@@ -24,23 +24,8 @@ source $::env(FLOW_DIR)/scripts/backend.tcl
 source $::env(FLOW_DIR)/scripts/repair_procs.tcl
 source $::env(FLOW_DIR)/settings/$design/eco.tcl
 source $::env(FLOW_DIR)/settings/$design/fix.tcl
-load_checkpoint_corners eco
-set ::clock_tree_built 1
+load_routed eco $out/eco.spef
 set block [ord::get_db_block]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-
-proc read_routed_parasitics {} {
-  global out
-  foreach corner {SS FF} { read_spef -corner $corner $out/eco.spef }
-}
-set_layer_parasitics
-read_routed_parasitics
-read_constraints $::env(SDC)
-# A set_load read after the extraction is timed wrongly until the extraction is read again.
-read_routed_parasitics
 report_stage fix_before
 report_worst_paths $out/fix_before.paths.rpt 30
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/fix_before.drv.rpt
@@ -231,76 +216,18 @@ report_stage fix_repair
 if {[info exists ::env(FIX_REPAIR_ONLY)]} { exit }
 
 # 4. new, resized and moved cells legalized with every routed cell held where it is
-set changed {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne [cell_signature $inst]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-set_placement_padding -global -right $placement_padding
-detailed_placement -max_displacement $placement_max_displacement
-foreach inst $held { $inst setPlacementStatus PLACED }
-if {[catch {check_placement -verbose} message]} { flow_fail "check_placement: $message" }
-global_connect
-check_supplies
+legalize_free [changed_cells $routed_cells]
 
-# A new, resized or moved cell's nets lose their wires and are routed again, and of a
-# reconnected cell only the nets on the pins whose net changed; a moved cell counts as changed
-# once legalized, so the signatures are read again here.
-proc change_kind {before after} {
-  if {$before eq ""} { return new }
-  if {[lindex $before 0] ne [lindex $after 0]} { return resized }
-  if {[lrange $before 1 2] ne [lrange $after 1 2]} { return moved }
-  return reconnected
-}
-proc destroy_wire {net} {
-  global rerouted
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
-  if {[dict exists $rerouted [$net getName]]} return
-  dict set rerouted [$net getName] 1
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+# A moved cell counts as changed once legalized, so the signatures are read again here.
 set rerouted [dict create]
-set changed {}
+set changed [changed_cells $routed_cells]
 set kinds [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set before [expr {[dict exists $routed_cells $name] ? [dict get $routed_cells $name] : ""}]
-  set after [cell_signature $inst]
-  if {$before eq $after} continue
-  lappend changed $inst
-  set kind [change_kind $before $after]
-  dict incr kinds $kind
-  set old_nets [dict create {*}[lrange $before 3 end]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set pin [[$iterm getMTerm] getName]
-    if {$kind ne "reconnected" || ![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne [$net getName]} {
-      destroy_wire $net
-    }
-  }
-}
-puts "fix: [llength $changed] new, resized, moved or reconnected cells ($kinds), [dict size $rerouted] nets to route again"
+dict for {inst kind} $changed { dict incr kinds $kind }
+destroy_changed_wires $routed_cells $changed
+puts "fix: [dict size $changed] new, resized, moved or reconnected cells ($kinds), [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
-# 5. and 6. pin access and the route, each in a session of its own
-# The router keeps its own copy of the design from its first command in a session and does not
-# read the database's wires again: in a session on run 42's eco database, a net's wire copied
-# onto another net after a first check_drc gave no new violation in a second one, while the
-# same copy made before the first gave 9 shorts. So a route restarted in the session after
-# DRT-1231 never saw the wires that the restart had ripped up (run 42's fix route stopped four
-# times so, 13 to 50 minutes into each try), and pin access has to run in a fresh session after
-# each change to the wires. fix_route.tcl does one step a session on fix_placed.odb:
-# FIX_STEP=access runs pin_access and rips up the wires around cells with a signal pin that has
-# no access point (exit 2) until there are none; FIX_STEP=route routes and writes fix.odb, or
-# rips up around the pin that stopped it (exit 2) and leaves the route to the next try.
+# 5. and 6. pin access and the route, each in a session of its own (route_in_sessions)
 # With fix_route_whole every signal wire goes and the whole design is routed again on the kept
 # guides, as in the eco stage (see the settings for why).
 if {$fix_route_whole} {
@@ -308,50 +235,9 @@ if {$fix_route_whole} {
   puts "fix: every signal wire goes, [dict size $rerouted] nets to route again"
 }
 write_checkpoint fix_placed
-set state $out/fix_route.state
-file delete -force $state
-proc route_session {step} {
-  set ::env(FIX_STEP) $step
-  flush stdout
-  if {![catch {exec openroad -exit -no_init $::env(FLOW_DIR)/scripts/fix_route.tcl >@ stdout 2>@ stderr} message options]} {
-    return 0
-  }
-  set code [dict get $options -errorcode]
-  if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 2} { return 2 }
-  flow_fail "fix_route.tcl $step: $message ($code)"
-}
-file delete -force $out/fix.odb
-set access_rounds 0
-set retries 0
-while 1 {
-  while {[route_session access] == 2} {
-    if {[incr access_rounds] >= $fix_access_rounds} {
-      puts "fix: cells keep a pin without access point after $access_rounds rounds; the route goes on"
-      break
-    }
-  }
-  if {[route_session route] == 0} break
-  if {[incr retries] >= $fix_route_attempts} {
-    flow_fail "detailed_route stopped on pin access $retries times"
-  }
-}
-if {![file exists $out/fix.odb]} {
-  flow_fail "the route session wrote no fix.odb"
-}
-
-set added 0
-set violations ""
-set f [open $state]
-foreach line [split [read $f] \n] {
-  switch -- [lindex $line 0] {
-    ripped { incr added [lindex $line 2] }
-    violations { set violations [lindex $line 1] }
-  }
-}
-close $f
-if {$violations eq ""} { flow_fail "$state has no route violations line" }
+lassign [route_in_sessions $fix_access_rounds $fix_route_attempts] access_rounds retries added violations
 set f [open $out/fix.summary w]
-puts $f "fix_cells [llength $changed]"
+puts $f "fix_cells [dict size $changed]"
 puts $f "fix_nets [expr {[dict size $rerouted] + $added}]"
 puts $f "clock_repeaters $repeaters"
 puts $f "signal_repeaters $signal_repeaters"
