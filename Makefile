@@ -378,6 +378,14 @@ signoff: tile top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# the tile's automotive-grade ECO revision: the sign-off command and the cell mix on its database
+.PHONY: signoff-eco
+signoff-eco: automotive
+	status=0; \
+	$(SIGNOFF) run signoff/ofe_tile_eco.toml || status=1; \
+	DESIGN=ofe_tile ODB=$(BUILD)/ofe_tile_eco/final.odb $(CHECK_OPENROAD) checks/cell_mix.tcl || status=1; \
+	exit $$status
+
 # Every design, corner and mode runs, and each target fails at the end if any run failed.
 own-checks:
 	status=0; \

@@ -204,8 +204,10 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
 Mutants the bench does not kill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off mutation check leaves the changes below alive. Each either keeps every
-result that the interface fixes or needs stimulus that no case provides yet.
+The sign-off mutation check leaves the changes below alive (the top's run on commit
+``e222fdb`` left six: 27 of 30 and 17 of 20 caught; the rows for the clock gate's SE pin and
+the victim pointer come from earlier runs). Each either keeps every result that the
+interface fixes or needs stimulus that no case provides yet, and one is not analyzed.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +228,17 @@ result that the interface fixes or needs stimulus that no case provides yet.
      - Harmful only when every other line is held by a pixel of the lookahead, which
        needs flow that jumps by many pixels from one pixel to the next. No case of the
        top-level bench has such flow. The warp unit testbench's random-flow runs kill it.
+   * - ``ofe_warp_cache.sv``: the pairwise check of missing words stuck at "same word",
+       so a pixel resolves with two different missing words
+     - The top-level bench's cases never put two different missing words into one examined
+       pixel while the check decides, which was not traced further. The warp unit
+       testbench kills it (wrong coefficient words from the first case on).
+   * - ``ofe_clock_gate.sv``: the clock inverted at one row-cache line's clock gate
+     - The line's word is taken half a cycle early, from SRAM read data that is already
+       stable in the zero-delay simulation, so every result is the same. Static timing
+       would see the half-cycle path.
+   * - ``ofe_axi_rx.sv``: bit 1 of a window word's left pixel count stuck at 0
+     - Not analyzed. The count pads the part of a window word that lies left of the image.
    * - ``ofe_regs.sv``: the handover ``FLOW_OUT_BASE`` loaded in every cycle but START's
      - The core takes the handover two or three ``clk`` cycles after START is accepted.
        A write in the next AHB transfer, which ``registers`` makes, lands two ``hclk``

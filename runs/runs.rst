@@ -574,6 +574,20 @@ router's own violation count.
      - 6.2%
      - Run 42: the top on the current RTL, to the fix stage's route; Run 42's fix stage
        again: pin access in a session of its own, then the whole route
+   * - 43
+     - ``ofe_top`` on the mended RTL (row-cache stamp, done report across a core reset,
+       ``f47f916``), tile run 38's views, no waiver (``85ad5a7``)
+     - global route (detailed route running)
+     - 105,044
+     - 13,935
+     - 24.9%
+     - -9.3
+     - -131.6
+     - +17.9
+     - 0
+     - -
+     - 8.2%
+     - Run 43: the top on the mended RTL, to its detailed route
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before
