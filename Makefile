@@ -182,13 +182,18 @@ $(BUILD)/ofe_tile/views.sha: $(BUILD)/ofe_tile/$(VIEWS_STAGE).odb flow/scripts/v
     $(COMMON) FORCE
 	$(call stamp,$(VIEWS_STAGE))
 
-$(BUILD)/ofe_tile/views.done: $(BUILD)/ofe_tile/views.sha
-	for corner in SS TT FF; do \
-	  DESIGN=ofe_tile OUT_DIR=$(BUILD)/ofe_tile SDC=flow/sdc/ofe_tile.func.sdc CORNER=$$corner VIEWS_STAGE=$(VIEWS_STAGE) \
-	    timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/ofe_tile/views_$$corner.log 2>&1 \
-	    || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/ofe_tile/views_$$corner.log; exit 1; }; \
+# $(1) is the tile's folder, $(2) the stage that the views come from
+define write_views
+for corner in SS TT FF; do \
+	  DESIGN=ofe_tile OUT_DIR=$(1) SDC=flow/sdc/ofe_tile.func.sdc CORNER=$$corner VIEWS_STAGE=$(2) \
+	    timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/views.tcl > $(1)/views_$$corner.log 2>&1 \
+	    || { grep -E "FLOW-FAIL|ERROR" $(1)/views_$$corner.log; exit 1; }; \
 	done
-	cd $(BUILD)/ofe_tile && sha256sum ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib > views.done
+	cd $(1) && sha256sum ofe_tile.lef ofe_tile_SS.lib ofe_tile_TT.lib ofe_tile_FF.lib > views.done
+endef
+
+$(BUILD)/ofe_tile/views.done: $(BUILD)/ofe_tile/views.sha
+	$(call write_views,$(BUILD)/ofe_tile,$(VIEWS_STAGE))
 
 # the abstract LEF, written with the views, that the top's stream places the tiles by
 $(TILE_VIEWS)/ofe_tile.lef: $(TILE_VIEWS)/views.done ;
@@ -266,8 +271,23 @@ $(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/gds.sha
 endef
 
 $(eval $(call automotive_rules,ofe_tile,))
-.PHONY: automotive
+
+# The top's ECO revision places the tile's: it reads the tile's ECO views and streams its GDS.
+# Its views come from the tile's base SDC, as the base's do.
+$(BUILD)/ofe_tile_eco/views.sha: $(BUILD)/ofe_tile_eco/final.odb flow/scripts/views.tcl flow/sdc/ofe_tile.func.sdc \
+    $(COMMON) FORCE
+	$(call stamp,final)
+
+$(BUILD)/ofe_tile_eco/views.done: $(BUILD)/ofe_tile_eco/views.sha
+	$(call write_views,$(BUILD)/ofe_tile_eco,final)
+
+$(BUILD)/ofe_top_eco/%: TILE_VIEWS := $(BUILD)/ofe_tile_eco
+$(eval $(call automotive_rules,ofe_top,$(BUILD)/ofe_tile_eco/ofe_tile.lef $(BUILD)/ofe_tile_eco/final.gds))
+$(BUILD)/ofe_top_eco/automotive.sha: $(BUILD)/ofe_tile_eco/views.done
+
+.PHONY: automotive automotive-top
 automotive: $(BUILD)/ofe_tile_eco/final.gds
+automotive-top: $(BUILD)/ofe_top_eco/final.gds
 
 # the top's supply feed points under the bumps, for its sign-off configuration
 # The committed copy, signoff/ofe_top.bumps.toml, must equal this one (sign-off's rebuilt check).
