@@ -132,12 +132,16 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
      - model result
      - R1, S1
    * - ``edges``
-     - ``edges`` (77 x 45), then ``clamp`` (100 x 70) and ``single`` (1 x 1) without a
-       reset between them, random bytes in every padding byte of the pixel beats, 30%
-       back-pressure, read gaps
+     - ``edges`` (77 x 45), then ``clamp`` (100 x 70), ``single`` (1 x 1) and
+       ``random_flow`` (128 x 64, ``SWEEPS`` 2) without a reset between them, random bytes
+       in every padding byte of the pixel beats, 30% back-pressure, read gaps
      - model results, no read beyond the pixel beats, no write outside the pixels. The
        last block row and column are 13, 6 and 1 pixels deep, and in ``clamp`` three
        more blocks of 6 rows follow the first one through the flow-out buffer.
+       ``random_flow`` has a flat reference, a random target and a flow drawn at random
+       for every pixel, within 3, 5, 7 or 9 pixels depending on the row, so its pixels
+       often have two or more missing target words and the row cache runs out of free
+       lines.
      - R3, S1
    * - ``gradient``
      - ``grad_low`` (dv/dx = 0.25) and ``grad_high`` (dv/dx = 1.0)
@@ -204,10 +208,13 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
 Mutants the bench does not kill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off mutation check leaves the changes below alive (the top's run on commit
-``e222fdb`` left six: 27 of 30 and 17 of 20 caught; the rows for the clock gate's SE pin and
-the victim pointer come from earlier runs). Each either keeps every result that the
-interface fixes or needs stimulus that no case provides yet, and one is not analyzed.
+The sign-off mutation check leaves the changes below alive. Its top-level run on commit
+``e222fdb`` left six (27 of 30 and 17 of 20 caught), among them the row cache's victim
+search counting the victim itself and its pairwise missing-word check stuck at "same
+word", which the ``random_flow`` case of ``edges`` kills since (seen on hand-made copies of
+the mutated gates, not yet by a new run of the check). The rows for the clock gate's SE pin
+and the victim pointer come from earlier runs. Each change below keeps every result that
+the interface fixes.
 
 .. list-table::
    :header-rows: 1
@@ -224,21 +231,15 @@ interface fixes or needs stimulus that no case provides yet, and one is not anal
    * - ``ofe_warp_cache.sv``: the victim pointer not cleared at a block start
      - Equivalent. Every line is empty after the clear, so the stale pointer only
        rotates the order in which lines are filled.
-   * - ``ofe_warp_cache.sv``: the victim search counting the victim itself
-     - Harmful only when every other line is held by a pixel of the lookahead, which
-       needs flow that jumps by many pixels from one pixel to the next. No case of the
-       top-level bench has such flow. The warp unit testbench's random-flow runs kill it.
-   * - ``ofe_warp_cache.sv``: the pairwise check of missing words stuck at "same word",
-       so a pixel resolves with two different missing words
-     - The top-level bench's cases never put two different missing words into one examined
-       pixel while the check decides, which was not traced further. The warp unit
-       testbench kills it (wrong coefficient words from the first case on).
    * - ``ofe_clock_gate.sv``: the clock inverted at one row-cache line's clock gate
      - The line's word is taken half a cycle early, from SRAM read data that is already
        stable in the zero-delay simulation, so every result is the same. Static timing
        would see the half-cycle path.
    * - ``ofe_axi_rx.sv``: bit 1 of a window word's left pixel count stuck at 0
-     - Not analyzed. The count pads the part of a window word that lies left of the image.
+     - Equivalent. The count only decides which bytes left of the image take the edge
+       pixel. No pixel with a data term samples left of the image, because a sample with x
+       below 0 is outside the image and needs no target word. ``workload``, ``gradient``,
+       ``edges`` and ``core_reset`` write such words, and every run passes with the change.
    * - ``ofe_regs.sv``: the handover ``FLOW_OUT_BASE`` loaded in every cycle but START's
      - The core takes the handover two or three ``clk`` cycles after START is accepted.
        A write in the next AHB transfer, which ``registers`` makes, lands two ``hclk``
@@ -384,7 +385,7 @@ last line other than Verilator's closing report is ``BENCH PASS``, and no ``BENC
 ``%Error`` or failed assertion was printed. The script ends with a count of passed and
 failed runs and exits non-zero on any failure. ``reset_min`` adds
 ``+verilator+rand+reset+2`` so that every register starts from a random value. The build
-takes about six minutes on two threads, and the twelve runs together take about 16 s.
+takes about six minutes on two threads, and the twelve runs together take about 23 s.
 
 ``make -C tests/tile bench`` builds ``ofe_tile_tb`` into ``build/tile/bench`` and runs
 ``blocks``, ``ignored`` and ``reset`` from the repository root, with logs beside the

@@ -237,6 +237,20 @@ def gradient_scene(seed, slope):
     return scenes.make_scene(seed, width, height, field, error_pixels=0, noise_pixels=0)
 
 
+def random_flow_scene(seed, width, height, spreads):
+    # Flat reference, random target and a flow drawn anew at every pixel, within +-spread
+    # pixels for a spread that changes from row to row. The sample jumps from one pixel to
+    # the next, so the row cache runs short of free lines, and the small spreads give it
+    # hits that let the fetch run ahead of the consumer. There is no true flow, so the
+    # flow-in stands in for it.
+    rng = np.random.default_rng(seed)
+    reference = np.full((height, width), int(rng.integers(0, 256)), dtype=np.uint8)
+    target = rng.integers(0, 256, size=(height, width)).astype(np.uint8)
+    limit = np.array([32 * spreads[y % len(spreads)] for y in range(height)])[:, None, None]
+    flow_in = rng.integers(-limit, limit + 1, size=(height, width, 2)).astype(np.int64)
+    return scenes.Scene(width, height, reference, target, flow_in << 3, flow_in)
+
+
 def textured_block_scene(seed):
     width, height = 32, 32
     field = scenes.FlowField(width, height, (-256, 512, 0, 0, 0, 0), (384, 0, -512, 0, 0, 0))
@@ -455,6 +469,7 @@ TOP_CASES = {
     "sweeps0": (lambda: textured_block_scene(28), 0, 192, 20, 8),
     "clamp": (clamp_scene, 10, 192, 24, 12),
     "single": (single_scene, 10, 192, 24, 12),
+    "random_flow": (lambda: random_flow_scene(30, 128, 64, (3, 5, 7, 9)), 2, 192, 20, 8),
 }
 
 

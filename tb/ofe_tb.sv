@@ -632,12 +632,14 @@ module ofe_tb;
   endtask
 
   // Partial blocks of 13, 6 and 1 rows and 13, 4 and 1 columns, one pass after another
-  // without a reset in between.
+  // without a reset in between. The last pass has a flow drawn anew at every pixel, which
+  // leaves the row cache with two or more missing words in a pixel and no free line.
   task automatic test_edges();
     memory_timing(30, 30, 70, 20);
     edges_pass("edges");
     edges_pass("clamp");
     edges_pass("single");
+    edges_pass("random_flow");
   endtask
 
   task automatic edges_pass(input string name);
