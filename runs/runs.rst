@@ -577,7 +577,7 @@ router's own violation count.
    * - 43
      - ``ofe_top`` on the mended RTL (row-cache stamp, done report across a core reset,
        ``f47f916``), tile run 38's views, no waiver (``85ad5a7``)
-     - global route (detailed route running)
+     - detailed route, no violation (eco stage running)
      - 105,044
      - 13,935
      - 24.9%

@@ -43,8 +43,9 @@ counters and error flag that a done report carries (commit `f47f916`, with a tes
 in the warp unit testbench and the top-level bench). Top run 43 is built from that RTL by
 `make`, with the flow of commit `85ad5a7` up to its detailed route (record "Run 43: the top
 on the mended RTL, to its detailed route"): synthesis 82,853 cells, global route -9.3 ps
-setup at SS and +17.9 ps hold at FF on its estimates, no overflow, detailed route running
-when this was written. It has no routed database, sign-off or own checks yet, so no layout
+setup at SS and +17.9 ps hold at FF on its estimates, no overflow, and a detailed route with
+no violation (2 h 22 min, 34.6 GB); its eco stage was running when this was written. It has
+no repaired or final database, sign-off or own checks yet, so no layout
 figure of the table below is of a top on the current RTL. The top's layout figures there
 are run 42's, on the RTL before these two mends (its sign-off from commit `25f04e9`: `SIGNOFF FAIL`, 25 checks pass; setup +3.4 ps at
 func SS and hold +15.2 ps at FF pass at every corner; clocks fails on 3 register clock pins
@@ -102,8 +103,13 @@ are rows of the table below and of `signoff/pending`, marked not built.
 
 ## Open items
 
-- Top layout on the current RTL: run 43 has to be routed, repaired (eco and fix stages,
-  about 2 hours each), streamed and signed off, and the project's own checks run on it.
+- Top layout on the current RTL: run 43 has its detailed route and has to be repaired (eco
+  and fix stages, about 2 hours each), streamed and signed off, and the project's own checks
+  run on it. Its stream needs the tile's GDS, whose eco, final and views stages have not
+  run on this machine; `make check-views` then shows whether the rebuilt tile still gives
+  the released views. The fix stage now takes its loading, legalization, rip-up and route
+  sessions from `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run
+  in that form.
   The stages after the detailed route need up to 41 GB, so they run one at a time.
 - Automotive-grade ECO revision: not built at either level (see the status). The tile's
   base margin shows the work: hold +3.0 ps at FF under 5 ps of uncertainty reads about
