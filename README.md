@@ -159,9 +159,10 @@ are rows of the table below and of `signoff/pending`, marked not built.
   so. Nothing holds the register file to the spine or the south strip.
 - `flow/scripts/ofe_top.checks.tcl` repeats the link-strip arithmetic of
   `flow/scripts/ofe_top.place.tcl`, which is an input of the top's placement stage. Likewise
-  `flow/scripts/fix.tcl` and `flow/scripts/automotive.tcl` repeat the eco stage's
-  legalization and summary steps, since `flow/scripts/eco.tcl` is an input of the tile's eco
-  stage and is left unchanged until the tile is built again.
+  the legalization in `flow/scripts/repair_procs.tcl` repeats that of `flow/scripts/eco.tcl`,
+  which is an input of the tile's eco stage and is left unchanged until the tile's eco stage
+  has run again on this build, and `flow/scripts/fix.tcl` and `flow/scripts/automotive.tcl`
+  each call the shared rip-up steps in the same short sequence.
 - An earlier probe of the testbench found 15 warp stall cycles in the low-gradient case at
   read latency 0. With the AXI master's flow-in queue the top's unit test at latency 0 shows
   none, but the old cause was not found.
