@@ -209,12 +209,12 @@ Mutants the bench does not kill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off mutation check leaves the changes below alive. Its top-level run on commit
-``e222fdb`` left six (27 of 30 and 17 of 20 caught), among them the row cache's victim
-search counting the victim itself and its pairwise missing-word check stuck at "same
-word", which the ``random_flow`` case of ``edges`` kills since (seen on hand-made copies of
-the mutated gates, not yet by a new run of the check). The rows for the clock gate's SE pin
-and the victim pointer come from earlier runs. Each change below keeps every result that
-the interface fixes.
+``ec8c522`` left four (27 of 30 and 19 of 20 caught): the left-count bit, the reset
+synchronizer's bypass, the inverted line clock gate and the handover ``FLOW_OUT_BASE``. The
+row cache's victim search counting the victim itself and its pairwise missing-word check
+stuck at "same word", alive on ``e222fdb``, are killed since by the ``random_flow`` case of
+``edges``. The rows for the clock gate's SE pin and the victim pointer come from earlier
+runs. Each change below keeps every result that the interface fixes.
 
 .. list-table::
    :header-rows: 1

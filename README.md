@@ -73,7 +73,7 @@ are rows of the table below and of `signoff/pending`, marked not built.
 | block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | `signoff --only bench` at `4103f3d`, `bench_min_block_cycles` |
 | testbench | all runs pass | 16 of 16 items at the top, 6 of 6 at the tile (in place and at its own ports) | `signoff run --only lock,design,bench,coverage,mutants` at `e222fdb` |
 | coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% (own bench alone 97.3% / 91.6%, tile run 38) | same runs |
-| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | same runs |
+| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `signoff run --only ... mutants` at `ec8c522` (CI's command on a clean clone; `e222fdb`: 17 of 20) |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15, tile run 38) | same runs |
 | cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 38, `size` |
 | cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 77,388, **fails** (run 43's synthesis: 82,853 cells by Yosys's count, run 42's 83,121) | `signoff run` on run 42, `size` |
