@@ -44,7 +44,9 @@ in the warp unit testbench and the top-level bench). Top run 43 is built from th
 `make`, with the flow of commit `85ad5a7` up to its detailed route (record "Run 43: the top
 on the mended RTL, to its detailed route"): synthesis 82,853 cells, global route -9.3 ps
 setup at SS and +17.9 ps hold at FF on its estimates, no overflow, and a detailed route with
-no violation (2 h 22 min, 34.6 GB); its eco stage was running when this was written. It has
+no violation (2 h 22 min, 34.6 GB); its eco stage's repair left -8.1 ps setup and +20.0 ps
+hold on estimates (4,845 hold buffers), and its full route was running when this was
+written. It has
 no repaired or final database, sign-off or own checks yet, so no layout
 figure of the table below is of a top on the current RTL. The top's layout figures there
 are run 42's, on the RTL before these two mends (its sign-off from commit `25f04e9`: `SIGNOFF FAIL`, 25 checks pass; setup +3.4 ps at
