@@ -577,7 +577,8 @@ router's own violation count.
    * - 43
      - ``ofe_top`` on the mended RTL (row-cache stamp, done report across a core reset,
        ``f47f916``), tile run 38's views, no waiver (``85ad5a7``)
-     - detailed route, no violation (eco stage running)
+     - detailed route, no violation; the eco stage's first full route ended by its time-out,
+       the stage running again
      - 105,044
      - 13,935
      - 24.9%
@@ -587,7 +588,22 @@ router's own violation count.
      - 0
      - -
      - 8.2%
-     - Run 43: the top on the mended RTL, to its detailed route
+     - Run 43: the top on the mended RTL
+   * - 44
+     - ``ofe_tile`` automotive-grade ECO (``automotive.tcl``) on the tile's base final
+       database (run 38 rebuilt), 10 ps hold uncertainty, 120 ps slew
+     - repair and legalization (659 of 2,441 cells added or resized); the route of its
+       1,302 nets not ended (memory); figures on estimates
+     - 81,825
+     - 10,881
+     - 59.7%
+     - +8.0
+     - 0.0
+     - +3.8
+     - -
+     - -
+     - 13.6%
+     - Automotive-grade ECO revision
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

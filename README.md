@@ -41,30 +41,36 @@ The top's RTL changed after its last layout: the row cache now keeps the stamp o
 second pixel that uses a newly read word, and a core reset no longer clears the pass
 counters and error flag that a done report carries (commit `f47f916`, with a test for each
 in the warp unit testbench and the top-level bench). Top run 43 is built from that RTL by
-`make`, with the flow of commit `85ad5a7` up to its detailed route (record "Run 43: the top
-on the mended RTL, to its detailed route"): synthesis 82,853 cells, global route -9.3 ps
-setup at SS and +17.9 ps hold at FF on its estimates, no overflow, and a detailed route with
-no violation (2 h 22 min, 34.6 GB); its eco stage's repair left -8.1 ps setup and +20.0 ps
-hold on estimates (4,845 hold buffers), and its full route was running when this was
-written. It has
-no repaired or final database, sign-off or own checks yet, so no layout
-figure of the table below is of a top on the current RTL. The top's layout figures there
+`make`, with the flow of commit `85ad5a7` (record "Run 43: the top on the mended RTL"):
+synthesis 82,853 cells, global route -9.3 ps setup at SS and +17.9 ps hold at FF on its
+estimates, no overflow, and a detailed route with no violation (2 h 22 min, 34.6 GB). Its
+eco stage's repair left -8.1 ps setup and +20.0 ps hold on estimates (4,845 hold buffers);
+the stage's first full route was ended by the stage's 4-hour time-out in its fourth pass
+(806 violations left), and the stage was running again when this was written. Run 43 has
+no repaired or final database, sign-off or own checks yet, so no layout figure of the table
+below is of a top on the current RTL. The top's layout figures there
 are run 42's, on the RTL before these two mends (its sign-off from commit `25f04e9`: `SIGNOFF FAIL`, 25 checks pass; setup +3.4 ps at
 func SS and hold +15.2 ps at FF pass at every corner; clocks fails on 3 register clock pins
 over 60 ps at TT; size and electrical are open on the pending list). The sign-off command's
 function checks (lock, design, bench, coverage, mutants) and its early constraint checks
 pass on the current RTL at both levels (commit `e222fdb`), and so does the four-state run.
+The tile was rebuilt on this machine for run 43's stream and repeats run 38 figure for
+figure through its final stage, and `make check-views` passes on it (record "Tile rebuilt
+for run 43").
 
 The automotive-grade ECO revision (10 ps hold uncertainty at SS and FF, 120 ps data-net
 slew, at most 3% of the standard cells added or resized, with the function, placement of
 macros and tiles, clock tree and power grid frozen) has its locked limits
 (`signoff/ofe_tile_eco.limits.toml`, `signoff/ofe_top_eco.limits.toml`), a sign-off
 configuration for each level with a `[frozen]` table (`signoff/ofe_tile_eco.toml`,
-`signoff/ofe_top_eco.toml`), the SDC additions `flow/sdc/*.eco.sdc`, and the tile's ECO
-script (`flow/scripts/automotive.tcl`, `make automotive`). It has not been run at either
-level: the top's ECO starts from the top's base layout on the current RTL, which is not
-routed yet, and the tile's waits for the tile's base final database, which this machine
-has not rebuilt past the detailed route. Its targets
+`signoff/ofe_top_eco.toml`), the SDC additions `flow/sdc/*.eco.sdc`, and the ECO script
+(`flow/scripts/automotive.tcl`, `make automotive`, `make automotive-top`). It is not built
+at either level (record "Automotive-grade ECO revision"). At the tile the script ran on the
+base final database through its repair and legalization: 659 of the 2,441 cells that 3%
+allows added or resized, setup +8.0 ps and hold +3.8 ps at FF under 10 ps on its estimates,
+three pins over 120 ps on them (one an SRAM clock pin of the frozen tree); its route of
+1,302 nets needs about 23 GB and has not run to its end, since it does not fit in memory
+beside the top's route stages. The top's ECO waits for the top's base layout. Its targets
 are rows of the table below and of `signoff/pending`, marked not built.
 
 ## Targets and measured results
@@ -98,25 +104,25 @@ are rows of the table below and of `signoff/pending`, marked not built.
 | top static IR drop | at most 2.4% | 14.8 mV, 2.11% on VDD, 11.4 mV, 1.63% on VSS (run 40: 1.79% on VDD) | `signoff run` on run 42 (RTL before `f47f916`) |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 5 over at SS, worst 129.7 ps at `clkbuf_0_u_warp.g_fifo[0].u_clock_gate.clk/A` (run 42; run 40: 11, 189.6 ps), **fail** | `checks/clock_tree.tcl` |
 | flat timing of the die | 0 / 0 | setup +3.4 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +14.4 ps at FF, pass in both modes at SS and FF (top run 40: -24.0 / -30.6 ps) | `checks/flat_timing.tcl` on tile 38 and top 42 |
-| automotive ECO: setup / hold at 10 ps of hold uncertainty, tile and top | 0 / 0 | not built | `signoff/ofe_tile_eco.toml`, `signoff/ofe_top_eco.toml` |
-| automotive ECO: data-net slew | 120 ps | not built | same |
-| automotive ECO: standard cells added or resized | at most 3% of each level's | not built | same (`eco_cells_changed`) |
+| automotive ECO: setup / hold at 10 ps of hold uncertainty, tile and top | 0 / 0 | not built (tile: +8.0 / +3.8 ps on the repair's estimates ahead of its route, which has not ended; the base final database reads +9.6 / -2.0 ps under 10 ps) | `signoff/ofe_tile_eco.toml`, `signoff/ofe_top_eco.toml` |
+| automotive ECO: data-net slew | 120 ps | not built (tile: 1,214 pins over 120 ps on the base final database, 3 on the repair's estimates) | same |
+| automotive ECO: standard cells added or resized | at most 3% of each level's | not built (tile's repair: 659 of 81,383, 0.81%, ahead of its route) | same (`eco_cells_changed`) |
 | automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | not built | `checks/cell_mix.tcl` |
 
 ## Open items
 
-- Top layout on the current RTL: run 43 has its detailed route and has to be repaired (eco
-  and fix stages, about 2 hours each), streamed and signed off, and the project's own checks
-  run on it. Its stream needs the tile's GDS, whose eco, final and views stages have not
-  run on this machine; `make check-views` then shows whether the rebuilt tile still gives
-  the released views. The fix stage now takes its loading, legalization, rip-up and route
-  sessions from `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run
-  in that form.
-  The stages after the detailed route need up to 41 GB, so they run one at a time.
-- Automotive-grade ECO revision: not built at either level (see the status). The tile's
-  base margin shows the work: hold +3.0 ps at FF under 5 ps of uncertainty reads about
-  -2 ps under 10 ps. At the top, run 42's three slew pins (up to 296.1 ps) already break
-  the base's 160 ps.
+- Top layout on the current RTL: run 43 has its detailed route; its eco stage runs again
+  after its first full route hit the stage's time-out, and it then has to be repaired (fix
+  stage), streamed and signed off, and the project's own checks run on it. The eco, fix and
+  the tile's ECO route stages need 23 to 41 GB each, so they run one at a time. The fix
+  stage now takes its loading, legalization, rip-up and route sessions from
+  `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run in that form.
+  The top's sign-off needs a sign-off report of the tile newer than the RTL (levels check),
+  and this machine has none yet.
+- Automotive-grade ECO revision: not built at either level (see the status). At the tile
+  the route of the repaired database, its final stage, views and sign-off remain; the top's
+  ECO starts from the top's base final database. At the top, run 42's three slew pins (up
+  to 296.1 ps) already break the base's 160 ps.
 - Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
   clock fed 180 um from its tree net. Tile run 34 (record "SRAM clock repeaters and the
   90 ps clock-net limit (run 33)", from a branch that is in the record only) put repeaters
