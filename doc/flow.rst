@@ -125,8 +125,9 @@ database after ``extract_parasitics``.
        clock pins during the repair, since the tiles' Liberty models leave the derates out of
        their hold constraints), and a delay buffer at each hold endpoint still under the
        margin; the new, resized and moved cells
-       legalized with the rest held, and only the nets on changed pins routed again (a Vt
-       swap keeps its wires). Pin access and the route run in sessions of their own on
+       legalized with the rest held, and the nets on changed pins routed again (a Vt swap
+       keeps its wires), or with ``fix_route_whole`` (the top's setting) every signal net
+       routed again on the kept guides. Pin access and the route run in sessions of their own on
        ``fix_placed.odb`` (``fix_route.tcl``), since the router keeps its first copy of the
        design's wires for the rest of a session: pin access runs until no signal pin is
        without an access point, each round ripping up the wires of the cells that have one
@@ -152,6 +153,18 @@ database after ``extract_parasitics``.
      - ``views.tcl``
      - the tile's abstract LEF and one Liberty model a corner (SS, TT, FF), each in its own
        session
+   * - automotive (ECO revision)
+     - ``automotive.tcl`` with ``repair_procs.tcl`` and ``fix_route.tcl``
+     - in ``build/<level>_eco``, from the base revision's final database and SPEF, under the
+       mode's SDC followed by ``flow/sdc/<level>.eco.sdc`` (10 ps hold uncertainty, 120 ps
+       data-net slew): fill removed, slew by ``repair_design`` with the test controls freed,
+       hold, setup by Vt swaps alone; the stage fails if a new cell sits on a clock net, a
+       resized cell drives one, or the cells added or resized exceed ``automotive_budget`` of
+       the start's standard cells; the new and resized cells legalized with the rest held,
+       the changed nets' wires (or, with ``automotive_route_whole``, every signal wire) taken
+       away, and pin access and the route in sessions of their own as in the fix stage; then
+       the final stage, the trim and the stream as in the base. ``AUTOMOTIVE_NO_ROUTE=1``
+       stops ahead of the route
 
 Settings are kept by stage in ``flow/settings/<design>/<stage>.tcl``, and each stage's stamp
 covers its own file only, so a change to the routing settings does not place the design
