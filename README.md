@@ -65,7 +65,8 @@ macros and tiles, clock tree and power grid frozen) has its locked limits
 configuration for each level with a `[frozen]` table (`signoff/ofe_tile_eco.toml`,
 `signoff/ofe_top_eco.toml`), the SDC additions `flow/sdc/*.eco.sdc`, and the ECO script
 (`flow/scripts/automotive.tcl`, `make automotive`, `make automotive-top`). It is not built
-at either level (record "Automotive-grade ECO revision"). At the tile the script ran on the
+at either level (record "Automotive-grade ECO revision"). At the tile the script of commit
+`46aad4c` ran on the
 base final database through its repair and legalization: 659 of the 2,441 cells that 3%
 allows added or resized, setup +8.0 ps and hold +3.8 ps at FF under 10 ps on its estimates,
 three pins over 120 ps on them (one an SRAM clock pin of the frozen tree); its route of
