@@ -577,8 +577,8 @@ router's own violation count.
    * - 43
      - ``ofe_top`` on the mended RTL (row-cache stamp, done report across a core reset,
        ``f47f916``), tile run 38's views, no waiver (``85ad5a7``)
-     - detailed route, no violation; the eco stage's first full route ended by its time-out,
-       the stage running again
+     - detailed route, no violation; the eco stage's full route ended by its time-out and,
+       on its second try, by the machine's shutdown: no eco database
      - 105,044
      - 13,935
      - 24.9%
