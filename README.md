@@ -40,23 +40,26 @@ check-views`).
 The top's RTL changed after its last layout: the row cache now keeps the stamp of the
 second pixel that uses a newly read word, and a core reset no longer clears the pass
 counters and error flag that a done report carries (commit `f47f916`, with a test for each
-in the warp unit testbench and the top-level bench). Top run 43 is built from that RTL by
-`make`, with the flow of commit `85ad5a7` (record "Run 43: the top on the mended RTL"):
-synthesis 82,853 cells, global route -9.3 ps setup at SS and +17.9 ps hold at FF on its
-estimates, no overflow, and a detailed route with no violation (2 h 22 min, 34.6 GB). Its
-eco stage's repair left -8.1 ps setup and +20.0 ps hold on estimates (4,845 hold buffers);
-the stage's first full route was ended by the stage's 4-hour time-out in its fourth pass
-(806 violations left), and the stage was running again when this was written. Run 43 has
-no repaired or final database, sign-off or own checks yet, so no layout figure of the table
-below is of a top on the current RTL. The top's layout figures there
+in the warp unit testbench and the top-level bench). No layout of the top on that RTL is
+complete. Top run 43, built from it by `make` with the flow of commit `85ad5a7`, reached a
+detailed route with no violation (2 h 22 min, 34.6 GB); its eco stage's full route was
+ended once by the stage's 4-hour time-out and once by the machine's shutdown, and its
+build went with that machine (record "Run 43: the top on the mended RTL"). Top run 45 is
+the same build from synthesis on a new machine (commit `25d40a7`): its global route reads
+-1.0 ps setup at SS and +19.1 ps hold at FF on its estimates, with no overflow (run 43:
+-9.3 and +17.9 ps, so the stage does not repeat exactly across machines). Its detailed
+route, eco, fix and final stages, stream, sign-off and own checks are still to run: the
+top's route stages need 35 to 41 GB each and about 8 hours together at eight threads, and
+the tile's route stages, 23 to 27 GB, cannot run beside them. So no layout figure of the
+table below is of a top on the current RTL. The top's layout figures there
 are run 42's, on the RTL before these two mends (its sign-off from commit `25f04e9`: `SIGNOFF FAIL`, 25 checks pass; setup +3.4 ps at
 func SS and hold +15.2 ps at FF pass at every corner; clocks fails on 3 register clock pins
 over 60 ps at TT; size and electrical are open on the pending list). The sign-off command's
 function checks (lock, design, bench, coverage, mutants) and its early constraint checks
-pass on the current RTL at both levels (commit `e222fdb`), and so does the four-state run.
-The tile was rebuilt on this machine for run 43's stream and repeats run 38 figure for
-figure through its final stage, and `make check-views` passes on it (record "Tile rebuilt
-for run 43").
+pass on the current RTL at both levels (commit `e222fdb`), and so does the four-state run;
+CI's command on a clean clone of commit `25d40a7` passes (18 min).
+The tile is rebuilt on the new machine and repeats run 38 figure for figure through its
+global route.
 
 The automotive-grade ECO revision (10 ps hold uncertainty at SS and FF, 120 ps data-net
 slew, at most 3% of the standard cells added or resized, with the function, placement of
@@ -112,14 +115,14 @@ are rows of the table below and of `signoff/pending`, marked not built.
 
 ## Open items
 
-- Top layout on the current RTL: run 43 has its detailed route; its eco stage runs again
-  after its first full route hit the stage's time-out, and it then has to be repaired (fix
-  stage), streamed and signed off, and the project's own checks run on it. The eco, fix and
-  the tile's ECO route stages need 23 to 41 GB each, so they run one at a time. The fix
+- Top layout on the current RTL: run 45 has its global route; its detailed route, eco
+  stage (repair and full route), fix stage, final stage, stream, sign-off and own checks
+  remain. From the detailed route on, the top's stages need 35 to 41 GB and about 8 hours
+  at eight threads, one at a time, and the tile's route stages (23 to 27 GB) cannot run
+  beside them, so the whole top does not fit in one working day on a new machine. The fix
   stage now takes its loading, legalization, rip-up and route sessions from
   `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run in that form.
-  The top's sign-off needs a sign-off report of the tile newer than the RTL (levels check),
-  and this machine has none yet.
+  The top's sign-off needs a sign-off report of the tile newer than the RTL (levels check).
 - Automotive-grade ECO revision: not built at either level (see the status). At the tile
   the route of the repaired database, its final stage, views and sign-off remain; the top's
   ECO starts from the top's base final database. At the top, run 42's three slew pins (up
