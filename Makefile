@@ -259,6 +259,8 @@ $(BUILD)/$(1)_eco/final.sha: $(BUILD)/$(1)_eco/fix.odb flow/scripts/final.tcl fl
     flow/scripts/repair_procs.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/trim.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
+# The trim leaves every cell that drives a clock net as it is: the clock tree is frozen.
+$(BUILD)/$(1)_eco/final.odb: export KEEP_CLOCK_TREE := 1
 $(BUILD)/$(1)_eco/final.odb: $(BUILD)/$(1)_eco/final.sha
 	$$(call final_stage,$(1),$(BUILD)/$(1)_eco,$(BUILD)/$(1)_eco/func.sdc,fix)
 

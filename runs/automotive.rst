@@ -8,12 +8,14 @@ script is ``flow/scripts/automotive.tcl`` (``make automotive`` for the tile, ``m
 automotive-top`` for the top), its SDC the mode's followed by ``flow/sdc/<level>.eco.sdc``,
 its sign-off configurations ``signoff/ofe_tile_eco.toml`` and ``signoff/ofe_top_eco.toml``.
 
-Tile: the script on the base final database, to its route
----------------------------------------------------------
+Tile, run 44: the script on the base final database
+---------------------------------------------------
 
-Start: ``build/ofe_tile/final.odb`` and ``final.spef`` of the tile's base build on this
-machine, which repeats run 38 (record "Tile rebuilt for run 43" in the top's placement
-records). Eight threads, commit ``46aad4c``'s scripts. The stage's own timing, setup at SS
+Start: ``build/ofe_tile/final.odb`` and ``final.spef`` of the tile's base build, which
+repeats run 38 (record "Tile rebuilt for run 43" in the top's placement records). Eight
+threads, commit ``46aad4c``'s scripts. The repair ran on two machines, each on its own base
+build of the tile (both repeat run 38's figures), with the same figures below; the route
+ran to its end on the second. The stage's own timing, setup at SS
 and hold at FF, before the repair on the base extraction and after it on estimates for the
 new nets:
 
@@ -49,14 +51,53 @@ over the base SDC's 90 ps clock-net limit, tile 'tool:' row); ``wire8310/A`` and
 ``g_lane[0].u_red.difference_7[1][11]$_DFF_P_/D`` at 123.9 ps, which the repair's 15% margin
 did not reach on its estimates.
 
-The route has not ended. Its first session started beside the top's eco route and was
-ended by the kernel's out-of-memory killer at 12.6 GB (its OOM score was raised, so that it,
-and not the top's route, would go first); ``make`` failed with ``FLOW-FAIL: fix_route.tcl
-route: child killed``. The second ran the same repair (same figures) and its route session
-reached 22.9 GB at 80% of its first pass (3,959 violations) after 16 minutes, when it was
-ended by hand as the top's eco route started: routing 1,302 nets takes about the memory of
-a whole tile route (23.8 GB at the tile's detailed route), so the tile's ECO route and the top's route stages cannot run together on this
-machine. The tile's ECO database, its final stage, views and sign-off are not built.
+Its route, on a new machine with nothing else running, ended with no violation: the changed
+nets alone, in one session with no access round or retry, 5,888, 542, 404, 8 and 0
+violations by pass, 23.0 GB at its peak (two earlier sessions of it, beside the top's eco
+route, had been ended by the out-of-memory killer and by hand). The whole ``make
+automotive``, the tile's final stage, trim and stream included, took 30 minutes (commit
+``50ceb06``, whose scripts are ``46aad4c``'s). On the route's extraction the final stage
+read setup +3.1 ps at SS and hold -0.8 ps at FF (``g_lane[0].u_black.own_8[28]`` to
+``own_9[28]``, one inverter between them and no hold buffer). The trim swapped five drivers
+to SLVT for slew, one of them ``sram_clock_tap_0``, the clock tree's tap to the SRAM clock
+pin ``g_coef_bank[0].u_coef.u_ram/clk`` (126.6 to 124.8 ps), and left six pins over 120 ps
+at SS: that SRAM clock pin and five data pins at 120.1 to 123.6 ps, none of them over the
+limit on the repair's estimates (``_118855_/A`` and ``red_view[783]``'s scan input, both on
+the ``QN`` net of ``g_lane[0].u_black.own_8[23]``, an SDFHx2, and ``_065345_/A``,
+``wire14965/A``, ``own_8[23]/QN``).
+
+The sign-off command ran on it (``signoff run signoff/ofe_tile_eco.toml -j 3``, beside the
+top's detailed route at first) and was stopped by hand in its drc check, once the causes
+below were known, since the database was to be built again. Of the checks that had ended,
+lock, placement, size, structure, grid, design, equiv, lvs, bench, crossings, parasitics,
+corners, macros, exceptions, constrained, clocks and sdc passed; three failed, each under
+its pending row:
+
+.. code-block:: text
+
+   OPEN  frozen       5 of 6 items passed
+         fail clock_tree: 1 changes: sram_clock_tap_0 (was BUFx24_ASAP7_75t_L ... is BUFx24_ASAP7_75t_SL ...)
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst g_coef_bank[0].u_coef.u_ram/clk 0.1248 ns (at most 0.12), _118855_/A 0.1236 ns
+         fail slew/func/TT: 1 pins over; worst g_coef_bank[0].u_coef.u_ram/clk 0.1221 ns (at most 0.12)
+         fail slew/func/FF: 1 pins over; worst g_coef_bank[0].u_coef.u_ram/clk 0.1208 ns (at most 0.12)
+         (shift mode the same)
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.000751 ns, g_lane[0].u_black.own_8[28]$_DFF_P_/QN to g_lane[0].u_black.own_9[28]$_DFF_P_/D; 1 of 18147 endpoints
+
+Causes and what changed for the next run (run 46):
+
+- frozen: the trim, shared with the base, swaps the driver of a net over the slew limit to
+  SLVT, clock tree cells included. In the ECO revision the trim now leaves every cell that
+  drives a clock net as it is (``KEEP_CLOCK_TREE``, set by the Makefile's automotive rules).
+- slack: the hold repair's 3 ps margin over the 10 ps uncertainty read +3.8 ps on estimates
+  and -0.8 ps after the route; the margin is now 10 ps.
+- electrical, data pins: the repair judged the changed nets on placement estimates at a 15%
+  margin; the margin is now 25%.
+- electrical, the SRAM clock pin: 126.8 ps at SS on the base revision's tree, which the ECO
+  keeps frozen; the base SDC's 90 ps clock-net limit already fails there (the tile's 'tool:'
+  row on electrical and the README's clock-net slew row). No ECO within the frozen tree can
+  mend it.
 
 Top
 ---

@@ -592,18 +592,32 @@ router's own violation count.
    * - 44
      - ``ofe_tile`` automotive-grade ECO (``automotive.tcl``) on the tile's base final
        database (run 38 rebuilt), 10 ps hold uncertainty, 120 ps slew
-     - repair and legalization (659 of 2,441 cells added or resized); the route of its
-       1,302 nets not ended (memory); figures on estimates
+     - GDS (``50ceb06``); the route of its 1,302 nets clean; sign-off stopped in drc with
+       frozen (the trim's Vt swap of a clock tap), electrical (6 pins over 120 ps) and hold
+       failing; cells and area after the repair, slack from the final stage
      - 81,825
      - 10,881
      - 59.7%
-     - +8.0
+     - +3.1
      - 0.0
-     - +3.8
+     - -0.8
      - -
-     - -
+     - 0
      - 13.6%
      - Automotive-grade ECO revision
+   * - 45
+     - ``ofe_top`` from ``25d40a7`` (run 43's RTL and flow) on a new machine
+     - global route, no overflow
+     - 105,042
+     - 13,936
+     - 24.9%
+     - -1.0
+     - -0.001
+     - +19.1
+     - 0
+     - -
+     - 8.3%
+     - Run 45: run 43 again on a new machine
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -37,6 +37,18 @@ proc worst_hold {} {
   return [sta::worst_slack -min]
 }
 
+# In an ECO revision the clock tree is frozen (KEEP_CLOCK_TREE=1, from the Makefile's
+# automotive rules): no cell that drives a clock net changes its flavour.
+set keep_clock_tree [expr {[info exists ::env(KEEP_CLOCK_TREE)] && $::env(KEEP_CLOCK_TREE)}]
+proc frozen_cell {inst} {
+  if {!$::keep_clock_tree} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 set swapped 0
 set tried [dict create]
 for {set round 0} {$round < $trim_rounds} {incr round} {
@@ -61,7 +73,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     foreach cell $cells {
       if {[get_property $endpoint slack_max] >= $trim_setup_margin} break
       set inst [[ord::get_db_block] findInst $cell]
-      if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+      if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || [frozen_cell $inst]} continue
       dict set tried [$inst getName] 1
       set master [$inst getMaster]
       set twin [slvt_twin [$master getName]]
@@ -96,7 +108,7 @@ foreach name [slew_violators] {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   if {[llength $driver] != 1} continue
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
-  if {$inst eq "NULL" || [dict exists $sped [$inst getName]]} continue
+  if {$inst eq "NULL" || [dict exists $sped [$inst getName]] || [frozen_cell $inst]} continue
   set master [$inst getMaster]
   set twin [slvt_twin [$master getName]]
   if {$twin eq ""} continue
@@ -162,7 +174,8 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     foreach cell $cells {
       if {[get_property $endpoint slack_min] >= $trim_hold_target} break
       set inst [[ord::get_db_block] findInst $cell]
-      if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || [dict exists $sped [$inst getName]]} continue
+      if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || [dict exists $sped [$inst getName]] ||
+          [frozen_cell $inst]} continue
       dict set tried [$inst getName] 1
       set master [$inst getMaster]
       set twin [slower_twin [$master getName]]
