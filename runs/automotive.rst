@@ -85,7 +85,7 @@ its pending row:
    OPEN  slack        34 of 36 items passed
          fail hold/func/FF: -0.000751 ns, g_lane[0].u_black.own_8[28]$_DFF_P_/QN to g_lane[0].u_black.own_9[28]$_DFF_P_/D; 1 of 18147 endpoints
 
-Causes and what changed for the next run (run 46):
+Causes and what changed for the next run (run 46, below):
 
 - frozen: the trim, shared with the base, swaps the driver of a net over the slew limit to
   SLVT, clock tree cells included. In the ECO revision the trim now leaves every cell that
@@ -98,6 +98,36 @@ Causes and what changed for the next run (run 46):
   keeps frozen; the base SDC's 90 ps clock-net limit already fails there (the tile's 'tool:'
   row on electrical and the README's clock-net slew row). No ECO within the frozen tree can
   mend it.
+
+Tile, run 46: wider margins
+---------------------------
+
+Run 46 is run 44 with the changes above (commit ``2ae942f``): the trim keeps clock-net
+drivers, the hold margin is 10 ps and the slew margin 25%. The tile's base final stage ran
+again for the trim's change and gave the same figures (+9.6 / +3.0 ps, nothing swapped), and
+``make check-views`` passed. The repair found 1,124 slew violations, resized 556 cells and put
+1,095 buffers in 674 nets, added 124 hold buffers and swapped 6 cells' Vt for setup: 1,777 of
+the 2,441 cells that 3% allows (+5.2 ps setup and +9.1 ps hold at FF on its estimates), and
+3,641 nets lost their wires. The route of those nets ended with no violation (12,953, 941,
+742, 47 and 0 by pass), but the final stage read setup -63.0 ps at SS and hold -28.6 ps at
+FF, and the trim, with 21 Vt swaps for setup and 47 for slew, left -36.0 ps and -28.6 ps and
+111 pins over 120 ps (up to 289.9 ps at ``wire14908/A``).
+
+The hold miss is ``g_lane[0].u_red.own_5[23]`` into ``ul_data[124]``'s scan input, whose
+clock arrives at 295.0 ps at FF against 214.0 ps at the launching register: the clock pins of
+``ul_data[122]`` to ``[124]`` and ``bank_wdata_q[3][0]`` to ``[3]`` read 128.4 to 128.6 ps.
+The script takes the wires off every net of a resized cell, and a resized register's nets
+include its clock net, which the route then took another way. The setup and slew misses are
+on nets of new buffers that the route made longer than their estimates (the worst setup path
+ends in ``wire14784``, a BUFx3 driving 31.6 fF). Run 46 was not signed off.
+
+What changed for run 47: registers and clock gates keep their masters in the repairs, so
+no clock net loses its wires, and the slew margin is 15% again; the hold margin stays at
+10 ps and the trim keeps clock-net drivers. A first form put a dont-touch on every cell with a
+pin on a clock net; the slew repair then stopped at once (RSZ-3006: no buffer may go before
+a dont-touch cell's pin, ``product_5[1][184]``'s D). The script now bars the cell families of
+the clock pins' cells (SDFH, ICG and CKINVDC on the tile) from the repairs' choices instead,
+and fails if a new or resized cell is on a clock net.
 
 Top
 ---

@@ -618,6 +618,21 @@ router's own violation count.
      - -
      - 8.3%
      - Run 45: run 43 again on a new machine
+   * - 46
+     - ``ofe_tile`` automotive ECO, run 44 with hold margin 10 ps, slew margin 25% and the
+       trim keeping clock-net drivers (``2ae942f``)
+     - GDS; not signed off: the route of 3,641 nets took resized registers' clock nets
+       another way; cells and area after the repair, slack after the trim
+     - 82,610
+     - 10,979
+     - 60.3%
+     - -36.0
+     - -0.049
+     - -28.6
+     - -
+     - 0
+     - 13.6%
+     - Automotive-grade ECO revision
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

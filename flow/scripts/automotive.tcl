@@ -46,6 +46,33 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_routed_parasitics
 
+# Registers and clock gates keep their masters in the repairs: a resized cell moves in its
+# legalization and all its nets lose their wires, its clock net too, which the route then
+# takes another way (run 46: 556 cells resized, the clock pins of ul_data[122] to [124] at
+# 128.6 ps and hold -28.6 ps at FF into them). Their cell families are barred from the
+# repairs' choices. (A dont-touch on the cells themselves stops the hold and slew repairs
+# from putting a buffer before their pins, RSZ-3006.) The tree's buffers and inverters are
+# not resized by the repairs; the check below fails the stage if one is.
+set clock_families [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(BUF|INV|HB)} $master]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+      if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_} $master -> family]} {
+        flow_fail "automotive: no cell family in $master"
+      }
+      dict set clock_families $family 1
+      break
+    }
+  }
+}
+foreach family [dict keys $clock_families] {
+  set_dont_use [get_lib_cells */${family}x*]
+}
+puts "automotive: cell families on clock pins kept out of the repairs: [lsort [dict keys $clock_families]]"
+
 # slew, with the test controls freed as in the eco stage
 foreach port $placement_repair_test_controls { unset_case_analysis [get_ports $port] }
 repair_design -slew_margin $automotive_slew_margin
@@ -59,8 +86,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin
 report_stage automotive_repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/automotive_repair.drv.rpt
 
-# The clock tree stays as routed: no new cell on a clock net and no resized cell that drives
-# one (a register, a clock sink, may change its Vt). The budget holds.
+# The clock tree stays as routed: no new cell on a clock net, no resized cell that drives one,
+# and no resized register or clock gate. The budget holds.
 set changed [changed_cells $routed_cells]
 set spent 0
 set kinds [dict create]
@@ -70,8 +97,7 @@ dict for {inst kind} $changed {
   incr spent
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    if {$kind eq "new" || [$iterm isOutputSignal]} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       flow_fail "automotive: [$inst getName] ($kind) is on the clock net [$net getName]"
     }
   }
