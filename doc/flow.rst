@@ -157,14 +157,16 @@ database after ``extract_parasitics``.
      - ``automotive.tcl`` with ``repair_procs.tcl`` and ``fix_route.tcl``
      - in ``build/<level>_eco``, from the base revision's final database and SPEF, under the
        mode's SDC followed by ``flow/sdc/<level>.eco.sdc`` (10 ps hold uncertainty, 120 ps
-       data-net slew): fill removed, slew by ``repair_design`` with the test controls freed,
-       hold, setup by Vt swaps alone; the stage fails if a new cell sits on a clock net, a
-       resized cell drives one, or the cells added or resized exceed ``automotive_budget`` of
-       the start's standard cells; the new and resized cells legalized with the rest held,
-       the changed nets' wires (or, with ``automotive_route_whole``, every signal wire) taken
-       away, and pin access and the route in sessions of their own as in the fix stage; then
-       the final stage, the trim and the stream as in the base. ``AUTOMOTIVE_NO_ROUTE=1``
-       stops ahead of the route
+       data-net slew): fill removed, the cell families of registers and clock gates (of
+       every cell but a buffer or inverter with an input on a clock net) barred from the
+       repairs, slew by ``repair_design`` with the test controls freed, hold, setup by Vt
+       swaps alone; the stage fails if a new or resized cell has a pin on a clock net, or the
+       cells added or resized exceed ``automotive_budget`` of the start's standard cells; the
+       new and resized cells legalized with the rest held, the changed nets' wires (or, with
+       ``automotive_route_whole``, every signal wire) taken away, and pin access and the
+       route in sessions of their own as in the fix stage; then the final stage, the trim
+       (with ``KEEP_CLOCK_TREE=1``: no cell that drives a clock net changes its flavour) and
+       the stream as in the base. ``AUTOMOTIVE_NO_ROUTE=1`` stops ahead of the route
 
 Settings are kept by stage in ``flow/settings/<design>/<stage>.tcl``, and each stage's stamp
 covers its own file only, so a change to the routing settings does not place the design

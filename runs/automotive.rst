@@ -129,6 +129,45 @@ a dont-touch cell's pin, ``product_5[1][184]``'s D). The script now bars the cel
 the clock pins' cells (SDFH, ICG and CKINVDC on the tile) from the repairs' choices instead,
 and fails if a new or resized cell is on a clock net.
 
+Tile, run 47: registers and clock gates kept
+--------------------------------------------
+
+Run 47 is ``make automotive`` at commit ``4ca279a`` on the same base: register and
+clock-gate families (SDFH, ICG and CKINVDC on the tile) barred from the repairs, slew margin
+15%, hold margin 10 ps, the trim keeping clock-net drivers. The repair found 446 slew
+violations, resized 152 cells and put 555 buffers in 360 nets, and added 137 hold buffers:
+844 of the 2,441 cells that 3% allows (+8.9 ps setup and +10.0 ps hold at FF on its
+estimates; three pins over 120 ps on them, the SRAM clock pin among them). 1,416 nets lost
+their wires; their route ended with no violation (5,269, 454, 385, 13 and 0 by pass, 22.9 GB
+at its peak), and the whole stage took 27 minutes. The final stage read +5.1 ps setup at SS
+and +8.0 ps hold at FF with 14 pins over 120 ps; the trim swapped 10 drivers to SLVT for slew
+and none for setup or hold, and left 4 pins over.
+
+The sign-off command on it (``signoff run signoff/ofe_tile_eco.toml -j 6 --record``, with the
+pending rows of run 44 still in place): ``SIGNOFF FAIL ofe_tile_eco (not signed off): 25
+passed; failed: frozen, slack, goals; open: electrical``. frozen, slack and goals failed only
+on their pending rows ("nothing fails under the pending row ...: remove the row"), which are
+now removed: the clock tree, logic, ports, pins, outline and M7 are as in the base; setup
++5.1 ps and hold +8.0 ps (0.005081 and 0.007963 ns) pass at every corner in both modes; the
+ECO changed 1.09% of the start's standard cells by the check's count (``eco_cells_changed``
+0.010918). lvs, drc, equiv, rtl, gatesim, bench, coverage, mutants, ir, power and the rest
+passed. Run again after the rows' removal, with ``--only frozen,slack,goals,electrical`` in a
+folder of its own, frozen (6 of 6) and slack (36 of 36) pass and electrical stays open; goals
+errs there, since its figures (``placed_cells``, ``bench_block_cycles``) come from checks
+that the partial run leaves out. electrical stays open on its row: at SS ``wire14839/A`` 139.4 ps,
+``g_lane[0].u_red.half_6[1][56]$_DFF_P_/D`` 138.8 ps, ``wire14965/A`` 129.8 ps and the SRAM
+clock pin ``g_coef_bank[0].u_coef.u_ram/clk`` 126.6 ps; at FF the second and the fourth.
+The three data pins are on nets that drive or are driven by the repair's new buffers in the
+tile's south-west corner (x 16 to 35 um, y 5 to 10 um), with 21 to 25 fF of routed wire for
+pins 10 to 21 um apart: the route went round whatever crowds that corner, which placement
+estimates do not see (probe of the final database; what blocks the direct way was not looked
+at). The project's cell-mix check on it (``checks/cell_mix.tcl`` with
+``ODB=build/ofe_tile_eco/final.odb``) passes: SLVT 14.2% of cells, hold buffers 3.76% of
+cell area (137 more than the base's 5,427).
+
+Not tried: a second repair on the route's own extraction, followed by a route of its nets,
+as the top's fix stage does, which would judge these three nets on their routed wires.
+
 Top
 ---
 

@@ -633,6 +633,21 @@ router's own violation count.
      - 0
      - 13.6%
      - Automotive-grade ECO revision
+   * - 47
+     - ``ofe_tile`` automotive ECO: registers and clock gates kept out of the repairs, slew
+       margin 15%, hold margin 10 ps (``4ca279a``)
+     - GDS, sign-off: 25 checks pass, electrical open (4 pins over 120 ps, one the frozen
+       tree's SRAM clock pin); cells and area after the repair, slack after the trim
+     - 82,083
+     - 10,899
+     - 59.8%
+     - +5.1
+     - 0.0
+     - +8.0
+     - -
+     - 0
+     - 13.6%
+     - Automotive-grade ECO revision
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

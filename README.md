@@ -29,9 +29,10 @@ with wider M8 and M9 straps and twice as many M7 straps. The
 tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir.png`
 (run 29: worst drop 1.78 mV, 0.25% against 0.5%).
 
-**Status: neither level is signed off, and the automotive-grade ECO revision is not
-built.** The tile passes the sign-off command (tile run 38 at commit `82215df`,
-`SIGNOFF PASS`, 28 checks) and is not signed off while its clock-net slew is open: the
+**Status: neither level is signed off in either revision. The tile's automotive-grade ECO
+is built and open on slew; the top's is not built.** The tile passes the sign-off command
+(tile run 38 at commit `82215df`, `SIGNOFF PASS`, 28 checks; its rebuild on a new machine
+again at commit `50ceb06`) and is not signed off while its clock-net slew is open: the
 project's clock tree check finds six tile clock pins over the SDC's 90 ps (worst 126.8 ps),
 which the sign-off command does not check (pending row with a 'tool:' reason). The tile's
 views are released to `views/ofe_tile`, which the top reads (`make release-views`, `make
@@ -59,7 +60,7 @@ function checks (lock, design, bench, coverage, mutants) and its early constrain
 pass on the current RTL at both levels (commit `e222fdb`), and so does the four-state run;
 CI's command on a clean clone of commit `25d40a7` passes (18 min).
 The tile is rebuilt on the new machine and repeats run 38 figure for figure through its
-global route.
+final stage; `make check-views` passes on it.
 
 The automotive-grade ECO revision (10 ps hold uncertainty at SS and FF, 120 ps data-net
 slew, at most 3% of the standard cells added or resized, with the function, placement of
@@ -67,15 +68,19 @@ macros and tiles, clock tree and power grid frozen) has its locked limits
 (`signoff/ofe_tile_eco.limits.toml`, `signoff/ofe_top_eco.limits.toml`), a sign-off
 configuration for each level with a `[frozen]` table (`signoff/ofe_tile_eco.toml`,
 `signoff/ofe_top_eco.toml`), the SDC additions `flow/sdc/*.eco.sdc`, and the ECO script
-(`flow/scripts/automotive.tcl`, `make automotive`, `make automotive-top`). It is not built
-at either level (record "Automotive-grade ECO revision"). At the tile the script of commit
-`46aad4c` ran on the
-base final database through its repair and legalization: 659 of the 2,441 cells that 3%
-allows added or resized, setup +8.0 ps and hold +3.8 ps at FF under 10 ps on its estimates,
-three pins over 120 ps on them (one an SRAM clock pin of the frozen tree); its route of
-1,302 nets needs about 23 GB and has not run to its end, since it does not fit in memory
-beside the top's route stages. The top's ECO waits for the top's base layout. Its targets
-are rows of the table below and of `signoff/pending`, marked not built.
+(`flow/scripts/automotive.tcl`, `make automotive`, `make automotive-top`). At the tile it
+is built (run 47, `make automotive` at commit `4ca279a`, record "Automotive-grade ECO
+revision"): 844 of the 2,441 cells that 3% allows added or resized, registers and clock
+gates untouched, setup +5.1 ps at SS and hold +8.0 ps at FF under 10 ps of hold
+uncertainty. The sign-off command on it passes 25 checks (frozen, slack, goals, equiv, lvs,
+drc among them) and leaves electrical open: four pins over 120 ps at SS, three data pins
+(worst 139.4 ps) on nets round the repair's new buffers in the tile's south-west corner,
+which the route took far longer than their estimates, and one SRAM clock pin (126.6 ps) of
+the frozen clock tree, which already breaks the base's 90 ps clock-net limit. With its
+pending rows of the time, its verdict was `SIGNOFF FAIL`, failing only on rows that
+nothing failed under any more, which are now removed. The top's ECO waits for the top's
+base layout; its targets are rows of the table below and of `signoff/pending`, marked not
+built.
 
 ## Targets and measured results
 
@@ -108,10 +113,11 @@ are rows of the table below and of `signoff/pending`, marked not built.
 | top static IR drop | at most 2.4% | 14.8 mV, 2.11% on VDD, 11.4 mV, 1.63% on VSS (run 40: 1.79% on VDD) | `signoff run` on run 42 (RTL before `f47f916`) |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 5 over at SS, worst 129.7 ps at `clkbuf_0_u_warp.g_fifo[0].u_clock_gate.clk/A` (run 42; run 40: 11, 189.6 ps), **fail** | `checks/clock_tree.tcl` |
 | flat timing of the die | 0 / 0 | setup +3.4 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +14.4 ps at FF, pass in both modes at SS and FF (top run 40: -24.0 / -30.6 ps) | `checks/flat_timing.tcl` on tile 38 and top 42 |
-| automotive ECO: setup / hold at 10 ps of hold uncertainty, tile and top | 0 / 0 | not built (tile: +8.0 / +3.8 ps on the repair's estimates ahead of its route, which has not ended; the base final database reads +9.6 / -2.0 ps under 10 ps) | `signoff/ofe_tile_eco.toml`, `signoff/ofe_top_eco.toml` |
-| automotive ECO: data-net slew | 120 ps | not built (tile: 1,214 pins over 120 ps on the base final database, 3 on the repair's estimates) | same |
-| automotive ECO: standard cells added or resized | at most 3% of each level's | not built (tile's repair: 659 of 81,383, 0.81%, ahead of its route) | same (`eco_cells_changed`) |
-| automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | not built | `checks/cell_mix.tcl` |
+| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile: +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top: not built | `signoff run signoff/ofe_tile_eco.toml` on tile run 47 at `4ca279a` |
+| automotive ECO: data-net slew | 120 ps | tile: 3 data pins over at SS, worst 139.4 ps at `wire14839/A`, and the frozen tree's SRAM clock pin at 126.6 ps, **fails**; top: not built | same (`electrical`) |
+| automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (844 of 81,383 by the script's); top: not built | same (`eco_cells_changed`) |
+| automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: not built | same |
+| automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | tile: 14.2%, 3.76%; top: not built | `checks/cell_mix.tcl` on tile run 47 |
 
 ## Open items
 
@@ -123,10 +129,12 @@ are rows of the table below and of `signoff/pending`, marked not built.
   stage now takes its loading, legalization, rip-up and route sessions from
   `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run in that form.
   The top's sign-off needs a sign-off report of the tile newer than the RTL (levels check).
-- Automotive-grade ECO revision: not built at either level (see the status). At the tile
-  the route of the repaired database, its final stage, views and sign-off remain; the top's
-  ECO starts from the top's base final database. At the top, run 42's three slew pins (up
-  to 296.1 ps) already break the base's 160 ps.
+- Automotive-grade ECO revision: at the tile three data pins stay over 120 ps after the
+  route (139.4, 138.8 and 129.8 ps at SS); a second repair on the route's own extraction,
+  with a route of its nets, was not tried. The tile's SRAM clock pin at 126.6 ps belongs to
+  the frozen clock tree and can only be mended in the base (next item). The top's ECO
+  starts from the top's base final database; run 42's three slew pins (up to 296.1 ps)
+  already broke the base's 160 ps.
 - Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
   clock fed 180 um from its tree net. Tile run 34 (record "SRAM clock repeaters and the
   90 ps clock-net limit (run 33)", from a branch that is in the record only) put repeaters
