@@ -184,6 +184,47 @@ Its ``SE`` pin goes to ``scan_en`` and its ``SI`` pin to its own ``QN`` until th
 stitched, so placed timing carries the scan flops' area and delay. The clock gates come from
 the RTL (``ofe_clock_gate``).
 
+Run time and memory
+~~~~~~~~~~~~~~~~~~~
+
+Wall-clock time and peak memory of the stages at eight threads, as the runs named here
+measured them on the 15-core, 47 GB machine (the stage logs' times and the router's own
+memory figures). The route stages of the two levels do not fit in memory together, so they
+run one at a time; the stages before them run side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile
+     - top
+   * - synthesis to global route
+     - 38 min (tile rebuilt for run 45)
+     - 1 h 22 min (run 45)
+   * - detailed route
+     - 31 min, 23.8 GB
+     - 2 h 22 min, 34.6 GB (run 43)
+   * - eco (repair, full route)
+     - 41 min, 27 GB
+     - over 3 h 30 min, 38 GB and more (run 43's first try, ended by its time-out in its
+       fourth pass after about 2 h 50 min of routing; run 40's route: 2 h 18 min, 39.1 GB)
+   * - fix (repair, whole route)
+     - -
+     - 2 h 01 min, about 41 GB (run 42: its route session 33.2 GB beside the stage's own
+       8 GB)
+   * - final, trim, stream, views
+     - 8 min
+     - not given in the run records
+   * - automotive ECO (repair, route of the changed nets, final, trim, stream)
+     - 27 min, 22.9 GB (run 47)
+     - not run
+   * - sign-off command
+     - 36 min at six jobs
+     - about 1 h 50 min at eight jobs (run 42; drc 1 h 43 min of it)
+
+So the tile builds from synthesis in about two hours, and the top takes over nine hours up
+to its final stage, some eight of them in its route stages one after another.
+
 Checks that stop the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
