@@ -72,13 +72,14 @@ configuration for each level with a `[frozen]` table (`signoff/ofe_tile_eco.toml
 is built (run 47, `make automotive` at commit `4ca279a`, record "Automotive-grade ECO
 revision"): 844 of the 2,441 cells that 3% allows added or resized, registers and clock
 gates untouched, setup +5.1 ps at SS and hold +8.0 ps at FF under 10 ps of hold
-uncertainty. The sign-off command on it passes 25 checks (frozen, slack, goals, equiv, lvs,
-drc among them) and leaves electrical open: four pins over 120 ps at SS, three data pins
-(worst 139.4 ps) on nets round the repair's new buffers in the tile's south-west corner,
-which the route took far longer than their estimates, and one SRAM clock pin (126.6 ps) of
-the frozen clock tree, which already breaks the base's 90 ps clock-net limit. With its
-pending rows of the time, its verdict was `SIGNOFF FAIL`, failing only on rows that
-nothing failed under any more, which are now removed. The top's ECO waits for the top's
+uncertainty. The sign-off command on it (`--record`) passed 25 checks, equiv, rtl, lvs, drc
+and gatesim among them; frozen, slack and goals failed only on the pending rows written
+before it was built, since nothing failed under them (`eco_cells_changed` 1.09%), and with
+those rows removed frozen and slack pass in a run of their own. electrical is open: four
+pins over 120 ps at SS, three data pins (worst 139.4 ps) on nets round the repair's new
+buffers in the tile's south-west corner, which the route took far longer than their
+estimates, and one SRAM clock pin (126.6 ps) of the frozen clock tree, which already breaks
+the base's 90 ps clock-net limit. The top's ECO waits for the top's
 base layout; its targets are rows of the table below and of `signoff/pending`, marked not
 built.
 
