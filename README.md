@@ -129,7 +129,8 @@ built.
   beside them, so the whole top does not fit in one working day on a new machine. The fix
   stage now takes its loading, legalization, rip-up and route sessions from
   `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run in that form.
-  The top's sign-off needs a sign-off report of the tile newer than the RTL (levels check).
+  The top's sign-off reads a sign-off report of the tile newer than the RTL (levels check);
+  the tile's sign-off at `50ceb06` gave one on this machine.
 - Automotive-grade ECO revision: at the tile three data pins stay over 120 ps after the
   route (139.4, 138.8 and 129.8 ps at SS); a second repair on the route's own extraction,
   with a route of its nets, was not tried. The tile's SRAM clock pin at 126.6 ps belongs to
