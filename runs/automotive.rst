@@ -115,11 +115,14 @@ FF, and the trim, with 21 Vt swaps for setup and 47 for slew, left -36.0 ps and 
 
 The hold miss is ``g_lane[0].u_red.own_5[23]`` into ``ul_data[124]``'s scan input, whose
 clock arrives at 295.0 ps at FF against 214.0 ps at the launching register: the clock pins of
-``ul_data[122]`` to ``[124]`` and ``bank_wdata_q[3][0]`` to ``[3]`` read 128.4 to 128.6 ps.
-The script takes the wires off every net of a resized cell, and a resized register's nets
-include its clock net, which the route then took another way. The setup and slew misses are
-on nets of new buffers that the route made longer than their estimates (the worst setup path
-ends in ``wire14784``, a BUFx3 driving 31.6 fF). Run 46 was not signed off.
+``ul_data[122]`` to ``[124]`` and ``bank_wdata_q[3][0]``, ``[1]`` and ``[3]`` read 128.4 to
+128.6 ps, so their clock net changed. The script takes the wires off every net of a resized
+cell, a resized register's clock net included, and the route then takes such a net its own
+way; which resized register's net this was was not looked up before the build folder was
+reused, but run 47, which keeps every register's master, has no such miss. The setup and
+slew misses are on nets of new buffers that the route made longer than their estimates (the
+worst setup path runs through ``wire14784``, a BUFx3 driving 31.6 fF). Run 46 was not
+signed off.
 
 What changed for run 47: registers and clock gates keep their masters in the repairs, so
 no clock net loses its wires, and the slew margin is 15% again; the hold margin stays at
