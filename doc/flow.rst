@@ -203,7 +203,7 @@ run one at a time; the stages before them run side by side.
      - 1 h 22 min (run 45)
    * - detailed route
      - 31 min, 23.8 GB
-     - 2 h 22 min, 34.6 GB (run 43)
+     - 1 h 02 min, 34.2 GB alone on the machine (run 45; run 43: 2 h 22 min, 34.6 GB)
    * - eco (repair, full route)
      - 41 min, 27 GB
      - over 3 h 30 min, 38 GB and more (run 43's first try, ended by its time-out in its
@@ -222,8 +222,8 @@ run one at a time; the stages before them run side by side.
      - 36 min at six jobs
      - about 1 h 50 min at eight jobs (run 42; drc 1 h 43 min of it)
 
-So the tile builds from synthesis in about two hours, and the top takes over nine hours up
-to its final stage, some eight of them in its route stages one after another.
+So the tile builds from synthesis in about two hours, and the top takes some eight hours up
+to its final stage, most of them in its route stages one after another.
 
 Checks that stop the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~

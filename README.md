@@ -51,7 +51,7 @@ the same build from synthesis on a new machine (commit `25d40a7`): its global ro
 -9.3 and +17.9 ps, so the stage does not repeat exactly across machines), and its
 detailed route ended with no violation (1 h 02 min alone on the machine, 34.2 GB). Its eco,
 fix and final stages, stream, sign-off and own checks are still to run: the
-top's route stages need 35 to 41 GB each and about 8 hours together at eight threads, and
+top's route stages need 35 to 41 GB each and about 6 to 7 hours together at eight threads, and
 the tile's route stages, 23 to 27 GB, cannot run beside them. So no layout figure of the
 table below is of a top on the current RTL. The top's layout figures there
 are run 42's, on the RTL before these two mends (its sign-off from commit `25f04e9`: `SIGNOFF FAIL`, 25 checks pass; setup +3.4 ps at
