@@ -124,9 +124,10 @@ built.
 ## Open items
 
 - Top layout on the current RTL: run 45 has its detailed route; its eco stage (repair and
-  full route), fix stage, final stage, stream, sign-off and own checks remain. From the detailed route on, the top's stages need 35 to 41 GB and about 8 hours
-  at eight threads, one at a time, and the tile's route stages (23 to 27 GB) cannot run
-  beside them, so the whole top does not fit in one working day on a new machine. The fix
+  full route), fix stage, final stage, stream, sign-off and own checks remain. From the
+  detailed route on, the top's stages need 35 to 41 GB and about 6 to 7 hours at eight
+  threads, one at a time, and the tile's route stages (23 to 27 GB) cannot run beside them,
+  so the whole top, with its sign-off, does not fit in one working day on a new machine. The fix
   stage now takes its loading, legalization, rip-up and route sessions from
   `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run in that form.
   The top's sign-off reads a sign-off report of the tile newer than the RTL (levels check);
