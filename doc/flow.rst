@@ -206,8 +206,8 @@ run one at a time; the stages before them run side by side.
      - 1 h 02 min, 34.2 GB alone on the machine (run 45; run 43: 2 h 22 min, 34.6 GB)
    * - eco (repair, full route)
      - 41 min, 27 GB
-     - over 3 h 30 min, 38 GB and more (run 43's first try, ended by its time-out in its
-       fourth pass after about 2 h 50 min of routing; run 40's route: 2 h 18 min, 39.1 GB)
+     - 1 h 12 min, 39.3 GB alone on the machine (run 45; run 43's first try, beside other
+       runs, was ended by its time-out in its fourth pass after about 2 h 50 min of routing)
    * - fix (repair, whole route)
      - -
      - 2 h 01 min, about 41 GB (run 42: its route session 33.2 GB beside the stage's own

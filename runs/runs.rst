@@ -607,7 +607,7 @@ router's own violation count.
      - Automotive-grade ECO revision
    * - 45
      - ``ofe_top`` from ``25d40a7`` (run 43's RTL and flow) on a new machine
-     - detailed route, no violation (1 h 02 min); figures of the global route
+     - eco stage, its full route with no violation; figures of the global route
      - 105,042
      - 13,936
      - 24.9%

@@ -49,8 +49,9 @@ build went with that machine (record "Run 43: the top on the mended RTL"). Top r
 the same build from synthesis on a new machine (commit `25d40a7`): its global route reads
 -1.0 ps setup at SS and +19.1 ps hold at FF on its estimates, with no overflow (run 43:
 -9.3 and +17.9 ps, so the stage does not repeat exactly across machines), and its
-detailed route ended with no violation (1 h 02 min alone on the machine, 34.2 GB). Its eco,
-fix and final stages, stream, sign-off and own checks are still to run: the
+detailed route ended with no violation (1 h 02 min alone on the machine, 34.2 GB), and so
+did its eco stage's full route after the stage's repair (1 h 12 min for the stage, 39.3 GB).
+Its fix and final stages, stream, sign-off and own checks are still to run: the
 top's route stages need 35 to 41 GB each and about 6 to 7 hours together at eight threads, and
 the tile's route stages, 23 to 27 GB, cannot run beside them. So no layout figure of the
 table below is of a top on the current RTL. The top's layout figures there
@@ -123,8 +124,8 @@ built.
 
 ## Open items
 
-- Top layout on the current RTL: run 45 has its detailed route; its eco stage (repair and
-  full route), fix stage, final stage, stream, sign-off and own checks remain. From the
+- Top layout on the current RTL: run 45 has its eco stage's database (repaired and routed
+  with no violation); its fix stage, final stage, stream, sign-off and own checks remain. From the
   detailed route on, the top's stages need 35 to 41 GB and about 6 to 7 hours at eight
   threads, one at a time, and the tile's route stages (23 to 27 GB) cannot run beside them,
   so the whole top, with its sign-off, does not fit in one working day on a new machine. The fix
