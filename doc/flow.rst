@@ -222,8 +222,8 @@ run one at a time; the stages before them run side by side.
      - 36 min at six jobs
      - about 1 h 50 min at eight jobs (run 42; drc 1 h 43 min of it)
 
-So the tile builds from synthesis in about two hours, and the top takes some eight hours up
-to its final stage, most of them in its route stages one after another.
+So the tile builds from synthesis in about two hours, and the top, with each route stage
+alone on the machine, in about six hours up to its final stage.
 
 Checks that stop the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~

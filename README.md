@@ -52,8 +52,9 @@ the same build from synthesis on a new machine (commit `25d40a7`): its global ro
 detailed route ended with no violation (1 h 02 min alone on the machine, 34.2 GB), and so
 did its eco stage's full route after the stage's repair (1 h 12 min for the stage, 39.3 GB).
 Its fix and final stages, stream, sign-off and own checks are still to run: the
-top's route stages need 35 to 41 GB each and about 6 to 7 hours together at eight threads, and
-the tile's route stages, 23 to 27 GB, cannot run beside them. So no layout figure of the
+top's route stages need 35 to 41 GB each and, each alone on the machine at eight threads,
+about 4 to 5 hours together (run 45's detailed route and eco stage 2 h 14 min, run 42's fix
+stage 2 h 01 min), and the tile's route stages, 23 to 27 GB, cannot run beside them. So no layout figure of the
 table below is of a top on the current RTL. The top's layout figures there
 are run 42's, on the RTL before these two mends (its sign-off from commit `25f04e9`: `SIGNOFF FAIL`, 25 checks pass; setup +3.4 ps at
 func SS and hold +15.2 ps at FF pass at every corner; clocks fails on 3 register clock pins
@@ -126,9 +127,10 @@ built.
 
 - Top layout on the current RTL: run 45 has its eco stage's database (repaired and routed
   with no violation); its fix stage, final stage, stream, sign-off and own checks remain. From the
-  detailed route on, the top's stages need 35 to 41 GB and about 6 to 7 hours at eight
+  detailed route on, the top's stages need 35 to 41 GB and about 4 to 5 hours at eight
   threads, one at a time, and the tile's route stages (23 to 27 GB) cannot run beside them,
-  so the whole top, with its sign-off, does not fit in one working day on a new machine. The fix
+  so the whole top with its sign-off (about 1 h 50 min) takes longer than one working day on
+  a new machine. The fix
   stage now takes its loading, legalization, rip-up and route sessions from
   `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run in that form.
   The top's sign-off reads a sign-off report of the tile newer than the RTL (levels check);
