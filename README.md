@@ -132,7 +132,9 @@ built.
   so the whole top with its sign-off (about 1 h 50 min) takes longer than one working day on
   a new machine. The fix
   stage now takes its loading, legalization, rip-up and route sessions from
-  `flow/scripts/repair_procs.tcl`, shared with the ECO script, and has not run in that form.
+  `flow/scripts/repair_procs.tcl`, shared with the ECO script; in that form its repair has
+  run on run 45 (record "Run 45: run 43 again on a new machine"), and its whole route had
+  not ended when this was written.
   The top's sign-off reads a sign-off report of the tile newer than the RTL (levels check);
   the tile's sign-off at `50ceb06` gave one on this machine.
 - Automotive-grade ECO revision: at the tile three data pins stay over 120 ps after the
