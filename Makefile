@@ -402,10 +402,12 @@ signoff: tile top
 
 # the tile's automotive-grade ECO revision: the sign-off command and the cell mix on its database
 .PHONY: signoff-eco
-signoff-eco: automotive
+signoff-eco: automotive automotive-top
 	status=0; \
 	$(SIGNOFF) run signoff/ofe_tile_eco.toml || status=1; \
+	$(SIGNOFF) run signoff/ofe_top_eco.toml || status=1; \
 	DESIGN=ofe_tile ODB=$(BUILD)/ofe_tile_eco/final.odb $(CHECK_OPENROAD) checks/cell_mix.tcl || status=1; \
+	DESIGN=ofe_top ODB=$(BUILD)/ofe_top_eco/final.odb $(CHECK_OPENROAD) checks/cell_mix.tcl || status=1; \
 	exit $$status
 
 # Every design, corner and mode runs, and each target fails at the end if any run failed.

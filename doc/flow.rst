@@ -163,7 +163,7 @@ database after ``extract_parasitics``.
        swaps alone; the stage fails if a new or resized cell has a pin on a clock net, or the
        cells added or resized exceed ``automotive_budget`` of the start's standard cells; the
        new and resized cells legalized with the rest held, the changed nets' wires (or, with
-       ``automotive_route_whole``, every signal wire) taken away, and pin access and the
+       ``automotive_route_whole``, every signal wire but the clock nets') taken away, and pin access and the
        route in sessions of their own as in the fix stage; then the final stage, the trim
        (with ``KEEP_CLOCK_TREE=1``: no cell that drives a clock net changes its flavour) and
        the stream as in the base. ``AUTOMOTIVE_NO_ROUTE=1`` stops ahead of the route

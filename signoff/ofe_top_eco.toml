@@ -68,8 +68,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "ofe_tile"
 lef = "build/ofe_tile_eco/ofe_tile.lef"
 report = "build/signoff/ofe_tile_eco/report.json"
-gds = "build/ofe_tile/final.gds"
-lib = { slow = "build/ofe_tile/ofe_tile_SS.lib", fast = "build/ofe_tile/ofe_tile_FF.lib", typical = "build/ofe_tile/ofe_tile_TT.lib" }
+gds = "build/ofe_tile_eco/final.gds"
+lib = { slow = "build/ofe_tile_eco/ofe_tile_SS.lib", fast = "build/ofe_tile_eco/ofe_tile_FF.lib", typical = "build/ofe_tile_eco/ofe_tile_TT.lib" }
 
 # fixed AXI4 fields
 [[allow]]

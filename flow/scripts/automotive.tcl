@@ -116,9 +116,13 @@ dict for {inst kind} $changed { dict incr kinds $kind }
 destroy_changed_wires $routed_cells $changed
 puts "automotive: legalized, $kinds, [dict size $rerouted] nets to route again"
 global_route -end_incremental
+# The whole route keeps the clock nets' wires: the clock tree is frozen as routed, and a clock
+# net routed again moves the skew.
 if {$automotive_route_whole} {
-  foreach net [$block getNets] { destroy_wire $net }
-  puts "automotive: every signal wire goes, [dict size $rerouted] nets to route again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { destroy_wire $net }
+  }
+  puts "automotive: every signal wire but the clock nets' goes, [dict size $rerouted] nets to route again"
 }
 write_checkpoint fix_placed
 # AUTOMOTIVE_NO_ROUTE=1 stops here, to judge a repair before its route.

@@ -13,5 +13,6 @@ set automotive_slew_margin 15
 # 36 endpoints of run 44's start read under 8 ps, so a wider margin costs few buffers.
 set automotive_hold_margin 10
 set automotive_hold_buffer_percent 2
-# Route only the changed nets (0) or the whole tile again on the kept guides (1).
+# Route only the changed nets (0) or every signal net but the clock nets again on the kept
+# guides (1).
 set automotive_route_whole 0

@@ -9,5 +9,6 @@ set automotive_slew_margin 15
 set automotive_hold_margin 10
 set automotive_hold_buffer_percent 2
 # The route of the changed nets alone stopped on DRT-1231 at untouched pins in every try of
-# the fix stage (run 42), so the whole top is routed again on the kept guides.
+# the fix stage (run 42), so every signal net of the top but the clock nets is routed again
+# on the kept guides.
 set automotive_route_whole 1

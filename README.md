@@ -211,9 +211,9 @@ netlist.
 Other targets: `make tile` builds the tile to GDS and its views, `make release-views` copies
 those views to `views/ofe_tile`, `make check-views` fails if the tile's build gives other
 views than the released ones, `make automotive` builds the tile's automotive-grade ECO
-revision in `build/ofe_tile_eco` from the tile's base build and `make signoff-eco` signs it
-off (the sign-off command and the cell mix), `make automotive-top` builds the top's on
-the tile's ECO revision, `make top` builds the top to GDS on the released views (and the
+revision in `build/ofe_tile_eco` from the tile's base build, `make automotive-top` builds the
+top's on the tile's ECO revision, `make signoff-eco` builds both and signs them off (the
+sign-off command and the cell mix at each level), `make top` builds the top to GDS on the released views (and the
 tile's GDS) with its bumps' feed points, `make <stage> DESIGN=<design>` stops at a stage (the
 stages are listed in `doc/flow.rst`), `make signoff` builds both levels and runs `make check-views`, the sign-off
 command on the tile and then the top, and the project's own checks (`make own-checks`),
