@@ -210,11 +210,11 @@ run one at a time; the stages before them run side by side.
        runs, was ended by its time-out in its fourth pass after about 2 h 50 min of routing)
    * - fix (repair, whole route)
      - -
-     - 2 h 01 min, about 41 GB (run 42: its route session 33.2 GB beside the stage's own
-       8 GB)
+     - 1 h 25 min alone on the machine, its whole route 1 h 14 min, the route session 33.3 GB
+       beside the stage's own 8 GB (run 45; run 42: 2 h 01 min)
    * - final, trim, stream, views
      - 8 min
-     - not given in the run records
+     - 11 min (run 45, beside the tile's ECO)
    * - automotive ECO (repair, route of the changed nets, final, trim, stream)
      - 27 min, 22.9 GB (run 47)
      - not run
@@ -223,7 +223,8 @@ run one at a time; the stages before them run side by side.
      - about 1 h 50 min at eight jobs (run 42; drc 1 h 43 min of it)
 
 So the tile builds from synthesis in about two hours, and the top, with each route stage
-alone on the machine, in about six hours up to its final stage.
+alone on the machine, in about five hours up to its final stage (run 45: 1 h 22 min, 1 h 02
+min, 1 h 12 min and 1 h 25 min).
 
 Checks that stop the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~

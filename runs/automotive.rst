@@ -171,8 +171,44 @@ cell area (137 more than the base's 5,427).
 Not tried: a second repair on the route's own extraction, followed by a route of its nets,
 as the top's fix stage does, which would judge these three nets on their routed wires.
 
-Top
----
+Tile, rebuilt at cd047c5
+------------------------
 
-Not started: its start is the top's base final database on the current RTL, which is not
-built (record "Run 43: the top on the mended RTL" in the top's placement records).
+``automotive.tcl`` changed for the top (a whole route keeps the clock nets' wires), which
+makes the tile's stage run again; the tile routes only its changed nets, so the change does
+not touch it. ``make automotive`` at commit ``cd047c5`` from the same base build gave
+``final.def``, ``final.v``, ``final.gds``, ``fix.odb`` and ``final.odb`` with the same
+SHA-256 sums as run 47, so run 47's sign-off stands for it.
+
+Top, run 48: the script on top run 45's final database
+------------------------------------------------------
+
+Start: ``build/ofe_top/final.odb`` and ``final.spef`` of top run 45 (the base layout on the
+current RTL), over four copies of the tile's ECO revision (its views written from run 47's
+``final.odb``, one corner a session). ``make automotive-top`` at commit ``cd047c5``, eight
+threads, alone on the machine for its route (18:30 to 20:20, 1 h 50 min; route session
+33.5 GB at its peak). Settings: slew margin 15%, hold margin 10 ps, hold buffers at most 2%,
+and every signal net but the clock nets routed again (the route of the changed nets alone
+stopped on DRT-1231 at untouched pins in every try of the base's fix stage, run 42).
+
+On the base extraction under the ECO's SDC the start read +4.3 ps setup at SS and -0.2 ps
+hold at FF (the base's +4.8 ps less the 5 ps of added uncertainty), with the base's five
+pins over 160 ps and a few hundred more over 120 ps (worst ``wire20662/A`` 298.8 ps). The
+repair: ``repair_design`` found 869 slew violations, resized 131 cells and put 1,318
+buffers in 770 nets; the hold repair found 73 endpoints under its 10 ps margin and put in
+72 buffers; the Vt-swap setup repair swapped 2 cells for 5 endpoints. On its estimates:
++5.2 ps setup, +10.0 ps hold. No new or resized cell is on a clock net. Cells added or
+resized: 1,523 of the 3,336 that 3% of the start's 111,205 standard cells allows (1.37%),
+with 7,538 more reconnected. After legalization of the new and resized cells, 103,510
+signal nets lost their wires and the clock nets kept theirs; the route ended with no
+violation (25,418, 2,630, 1,605, 62, 5, 4, 4 and 0 by pass, 1 h 28 min).
+
+The final stage on its own extraction read -2.0 ps setup (TNS -2.0 ps) and +3.3 ps hold; the
+trim swapped three cells to SLVT for setup (+3.4 ps after it) and eight drivers for slew.
+Ten pins stay over 120 ps at SS in the flow's report: the three scan-chain pins of the base
+(``wire20675/A`` 283.8 ps, ``wire20662/A`` 219.3 ps, ``wire20871/A`` 158.8 ps), each at
+the end of a 130 um M3 wire in the 0.54 um gap between the die's west edge and tile 2,
+where no row takes a repeater (record "Run 45: run 43 again on a new machine" in the top's
+placement records); the ``hclk`` port (156.3 ps) and its tree's root buffer input
+``clkbuf_0_hclk/A`` (185.6 ps), which the frozen clock tree keeps; ``wire13382/A`` 124.1
+ps and four pins at 120.2 to 120.4 ps.

@@ -403,3 +403,58 @@ buffer, so the gain comes from the stages before it; which change gave it was no
 into. The flat and
 sign-off setup agree (+3.4 ps at func SS); flat hold at func FF (+3.0 ps) is the tile's own
 path, which the sign-off times inside the tile's model.
+
+Top run 45
+----------
+
+The own checks ran on top run 45 (its ``final.odb``, ``final.spef`` and ``final.v`` after
+the fix stage's whole route and the trim, on the RTL with the row cache's stamp and the
+done report's mends, with tile run 38's rebuild for the tile) with ``make own-checks`` from
+commit ``cd047c5``, beside the top's automotive ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - cell mix
+     - SLVT 8.6% of 102,370 cells; hold buffers 5.89% of the cell area (11,426 cells, all
+       buffers), under the 6% planned for the base and the 8% limit (run 42: 6.16%)
+     - pass
+   * - clock tree, SS
+     - clk insertion 667.5 / 712.0 / 773.5 ps (min / mean / max), skew 106.0 ps; hclk 215.8 /
+       219.7 / 223.8 ps, skew 8.0 ps; 6 of 16,222 clock pins over 90 ps, worst 185.5 ps at
+       ``clkbuf_0_hclk/A``, the root buffer of the ``hclk`` tree, fed from its port
+     - fail
+   * - clock tree, FF
+     - clk insertion 388.1 / 418.6 / 468.5 ps, skew 80.5 ps; hclk 121.4 / 124.9 / 128.3 ps;
+       3 pins over 90 ps, worst 120.1 ps at ``clkbuf_0_hclk/A``
+     - fail
+   * - flat timing, func SS
+     - setup +4.3 ps, hold +9.7 ps; tile boundary setup +70.6 ps, hold +65.6 ps
+     - pass
+   * - flat timing, func FF
+     - setup +76.4 ps, hold +3.0 ps (inside the tiles); tile boundary setup +370.5 ps, hold
+       +17.9 ps
+     - pass
+   * - flat timing, shift SS and FF
+     - setup +697.3 and +828.2 ps; hold +27.7 and +7.2 ps; boundary hold +65.6 and +17.9 ps
+     - pass
+   * - scan shift simulation of the routed netlists
+     - top 21 of 21 chains (12,980 flops), tile 4 of 4 (8,649 flops), every flop in order
+     - pass
+   * - floorplan on the routed top (``make own-floorplan``)
+     - aspect 1.599, channels 9.636 um, macros, halos, layers, 21 chains pass; 104 pin faults
+       (the supply pins' shapes on M8), 340 of 1,654 link cells outside their strips; the
+       tile's routed utilization 59.4% against 56% (tile run 38)
+     - fail
+   * - four-state run (``tests/xcheck/run.sh``)
+     - no X or Z on the control outputs after reset
+     - pass
+   * - supply split and feed points (``make own-supply``)
+     - 0.5% + 2.4% = 2.9% (at most 3.0%); 180 feed points a net on its straps, 60 pads of two
+       or more points each, pads 25 um apart
+     - pass
+
+The tile's figures are those of tile run 38 (6 clock pins over 90 ps at SS, worst 126.8 ps).
