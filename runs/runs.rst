@@ -606,17 +606,20 @@ router's own violation count.
      - 13.6%
      - Automotive-grade ECO revision
    * - 45
-     - ``ofe_top`` from ``25d40a7`` (run 43's RTL and flow) on a new machine
-     - eco stage, its full route with no violation; figures of the global route
-     - 105,042
-     - 13,936
-     - 24.9%
-     - -1.0
-     - -0.001
-     - +19.1
+     - ``ofe_top`` from ``25d40a7`` (run 43's RTL and flow) on a new machine; fix stage on
+       from ``b9c971c``
+     - GDS, with the trim (cells, area, utilization and SLVT share with fill; slack from the
+       flow's final report); sign-off ``SIGNOFF OPEN``, 27 checks pass, size, electrical
+       (5 pins over 160 ps) and clocks (port skew 59.4 ps) open
+     - 363,079
+     - 53,589
+     - 95.8%
+     - +4.3
+     - 0.0
+     - +4.8
      - 0
-     - -
-     - 8.3%
+     - 0
+     - 6.2%
      - Run 45: run 43 again on a new machine
    * - 46
      - ``ofe_tile`` automotive ECO, run 44 with hold margin 10 ps, slew margin 25% and the
@@ -647,6 +650,21 @@ router's own violation count.
      - -
      - 0
      - 13.6%
+     - Automotive-grade ECO revision
+   * - 48
+     - ``ofe_top`` automotive ECO on run 45, over the tile's run 47; every signal net but
+       the clock nets routed again (``cd047c5``)
+     - GDS, with the trim (figures as run 45's; hold at FF under 10 ps of uncertainty);
+       the sign-off command not completed
+     - 365,290
+     - 53,589
+     - 95.8%
+     - +3.4
+     - 0.0
+     - +3.3
+     - -
+     - 0
+     - 6.3%
      - Automotive-grade ECO revision
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those

@@ -27,17 +27,17 @@ ofe_tile_eco,synth_cells,69796
 ofe_tile_eco,timed_endpoints,36562
 ofe_tile_eco,wire_length_um,424310
 ofe_top,bench_block_cycles,6577
-ofe_top,cell_area_um2,14187
+ofe_top,cell_area_um2,14213.3
 ofe_top,core_area_um2,170314
 ofe_top,die_area_um2,171232
 ofe_top,die_aspect,1.59901
 ofe_top,excepted_endpoints,1075
 ofe_top,exceptions,13
-ofe_top,hold_slack_ns,0.015231
+ofe_top,hold_slack_ns,0.004838
 ofe_top,max_delays_ns,0.962
 ofe_top,period_ns,0.962
-ofe_top,power_mw,379.205
-ofe_top,setup_slack_ns,0.003357
-ofe_top,synth_cells,83111
+ofe_top,power_mw,379.147
+ofe_top,setup_slack_ns,0.004289
+ofe_top,synth_cells,82843
 ofe_top,timed_endpoints,55278
-ofe_top,wire_length_um,735451
+ofe_top,wire_length_um,736616

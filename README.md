@@ -14,77 +14,68 @@ four `ofe_tile` instances, 38 SRAM macros in all.
 Left, the routed tile with its fill (run 29 in the run table): the eight SRAM banks in grey,
 standard cells and fill in blue, cells that keep a lane's name orange for the red lanes and
 green for the black lanes, and the port pins on the east edge, which faces the top's spine.
-Right, the routed top (run 42, `make doc/images/ofe_top_final.png` at commit `25f04e9`): the four tiles, the spine with its two SRAM columns, the
-top's logic in the spine and the south strip (warp unit magenta, AXI master teal), fill in
+Right, the routed top (run 45, `make doc/images/ofe_top_final.png` at commit `cd047c5`): the
+four tiles, the spine with its two SRAM columns, the top's logic in the spine and the south strip (warp unit magenta, AXI master teal), fill in
 blue and the port pins in red on the west edge (scan at the channel mouth, AHB-Lite beside
 the south strip) and the south edge.
 
 <img src="doc/images/ofe_top_congestion.png" alt="Top routing congestion" height="200"> <img src="doc/images/ofe_top_ir.png" alt="Top static IR drop" height="200">
 
-Left, the top's routing congestion at global route (run 32, `flow/scripts/congestion_map.tcl`;
-not drawn again for run 37, whose global route also has no overflow). Right, its static IR drop from
-the sign-off `ir` check (run 37): 14.82 mV on VDD
-(2.12% against the top's 2.4% share) at the north end of the spine, down from 2.83% in run 30
-with wider M8 and M9 straps and twice as many M7 straps. The
+Left, the top's routing congestion at global route (run 45, `make
+doc/images/ofe_top_congestion.png RUN_ofe_top=45` at commit `cd047c5`; no overflow, 0.7% of
+the area outside the tiles and macros over 95%, in the spine and the south strip). Right, its
+static IR drop from the sign-off `ir` check on run 45 (`make doc/images/ofe_top_ir.png
+RUN_ofe_top=45`): 14.83 mV on VDD (2.12% against the top's 2.4% share) at the north end of
+the spine, 11.38 mV (1.63%) on VSS. The
 tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir.png`
 (run 29: worst drop 1.78 mV, 0.25% against 0.5%).
 
-**Status: neither level is signed off in either revision. The tile's automotive-grade ECO
-is built and open on slew; the top's is not built.** The tile passes the sign-off command
-(tile run 38 at commit `82215df`, `SIGNOFF PASS`, 28 checks; its rebuild on a new machine
-again at commit `50ceb06`) and is not signed off while its clock-net slew is open: the
-project's clock tree check finds six tile clock pins over the SDC's 90 ps (worst 126.8 ps),
-which the sign-off command does not check (pending row with a 'tool:' reason). The tile's
-views are released to `views/ofe_tile`, which the top reads (`make release-views`, `make
-check-views`).
+**Status: neither level is signed off in either revision.**
 
-The top's RTL changed after its last layout: the row cache now keeps the stamp of the
-second pixel that uses a newly read word, and a core reset no longer clears the pass
-counters and error flag that a done report carries (commit `f47f916`, with a test for each
-in the warp unit testbench and the top-level bench). No layout of the top on that RTL is
-complete. Top run 43, built from it by `make` with the flow of commit `85ad5a7`, reached a
-detailed route with no violation (2 h 22 min, 34.6 GB); its eco stage's full route was
-ended once by the stage's 4-hour time-out and once by the machine's shutdown, and its
-build went with that machine (record "Run 43: the top on the mended RTL"). Top run 45 is
-the same build from synthesis on a new machine (commit `25d40a7`): its global route reads
--1.0 ps setup at SS and +19.1 ps hold at FF on its estimates, with no overflow (run 43:
--9.3 and +17.9 ps, so the stage does not repeat exactly across machines), and its
-detailed route ended with no violation (1 h 02 min alone on the machine, 34.2 GB), and so
-did its eco stage's full route after the stage's repair (1 h 12 min for the stage, 39.3 GB).
-Its fix and final stages, stream, sign-off and own checks are still to run: the
-top's route stages need 35 to 41 GB each and, each alone on the machine at eight threads,
-about 4 to 5 hours together (run 45's detailed route and eco stage 2 h 14 min, run 42's fix
-stage 2 h 01 min), and the tile's route stages, 23 to 27 GB, cannot run beside them. So no layout figure of the
-table below is of a top on the current RTL. The top's layout figures there
-are run 42's, on the RTL before these two mends (its sign-off from commit `25f04e9`: `SIGNOFF FAIL`, 25 checks pass; setup +3.4 ps at
-func SS and hold +15.2 ps at FF pass at every corner; clocks fails on 3 register clock pins
-over 60 ps at TT; size and electrical are open on the pending list). The sign-off command's
-function checks (lock, design, bench, coverage, mutants) and its early constraint checks
-pass on the current RTL at both levels (commit `e222fdb`), and so does the four-state run;
-CI's command on a clean clone of commit `25d40a7` passes (18 min).
-The tile is rebuilt on the new machine and repeats run 38 figure for figure through its
-final stage; `make check-views` passes on it.
-
-The automotive-grade ECO revision (10 ps hold uncertainty at SS and FF, 120 ps data-net
-slew, at most 3% of the standard cells added or resized, with the function, placement of
-macros and tiles, clock tree and power grid frozen) has its locked limits
-(`signoff/ofe_tile_eco.limits.toml`, `signoff/ofe_top_eco.limits.toml`), a sign-off
-configuration for each level with a `[frozen]` table (`signoff/ofe_tile_eco.toml`,
-`signoff/ofe_top_eco.toml`), the SDC additions `flow/sdc/*.eco.sdc`, and the ECO script
-(`flow/scripts/automotive.tcl`, `make automotive`, `make automotive-top`). At the tile it
-is built (run 47, `make automotive` at commit `4ca279a`, record "Automotive-grade ECO
-revision"): 844 of the 2,441 cells that 3% allows added or resized, registers and clock
-gates untouched, setup +5.1 ps at SS and hold +8.0 ps at FF under 10 ps of hold
-uncertainty. The sign-off command on it (`--record`) passed 25 checks, equiv, rtl, lvs, drc
-and gatesim among them; frozen, slack and goals failed only on the pending rows written
-before it was built, since nothing failed under them (`eco_cells_changed` 1.09%), and with
-those rows removed frozen and slack pass in a run of their own. electrical is open: four
-pins over 120 ps at SS, three data pins (worst 139.4 ps) on nets round the repair's new
-buffers in the tile's south-west corner, which the route took far longer than their
-estimates, and one SRAM clock pin (126.6 ps) of the frozen clock tree, which already breaks
-the base's 90 ps clock-net limit. The top's ECO waits for the top's
-base layout; its targets are rows of the table below and of `signoff/pending`, marked not
-built.
+- Tile, base revision: tile run 38 passes the sign-off command (`SIGNOFF PASS`, 28 checks,
+  at commit `82215df`, and again on its rebuild at `50ceb06`). It is not signed off while
+  its clock-net slew is open: the project's clock tree check finds six tile clock pins over
+  the SDC's 90 ps (worst 126.8 ps), which the sign-off command does not check (pending row
+  with a 'tool:' reason). Its views are released to `views/ofe_tile`, which the top reads
+  (`make release-views`, `make check-views`).
+- Top, base revision: top run 45 is the layout of the current RTL (with the row cache's
+  stamp and the done report's mends of commit `f47f916`), built by `make` from synthesis
+  with the flow of commit `25d40a7` (the fix stage on from `b9c971c`, which changed only
+  documents). The sign-off command on it (`signoff run signoff/ofe_top.toml -j 7
+  --record` at commit `cd047c5`) gives `SIGNOFF OPEN`: 27 checks pass, among them slack
+  (setup +4.3 ps at func SS, hold +4.8 ps at FF, every corner in both modes), lvs, drc,
+  rtl, equiv, gatesim, routing, ir, crossings and the function checks; size, electrical
+  and clocks are open on the pending list. The top's own logic is 77,128 cells against
+  51,000; five pins are over 160 ps (worst 298.8 ps), four of them on scan chains whose
+  ports lie 130 um from their registers beyond tile 2 (Open items); and the `clk` port skew
+  is 59.4 ps at SS against 48.1 ps, worst at a register of the AXI master's write queue. That run began with
+  run 42's rows for electrical and clocks (clocks' row named the clock-pin slew, which now
+  passes); the rows now give run 45's figures. `make check-views` passes on it.
+- Automotive-grade ECO revision (10 ps hold uncertainty at SS and FF, 120 ps data-net slew,
+  at most 3% of each level's standard cells added or resized; function, macro and tile
+  places, clock tree and power grid frozen): locked limits `signoff/ofe_tile_eco.limits.toml`
+  and `signoff/ofe_top_eco.limits.toml`, a sign-off configuration for each level with a
+  `[frozen]` table (`signoff/ofe_tile_eco.toml`, `signoff/ofe_top_eco.toml`), the SDC
+  additions `flow/sdc/*.eco.sdc` and the ECO script `flow/scripts/automotive.tcl` (`make
+  automotive`, `make automotive-top`). The tile's (run 47, `make automotive` at `4ca279a`;
+  `make` at `cd047c5` gives the same files bit for bit) adds or resizes 844 of the 2,441
+  cells that 3% allows, with registers and clock gates untouched, and reads setup +5.1 ps at
+  SS and hold +8.0 ps at FF. Its sign-off run (`--record`) passed 25 checks; frozen, slack
+  and goals failed there only on pending rows written before it was built, which are
+  removed, and frozen and slack then pass in a run of their own; electrical is open: three
+  data pins over 120 ps (worst 139.4 ps) on nets round the repair's new buffers in the tile's
+  south-west corner, and one SRAM clock pin (126.6 ps) of the frozen clock tree, which
+  already breaks the base's 90 ps clock-net limit. The top's (run 48, `make
+  automotive-top` at `cd047c5`, on top run 45 over the tile's run 47) adds or resizes 1,523
+  of the 3,336 cells that 3% allows and routes every signal net but the clock nets again
+  with no violation; the flow's final report reads setup +3.4 ps at SS and hold +3.3 ps at
+  FF under 10 ps of hold uncertainty, and ten pins over 120 ps: the base's scan-chain nets
+  (up to 283.8 ps), the `hclk` port and its tree's root (156.3 and 185.6 ps) and five pins
+  at 120.2 to 124.1 ps. The sign-off command has not completed on it: a first run beside
+  the base's was ended by the machine's out-of-memory killer.
+- The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
+  early constraint checks pass on the current RTL at both levels (commit `e222fdb`), and so
+  does the four-state run; CI's command on a clean clone of commit `25d40a7` passes (18 min).
 
 ## Targets and measured results
 
@@ -97,88 +88,77 @@ built.
 | mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `signoff run --only ... mutants` at `ec8c522` (CI's command on a clean clone; `e222fdb`: 17 of 20) |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15, tile run 38) | same runs |
 | cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 38, `size` |
-| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 77,388, **fails** (run 43's synthesis: 82,853 cells by Yosys's count, run 42's 83,121) | `signoff run` on run 42, `size` |
+| cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 77,128, **fails** (82,853 cells by Yosys's count) | `signoff run` on run 45 at `cd047c5`, `size` |
 | tile utilization | 56% | 55.9% placed; 58.8% routed (own floorplan check) | runs 23, 25 |
 | outline | about 1.6:1 at the top | tile 211.086 x 127.98 um, top 523.26 x 327.24 um (1.599:1) | runs 22 to 26 |
-| SLVT share | at most 32% of cells | tile 14.3%, top 8.5% | `checks/cell_mix.tcl` on runs 38 and 42 |
-| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 6.16%, **over the 6% planned** (run 40: 5.23%) | same |
-| scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 42 |
+| SLVT share | at most 32% of cells | tile 14.3%, top 8.6% | `checks/cell_mix.tcl` on runs 38 and 45 |
+| hold buffers | under 8% of cell area, 6% planned | tile 3.70%, top 5.89% | same |
+| scan chains | 4 a tile, 21 at the top | 4 a tile, 21 at the top; the top's by clock gate and location; shift simulation of the routed top's netlist passes 21 of 21 | runs 25, 26; `make own-scan` on run 45 |
 | routed tile setup / hold | 0 / 0 | +9.6 ps at SS / +3.0 ps at FF, passes in both modes at every corner | `signoff run` on run 38 |
 | tile slew, port skew | 160 ps; 48.1 ps | no pin over; 21.9 ps | `signoff run` on run 38 (`electrical`, `clocks`) |
 | tile static IR drop | at most 0.5% | 1.78 mV (0.25%) | run 38 |
 | tile DRC, LVS, routing rules, RTL and netlist | clean, match | pass | run 38 |
-| top setup / hold | 0 / 0 | +3.4 ps at func SS / +15.2 ps at FF, pass in both modes at every corner (run 40: passes / -16.9 ps) | `signoff run` on run 42 at `25f04e9` (RTL before `f47f916`) |
-| top output setup | 0 | passes (run 40: -19.2 ps at SS at `scan_out[4]`) | `signoff run` on run 42 (RTL before `f47f916`) |
-| top LVS, structure, gate-level simulation, equivalence | pass | pass | `signoff run` on run 42 (RTL before `f47f916`) |
-| top RTL against netlist (`rtl`) | match | passes (run 37: 2 of 13,472 registers differed) | `signoff run` on runs 40 and 42 (RTL before `f47f916`) |
-| top routing, crossings, DRC | clean | routing check, crossings and drc pass (drc on the 350 of 1,749 windows that it reads), the router's own count is 0 | `signoff run` on run 42 (RTL before `f47f916`) |
-| top slew, port skew | 160 ps; 48.1 ps | 3 pins over at every corner, worst 296.1 ps at `wire20583/A` at SS, **fails** (run 40: 3, 193.8 ps); port skew passes | `signoff run` on run 42 (RTL before `f47f916`) |
-| top register clock-pin slew (`clocks`) | at most 60 ps at TT | 3 of 12,988 pins over, worst 68.2 ps at `u_sched.warp_clamp$_SDFF_PP0_/CLK`, **fails** (run 40: passes) | `signoff run` on run 42 (RTL before `f47f916`) |
-| top static IR drop | at most 2.4% | 14.8 mV, 2.11% on VDD, 11.4 mV, 1.63% on VSS (run 40: 1.79% on VDD) | `signoff run` on run 42 (RTL before `f47f916`) |
-| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 5 over at SS, worst 129.7 ps at `clkbuf_0_u_warp.g_fifo[0].u_clock_gate.clk/A` (run 42; run 40: 11, 189.6 ps), **fail** | `checks/clock_tree.tcl` |
-| flat timing of the die | 0 / 0 | setup +3.4 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +14.4 ps at FF, pass in both modes at SS and FF (top run 40: -24.0 / -30.6 ps) | `checks/flat_timing.tcl` on tile 38 and top 42 |
-| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile: +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top: not built | `signoff run signoff/ofe_tile_eco.toml` on tile run 47 at `4ca279a` |
-| automotive ECO: data-net slew | 120 ps | tile: 3 data pins over at SS, worst 139.4 ps at `wire14839/A`, and the frozen tree's SRAM clock pin at 126.6 ps, **fails**; top: not built | same (`electrical`) |
-| automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (844 of 81,383 by the script's); top: not built | same (`eco_cells_changed`) |
-| automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: not built | same |
-| automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | tile: 14.2%, 3.76%; top: not built | `checks/cell_mix.tcl` on tile run 47 |
+| top setup / hold | 0 / 0 | +4.3 ps at func SS / +4.8 ps at FF, pass in both modes at every corner | `signoff run` on run 45 at `cd047c5` |
+| top output setup | 0 | passes | same |
+| top LVS, structure, gate-level simulation, equivalence | pass | pass | same |
+| top RTL against netlist (`rtl`) | match | passes | same |
+| top routing, crossings, DRC | clean | routing check, crossings and drc pass (drc on the 350 of 1,749 windows that it reads), the router's own count is 0 | same |
+| top slew, port skew | 160 ps; 48.1 ps | 5 pins over at SS, 4 at TT and FF, worst 298.8 ps at `wire20662/A` at SS, **fails**; port skew of `clk` 59.4 ps at func SS (43 of 755 port registers) and 51.5 ps at TT, **fails** | same (`electrical`, `clocks`) |
+| top register clock-pin slew (`clocks`) | at most 60 ps at TT | passes, worst flop 48.8 ps | same |
+| top static IR drop | at most 2.4% | 14.83 mV, 2.12% on VDD, 11.38 mV, 1.63% on VSS | same |
+| clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 6 over at SS, worst 185.5 ps at `clkbuf_0_hclk/A` (run 45), **fail** | `checks/clock_tree.tcl` |
+| flat timing of the die | 0 / 0 | setup +4.3 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +17.9 ps at FF, pass in both modes at SS and FF | `checks/flat_timing.tcl` on tile 38 and top 45 |
+| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile: +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48): +3.4 ps at SS / +3.3 ps at FF in the flow's final report, not signed off | `signoff run signoff/ofe_tile_eco.toml` on tile run 47 at `4ca279a`; the flow on top run 48 |
+| automotive ECO: data-net slew | 120 ps | tile: 3 data pins over at SS, worst 139.4 ps at `wire14839/A`, and the frozen tree's SRAM clock pin at 126.6 ps, **fails**; top: 10 pins over at SS in the flow's final report, worst 283.8 ps at `wire20675/A` (scan chain 17), **fails** | same (`electrical`) |
+| automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (844 of 81,383 by the script's); top: 1,523 of 111,205 (1.37%) by the script's count | same (`eco_cells_changed`) |
+| automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7 at the tile, M8 and M9 at the top) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: no cell on a clock net changed and the clock nets' wires kept, by the script's own check; the sign-off command has not judged it | same |
+| automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | tile: 14.2%, 3.76%; top: 8.6%, 5.85% | `checks/cell_mix.tcl` on tile run 47 and top run 48 |
 
 ## Open items
 
-- Top layout on the current RTL: run 45 has its eco stage's database (repaired and routed
-  with no violation); its fix stage, final stage, stream, sign-off and own checks remain. From the
-  detailed route on, the top's stages need 35 to 41 GB and about 4 to 5 hours at eight
-  threads, one at a time, and the tile's route stages (23 to 27 GB) cannot run beside them,
-  so the whole top with its sign-off (about 1 h 50 min) takes longer than one working day on
-  a new machine. The fix
-  stage now takes its loading, legalization, rip-up and route sessions from
-  `flow/scripts/repair_procs.tcl`, shared with the ECO script; in that form its repair has
-  run on run 45 (record "Run 45: run 43 again on a new machine"), and its whole route had
-  not ended when this was written.
-  The top's sign-off reads a sign-off report of the tile newer than the RTL (levels check);
-  the tile's sign-off at `50ceb06` gave one on this machine.
-- Automotive-grade ECO revision: at the tile three data pins stay over 120 ps after the
-  route (139.4, 138.8 and 129.8 ps at SS); a second repair on the route's own extraction,
-  with a route of its nets, was not tried. The tile's SRAM clock pin at 126.6 ps belongs to
-  the frozen clock tree and can only be mended in the base (next item). The top's ECO
-  starts from the top's base final database; run 42's three slew pins (up to 296.1 ps)
-  already broke the base's 160 ps.
+- Top slew (run 45, and run 48 at 120 ps): four pins over 160 ps (worst 298.8 ps at
+  `wire20662/A`) lie on scan chains 16, 17 and 20, whose registers are in the south strip
+  while their ports are at the channel mouth on the west edge (`flow/scripts/ofe_top.pins.tcl`
+  puts every scan pin there). Each such net runs 130 um on M3 in the 0.54 um gap between the
+  die's west edge and tile 2, where no row takes a repeater. The mend is in the base: the
+  scan ports of the top's own chains beside the south strip (or those chains' wires on M5
+  to M7). The fifth pin, `clkbuf_0_hclk/A` (185.5 ps), is the `hclk` port's net to its
+  tree's root buffer at x 140.8 um; the top's clock nets break the SDC's 90 ps at 6 pins at
+  SS (own clock tree check), worst that pin; the other five were not looked up.
+- Automotive-grade ECO: at the tile three data pins stay over 120 ps after the route
+  (139.4, 138.8 and 129.8 ps at SS); a second repair on the route's own extraction, with a
+  route of its nets, was not tried. At the top (run 48) the base's scan-chain nets and the
+  `hclk` root stay over 120 ps, and the frozen clock tree keeps the tile's SRAM clock pin
+  (126.6 ps) and the top's `hclk` root; both need the base mended first.
 - Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
   clock fed 180 um from its tree net. Tile run 34 (record "SRAM clock repeaters and the
   90 ps clock-net limit (run 33)", from a branch that is in the record only) put repeaters
   between each SRAM's tap and pin and met the limit (81.2 ps), but its eco route left 13 pins
   over the 160 ps slew limit (up to 216 ps), so the tile's build stays at run 29's flow,
   which run 38 repeats. The tile's margins are thin (setup 9.6 ps, hold 3.0 ps at FF).
-- Top timing (run 42, RTL before the mends): slack passes at every corner with thin
-  margins, setup +3.4 ps at func SS after the trim's one Vt swap (-2.9 ps before it). The
-  fix stage repairs on the eco route's extraction and then routes the whole design again,
-  since routing only the changed nets stopped on DRT-1231 at untouched pins in every try
-  (record "Run 42's fix stage again"), so its repair is judged on wires that the route then
-  changes; nothing bounds that change.
-- Top register clock pins (run 42): 3 of 12,988 over 60 ps at TT, worst 68.2 ps at
-  `u_sched.warp_clamp`, which hangs on a level-4 net of the warp unit's gated tree about
-  78 um from the net's driver; how it came there was not traced.
-- Top slew (run 42): three pins over 160 ps at every corner (296.1, 171.0 and 165.0 ps),
-  each the far end of a two-pin net that runs about 130 um along tile 0's west edge, driven
-  by one of the fix stage's `repair_design` buffers, which judges new nets on placement
-  estimates. They need a route through the channel, ports nearer their drivers, or a repair
-  on routed wires. The top's clock nets break the SDC's 90 ps at 5 pins at SS (own check,
-  worst 129.7 ps).
-- Own checks on run 42 (record "Top run 42" in `runs/own_checks.rst`): flat timing of the
-  whole die, the scan shift simulation (21 of 21 chains), the supply split and the four-state
-  run pass; the cell mix fails the planned hold-buffer share (6.16% against 6%, under the
-  8% limit), the clock tree check fails as above, and the floorplan check finds 104 pin
-  faults (the top's supply pins have shapes on M8 as well as M9) and 261 of 1,632 link cells
-  outside their strips. The tile's Liberty model leaves the derates out of its hold
-  constraints (173.1 ps at `ld_coef[0]` at FF against 197.4 ps in the tile's own check);
-  the fix stage repairs hold at the tiles' inputs to 20 ps more for it. The tile's routed
-  utilization is 59.4% against 56% (run 29).
-- Size: the top's own logic is 77,388 cells by the size check on run 42 against 51,000. The
-  rest of the gap needs fewer or narrower products in the warp unit, which the numerics
+- Top timing (run 45): thin margins, setup +4.3 ps at SS and hold +4.8 ps at FF in the
+  flow's final report. The fix stage repairs on the eco route's extraction and then routes
+  every signal net again, since routing only the changed nets stopped on DRT-1231 at
+  untouched pins in every try (record "Run 42's fix stage again"), so its repair is judged
+  on wires that the route then changes; nothing bounds that change.
+- Own checks on run 45 (record "Top run 45" in `runs/own_checks.rst`): flat timing of the
+  whole die, the scan shift simulation (21 of 21 chains), the cell mix, the supply split and
+  the four-state run pass; the clock tree check fails as above, and the floorplan check
+  finds 104 pin faults (the top's supply pins have shapes on M8 as well as M9) and 340 of
+  1,654 link cells outside their strips. The tile's Liberty model leaves the derates out of
+  its hold constraints (173.1 ps at `ld_coef[0]` at FF against 197.4 ps in the tile's own
+  check); the fix stage repairs hold at the tiles' inputs to 20 ps more for it. The tile's
+  routed utilization is 59.4% against 56% (run 29).
+- Size: the top's own logic is 77,128 cells by the size check on run 45 against 51,000.
+  The rest of the gap needs fewer or narrower products in the warp unit, which the numerics
   would have to allow (about 9,000 cells from the candidates in the record "Warp unit size
   at unchanged outputs"). The sign-off limits plan 52,000 cells a tile and 34,000 at the
   top, twice the requirements' estimates of 26,000 and 17,000, and against 1.5 times 26,000
   the tile's 69,796 would fail as well.
+- Build time: from the detailed route on, the top's stages need 34 to 41 GB each and run one
+  at a time, about 5 hours from synthesis to the final stage and 1 h 50 min for its ECO; the
+  tile's route stages (23 to 27 GB) cannot run beside them (`doc/flow.rst`, "Run time and
+  memory").
 - At a release only the design's own testbench counts, and the top-level testbench alone
   reaches 97.3% of the tile's lines, 91.6% of its branches and catches 25 of its 30 mutants
   (15 of 20 control mutants; it cannot set a nonzero weight outside a block).
