@@ -217,10 +217,13 @@ run one at a time; the stages before them run side by side.
      - 11 min (run 45, beside the tile's ECO)
    * - automotive ECO (repair, route of the changed nets, final, trim, stream)
      - 27 min, 22.9 GB (run 47)
-     - not run
+     - 1 h 50 min alone on the machine, its route 1 h 28 min, the route session 33.5 GB
+       (run 48)
    * - sign-off command
      - 36 min at six jobs
-     - about 1 h 50 min at eight jobs (run 42; drc 1 h 43 min of it)
+     - 1 h 12 min at seven jobs, drc 71 min of it; the command's own process 14 to 17 GB,
+       so two top runs do not fit side by side (run 45; run 42: about 1 h 50 min at eight
+       jobs)
 
 So the tile builds from synthesis in about two hours, and the top, with each route stage
 alone on the machine, in about five hours up to its final stage (run 45: 1 h 22 min, 1 h 02

@@ -212,3 +212,18 @@ where no row takes a repeater (record "Run 45: run 43 again on a new machine" in
 placement records); the ``hclk`` port (156.3 ps) and its tree's root buffer input
 ``clkbuf_0_hclk/A`` (185.6 ps), which the frozen clock tree keeps; ``wire13382/A`` 124.1
 ps and four pins at 120.2 to 120.4 ps.
+
+The sign-off command on it (``signoff run signoff/ofe_top_eco.toml -j 14 --record`` at
+commit ``9684a5b``, alone on the machine, 43 min; a first run beside the base's sign-off
+was ended by the kernel's out-of-memory killer): ``SIGNOFF FAIL ofe_top_eco (not signed
+off): 27 passed; failed: levels; open: size, clocks, electrical``. frozen passes (the clock
+tree, logic, ports, pins, outline, M8 and M9 as in run 45), and slack at every corner in
+both modes (setup +3.4 ps at SS, hold +3.3 ps at FF under 10 ps of hold uncertainty); lvs,
+drc, rtl, equiv, gatesim, routing, ir and goals (``eco_cells_changed`` 0.014936) pass.
+electrical: the ten pins above at SS, five at TT, four at FF. clocks: the ``clk`` port skew
+in func mode, 58.1 ps at SS (30 of 755 port registers over 48.1 ps) and 50.9 ps at TT, the
+base's (59.4 ps), which the frozen tree keeps. size: the base's 77,128 cells. levels fails
+on ``build/signoff/ofe_tile_eco/report.json``, run 47's report, whose verdict was
+``SIGNOFF FAIL`` on the pending rows written before the tile's ECO was built and removed
+since. The project's cell-mix check on run 48 passes: SLVT 8.6% of 103,760 cells, hold
+buffers 5.85% of the cell area (11,498 cells).

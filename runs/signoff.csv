@@ -41,3 +41,19 @@ ofe_top,setup_slack_ns,0.004289
 ofe_top,synth_cells,82843
 ofe_top,timed_endpoints,55278
 ofe_top,wire_length_um,736616
+ofe_top_eco,bench_block_cycles,6577
+ofe_top_eco,cell_area_um2,14394.9
+ofe_top_eco,core_area_um2,170314
+ofe_top_eco,die_area_um2,171232
+ofe_top_eco,die_aspect,1.59901
+ofe_top_eco,eco_cells_changed,0.014936
+ofe_top_eco,excepted_endpoints,1075
+ofe_top_eco,exceptions,13
+ofe_top_eco,hold_slack_ns,0.003343
+ofe_top_eco,max_delays_ns,0.962
+ofe_top_eco,period_ns,0.962
+ofe_top_eco,power_mw,379.748
+ofe_top_eco,setup_slack_ns,0.003355
+ofe_top_eco,synth_cells,82843
+ofe_top_eco,timed_endpoints,55278
+ofe_top_eco,wire_length_um,735644
