@@ -178,7 +178,11 @@ Tile, rebuilt at cd047c5
 makes the tile's stage run again; the tile routes only its changed nets, so the change does
 not touch it. ``make automotive`` at commit ``cd047c5`` from the same base build gave
 ``final.def``, ``final.v``, ``final.gds``, ``fix.odb`` and ``final.odb`` with the same
-SHA-256 sums as run 47, so run 47's sign-off stands for it.
+SHA-256 sums as run 47. The sign-off command on it (``signoff run signoff/ofe_tile_eco.toml
+-j 14 --record`` at commit ``83f65dc``, 15 min alone on the machine), now without the rows
+that run 47's run failed on: ``SIGNOFF OPEN ofe_tile_eco (not signed off): 28 passed; open:
+electrical``, with run 47's figures (setup +5.1 ps, hold +8.0 ps, ``eco_cells_changed``
+0.010918) and its four pins over 120 ps at SS.
 
 Top, run 48: the script on top run 45's final database
 ------------------------------------------------------

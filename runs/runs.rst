@@ -640,7 +640,8 @@ router's own violation count.
      - ``ofe_tile`` automotive ECO: registers and clock gates kept out of the repairs, slew
        margin 15%, hold margin 10 ps (``4ca279a``)
      - GDS, sign-off: 25 checks pass, electrical open (4 pins over 120 ps, one the frozen
-       tree's SRAM clock pin); cells and area after the repair, slack after the trim
+       tree's SRAM clock pin); on its bit-identical rebuild at ``83f65dc`` ``SIGNOFF
+       OPEN``, 28 pass; cells and area after the repair, slack after the trim
      - 82,083
      - 10,899
      - 59.8%

@@ -60,10 +60,10 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   automotive`, `make automotive-top`). The tile's (run 47, `make automotive` at `4ca279a`;
   `make` at `cd047c5` gives the same files bit for bit) adds or resizes 844 of the 2,441
   cells that 3% allows, with registers and clock gates untouched, and reads setup +5.1 ps at
-  SS and hold +8.0 ps at FF. Its sign-off run (`--record`) passed 25 checks; frozen, slack
-  and goals failed there only on pending rows written before it was built, which are
-  removed, and frozen and slack then pass in a run of their own; electrical is open: three
-  data pins over 120 ps (worst 139.4 ps) on nets round the repair's new buffers in the tile's
+  SS and hold +8.0 ps at FF. The sign-off command on it (`signoff run
+  signoff/ofe_tile_eco.toml -j 14 --record` at commit `83f65dc`) gives `SIGNOFF OPEN`: 28
+  checks pass, frozen, slack, goals, lvs, drc, equiv and rtl among them; electrical is
+  open: three data pins over 120 ps (worst 139.4 ps) on nets round the repair's new buffers in the tile's
   south-west corner, and one SRAM clock pin (126.6 ps) of the frozen clock tree, which
   already breaks the base's 90 ps clock-net limit. The top's (run 48, `make
   automotive-top` at `cd047c5`, on top run 45 over the tile's run 47) adds or resizes 1,523
@@ -114,7 +114,7 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 | top static IR drop | at most 2.4% | 14.83 mV, 2.12% on VDD, 11.38 mV, 1.63% on VSS | same |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 6 over at SS, worst 185.5 ps at `clkbuf_0_hclk/A` (run 45), **fail** | `checks/clock_tree.tcl` |
 | flat timing of the die | 0 / 0 | setup +4.3 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +17.9 ps at FF, pass in both modes at SS and FF | `checks/flat_timing.tcl` on tile 38 and top 45 |
-| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile: +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48): +3.4 ps at SS / +3.3 ps at FF, pass at every corner in both modes | `signoff run signoff/ofe_tile_eco.toml` on tile run 47 at `4ca279a`; `signoff run signoff/ofe_top_eco.toml` on top run 48 at `9684a5b` |
+| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile: +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48): +3.4 ps at SS / +3.3 ps at FF, pass at every corner in both modes | `signoff run signoff/ofe_tile_eco.toml` on tile run 47 (rebuilt) at `83f65dc`; `signoff run signoff/ofe_top_eco.toml` on top run 48 at `9684a5b` |
 | automotive ECO: data-net slew | 120 ps | tile: 3 data pins over at SS, worst 139.4 ps at `wire14839/A`, and the frozen tree's SRAM clock pin at 126.6 ps, **fails**; top: 10 pins over at SS, 5 at TT, 4 at FF, worst 283.8 ps at `wire20675/A` (scan chain 17), **fails** | same (`electrical`) |
 | automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (844 of 81,383 by the script's); top: 1.49% by the check's count (1,523 of 111,205 by the script's) | same (`eco_cells_changed`) |
 | automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7 at the tile, M8 and M9 at the top) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: passes (`frozen`, `equiv`, `rtl`) | same |
