@@ -231,3 +231,8 @@ on ``build/signoff/ofe_tile_eco/report.json``, run 47's report, whose verdict wa
 ``SIGNOFF FAIL`` on the pending rows written before the tile's ECO was built and removed
 since. The project's cell-mix check on run 48 passes: SLVT 8.6% of 103,760 cells, hold
 buffers 5.85% of the cell area (11,498 cells).
+
+Run again alone at commit ``d3e42ba`` (42 min), after the tile's ECO sign-off had been run
+again on its rebuild (``SIGNOFF OPEN``, electrical open): ``SIGNOFF OPEN ofe_top_eco (not
+signed off): 27 passed; open: size, clocks, electrical, levels``, with the same figures;
+levels is open on the tile ECO's report (``OPEN``, listed at the tile's level).

@@ -656,8 +656,8 @@ router's own violation count.
      - ``ofe_top`` automotive ECO on run 45, over the tile's run 47; every signal net but
        the clock nets routed again (``cd047c5``)
      - GDS, with the trim (figures as run 45's; hold at FF under 10 ps of uncertainty);
-       sign-off ``SIGNOFF FAIL``, 27 checks pass, levels fails on the tile ECO's report,
-       size, electrical (10 pins over 120 ps) and clocks (port skew 58.1 ps) open
+       sign-off ``SIGNOFF OPEN``, 27 checks pass, size, electrical (10 pins over 120 ps),
+       clocks (port skew 58.1 ps) and levels (the tile ECO's electrical) open
      - 365,290
      - 53,589
      - 95.8%

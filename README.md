@@ -72,13 +72,12 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   FF under 10 ps of hold uncertainty, and ten pins over 120 ps: the base's scan-chain nets
   (up to 283.8 ps), the `hclk` port and its tree's root (156.3 and 185.6 ps) and five pins
   at 120.2 to 124.1 ps. The sign-off command on it (`signoff run signoff/ofe_top_eco.toml
-  -j 14 --record` at commit `9684a5b`) gives `SIGNOFF FAIL`: 27 checks pass, among them
+  -j 14 --record` at commit `d3e42ba`) gives `SIGNOFF OPEN`: 27 checks pass, among them
   frozen, slack (setup +3.4 ps at SS, hold +3.3 ps at FF, every corner in both modes), lvs,
   drc, rtl, equiv and goals (`eco_cells_changed` 1.49% by the check's count); size,
   electrical (ten pins over 120 ps at SS) and clocks (the base's `clk` port skew, 58.1 ps
-  at SS, which the frozen tree keeps) are open; and levels fails, because the tile ECO's
-  own sign-off report that it reads is run 47's, whose verdict was FAIL on the pending rows
-  removed since.
+  at SS, which the frozen tree keeps) are open, and levels is open on the tile ECO's
+  electrical.
 - The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
   early constraint checks pass on the current RTL at both levels (commit `e222fdb`), and so
   does the four-state run; CI's command on a clean clone of commit `25d40a7` passes (18 min).
@@ -114,7 +113,7 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 | top static IR drop | at most 2.4% | 14.83 mV, 2.12% on VDD, 11.38 mV, 1.63% on VSS | same |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 6 over at SS, worst 185.5 ps at `clkbuf_0_hclk/A` (run 45), **fail** | `checks/clock_tree.tcl` |
 | flat timing of the die | 0 / 0 | setup +4.3 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +17.9 ps at FF, pass in both modes at SS and FF | `checks/flat_timing.tcl` on tile 38 and top 45 |
-| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile: +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48): +3.4 ps at SS / +3.3 ps at FF, pass at every corner in both modes | `signoff run signoff/ofe_tile_eco.toml` on tile run 47 (rebuilt) at `83f65dc`; `signoff run signoff/ofe_top_eco.toml` on top run 48 at `9684a5b` |
+| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile: +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48): +3.4 ps at SS / +3.3 ps at FF, pass at every corner in both modes | `signoff run signoff/ofe_tile_eco.toml` on tile run 47 (rebuilt) at `83f65dc`; `signoff run signoff/ofe_top_eco.toml` on top run 48 at `d3e42ba` |
 | automotive ECO: data-net slew | 120 ps | tile: 3 data pins over at SS, worst 139.4 ps at `wire14839/A`, and the frozen tree's SRAM clock pin at 126.6 ps, **fails**; top: 10 pins over at SS, 5 at TT, 4 at FF, worst 283.8 ps at `wire20675/A` (scan chain 17), **fails** | same (`electrical`) |
 | automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (844 of 81,383 by the script's); top: 1.49% by the check's count (1,523 of 111,205 by the script's) | same (`eco_cells_changed`) |
 | automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7 at the tile, M8 and M9 at the top) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: passes (`frozen`, `equiv`, `rtl`) | same |
