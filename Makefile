@@ -232,10 +232,12 @@ check: $(BUILD)/$(DESIGN)/check.done
 views: $(BUILD)/ofe_tile/views.done
 
 # Automotive-grade ECO revision of a routed level, in a folder of its own: the repair on the
-# base revision's final database (automotive.tcl), then the final stage, the trim and the
+# base revision's final database (automotive.tcl), a second slew repair on its routed
+# extraction (automotive_slew.tcl), then the final stage, the trim and the
 # stream as in the base, with the mode's SDC followed by the level's eco.sdc. The base's
-# final.spef is written with its final.odb. $(1) is the
-# design, $(2) the LEF and GDS of the blocks it places.
+# final.spef is written with its final.odb. $(1) is the design, $(2) the LEF and GDS of the
+# blocks it places, $(3) non-empty for the second slew repair; without it, slew.odb is the
+# route's fix.odb.
 define automotive_rules
 $(BUILD)/$(1)_eco/func.sdc: flow/sdc/$(1).func.sdc flow/sdc/$(1).eco.sdc
 	@mkdir -p $$(@D)
@@ -255,14 +257,36 @@ $(BUILD)/$(1)_eco/fix.odb: $(BUILD)/$(1)_eco/automotive.sha
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)_eco/automotive.log | tail -20; exit 1; }
 	@test -f $$@
 
-$(BUILD)/$(1)_eco/final.sha: $(BUILD)/$(1)_eco/fix.odb flow/scripts/final.tcl flow/scripts/trim.tcl \
+# the second slew repair, on the route's extraction, in a folder of its own (automotive_slew.tcl)
+$(BUILD)/$(1)_eco/slew.sha: $(BUILD)/$(1)_eco/fix.odb flow/scripts/automotive_slew.tcl flow/scripts/extract.tcl \
+    flow/scripts/fix_route.tcl flow/scripts/repair_procs.tcl flow/settings/$(1)/automotive_slew.tcl \
+    flow/settings/$(1)/automotive.tcl flow/settings/$(1)/fix.tcl flow/settings/$(1)/eco.tcl $(BACKEND) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)_eco/slew.odb: $(BUILD)/$(1)_eco/slew.sha
+ifeq ($(3),)
+	cp $(BUILD)/$(1)_eco/fix.odb $$@
+else
+	rm -rf $(BUILD)/$(1)_eco/slew && mkdir -p $(BUILD)/$(1)_eco/slew
+	cp $(BUILD)/$(1)_eco/fix.odb $(BUILD)/$(1)_eco/slew/start.odb
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco/slew EXTRACT_STAGE=start \
+	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/$(1)_eco/slew/extract.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)_eco/slew/extract.log | tail -20; exit 1; }
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco/slew SDC=$(BUILD)/$(1)_eco/func.sdc \
+	  AUTOMOTIVE_SUMMARY=$(BUILD)/$(1)_eco/automotive.summary \
+	  timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/scripts/automotive_slew.tcl > $(BUILD)/$(1)_eco/slew/automotive_slew.log 2>&1 \
+	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)_eco/slew/automotive_slew.log | tail -20; exit 1; }
+	cp $(BUILD)/$(1)_eco/slew/fix.odb $$@
+endif
+
+$(BUILD)/$(1)_eco/final.sha: $(BUILD)/$(1)_eco/slew.odb flow/scripts/final.tcl flow/scripts/trim.tcl \
     flow/scripts/repair_procs.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/trim.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
 # The trim leaves every cell that drives a clock net as it is: the clock tree is frozen.
 $(BUILD)/$(1)_eco/final.odb: export KEEP_CLOCK_TREE := 1
 $(BUILD)/$(1)_eco/final.odb: $(BUILD)/$(1)_eco/final.sha
-	$$(call final_stage,$(1),$(BUILD)/$(1)_eco,$(BUILD)/$(1)_eco/func.sdc,fix)
+	$$(call final_stage,$(1),$(BUILD)/$(1)_eco,$(BUILD)/$(1)_eco/func.sdc,slew)
 
 $(BUILD)/$(1)_eco/gds.sha: $(BUILD)/$(1)_eco/final.odb flow/scripts/stream.sh $(2) FORCE
 	$$(call stamp)
@@ -272,7 +296,7 @@ $(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/gds.sha
 	  > $(BUILD)/$(1)_eco/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)_eco/stream.log; exit 1; }
 endef
 
-$(eval $(call automotive_rules,ofe_tile,))
+$(eval $(call automotive_rules,ofe_tile,,slew))
 
 # The top's ECO revision places the tile's: it reads the tile's ECO views and streams its GDS.
 # Its views come from the tile's base SDC, as the base's do.
@@ -284,6 +308,13 @@ $(BUILD)/ofe_tile_eco/views.done: $(BUILD)/ofe_tile_eco/views.sha
 	$(call write_views,$(BUILD)/ofe_tile_eco,final)
 
 $(BUILD)/ofe_top_eco/%: TILE_VIEWS := $(BUILD)/ofe_tile_eco
+# The top takes no second slew repair. Judged on the extraction of top run 48's route
+# (AUTOMOTIVE_NO_ROUTE=1, in a folder of its own), it resized 13 drivers and brought none of
+# the ten pins that stay over 120 ps after the trim under the limit: the scan-chain nets and
+# wire13382's are wire-bound (a BUFx24 for a BUFx16f or BUFx12f gained 3 to 7 ps), the hclk
+# port and root are on the frozen clock tree, and the rest are driven by registers, which the
+# ECO leaves as they are; its route, of every signal net as at the top it must be (see
+# flow/settings/ofe_top/automotive.tcl), took 1 h 28 min in the first repair.
 $(eval $(call automotive_rules,ofe_top,$(BUILD)/ofe_tile_eco/ofe_tile.lef $(BUILD)/ofe_tile_eco/final.gds))
 $(BUILD)/ofe_top_eco/automotive.sha: $(BUILD)/ofe_tile_eco/views.done
 

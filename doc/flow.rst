@@ -166,7 +166,21 @@ database after ``extract_parasitics``.
        ``automotive_route_whole``, every signal wire but the clock nets') taken away, and pin access and the
        route in sessions of their own as in the fix stage; then the final stage, the trim
        (with ``KEEP_CLOCK_TREE=1``: no cell that drives a clock net changes its flavour) and
-       the stream as in the base. ``AUTOMOTIVE_NO_ROUTE=1`` stops ahead of the route
+       the stream as in the base. ``AUTOMOTIVE_NO_ROUTE=1`` stops ahead of the route (in both
+       ECO scripts)
+   * - automotive slew (ECO revision)
+     - ``automotive_slew.tcl`` with ``extract.tcl``, ``repair_procs.tcl`` and ``fix_route.tcl``
+     - in ``build/<level>_eco/slew``, between the ECO's route and its final stage: the
+       route's result extracted in a session of its own; each pin over the 120 ps limit less
+       ``automotive_route_slew_margin`` on that extraction gets a stronger cell of its
+       driver's family and flavour, chosen on the net's extracted wire, kept only if no other
+       pin goes over the limit and hold at FF stays at ``automotive_route_hold_margin``; a
+       port, a clock net, a register or clock gate, or a driver with no stronger size that
+       helps is left and listed in the log; the stage fails if the cells added or resized in
+       both repairs exceed the budget; the resized cells legalized with the rest held, their
+       nets' wires taken away, and the route in sessions as above, which writes ``slew.odb``
+       for the final stage. The tile's ECO runs it; the top's does not (the Makefile's
+       reason), and its ``slew.odb`` is the route's ``fix.odb``
 
 Settings are kept by stage in ``flow/settings/<design>/<stage>.tcl``, and each stage's stamp
 covers its own file only, so a change to the routing settings does not place the design
