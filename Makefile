@@ -259,7 +259,7 @@ $(BUILD)/$(1)_eco/fix.odb: $(BUILD)/$(1)_eco/automotive.sha
 
 # the second slew repair, on the route's extraction, in a folder of its own (automotive_slew.tcl)
 $(BUILD)/$(1)_eco/slew.sha: $(BUILD)/$(1)_eco/fix.odb flow/scripts/automotive_slew.tcl flow/scripts/extract.tcl \
-    flow/scripts/fix_route.tcl flow/scripts/repair_procs.tcl flow/settings/$(1)/automotive_slew.tcl \
+    flow/scripts/fix_route.tcl flow/scripts/repair_procs.tcl $(if $(3),flow/settings/$(1)/automotive_slew.tcl) \
     flow/settings/$(1)/automotive.tcl flow/settings/$(1)/fix.tcl flow/settings/$(1)/eco.tcl $(BACKEND) FORCE
 	$$(call stamp)
 
