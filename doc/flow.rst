@@ -230,7 +230,8 @@ run one at a time; the stages before them run side by side.
      - 8 min
      - 11 min (run 45, beside the tile's ECO)
    * - automotive ECO (repair, route of the changed nets, final, trim, stream)
-     - 27 min, 22.9 GB (run 47)
+     - 27 min, 22.9 GB (run 47), and the second slew repair with its route 20 min, 21.5 GB
+       (run 49)
      - 1 h 50 min alone on the machine, its route 1 h 28 min, the route session 33.5 GB
        (run 48)
    * - sign-off command

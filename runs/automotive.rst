@@ -168,8 +168,7 @@ at). The project's cell-mix check on it (``checks/cell_mix.tcl`` with
 ``ODB=build/ofe_tile_eco/final.odb``) passes: SLVT 14.2% of cells, hold buffers 3.76% of
 cell area (137 more than the base's 5,427).
 
-Not tried: a second repair on the route's own extraction, followed by a route of its nets,
-as the top's fix stage does, which would judge these three nets on their routed wires.
+A second repair on the route's own extraction, with a route of its nets, is run 49 (below).
 
 Tile, rebuilt at cd047c5
 ------------------------
@@ -183,6 +182,65 @@ SHA-256 sums as run 47. The sign-off command on it (``signoff run signoff/ofe_ti
 that run 47's run failed on: ``SIGNOFF OPEN ofe_tile_eco (not signed off): 28 passed; open:
 electrical``, with run 47's figures (setup +5.1 ps, hold +8.0 ps, ``eco_cells_changed``
 0.010918) and its four pins over 120 ps at SS.
+
+Tile, run 49: a second slew repair on the route's extraction
+------------------------------------------------------------
+
+Run 49 is ``make automotive`` with ``flow/scripts/automotive_slew.tcl`` (commit ``cd66592``)
+between the route and the final stage, on run 47's ``fix.odb`` (its first stage did not run
+again: its inputs are unchanged). Eight threads, alone on the machine but for a probe of the
+top (below). The route's result was extracted in a session of its own (30 s); on that
+extraction, under the revision's SDC, it read +5.1 ps setup at SS and +8.0 ps hold at FF,
+with 19 pins over 114 ps (the 120 ps limit less the stage's 5% margin) and 14 over 120 ps,
+worst ``wire14839/A`` 167.5 ps. Each pin's driver took the weakest cell of its family and Vt
+flavour that brought every pin of its net under 114 ps on the extracted wire, or else the one
+with the lowest slew, with no new pin over the limit and hold at FF kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - from, to
+     - worst pin of its net
+     - slew before, after (ps, SS, on the extraction)
+   * - ``place7674``
+     - BUFx3 R, BUFx12 R
+     - ``wire14839/A`` (the net's worst, 167.5 ps)
+     - 167.5, 113.5
+   * - ``wire14785``
+     - BUFx6f L, BUFx24 L
+     - ``g_lane[0].u_red.half_6[1][56]$_DFF_P_/D``
+     - 143.5, 124.2
+   * - ``place7221``
+     - BUFx3 L, BUFx6f L
+     - ``wire14965/A``
+     - 140.5, 108.4
+   * - ``wire14834``
+     - BUFx4f L, BUFx6f L
+     - ``g_lane[0].u_red.product_5[1][83]$_DFF_P_/D``
+     - 125.4, 112.0
+   * - ``place7680``
+     - BUFx3 R, BUFx4 R
+     - ``g_state_bank[1].u_state.u_ram/wd_in[57]``
+     - 124.7, 109.0
+   * - ``place4229``, ``scan_en_tree1_76``, ``wire13985``, ``wire14783``, ``place4233``,
+       ``place7251``
+     - one or two sizes up
+     - ``wire14797/A``, ``wire8310/A`` and four pins under 120 ps
+     - 105.6 to 120.9, 90.0 to 114.0
+
+Left as they were: five pins on nets driven by an XNOR2x2 (118.1 to 130.0 ps), the largest
+of its family, and the SRAM clock pin ``g_coef_bank[0].u_coef.u_ram/clk`` (126.6 ps) on the
+frozen tree. Hold stayed at +8.0 ps. 11 cells resized, 855 of the 2,441 that 3% allows in
+the revision; the resized cells were legalized with every other cell held (largest move
+14.8 um), their 22 nets lost their wires and were routed again with no violation (pin access
+in its own session, no cell without an access point, 21.5 GB at the route's peak); the stage
+took 20 minutes. The final stage read +5.1 ps setup and +8.0 ps hold with four pins over
+120 ps (the XNOR2x2 nets at 122.8 to 130.0 ps and the SRAM clock pin); the trim swapped the
+two XNOR2x2 drivers to SLVT (122.8 to 86.4 ps and 123.8 to 90.4 ps) and left the SRAM clock
+pin alone over the limit. The same stage in a folder of its own beforehand (same script but
+a since-removed whole-route option that the tile does not use) gave a ``fix.odb`` with the
+same SHA-256 sum.
 
 Top, run 48: the script on top run 45's final database
 ------------------------------------------------------
@@ -236,3 +294,25 @@ Run again alone at commit ``d3e42ba`` (42 min), after the tile's ECO sign-off ha
 again on its rebuild (``SIGNOFF OPEN``, electrical open): ``SIGNOFF OPEN ofe_top_eco (not
 signed off): 27 passed; open: size, clocks, electrical, levels``, with the same figures;
 levels is open on the tile ECO's report (``OPEN``, listed at the tile's level).
+
+The second slew repair judged on run 48
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/automotive_slew.tcl`` (as in run 49's tile stage) on run 48's ``fix.odb``,
+the route's result before the final stage, in a folder of its own with
+``AUTOMOTIVE_NO_ROUTE=1`` (six threads, beside the tile's run 49; the extraction took 41 s).
+On the extraction it read -2.0 ps setup at SS and +3.3 ps hold at FF, and 87 pins over
+114 ps. It resized 13 drivers: nine took pins from 114.1 to 122.9 ps down to 83.5 to
+113.9 ps (``place7312`` BUFx2 to BUFx3 L, 120.5 to 86.9 ps; ``place8153`` BUFx5 to BUFx6f L,
+122.4 to 107.9 ps; ``place7749`` BUFx10 to BUFx12f L, 122.9 to 113.9 ps), pins that run
+48's final report, after the trim, already has under 120 ps; four BUFx24 in place of BUFx16f or BUFx12f gained 3 to
+7 ps on wire-bound nets: ``wire20675/A`` 289.7 to 285.6 ps, ``wire20662/A`` 223.8 to
+220.7 ps and ``wire20871/A`` 163.0 to 159.3 ps on the scan chains, ``wire13382/A`` 130.5 to
+123.2 ps. It left 24 pins: 16 on the scan outputs of four registers of the return queue
+(``return_data[327]``, ``[336]``, ``[345]``, ``[368]``, SDFHx1), one on another register's
+output, which the ECO does not resize; the ``hclk`` port, ``clkbuf_0_hclk/A`` and
+``u_ref1.u_ram/clk`` on the frozen clock network; one driven by tile 2; three driven by the
+largest OA21x2 or XNOR2x2. So none of the ten pins over 120 ps in run 48's final report
+would come under the limit, and the top's route of every signal net again (1 h 28 min in
+run 48) would buy nothing against them: the top's ECO takes no second slew repair (the
+Makefile's rule).

@@ -668,6 +668,22 @@ router's own violation count.
      - 0
      - 6.3%
      - Automotive-grade ECO revision
+   * - 49
+     - ``ofe_tile`` automotive ECO: run 47 with a second slew repair on the route's
+       extraction, 11 drivers resized and their 22 nets routed again (``cd66592``)
+     - GDS; sign-off ``SIGNOFF OPEN``, 28 checks pass, electrical open (only the frozen
+       tree's SRAM clock pin over 120 ps); cells and area before the second repair's resizes,
+       slack after the trim
+     - 82,083
+     - 10,899
+     - 59.8%
+     - +5.1
+     - 0.0
+     - +8.0
+     - -
+     - 0
+     - 13.8%
+     - Automotive-grade ECO revision
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

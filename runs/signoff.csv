@@ -13,19 +13,19 @@ ofe_tile,synth_cells,69796
 ofe_tile,timed_endpoints,36562
 ofe_tile,wire_length_um,423308
 ofe_tile_eco,bench_block_cycles,6577
-ofe_tile_eco,cell_area_um2,10796.1
+ofe_tile_eco,cell_area_um2,10796.8
 ofe_tile_eco,core_area_um2,26649.8
 ofe_tile_eco,die_area_um2,27014.8
-ofe_tile_eco,eco_cells_changed,0.0109177
+ofe_tile_eco,eco_cells_changed,0.0109434
 ofe_tile_eco,excepted_endpoints,0
 ofe_tile_eco,exceptions,4
 ofe_tile_eco,hold_slack_ns,0.007963
 ofe_tile_eco,period_ns,0.962
-ofe_tile_eco,power_mw,78.7109
-ofe_tile_eco,setup_slack_ns,0.005081
+ofe_tile_eco,power_mw,78.709
+ofe_tile_eco,setup_slack_ns,0.005094
 ofe_tile_eco,synth_cells,69796
 ofe_tile_eco,timed_endpoints,36562
-ofe_tile_eco,wire_length_um,424310
+ofe_tile_eco,wire_length_um,423999
 ofe_top,bench_block_cycles,6577
 ofe_top,cell_area_um2,14213.3
 ofe_top,core_area_um2,170314

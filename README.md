@@ -57,30 +57,34 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   and `signoff/ofe_top_eco.limits.toml`, a sign-off configuration for each level with a
   `[frozen]` table (`signoff/ofe_tile_eco.toml`, `signoff/ofe_top_eco.toml`), the SDC
   additions `flow/sdc/*.eco.sdc` and the ECO script `flow/scripts/automotive.tcl` (`make
-  automotive`, `make automotive-top`). The tile's (run 47, `make automotive` at `4ca279a`;
-  `make` at `cd047c5` gives the same files bit for bit) adds or resizes 844 of the 2,441
-  cells that 3% allows, with registers and clock gates untouched, and reads setup +5.1 ps at
-  SS and hold +8.0 ps at FF. The sign-off command on it (`signoff run
-  signoff/ofe_tile_eco.toml -j 14 --record` at commit `83f65dc`) gives `SIGNOFF OPEN`: 28
-  checks pass, frozen, slack, goals, lvs, drc, equiv and rtl among them; electrical is
-  open: three data pins over 120 ps (worst 139.4 ps) on nets round the repair's new buffers in the tile's
-  south-west corner, and one SRAM clock pin (126.6 ps) of the frozen clock tree, which
-  already breaks the base's 90 ps clock-net limit. The top's (run 48, `make
-  automotive-top` at `cd047c5`, on top run 45 over the tile's run 47) adds or resizes 1,523
-  of the 3,336 cells that 3% allows and routes every signal net but the clock nets again
-  with no violation; the flow's final report reads setup +3.4 ps at SS and hold +3.3 ps at
-  FF under 10 ps of hold uncertainty, and ten pins over 120 ps: the base's scan-chain nets
-  (up to 283.8 ps), the `hclk` port and its tree's root (156.3 and 185.6 ps) and five pins
-  at 120.2 to 124.1 ps. The sign-off command on it (`signoff run signoff/ofe_top_eco.toml
-  -j 14 --record` at commit `d3e42ba`) gives `SIGNOFF OPEN`: 27 checks pass, among them
-  frozen, slack (setup +3.4 ps at SS, hold +3.3 ps at FF, every corner in both modes), lvs,
-  drc, rtl, equiv and goals (`eco_cells_changed` 1.49% by the check's count); size,
-  electrical (ten pins over 120 ps at SS) and clocks (the base's `clk` port skew, 58.1 ps
-  at SS, which the frozen tree keeps) are open, and levels is open on the tile ECO's
-  electrical.
+  automotive`, `make automotive-top`, with a second slew repair on the route's extraction
+  for the tile, `flow/scripts/automotive_slew.tcl`). The tile's (run 49, `make automotive`
+  with the script of commit `cd66592` on run 47's repair and route) adds or resizes 855 of
+  the 2,441 cells that 3% allows, with registers and clock gates untouched, and reads setup
+  +5.1 ps at SS and hold +8.0 ps at FF. The sign-off command on it (`signoff run
+  signoff/ofe_tile_eco.toml -j 6 --record`) gives `SIGNOFF OPEN`: 28 checks pass, frozen,
+  slack, goals, lvs, drc, equiv and rtl among them; electrical is open on one pin, the SRAM
+  clock pin `g_coef_bank[0].u_coef.u_ram/clk` (126.6 ps at SS) of the frozen clock tree,
+  which already breaks the base's 90 ps clock-net limit. The top's ECO is not built on run
+  49's views: the top's figures here (run 48, `make automotive-top` at `cd047c5`, on top
+  run 45) were made over the tile's run 47, before its second slew repair. Run 48 adds or
+  resizes 1,523 of the 3,336 cells that 3% allows and routes every signal net but the clock
+  nets again with no violation; the flow's final report reads setup +3.4 ps at SS and hold
+  +3.3 ps at FF under 10 ps of hold uncertainty, and ten pins over 120 ps: the base's
+  scan-chain nets (up to 283.8 ps), the `hclk` port and its tree's root (156.3 and 185.6
+  ps) and five pins at 120.2 to 124.1 ps. The sign-off command on it (`signoff run
+  signoff/ofe_top_eco.toml -j 14 --record` at commit `d3e42ba`) gives `SIGNOFF OPEN`: 27
+  checks pass, among them frozen, slack (setup +3.4 ps at SS, hold +3.3 ps at FF, every
+  corner in both modes), lvs, drc, rtl, equiv and goals (`eco_cells_changed` 1.49% by the
+  check's count); size, electrical (ten pins over 120 ps at SS) and clocks (the base's
+  `clk` port skew, 58.1 ps at SS, which the frozen tree keeps) are open, and levels was
+  open on the tile ECO's electrical. The top's ECO over run 49 (run 50) ran its repair and
+  route (1,523 cells added or resized, no route violation) but not its final stage, and
+  its results were not kept; `make automotive-top` builds it.
 - The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
   early constraint checks pass on the current RTL at both levels (commit `e222fdb`), and so
-  does the four-state run; CI's command on a clean clone of commit `25d40a7` passes (18 min).
+  does the four-state run; CI's command on a clean clone of commit `46d3699` passes (25 min, beside
+  two flow runs).
 
 ## Targets and measured results
 
@@ -113,11 +117,11 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 | top static IR drop | at most 2.4% | 14.83 mV, 2.12% on VDD, 11.38 mV, 1.63% on VSS | same |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 6 over at SS, worst 185.5 ps at `clkbuf_0_hclk/A` (run 45), **fail** | `checks/clock_tree.tcl` |
 | flat timing of the die | 0 / 0 | setup +4.3 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +17.9 ps at FF, pass in both modes at SS and FF | `checks/flat_timing.tcl` on tile 38 and top 45 |
-| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile: +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48): +3.4 ps at SS / +3.3 ps at FF, pass at every corner in both modes | `signoff run signoff/ofe_tile_eco.toml` on tile run 47 (rebuilt) at `83f65dc`; `signoff run signoff/ofe_top_eco.toml` on top run 48 at `d3e42ba` |
-| automotive ECO: data-net slew | 120 ps | tile: 3 data pins over at SS, worst 139.4 ps at `wire14839/A`, and the frozen tree's SRAM clock pin at 126.6 ps, **fails**; top: 10 pins over at SS, 5 at TT, 4 at FF, worst 283.8 ps at `wire20675/A` (scan chain 17), **fails** | same (`electrical`) |
-| automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (844 of 81,383 by the script's); top: 1.49% by the check's count (1,523 of 111,205 by the script's) | same (`eco_cells_changed`) |
+| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile (run 49): +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48, over tile run 47): +3.4 ps at SS / +3.3 ps at FF, pass at every corner in both modes | `signoff run signoff/ofe_tile_eco.toml` on tile run 49; `signoff run signoff/ofe_top_eco.toml` on top run 48 at `d3e42ba` |
+| automotive ECO: data-net slew | 120 ps | tile: no data pin over; the frozen tree's SRAM clock pin `g_coef_bank[0].u_coef.u_ram/clk` at 126.6 ps at SS, 123.3 at TT, 121.5 at FF, **fails**; top: 10 pins over at SS, 5 at TT, 4 at FF, worst 283.8 ps at `wire20675/A` (scan chain 17), **fails** | same (`electrical`) |
+| automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (855 of 81,383 by the script's); top: 1.49% by the check's count (1,523 of 111,205 by the script's) | same (`eco_cells_changed`) |
 | automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7 at the tile, M8 and M9 at the top) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: passes (`frozen`, `equiv`, `rtl`) | same |
-| automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | tile: 14.2%, 3.76%; top: 8.6%, 5.85% | `checks/cell_mix.tcl` on tile run 47 and top run 48 |
+| automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | tile: 14.2%, 3.76%; top: 8.6%, 5.85% | `checks/cell_mix.tcl` on tile run 49 and top run 48 |
 
 ## Open items
 
@@ -130,11 +134,13 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   to M7). The fifth pin, `clkbuf_0_hclk/A` (185.5 ps), is the `hclk` port's net to its
   tree's root buffer at x 140.8 um; the top's clock nets break the SDC's 90 ps at 6 pins at
   SS (own clock tree check), worst that pin; the other five were not looked up.
-- Automotive-grade ECO: at the tile three data pins stay over 120 ps after the route
-  (139.4, 138.8 and 129.8 ps at SS); a second repair on the route's own extraction, with a
-  route of its nets, was not tried. At the top (run 48) the base's scan-chain nets and the
-  `hclk` root stay over 120 ps, and the frozen clock tree keeps the tile's SRAM clock pin
-  (126.6 ps) and the top's `hclk` root; both need the base mended first.
+- Automotive-grade ECO: the frozen clock tree keeps the tile's SRAM clock pin over 120 ps
+  (126.6 ps at SS) and, at the top, the `hclk` port and its root buffer (156.3 and 185.6 ps
+  in run 48); the top's scan-chain nets (up to 283.8 ps) are wire-bound in the base's pin
+  plan; these need the base mended first. Run 48's other five (`wire13382/A` 124.1 ps and
+  four at 120.2 to 120.4 ps) would not come under the limit with the second slew repair
+  either (record "The second slew repair judged on run 48"), which is why the top's ECO has
+  none. The top's ECO over the tile's run 49 is not built to its end (Status).
 - Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
   clock fed 180 um from its tree net. Tile run 34 (record "SRAM clock repeaters and the
   90 ps clock-net limit (run 33)", from a branch that is in the record only) put repeaters
