@@ -54,10 +54,10 @@ endef
 # the final stage, then Vt swaps on its extracted database (trim.tcl), which write it again:
 # $(1) is the design, $(2) its folder, $(3) the SDC and $(4) the stage that it starts from
 define final_stage
-DESIGN=$(1) OUT_DIR=$(2) SDC=$(3) FINAL_FROM=$(4) \
+$(5) DESIGN=$(1) OUT_DIR=$(2) SDC=$(3) FINAL_FROM=$(4) \
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/final.tcl > $(2)/final.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(2)/final.log | tail -20; exit 1; }
-	DESIGN=$(1) OUT_DIR=$(2) SDC=$(3) \
+	$(5) DESIGN=$(1) OUT_DIR=$(2) SDC=$(3) \
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/scripts/trim.tcl > $(2)/trim.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(2)/trim.log | tail -20; exit 1; }
 endef
@@ -252,7 +252,7 @@ $(BUILD)/$(1)_eco/automotive.sha: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)_eco/func
 $(BUILD)/$(1)_eco/fix.odb: $(BUILD)/$(1)_eco/automotive.sha
 	cp $(BUILD)/$(1)/final.odb $(BUILD)/$(1)_eco/start.odb
 	cp $(BUILD)/$(1)/final.spef $(BUILD)/$(1)_eco/start.spef
-	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco SDC=$(BUILD)/$(1)_eco/func.sdc \
+	$$(ECO_VIEWS) DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco SDC=$(BUILD)/$(1)_eco/func.sdc \
 	  timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/scripts/automotive.tcl > $(BUILD)/$(1)_eco/automotive.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)_eco/automotive.log | tail -20; exit 1; }
 	@test -f $$@
@@ -269,10 +269,10 @@ ifeq ($(3),)
 else
 	rm -rf $(BUILD)/$(1)_eco/slew && mkdir -p $(BUILD)/$(1)_eco/slew
 	cp $(BUILD)/$(1)_eco/fix.odb $(BUILD)/$(1)_eco/slew/start.odb
-	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco/slew EXTRACT_STAGE=start \
+	$$(ECO_VIEWS) DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco/slew EXTRACT_STAGE=start \
 	  timeout $$(STAGE_TIMEOUT) $$(OPENROAD) flow/scripts/extract.tcl > $(BUILD)/$(1)_eco/slew/extract.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)_eco/slew/extract.log | tail -20; exit 1; }
-	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco/slew SDC=$(BUILD)/$(1)_eco/func.sdc \
+	$$(ECO_VIEWS) DESIGN=$(1) OUT_DIR=$(BUILD)/$(1)_eco/slew SDC=$(BUILD)/$(1)_eco/func.sdc \
 	  AUTOMOTIVE_SUMMARY=$(BUILD)/$(1)_eco/automotive.summary \
 	  timeout $$(ROUTE_TIMEOUT) $$(OPENROAD) flow/scripts/automotive_slew.tcl > $(BUILD)/$(1)_eco/slew/automotive_slew.log 2>&1 \
 	  || { grep -E "FLOW-FAIL|ERROR" $(BUILD)/$(1)_eco/slew/automotive_slew.log | tail -20; exit 1; }
@@ -286,13 +286,13 @@ $(BUILD)/$(1)_eco/final.sha: $(BUILD)/$(1)_eco/slew.odb flow/scripts/final.tcl f
 # The trim leaves every cell that drives a clock net as it is: the clock tree is frozen.
 $(BUILD)/$(1)_eco/final.odb: export KEEP_CLOCK_TREE := 1
 $(BUILD)/$(1)_eco/final.odb: $(BUILD)/$(1)_eco/final.sha
-	$$(call final_stage,$(1),$(BUILD)/$(1)_eco,$(BUILD)/$(1)_eco/func.sdc,slew)
+	$$(call final_stage,$(1),$(BUILD)/$(1)_eco,$(BUILD)/$(1)_eco/func.sdc,slew,$$(ECO_VIEWS))
 
 $(BUILD)/$(1)_eco/gds.sha: $(BUILD)/$(1)_eco/final.odb flow/scripts/stream.sh $(2) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/gds.sha
-	FLOW_HOME=$$(FLOW_HOME) PYTHON_EXE=$$(PYTHON_EXE) flow/scripts/stream.sh $(1) $(BUILD)/$(1)_eco $(2) \
+	$$(ECO_VIEWS) FLOW_HOME=$$(FLOW_HOME) PYTHON_EXE=$$(PYTHON_EXE) flow/scripts/stream.sh $(1) $(BUILD)/$(1)_eco $(2) \
 	  > $(BUILD)/$(1)_eco/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)_eco/stream.log; exit 1; }
 endef
 
@@ -307,7 +307,11 @@ $(BUILD)/ofe_tile_eco/views.sha: $(BUILD)/ofe_tile_eco/final.odb flow/scripts/vi
 $(BUILD)/ofe_tile_eco/views.done: $(BUILD)/ofe_tile_eco/views.sha
 	$(call write_views,$(BUILD)/ofe_tile_eco,final)
 
-$(BUILD)/ofe_top_eco/%: TILE_VIEWS := $(BUILD)/ofe_tile_eco
+# The top's ECO stages read the tile's ECO views: their recipes set TILE_VIEWS from ECO_VIEWS.
+# ECO_VIEWS is private, since a target-specific value reaches every prerequisite, and a
+# TILE_VIEWS set so would build the top's base stages on the tile's ECO views; a private
+# variable is not exported, hence the assignment in each recipe.
+$(BUILD)/ofe_top_eco/%: private ECO_VIEWS := TILE_VIEWS=$(BUILD)/ofe_tile_eco
 # The top takes no second slew repair. Judged on the extraction of top run 48's route
 # (AUTOMOTIVE_NO_ROUTE=1, in a folder of its own), it resized 13 drivers and brought none of
 # the ten pins that stay over 120 ps after the trim under the limit: the scan-chain nets and
