@@ -242,6 +242,22 @@ pin alone over the limit. The same stage in a folder of its own beforehand (same
 a since-removed whole-route option that the tile does not use) gave a ``fix.odb`` with the
 same SHA-256 sum.
 
+Tile, run 49 rebuilt from synthesis
+-----------------------------------
+
+``make automotive`` and ``make tile`` at commit ``46d3699`` (the Makefile's fix of the top's
+slew rule on ``cd66592``) in an empty build folder, eight threads, beside the top's base
+stages up to its global route. The base tile's views equal the released ones (``make
+check-views`` passes). The ECO's first stage again added or resized 844 cells and routed
+1,416 nets with no violation; the second slew repair again found 19 pins over 114 ps,
+resized the same 11 drivers (855 of 2,441) and routed their 22 nets with no violation; the
+final stage and the trim read +5.1 ps setup and +8.0 ps hold, and ``final.drv.rpt`` lists
+only ``g_coef_bank[0].u_coef.u_ram/clk`` (126.63 ps against 120). ``signoff run
+signoff/ofe_tile_eco.toml -j 14 --record`` at commit ``5d533ad`` (24 min): ``SIGNOFF OPEN
+ofe_tile_eco (not signed off): 28 passed; open: electrical``, the open item that pin at SS,
+TT and FF in both modes; every figure it wrote to ``runs/signoff.csv`` equals run 49's
+(``eco_cells_changed`` 0.0109434, setup 0.005094 ns, hold 0.007963 ns).
+
 Top, run 48: the script on top run 45's final database
 ------------------------------------------------------
 

@@ -37,7 +37,8 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   its clock-net slew is open: the project's clock tree check finds six tile clock pins over
   the SDC's 90 ps (worst 126.8 ps), which the sign-off command does not check (pending row
   with a 'tool:' reason). Its views are released to `views/ofe_tile`, which the top reads
-  (`make release-views`, `make check-views`).
+  (`make release-views`, `make check-views`; the check passes on the tile's rebuild from
+  synthesis at `46d3699`).
 - Top, base revision: top run 45 is the layout of the current RTL (with the row cache's
   stamp and the done report's mends of commit `f47f916`), built by `make` from synthesis
   with the flow of commit `25d40a7` (the fix stage on from `b9c971c`, which changed only
@@ -61,8 +62,9 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   for the tile, `flow/scripts/automotive_slew.tcl`). The tile's (run 49, `make automotive`
   with the script of commit `cd66592` on run 47's repair and route) adds or resizes 855 of
   the 2,441 cells that 3% allows, with registers and clock gates untouched, and reads setup
-  +5.1 ps at SS and hold +8.0 ps at FF. The sign-off command on it (`signoff run
-  signoff/ofe_tile_eco.toml -j 6 --record`) gives `SIGNOFF OPEN`: 28 checks pass, frozen,
+  +5.1 ps at SS and hold +8.0 ps at FF; `make` at `46d3699` in an empty build folder gives
+  the same figures. The sign-off command on that rebuild (`signoff run
+  signoff/ofe_tile_eco.toml -j 14 --record` at commit `5d533ad`) gives `SIGNOFF OPEN`: 28 checks pass, frozen,
   slack, goals, lvs, drc, equiv and rtl among them; electrical is open on one pin, the SRAM
   clock pin `g_coef_bank[0].u_coef.u_ram/clk` (126.6 ps at SS) of the frozen clock tree,
   which already breaks the base's 90 ps clock-net limit. The top's ECO is not built on run
@@ -117,7 +119,7 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 | top static IR drop | at most 2.4% | 14.83 mV, 2.12% on VDD, 11.38 mV, 1.63% on VSS | same |
 | clock-net slew | 90 ps (SDC) | tile: 6 pins over, worst 126.8 ps (runs 29 and 38; run 34 on a branch: none over, 81.2 ps); top: 6 over at SS, worst 185.5 ps at `clkbuf_0_hclk/A` (run 45), **fail** | `checks/clock_tree.tcl` |
 | flat timing of the die | 0 / 0 | setup +4.3 ps (func SS), hold +3.0 ps (func FF, inside the tiles), tile boundary hold +17.9 ps at FF, pass in both modes at SS and FF | `checks/flat_timing.tcl` on tile 38 and top 45 |
-| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile (run 49): +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48, over tile run 47): +3.4 ps at SS / +3.3 ps at FF, pass at every corner in both modes | `signoff run signoff/ofe_tile_eco.toml` on tile run 49; `signoff run signoff/ofe_top_eco.toml` on top run 48 at `d3e42ba` |
+| automotive ECO: setup / hold at 10 ps of hold uncertainty | 0 / 0 | tile (run 49): +5.1 ps at SS / +8.0 ps at FF, pass at every corner in both modes; top (run 48, over tile run 47): +3.4 ps at SS / +3.3 ps at FF, pass at every corner in both modes | `signoff run signoff/ofe_tile_eco.toml` on tile run 49 at `5d533ad`; `signoff run signoff/ofe_top_eco.toml` on top run 48 at `d3e42ba` |
 | automotive ECO: data-net slew | 120 ps | tile: no data pin over; the frozen tree's SRAM clock pin `g_coef_bank[0].u_coef.u_ram/clk` at 126.6 ps at SS, 123.3 at TT, 121.5 at FF, **fails**; top: 10 pins over at SS, 5 at TT, 4 at FF, worst 283.8 ps at `wire20675/A` (scan chain 17), **fails** | same (`electrical`) |
 | automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (855 of 81,383 by the script's); top: 1.49% by the check's count (1,523 of 111,205 by the script's) | same (`eco_cells_changed`) |
 | automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7 at the tile, M8 and M9 at the top) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: passes (`frozen`, `equiv`, `rtl`) | same |
