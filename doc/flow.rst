@@ -244,6 +244,12 @@ So the tile builds from synthesis in about two hours, and the top, with each rou
 alone on the machine, in about five hours up to its final stage (run 45: 1 h 22 min, 1 h 02
 min, 1 h 12 min and 1 h 25 min).
 
+Stage times vary from machine to machine. Run 49's rebuild from synthesis (commit
+``46d3699``, on a second 15-core, 47 GB machine) took 4 h 33 min to the tile ECO's GDS:
+synthesis to global route 56 min and the detailed route 53 min, beside the top's stages up
+to its global route; the eco stage 67 min alone; the ECO's first stage 42 min and its second
+slew repair 41 min, about twice the table's figures for the route stages.
+
 Checks that stop the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
