@@ -248,7 +248,7 @@ Stage times vary from machine to machine. Run 49's rebuild from synthesis (commi
 ``46d3699``, on a second 15-core, 47 GB machine) took 4 h 33 min to the tile ECO's GDS:
 synthesis to global route 56 min and the detailed route 53 min, beside the top's stages up
 to its global route; the eco stage 67 min alone; the ECO's first stage 42 min and its second
-slew repair 41 min, about twice the table's figures for the route stages.
+slew repair 41 min, 1.6 to 2 times the table's figures for the stages that route.
 
 Checks that stop the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
