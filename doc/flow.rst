@@ -51,6 +51,9 @@ A stage runs again only when the content of one of its inputs changes. Each stag
 previous checkpoint), which is rewritten only when that hash changes, so touching a file or
 checking it out again does not rebuild anything. ``make`` runs OpenROAD with ``-threads 8``
 (``FLOW_THREADS`` sets another count), and a run repeats exactly only at the same count.
+The tile's builds do; the top's repeat up to the hold stage and then part at the global
+route, whose hold before repair read +18.5, +18.8 and +16.5 ps in runs 43, 45 and 51 on the
+same placement (record "Run 51: run 45's flow again from synthesis, on another machine").
 OpenRCX rewrites the wires it extracts and drops the router's patches, so no stage writes a
 database after ``extract_parasitics``.
 
@@ -248,7 +251,11 @@ Stage times vary from machine to machine. Run 49's rebuild from synthesis (commi
 ``46d3699``, on a second 15-core, 47 GB machine) took 4 h 33 min to the tile ECO's GDS:
 synthesis to global route 56 min and the detailed route 53 min, beside the top's stages up
 to its global route; the eco stage 67 min alone; the ECO's first stage 42 min and its second
-slew repair 41 min, 1.6 to 2 times the table's figures for the stages that route.
+slew repair 41 min, 1.6 to 2 times the table's figures for the stages that route. On the
+same machine the top's base (run 51) took 2 h 08 min for its detailed route stage
+(35.0 GB), 2 h 18 min for its eco stage (38.7 GB), 2 h 24 min for its fix stage (its whole
+route 2 h 06 min, 33.9 GB) and 12 min for its final stage, with no other route stage beside them:
+1.7 to 2 times run 45's.
 
 Checks that stop the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~

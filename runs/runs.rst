@@ -684,6 +684,22 @@ router's own violation count.
      - 0
      - 13.8%
      - Automotive-grade ECO revision
+   * - 51
+     - ``ofe_top``: run 45's flow again from synthesis on another machine (``46d3699`` to
+       ``4d8aaed``)
+     - final database, with the trim (cells, area, utilization and SLVT share with fill;
+       slack from the flow's final report); no GDS, not signed off; differs from run 45
+       from its global route on (4 pins over 160 ps)
+     - 363,191
+     - 53,589
+     - 95.8%
+     - +3.1
+     - 0.0
+     - +4.9
+     - 0
+     - 0
+     - 6.2%
+     - Run 51: run 45's flow again from synthesis, on another machine
 
 Cell counts at synthesis are in the record of the tile's size at two lane counts, and those
 of the warp unit and the AXI master alone in their own records. Holds of -4 to -5 ps before

@@ -51,7 +51,12 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   ports lie 130 um from their registers beyond tile 2 (Open items); and the `clk` port skew
   is 59.4 ps at SS against 48.1 ps, worst at a register of the AXI master's write queue. That run began with
   run 42's rows for electrical and clocks (clocks' row named the clock-pin slew, which now
-  passes); the rows now give run 45's figures. `make check-views` passes on it.
+  passes); the rows now give run 45's figures. `make check-views` passes on it. `make` on
+  another machine in an empty build folder (run 51, commits `46d3699` to `4d8aaed`, the same
+  flow) repeats run 45 up to the hold stage and then differs from its global route on:
+  final setup +3.1 ps at SS and hold +4.9 ps at FF in the flow's report, four pins over 160
+  ps (three on the scan wires at the channel mouth, worst 293.2 ps, and `clkbuf_0_hclk/A` 178.1 ps). Run 51
+  has no GDS and the sign-off command has not run on it.
 - Automotive-grade ECO revision (10 ps hold uncertainty at SS and FF, 120 ps data-net slew,
   at most 3% of each level's standard cells added or resized; function, macro and tile
   places, clock tree and power grid frozen): locked limits `signoff/ofe_tile_eco.limits.toml`
@@ -82,7 +87,9 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   `clk` port skew, 58.1 ps at SS, which the frozen tree keeps) are open, and levels was
   open on the tile ECO's electrical. The top's ECO over run 49 (run 50) ran its repair and
   route (1,523 cells added or resized, no route violation) but not its final stage, and
-  its results were not kept; `make automotive-top` builds it.
+  its results were not kept. `make automotive-top` on another machine built the top's base
+  again (run 51) and started the top's ECO over it and the tile's run 49 (run 52), which
+  has no result yet; neither is signed off.
 - The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
   early constraint checks pass on the current RTL at both levels (commit `e222fdb`), and so
   does the four-state run; CI's command on a clean clone of commit `46d3699` passes (25 min, beside
@@ -149,6 +156,14 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   between each SRAM's tap and pin and met the limit (81.2 ps), but its eco route left 13 pins
   over the 160 ps slew limit (up to 216 ps), so the tile's build stays at run 29's flow,
   which run 38 repeats. The tile's margins are thin (setup 9.6 ps, hold 3.0 ps at FF).
+- Repeatability: the tile's builds repeat figure for figure at eight threads, the top's do
+  not. Three builds of the same top flow (runs 43, 45 and 51) agree up to the hold stage
+  and read +18.5, +18.8 and +16.5 ps hold at global route before its repair, on the same
+  placement; from there their repairs and routes differ (run 51's eco stage put in 4,192
+  hold buffers, run 45's 2,698), and run 51 ends with +3.1 ps setup against run 45's +4.3
+  ps. The cause in the global route was not looked for, so a rebuild of the top gives a
+  layout of its own, which needs its own sign-off run (record "Run 51: run 45's flow again
+  from synthesis, on another machine").
 - Top timing (run 45): thin margins, setup +4.3 ps at SS and hold +4.8 ps at FF in the
   flow's final report. The fix stage repairs on the eco route's extraction and then routes
   every signal net again, since routing only the changed nets stopped on DRT-1231 at
