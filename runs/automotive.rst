@@ -332,3 +332,21 @@ largest OA21x2 or XNOR2x2. So none of the ten pins over 120 ps in run 48's final
 would come under the limit, and the top's route of every signal net again (1 h 28 min in
 run 48) would buy nothing against them: the top's ECO takes no second slew repair (the
 Makefile's rule).
+
+Top, run 52: the script on top run 51's final database
+------------------------------------------------------
+
+Start: ``build/ofe_top/final.odb`` and ``final.spef`` of top run 51 (the base flow rebuilt
+from synthesis, which differs from run 45 from its global route on; record "Run 51: run
+45's flow again from synthesis, on another machine" in the top's placement records), over
+four copies of the tile's run 49, its views written from run 49's ``final.odb`` one corner a
+session. ``make automotive-top`` at commit ``4d8aaed``, eight threads, with the script and
+settings of run 48. On the base extraction under the ECO's SDC the start read +3.1 ps setup
+at SS and -0.1 ps hold at FF. The repair: ``repair_design`` found 885 slew violations,
+resized 124 cells and put 1,349 buffers in 788 nets; the hold repair found 102 endpoints
+under its 10 ps margin and put in 106 buffers; the Vt-swap setup repair swapped 7 cells for
+12 endpoints. On its estimates: +6.6 ps setup, +10.0 ps hold. Cells added or resized: 1,586
+of the 3,339 that 3% of the start's 111,303 standard cells allows (1.42%), with 7,609 more
+reconnected; legalization moved the 1,586 cells by at most 50.2 um. The route of every
+signal net but the clock nets (103,669) had begun when this record was written; the run has
+no route, final database, GDS or sign-off result yet.

@@ -88,8 +88,10 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   open on the tile ECO's electrical. The top's ECO over run 49 (run 50) ran its repair and
   route (1,523 cells added or resized, no route violation) but not its final stage, and
   its results were not kept. `make automotive-top` on another machine built the top's base
-  again (run 51) and started the top's ECO over it and the tile's run 49 (run 52), which
-  has no result yet; neither is signed off.
+  again (run 51) and started the top's ECO over it and the tile's run 49 (run 52): its
+  repair added or resized 1,586 of the 3,339 cells that 3% allows (+6.6 ps setup and +10.0
+  ps hold on its estimates), and its route, final stage and sign-off have no result yet
+  (record "Top, run 52: the script on top run 51's final database"). Neither is signed off.
 - The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
   early constraint checks pass on the current RTL at both levels (commit `e222fdb`), and so
   does the four-state run; CI's command on a clean clone of commit `46d3699` passes (25 min, beside
