@@ -94,8 +94,8 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   (record "Top, run 52: the script on top run 51's final database"). Neither is signed off.
 - The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
   early constraint checks pass on the current RTL at both levels (commit `e222fdb`), and so
-  does the four-state run; CI's command on a clean clone of commit `46d3699` passes (25 min, beside
-  two flow runs).
+  does the four-state run; CI's command on a clean clone of commit `3e1125c` passes (27 min, with an
+  empty HOME, beside the top's ECO route).
 
 ## Targets and measured results
 
