@@ -134,14 +134,20 @@ Each run is chosen with ``+test=NAME``. The cases named below are in
    * - ``edges``
      - ``edges`` (77 x 45), then ``clamp`` (100 x 70), ``single`` (1 x 1) and
        ``random_flow`` (128 x 64, ``SWEEPS`` 2) without a reset between them, random bytes
-       in every padding byte of the pixel beats, 30% back-pressure, read gaps
+       in every padding byte of the pixel beats, 30% back-pressure, read gaps; then
+       ``random_flow`` once more with a read latency of 100 cycles, read beats back to
+       back and no back-pressure
      - model results, no read beyond the pixel beats, no write outside the pixels. The
        last block row and column are 13, 6 and 1 pixels deep, and in ``clamp`` three
        more blocks of 6 rows follow the first one through the flow-out buffer.
        ``random_flow`` has a flat reference, a random target and a flow drawn at random
        for every pixel, within 3, 5, 7 or 9 pixels depending on the row, so its pixels
        often have two or more missing target words and the row cache runs out of free
-       lines.
+       lines. In its second pass the next block's flow-in beats come in unbroken runs
+       while a block is warped, and their writes into the flow-in buffer refuse the warp
+       unit's reads, so that the warp unit's flow-in FIFO runs empty and the pixel at the
+       head of the row cache waits while the cache still chooses lines to replace for the
+       pixels behind it.
      - R3, S1
    * - ``gradient``
      - ``grad_low`` (dv/dx = 0.25) and ``grad_high`` (dv/dx = 1.0)
@@ -214,7 +220,17 @@ synchronizer's bypass, the inverted line clock gate and the handover ``FLOW_OUT_
 row cache's victim search counting the victim itself and its pairwise missing-word check
 stuck at "same word", alive on ``e222fdb``, are killed since by the ``random_flow`` case of
 ``edges``. The rows for the clock gate's SE pin and the victim pointer come from earlier
-runs. Each change below keeps every result that the interface fixes.
+runs. A row cache that gives the lines of the second examined pixel the first pixel's index
+as their stamp (one less than the second's) frees a line one pixel early. Only a head pixel
+that waits for something other than its own words shows it, as a flow-out word that
+differs from the model's: the line it still needs is replaced and filled with another word.
+The second ``random_flow`` pass of ``edges`` makes the head wait on the flow-in FIFO in that
+way. In ``tests/bench/run.sh`` on the commit that adds that pass, with this change it is
+the one run that fails, at pixel (7, 16), and every run passes without it. The unit
+testbench's four random-flow runs with ``fin_gnt`` held low in bursts fail with it too (28
+to 39 pixels with wrong load words each, ``tests/warp/run.sh`` on the same sources), but CI
+does not run the unit testbench.
+Each change below keeps every result that the interface fixes.
 
 .. list-table::
    :header-rows: 1

@@ -632,13 +632,20 @@ module ofe_tb;
   endtask
 
   // Partial blocks of 13, 6 and 1 rows and 13, 4 and 1 columns, one pass after another
-  // without a reset in between. The last pass has a flow drawn anew at every pixel, which
-  // leaves the row cache with two or more missing words in a pixel and no free line.
+  // without a reset in between. The fourth pass has a flow drawn anew at every pixel, which
+  // leaves the row cache with two or more missing words in a pixel and no free line. The
+  // fifth runs that case again with read beats back to back after 100 cycles, so that the
+  // next block's flow-in arrives in long runs while a block is warped. Its writes into the
+  // flow-in buffer then refuse the warp unit's reads, the warp unit's flow-in FIFO runs
+  // empty, and the pixel at the head of the row cache waits while the cache still chooses
+  // lines to replace for the pixels behind it.
   task automatic test_edges();
     memory_timing(30, 30, 70, 20);
     edges_pass("edges");
     edges_pass("clamp");
     edges_pass("single");
+    edges_pass("random_flow");
+    memory_timing(100, 30, 100, 0);
     edges_pass("random_flow");
   endtask
 
