@@ -93,9 +93,10 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   ps hold on its estimates), and its route, final stage and sign-off have no result yet
   (record "Top, run 52: the script on top run 51's final database"). Neither is signed off.
 - The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
-  early constraint checks pass on the current RTL at both levels (commit `e222fdb`), and so
-  does the four-state run; CI's command on a clean clone of commit `3e1125c` passes (27 min, with an
-  empty HOME, beside the top's ECO route).
+  early constraint checks pass on the current RTL at both levels (commit `e222fdb`; the
+  top's function checks again at `542734b`, with the second `random_flow` pass of `edges`),
+  and so does the four-state run; CI's command on a clean clone of commit `542734b` passes
+  (17 min, with an empty HOME, alone on the machine).
 
 ## Targets and measured results
 
@@ -103,9 +104,9 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 |---|---|---|---|
 | block period, sustained workload | at most 7,000 cycles | 6,577 | `signoff run --only bench` at `e222fdb`, figure `bench_block_cycles`, at both levels (the top's bench) |
 | block period at 300 cycles of read latency | at most 7,000 cycles | 6,554 | `signoff --only bench` at `4103f3d`, `bench_min_block_cycles` |
-| testbench | all runs pass | 16 of 16 items at the top, 6 of 6 at the tile (in place and at its own ports) | `signoff run --only lock,design,bench,coverage,mutants` at `e222fdb` |
+| testbench | all runs pass | 16 of 16 items at the top, 6 of 6 at the tile (in place and at its own ports) | `signoff run --only lock,design,bench,coverage,mutants` at `e222fdb`; the top's again at `542734b` (same figures) |
 | coverage, lines / branches | 90% / 90% | top 99.7% / 99.1%; tile 100% / 100% (own bench alone 97.3% / 91.6%, tile run 38) | same runs |
-| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `signoff run --only ... mutants` at `ec8c522` (CI's command on a clean clone; `e222fdb`: 17 of 20) |
+| mutants caught at the top, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `signoff run --only ... mutants` at `ec8c522` and `542734b` (CI's command on a clean clone; `e222fdb`: 17 of 20) |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 27 / 18 (own bench alone 25 / 15, tile run 38) | same runs |
 | cells at synthesis, tile | at most 78,000 (1.5 x 52,000) | 69,796 | tile run 38, `size` |
 | cells at synthesis, top's own logic | at most 51,000 (1.5 x 34,000) | 77,128, **fails** (82,853 cells by Yosys's count) | `signoff run` on run 45 at `cd047c5`, `size` |
