@@ -243,6 +243,11 @@ $(BUILD)/$(1)_eco/func.sdc: flow/sdc/$(1).func.sdc flow/sdc/$(1).eco.sdc
 	@mkdir -p $$(@D)
 	cat $$^ > $$@
 
+# the shift mode's, for the own checks
+$(BUILD)/$(1)_eco/shift.sdc: flow/sdc/$(1).shift.sdc flow/sdc/$(1).eco.sdc
+	@mkdir -p $$(@D)
+	cat $$^ > $$@
+
 $(BUILD)/$(1)_eco/automotive.sha: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)_eco/func.sdc \
     flow/scripts/automotive.tcl flow/scripts/fix_route.tcl flow/scripts/repair_procs.tcl \
     flow/settings/$(1)/automotive.tcl flow/settings/$(1)/fix.tcl flow/settings/$(1)/eco.tcl \
@@ -422,27 +427,32 @@ endef
 $(eval $(call map_rules,ofe_tile,OFE_TILE,,3.5,2))
 $(eval $(call map_rules,ofe_top,OFE_TOP,--lef $(TILE_VIEWS)/ofe_tile.lef,1.75,1))
 
-# Sign-off: both levels to GDS, the command on the tile and then the top, and the project's
-# own checks. Every part runs, and the target fails at the end if any part failed.
+# Sign-off: both revisions of both levels to GDS, ECOs included, the command on each level's
+# configuration and the project's own checks on each revision. `make signoff` runs the base's
+# parts (check-views, the command on the tile and then the top, own-checks) and then
+# signoff-eco. Every part runs, and the target fails at the end if any part failed.
 CHECK_OPENROAD := openroad -exit -no_init -threads 2
 CHECK_STA := sta -no_init -exit -threads 2
-.PHONY: signoff own-checks own-mix own-clock own-flat own-scan own-floorplan own-supply
+.PHONY: signoff signoff-eco own-checks own-checks-eco own-mix own-clock own-flat own-scan own-floorplan own-supply
 signoff: tile top
 	status=0; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(SIGNOFF) run signoff/ofe_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/ofe_top.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
-# the tile's automotive-grade ECO revision: the sign-off command and the cell mix on its database
-.PHONY: signoff-eco
-signoff-eco: automotive automotive-top
+# The automotive-grade ECO revision: both levels' ECOs (automotive-top builds the tile's too),
+# the command on the tile's ECO configuration and then the top's, which reads the tile's
+# report, and the own checks on the ECO databases. A failed build still lets every check run;
+# those on a missing database fail.
+signoff-eco:
 	status=0; \
+	$(MAKE) --no-print-directory automotive-top || status=1; \
 	$(SIGNOFF) run signoff/ofe_tile_eco.toml || status=1; \
 	$(SIGNOFF) run signoff/ofe_top_eco.toml || status=1; \
-	DESIGN=ofe_tile ODB=$(BUILD)/ofe_tile_eco/final.odb $(CHECK_OPENROAD) checks/cell_mix.tcl || status=1; \
-	DESIGN=ofe_top ODB=$(BUILD)/ofe_top_eco/final.odb $(CHECK_OPENROAD) checks/cell_mix.tcl || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # Every design, corner and mode runs, and each target fails at the end if any run failed.
@@ -453,38 +463,78 @@ own-checks:
 	bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 
+# The own checks that judge a routed database, on the ECO revision's (REVISION=eco): the cell
+# mix, the clock trees with the mode's SDC and eco.sdc, the scan shift of the ECO netlists,
+# flat timing of the die from the ECO netlists and parasitics with the top's SDC and eco.sdc
+# (10 ps of hold uncertainty on clk and hclk) and the floorplan targets. The supply split and
+# the four-state run are left out: the ECO keeps the base's power grid (sign-off's frozen
+# check) and its RTL.
+own-checks-eco:
+	status=0; \
+	for target in own-mix own-clock own-scan own-flat own-floorplan; do \
+	  $(MAKE) --no-print-directory $$target REVISION=eco || status=1; done; \
+	exit $$status
+
+# REVISION is empty for the base and eco for the automotive-grade ECO, whose databases,
+# netlists and parasitics are in build/<design>_eco and whose SDC is the mode's with eco.sdc.
+REVISION ?=
+ifeq ($(REVISION),)
+REV :=
+else ifeq ($(REVISION),eco)
+REV := _eco
+else
+$(error REVISION is empty (the base) or eco, not $(REVISION))
+endif
+# the SDC of a design (a shell variable of the recipe's loop) in a mode
+own_sdc = $(if $(REV),$(BUILD)/$(1)_eco/$(2).sdc,flow/sdc/$(1).$(2).sdc)
+OWN_SDCS := $(if $(REV),$(foreach design,ofe_tile ofe_top,$(foreach mode,func shift,$(BUILD)/$(design)_eco/$(mode).sdc)))
+
 own-mix:
 	status=0; \
-	for design in ofe_tile ofe_top; do DESIGN=$$design $(CHECK_OPENROAD) checks/cell_mix.tcl || status=1; done; \
+	for design in ofe_tile ofe_top; do DESIGN=$${design} ODB=$(BUILD)/$${design}$(REV)/final.odb \
+	  $(CHECK_OPENROAD) checks/cell_mix.tcl || status=1; done; \
 	exit $$status
 
-own-clock:
+own-clock: $(OWN_SDCS)
 	status=0; \
 	for design in ofe_tile ofe_top; do for corner in SS FF; do \
-	  DESIGN=$$design CORNER=$$corner $(CHECK_OPENROAD) checks/clock_tree.tcl || status=1; done; done; \
+	  DESIGN=$${design} CORNER=$$corner ODB=$(BUILD)/$${design}$(REV)/final.odb SPEF=$(BUILD)/$${design}$(REV)/final.spef \
+	    SDC=$(call own_sdc,$${design},func) TILE_LIB=$(BUILD)/ofe_tile$(REV)/ofe_tile_$$corner.lib \
+	    $(CHECK_OPENROAD) checks/clock_tree.tcl || status=1; done; done; \
 	exit $$status
 
+# The ECO keeps the base's chains, so its netlists are traced against the base's scan order.
 own-scan:
 	status=0; \
-	for design in ofe_tile ofe_top; do NETLIST=$(BUILD)/$$design/final.v TILE_NETLIST=$(BUILD)/ofe_tile/final.v \
-	  bash tests/scan/run.sh $$design || status=1; done; \
+	for design in ofe_tile ofe_top; do NETLIST=$(BUILD)/$${design}$(REV)/final.v TILE_NETLIST=$(BUILD)/ofe_tile$(REV)/final.v \
+	  BUILD=$(CURDIR)/$(BUILD)/scan_sim/$${design}$(REV) bash tests/scan/run.sh $${design} || status=1; done; \
 	exit $$status
 
 # each flat run needs about 6 GB, so they run one after another
-own-flat:
+# SOURCE=signoff reads the base's sign-off run; the ECO's flat runs read the flow's outputs.
+ifneq ($(REV),)
+ifneq ($(or $(SOURCE),flow),flow)
+$(error REVISION=eco reads the flow's outputs: SOURCE=$(SOURCE) is for the base)
+endif
+endif
+OWN_FLAT_FILES := $(if $(REV),TILE_NETLIST=$(BUILD)/ofe_tile_eco/final.v TILE_SPEF=$(BUILD)/ofe_tile_eco/final.spef \
+  TOP_NETLIST=$(BUILD)/ofe_top_eco/final.v TOP_SPEF=$(BUILD)/ofe_top_eco/final.spef)
+own-flat: $(OWN_SDCS)
 	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner SOURCE=$(or $(SOURCE),flow) $(CHECK_STA) checks/flat_timing.tcl || status=1; done; done; \
+	  MODE=$$mode CORNER=$$corner SOURCE=$(or $(SOURCE),flow) $(OWN_FLAT_FILES) SDC=$(call own_sdc,ofe_top,$$mode) \
+	    $(CHECK_STA) checks/flat_timing.tcl || status=1; done; done; \
 	exit $$status
 
 # floorplan targets on the routed databases
 own-floorplan:
 	status=0; \
 	for design in ofe_tile ofe_top; do \
-	  DESIGN=$$design OUT_DIR=$(BUILD)/$$design CHECKPOINT=$(BUILD)/$$design/final.odb $(CHECK_OPENROAD) \
+	  mkdir -p $(BUILD)/$${design}$(REV); \
+	  DESIGN=$${design} OUT_DIR=$(BUILD)/$${design}$(REV) CHECKPOINT=$(BUILD)/$${design}$(REV)/final.odb $(CHECK_OPENROAD) \
 	    flow/scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check_floorplan|FLOW-FAIL)" \
-	    | tee $(BUILD)/$$design/own_floorplan.rpt; \
-	  grep -q "all passed" $(BUILD)/$$design/own_floorplan.rpt || status=1; done; \
+	    | tee $(BUILD)/$${design}$(REV)/own_floorplan.rpt; \
+	  grep -q "all passed" $(BUILD)/$${design}$(REV)/own_floorplan.rpt || status=1; done; \
 	exit $$status
 
 # the IR budget's split and the top's feed points under the bumps

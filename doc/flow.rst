@@ -29,8 +29,24 @@ Running the flow
      - one stage and those before it: ``synth``, ``floorplan``, ``pdn``, ``global_place``,
        ``place``, ``scan``, ``cts``, ``hold``, ``groute``, ``droute``, ``eco``, ``fix`` (top
        only), ``final``, ``gds``
+   * - ``make automotive``
+     - the tile's automotive-grade ECO revision in ``build/ofe_tile_eco``, from the tile's
+       routed base
+   * - ``make automotive-top``
+     - the top's ECO revision in ``build/ofe_top_eco``, from the top's routed base and over
+       the tile's ECO revision, which it builds first
    * - ``make signoff``
-     - both levels, then ``signoff run`` on the tile and the top and the project's own checks
+     - both revisions of both levels: ``make tile`` and ``make top``, then ``make
+       check-views``, ``signoff run`` on the tile and the top, ``make own-checks``, and ``make
+       signoff-eco``; every part runs, and the target fails at the end if one failed
+   * - ``make signoff-eco``
+     - the ECO revision: ``make automotive-top``, ``signoff run`` on
+       ``signoff/ofe_tile_eco.toml`` and then ``signoff/ofe_top_eco.toml``, and ``make
+       own-checks-eco``
+   * - ``make own-checks``, ``make own-checks-eco``
+     - the project's own checks on the base's routed databases, or on the ECO's
+       (``REVISION=eco`` for each of ``own-mix``, ``own-clock``, ``own-scan``, ``own-flat``
+       and ``own-floorplan``)
    * - ``make bumps``
      - the top's feed points, copied to ``signoff/ofe_top.bumps.toml``
    * - ``make check DESIGN=<design>``

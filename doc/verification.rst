@@ -422,7 +422,14 @@ review bounds, the arrival of each clock at registers, SRAMs and tiles, and the 
 IR budget between the levels with the top's feed points under the bumps. They repeat no
 check that sign-off makes. ``make own-checks`` runs them with ``check_floorplan.tcl`` on
 both routed databases, the shift simulation of both routed netlists and the four-state run,
-and every part runs even when an earlier one failed.
+and every part runs even when an earlier one failed. ``make own-checks-eco`` runs those that
+judge a routed database on the automotive-grade ECO revision's: the cell mix, the clock
+trees and ``check_floorplan.tcl`` on both ECO databases, the shift simulation of both ECO
+netlists against the base's chain order, and flat timing of the die from the ECO netlists
+and parasitics with the top's SDC followed by its ``eco.sdc`` (10 ps of hold uncertainty on
+``clk`` and ``hclk``), in both modes at SS and FF. It leaves out the supply split and the
+four-state run, since the ECO keeps the base's power grid and RTL. ``make signoff`` runs
+both sets.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +449,8 @@ and every part runs even when an earlier one failed.
    * - ``clock_tree.tcl``
      - ``openroad``
      - insertion delay and skew at the registers, SRAM and tile clock arrival, clock slew
-     - none, so every figure is reported only
+     - the SDC's 90 ps on every clock pin (``CLOCK_SLEW_LIMIT``); the other figures are
+       reported only
    * - ``supply_split.tcl``
      - ``openroad``
      - the IR limits of both levels, and the top's feed points against its routed straps

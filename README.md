@@ -223,12 +223,16 @@ Other targets: `make tile` builds the tile to GDS and its views, `make release-v
 those views to `views/ofe_tile`, `make check-views` fails if the tile's build gives other
 views than the released ones, `make automotive` builds the tile's automotive-grade ECO
 revision in `build/ofe_tile_eco` from the tile's base build, `make automotive-top` builds the
-top's on the tile's ECO revision, `make signoff-eco` builds both and signs them off (the
-sign-off command and the cell mix at each level), `make top` builds the top to GDS on the released views (and the
-tile's GDS) with its bumps' feed points, `make <stage> DESIGN=<design>` stops at a stage (the
-stages are listed in `doc/flow.rst`), `make signoff` builds both levels and runs `make check-views`, the sign-off
-command on the tile and then the top, and the project's own checks (`make own-checks`),
-`make pictures` draws the layout pictures, `make pin_plan` and `make bumps` write the tile's
+top's on the tile's ECO revision, `make top` builds the top to GDS on the released views
+(and the tile's GDS) with its bumps' feed points, `make <stage> DESIGN=<design>` stops at a
+stage (the stages are listed in `doc/flow.rst`), `make signoff` builds and judges both
+revisions of both levels: the base (`make tile` and `make top`, then `make check-views`, the
+sign-off command on the tile and then the top, and the project's own checks, `make
+own-checks`) and then the ECO revision (`make signoff-eco`: `make automotive-top`, the
+sign-off command on `signoff/ofe_tile_eco.toml` and then `signoff/ofe_top_eco.toml`, and
+`make own-checks-eco`, the own checks that judge a routed database run on the ECO's, with
+flat timing under the ECO's SDC); every part runs, and the target fails at the end if one
+failed; `make pictures` draws the layout pictures, `make pin_plan` and `make bumps` write the tile's
 frozen pins and the top's feed points again, and `bash tests/bench/run.sh` runs the
 testbench alone. `build/` may be a link to a cache folder.
 
