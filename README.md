@@ -92,11 +92,19 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   repair added or resized 1,586 of the 3,339 cells that 3% allows (+6.6 ps setup and +10.0
   ps hold on its estimates), and its route, final stage and sign-off have no result yet
   (record "Top, run 52: the script on top run 51's final database"). Neither is signed off.
+  `make signoff` builds and judges this revision too (`make signoff-eco`, from commit
+  `5f4f831`: the sign-off command on both ECO configurations and `make own-checks-eco`), but
+  it has not run as one command. No routed top ECO database exists (run 48's build was not
+  kept, run 52 has no route result), so flat timing of the die with the ECO's SDC, the top's
+  clock tree check and the shift simulation of its ECO netlist have never run: the hold
+  across the tile boundary at 10 ps of hold uncertainty is unmeasured, since the top ECO's
+  sign-off reads it from the tile's Liberty model, which leaves the derates out (pending rows
+  `own:ofe_top_eco:*`). On the tile's ECO database the own checks have not run either.
 - The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
   early constraint checks pass on the current RTL at both levels (commit `e222fdb`; the
   top's function checks again at `542734b`, with the second `random_flow` pass of `edges`),
-  and so does the four-state run; CI's command on a clean clone of commit `542734b` passes
-  (17 min, with an empty HOME, alone on the machine).
+  and so does the four-state run; CI's command on a clean clone of commit `5f4f831` passes
+  (16 min, with an empty HOME, beside the tile's rebuild).
 
 ## Targets and measured results
 
@@ -134,6 +142,10 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 | automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (855 of 81,383 by the script's); top: 1.49% by the check's count (1,523 of 111,205 by the script's) | same (`eco_cells_changed`) |
 | automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7 at the tile, M8 and M9 at the top) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: passes (`frozen`, `equiv`, `rtl`) | same |
 | automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | tile: 14.2%, 3.76%; top: 8.6%, 5.85% | `checks/cell_mix.tcl` on tile run 49 and top run 48 |
+| automotive ECO: flat timing of the die, setup / hold at 10 ps of hold uncertainty, across the tile boundary too | 0 / 0 | **not run**: no routed top ECO database exists; the hold across the tile boundary at 10 ps is unmeasured | `make own-flat REVISION=eco` (pending `own:ofe_top_eco:flat_timing`) |
+| automotive ECO: clock-net slew | 90 ps (SDC) | **not run** on an ECO database at either level (the frozen trees are the base's, which fail: see clock-net slew above) | `make own-clock REVISION=eco` (pending `own:ofe_top_eco:clock_tree`) |
+| automotive ECO: scan shift of the ECO netlists | every chain shifts | **not run** at either level | `make own-scan REVISION=eco` (pending `own:ofe_top_eco:scan_shift`) |
+| automotive ECO: floorplan targets on the routed databases | as the base's | **not run** at either level | `make own-floorplan REVISION=eco` (pending `own:ofe_top_eco:floorplan`) |
 
 ## Open items
 
@@ -152,7 +164,9 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   plan; these need the base mended first. Run 48's other five (`wire13382/A` 124.1 ps and
   four at 120.2 to 120.4 ps) would not come under the limit with the second slew repair
   either (record "The second slew repair judged on run 48"), which is why the top's ECO has
-  none. The top's ECO over the tile's run 49 is not built to its end (Status).
+  none. The top's ECO over the tile's run 49 is not built to its end (Status), and no
+  routed top ECO database exists, so flat timing at 10 ps of hold uncertainty, the clock
+  tree check and the shift simulation have never run on the top's ECO (Status).
 - Tile clock-net slew: six pins over the SDC's 90 ps (own clock tree check), worst an SRAM
   clock fed 180 um from its tree net. Tile run 34 (record "SRAM clock repeaters and the
   90 ps clock-net limit (run 33)", from a branch that is in the record only) put repeaters
@@ -206,7 +220,9 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   read latency 0. With the AXI master's flow-in queue the top's unit test at latency 0 shows
   none, but the old cause was not found.
 
-`signoff/pending` lists every sign-off item that is known to fail, with its figure.
+`signoff/pending` lists every sign-off item that is known to fail, with its figure. Its
+rows keyed `own:<design>:<check>` list the project's own checks that fail or have not run
+on the ECO revision.
 
 ## Running it
 
