@@ -534,7 +534,8 @@ own-floorplan:
 	  DESIGN=$${design} OUT_DIR=$(BUILD)/$${design}$(REV) CHECKPOINT=$(BUILD)/$${design}$(REV)/final.odb $(CHECK_OPENROAD) \
 	    flow/scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check_floorplan|FLOW-FAIL)" \
 	    | tee $(BUILD)/$${design}$(REV)/own_floorplan.rpt; \
-	  grep -q "all passed" $(BUILD)/$${design}$(REV)/own_floorplan.rpt || status=1; done; \
+	  grep -q "all passed" $(BUILD)/$${design}$(REV)/own_floorplan.rpt || { status=1; \
+    echo "own-floorplan: FAIL, $${design}$(REV): no 'all passed' line (a failed target, or no checkpoint)"; }; done; \
 	exit $$status
 
 # the IR budget's split and the top's feed points under the bumps

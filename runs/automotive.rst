@@ -258,6 +258,20 @@ ofe_tile_eco (not signed off): 28 passed; open: electrical``, the open item that
 TT and FF in both modes; every figure it wrote to ``runs/signoff.csv`` equals run 49's
 (``eco_cells_changed`` 0.0109434, setup 0.005094 ns, hold 0.007963 ns).
 
+Tile, run 49 rebuilt again at 99c7a88
+-------------------------------------
+
+``make automotive`` at commit ``99c7a88`` (the tile's flow of ``46d3699``) in an empty build
+folder, eight threads, alone on the machine but for CI's command in its first 16 minutes:
+2 h 47 min from synthesis to the tile ECO's GDS. The same figures again: 844 cells added or
+resized and 1,416 nets routed by the first repair, 11 drivers resized of 19 pins and 22
+nets routed by the second (855 of 2,441), +5.1 ps setup and +8.0 ps hold after the trim.
+``signoff run signoff/ofe_tile_eco.toml -j 11 --record`` at commit ``9d34c3b`` (20 min):
+``SIGNOFF OPEN ofe_tile_eco (not signed off): 28 passed; open: electrical``, and every
+figure it wrote to ``runs/signoff.csv`` equals run 49's. The own checks on this database
+are in the record "Automotive-grade ECO revision: tile run 49 rebuilt" of the own checks'
+records.
+
 Top, run 48: the script on top run 45's final database
 ------------------------------------------------------
 

@@ -458,3 +458,66 @@ commit ``cd047c5``, beside the top's automotive ECO:
      - pass
 
 The tile's figures are those of tile run 38 (6 clock pins over 90 ps at SS, worst 126.8 ps).
+
+Automotive-grade ECO revision: tile run 49 rebuilt
+--------------------------------------------------
+
+The own checks that judge a routed database ran for the first time on an ECO database:
+``make own-checks-eco`` at commit ``9d34c3b`` (two threads a check, one at a time, partly
+beside the tile ECO's sign-off run), on the tile's ECO revision built by ``make automotive`` from
+synthesis in an empty build folder at commit ``99c7a88``, whose tile flow is that of
+``46d3699``. The build repeats run 49: the repair added or resized 844 cells of the 2,441
+that 3% allows, the second slew repair resized 11 drivers of the 19 pins over its target
+and rerouted 22 nets, and the final report reads setup +5.1 ps at SS and hold +8.0 ps at FF.
+The clock trees are judged with the tile's func SDC followed by its ``eco.sdc``; the clock
+slew limit is the func SDC's 90 ps, which the ECO keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - cell mix
+     - SLVT 14.2% of 78,547 standard cells (11,133); hold buffers 3.76% of the cell area
+       (5,564 cells, all buffers: 5,539 BUFx2, 22 BUFx3, 3 BUFx6f)
+     - pass
+   * - clock tree, SS
+     - clk insertion 391.2 / 421.5 / 473.5 ps (min / mean / max), skew 82.3 ps; 7 of 9,735
+       clock pins over 90 ps, worst 126.6 ps at ``g_coef_bank[0].u_coef.u_ram/clk``
+     - fail
+   * - clock tree, FF
+     - clk insertion 231.9 / 253.5 / 297.5 ps, skew 65.6 ps; 1 pin over 90 ps, 121.5 ps at
+       ``g_coef_bank[0].u_coef.u_ram/clk``
+     - fail
+   * - scan shift simulation of the ECO netlist (``build/ofe_tile_eco/final.v``)
+     - 4 of 4 chains (2,162, 2,162, 2,162 and 2,163 flops), every flop in order against the
+       base's scan order
+     - pass
+   * - floorplan on the ECO database
+     - macros, halos, pins, layers, 8,649 scan flops on 4 chains pass; routed utilization
+       59.8% against 56% within 1 point
+     - fail
+   * - the top's parts (cell mix, clock tree at SS and FF, scan shift, flat timing in both
+       modes at SS and FF, floorplan)
+     - could not run: no ``build/ofe_top_eco/final.odb`` or ``final.v`` (no routed top ECO
+       database exists)
+     - fail
+
+The same clock check on the base tile of this build (its ``final.odb`` with the func SDC)
+finds 6 pins over 90 ps at SS, worst 126.8 ps at the same SRAM pin, and the floorplan
+check its routed utilization at 59.4%, as on run 38. A copy of the clock check that prints
+every pin over the limit (outside the repository) named them: at SS the base's six are
+``g_coef_bank[0].u_coef.u_ram/clk`` (126.8 ps), ``sram_clock_tap_4/A`` (95.5),
+``clkbuf_2_1_0_clk_regs/A`` (95.5), ``clkbuf_5_2__f_g_lane[0].u_black.clk/A`` and its
+``_clone`` (95.0 each) and ``clkbuf_5_1__f_g_lane[0].u_black.clk/A`` (91.2); on the ECO
+those read 126.6, 96.8, 96.7, 96.1, 96.1 and 90.6 ps, and a seventh,
+``clkbuf_5_3__f_g_lane[0].u_black.clk/A``, reads 90.3 ps. The ECO leaves every cell that
+drives a clock net as it is, so these moves come from the wires around the clock nets,
+which the ECO's route changes; that was not traced further. The ECO's added cells raise the
+routed utilization by 0.4 points.
+
+The top's parts fail because there is no routed top ECO database: run 48's build was not
+kept and run 52 has no route result. So flat timing of the die with the ECO's
+SDC has never run, and the hold across the tile boundary at 10 ps of hold uncertainty is
+unmeasured (pending row ``own:ofe_top_eco:flat_timing``).

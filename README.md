@@ -67,9 +67,10 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   for the tile, `flow/scripts/automotive_slew.tcl`). The tile's (run 49, `make automotive`
   with the script of commit `cd66592` on run 47's repair and route) adds or resizes 855 of
   the 2,441 cells that 3% allows, with registers and clock gates untouched, and reads setup
-  +5.1 ps at SS and hold +8.0 ps at FF; `make` at `46d3699` in an empty build folder gives
-  the same figures. The sign-off command on that rebuild (`signoff run
-  signoff/ofe_tile_eco.toml -j 14 --record` at commit `5d533ad`) gives `SIGNOFF OPEN`: 28 checks pass, frozen,
+  +5.1 ps at SS and hold +8.0 ps at FF; `make` at `46d3699` and again at `99c7a88` in an
+  empty build folder gives the same figures. The sign-off command on those rebuilds
+  (`signoff run signoff/ofe_tile_eco.toml --record` at commits `5d533ad` and `9d34c3b`)
+  gives `SIGNOFF OPEN` with the same figures: 28 checks pass, frozen,
   slack, goals, lvs, drc, equiv and rtl among them; electrical is open on one pin, the SRAM
   clock pin `g_coef_bank[0].u_coef.u_ram/clk` (126.6 ps at SS) of the frozen clock tree,
   which already breaks the base's 90 ps clock-net limit. The top's ECO is not built on run
@@ -99,7 +100,11 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
   clock tree check and the shift simulation of its ECO netlist have never run: the hold
   across the tile boundary at 10 ps of hold uncertainty is unmeasured, since the top ECO's
   sign-off reads it from the tile's Liberty model, which leaves the derates out (pending rows
-  `own:ofe_top_eco:*`). On the tile's ECO database the own checks have not run either.
+  `own:ofe_top_eco:*`). On the tile's ECO (run 49 rebuilt from synthesis at `99c7a88`, the
+  same figures) `make own-checks-eco` at `9d34c3b` gives: cell mix and the shift simulation
+  of its ECO netlist (4 of 4 chains) pass; the clock tree check finds 7 clock pins over the
+  SDC's 90 ps at SS (the base's six and one that the ECO's route moved to 90.3 ps) and the
+  floorplan check 59.8% routed utilization against 56% (rows `own:ofe_tile_eco:*`).
 - The sign-off command's function checks (lock, design, bench, coverage, mutants) and its
   early constraint checks pass on the current RTL at both levels (commit `e222fdb`; the
   top's function checks again at `542734b`, with the second `random_flow` pass of `edges`),
@@ -141,11 +146,11 @@ tile's maps are `doc/images/ofe_tile_congestion.png` and `doc/images/ofe_tile_ir
 | automotive ECO: data-net slew | 120 ps | tile: no data pin over; the frozen tree's SRAM clock pin `g_coef_bank[0].u_coef.u_ram/clk` at 126.6 ps at SS, 123.3 at TT, 121.5 at FF, **fails**; top: 10 pins over at SS, 5 at TT, 4 at FF, worst 283.8 ps at `wire20675/A` (scan chain 17), **fails** | same (`electrical`) |
 | automotive ECO: standard cells added or resized | at most 3% of each level's | tile: 1.09% by the check's count (855 of 81,383 by the script's); top: 1.49% by the check's count (1,523 of 111,205 by the script's) | same (`eco_cells_changed`) |
 | automotive ECO: frozen function, clock tree, ports, pins, outline, power grid (M7 at the tile, M8 and M9 at the top) | unchanged | tile: passes (`frozen`, `equiv`, `rtl`); top: passes (`frozen`, `equiv`, `rtl`) | same |
-| automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | tile: 14.2%, 3.76%; top: 8.6%, 5.85% | `checks/cell_mix.tcl` on tile run 49 and top run 48 |
+| automotive ECO: SLVT share, hold-buffer area | at most 32%; under 8% | tile: 14.2%, 3.76%; top: 8.6%, 5.85% | `checks/cell_mix.tcl` on tile run 49 (and `make own-checks-eco` at `9d34c3b` on its rebuild) and top run 48 |
 | automotive ECO: flat timing of the die, setup / hold at 10 ps of hold uncertainty, across the tile boundary too | 0 / 0 | **not run**: no routed top ECO database exists; the hold across the tile boundary at 10 ps is unmeasured | `make own-flat REVISION=eco` (pending `own:ofe_top_eco:flat_timing`) |
-| automotive ECO: clock-net slew | 90 ps (SDC) | **not run** on an ECO database at either level (the frozen trees are the base's, which fail: see clock-net slew above) | `make own-clock REVISION=eco` (pending `own:ofe_top_eco:clock_tree`) |
-| automotive ECO: scan shift of the ECO netlists | every chain shifts | **not run** at either level | `make own-scan REVISION=eco` (pending `own:ofe_top_eco:scan_shift`) |
-| automotive ECO: floorplan targets on the routed databases | as the base's | **not run** at either level | `make own-floorplan REVISION=eco` (pending `own:ofe_top_eco:floorplan`) |
+| automotive ECO: clock-net slew | 90 ps (SDC) | tile: 7 pins over at SS, 1 at FF, worst 126.6 ps at `g_coef_bank[0].u_coef.u_ram/clk`, **fails**; top: **not run** (the frozen tree is the base's, which fails: see clock-net slew above) | `make own-checks-eco` at `9d34c3b` on tile run 49 rebuilt (pending `own:ofe_tile_eco:clock_tree`, `own:ofe_top_eco:clock_tree`) |
+| automotive ECO: scan shift of the ECO netlists | every chain shifts | tile: 4 of 4 chains, every flop in order; top: **not run** | same (pending `own:ofe_top_eco:scan_shift`) |
+| automotive ECO: floorplan targets on the routed databases | as the base's | tile: 59.8% routed utilization against 56%, **fails**, the rest passes; top: **not run** | same (pending `own:ofe_tile_eco:floorplan`, `own:ofe_top_eco:floorplan`) |
 
 ## Open items
 
